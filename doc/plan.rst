@@ -1,0 +1,484 @@
+Blanco-ADEC specification
+=========================
+
+Blanco-ADEC decodes enhanced AC-3 (ATSC A/52 Annex E) frames into 24-bit PCM
+for the audio mixer of a broadcast TV SoC. It is one flat ASAP7 block on the
+media clock ``clk`` at 900 MHz (1,111 ps at SS, 0.63 V, 100 C), with eight
+SRAMs and an L-shaped outline. A frame arrives as a burst on a 32-bit
+AXI4-Stream, is decoded in at most 16,000 cycles with two transform lanes, and
+leaves as tagged PCM on a second 32-bit AXI4-Stream. The clock of the decoding
+core is gated off between frames.
+
+The ports, the input format, the configuration packets, status and reset are
+given in the interface document (Blanco-ADEC interface). This document gives
+the decode order, the arithmetic that makes PCM bit-exact against the C model
+in ``model/``, the units, the memory map, the cycle budget, the floorplan and
+the clocking.
+
+Decode order
+------------
+
+The block decodes a frame channel by channel. The coefficient SRAM holds one
+channel's six blocks plus the next channel behind it, so the input frame is
+the channel-ordered form of an Annex E frame that the interface document
+defines. The frame header holds the frame-level fields. The channel sections
+follow in the order coupling channel, coupled channels, other full-bandwidth
+channels, LFE. Each section holds the channel's side information for six
+blocks, its exponents, its bit-allocation parameters and its mantissas bin by
+bin, with the six blocks of one bin next to each other.
+
+For every section the unpacker parses the side information into the side
+information buffer, sends the exponent groups to the exponent decoder, and
+sends the bit-allocation parameters to the bit allocator. The bit allocator
+then produces one bap (or hebap) a bin into a FIFO, and the unpacker parses
+the bin's mantissa fields with that bap. The dequantizer turns fields into
+coefficients, the six-point IDCT undoes AHT, and the coefficient store writes
+the bin's six blocks into one SRAM word by read, merge and write.
+
+Once a channel's section is completely written, the sweep unit reads it three
+times (one sweep for each block pair) through the coupling and SPX unit into
+the two transform lanes. Lane 0 transforms the even block and lane 1 the odd
+block of each pair. The window stage windows both lanes' outputs, adds the
+overlap, and sends PCM.
+
+Frames do not overlap in the decoding core. The unpacker starts a frame only
+when the sweep unit has finished every sweep of the frame before it, so the
+header registers, the slot map and the side information of one frame are never
+changed under another. The frame buffer still accepts the next frame while the
+current one decodes, and the window stage may still be sending the last PCM of
+the earlier frame.
+
+A frame's first sweep waits until the stream input has checked the frame's
+size and CRC. No PCM and no overlap write of a frame can therefore happen
+before the check. A frame that fails its check, uses an unsupported feature or
+breaks the format in its header is aborted: the decode units behind the unpacker are
+flushed, and the silence generator sends zero PCM (see the interface document).
+
+Arithmetic
+----------
+
+Coefficients and PCM are 24-bit two's-complement fractions (Q23). Twiddles,
+window values, IDCT weights, coupling and SPX coordinates and blend factors
+are 16-bit (Q15). The operators below define every bit of PCM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - operator
+     - definition
+   * - ``sat24(v)``
+     - ``v`` clamped to -2^23 .. 2^23-1
+   * - ``mul(a, c)``
+     - ``a`` (24 bits) times ``c`` (16 bits), as a 40-bit product ``p``;
+       result ``sat24((p + 2^14) >>> 15)``, rounded half-up
+   * - ``add(a, b)``, ``sub(a, b)``
+     - ``sat24(a + b)``, ``sat24(a - b)``
+   * - ``shr(a, e)``
+     - arithmetic right shift (rounds toward minus infinity)
+   * - ``q15(v)``
+     - ``clamp(round(v * 32768), -32768, 32767)``, for generated tables
+
+A sign that a formula puts in front of a product is folded into the constant
+(for example ``mul(y, -w)``), so ``mul`` never sees a negated coefficient.
+Sums of more than two terms are formed in full width and saturated once at the
+end, in the order written.
+
+Every table (twiddles, window, IDCT weights, quantizer levels, bit allocation
+tables, blend and reciprocal tables) is written by ``scripts/gen_tables.py``
+into both ``model/tables.h`` and the ROM modules ``rtl/adec_rom_*.v``, so the
+model and the RTL read the same numbers.
+
+Exponents
+~~~~~~~~~
+
+A section carries one exponent set for all six blocks. Strategy ``chexpstr``
+1, 2 and 3 is D15, D25 and D45 (group size 1, 2, 4). The first exponent is
+``absexp`` (4 bits; the coupling channel uses ``absexp << 1``). Each 7-bit
+group ``g`` holds three deltas ``g / 25``, ``(g / 5) % 5`` and ``g % 5``, each
+minus 2. A group value above 124 is a format error. The decoded exponent runs
+from the previous one plus the delta, saturated to 0 .. 24, and each decoded
+exponent covers ``group size`` bins. The channel's range and the number of
+groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - first bin
+     - end bin (exclusive)
+     - groups
+   * - coupling channel
+     - ``cplstrt = 37 + 12 * cplbegf``
+     - ``cplend = 37 + 12 * (cplendf + 3)``
+     - ``(cplend - cplstrt) / (3 * size)``
+   * - coupled full-bandwidth channel
+     - 0
+     - ``cplstrt``
+     - ``(end - 1 + 3 * size - 3) / (3 * size)``
+   * - SPX channel (not coupled)
+     - 0
+     - ``spxstrt`` (the SPX begin bin)
+     - as above
+   * - other full-bandwidth channel
+     - 0
+     - ``37 + 3 * (chbwcod + 12)``, with ``chbwcod`` at most 60
+     - as above
+   * - LFE
+     - 0
+     - 7
+     - 2 (D15 only)
+
+For a full-bandwidth or LFE channel the first exponent applies to bin 0 and
+the groups to bins 1 onward. For the coupling channel the absolute exponent is
+only the reference, and the groups cover ``cplstrt`` onward.
+
+Bit allocation
+~~~~~~~~~~~~~~
+
+The bit allocator is the parametric allocation of A/52 (section 7.2.2), run
+once a section with the frame's ``sdcycod``, ``fdcycod``, ``sgaincod``,
+``dbpbcod``, ``floorcod`` and ``csnroffst`` and the channel's ``fsnroffst``,
+``fgaincod`` and delta bit allocation, over the channel's first to end bin.
+The coupling channel's leak values start from ``cplfleak`` and ``cplsleak``.
+Its tables (band table, band sizes, mask table, log-addition table, hearing
+threshold, bap table, decay, gain, knee and floor tables) are A/52's, typed
+into the table generator. A channel with AHT takes ``hebap`` from the
+Annex E hebap table at the same address as the bap table.
+
+Mantissas
+~~~~~~~~~
+
+A bin's bap applies to all six blocks, so grouped mantissas group within one
+bin. Fields of one bin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bap
+     - fields, bits
+     - levels and value
+   * - 0
+     - none
+     - dither or zero (below)
+   * - 1
+     - 2 groups of 5 bits, ``9a + 3b + c``
+     - ``{-2/3, 0, 2/3}``, a group above 26 is a format error
+   * - 2
+     - 2 groups of 7 bits, ``25a + 5b + c``
+     - ``(2k - 4) / 5``, a group above 124 is a format error
+   * - 3
+     - 6 fields of 3 bits
+     - ``(2k - 6) / 7``, code 7 is a format error
+   * - 4
+     - 3 groups of 7 bits, ``11a + b``
+     - ``(2k - 10) / 11``, a group above 120 is a format error
+   * - 5
+     - 6 fields of 4 bits
+     - ``(2k - 14) / 15``, code 15 is a format error
+   * - 6 .. 15
+     - 6 fields of 5, 6, 7, 8, 9, 10, 11, 12, 14, 16 bits
+     - two's complement ``q << (24 - bits)``
+
+Symmetric levels are ``sat24(round(level * 2^23))``. The coefficient is
+``shr(mantissa, exponent)``.
+
+AHT mantissas (channels with ``chahtinu``) use hebap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hebap
+     - fields
+     - value
+   * - 0
+     - none
+     - dither or zero, in each of the six blocks
+   * - 1 .. 7
+     - one index of ``hebap + 1`` bits
+     - vector of table ``hebap``: six 16-bit values, mantissa ``value << 8``
+   * - 8 .. 19
+     - optional gain, then six mantissas of ``m`` = 3, 4, 5, 6, 7, 8, 9, 10,
+       11, 12, 14, 16 bits
+     - gain-adaptive (below)
+
+With ``gaqmod`` 0, a GAQ bin has no gain field and its mantissas are plain
+``m``-bit fields. With ``gaqmod`` 1 or 2 each GAQ bin starts with a 1-bit gain
+field (0 gives gain 1; 1 gives gain 2 for ``gaqmod`` 1 and 4 for ``gaqmod``
+2). With ``gaqmod`` 3 it is a 2-bit field (0, 1, 2 give gains 1, 2, 4; 3 is a
+format error). For gain ``G`` = 2^g, each mantissa is first an ``m - g``-bit
+field. If ``g`` is above 0 and the field equals the escape code (the most
+negative value, ``1`` followed by zeros), an ``m``-bit large mantissa follows
+at once and gives the value. Otherwise the small field, sign-extended to
+``m`` bits, gives it. Either way the mantissa is ``q << (24 - m)``. The
+unpacker takes an escaped mantissa, small and large part, as one field.
+
+Dither
+~~~~~~
+
+Noise is a pure function of position, so that the order of work never
+changes it. For a 22-bit key ``{domain[1:0], frame[5:0], channel[2:0],
+block[2:0], bin[7:0]}``, ``x = key ^ 0x2545F491``, then twice ``x ^= x << 13;
+x ^= x >> 17; x ^= x << 5`` on 32 bits, and ``noise = x[23:0]`` read as a
+signed value. ``frame`` counts the frames that the unpacker has started since
+reset, modulo 64. ``channel`` is the section's channel number (full-bandwidth
+channels 0 to 4 in ``acmod`` order, LFE 5, coupling channel 6). Domain 0 is
+the dequantizer's dither, 1 the coupling unit's dither, 2 the SPX noise.
+
+A bap-0 bin of a channel whose dither flag is set for that block gets
+``shr(mul(noise, 23170), exponent)``; with the flag clear it gets zero. The
+coupling channel stores zero for its bap-0 bins, with the zero-bap flag and
+the exponent in the word's side bits. The coupling unit then adds domain-1
+dither for each coupled channel under that channel's own dither flag, because
+A/52 applies dither after the channels are taken apart.
+
+Six-point IDCT
+~~~~~~~~~~~~~~
+
+An AHT channel's six values ``v[0..5]`` of one bin (after ``shr`` by the
+exponent) give the block coefficients ``X[0..5]``. With ``C[m][j] =
+q15(s_j * cos(pi * (2m + 1) * j / 12))``, ``s_0 = sqrt(1/6)`` and ``s_j =
+sqrt(2/6)`` otherwise, for ``m`` = 0, 1, 2:
+
+- ``E_m = mul(v0, C[m][0]) + mul(v2, C[m][2]) + mul(v4, C[m][4])``
+- ``O_m = mul(v1, C[m][1]) + mul(v3, C[m][3]) + mul(v5, C[m][5])``
+- ``X[m] = sat24(E_m + O_m)`` and ``X[5 - m] = sat24(E_m - O_m)``
+
+Coupling
+~~~~~~~~
+
+A coupling coordinate is ``cplco = shr(exp == 15 ? mant << 11 : (mant + 16)
+<< 10, exp + 3 * mstrcplco)``, as a Q15 value from the 4-bit ``cplcoexp`` and
+``cplcomant``. A coupled channel's coefficient in the coupling range is
+``sat24(8 * mul(cplcoef, cplco))`` for the block and band of that bin. For a
+coupling-channel bin with the zero-bap flag it is ``sat24(8 * mul(d, cplco))``
+with ``d = shr(mul(noise1, 23170), cplexp)`` when the channel's dither flag is
+set for the block, and zero otherwise. A coupling band is one or more 12-bin
+subbands as ``cplbndstrc`` joins them.
+
+Spectral extension
+~~~~~~~~~~~~~~~~~~
+
+SPX covers the bins from ``spxstrt = 25 + 12 * spxbegsub`` to ``spxend = 25 +
+12 * spxendsub``, with ``spxbegsub = spxbegf < 6 ? spxbegf + 2 : 2 * spxbegf
+- 3`` and ``spxendsub = spxendf < 3 ? spxendf + 5 : 2 * spxendf + 3``. The
+source region starts at ``spxsrc = 25 + 12 * spxstrtf`` and must end below
+``spxstrt``. Bin ``b`` of the SPX range copies bin ``spxsrc + (b - spxstrt) mod
+(spxstrt - spxsrc)`` of the same channel and block. SPX bands join 12-bin
+subbands as ``spxbndstrc`` says.
+
+For each band and block the pre-pass forms the mean square of the band's
+copied source values ``x``: ``h = x >>> 8`` (16 bits), ``acc = sum(h * h)``
+(exact), ``ms = ((acc >> 14) * recip[nsub]) >> 16`` with ``recip[n] =
+round(65536 / (12 n))``, and ``rms = min(isqrt(ms << 14), 32767)`` with
+``isqrt`` the floor of the square root. For a band with middle bin ``mid``,
+``r = clamp((mid >> 3) - spxblnd, 0, 31)``, ``nblend = q15(sqrt(r / 32))``
+and ``sblend = q15(sqrt(1 - r / 32))``, and ``nscale = (rms * nblend + 2^14)
+>> 15``. The SPX coefficient is ``sat24(8 * mul(add(mul(x, sblend), mul(noise2,
+nscale)), spxco))`` with ``spxco = shr(exp == 15 ? mant << 13 : (mant + 4) <<
+12, exp + 3 * mstrspxco)`` from the 4-bit ``spxcoexp`` and 2-bit
+``spxcomant``.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+Each block is transformed by the A/52 algorithm (section 7.9.4) with ``N =
+512``: a 512-point IMDCT as a 128-point complex inverse FFT, or two 256-point
+IMDCTs (block switch flag set) as two 64-point ones, with pre- and
+post-twiddle. With ``xcos1[k] = q15(-cos(2 pi (8k + 1) / 4096))``,
+``xsin1[k] = q15(-sin(2 pi (8k + 1) / 4096))`` and ``xcos2``, ``xsin2`` alike
+with 2048, a long block is:
+
+1. ``Zr[k] = mul(X[255 - 2k], xcos1[k]) - mul(X[2k], xsin1[k])`` and ``Zi[k] =
+   mul(X[2k], xcos1[k]) + mul(X[255 - 2k], xsin1[k])``, each saturated, for
+   ``k`` = 0 .. 127.
+2. ``z = IFFT128(Z)`` as below.
+3. ``yr[n] = mul(zr[n], xcos1[n]) - mul(zi[n], xsin1[n])``, ``yi[n] =
+   mul(zi[n], xcos1[n]) + mul(zr[n], xsin1[n])``, each saturated.
+
+A short block forms ``X1[k] = X[2k]`` and ``X2[k] = X[2k + 1]``, runs steps 1
+to 3 on each with 64 points, ``xcos2`` and ``xsin2`` (``X1[127 - 2k]`` in place
+of ``X[255 - 2k]``), and gives ``y1`` and ``y2``.
+
+The FFT is radix-2 decimation in time, with the input in bit-reversed order.
+In stage ``s`` (1 .. log2 M) with span ``h = 2^(s-1)``, for each group start
+``g`` (a multiple of ``2h``) and ``j`` = 0 .. h-1, ``a = v[g + j]``, ``b = v[g
++ j + h]`` and ``W = tw[j * M / (2h) * 128 / M]`` from the table ``tw[i] =
+q15(cos(2 pi i / 128)) + j q15(sin(2 pi i / 128))``, ``i`` = 0 .. 63:
+``tr = mul(br, Wr) - mul(bi, Wi)``, ``ti = mul(br, Wi) + mul(bi, Wr)`` (each
+saturated), ``v[g + j] = add(a, t)`` and ``v[g + j + h] = sub(a, t)``.
+
+Window and overlap
+~~~~~~~~~~~~~~~~~~
+
+``w[n]``, ``n`` = 0 .. 255, is ``q15`` of the first half of A/52's 512-point
+KBD window (alpha 5). For ``n`` = 0 .. 63, a long block gives
+
+.. code-block:: text
+
+   x[2n]         = mul(yi[64+n],  -w[2n])
+   x[2n+1]       = mul(yr[63-n],   w[2n+1])
+   x[128+2n]     = mul(yr[n],     -w[128+2n])
+   x[128+2n+1]   = mul(yi[127-n],  w[128+2n+1])
+   x[256+2n]     = mul(yr[64+n],  -w[255-2n])
+   x[256+2n+1]   = mul(yi[63-n],   w[254-2n])
+   x[384+2n]     = mul(yi[n],      w[127-2n])
+   x[384+2n+1]   = mul(yr[127-n], -w[126-2n])
+
+and a short block
+
+.. code-block:: text
+
+   x[2n]         = mul(yi1[n],     -w[2n])
+   x[2n+1]       = mul(yr1[63-n],   w[2n+1])
+   x[128+2n]     = mul(yr1[n],     -w[128+2n])
+   x[128+2n+1]   = mul(yi1[63-n],   w[128+2n+1])
+   x[256+2n]     = mul(yr2[n],     -w[255-2n])
+   x[256+2n+1]   = mul(yi2[63-n],   w[254-2n])
+   x[384+2n]     = mul(yi2[n],      w[127-2n])
+   x[384+2n+1]   = mul(yr2[63-n],  -w[126-2n])
+
+For ``p`` = 0 .. 255, ``pcm[p] = sat24(2 * (x[p] + delay[p]))`` with the sum in
+full width, and the new ``delay[p]`` is ``x[256 + p]``. An output line that is
+marked empty reads ``delay`` as zero.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - unit
+     - module
+     - job
+   * - stream input
+     - ``adec_stream_in``
+     - splits frames from configuration packets, packs four beats into a
+       frame-buffer word, checks size, substream and CRC
+   * - frame buffer
+     - ``adec_frame_buffer``
+     - circular 256 x 128 SRAM wrapper, write and read arbitration
+   * - configuration
+     - ``adec_config``
+     - channel maps, codebook loader and loaded flags, interrupt enables
+   * - unpacker
+     - ``adec_unpacker``, ``adec_parser``
+     - bit pointer, two-word window, shifter, field-length decision, pointer
+       add; the parser state machine of header and sections
+   * - side information
+     - ``adec_side_info``
+     - block switch and dither flags, coupling and SPX coordinates, two
+       buffers
+   * - exponent decode
+     - ``adec_exponent``
+     - exponent groups into a 256 x 5-bit register file
+   * - bit allocation
+     - ``adec_bit_alloc``
+     - bap or hebap for each bin, through a FIFO to the unpacker
+   * - dequantizer
+     - ``adec_dequant``
+     - plain, VQ and GAQ mantissas, dither
+   * - six-point IDCT
+     - ``adec_idct6``
+     - AHT inverse across six blocks, bypassed otherwise
+   * - coefficient store
+     - ``adec_coef_store``
+     - 256 x 256 SRAM wrapper, slot map, read-merge-write, arbitration
+   * - sweep and coupling
+     - ``adec_sweep``, ``adec_coupling``
+     - channel and block-pair scheduling of the lanes, coupling, SPX with its
+       RMS pre-pass
+   * - transform lane
+     - ``adec_lane`` (``LANES`` copies)
+     - pre-twiddle, FFT, post-twiddle in two 128 x 64 banks
+   * - window
+     - ``adec_window``
+     - window, overlap SRAM, PCM output register
+   * - frame control
+     - ``adec_frame_ctrl``
+     - frame start and abort, silence, status and interrupt, clock-gate
+       enables
+
+Shared primitives are ``adec_mul`` (the ``mul`` operator, three cycles),
+``adec_clock_gate`` (the only place that instantiates the kit's ICG cell) and
+the SRAM wrappers ``adec_sram_*``.
+
+Memory map
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - kit macro
+     - word
+   * - compressed frame, circular
+     - ``fakeram_256x128``
+     - 16 bytes of the input, first byte in bits 127:120
+   * - VQ codebooks
+     - ``fakeram7_256x256``
+     - vector ``2i`` in bits 95:0, vector ``2i+1`` in bits 191:96, block 0 in
+       the low 16 bits of a vector; table ``t`` starts at word ``2^t - 2``
+   * - coefficients
+     - ``fakeram7_256x256``
+     - one bin: slot ``s`` in bits ``24s+23 .. 24s`` (``s`` = 0 .. 9), side
+       bits 255:240 (zero-bap flag in 245, coupling exponent in 244:240)
+   * - overlap lines
+     - ``fakeram7_2048x39``
+     - word ``256 * line + p``: ``delay[p]`` in bits 23:0
+   * - lane banks
+     - ``fakeregfile_128x64`` (two a lane)
+     - one complex value, real in 23:0 and imaginary in 47:24
+
+A channel's block ``b`` at bin ``k`` lives in slot ``(base + b) mod 10``. At
+the start of every frame both the main base and the coupling-range base are
+0. The coupling channel takes the slots of its first coupled channel. Each
+channel that the lanes read then advances the main base by 6. In the coupling
+range the first uncoupled channel takes the coupling base plus 6, and each
+later one advances it by 6 again. A write of channel ``n`` at bin ``k`` waits
+until channel ``n - 1`` has been read at bin ``k`` by its first sweep, and a
+section ``n`` starts only after channel ``n - 2`` has been swept three times.
+The C model asserts slot ownership on every access.
+
+Lanes and cycle budget
+----------------------
+
+The sweep unit reads the channel in 32 groups. Group ``m`` holds bins ``4m``
+.. ``4m+3`` and ``252-4m`` .. ``255-4m``, which serve long pairs ``2m`` and
+``2m+1`` and short pairs ``m`` and ``63-m`` of both halves, so one read order
+serves both lanes whatever their block types. A lane takes 448 butterfly
+cycles and 128 twiddle cycles for a long block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, six-block 5.1 frame, two lanes
+     - cycles
+   * - header, side information, coupling channel and first channel unpacked
+     - about 3,000
+   * - six channels, three block pairs of 576 cycles each
+     - 10,368
+   * - last post-twiddle, window and output
+     - about 700
+   * - frame, first input beat to last PCM beat
+     - about 14,100, limit 16,000
+
+Clocking and reset
+------------------
+
+``clk`` is the only functional clock. The stream input, the configuration,
+the frame control and the output register run on it directly. A root clock
+gate feeds the decoding core, and the lanes, the bit allocator and the window
+stage have their own gates behind it. ``rst_n`` and ``scan_mode`` force every
+gate open.
+
+Floorplan
+---------
+
+The floorplan script derives the outline from the synthesized area at 53%
+utilization of the L. Placement of macros and pins follows the data flow:
+input pins and the frame buffer on the west edge, the codebook and the
+unpacker in the west arm, the coefficient store at the inner corner, the lanes
+in the south arm above the overlap SRAM, which lies turned along the south
+edge, and PCM and status pins on the south edge east of it.

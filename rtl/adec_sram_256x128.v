@@ -1,0 +1,28 @@
+// Single-port SRAM wrapper, 256x128
+
+module adec_sram_256x128 (
+    input  wire             clk,
+    input  wire             enable,
+    input  wire             write,
+    input  wire [7:0]       address,
+    input  wire [127:0]     write_data,
+    output reg  [127:0]     read_data
+);
+
+    wire [127:0] macro_read_data;
+
+    fakeram_256x128 memory (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (macro_read_data)
+    );
+
+    // Register read data at the macro pins
+    always @(posedge clk) begin
+        read_data <= macro_read_data;
+    end
+
+endmodule

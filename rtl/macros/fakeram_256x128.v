@@ -1,0 +1,23 @@
+// Behavioural model of fakeram_256x128
+
+module fakeram_256x128 (
+    input  wire             clk,
+    input  wire             ce_in,
+    input  wire             we_in,
+    input  wire [7:0]       addr_in,
+    input  wire [127:0]     wd_in,
+    output reg  [127:0]     rd_out
+);
+
+    reg [127:0] storage [0:255];
+
+    // Read the old word, write the new one
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= storage[addr_in];
+            if (we_in)
+                storage[addr_in] <= wd_in;
+        end
+    end
+
+endmodule

@@ -213,6 +213,7 @@ Header
        full-bandwidth channel, the LFE (when ``lfeon``)
 
 With coupling and SPX both in use, ``cplend`` must not exceed ``spxstrt``.
+``spxbegsub`` must be below ``spxendsub`` and ``spxsrc`` below ``spxstrt``.
 Any break of a rule in this document that is not marked unsupported is a
 format error.
 
@@ -274,7 +275,14 @@ The stream input compares the packet's beat count with ``(frmsiz + 1) / 2``,
 and the header's ``substreamid`` with TUSER. Either difference, or an odd word
 count, is a size error. It runs CRC-16 (polynomial 0x8005, initial value 0,
 most significant bit first) over every byte after the syncword, ``crc2``
-included; a remainder other than zero is a CRC error.
+included; a remainder other than zero is a CRC error. A size error is
+reported alone (event 2), a CRC error next (event 1), and only a frame that
+passes both has its header judged. There the first broken rule in bit order
+decides between event 3 and event 4, and a syncword other than 0x0B77 is a
+format error.
+
+A first-beat mark inside an open packet starts a new packet, and the open one
+is dropped.
 
 Configuration packets
 ---------------------
@@ -352,7 +360,16 @@ first channels may already have been sent. It sets event 4, and the broken
 field is read with a fixed substitute: an exponent group above 124 counts as
 62 (three zero deltas), a mantissa code or group out of range gives mantissa 0
 for each of its values, and a GAQ gain code of 3 counts as gain 1. A section
-that runs past the end of the frame reads zero bits there. A bin that uses a
+that runs past the end of the frame reads zero bits there. Further
+substitutes: ``chexpstr`` 0, or an LFE ``chexpstr`` other than 1, decodes as
+D15; ``chbwcod`` above 60 as 60; ``cplcoe`` or ``spxcoe`` 0 in block 0 gives
+coordinates of exponent 0 and mantissa 0 until a block sends new ones. Delta
+bit-allocation bands past 49 are dropped without an event.
+
+Event 0 is set for every frame decoded to PCM, including one that also sets
+event 4 or 5, and such a frame counts as its substream's last good frame. A
+channel whose map slot is disabled is decoded but sends no samples and leaves
+its line's overlap alone. A bin that uses a
 codebook that is not loaded decodes as zero and sets event 5; the frame is
 otherwise good.
 

@@ -220,8 +220,8 @@ Noise is a pure function of position, so that the order of work never
 changes it. For a 22-bit key ``{domain[1:0], frame[5:0], channel[2:0],
 block[2:0], bin[7:0]}``, ``x = key ^ 0x2545F491``, then twice ``x ^= x << 13;
 x ^= x >> 17; x ^= x << 5`` on 32 bits, and ``noise = x[23:0]`` read as a
-signed value. ``frame`` counts the frames that the unpacker has started since
-reset, modulo 64. ``channel`` is the section's channel number (full-bandwidth
+signed value. ``frame`` counts every frame packet since reset, failed ones
+included, modulo 64. ``channel`` is the section's channel number (full-bandwidth
 channels 0 to 4 in ``acmod`` order, LFE 5, coupling channel 6). Domain 0 is
 the dequantizer's dither, 1 the coupling unit's dither, 2 the SPX noise.
 
@@ -236,7 +236,8 @@ Six-point IDCT
 ~~~~~~~~~~~~~~
 
 An AHT channel's six values ``v[0..5]`` of one bin (after ``shr`` by the
-exponent) give the block coefficients ``X[0..5]``. With ``C[m][j] =
+exponent, and with a hebap-0 bin's dither already in) give the block
+coefficients ``X[0..5]``. With ``C[m][j] =
 q15(s_j * cos(pi * (2m + 1) * j / 12))``, ``s_0 = sqrt(1/6)`` and ``s_j =
 sqrt(2/6)`` otherwise, for ``m`` = 0, 1, 2:
 
@@ -271,7 +272,8 @@ For each band and block the pre-pass forms the mean square of the band's
 copied source values ``x``: ``h = x >>> 8`` (16 bits), ``acc = sum(h * h)``
 (exact), ``ms = ((acc >> 14) * recip[nsub]) >> 16`` with ``recip[n] =
 round(65536 / (12 n))``, and ``rms = min(isqrt(ms << 14), 32767)`` with
-``isqrt`` the floor of the square root. For a band with middle bin ``mid``,
+``isqrt`` the floor of the square root. For a band with middle bin ``mid`` (its first bin plus 6 for each of its
+subbands),
 ``r = clamp((mid >> 3) - spxblnd, 0, 31)``, ``nblend = q15(sqrt(r / 32))``
 and ``sblend = q15(sqrt(1 - r / 32))``, and ``nscale = (rms * nblend + 2^14)
 >> 15``. The SPX coefficient is ``sat24(8 * mul(add(mul(x, sblend), mul(noise2,

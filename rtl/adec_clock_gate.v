@@ -7,7 +7,7 @@ module adec_clock_gate (
     output wire gated_clk
 );
 
-    ICGx2_ASAP7_75t_R cell (
+    ICGx2_ASAP7_75t_R gate (
         .CLK  (clk),
         .ENA  (enable),
         .SE   (test_enable),

@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+only the requirements and the plan and who worked concrete cases through it.
+The first round found the cases R1 to R16, the second S1 to S6. Each row gives
+the failing case, its severity, the fix that the specification now carries (or
+the reason for none), and the test or run that covers it. Bench runs are named
+by their plusargs (``test=coupling``); cases are the files in ``tests/cases``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - All side information ahead of the channel sections: a 5.1 frame stalls
+       on C's coordinates while the store holds two channels (deadlock); five
+       coupled channels at 18 bands need about 4,600 bits of coordinates.
+     - serious
+     - Each channel section carries its own side information; the header keeps
+       only frame-level fields; two side-information buffers.
+     - ``test=coupling`` (5.1, five coupled channels, new coordinates in every
+       block); cell counts of the first synthesis in ``runs/``
+   * - R2
+     - The coupling channel advanced the slot base without being read, so the
+       next frame's first channel overwrote LFE blocks 2 to 5, and in 2/0 the
+       next coupling channel overwrote blocks that R still needed.
+     - serious
+     - The base advances only for lane-read channels; the coupling channel
+       takes its first coupled channel's slots; writes wait for the blocks they
+       overwrite; frames never overlap in the store (S1).
+     - slot-ownership assertion of the C model on every case;
+       ``test=coupling`` (back-to-back 5.1 and 2/0 with coupling)
+   * - R3
+     - Delay forwarding from lane 0 to lane 1 assumed equal step positions; a
+       short block gives its delay half from its second 64-point transform.
+     - serious
+     - Step order defined for each of the four pair types, with a skew
+       register where the types differ.
+     - ``test=blksw`` (long/long, long/short, short/long, short/short)
+   * - R4
+     - Annex E block-ordered frames cannot be parsed channel by channel; with
+       AHT a one-pass decode needs 36 channel-blocks against room for ten.
+     - serious
+     - No fix inside the memory plan. The block takes the channel-ordered
+       frame (``chanord`` 1) that the demux delivers; block order is listed as
+       unsupported.
+     - ``test=errors`` (frame with ``chanord`` 0 and its status)
+   * - R5
+     - Annex E's VQ tables hold 956 vectors; the codebook SRAM holds 512.
+     - serious
+     - No fix inside the macro. The loadable tables have 4 to 256 vectors (508
+       in all); ``vqfull`` 1 is unsupported.
+     - ``test=config`` (every table loaded, a VQ frame on each hebap)
+   * - R6
+     - Recounted cells are about 60,000 with two lanes and 50,000 with one; a
+       nearest-size rule would pick one lane and miss 16,000 cycles.
+     - serious
+     - Two lanes are kept unless they exceed the 104,000-cell ceiling or cannot
+       be placed (S2); the counts for one, two and three lanes are recorded.
+     - first-synthesis record in ``runs/``
+   * - R7
+     - With lanes waiting for a whole section and the writer waiting for a
+       whole first sweep, the unpacker had 1,152 cycles for mantissas.
+     - moderate
+     - A channel's sweeps start once it is written; the next writer follows
+       the current channel's first sweep bin by bin, so a section has the whole
+       1,728-cycle channel period.
+     - ``test=workload`` (``FIGURE frame_cycles``)
+   * - R8
+     - Read-merge-write costs two store accesses a bin, so VQ runs sustain
+       about 0.3 fields a cycle and grouped runs 0.55 to 0.8.
+     - moderate
+     - Rates stated per mantissa kind; the one-field-per-cycle demonstration
+       uses a GAQ or ungrouped run.
+     - ``tests/unit/unpacker_rate_tb.v`` (fields and cycles)
+   * - R9
+     - SPX noise needs each band's RMS before any SPX bin can leave.
+     - moderate
+     - RMS pre-pass over the source words of all six blocks before the
+       channel's first sweep; its reads are counted in the port budget.
+     - ``test=spx`` (sources inside the coupling range too)
+   * - R10
+     - A configuration packet right behind a frame changed the map and the
+       codebook under it; a load into an idle block met a stopped clock.
+     - moderate
+     - A packet waits at its first beat until every frame ahead has sent its
+       last sample; the stream input and configuration run on the ungated
+       clock.
+     - ``test=config`` (packets between frames and into an idle block)
+   * - R11
+     - A VQ frame before any codebook load gave PCM from SRAM contents before
+       reset.
+     - moderate
+     - A loaded flag for each table, cleared by reset; a missing table gives
+       zero and event 5.
+     - ``test=config``; gate-level runs from random starts
+   * - R12
+     - With the reset registered once, ``s_axis_tready`` stayed high one cycle
+       into reset; a registered ``m_axis_tready`` is a cycle late.
+     - moderate
+     - ``rst_n`` is ANDed into the D inputs of the ``s_axis_tready`` and
+       ``m_axis_tvalid`` registers; ``m_axis_tready`` loads the output
+       register; after reset beats are dropped to the next first-beat mark
+       (S4).
+     - ``test=reset_mid``, ``test=reset_random``
+   * - R13
+     - A frame whose input stalled and then failed its check had already sent
+       channel 0 and rewritten its overlap line.
+     - moderate
+     - A frame's first sweep waits for its size and CRC check.
+     - ``test=errors`` and ``test=stalls``
+   * - R14
+     - Turned, the overlap SRAM's M4 supply stripes run parallel to M5, so an
+       M5 macro grid crosses none of them.
+     - moderate
+     - The macro grid lays straps over the stripes; the connection is checked
+       in the drop analysis.
+     - sign-off ``grid`` and ``ir``; layout picture in ``runs/``
+   * - R15
+     - The empty mark of an overlap line cleared at the first write while lane
+       0 still read the line.
+     - moderate
+     - The mark clears at the end of the first block set that writes the line.
+     - ``test=reset_mid`` (first frame after reset); gate-level runs
+   * - R16
+     - An uncoupled channel after two coupled ones waited for the whole
+       coupling range, holding the lanes about 720 cycles.
+     - moderate
+     - In the coupling range the first uncoupled channel takes the coupling
+       base plus 6 and overwrites only dead coupling blocks 0 and 1.
+     - ``test=coupling`` (3/0 with L and R coupled, C uncoupled)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - S1
+     - Frame N (3/0, L and R coupled from base 0, C uncoupled) is followed at
+       once by frame N+1 without coupling, whose first channel overwrites C's
+       coupling-range blocks 2 to 5 before C's last sweeps; the lanes also
+       still need N's ranges and band structure.
+     - serious
+     - The unpacker starts a frame only after every sweep of the frame before
+       it has ended, so header registers, slot map and side information are
+       never shared between frames, and both bases restart at 0.
+     - ``test=coupling`` (3/0 coupled frame followed by a frame without
+       coupling); C-model slot ownership
+   * - S2
+     - The nearest-size rule for ``LANES`` selects one lane, which misses the
+       16,000-cycle frame time and drops two SRAMs.
+     - serious
+     - ``LANES`` stays 2 unless two lanes exceed the cell ceiling or cannot be
+       placed; no target is restated.
+     - first-synthesis record in ``runs/``
+   * - S3
+     - Coupling-channel dither was added before the coupled channels' dither
+       flags were known, and scaled the same noise into every coupled channel.
+     - serious
+     - The coupling channel stores zero with a zero-bap flag and its exponent
+       in the side bits; the coupling unit adds independent noise for each
+       coupled channel under its own flag.
+     - ``test=coupling`` (coupled channels with differing dither flags)
+   * - S4
+     - A reset in mid-packet left the demux's rest of a codebook load to be
+       read as a new packet.
+     - serious
+     - TUSER marks every packet's first beat; after reset beats are dropped
+       until one carries the mark.
+     - ``test=reset_mid`` (reset at beat 300 of a 768-beat load)
+   * - S5
+     - A CRC failure that changed ``acmod`` sent silence on the corrupt
+       header's lines and left the old overlap in place.
+     - serious
+     - TUSER carries the substream; a failed frame gives silence on the lines
+       of that substream's last good frame, which are then marked empty.
+     - ``test=errors``
+   * - S6
+     - PCM leaves out of time order, and the tag was undefined.
+     - serious
+     - The tag is line, block and position in ``m_axis_tuser``; the interface
+       document states that the mixer stores samples by tag.
+     - every bench run compares samples by tag

@@ -1,0 +1,208 @@
+// Transform lane
+
+module adec_lane (
+    input  wire         clk,
+    input  wire [191:0] in_data,
+
+    // Bank reads, request cycle
+    input  wire         read_enable0,
+    input  wire         read_enable1,
+    input  wire [6:0]   read_address0,
+    input  wire [6:0]   read_address1,
+
+    // Operand selection, read data cycle
+    input  wire         select_butterfly,
+    input  wire         select_b_bank,
+    input  wire         select_post_bank,
+    input  wire [1:0]   select_pre_slot,
+    input  wire         select_pre_short,
+    input  wire         select_post_short,
+    input  wire [31:0]  twiddle_long,
+    input  wire [31:0]  twiddle_short,
+    input  wire [31:0]  post_twiddle_long,
+    input  wire [31:0]  post_twiddle_short,
+
+    // Multiplier enables
+    input  wire         multiply_enable,
+    input  wire         post_multiply_enable,
+
+    // Bank writes
+    input  wire         write_enable0,
+    input  wire         write_enable1,
+    input  wire [6:0]   write_address0,
+    input  wire [6:0]   write_address1,
+    input  wire         write_bank_a,
+    input  wire         write_lane,
+
+    // Post-twiddle result, imaginary part high
+    output wire [47:0]  result
+);
+
+    // Banks
+    wire [63:0] bank0_data;
+    wire [63:0] bank1_data;
+    reg  [47:0] sum_a;
+    reg  [47:0] sum_b;
+    wire [47:0] bank0_write;
+    wire [47:0] bank1_write;
+
+    assign bank0_write = write_bank_a ? sum_b : sum_a;
+    assign bank1_write = write_bank_a ? sum_a : sum_b;
+
+    adec_sram_128x64 bank0 (
+        .clk           (clk),
+        .read_enable   (read_enable0),
+        .read_address  (read_address0),
+        .read_data     (bank0_data),
+        .write_enable  (write_enable0 & write_lane),
+        .write_address (write_address0),
+        .write_data    ({16'd0, bank0_write}),
+        .write_mask    ({16'd0, {48{1'b1}}})
+    );
+
+    adec_sram_128x64 bank1 (
+        .clk           (clk),
+        .read_enable   (read_enable1),
+        .read_address  (read_address1),
+        .read_data     (bank1_data),
+        .write_enable  (write_enable1 & write_lane),
+        .write_address (write_address1),
+        .write_data    ({16'd0, bank1_write}),
+        .write_mask    ({16'd0, {48{1'b1}}})
+    );
+
+    // Pick the pre-twiddle inputs from the held group
+    reg  [23:0] pre_a;
+    reg  [23:0] pre_b;
+
+    always @(*) begin
+        case ({select_pre_short, select_pre_slot})
+            3'b000: begin
+                pre_a = in_data[5*24 +: 24];
+                pre_b = in_data[2*24 +: 24];
+            end
+            3'b001: begin
+                pre_a = in_data[7*24 +: 24];
+                pre_b = in_data[0*24 +: 24];
+            end
+            3'b010: begin
+                pre_a = in_data[1*24 +: 24];
+                pre_b = in_data[6*24 +: 24];
+            end
+            3'b011: begin
+                pre_a = in_data[3*24 +: 24];
+                pre_b = in_data[4*24 +: 24];
+            end
+            3'b100: begin
+                pre_a = in_data[7*24 +: 24];
+                pre_b = in_data[1*24 +: 24];
+            end
+            3'b101: begin
+                pre_a = in_data[6*24 +: 24];
+                pre_b = in_data[0*24 +: 24];
+            end
+            3'b110: begin
+                pre_a = in_data[3*24 +: 24];
+                pre_b = in_data[5*24 +: 24];
+            end
+            default: begin
+                pre_a = in_data[2*24 +: 24];
+                pre_b = in_data[4*24 +: 24];
+            end
+        endcase
+    end
+
+    // Register the multiplier operands
+    wire [47:0] b_data;
+    wire [47:0] a_data;
+    wire [47:0] z_data;
+    reg  [23:0] operand_real;
+    reg  [23:0] operand_imag;
+    reg  [31:0] operand_twiddle;
+    reg  [23:0] post_real;
+    reg  [23:0] post_imag;
+    reg  [31:0] post_twiddle;
+    reg  [47:0] a_delay [0:3];
+
+    assign b_data = select_b_bank ? bank1_data[47:0] : bank0_data[47:0];
+    assign a_data = select_b_bank ? bank0_data[47:0] : bank1_data[47:0];
+    assign z_data = select_post_bank ? bank1_data[47:0] : bank0_data[47:0];
+
+    always @(posedge clk) begin
+        operand_real    <= select_butterfly ? b_data[23:0] : pre_a;
+        operand_imag    <= select_butterfly ? b_data[47:24] : pre_b;
+        operand_twiddle <= select_pre_short ? twiddle_short : twiddle_long;
+        post_real       <= z_data[23:0];
+        post_imag       <= z_data[47:24];
+        post_twiddle    <= select_post_short ? post_twiddle_short : post_twiddle_long;
+    end
+
+    // Delay the butterfly's a input to the sum stage
+    always @(posedge clk) begin
+        a_delay[0] <= select_butterfly ? a_data : 48'd0;
+        a_delay[1] <= a_delay[0];
+        a_delay[2] <= a_delay[1];
+        a_delay[3] <= a_delay[2];
+    end
+
+    // Rotate b, the pre-twiddle input or the FFT output
+    wire [23:0] t_real;
+    wire [23:0] t_imag;
+    wire [23:0] y_real;
+    wire [23:0] y_imag;
+
+    adec_lane_complex_mul butterfly_multiply (
+        .clk    (clk),
+        .enable (multiply_enable),
+        .x_real (operand_real),
+        .x_imag (operand_imag),
+        .c_real (operand_twiddle[15:0]),
+        .c_imag (operand_twiddle[31:16]),
+        .y_real (t_real),
+        .y_imag (t_imag)
+    );
+
+    adec_lane_complex_mul post_multiply (
+        .clk    (clk),
+        .enable (post_multiply_enable),
+        .x_real (post_real),
+        .x_imag (post_imag),
+        .c_real (post_twiddle[15:0]),
+        .c_imag (post_twiddle[31:16]),
+        .y_real (y_real),
+        .y_imag (y_imag)
+    );
+
+    assign result = {y_imag, y_real};
+
+    // Form a + t and a - t, each part saturated
+    wire [24:0] sum_real;
+    wire [24:0] sum_imag;
+    wire [24:0] difference_real;
+    wire [24:0] difference_imag;
+
+    assign sum_real        = {a_delay[3][23], a_delay[3][23:0]} + {t_real[23], t_real};
+    assign sum_imag        = {a_delay[3][47], a_delay[3][47:24]} + {t_imag[23], t_imag};
+    assign difference_real = {a_delay[3][23], a_delay[3][23:0]} - {t_real[23], t_real};
+    assign difference_imag = {a_delay[3][47], a_delay[3][47:24]} - {t_imag[23], t_imag};
+
+    always @(posedge clk) begin
+        if (sum_imag[24] != sum_imag[23])
+            sum_a[47:24] <= sum_imag[24] ? 24'h800000 : 24'h7fffff;
+        else
+            sum_a[47:24] <= sum_imag[23:0];
+        if (sum_real[24] != sum_real[23])
+            sum_a[23:0] <= sum_real[24] ? 24'h800000 : 24'h7fffff;
+        else
+            sum_a[23:0] <= sum_real[23:0];
+        if (difference_imag[24] != difference_imag[23])
+            sum_b[47:24] <= difference_imag[24] ? 24'h800000 : 24'h7fffff;
+        else
+            sum_b[47:24] <= difference_imag[23:0];
+        if (difference_real[24] != difference_real[23])
+            sum_b[23:0] <= difference_real[24] ? 24'h800000 : 24'h7fffff;
+        else
+            sum_b[23:0] <= difference_real[23:0];
+    end
+
+endmodule

@@ -1,0 +1,32 @@
+# Blanco-ADEC
+
+LANES  ?= 2
+RTL    := $(filter-out rtl/macros/%,$(wildcard rtl/*.v))
+MACROS := $(wildcard rtl/macros/*.v)
+CELLS  := tb/cells/ICGx2_ASAP7_75t_R.v
+OUT    := build
+
+.PHONY: all lint bench mutants coverage early ci signoff clean
+
+all: lint
+
+-include model/model.mk
+-include flow/flow.mk
+
+# Lint the RTL at the top level
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -Wno-LATCH \
+	  --top-module adec -GLANES=$(LANES) $(RTL) $(MACROS) $(CELLS)
+
+# Run the bench through the sign-off command
+bench:
+	signoff run signoff/adec.toml --only lock,design,bench --out $(OUT)/signoff/bench
+
+mutants:
+	signoff run signoff/adec.toml --only mutants --out $(OUT)/signoff/mutants
+
+coverage:
+	signoff run signoff/adec.toml --only coverage --out $(OUT)/signoff/coverage
+
+clean:
+	rm -rf $(OUT)/adec $(OUT)/signoff

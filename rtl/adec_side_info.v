@@ -1,0 +1,202 @@
+// Side information buffers
+
+module adec_side_info #(
+    parameter LANES = 2
+) (
+    input  wire               clk,
+    input  wire               reset,
+    input  wire               abort,
+
+    input  wire               write,
+    input  wire [2:0]         write_kind,
+    input  wire               write_buffer,
+    input  wire [2:0]         write_block,
+    input  wire [4:0]         write_band,
+    input  wire [7:0]         write_data,
+    output reg  [5:0]         write_dithflag,
+
+    input  wire               read_buffer,
+    input  wire [1:0]         read_set,
+    input  wire [4:0]         read_cpl_band,
+    input  wire [4:0]         read_spx_band,
+    output reg  [LANES*16-1:0] cplco,
+    output reg  [LANES*16-1:0] spxco,
+    output wire [5:0]         blksw,
+    output wire [5:0]         dithflag,
+    output wire [4:0]         spxblnd
+);
+
+    localparam [2:0] KIND_BLKSW    = 3'd0;
+    localparam [2:0] KIND_DITHFLAG = 3'd1;
+    localparam [2:0] KIND_CPLCO    = 3'd2;
+    localparam [2:0] KIND_CPLREP   = 3'd3;
+    localparam [2:0] KIND_MSTRCPL  = 3'd4;
+    localparam [2:0] KIND_SPXCO    = 3'd5;
+    localparam [2:0] KIND_SPXREP   = 3'd6;
+    localparam [2:0] KIND_SPXHEAD  = 3'd7;
+
+    // A block without coordinates of its own reads those of its source block.
+    // Source 7 means none were sent, which reads as exponent 0 and mantissa 0.
+    localparam [2:0] NO_SOURCE = 3'd7;
+
+    localparam CPL_BANDS = 18;
+    localparam SPX_BANDS = 17;
+
+    localparam [3:0] LANE_COUNT = LANES;
+
+    integer index;
+
+    // Flags and masters of both buffers
+    reg  [5:0] blksw_flags [0:1];
+    reg  [5:0] dither_flags [0:1];
+    reg  [1:0] cpl_master [0:1];
+    reg  [1:0] spx_master [0:1];
+    reg  [4:0] spx_blend [0:1];
+    reg  [2:0] cpl_source [0:15];
+    reg  [2:0] spx_source [0:15];
+
+    // Coordinates as sent: {exponent, mantissa}
+    reg  [7:0] cpl_coord [0:2*6*CPL_BANDS-1];
+    reg  [5:0] spx_coord [0:2*6*SPX_BANDS-1];
+
+    wire [3:0] source_index;
+    wire [2:0] previous_source_cpl;
+    wire [2:0] previous_source_spx;
+    wire [7:0] cpl_write_index;
+    wire [7:0] spx_write_index;
+
+    assign source_index        = {write_buffer, write_block};
+    assign previous_source_cpl = (write_block == 3'd0) ? NO_SOURCE : cpl_source[source_index - 4'd1];
+    assign previous_source_spx = (write_block == 3'd0) ? NO_SOURCE : spx_source[source_index - 4'd1];
+    assign cpl_write_index     = (write_buffer ? 8'd108 : 8'd0) + {5'd0, write_block} * 8'd18 + {3'd0, write_band};
+    assign spx_write_index     = (write_buffer ? 8'd102 : 8'd0) + {5'd0, write_block} * 8'd17 + {3'd0, write_band};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            for (index = 0; index < 2; index = index + 1) begin
+                blksw_flags[index]  <= 6'd0;
+                dither_flags[index] <= 6'h3F;
+                cpl_master[index]   <= 2'd0;
+                spx_master[index]   <= 2'd0;
+                spx_blend[index]    <= 5'd0;
+            end
+            for (index = 0; index < 16; index = index + 1) begin
+                cpl_source[index] <= NO_SOURCE;
+                spx_source[index] <= NO_SOURCE;
+            end
+            write_dithflag <= 6'h3F;
+        end else if (write) begin
+            case (write_kind)
+                KIND_BLKSW: begin
+                    blksw_flags[write_buffer] <= write_data[5:0];
+                end
+                KIND_DITHFLAG: begin
+                    dither_flags[write_buffer] <= write_data[5:0];
+                    write_dithflag             <= write_data[5:0];
+                end
+                KIND_CPLCO: begin
+                    cpl_source[source_index] <= write_block;
+                end
+                KIND_CPLREP: begin
+                    cpl_source[source_index] <= previous_source_cpl;
+                end
+                KIND_MSTRCPL: begin
+                    cpl_master[write_buffer] <= write_data[1:0];
+                end
+                KIND_SPXCO: begin
+                    spx_source[source_index] <= write_block;
+                end
+                KIND_SPXREP: begin
+                    spx_source[source_index] <= previous_source_spx;
+                end
+                KIND_SPXHEAD: begin
+                    spx_blend[write_buffer]  <= write_data[6:2];
+                    spx_master[write_buffer] <= write_data[1:0];
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        if (write & (write_kind == KIND_CPLCO))
+            cpl_coord[cpl_write_index] <= write_data;
+    end
+
+    always @(posedge clk) begin
+        if (write & (write_kind == KIND_SPXCO))
+            spx_coord[spx_write_index] <= write_data[5:0];
+    end
+
+    // Plain outputs of the buffer being read
+    assign blksw    = blksw_flags[read_buffer];
+    assign dithflag = dither_flags[read_buffer];
+    assign spxblnd  = spx_blend[read_buffer];
+
+    // Select the band in each of the six blocks, then each lane's source block
+    wire [7:0] cpl_band_base;
+    wire [7:0] spx_band_base;
+    wire       cpl_band_valid;
+    wire       spx_band_valid;
+    wire [47:0] cpl_band_coords;
+    wire [35:0] spx_band_coords;
+
+    assign cpl_band_valid = read_cpl_band < CPL_BANDS;
+    assign spx_band_valid = read_spx_band < SPX_BANDS;
+    assign cpl_band_base  = (read_buffer ? 8'd108 : 8'd0) + (cpl_band_valid ? {3'd0, read_cpl_band} : 8'd0);
+    assign spx_band_base  = (read_buffer ? 8'd102 : 8'd0) + (spx_band_valid ? {3'd0, read_spx_band} : 8'd0);
+
+    genvar block;
+    genvar lane;
+
+    generate
+        for (block = 0; block < 6; block = block + 1) begin : band_select
+            assign cpl_band_coords[8*block +: 8] = cpl_coord[cpl_band_base + CPL_BANDS * block];
+            assign spx_band_coords[6*block +: 6] = spx_coord[spx_band_base + SPX_BANDS * block];
+        end
+
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+            localparam [3:0] LANE_INDEX = lane;
+
+            wire [3:0]  lane_block;
+            wire [2:0]  cpl_from;
+            wire [2:0]  spx_from;
+            wire [7:0]  cpl_sent;
+            wire [5:0]  spx_sent;
+            wire [3:0]  cpl_exponent;
+            wire [3:0]  cpl_mantissa;
+            wire [3:0]  spx_exponent;
+            wire [1:0]  spx_mantissa;
+            wire [15:0] cpl_scaled;
+            wire [15:0] spx_scaled;
+            wire [4:0]  cpl_shift;
+            wire [4:0]  spx_shift;
+
+            assign lane_block = LANE_COUNT * {2'd0, read_set} + LANE_INDEX;
+            assign cpl_from   = (lane_block < 4'd6) ? cpl_source[{read_buffer, lane_block[2:0]}] : NO_SOURCE;
+            assign spx_from   = (lane_block < 4'd6) ? spx_source[{read_buffer, lane_block[2:0]}] : NO_SOURCE;
+            assign cpl_sent   = (cpl_from == NO_SOURCE) | ~cpl_band_valid ? 8'd0 : cpl_band_coords[8*cpl_from +: 8];
+            assign spx_sent   = (spx_from == NO_SOURCE) | ~spx_band_valid ? 6'd0 : spx_band_coords[6*spx_from +: 6];
+
+            // Coordinate from exponent, mantissa and master
+            assign cpl_exponent = cpl_sent[7:4];
+            assign cpl_mantissa = cpl_sent[3:0];
+            assign spx_exponent = spx_sent[5:2];
+            assign spx_mantissa = spx_sent[1:0];
+            assign cpl_scaled   = (cpl_exponent == 4'd15) ? {1'b0, cpl_mantissa, 11'd0} : {1'b0, 1'b1, cpl_mantissa, 10'd0};
+            assign spx_scaled   = (spx_exponent == 4'd15) ? {1'b0, spx_mantissa, 13'd0} : {1'b0, 1'b1, spx_mantissa, 12'd0};
+            assign cpl_shift    = {1'b0, cpl_exponent} + {2'd0, cpl_master[read_buffer], 1'b0} + {3'd0, cpl_master[read_buffer]};
+            assign spx_shift    = {1'b0, spx_exponent} + {2'd0, spx_master[read_buffer], 1'b0} + {3'd0, spx_master[read_buffer]};
+
+            always @(posedge clk) begin
+                if (reset) begin
+                    cplco[16*lane +: 16] <= 16'd0;
+                    spxco[16*lane +: 16] <= 16'd0;
+                end else begin
+                    cplco[16*lane +: 16] <= cpl_scaled >> cpl_shift;
+                    spxco[16*lane +: 16] <= spx_scaled >> spx_shift;
+                end
+            end
+        end
+    endgenerate
+
+endmodule

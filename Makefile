@@ -6,7 +6,7 @@ MACROS := $(wildcard rtl/macros/*.v)
 CELLS  := tb/cells/ICGx2_ASAP7_75t_R.v
 OUT    := build
 
-.PHONY: all lint bench mutants coverage early ci signoff clean
+.PHONY: all lint sim bench mutants coverage early ci signoff clean
 
 all: lint
 
@@ -30,3 +30,15 @@ coverage:
 
 clean:
 	rm -rf $(OUT)/adec $(OUT)/signoff
+
+# Build the bench with Verilator and run one test (TEST=plain, SEED=1)
+TEST ?= plain
+SEED ?= 1
+SIM  := $(OUT)/sim
+
+$(SIM)/Vadec_tb: $(RTL) $(MACROS) $(CELLS) tb/adec_tb.v
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module adec_tb \
+	  -Mdir $(SIM) tb/adec_tb.v $(RTL) $(MACROS) $(CELLS) > $(SIM).log 2>&1 || (tail -20 $(SIM).log; false)
+
+sim: $(SIM)/Vadec_tb
+	$(SIM)/Vadec_tb +test=$(TEST) +seed=$(SEED) +period_ns=1.111

@@ -396,7 +396,7 @@ module adec_sweep #(
         spx_length    <= hdr_spxstrt - hdr_spxsrc;
         for (subband = 1; subband <= 17; subband = subband + 1) begin
             cpl_starts[subband] <= (subband > {28'd0, hdr_cplbegf}) && (subband <= {28'd0, hdr_cplendf} + 2) && !hdr_cplbndstrc[subband - {28'd0, hdr_cplbegf}];
-            spx_starts[subband] <= (subband > spx_begin_sub) && (subband < spx_end_sub) && !hdr_spxbndstrc[subband];
+            spx_starts[subband] <= (subband > spx_begin_sub) && (subband < spx_end_sub) && !hdr_spxbndstrc[subband - {27'd0, spx_begin_sub}];
         end
     end
 

@@ -1,0 +1,1481 @@
+// Blanco-ADEC top-level testbench
+
+`timescale 1ns/1ps
+
+module adec_tb;
+
+    localparam STIM_SIZE    = 65536;
+    localparam PCM_SIZE     = 1048576;
+    localparam STATUS_SIZE  = 8192;
+    localparam UNIT_SIZE    = 8192;
+    localparam SEGMENT_SIZE = 256;
+    localparam FRAME_SIZE   = 65536;
+    localparam SEQUENCE_SIZE = 4097;
+    localparam ERROR_LIMIT  = 5;
+
+    // Status must show a frame within this many cycles of its last sample,
+    // and a packet within as many of its last beat
+    localparam SETTLE       = 64;
+
+    // Ports
+    reg         clk;
+    reg         rst_n;
+    reg  [31:0] s_axis_tdata;
+    reg         s_axis_tvalid;
+    wire        s_axis_tready;
+    reg         s_axis_tlast;
+    reg  [4:0]  s_axis_tuser;
+    wire [31:0] m_axis_tdata;
+    wire        m_axis_tvalid;
+    reg         m_axis_tready;
+    wire        m_axis_tlast;
+    wire [14:0] m_axis_tuser;
+    wire        status_busy;
+    wire [6:0]  status_events;
+    wire [2:0]  status_substream;
+    wire [4:0]  status_dialnorm;
+    wire [7:0]  status_compr;
+    wire        irq;
+    reg         scan_en;
+    reg         scan_mode;
+    reg  [15:0] scan_in;
+    wire [15:0] scan_out;
+
+    adec dut (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .s_axis_tdata     (s_axis_tdata),
+        .s_axis_tvalid    (s_axis_tvalid),
+        .s_axis_tready    (s_axis_tready),
+        .s_axis_tlast     (s_axis_tlast),
+        .s_axis_tuser     (s_axis_tuser),
+        .m_axis_tdata     (m_axis_tdata),
+        .m_axis_tvalid    (m_axis_tvalid),
+        .m_axis_tready    (m_axis_tready),
+        .m_axis_tlast     (m_axis_tlast),
+        .m_axis_tuser     (m_axis_tuser),
+        .status_busy      (status_busy),
+        .status_events    (status_events),
+        .status_substream (status_substream),
+        .status_dialnorm  (status_dialnorm),
+        .status_compr     (status_compr),
+        .irq              (irq),
+        .scan_en          (scan_en),
+        .scan_mode        (scan_mode),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out)
+    );
+
+    // Clock
+    real period_ns;
+
+    initial begin
+        clk = 1'b0;
+        period_ns = 1.111;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.111;
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    // Case contents
+    reg [47:0] stim   [0:STIM_SIZE-1];
+    reg [55:0] pcm    [0:PCM_SIZE-1];
+    reg [31:0] status [0:STATUS_SIZE-1];
+    integer    stim_count;
+    integer    pcm_count;
+    integer    status_count;
+    string     case_name;
+
+    // Case index
+    integer segment_count;
+    integer segment_id         [0:SEGMENT_SIZE-1];
+    integer segment_beat_first [0:SEGMENT_SIZE-1];
+    integer segment_beat_end   [0:SEGMENT_SIZE-1];
+    integer segment_unit_first [0:SEGMENT_SIZE-1];
+    integer segment_unit_end   [0:SEGMENT_SIZE-1];
+    integer segment_frames     [0:SEGMENT_SIZE-1];
+    integer segment_open_end   [0:SEGMENT_SIZE-1];
+    integer segment_tail       [0:SEGMENT_SIZE-1];
+
+    integer unit_count;
+    integer unit_packet     [0:UNIT_SIZE-1];
+    integer unit_beat_first [0:UNIT_SIZE-1];
+    integer unit_beat_last  [0:UNIT_SIZE-1];
+    integer unit_frame      [0:UNIT_SIZE-1];
+    integer unit_reject     [0:UNIT_SIZE-1];
+    integer beat_unit       [0:STIM_SIZE-1];
+
+    integer frame_pcm_first  [0:FRAME_SIZE-1];
+    integer frame_pcm_count  [0:FRAME_SIZE-1];
+    integer frame_events     [0:FRAME_SIZE-1];
+    integer frame_unit       [0:FRAME_SIZE-1];
+    integer frame_first_cycle [0:FRAME_SIZE-1];
+    integer frame_last_cycle  [0:FRAME_SIZE-1];
+    integer frame_tlast_cycle [0:FRAME_SIZE-1];
+
+    // Expected status after each unit of the running segment
+    integer expect_events    [0:SEQUENCE_SIZE-1];
+    integer expect_substream [0:SEQUENCE_SIZE-1];
+    integer expect_dialnorm  [0:SEQUENCE_SIZE-1];
+    integer expect_compr     [0:SEQUENCE_SIZE-1];
+    integer walk_position    [0:3];
+
+    // Expected samples of the frame in output, by tag
+    reg [25:0] tag_table [0:32767];
+
+    // Run state
+    string  test_name;
+    integer seed;
+    reg [31:0] random_state;
+    integer cycle_count;
+    integer error_count;
+    integer reset_count;
+    integer frames_checked;
+    integer samples_checked;
+    integer segments_checked;
+    integer max_cycles;
+    integer quiet_cycles;
+
+    integer segment;
+    integer segment_live;
+    integer units_accepted;
+    integer units_required;
+    integer required_unit [0:UNIT_SIZE-1];
+    integer required_cycle [0:UNIT_SIZE-1];
+    integer required_head;
+    integer required_tail;
+    integer out_frame;
+    integer out_received;
+    integer segment_samples;
+    integer segment_start_cycle;
+
+    integer enable_now;
+    integer enable_pending;
+    integer enable_wait;
+    integer irq_quiet;
+    reg [6:0] last_events;
+
+    // Driver state
+    reg     rst_next;
+    integer live_ptr;
+    integer live_end;
+    integer live_limit;
+    integer rest_ptr;
+    integer rest_end;
+    integer offered_index;
+    integer offered_rest;
+    integer s_taken;
+    integer last_taken;
+    integer cut_pending;
+    integer force_offer;
+    integer gap_percent;
+    integer ready_low_percent;
+    integer long_holds;
+    integer s_hold_left;
+    integer s_hold_index;
+    integer m_hold_left;
+
+    // Output hold tracking
+    integer    m_hold_check;
+    reg [31:0] m_held_data;
+    reg [14:0] m_held_user;
+    reg        m_held_last;
+    integer    reset_seen;
+
+    integer workload_max;
+    integer finished;
+    integer loaded_key;
+
+    // Random numbers
+    function [31:0] random_next;
+        input [31:0] state;
+        reg   [31:0] x;
+        begin
+            x = state;
+            x = x ^ (x << 13);
+            x = x ^ (x >> 17);
+            x = x ^ (x << 5);
+            random_next = x;
+        end
+    endfunction
+
+    task random_below(input integer limit, output integer value);
+        begin
+            random_state = random_next(random_state);
+            if (limit <= 1)
+                value = 0;
+            else
+                value = (random_state >> 1) % limit;
+        end
+    endtask
+
+    // Error reporting
+    task finish_run;
+        begin
+            finished = 1;
+            $display("run %s: %0d cycles, %0d segments, %0d frames, %0d samples, %0d resets",
+                     test_name, cycle_count, segments_checked, frames_checked, samples_checked, reset_count);
+            if (error_count == 0)
+                $display("BENCH PASS");
+            else
+                $display("BENCH FAIL %0d errors", error_count);
+            $finish;
+        end
+    endtask
+
+    task fail(input string message);
+        begin
+            if (!finished) begin
+                error_count = error_count + 1;
+                $display("ERROR cycle %0d segment %0d: %s", cycle_count, segment, message);
+                if (error_count >= ERROR_LIMIT)
+                    finish_run;
+            end
+        end
+    endtask
+
+    // Load and index a case
+    function integer frame_key(input integer seg, input integer frame);
+        frame_key = seg * 256 + frame;
+    endfunction
+
+    function integer stim_segment(input integer index);
+        stim_segment = stim[index][47:40];
+    endfunction
+
+    function integer stim_first(input integer index);
+        stim_first = stim[index][34];
+    endfunction
+
+    function integer stim_last(input integer index);
+        stim_last = stim[index][32];
+    endfunction
+
+    function integer stim_config(input integer index);
+        stim_config = stim[index][33];
+    endfunction
+
+    task close_unit(input integer open_unit, input integer last_index);
+        begin
+            if (open_unit >= 0)
+                unit_beat_last[open_unit] = last_index;
+        end
+    endtask
+
+    task packet_reject(input integer u, output integer reject);
+        integer beats;
+        integer kind;
+        integer table_number;
+        integer slot;
+        integer other;
+        reg [31:0] map;
+        begin
+            beats = unit_beat_last[u] - unit_beat_first[u] + 1;
+            kind = stim[unit_beat_first[u]][31:24];
+            table_number = stim[unit_beat_first[u]][2:0];
+            reject = 0;
+            if (kind == 1) begin
+                if (beats != 2) begin
+                    reject = 1;
+                end else begin
+                    map = stim[unit_beat_first[u] + 1][31:0];
+                    for (slot = 0; slot < 6; slot = slot + 1)
+                        for (other = slot + 1; other < 6; other = other + 1)
+                            if (map[4 * slot + 3] && map[4 * other + 3] &&
+                                ((map >> (4 * slot)) & 7) == ((map >> (4 * other)) & 7))
+                                reject = 1;
+                end
+            end else if (kind == 2) begin
+                if (table_number == 0 || beats != 1 + 3 * (2 << table_number))
+                    reject = 1;
+            end else if (kind == 3 || kind == 4) begin
+                if (beats != 1)
+                    reject = 1;
+            end else begin
+                reject = 1;
+            end
+        end
+    endtask
+
+    // Give a gap's rejected packets the case's bit 6
+    task resolve_gap(input integer from_unit, input integer to_unit, input integer flagged);
+        integer u;
+        integer any;
+        integer last_packet;
+        integer reject;
+        begin
+            any = 0;
+            last_packet = -1;
+            for (u = from_unit; u < to_unit; u = u + 1) begin
+                if (unit_packet[u] && unit_beat_last[u] >= 0) begin
+                    packet_reject(u, reject);
+                    last_packet = u;
+                    unit_reject[u] = flagged ? reject : 0;
+                    if (reject)
+                        any = 1;
+                    if (reject && !flagged)
+                        $display("note: case reports no rejection for the packet at beat %0d", unit_beat_first[u]);
+                end
+            end
+            if (flagged && !any) begin
+                if (last_packet >= 0) begin
+                    unit_reject[last_packet] = 1;
+                    $display("note: case reports a rejection for the packet at beat %0d", unit_beat_first[last_packet]);
+                end else begin
+                    $display("note: case reports a rejection with no packet before unit %0d", to_unit);
+                end
+            end
+        end
+    endtask
+
+    task load_case(input string name);
+        integer i;
+        integer seg;
+        integer open_unit;
+        integer key;
+        integer previous_key;
+        integer frame;
+        integer u;
+        integer gap_start;
+        begin
+            drop_tags;
+            segment_live = 0;
+            case_name = name;
+            $display("loading case %s", name);
+            $readmemh({"tests/cases/", name, ".stim.hex"}, stim);
+            $readmemh({"tests/cases/", name, ".pcm.hex"}, pcm);
+            $readmemh({"tests/cases/", name, ".status.hex"}, status);
+            stim_count = stim[0];
+            pcm_count = pcm[0];
+            status_count = status[0];
+            if (stim_count >= STIM_SIZE || pcm_count >= PCM_SIZE || status_count >= STATUS_SIZE) begin
+                fail("case is larger than the bench arrays");
+                finish_run;
+            end
+
+            // Split beats into segments and units
+            segment_count = 0;
+            unit_count = 0;
+            open_unit = -1;
+            seg = -1;
+            for (i = 1; i <= stim_count; i = i + 1) begin
+                if (stim_segment(i) != seg) begin
+                    if (segment_count > 0) begin
+                        close_unit(open_unit, -1);
+                        segment_open_end[segment_count - 1] = open_unit >= 0;
+                        segment_beat_end[segment_count - 1] = i;
+                        segment_unit_end[segment_count - 1] = unit_count;
+                    end
+                    if (stim_segment(i) < seg)
+                        fail("stimulus segments out of order");
+                    seg = stim_segment(i);
+                    open_unit = -1;
+                    segment_id[segment_count] = seg;
+                    segment_beat_first[segment_count] = i;
+                    segment_unit_first[segment_count] = unit_count;
+                    segment_frames[segment_count] = 0;
+                    segment_tail[segment_count] = 0;
+                    segment_count = segment_count + 1;
+                end
+                if (stim_first(i)) begin
+                    close_unit(open_unit, -1);
+                    open_unit = unit_count;
+                    unit_packet[open_unit] = stim_config(i);
+                    unit_beat_first[open_unit] = i;
+                    unit_beat_last[open_unit] = -1;
+                    unit_reject[open_unit] = 0;
+                    unit_frame[open_unit] = segment_frames[segment_count - 1];
+                    if (!stim_config(i)) begin
+                        frame_unit[frame_key(segment_count - 1, segment_frames[segment_count - 1])] = open_unit;
+                        segment_frames[segment_count - 1] = segment_frames[segment_count - 1] + 1;
+                    end
+                    unit_count = unit_count + 1;
+                end
+                beat_unit[i] = open_unit;
+                if (stim_last(i) && open_unit >= 0) begin
+                    close_unit(open_unit, i);
+                    open_unit = -1;
+                end
+            end
+            if (segment_count > 0) begin
+                close_unit(open_unit, -1);
+                segment_open_end[segment_count - 1] = open_unit >= 0;
+                segment_beat_end[segment_count - 1] = stim_count + 1;
+                segment_unit_end[segment_count - 1] = unit_count;
+            end
+
+            // Clear frame expectations
+            for (seg = 0; seg < segment_count; seg = seg + 1) begin
+                for (frame = 0; frame < segment_frames[seg]; frame = frame + 1) begin
+                    key = frame_key(seg, frame);
+                    frame_pcm_first[key] = 0;
+                    frame_pcm_count[key] = 0;
+                    frame_events[key] = 0;
+                end
+            end
+
+            // Group samples by segment and frame
+            previous_key = -1;
+            for (i = 1; i <= pcm_count; i = i + 1) begin
+                seg = segment_position(pcm[i][55:48]);
+                frame = pcm[i][47:40];
+                if (seg < 0 || frame >= segment_frames[seg]) begin
+                    fail($sformatf("sample entry %0d names segment %0d frame %0d, which the stimulus lacks",
+                                   i, pcm[i][55:48], frame));
+                end else begin
+                    key = frame_key(seg, frame);
+                    if (key != previous_key) begin
+                        if (frame_pcm_count[key] != 0)
+                            fail($sformatf("sample entries of segment %0d frame %0d are not together", pcm[i][55:48], frame));
+                        frame_pcm_first[key] = i;
+                        previous_key = key;
+                    end
+                    frame_pcm_count[key] = frame_pcm_count[key] + 1;
+                end
+            end
+
+            // Events of each frame
+            for (i = 1; i <= status_count; i = i + 1) begin
+                seg = segment_position(status[i][31:24]);
+                frame = status[i][23:16];
+                if (seg < 0) begin
+                    fail($sformatf("status entry %0d names a missing segment", i));
+                end else if (frame == 255) begin
+                    segment_tail[seg] = segment_tail[seg] | status[i][6:0];
+                end else if (frame >= segment_frames[seg]) begin
+                    fail($sformatf("status entry %0d names a missing frame", i));
+                end else begin
+                    key = frame_key(seg, frame);
+                    frame_events[key] = frame_events[key] | status[i][6:0];
+                end
+            end
+
+            // Decide which packets are rejected
+            for (seg = 0; seg < segment_count; seg = seg + 1) begin
+                gap_start = segment_unit_first[seg];
+                for (u = segment_unit_first[seg]; u < segment_unit_end[seg]; u = u + 1) begin
+                    if (!unit_packet[u]) begin
+                        resolve_gap(gap_start, u, frame_events[frame_key(seg, unit_frame[u])] >> 6);
+                        gap_start = u + 1;
+                    end
+                end
+                resolve_gap(gap_start, segment_unit_end[seg], segment_tail[seg] >> 6);
+            end
+
+            $display("case %s: %0d segments, %0d units, %0d beats, %0d samples",
+                     name, segment_count, unit_count, stim_count, pcm_count);
+        end
+    endtask
+
+    function integer segment_position(input integer id);
+        integer i;
+        begin
+            segment_position = -1;
+            for (i = 0; i < segment_count; i = i + 1)
+                if (segment_id[i] == id)
+                    segment_position = i;
+        end
+    endfunction
+
+    // Header fields of a frame unit
+    function integer unit_header(input integer u, input integer field);
+        reg [31:0] beat;
+        begin
+            beat = 0;
+            if (unit_beat_first[u] + 1 < segment_beat_end[segment] &&
+                beat_unit[unit_beat_first[u] + 1] == u)
+                beat = stim[unit_beat_first[u] + 1][31:0];
+            case (field)
+                0: unit_header = beat[27:25];
+                1: unit_header = beat[24];
+                2: unit_header = beat[18:14];
+                default: unit_header = beat[13] ? beat[12:5] : 0;
+            endcase
+        end
+    endfunction
+
+    // Status after each unit of the segment
+    task build_expectations;
+        integer u;
+        integer k;
+        integer events;
+        integer substream;
+        integer dialnorm;
+        integer compr;
+        integer first;
+        integer kind;
+        reg [31:0] beat0;
+        begin
+            events = 0;
+            substream = -1;
+            dialnorm = -1;
+            compr = -1;
+            k = 0;
+            expect_events[0] = 0;
+            expect_substream[0] = -1;
+            expect_dialnorm[0] = -1;
+            expect_compr[0] = -1;
+            for (u = segment_unit_first[segment]; u < segment_unit_end[segment]; u = u + 1) begin
+                first = unit_beat_first[u];
+                beat0 = stim[first][31:0];
+                if (!unit_packet[u]) begin
+                    kind = frame_events[frame_key(segment, unit_frame[u])];
+                    events = events | (kind & 8'h3f);
+                    substream = stim[first][37:35];
+                    if (kind & 1) begin
+                        dialnorm = unit_header(u, 2);
+                        compr = unit_header(u, 3);
+                    end
+                end else if (unit_beat_last[u] >= 0) begin
+                    if (unit_reject[u])
+                        events = events | 8'h40;
+                    else if (beat0[31:24] == 4)
+                        events = events & ~beat0[6:0];
+                end
+                k = k + 1;
+                if (k >= SEQUENCE_SIZE) begin
+                    fail("segment has too many units");
+                    finish_run;
+                end
+                expect_events[k] = events;
+                expect_substream[k] = substream;
+                expect_dialnorm[k] = dialnorm;
+                expect_compr[k] = compr;
+            end
+        end
+    endtask
+
+    function integer expect_value(input integer field, input integer k);
+        case (field)
+            0: expect_value = expect_events[k];
+            1: expect_value = expect_substream[k];
+            2: expect_value = expect_dialnorm[k];
+            default: expect_value = expect_compr[k];
+        endcase
+    endfunction
+
+    function integer value_fits(input integer field, input integer k, input integer value);
+        integer wanted;
+        begin
+            wanted = expect_value(field, k);
+            value_fits = wanted < 0 || wanted == value;
+        end
+    endfunction
+
+    // Follow one status output along the expected sequence
+    task walk(input integer field, input integer value);
+        integer k;
+        integer j;
+        integer found;
+        string  names;
+        begin
+            names = field == 0 ? "status_events" : field == 1 ? "status_substream" :
+                    field == 2 ? "status_dialnorm" : "status_compr";
+            k = walk_position[field];
+            if (!value_fits(field, k, value)) begin
+                found = 0;
+                for (j = k + 1; j <= units_accepted && !found; j = j + 1) begin
+                    if (value_fits(field, j, value)) begin
+                        k = j;
+                        found = 1;
+                    end
+                end
+                if (!found)
+                    fail($sformatf("%s is 0x%0h, expected 0x%0h after unit %0d of the segment",
+                                   names, value, expect_value(field, k), k));
+            end
+            if (k < units_required) begin
+                found = 0;
+                for (j = units_required; j <= units_accepted && !found; j = j + 1) begin
+                    if (value_fits(field, j, value)) begin
+                        k = j;
+                        found = 1;
+                    end
+                end
+                if (!found)
+                    fail($sformatf("%s is 0x%0h, expected 0x%0h once unit %0d of the segment has ended",
+                                   names, value, expect_value(field, units_required), units_required - 1));
+            end
+            walk_position[field] = k;
+        end
+    endtask
+
+    // Expected samples of one frame
+    task load_tags(input integer key, input integer present);
+        integer i;
+        integer tag;
+        begin
+            for (i = frame_pcm_first[key]; i < frame_pcm_first[key] + frame_pcm_count[key]; i = i + 1) begin
+                tag = pcm[i][38:24];
+                if (present && tag_table[tag][25])
+                    fail($sformatf("case repeats tag 0x%0h in one frame", tag));
+                tag_table[tag] = present ? {2'b10, pcm[i][23:0]} : 26'd0;
+            end
+        end
+    endtask
+
+    task drop_tags;
+        begin
+            if (loaded_key >= 0)
+                load_tags(loaded_key, 0);
+            loaded_key = -1;
+        end
+    endtask
+
+    task next_out_frame;
+        begin
+            drop_tags;
+            while (out_frame < segment_frames[segment] && frame_pcm_count[frame_key(segment, out_frame)] == 0)
+                out_frame = out_frame + 1;
+            out_received = 0;
+            if (out_frame < segment_frames[segment]) begin
+                loaded_key = frame_key(segment, out_frame);
+                load_tags(loaded_key, 1);
+            end
+        end
+    endtask
+
+    task require_unit(input integer u, input integer when);
+        begin
+            required_unit[required_tail] = u - segment_unit_first[segment] + 1;
+            required_cycle[required_tail] = when;
+            required_tail = required_tail + 1;
+        end
+    endtask
+
+    // Sample taken by the mixer
+    task take_sample;
+        integer key;
+        integer tag;
+        reg [25:0] entry;
+        begin
+            tag = m_axis_tuser;
+            key = frame_key(segment, out_frame);
+            if (!segment_live) begin
+                fail("sample sent while the bench expects none");
+            end else if (out_frame >= segment_frames[segment]) begin
+                fail($sformatf("extra sample, tag 0x%0h value 0x%0h, after the last frame", tag, m_axis_tdata));
+            end else begin
+                if (out_received == 0 && frame_last_cycle[key] < 0)
+                    fail($sformatf("frame %0d sends PCM before its last input beat", out_frame));
+                entry = tag_table[tag];
+                if (m_axis_tdata[31:24] != {8{m_axis_tdata[23]}})
+                    fail($sformatf("frame %0d tag 0x%0h: data 0x%08h is not sign-extended", out_frame, tag, m_axis_tdata));
+                if (!entry[25])
+                    fail($sformatf("frame %0d: tag 0x%0h (line %0d block %0d position %0d silence %0d) is not expected",
+                                   out_frame, tag, tag[13:11], tag[10:8], tag[7:0], tag[14]));
+                else if (entry[24])
+                    fail($sformatf("frame %0d: tag 0x%0h sent twice", out_frame, tag));
+                else if (entry[23:0] != m_axis_tdata[23:0])
+                    fail($sformatf("frame %0d tag 0x%0h (line %0d block %0d position %0d): got 0x%06h, expected 0x%06h",
+                                   out_frame, tag, tag[13:11], tag[10:8], tag[7:0], m_axis_tdata[23:0], entry[23:0]));
+                tag_table[tag] = entry | 26'h1000000;
+                out_received = out_received + 1;
+                samples_checked = samples_checked + 1;
+                segment_samples = segment_samples + 1;
+                if (m_axis_tlast && out_received != frame_pcm_count[key])
+                    fail($sformatf("frame %0d: tlast on sample %0d of %0d", out_frame, out_received, frame_pcm_count[key]));
+                if (!m_axis_tlast && out_received == frame_pcm_count[key])
+                    fail($sformatf("frame %0d: no tlast on its last sample", out_frame));
+                if (m_axis_tlast || out_received == frame_pcm_count[key]) begin
+                    frame_tlast_cycle[key] = cycle_count;
+                    frames_checked = frames_checked + 1;
+                    $display("segment %0d frame %0d: %0d samples match, cycles %0d to %0d",
+                             segment_id[segment], out_frame, out_received, frame_first_cycle[key], cycle_count);
+                    require_unit(frame_unit[key], cycle_count + SETTLE);
+                    out_frame = out_frame + 1;
+                    next_out_frame;
+                end
+            end
+        end
+    endtask
+
+    // Beat taken by the block
+    task take_beat(input integer index);
+        integer u;
+        integer k;
+        integer key;
+        integer offset;
+        reg [31:0] beat0;
+        begin
+            u = beat_unit[index];
+            if (u >= 0) begin
+                k = u - segment_unit_first[segment];
+                if (index == unit_beat_first[u]) begin
+                    if (k + 1 > units_accepted)
+                        units_accepted = k + 1;
+                    if (!unit_packet[u]) begin
+                        frame_first_cycle[frame_key(segment, unit_frame[u])] = cycle_count;
+                        if (long_holds && unit_beat_last[u] > index) begin
+                            random_below(unit_beat_last[u] - index, offset);
+                            s_hold_index = index + 1 + offset;
+                        end
+                    end else if (out_frame < unit_frame[u]) begin
+                        fail($sformatf("packet at beat %0d taken before frame %0d has sent its last sample",
+                                       index, out_frame));
+                    end
+                end
+                if (index == unit_beat_last[u]) begin
+                    if (!unit_packet[u]) begin
+                        key = frame_key(segment, unit_frame[u]);
+                        frame_last_cycle[key] = cycle_count;
+                    end else begin
+                        require_unit(u, cycle_count + SETTLE);
+                        beat0 = stim[unit_beat_first[u]][31:0];
+                        if (beat0[31:24] == 3 && !unit_reject[u]) begin
+                            enable_pending = beat0[6:0];
+                            enable_wait = 16;
+                        end
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Checks on the outputs of the edge just passed
+    task monitor;
+        integer key;
+        begin
+            if (!rst_n) begin
+                if (s_axis_tready !== 1'b0)
+                    fail("s_axis_tready high with rst_n low");
+                if (m_axis_tvalid !== 1'b0)
+                    fail("m_axis_tvalid high with rst_n low");
+                m_hold_check = 0;
+                irq_quiet = 0;
+            end else if (reset_seen) begin
+                if ($isunknown({s_axis_tready, m_axis_tvalid, status_busy, status_events, irq}))
+                    fail("control output unknown after reset");
+                if (m_axis_tvalid && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
+                    fail("PCM output unknown while valid");
+
+                // Hold PCM while the mixer stalls
+                if (m_hold_check) begin
+                    if (!m_axis_tvalid)
+                        fail("m_axis_tvalid dropped before the mixer took the sample");
+                    else if (m_axis_tdata != m_held_data || m_axis_tuser != m_held_user || m_axis_tlast != m_held_last)
+                        fail("PCM output changed while the mixer stalled");
+                end
+
+                // Status along the expected sequence
+                if (segment_live) begin
+                    while (required_head < required_tail && required_cycle[required_head] <= cycle_count) begin
+                        if (required_unit[required_head] > units_required)
+                            units_required = required_unit[required_head];
+                        required_head = required_head + 1;
+                    end
+                    walk(0, status_events);
+                    walk(1, status_substream);
+                    walk(2, status_dialnorm);
+                    walk(3, status_compr);
+
+                    // Interrupt follows events and enables
+                    if (enable_wait > 0) begin
+                        enable_wait = enable_wait - 1;
+                        irq_quiet = 0;
+                        if (enable_wait == 0)
+                            enable_now = enable_pending;
+                    end
+                    if (status_events != last_events)
+                        irq_quiet = 0;
+                    else if (irq_quiet < 1000)
+                        irq_quiet = irq_quiet + 1;
+                    last_events = status_events;
+                    if (irq_quiet >= 4 && irq != |(status_events & enable_now[6:0]))
+                        fail($sformatf("irq is %0d with events 0x%0h and enables 0x%0h", irq, status_events, enable_now));
+
+                    // Busy while a frame owes samples
+                    if (out_frame < segment_frames[segment]) begin
+                        key = frame_key(segment, out_frame);
+                        if (frame_first_cycle[key] >= 0 && cycle_count >= frame_first_cycle[key] + 4 && !status_busy)
+                            fail($sformatf("status_busy low while frame %0d owes samples", out_frame));
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Next beat the demux would send
+    function integer source_index(input integer dummy);
+        if (rest_ptr < rest_end)
+            source_index = rest_ptr;
+        else if (live_ptr < live_limit)
+            source_index = live_ptr;
+        else
+            source_index = -1;
+    endfunction
+
+    // End of the packet that holds a beat, within its segment
+    function integer packet_end(input integer index);
+        integer j;
+        integer seg_end;
+        integer i;
+        begin
+            seg_end = stim_count + 1;
+            for (i = 0; i < segment_count; i = i + 1)
+                if (index >= segment_beat_first[i] && index < segment_beat_end[i])
+                    seg_end = segment_beat_end[i];
+            j = index;
+            while (j + 1 < seg_end && !stim_last(j) && !stim_first(j + 1))
+                j = j + 1;
+            packet_end = j + 1;
+        end
+    endfunction
+
+    // Cut the input at reset like a demux that keeps going
+    task cut_input;
+        integer next;
+        integer holding;
+        begin
+            holding = s_axis_tvalid && !s_taken;
+            if (holding)
+                next = offered_index;
+            else if (rest_ptr < rest_end)
+                next = rest_ptr;
+            else if (live_ptr < live_end)
+                next = live_ptr;
+            else
+                next = -1;
+            if (next >= 0 && !stim_first(next) && last_taken >= 0 && !stim_last(last_taken)) begin
+                rest_ptr = next;
+                rest_end = packet_end(next);
+                offered_rest = 1;
+                $display("reset cuts a packet: %0d more beats follow without a first-beat mark", rest_end - rest_ptr);
+            end else begin
+                rest_ptr = 0;
+                rest_end = 0;
+                if (holding)
+                    s_axis_tvalid = 1'b0;
+            end
+            live_ptr = 0;
+            live_end = 0;
+            live_limit = 0;
+        end
+    endtask
+
+    task offer(input integer index, input integer rest);
+        begin
+            s_axis_tvalid = 1'b1;
+            s_axis_tdata = stim[index][31:0];
+            s_axis_tlast = stim[index][32];
+            s_axis_tuser = stim[index][37:33];
+            offered_index = index;
+            offered_rest = rest;
+            s_taken = 0;
+        end
+    endtask
+
+    // Inputs for the next edge
+    task drive;
+        integer r;
+        integer index;
+        begin
+            if (cut_pending && !rst_n) begin
+                cut_input;
+                cut_pending = 0;
+            end
+            rst_n = rst_next;
+
+            // Mixer side
+            if (force_offer) begin
+                m_axis_tready = 1'b1;
+            end else if (m_hold_left > 0) begin
+                m_axis_tready = 1'b0;
+                m_hold_left = m_hold_left - 1;
+            end else begin
+                random_below(100, r);
+                m_axis_tready = r >= ready_low_percent;
+                if (long_holds) begin
+                    random_below(4000, r);
+                    if (r == 0) begin
+                        random_below(2500, r);
+                        m_hold_left = 500 + r;
+                        $display("mixer holds m_axis_tready low for %0d cycles", m_hold_left);
+                    end
+                end
+            end
+
+            // Demux side, holding an offered beat until taken
+            if (!(s_axis_tvalid && !s_taken)) begin
+                s_axis_tvalid = 1'b0;
+                index = source_index(0);
+                if (index >= 0) begin
+                    if (force_offer) begin
+                        offer(index, rest_ptr < rest_end);
+                    end else if (s_hold_left > 0) begin
+                        s_hold_left = s_hold_left - 1;
+                    end else if (index == s_hold_index) begin
+                        random_below(2000, r);
+                        s_hold_left = 500 + r;
+                        s_hold_index = -1;
+                        $display("demux holds s_axis_tvalid low for %0d cycles inside a frame", s_hold_left);
+                    end else begin
+                        random_below(100, r);
+                        if (r >= gap_percent)
+                            offer(index, rest_ptr < rest_end);
+                    end
+                end
+            end
+            force_offer = 0;
+        end
+    endtask
+
+    // Transfers at the next edge
+    task account;
+        begin
+            if (m_axis_tvalid && m_axis_tready)
+                take_sample;
+            m_hold_check = m_axis_tvalid && !m_axis_tready;
+            m_held_data = m_axis_tdata;
+            m_held_user = m_axis_tuser;
+            m_held_last = m_axis_tlast;
+
+            if (s_axis_tvalid && s_axis_tready) begin
+                s_taken = 1;
+                last_taken = offered_index;
+                if (offered_rest) begin
+                    rest_ptr = rest_ptr + 1;
+                end else begin
+                    live_ptr = live_ptr + 1;
+                    if (segment_live)
+                        take_beat(offered_index);
+                end
+                quiet_cycles = 0;
+            end
+            if (m_axis_tvalid && m_axis_tready)
+                quiet_cycles = 0;
+        end
+    endtask
+
+    // One clock: checks, inputs and transfers, then the sequence goes on.
+    // The work sits in an always block and not in the cycle task, because the
+    // simulator inlines a task at every call and the build then grows tenfold.
+    event   cycle_done;
+    integer bench_running;
+
+    always @(negedge clk) begin
+        if (bench_running == 1 && !finished) begin
+            cycle_count = cycle_count + 1;
+            monitor;
+            drive;
+            account;
+            quiet_cycles = quiet_cycles + 1;
+            if (m_hold_left > 0 || s_hold_left > 0)
+                quiet_cycles = 0;
+            if (quiet_cycles > 100000) begin
+                fail("watchdog: no transfer for 100000 cycles");
+                finish_run;
+            end
+            if (cycle_count > max_cycles) begin
+                fail($sformatf("watchdog: run exceeds %0d cycles", max_cycles));
+                finish_run;
+            end
+            -> cycle_done;
+        end
+    end
+
+    task cycle;
+        @(cycle_done);
+    endtask
+
+    // Reset the block, cutting whatever is in flight
+    task reset_block(input integer length);
+        integer i;
+        begin
+            reset_count = reset_count + 1;
+            $display("reset %0d: rst_n low for %0d cycles at cycle %0d", reset_count, length, cycle_count);
+            rst_next = 1'b0;
+            cut_pending = 1;
+            cycle;
+            segment_live = 0;
+            for (i = 1; i < length; i = i + 1)
+                cycle;
+            reset_seen = 1;
+            rst_next = 1'b1;
+        end
+    endtask
+
+    // Expect a segment from the reset state and offer its first beat at once
+    task start_segment(input integer position);
+        integer f;
+        integer key;
+        begin
+            drop_tags;
+            segment = position;
+            build_expectations;
+            for (f = 0; f < segment_frames[segment]; f = f + 1) begin
+                key = frame_key(segment, f);
+                frame_first_cycle[key] = -1;
+                frame_last_cycle[key] = -1;
+                frame_tlast_cycle[key] = -1;
+            end
+            walk_position[0] = 0;
+            walk_position[1] = 0;
+            walk_position[2] = 0;
+            walk_position[3] = 0;
+            units_accepted = 0;
+            units_required = 0;
+            required_head = 0;
+            required_tail = 0;
+            enable_now = 0;
+            enable_wait = 0;
+            irq_quiet = 0;
+            last_events = 0;
+            segment_samples = 0;
+            segment_start_cycle = cycle_count;
+            out_frame = 0;
+            next_out_frame;
+            live_ptr = segment_beat_first[segment];
+            live_end = segment_beat_end[segment];
+            live_limit = live_end;
+            force_offer = 1;
+            segment_live = 1;
+            $display("segment %0d of case %s: %0d frames, %0d units, beats %0d to %0d",
+                     segment_id[segment], case_name, segment_frames[segment],
+                     segment_unit_end[segment] - segment_unit_first[segment],
+                     segment_beat_first[segment], segment_beat_end[segment] - 1);
+        end
+    endtask
+
+    function integer input_done(input integer dummy);
+        input_done = rest_ptr >= rest_end && live_ptr >= live_end && !(s_axis_tvalid && !s_taken);
+    endfunction
+
+    task wait_input_limit;
+        while (rest_ptr < rest_end || live_ptr < live_limit || (s_axis_tvalid && !s_taken))
+            cycle;
+    endtask
+
+    // Wait for the segment's last sample, then for idle, then check status
+    task finish_segment;
+        integer waited;
+        begin
+            while (!input_done(0) || out_frame < segment_frames[segment])
+                cycle;
+            waited = 0;
+            if (segment_open_end[segment]) begin
+                repeat (300) cycle;
+            end else begin
+                while (status_busy !== 1'b0) begin
+                    cycle;
+                    waited = waited + 1;
+                    if (waited > 50000) begin
+                        fail("status_busy stays high after the segment's last sample");
+                        finish_run;
+                    end
+                end
+            end
+            repeat (SETTLE) cycle;
+            units_required = segment_unit_end[segment] - segment_unit_first[segment];
+            required_head = required_tail;
+            cycle;
+            segments_checked = segments_checked + 1;
+            $display("segment %0d checked: %0d frames, %0d samples, events 0x%0h, cycles %0d",
+                     segment_id[segment], segment_frames[segment], segment_samples, status_events,
+                     cycle_count - segment_start_cycle);
+        end
+    endtask
+
+    task run_segment(input integer position);
+        begin
+            start_segment(position);
+            finish_segment;
+        end
+    endtask
+
+    task run_case(input integer first_reset);
+        integer s;
+        integer length;
+        begin
+            for (s = 0; s < segment_count; s = s + 1) begin
+                length = (s + first_reset) % 3 == 0 ? 8 : (s % 3 == 1 ? 11 : 24);
+                reset_block(length);
+                run_segment(s);
+            end
+        end
+    endtask
+
+    // Cut points
+    localparam CUT_BEATS   = 0;
+    localparam CUT_SAMPLES = 1;
+    localparam CUT_CYCLES  = 2;
+
+    task run_until_cut(input integer mode, input integer amount);
+        integer done;
+        begin
+            done = 0;
+            while (!done) begin
+                case (mode)
+                    CUT_BEATS:   done = live_ptr - segment_beat_first[segment] >= amount || input_done(0);
+                    CUT_SAMPLES: done = segment_samples >= amount || out_frame >= segment_frames[segment];
+                    default:     done = cycle_count - segment_start_cycle >= amount;
+                endcase
+                if (!done)
+                    cycle;
+            end
+        end
+    endtask
+
+    function integer first_frame_unit(input integer position);
+        integer u;
+        begin
+            first_frame_unit = -1;
+            for (u = segment_unit_end[position] - 1; u >= segment_unit_first[position]; u = u - 1)
+                if (!unit_packet[u] && unit_beat_last[u] >= 0)
+                    first_frame_unit = u;
+        end
+    endfunction
+
+    // Longest packet of a segment, an open one counting as longest
+    function integer long_packet_unit(input integer position);
+        integer u;
+        integer beats;
+        integer longest;
+        begin
+            long_packet_unit = -1;
+            longest = 1;
+            for (u = segment_unit_first[position]; u < segment_unit_end[position]; u = u + 1) begin
+                if (unit_packet[u]) begin
+                    beats = unit_beat_last[u] < 0 ? STIM_SIZE : unit_beat_last[u] - unit_beat_first[u] + 1;
+                    if (beats > longest) begin
+                        longest = beats;
+                        long_packet_unit = u;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function integer first_output_frame(input integer position);
+        integer f;
+        begin
+            first_output_frame = -1;
+            for (f = segment_frames[position] - 1; f >= 0; f = f - 1)
+                if (frame_pcm_count[frame_key(position, f)] > 0)
+                    first_output_frame = f;
+        end
+    endfunction
+
+    // Cut a segment in one phase: 0 packet, 1 frame input, 2 decode, 3 output
+    task cut_segment(input integer position, input integer phase, input integer length);
+        integer u;
+        integer f;
+        integer beats;
+        integer key;
+        begin
+            start_segment(position);
+            u = first_frame_unit(position);
+            f = first_output_frame(position);
+            if (phase == 0 && long_packet_unit(position) < 0)
+                phase = 1;
+            if ((phase == 2 || phase == 3) && f < 0)
+                phase = 1;
+            case (phase)
+                0: begin
+                    u = long_packet_unit(position);
+                    beats = unit_beat_last[u] >= 0 ? unit_beat_last[u] - unit_beat_first[u] + 1 : segment_beat_end[position] - unit_beat_first[u];
+                    beats = beats / 2 > 300 ? 300 : beats / 2;
+                    $display("cut at beat %0d of a configuration packet", beats);
+                    run_until_cut(CUT_BEATS, unit_beat_first[u] + beats - segment_beat_first[position]);
+                end
+                1: begin
+                    $display("cut during frame input");
+                    if (u >= 0)
+                        run_until_cut(CUT_BEATS, (unit_beat_first[u] + unit_beat_last[u]) / 2 - segment_beat_first[position]);
+                    else
+                        run_until_cut(CUT_BEATS, 1);
+                end
+                2: begin
+                    $display("cut during decode");
+                    key = frame_key(position, f);
+                    run_until_cut(CUT_BEATS, unit_beat_last[frame_unit[key]] + 1 - segment_beat_first[position]);
+                    repeat (400) cycle;
+                    if (out_frame != f || out_received != 0)
+                        $display("note: frame %0d already sends PCM at the cut", f);
+                end
+                default: begin
+                    $display("cut during PCM output");
+                    run_until_cut(CUT_SAMPLES, frame_pcm_count[frame_key(position, f)] / 2);
+                end
+            endcase
+            reset_block(length);
+        end
+    endtask
+
+    // Tests
+    task test_plain(input string name);
+        begin
+            gap_percent = 5;
+            ready_low_percent = 5;
+            load_case(name);
+            run_case(0);
+        end
+    endtask
+
+    task test_config;
+        integer s;
+        integer u;
+        integer idle_first;
+        begin
+            gap_percent = 5;
+            ready_low_percent = 5;
+            load_case("config");
+            idle_first = 0;
+            for (s = 0; s < segment_count; s = s + 1) begin
+                reset_block(s % 2 == 0 ? 8 : 13);
+                start_segment(s);
+                for (u = segment_unit_first[s]; u < segment_unit_end[s]; u = u + 1) begin
+                    if (unit_packet[u] && u > segment_unit_first[s] && !unit_packet[u - 1]) begin
+                        idle_first = !idle_first;
+                        if (idle_first) begin
+                            live_limit = unit_beat_first[u];
+                            wait_input_limit;
+                            while (out_frame < unit_frame[u] || status_busy)
+                                cycle;
+                            repeat (20) cycle;
+                            $display("packet at beat %0d into an idle block", unit_beat_first[u]);
+                            live_limit = live_end;
+                        end
+                    end
+                end
+                finish_segment;
+            end
+        end
+    endtask
+
+    task test_stalls;
+        begin
+            gap_percent = 30;
+            ready_low_percent = 30;
+            long_holds = 1;
+            load_case("coupling");
+            run_case(0);
+            load_case("plain");
+            run_case(1);
+        end
+    endtask
+
+    task test_reset_mid;
+        integer s;
+        integer n;
+        integer lengths [0:7];
+        begin
+            lengths[0] = 8;
+            lengths[1] = 9;
+            lengths[2] = 8;
+            lengths[3] = 17;
+            lengths[4] = 8;
+            lengths[5] = 40;
+            lengths[6] = 8;
+            lengths[7] = 12;
+            load_case("reset");
+            reset_block(8);
+            n = 0;
+            for (s = 0; s < segment_count; s = s + 1) begin
+                cut_segment(s, s % 4, lengths[n % 8]);
+                n = n + 1;
+                cut_segment(s, (s + 2) % 4, lengths[n % 8]);
+                n = n + 1;
+                run_segment(s);
+                reset_block(lengths[n % 8]);
+                n = n + 1;
+            end
+        end
+    endtask
+
+    task test_reset_random;
+        integer r;
+        integer s;
+        integer mode;
+        integer amount;
+        integer total;
+        integer key;
+        integer f;
+        begin
+            gap_percent = 10;
+            ready_low_percent = 10;
+            load_case("reset");
+            reset_block(8);
+            for (r = 0; r < 8; r = r + 1) begin
+                random_below(segment_count, s);
+                random_below(3, mode);
+                start_segment(s);
+                case (mode)
+                    CUT_BEATS: begin
+                        random_below(segment_beat_end[s] - segment_beat_first[s] + 1, amount);
+                        $display("random cut after %0d beats", amount);
+                    end
+                    CUT_SAMPLES: begin
+                        total = 0;
+                        for (f = 0; f < segment_frames[s]; f = f + 1) begin
+                            key = frame_key(s, f);
+                            total = total + frame_pcm_count[key];
+                        end
+                        random_below(total + 1, amount);
+                        $display("random cut after %0d samples", amount);
+                    end
+                    default: begin
+                        random_below(20000, amount);
+                        $display("random cut after %0d cycles", amount);
+                    end
+                endcase
+                run_until_cut(mode, amount);
+                reset_block(8);
+            end
+            gap_percent = 0;
+            ready_low_percent = 0;
+            random_below(segment_count, s);
+            $display("clean segment after random resets");
+            run_segment(s);
+        end
+    endtask
+
+    task test_workload;
+        integer s;
+        integer u;
+        integer key;
+        integer f;
+        integer frame_cycles;
+        integer any_surround;
+        integer largest;
+        begin
+            load_case("workload");
+            any_surround = 0;
+            largest = 0;
+            for (s = 0; s < segment_count; s = s + 1) begin
+                reset_block(8);
+                start_segment(s);
+                for (u = segment_unit_first[s]; u < segment_unit_end[s]; u = u + 1) begin
+                    if (!unit_packet[u] && u > segment_unit_first[s]) begin
+                        live_limit = unit_beat_first[u];
+                        wait_input_limit;
+                        while (out_frame < unit_frame[u] || status_busy)
+                            cycle;
+                        live_limit = live_end;
+                    end
+                end
+                finish_segment;
+                for (f = 0; f < segment_frames[s]; f = f + 1) begin
+                    key = frame_key(s, f);
+                    u = frame_unit[key];
+                    if (frame_tlast_cycle[key] >= 0) begin
+                        frame_cycles = frame_tlast_cycle[key] - frame_first_cycle[key];
+                        $display("segment %0d frame %0d: acmod %0d lfeon %0d, %0d cycles from first beat to last sample",
+                                 segment_id[s], f, unit_header(u, 0), unit_header(u, 1), frame_cycles);
+                        if (unit_header(u, 0) == 7 && unit_header(u, 1) == 1) begin
+                            any_surround = 1;
+                            if (frame_cycles > workload_max)
+                                workload_max = frame_cycles;
+                        end
+                        if (frame_cycles > largest)
+                            largest = frame_cycles;
+                    end
+                end
+            end
+            if (!any_surround) begin
+                $display("note: the workload has no 5.1 frame, the figure covers every frame");
+                workload_max = largest;
+            end
+            $display("FIGURE frame_cycles %0d", workload_max);
+            if (workload_max > 16000)
+                fail($sformatf("frame takes %0d cycles, limit 16000", workload_max));
+        end
+    endtask
+
+    // Main sequence
+    initial begin
+        integer i;
+
+        rst_n = 1'b0;
+        rst_next = 1'b0;
+        s_axis_tdata = 32'd0;
+        s_axis_tvalid = 1'b0;
+        s_axis_tlast = 1'b0;
+        s_axis_tuser = 5'd0;
+        m_axis_tready = 1'b0;
+        scan_en = 1'b0;
+        scan_mode = 1'b0;
+        scan_in = 16'd0;
+
+        bench_running = 0;
+        cycle_count = 0;
+        error_count = 0;
+        reset_count = 0;
+        frames_checked = 0;
+        samples_checked = 0;
+        segments_checked = 0;
+        quiet_cycles = 0;
+        segment = 0;
+        segment_live = 0;
+        segment_count = 0;
+        out_frame = 0;
+        out_received = 0;
+        units_accepted = 0;
+        units_required = 0;
+        required_head = 0;
+        required_tail = 0;
+        enable_now = 0;
+        enable_pending = 0;
+        enable_wait = 0;
+        irq_quiet = 0;
+        last_events = 7'd0;
+        live_ptr = 0;
+        live_end = 0;
+        live_limit = 0;
+        rest_ptr = 0;
+        rest_end = 0;
+        offered_index = 0;
+        offered_rest = 0;
+        s_taken = 1;
+        last_taken = -1;
+        cut_pending = 0;
+        force_offer = 0;
+        gap_percent = 0;
+        ready_low_percent = 0;
+        long_holds = 0;
+        s_hold_left = 0;
+        s_hold_index = -1;
+        m_hold_left = 0;
+        m_hold_check = 0;
+        m_held_data = 32'd0;
+        m_held_user = 15'd0;
+        m_held_last = 1'b0;
+        reset_seen = 0;
+        workload_max = 0;
+        finished = 0;
+        loaded_key = -1;
+        for (i = 0; i < 32768; i = i + 1)
+            tag_table[i] = 26'd0;
+
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "plain";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        random_state = 32'h9e3779b9 ^ seed;
+        if (random_state == 0)
+            random_state = 1;
+        if (!$value$plusargs("max_cycles=%d", max_cycles))
+            max_cycles = 3000000;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 1.111;
+        $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+        bench_running = 1;
+
+        case (test_name)
+            "config":       test_config;
+            "plain":        test_plain("plain");
+            "aht":          test_plain("aht");
+            "coupling":     test_plain("coupling");
+            "spx":          test_plain("spx");
+            "blksw":        test_plain("blksw");
+            "errors":       test_plain("errors");
+            "stalls":       test_stalls;
+            "reset_mid":    test_reset_mid;
+            "reset_random": test_reset_random;
+            "workload":     test_workload;
+            default:        fail({"unknown test ", test_name});
+        endcase
+        finish_run;
+    end
+
+endmodule

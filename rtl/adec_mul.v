@@ -8,34 +8,104 @@ module adec_mul (
     output reg  signed [23:0] p
 );
 
-    reg signed [32:0] partial_high;
-    reg signed [31:0] partial_low;
+    // Sign-extension rows of the eight partial products and the rounding bit,
+    // folded into one constant: 2^14 - sum(2^(25 + 2i)) modulo 2^40.
+    localparam [39:0] OFFSET = 40'h5556004000;
 
-    wire signed [40:0] product;
-    wire signed [40:0] rounded;
-    wire signed [25:0] shifted;
+    genvar digit;
 
-    // Split the coefficient into bytes to halve the array depth
+    wire [16:0] multiplier;
+    wire [25:0] multiplicand;
+    wire [39:0] rows [0:7];
+    wire [39:0] negate_row;
+    wire [7:0]  negate;
+
+    assign multiplier   = {c, 1'b0};
+    assign multiplicand = {{2{a[23]}}, a};
+
+    // Form the radix-4 Booth partial products
+    generate
+        for (digit = 0; digit < 8; digit = digit + 1) begin : booth
+            wire [2:0]  bits;
+            wire        one;
+            wire        two;
+            wire [25:0] magnitude;
+            wire [25:0] product;
+
+            assign bits          = multiplier[2*digit+2:2*digit];
+            assign one           = bits[1] ^ bits[0];
+            assign two           = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+            assign negate[digit] = bits[2];
+            assign magnitude     = ({26{one}} & multiplicand) | ({26{two}} & {multiplicand[24:0], 1'b0});
+            assign product       = magnitude ^ {26{bits[2]}};
+            assign rows[digit]   = {14'd0, ~product[25], product[24:0]} << (2 * digit);
+        end
+    endgenerate
+
+    assign negate_row = {25'd0, negate[7], 1'b0, negate[6], 1'b0, negate[5], 1'b0, negate[4],
+                         1'b0, negate[3], 1'b0, negate[2], 1'b0, negate[1], 1'b0, negate[0]};
+
+    // Reduce ten rows to two with carry-save adders
+    wire [39:0] sum_1a;
+    wire [39:0] sum_1b;
+    wire [39:0] sum_1c;
+    wire [39:0] carry_1a;
+    wire [39:0] carry_1b;
+    wire [39:0] carry_1c;
+    wire [39:0] sum_2a;
+    wire [39:0] sum_2b;
+    wire [39:0] carry_2a;
+    wire [39:0] carry_2b;
+    wire [39:0] sum_3;
+    wire [39:0] carry_3;
+    wire [39:0] sum_4;
+    wire [39:0] carry_4;
+    wire [39:0] sum_5;
+    wire [39:0] carry_5;
+
+    assign sum_1a   = rows[0] ^ rows[1] ^ rows[2];
+    assign carry_1a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    assign sum_1b   = rows[3] ^ rows[4] ^ rows[5];
+    assign carry_1b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    assign sum_1c   = rows[6] ^ rows[7] ^ negate_row;
+    assign carry_1c = ((rows[6] & rows[7]) | (rows[6] & negate_row) | (rows[7] & negate_row)) << 1;
+
+    assign sum_2a   = sum_1a ^ carry_1a ^ sum_1b;
+    assign carry_2a = ((sum_1a & carry_1a) | (sum_1a & sum_1b) | (carry_1a & sum_1b)) << 1;
+    assign sum_2b   = carry_1b ^ sum_1c ^ carry_1c;
+    assign carry_2b = ((carry_1b & sum_1c) | (carry_1b & carry_1c) | (sum_1c & carry_1c)) << 1;
+
+    assign sum_3    = sum_2a ^ carry_2a ^ sum_2b;
+    assign carry_3  = ((sum_2a & carry_2a) | (sum_2a & sum_2b) | (carry_2a & sum_2b)) << 1;
+
+    assign sum_4    = sum_3 ^ carry_3 ^ carry_2b;
+    assign carry_4  = ((sum_3 & carry_3) | (sum_3 & carry_2b) | (carry_3 & carry_2b)) << 1;
+
+    assign sum_5    = sum_4 ^ carry_4 ^ OFFSET;
+    assign carry_5  = ((sum_4 & carry_4) | (sum_4 & OFFSET) | (carry_4 & OFFSET)) << 1;
+
+    // Register the carry-save product
+    reg [39:0] saved_sum;
+    reg [39:0] saved_carry;
+
     always @(posedge clk) begin
         if (en) begin
-            partial_high <= a * $signed(c[15:8]);
-            partial_low  <= a * $signed({1'b0, c[7:0]});
+            saved_sum   <= sum_5;
+            saved_carry <= carry_5;
         end
     end
 
-    assign product = {partial_high, 8'd0} + {{9{partial_low[31]}}, partial_low};
-    assign rounded = product + 41'sd16384;
-    assign shifted = rounded[40:15];
+    // Add, then saturate to 24 bits
+    wire [39:0] product;
 
-    // Saturate to 24 bits
+    assign product = saved_sum + saved_carry;
+
     always @(posedge clk) begin
         if (en) begin
-            if (shifted > 26'sd8388607)
-                p <= 24'sd8388607;
-            else if (shifted < -26'sd8388608)
-                p <= -24'sd8388608;
+            if (product[39] != product[38])
+                p <= product[39] ? -24'sd8388608 : 24'sd8388607;
             else
-                p <= shifted[23:0];
+                p <= product[38:15];
         end
     end
 

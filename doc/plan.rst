@@ -140,7 +140,10 @@ The bit allocator is the parametric allocation of A/52 (section 7.2.2), run
 once a section with the frame's ``sdcycod``, ``fdcycod``, ``sgaincod``,
 ``dbpbcod``, ``floorcod`` and ``csnroffst`` and the channel's ``fsnroffst``,
 ``fgaincod`` and delta bit allocation, over the channel's first to end bin.
-The coupling channel's leak values start from ``cplfleak`` and ``cplsleak``.
+The SNR offset is ``(((csnroffst - 15) << 4) + fsnroffst) << 2``. The
+coupling channel's leak values start from ``cplfleak`` and ``cplsleak``.
+Delta bit-allocation segments count bands from 0 in every channel, as A/52's
+text reads, and the LFE has no delta allocation.
 Its tables (band table, band sizes, mask table, log-addition table, hearing
 threshold, bap table, decay, gain, knee and floor tables) are A/52's, typed
 into the table generator. A channel with AHT takes ``hebap`` from the
@@ -402,7 +405,7 @@ Units
      - frame start and abort, silence, status and interrupt, clock-gate
        enables
 
-Shared primitives are ``adec_mul`` (the ``mul`` operator, three cycles),
+Shared primitives are ``adec_mul`` (the ``mul`` operator, two cycles),
 ``adec_clock_gate`` (the only place that instantiates the kit's ICG cell) and
 the SRAM wrappers ``adec_sram_*``.
 

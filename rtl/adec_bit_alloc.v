@@ -67,7 +67,7 @@ module adec_bit_alloc (
 
     assign last_bin = sec_end_bin - 8'd1;
 
-    // Fold snroffset = ((csnroffst - 15) << 4 + fsnroffst) << 2 into the floor
+    // Fold snroffset = (((csnroffst - 15) << 4) + fsnroffst) << 2 into the floor
     reg  signed [15:0] offset;
     wire signed [15:0] snroffset;
 
@@ -375,7 +375,9 @@ module adec_bit_alloc (
 
     // Drive the read address for the slot's owner
     always @(posedge clk) begin
-        if (integrate_issue)
+        if (reset)
+            exp_read_address <= 8'd0;
+        else if (integrate_issue)
             exp_read_address <= integrate_bin;
         else if (allocate_issue)
             exp_read_address <= allocate_bin;

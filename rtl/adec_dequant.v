@@ -544,11 +544,9 @@ module adec_dequant (
         end
     end
 
-    wire        result_valid;
-    wire [1:0]  result_index;
-    wire        result_tag;
-    wire [23:0] result_low;
-    wire [23:0] result_high;
+    wire         result_valid;
+    wire         result_tag;
+    wire [143:0] results;
 
     adec_idct6 idct (
         .clk          (clk),
@@ -560,10 +558,8 @@ module adec_dequant (
         .busy         (transform_busy),
         .last_pass    (transform_last_pass),
         .result_valid (result_valid),
-        .result_index (result_index),
         .result_tag   (result_tag),
-        .result_low   (result_low),
-        .result_high  (result_high)
+        .results      (results)
     );
 
     // Output buffer, two entries, reserved in bin order at issue
@@ -587,16 +583,11 @@ module adec_dequant (
                 end
             end
 
-            for (b = 0; b < 3; b = b + 1) begin : pairs
-                always @(posedge clk) begin
-                    if (issue_bypass && output_write == e) begin
-                        output_data[144*e + 24*b +: 24]     <= head_data[24*b +: 24];
-                        output_data[144*e + 24*(5-b) +: 24] <= head_data[24*(5-b) +: 24];
-                    end else if (result_valid && result_tag == e && result_index == b) begin
-                        output_data[144*e + 24*b +: 24]     <= result_low;
-                        output_data[144*e + 24*(5-b) +: 24] <= result_high;
-                    end
-                end
+            always @(posedge clk) begin
+                if (issue_bypass && output_write == e)
+                    output_data[144*e +: 144] <= head_data;
+                else if (result_valid && result_tag == e)
+                    output_data[144*e +: 144] <= results;
             end
         end
     endgenerate
@@ -612,7 +603,7 @@ module adec_dequant (
                 output_write <= !output_write;
             if (issue_bypass)
                 output_done[output_write] <= 1'b1;
-            if (result_valid && result_index == 2'd2)
+            if (result_valid)
                 output_done[result_tag] <= 1'b1;
             if (output_pop) begin
                 output_done[output_read] <= 1'b0;

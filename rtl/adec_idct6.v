@@ -10,46 +10,50 @@ module adec_idct6 (
     output wire         busy,
     output wire         last_pass,
     output reg          result_valid,
-    output reg  [1:0]   result_index,
     output reg          result_tag,
-    output wire [23:0]  result_low,
-    output wire [23:0]  result_high
+    output wire [143:0] results
 );
 
     wire [18*16-1:0] weights;
-
-    reg  [1:0]  pass;
-    reg         pass_tag;
-    reg         issued;
-    reg  [1:0]  issued_index;
-    reg         issued_tag;
-    reg         product_valid;
-    reg  [1:0]  product_index;
-    reg         product_tag;
-
-    wire        issue;
-    wire [1:0]  issue_index;
-    wire        issue_tag;
-    wire [143:0] products;
-
-    reg  signed [25:0] sum_even;
-    reg  signed [25:0] sum_odd;
-    wire signed [26:0] total;
-    wire signed [26:0] difference;
 
     adec_rom_idct rom (
         .weights (weights)
     );
 
-    // Run passes 1 and 2 after the start cycle
-    always @(posedge clk) begin
-        if (reset || abort) begin
-            pass <= 2'd0;
-        end else if (start && !busy) begin
-            pass <= 2'd1;
-        end else if (busy) begin
-            pass <= (pass == 2'd2) ? 2'd0 : pass + 2'd1;
+    // Weight C[m][j]
+    function [15:0] weight;
+        input integer m;
+        input integer j;
+        begin
+            weight = weights[16*(6*m + j) +: 16];
         end
+    endfunction
+
+    wire signed [23:0] v0;
+    wire signed [23:0] v1;
+    wire signed [23:0] v2;
+    wire signed [23:0] v3;
+    wire signed [23:0] v4;
+    wire signed [23:0] v5;
+
+    assign v0 = values[0 +: 24];
+    assign v1 = values[24 +: 24];
+    assign v2 = values[48 +: 24];
+    assign v3 = values[72 +: 24];
+    assign v4 = values[96 +: 24];
+    assign v5 = values[120 +: 24];
+
+    // Three passes a bin, the values held by the caller until the last
+    reg  [1:0] pass;
+    reg        pass_tag;
+
+    always @(posedge clk) begin
+        if (reset || abort)
+            pass <= 2'd0;
+        else if (start && !busy)
+            pass <= 2'd1;
+        else if (busy)
+            pass <= (pass == 2'd2) ? 2'd0 : pass + 2'd1;
     end
 
     always @(posedge clk) begin
@@ -57,69 +61,135 @@ module adec_idct6 (
             pass_tag <= start_tag;
     end
 
-    assign busy        = (pass != 2'd0);
-    assign last_pass   = (pass == 2'd2);
-    assign issue       = busy || start;
-    assign issue_index = pass;
-    assign issue_tag   = busy ? pass_tag : start_tag;
+    assign busy      = (pass != 2'd0);
+    assign last_pass = (pass == 2'd2);
 
-    // Multiply each block by its weight for output m = pass
-    genvar j;
+    // Eleven products on four multipliers. C[m][0] is the same for every m,
+    // C[2][3] equals C[1][3], C[2][4] equals C[0][4] and C[1][2] is zero.
+    reg  [95:0] operands;
+    reg  [63:0] factors;
+    wire [95:0] products;
+
+    always @(*) begin
+        case (pass)
+            2'd0: begin
+                operands = {v1, v1, v1, v0};
+                factors  = {weight(2, 1), weight(1, 1), weight(0, 1), weight(0, 0)};
+            end
+            2'd1: begin
+                operands = {v4, v4, v3, v3};
+                factors  = {weight(1, 4), weight(0, 4), weight(1, 3), weight(0, 3)};
+            end
+            default: begin
+                operands = {v5, v5, v5, v5};
+                factors  = {weight(2, 5), weight(2, 5), weight(1, 5), weight(0, 5)};
+            end
+        endcase
+    end
+
+    genvar k;
 
     generate
-        for (j = 0; j < 6; j = j + 1) begin : taps
+        for (k = 0; k < 4; k = k + 1) begin : taps
             adec_mul multiplier (
                 .clk (clk),
-                .en  (issue || issued),
-                .a   (values[24*j +: 24]),
-                .c   (weights[16*(6*pass + j) +: 16]),
-                .p   (products[24*j +: 24])
+                .en  (1'b1),
+                .a   (operands[24*k +: 24]),
+                .c   (factors[16*k +: 16]),
+                .p   (products[24*k +: 24])
             );
         end
     endgenerate
 
-    // Track each pass through the multipliers
+    // C[0][2] is exactly 2^14 and C[2][2] exactly -2^14, so mul rounds a halving
+    wire signed [24:0] v2_wide;
+    wire signed [24:0] rounded_up;
+    wire signed [24:0] rounded_down;
+    wire signed [23:0] half_up;
+    wire signed [23:0] half_down;
+
+    assign v2_wide      = {v2[23], v2};
+    assign rounded_up   = v2_wide + 25'sd1;
+    assign rounded_down = 25'sd1 - v2_wide;
+    assign half_up      = rounded_up[24:1];
+    assign half_down    = rounded_down[24:1];
+
+    // Follow each pass through the multipliers
+    reg        issued;
+    reg  [1:0] issued_pass;
+    reg        issued_tag;
+    reg        product_valid;
+    reg  [1:0] product_pass;
+    reg        product_tag;
+
     always @(posedge clk) begin
         if (reset || abort) begin
             issued        <= 1'b0;
             product_valid <= 1'b0;
             result_valid  <= 1'b0;
         end else begin
-            issued        <= issue;
+            issued        <= busy || start;
             product_valid <= issued;
-            result_valid  <= product_valid;
+            result_valid  <= product_valid && product_pass == 2'd2;
         end
     end
 
     always @(posedge clk) begin
-        issued_index  <= issue_index;
-        issued_tag    <= issue_tag;
-        product_index <= issued_index;
-        product_tag   <= issued_tag;
-        result_index  <= product_index;
-        result_tag    <= product_tag;
+        issued_pass  <= pass;
+        issued_tag   <= busy ? pass_tag : start_tag;
+        product_pass <= issued_pass;
+        product_tag  <= issued_tag;
+        result_tag   <= product_tag;
     end
 
-    // Sum even and odd taps at full width
+    // Accumulate the even and odd sums at full width
+    reg  signed [25:0] even0;
+    reg  signed [25:0] even1;
+    reg  signed [25:0] even2;
+    reg  signed [25:0] odd0;
+    reg  signed [25:0] odd1;
+    reg  signed [25:0] odd2;
+
+    wire signed [25:0] p0;
+    wire signed [25:0] p1;
+    wire signed [25:0] p2;
+    wire signed [25:0] p3;
+
+    assign p0 = {{2{products[23]}}, products[0 +: 24]};
+    assign p1 = {{2{products[47]}}, products[24 +: 24]};
+    assign p2 = {{2{products[71]}}, products[48 +: 24]};
+    assign p3 = {{2{products[95]}}, products[72 +: 24]};
+
     always @(posedge clk) begin
-        sum_even <= widen(products[0 +: 24]) + widen(products[48 +: 24]) + widen(products[96 +: 24]);
-        sum_odd  <= widen(products[24 +: 24]) + widen(products[72 +: 24]) + widen(products[120 +: 24]);
+        if (product_valid) begin
+            case (product_pass)
+                2'd0: begin
+                    even0 <= p0 + {{2{half_up[23]}}, half_up};
+                    even1 <= p0;
+                    even2 <= p0 + {{2{half_down[23]}}, half_down};
+                    odd0  <= p1;
+                    odd1  <= p2;
+                    odd2  <= p3;
+                end
+                2'd1: begin
+                    even0 <= even0 + p2;
+                    even1 <= even1 + p3;
+                    even2 <= even2 + p2;
+                    odd0  <= odd0 + p0;
+                    odd1  <= odd1 + p1;
+                    odd2  <= odd2 + p1;
+                end
+                default: begin
+                    odd0  <= odd0 + p0;
+                    odd1  <= odd1 + p1;
+                    odd2  <= odd2 + p2;
+                end
+            endcase
+        end
     end
 
-    // Butterfly and saturate once
-    assign total      = sum_even + sum_odd;
-    assign difference = sum_even - sum_odd;
-
-    assign result_low  = saturate(total);
-    assign result_high = saturate(difference);
-
-    function signed [25:0] widen;
-        input [23:0] value;
-        begin
-            widen = {{2{value[23]}}, value};
-        end
-    endfunction
-
+    // Butterfly and saturate once, in the cycle before the next bin's
+    // first products overwrite the sums
     function [23:0] saturate;
         input signed [26:0] value;
         begin
@@ -131,5 +201,12 @@ module adec_idct6 (
                 saturate = value[23:0];
         end
     endfunction
+
+    assign results[0 +: 24]   = saturate(even0 + odd0);
+    assign results[24 +: 24]  = saturate(even1 + odd1);
+    assign results[48 +: 24]  = saturate(even2 + odd2);
+    assign results[72 +: 24]  = saturate(even2 - odd2);
+    assign results[96 +: 24]  = saturate(even1 - odd1);
+    assign results[120 +: 24] = saturate(even0 - odd0);
 
 endmodule

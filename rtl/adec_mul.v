@@ -84,28 +84,35 @@ module adec_mul (
     assign sum_5    = sum_4 ^ carry_4 ^ OFFSET;
     assign carry_5  = ((sum_4 & carry_4) | (sum_4 & OFFSET) | (carry_4 & OFFSET)) << 1;
 
+    // Resolve the carry out of the discarded low bits
+    wire [15:0] low_sum;
+
+    assign low_sum = {1'b0, sum_5[14:0]} + {1'b0, carry_5[14:0]};
+
     // Register the carry-save product
-    reg [39:0] saved_sum;
-    reg [39:0] saved_carry;
+    reg [24:0] saved_sum;
+    reg [24:0] saved_carry;
+    reg        saved_low_carry;
 
     always @(posedge clk) begin
         if (en) begin
-            saved_sum   <= sum_5;
-            saved_carry <= carry_5;
+            saved_sum       <= sum_5[39:15];
+            saved_carry     <= carry_5[39:15];
+            saved_low_carry <= low_sum[15];
         end
     end
 
     // Add, then saturate to 24 bits
-    wire [39:0] product;
+    wire [24:0] product;
 
-    assign product = saved_sum + saved_carry;
+    assign product = saved_sum + saved_carry + {24'd0, saved_low_carry};
 
     always @(posedge clk) begin
         if (en) begin
-            if (product[39] != product[38])
-                p <= product[39] ? -24'sd8388608 : 24'sd8388607;
+            if (product[24] != product[23])
+                p <= product[24] ? -24'sd8388608 : 24'sd8388607;
             else
-                p <= product[38:15];
+                p <= product[23:0];
         end
     end
 

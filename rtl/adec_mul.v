@@ -14,14 +14,14 @@ module adec_mul (
 
     genvar digit;
 
-    wire [16:0] multiplier;
-    wire [25:0] multiplicand;
+    wire [16:0] extended_c;
+    wire [25:0] extended_a;
     wire [39:0] rows [0:7];
     wire [39:0] negate_row;
     wire [7:0]  negate;
 
-    assign multiplier   = {c, 1'b0};
-    assign multiplicand = {{2{a[23]}}, a};
+    assign extended_c   = {c, 1'b0};
+    assign extended_a   = {{2{a[23]}}, a};
 
     // Form the radix-4 Booth partial products
     generate
@@ -32,11 +32,11 @@ module adec_mul (
             wire [25:0] magnitude;
             wire [25:0] product;
 
-            assign bits          = multiplier[2*digit+2:2*digit];
+            assign bits          = extended_c[2*digit+2:2*digit];
             assign one           = bits[1] ^ bits[0];
             assign two           = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
             assign negate[digit] = bits[2];
-            assign magnitude     = ({26{one}} & multiplicand) | ({26{two}} & {multiplicand[24:0], 1'b0});
+            assign magnitude     = ({26{one}} & extended_a) | ({26{two}} & {extended_a[24:0], 1'b0});
             assign product       = magnitude ^ {26{bits[2]}};
             assign rows[digit]   = {14'd0, ~product[25], product[24:0]} << (2 * digit);
         end

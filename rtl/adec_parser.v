@@ -233,7 +233,8 @@ module adec_parser (
                             (top[28:26] == 3'd1) ? 3'd1 :
                             (top[28:26] == 3'd2) ? 3'd2 :
                             (top[28:26] == 3'd7) ? 3'd5 :
-                            (top[28:27] == 2'd1) ? 3'd3 : 3'd4;
+                            (top[28:26] == 3'd3) ? 3'd3 :
+                            (top[28:26] == 3'd4) ? 3'd3 : 3'd4;
 
     // Coupling and SPX ranges
     wire [3:0] spx_begin_next;
@@ -352,9 +353,6 @@ module adec_parser (
                 take_enable        <= 1'b0;
                 fetch_stop         <= 1'b1;
             end else begin
-                if (overrun)
-                    section_format_error <= 1'b1;
-
                 case (state)
                     IDLE: begin
                         if (fq_valid & frame_go) begin
@@ -723,6 +721,8 @@ module adec_parser (
                                 si_write_kind   <= SI_CPLREP;
                                 si_write_buffer <= section_buffer;
                                 si_write_block  <= block;
+                                si_write_band   <= 5'd0;
+                                si_write_data   <= 8'd0;
                                 if (block == 3'd0)
                                     section_format_error <= 1'b1;
                                 if (block == 3'd5) begin
@@ -779,6 +779,8 @@ module adec_parser (
                                 si_write_kind   <= SI_SPXREP;
                                 si_write_buffer <= section_buffer;
                                 si_write_block  <= block;
+                                si_write_band   <= 5'd0;
+                                si_write_data   <= 8'd0;
                                 if (block == 3'd0)
                                     section_format_error <= 1'b1;
                                 if (block == 3'd5) begin

@@ -42,7 +42,7 @@ module adec_side_info #(
     localparam CPL_BANDS = 18;
     localparam SPX_BANDS = 17;
 
-    localparam [3:0] LANE_COUNT = LANES;
+    localparam [3:0] LANE_COUNT = LANES[3:0];
 
     integer index;
 
@@ -55,21 +55,13 @@ module adec_side_info #(
     reg  [2:0] cpl_source [0:15];
     reg  [2:0] spx_source [0:15];
 
-    // Coordinates as sent: {exponent, mantissa}
-    reg  [7:0] cpl_coord [0:2*6*CPL_BANDS-1];
-    reg  [5:0] spx_coord [0:2*6*SPX_BANDS-1];
-
     wire [3:0] source_index;
     wire [2:0] previous_source_cpl;
     wire [2:0] previous_source_spx;
-    wire [7:0] cpl_write_index;
-    wire [7:0] spx_write_index;
 
     assign source_index        = {write_buffer, write_block};
     assign previous_source_cpl = (write_block == 3'd0) ? NO_SOURCE : cpl_source[source_index - 4'd1];
     assign previous_source_spx = (write_block == 3'd0) ? NO_SOURCE : spx_source[source_index - 4'd1];
-    assign cpl_write_index     = (write_buffer ? 8'd108 : 8'd0) + {5'd0, write_block} * 8'd18 + {3'd0, write_band};
-    assign spx_write_index     = (write_buffer ? 8'd102 : 8'd0) + {5'd0, write_block} * 8'd17 + {3'd0, write_band};
 
     always @(posedge clk) begin
         if (reset) begin
@@ -117,41 +109,119 @@ module adec_side_info #(
         end
     end
 
-    always @(posedge clk) begin
-        if (write & (write_kind == KIND_CPLCO))
-            cpl_coord[cpl_write_index] <= write_data;
-    end
+    // Coordinates as sent, {exponent, mantissa}, one register each
+    wire        cpl_write;
+    wire        spx_write;
+    wire [1:0]  buffer_select;
+    wire [5:0]  block_select;
+    wire [17:0] band_select;
+    wire [8*2*6*CPL_BANDS-1:0] cpl_coords;
+    wire [6*2*6*SPX_BANDS-1:0] spx_coords;
 
-    always @(posedge clk) begin
-        if (write & (write_kind == KIND_SPXCO))
-            spx_coord[spx_write_index] <= write_data[5:0];
-    end
+    assign cpl_write     = write & (write_kind == KIND_CPLCO);
+    assign spx_write     = write & (write_kind == KIND_SPXCO);
+    assign buffer_select = 2'b01 << write_buffer;
+    assign block_select  = 6'b000001 << write_block;
+    assign band_select   = 18'd1 << write_band;
+
+    genvar row_buffer;
+    genvar row_block;
+    genvar row_band;
+
+    generate
+        for (row_buffer = 0; row_buffer < 2; row_buffer = row_buffer + 1) begin : coord_buffers
+            for (row_block = 0; row_block < 6; row_block = row_block + 1) begin : coord_blocks
+                wire block_write;
+
+                assign block_write = buffer_select[row_buffer] & block_select[row_block];
+
+                for (row_band = 0; row_band < CPL_BANDS; row_band = row_band + 1) begin : cpl_rows
+                    localparam ROW = (row_buffer * 6 + row_block) * CPL_BANDS + row_band;
+
+                    reg [7:0] coord;
+
+                    always @(posedge clk) begin
+                        if (cpl_write & block_write & band_select[row_band])
+                            coord <= write_data;
+                    end
+
+                    assign cpl_coords[8*ROW +: 8] = coord;
+                end
+
+                for (row_band = 0; row_band < SPX_BANDS; row_band = row_band + 1) begin : spx_rows
+                    localparam ROW = (row_buffer * 6 + row_block) * SPX_BANDS + row_band;
+
+                    reg [5:0] coord;
+
+                    always @(posedge clk) begin
+                        if (spx_write & block_write & band_select[row_band])
+                            coord <= write_data[5:0];
+                    end
+
+                    assign spx_coords[6*ROW +: 6] = coord;
+                end
+            end
+        end
+    endgenerate
 
     // Plain outputs of the buffer being read
     assign blksw    = blksw_flags[read_buffer];
     assign dithflag = dither_flags[read_buffer];
     assign spxblnd  = spx_blend[read_buffer];
 
-    // Select the band in each of the six blocks, then each lane's source block
-    wire [7:0] cpl_band_base;
-    wire [7:0] spx_band_base;
-    wire       cpl_band_valid;
-    wire       spx_band_valid;
+    // Select the band in each of the six blocks with one-hot AND-OR trees,
+    // then each lane's source block. A band past the last reads as zero.
+    wire [1:0]  read_buffer_select;
+    wire [17:0] cpl_band_select;
+    wire [16:0] spx_band_select;
     wire [47:0] cpl_band_coords;
     wire [35:0] spx_band_coords;
 
-    assign cpl_band_valid = read_cpl_band < CPL_BANDS;
-    assign spx_band_valid = read_spx_band < SPX_BANDS;
-    assign cpl_band_base  = (read_buffer ? 8'd108 : 8'd0) + (cpl_band_valid ? {3'd0, read_cpl_band} : 8'd0);
-    assign spx_band_base  = (read_buffer ? 8'd102 : 8'd0) + (spx_band_valid ? {3'd0, read_spx_band} : 8'd0);
+    assign read_buffer_select = 2'b01 << read_buffer;
+    assign cpl_band_select    = 18'd1 << read_cpl_band;
+    assign spx_band_select    = 17'd1 << read_spx_band;
 
     genvar block;
     genvar lane;
+    genvar term;
 
     generate
-        for (block = 0; block < 6; block = block + 1) begin : band_select
-            assign cpl_band_coords[8*block +: 8] = cpl_coord[cpl_band_base + CPL_BANDS * block];
-            assign spx_band_coords[6*block +: 6] = spx_coord[spx_band_base + SPX_BANDS * block];
+        for (block = 0; block < 6; block = block + 1) begin : block_bands
+            wire [8*2*CPL_BANDS-1:0] cpl_terms;
+            wire [6*2*SPX_BANDS-1:0] spx_terms;
+            wire [8*2*CPL_BANDS-1:0] cpl_any;
+            wire [6*2*SPX_BANDS-1:0] spx_any;
+
+            for (term = 0; term < 2 * CPL_BANDS; term = term + 1) begin : cpl_select
+                localparam BUFFER = term / CPL_BANDS;
+                localparam BAND   = term % CPL_BANDS;
+                localparam ROW    = (BUFFER * 6 + block) * CPL_BANDS + BAND;
+
+                assign cpl_terms[8*term +: 8] = cpl_coords[8*ROW +: 8] & {8{read_buffer_select[BUFFER] & cpl_band_select[BAND]}};
+
+                if (term == 0) begin : first
+                    assign cpl_any[7:0] = cpl_terms[7:0];
+                end else begin : rest
+                    assign cpl_any[8*term +: 8] = cpl_any[8*(term-1) +: 8] | cpl_terms[8*term +: 8];
+                end
+            end
+
+            for (term = 0; term < 2 * SPX_BANDS; term = term + 1) begin : spx_select
+                localparam BUFFER = term / SPX_BANDS;
+                localparam BAND   = term % SPX_BANDS;
+                localparam ROW    = (BUFFER * 6 + block) * SPX_BANDS + BAND;
+
+                assign spx_terms[6*term +: 6] = spx_coords[6*ROW +: 6] & {6{read_buffer_select[BUFFER] & spx_band_select[BAND]}};
+
+                if (term == 0) begin : first
+                    assign spx_any[5:0] = spx_terms[5:0];
+                end else begin : rest
+                    assign spx_any[6*term +: 6] = spx_any[6*(term-1) +: 6] | spx_terms[6*term +: 6];
+                end
+            end
+
+            assign cpl_band_coords[8*block +: 8] = cpl_any[8*(2*CPL_BANDS-1) +: 8];
+            assign spx_band_coords[6*block +: 6] = spx_any[6*(2*SPX_BANDS-1) +: 6];
         end
 
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
@@ -174,8 +244,8 @@ module adec_side_info #(
             assign lane_block = LANE_COUNT * {2'd0, read_set} + LANE_INDEX;
             assign cpl_from   = (lane_block < 4'd6) ? cpl_source[{read_buffer, lane_block[2:0]}] : NO_SOURCE;
             assign spx_from   = (lane_block < 4'd6) ? spx_source[{read_buffer, lane_block[2:0]}] : NO_SOURCE;
-            assign cpl_sent   = (cpl_from == NO_SOURCE) | ~cpl_band_valid ? 8'd0 : cpl_band_coords[8*cpl_from +: 8];
-            assign spx_sent   = (spx_from == NO_SOURCE) | ~spx_band_valid ? 6'd0 : spx_band_coords[6*spx_from +: 6];
+            assign cpl_sent   = (cpl_from == NO_SOURCE) ? 8'd0 : cpl_band_coords[8*cpl_from +: 8];
+            assign spx_sent   = (spx_from == NO_SOURCE) ? 6'd0 : spx_band_coords[6*spx_from +: 6];
 
             // Coordinate from exponent, mantissa and master
             assign cpl_exponent = cpl_sent[7:4];

@@ -43,11 +43,13 @@ module adec_unpack_fetch (
     wire        zero_fill;
     wire        arrive;
     wire        arrive_slot;
-    wire [2:0]  chunk_step;
+    wire [2:0]  chunk_plus1;
+    wire [2:0]  chunk_plus2;
+    wire        done_plus1;
+    wire        done_plus2;
     wire        word_done;
     wire [2:0]  next_chunk;
     wire [255:0] words;
-    wire [2:0]  following_chunk;
 
     // Pick the next word to fill
     assign fill_free     = ~slot_valid[fill_slot] & ~slot_pending[fill_slot];
@@ -59,10 +61,14 @@ module adec_unpack_fetch (
     assign arrive      = fb_read_valid & flight_valid[1];
     assign arrive_slot = flight_slot[1];
 
-    // Consume chunks, freeing a word once its last chunk leaves
-    assign chunk_step = {1'b0, read_chunk[1:0]} + {1'b0, advance};
-    assign word_done  = chunk_step[2];
-    assign next_chunk = read_chunk + {1'b0, advance};
+    // Consume chunks, freeing a word once its last chunk leaves. Both
+    // outcomes are formed ahead because the advance comes late in the cycle.
+    assign chunk_plus1 = read_chunk + 3'd1;
+    assign chunk_plus2 = read_chunk + 3'd2;
+    assign done_plus1  = read_chunk[1:0] == 2'd3;
+    assign done_plus2  = read_chunk[1];
+    assign word_done   = advance[1] ? done_plus2 : advance[0] & done_plus1;
+    assign next_chunk  = advance[1] ? chunk_plus2 : advance[0] ? chunk_plus1 : read_chunk;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -144,8 +150,7 @@ module adec_unpack_fetch (
     // Present the next two chunks, first byte in the high bits
     assign words           = {slot_data0, slot_data1};
     assign chunk0          = words[255 - 32 * read_chunk -: 32];
-    assign following_chunk = read_chunk + 3'd1;
-    assign chunk1          = words[255 - 32 * following_chunk -: 32];
+    assign chunk1          = words[255 - 32 * chunk_plus1 -: 32];
 
     assign one_ready = active & slot_valid[read_chunk[2]];
     assign two_ready = active & slot_valid[read_chunk[2]] & ((read_chunk[1:0] != 2'd3) | slot_valid[~read_chunk[2]]);

@@ -31,8 +31,8 @@ module adec_unpack_mantissa (
     output reg  [1:0]   gain_force,
     output reg  [7:0]   gain_map,
     output reg  [1:0]   escape_position,
-    output reg  [3:0]   small1,
-    output reg  [3:0]   small2,
+    output reg  [14:0]  zero_mask1,
+    output reg  [14:0]  zero_mask2,
 
     output reg          done,
     output wire         drained,
@@ -245,6 +245,27 @@ module adec_unpack_mantissa (
     assign first_bits  = {1'b0, next_bits};
     assign first_small = {4'd0, gain_length} + first_bits;
 
+    // Zeros that follow the leading one of an escape code, bit 14 first, for
+    // small fields of m - 1 and m - 2 bits
+    wire [14:0] next_mask1;
+    wire [14:0] next_mask2;
+    wire [14:0] cur_mask1;
+    wire [14:0] cur_mask2;
+
+    genvar zero_bit;
+
+    generate
+        for (zero_bit = 0; zero_bit < 15; zero_bit = zero_bit + 1) begin : escape_zeros
+            localparam [4:0] BITS_FOR_ONE = 16 - zero_bit;
+            localparam [4:0] BITS_FOR_TWO = 17 - zero_bit;
+
+            assign next_mask1[zero_bit] = BITS_FOR_ONE < next_bits;
+            assign next_mask2[zero_bit] = BITS_FOR_TWO < next_bits;
+            assign cur_mask1[zero_bit]  = BITS_FOR_ONE < cur_bits;
+            assign cur_mask2[zero_bit]  = BITS_FOR_TWO < cur_bits;
+        end
+    endgenerate
+
     // Length candidates for the later fields of a bin
     wire [5:0] later_bits;
 
@@ -271,8 +292,8 @@ module adec_unpack_mantissa (
                 use_code        <= 1'b1;
                 gain_force      <= 2'd0;
                 escape_position <= gain_length;
-                small1          <= next_bits[3:0] - 4'd1;
-                small2          <= next_bits[3:0] - 4'd2;
+                zero_mask1      <= next_mask1;
+                zero_mask2      <= next_mask2;
             end else begin
                 length0         <= {1'b0, next_plain};
                 length1         <= {1'b0, next_plain};
@@ -282,8 +303,8 @@ module adec_unpack_mantissa (
                 use_code        <= 1'b0;
                 gain_force      <= 2'd0;
                 escape_position <= 2'd0;
-                small1          <= 4'd0;
-                small2          <= 4'd0;
+                zero_mask1      <= 15'd0;
+                zero_mask2      <= 15'd0;
             end
         end else if (take & ~last_field) begin
             field_number <= field_number + 3'd1;
@@ -297,8 +318,8 @@ module adec_unpack_mantissa (
                 use_code        <= 1'b0;
                 gain_force      <= gain;
                 escape_position <= 2'd0;
-                small1          <= cur_bits[3:0] - 4'd1;
-                small2          <= cur_bits[3:0] - 4'd2;
+                zero_mask1      <= cur_mask1;
+                zero_mask2      <= cur_mask2;
             end
         end
     end

@@ -136,8 +136,8 @@ module adec_unpacker (
     wire [1:0]  mantissa_gain_force;
     wire [7:0]  gain_map;
     wire [1:0]  escape_position;
-    wire [3:0]  small1;
-    wire [3:0]  small2;
+    wire [14:0] zero_mask1;
+    wire [14:0] zero_mask2;
     wire        mantissa_error;
 
     // Word supply
@@ -150,6 +150,7 @@ module adec_unpacker (
     // Loop state: a two-chunk window and the bit offset of the next field in it
     reg  [63:0] window;
     reg  [4:0]  offset;
+    reg  [31:0] offset_select;
     reg  [1:0]  window_fill;
     reg  [10:0] chunk_number;
     reg         overrun_seen;
@@ -164,6 +165,23 @@ module adec_unpacker (
     assign shifted = window << offset;
     assign top     = shifted[63:31];
 
+    // Read the gain code through the one-hot offset, which drives only the
+    // few single-bit selects of the length decision and so needs no buffer tree
+    wire [31:0] code_high_bits;
+    wire [31:0] code_low_bits;
+    wire [1:0]  gain_code;
+
+    genvar k;
+
+    generate
+        for (k = 0; k < 32; k = k + 1) begin : code_bits
+            assign code_high_bits[k] = window[63 - k];
+            assign code_low_bits[k]  = window[62 - k];
+        end
+    endgenerate
+
+    assign gain_code = {|(code_high_bits & offset_select), |(code_low_bits & offset_select)};
+
     // Gain of the field, from the code in the window or from the bin
     wire [5:0]  length0;
     wire        use_code;
@@ -173,36 +191,36 @@ module adec_unpacker (
     assign length0    = mantissa_mode ? mantissa_length0 : parse_length;
     assign use_code   = mantissa_mode & mantissa_use_code;
     assign gain_force = mantissa_mode ? mantissa_gain_force : 2'd0;
-    assign gain       = use_code ? gain_map[2 * top[32:31] +: 2] : gain_force;
+    assign gain       = use_code ? gain_map[2 * gain_code +: 2] : gain_force;
 
-    // Compare the small field with the escape code for both gains at once
-    wire [16:0] field_bits;
-    wire [16:0] lead;
-    wire [16:0] mask1;
-    wire [16:0] mask2;
-    wire [4:0]  end1;
-    wire [4:0]  end2;
+    // Look for the escape code at every start position of the unshifted
+    // window, so that the compare runs beside the shifter instead of behind it.
+    // The code is a one followed by small - 1 zeros. The gain code ahead of
+    // the first field moves the code by up to two bits, which is applied to
+    // the compare results to keep its fanout off the compare.
+    wire [33:0] code_at1;
+    wire [33:0] code_at2;
+    wire [31:0] escape_at1;
+    wire [31:0] escape_at2;
     wire        escape1;
     wire        escape2;
 
-    assign end1 = {3'd0, escape_position} + {1'b0, small1};
-    assign end2 = {3'd0, escape_position} + {1'b0, small2};
-
-    genvar k;
-
     generate
-        for (k = 0; k < 17; k = k + 1) begin : escape_compare
-            localparam [4:0] POSITION = k;
+        for (k = 0; k < 34; k = k + 1) begin : code_positions
+            assign code_at1[k] = window[63 - k] & ~|(window[62 - k -: 15] & zero_mask1);
+            assign code_at2[k] = window[63 - k] & ~|(window[62 - k -: 15] & zero_mask2);
+        end
 
-            assign field_bits[k] = top[32 - k];
-            assign lead[k]       = POSITION == {3'd0, escape_position};
-            assign mask1[k]      = (POSITION >= {3'd0, escape_position}) & (POSITION < end1);
-            assign mask2[k]      = (POSITION >= {3'd0, escape_position}) & (POSITION < end2);
+        for (k = 0; k < 32; k = k + 1) begin : escape_positions
+            localparam [5:0] POSITION = k;
+
+            assign escape_at1[k] = code_at1[POSITION + {4'd0, escape_position}];
+            assign escape_at2[k] = code_at2[POSITION + {4'd0, escape_position}];
         end
     endgenerate
 
-    assign escape1 = ~|((field_bits ^ lead) & mask1);
-    assign escape2 = ~|((field_bits ^ lead) & mask2);
+    assign escape1 = |(escape_at1 & offset_select);
+    assign escape2 = |(escape_at2 & offset_select);
 
     // Form every end position in parallel with the shift, then pick one
     wire [6:0]  sum0;
@@ -221,13 +239,30 @@ module adec_unpacker (
     assign sum2        = {2'd0, offset} + {1'b0, length2};
     assign sum2_escape = {2'd0, offset} + {1'b0, length2_escape};
 
-    assign sum = (gain == 2'd0) ? sum0 :
-                 (gain == 2'd1) ? (escape1 ? sum1_escape : sum1) :
-                 (escape2 ? sum2_escape : sum2);
+    // Pick the end position with one-hot selects, the gain and escape come last
+    wire select0;
+    wire select1;
+    wire select1_escape;
+    wire select2;
+    wire select2_escape;
 
-    assign length = (gain == 2'd0) ? length0 :
-                    (gain == 2'd1) ? (escape1 ? length1_escape : length1) :
-                    (escape2 ? length2_escape : length2);
+    assign select0        = gain == 2'd0;
+    assign select1        = (gain == 2'd1) & ~escape1;
+    assign select1_escape = (gain == 2'd1) & escape1;
+    assign select2        = gain[1] & ~escape2;
+    assign select2_escape = gain[1] & escape2;
+
+    assign sum = ({7{select0}} & sum0)
+               | ({7{select1}} & sum1)
+               | ({7{select1_escape}} & sum1_escape)
+               | ({7{select2}} & sum2)
+               | ({7{select2_escape}} & sum2_escape);
+
+    assign length = ({6{select0}} & length0)
+                  | ({6{select1}} & length1)
+                  | ({6{select1_escape}} & length1_escape)
+                  | ({6{select2}} & length2)
+                  | ({6{select2_escape}} & length2_escape);
 
     assign escape  = (gain == 2'd1) ? escape1 : (gain == 2'd2) & escape2;
     assign advance = take ? sum[6:5] : 2'd0;
@@ -237,13 +272,15 @@ module adec_unpacker (
 
     always @(posedge clk) begin
         if (reset | frame_start | fetch_stop) begin
-            window_fill <= 2'd0;
-            offset      <= 5'd0;
+            window_fill   <= 2'd0;
+            offset        <= 5'd0;
+            offset_select <= 32'd1;
         end else if (~primed) begin
             if (one_ready)
                 window_fill <= window_fill + 2'd1;
         end else if (take) begin
-            offset <= sum[4:0];
+            offset        <= sum[4:0];
+            offset_select <= 32'd1 << sum[4:0];
         end
     end
 
@@ -254,20 +291,30 @@ module adec_unpacker (
             window <= {chunk0, chunk1};
     end
 
-    // Count chunks to find a read past the end of the frame
+    // Count chunks a cycle late to find a read past the end of the frame
+    reg  [1:0]  advance_late;
+    reg  [4:0]  offset_late;
+    reg         primed_late;
+
     always @(posedge clk) begin
         if (reset | frame_start) begin
             chunk_number <= 11'd0;
             overrun_seen <= 1'b0;
+            advance_late <= 2'd0;
+            offset_late  <= 5'd0;
+            primed_late  <= 1'b0;
         end else begin
-            chunk_number <= chunk_number + {9'd0, advance};
+            advance_late <= advance;
+            offset_late  <= offset;
+            primed_late  <= primed;
+            chunk_number <= chunk_number + {9'd0, advance_late};
             if (overrun)
                 overrun_seen <= 1'b1;
         end
     end
 
-    assign overrun = primed & size_known & ~overrun_seen
-                   & ((chunk_number > frame_chunks) | ((chunk_number == frame_chunks) & (offset != 5'd0)));
+    assign overrun = primed_late & size_known & ~overrun_seen
+                   & ((chunk_number > frame_chunks) | ((chunk_number == frame_chunks) & (offset_late != 5'd0)));
 
     assign section_format_error = parse_section_error | mantissa_error;
 
@@ -411,8 +458,8 @@ module adec_unpacker (
         .gain_force      (mantissa_gain_force),
         .gain_map        (gain_map),
         .escape_position (escape_position),
-        .small1          (small1),
-        .small2          (small2),
+        .zero_mask1      (zero_mask1),
+        .zero_mask2      (zero_mask2),
         .done            (mantissa_done),
         .drained         (output_drained),
         .format_error    (mantissa_error),

@@ -6,7 +6,7 @@ MACROS := $(wildcard rtl/macros/*.v)
 CELLS  := tb/cells/ICGx2_ASAP7_75t_R.v
 OUT    := build
 
-.PHONY: all lint sim bench mutants coverage early ci signoff clean
+.PHONY: all lint sim bench mutants coverage ci ci-bench signoff clean
 
 all: lint
 
@@ -42,3 +42,9 @@ $(SIM)/Vadec_tb: $(RTL) $(MACROS) $(CELLS) tb/adec_tb.v
 
 sim: $(SIM)/Vadec_tb
 	$(SIM)/Vadec_tb +test=$(TEST) +seed=$(SEED) +period_ns=1.111
+
+# Continuous integration: bench and mutants, then the flow through placement
+ci-bench:
+	signoff run signoff/adec.toml --only lock,design,bench,mutants --out $(OUT)/signoff/ci
+
+ci: lint model-test ci-bench place flow-check flow-early

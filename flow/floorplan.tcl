@@ -1,0 +1,231 @@
+# Floorplan
+
+source [file join [file dirname [info script]] config.tcl]
+source $flow_dir/pins.tcl
+set_thread_count $threads
+
+# Read the netlist
+read_lef $tech_lef
+foreach lef [concat $std_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_verilog $build_dir/1_synth.v
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure cells and macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Size the L
+# The box loses its northeast quarter, so the L holds 1 - fx * fy of it.
+set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set box_area [expr {$l_area / (1.0 - $notch_fraction_x * $notch_fraction_y)}]
+set core_height [expr {$row_height * round(sqrt($box_area / $aspect_ratio) / $row_height)}]
+set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: L %.0f um2 in a %.2f x %.2f um core" $l_area $core_width $core_height]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
+
+proc snap_x {x} {
+    return [expr {$::core_x0 + $::site_width * round(($x - $::core_x0) / $::site_width)}]
+}
+
+proc snap_y {y} {
+    return [expr {$::core_y0 + $::row_height * round(($y - $::core_y0) / $::row_height)}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# Cut the notch
+set notch_x [snap_x [expr {$core_x0 + (1.0 - $notch_fraction_x) * $core_width}]]
+set notch_y [snap_y [expr {$core_y0 + (1.0 - $notch_fraction_y) * $core_height}]]
+puts [format "floorplan: notch from x %.3f, y %.3f" $notch_x $notch_y]
+
+# Shorten the rows that reach into the notch
+# The row just below the notch is shortened as well, because its upper rail
+# would lie on the notch edge, where the grid reaches it with no via.
+set site_dbu [to_dbu $site_width]
+foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    lassign $origin row_x row_y
+    if {$row_y < [to_dbu [expr {$notch_y - $row_height}]]} continue
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    set count [expr {([to_dbu $notch_x] - $row_x) / $site_dbu}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $count $site_dbu
+}
+
+# Block placement and every routing layer in the notch
+set notch_box [list [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_width] [to_dbu $die_height]]
+odb::dbBlockage_create $block {*}$notch_box
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer {*}$notch_box
+    }
+}
+
+# Find the macros by master and instance path
+proc find_macros {master_name path} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name && [string match $path [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc expect_macros {found count what} {
+    if {[llength $found] != $count} {
+        error "expected $count $what, found [llength $found]"
+    }
+    return $found
+}
+
+set frame_buffer [lindex [expect_macros [find_macros fakeram_256x128 frame_buffer*] 1 "frame buffer"] 0]
+set codebook [lindex [expect_macros [find_macros fakeram7_256x256 dequant*] 1 "codebook"] 0]
+set coef_store [lindex [expect_macros [find_macros fakeram7_256x256 sweep*] 1 "coefficient store"] 0]
+set overlap [lindex [expect_macros [find_macros fakeram7_2048x39 transform*] 1 "overlap SRAM"] 0]
+set banks [expect_macros [find_macros fakeregfile_128x64 transform*] [expr {2 * $lanes}] "lane banks"]
+
+# Derive the channel in front of a pin edge
+# Each input takes hold buffers and each output its read register, at the placement density.
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+set buffer_area [master_area BUFx2_ASAP7_75t_L]
+set flop_area [master_area SDFHx1_ASAP7_75t_L]
+
+proc pin_channel {inst} {
+    set master [$inst getMaster]
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } else {
+            incr outputs
+        }
+    }
+    set edge [expr {[$master getHeight] / double($::dbu)}]
+    set area [expr {$inputs * $::hold_buffers_per_pin * $::buffer_area + $outputs * $::flop_area}]
+    set channel [expr {$::macro_halo + $area / ($edge * $::place_density)}]
+    puts [format "floorplan: %s needs a %.2f um channel at its pins" [$master getName] $channel]
+    return $channel
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
+}
+
+proc place_at {inst x y orient} {
+    set x [snap_x $x]
+    set y [snap_y $y]
+    $inst setOrient $orient
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "floorplan: %-12s %-40s %s at %.3f %.3f to %.3f %.3f" [[$inst getMaster] getName] [$inst getName] $orient \
+        [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+        [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
+}
+
+# Overlap SRAM along the south edge, pins north, read data at the east end
+lassign [macro_size $overlap] overlap_thick overlap_long
+if {$overlap_long + 4 * $macro_halo > $core_width} {
+    error "the overlap SRAM ($overlap_long um) does not fit along the south edge"
+}
+place_at $overlap $core_x0 $core_y0 MYR90
+set overlap_top [expr {$core_y0 + $overlap_thick}]
+set overlap_channel [pin_channel $overlap]
+
+# Frame buffer against the west edge above the input pins, pins east
+lassign [macro_size $frame_buffer] buffer_width buffer_height
+set upper_half [expr {$core_y1 - ($core_y0 + 0.5 * $core_height)}]
+if {$upper_half < $buffer_height + 2 * $macro_halo} {
+    error "the frame buffer does not fit above the input pins"
+}
+set buffer_y [expr {$core_y1 - 0.5 * $upper_half - 0.5 * $buffer_height}]
+place_at $frame_buffer $core_x0 $buffer_y MY
+
+# Codebook east of the channel that holds the unpacker window, pins east
+lassign [macro_size $codebook] codebook_width codebook_height
+set codebook_x [expr {$core_x0 + $buffer_width + $codebook_gap}]
+place_at $codebook $codebook_x $buffer_y MY
+
+# Coefficient store at the inner corner across both arms, pins east
+lassign [macro_size $coef_store] store_width store_height
+set store_channel [pin_channel $coef_store]
+set store_x [expr {$notch_x - $store_channel - $store_width}]
+set store_y [expr {$overlap_top + $overlap_channel}]
+if {$store_y + $store_height <= $notch_y} {
+    set store_y [expr {$notch_y - 0.5 * $store_height}]
+}
+if {$store_x < $codebook_x + $codebook_width + [pin_channel $codebook]} {
+    error "the coefficient store leaves the codebook pins no channel"
+}
+place_at $coef_store $store_x $store_y MY
+
+# Lane banks in the south arm, each lane between its two banks
+lassign [macro_size [lindex $banks 0]] bank_width bank_height
+set lane_x0 [expr {$store_x + $store_width + $store_channel}]
+set lane_pitch [expr {($core_x1 - $lane_x0) / $lanes}]
+set bank_gap [expr {$lane_pitch - 2 * $bank_width - 2 * $macro_halo}]
+set bank_y [expr {0.5 * ($overlap_top + $overlap_channel + $notch_y) - 0.5 * $bank_height}]
+if {$bank_gap < 2 * [pin_channel [lindex $banks 0]]} {
+    error "the lanes leave too little room between their banks"
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set column [expr {$lane_x0 + $lane * $lane_pitch}]
+    place_at [lindex $banks [expr {2 * $lane}]] [expr {$column + $macro_halo}] $bank_y MY
+    place_at [lindex $banks [expr {2 * $lane + 1}]] [expr {$column + $lane_pitch - $macro_halo - $bank_width}] $bank_y R0
+}
+
+# Cut rows around the macros and place taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place pins
+place_block_pins
+
+# Record the sizes
+set report [open $report_dir/floorplan.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "l_area_um2 %.1f" $l_area]
+puts $report [format "core_um %.3f %.3f" $core_width $core_height]
+puts $report [format "notch_um %.3f %.3f" $notch_x $notch_y]
+puts $report [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
+close $report
+
+write_db $build_dir/2_floorplan.odb
+puts "floorplan: done"

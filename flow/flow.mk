@@ -1,0 +1,124 @@
+# Physical flow
+# Each stage reruns only when the content of its inputs changes: a stage's
+# .md5 file is rewritten only when the checksums differ, so its date moves
+# only then.
+
+LANES ?= 2
+FLOW_BUILD := build/adec
+FLOW_RUN ?=
+FLOW_OPENROAD = $(FLOW_RUN) openroad -no_init -exit
+FLOW_YOSYS = $(FLOW_RUN) yosys
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(FLOW_RTL)),)
+FLOW_RTL := $(filter-out rtl/macros/%,$(wildcard rtl/*.v))
+endif
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LIBS := $(foreach group,AO_%_211120 INVBUF_%_220122 OA_%_211120 SEQ_%_220123 SIMPLE_%_211120,\
+  $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,asap7sc7p5t_$(subst %,$(vt)_$(corner)_nldm,$(group)).lib)))
+
+.PHONY: synth floorplan scan pdn global_place place flow-check flow-early lanes FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+scan: $(FLOW_BUILD)/2_scan.odb
+pdn: $(FLOW_BUILD)/2_pdn.odb
+global_place: $(FLOW_BUILD)/3_1_global.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+# Write a stamp of the prerequisites' content and of $(1)
+define flow_stamp
+	@mkdir -p $(dir $@)logs
+	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run-time copies of the kit's Liberty files, unpacked
+$(FLOW_BUILD)/lib/done:
+	@mkdir -p $(dir $@)
+	@echo "flow: unpacking Liberty files"
+	@for name in $(FLOW_LIBS); do \
+	  if [ -f $(FLOW_PLATFORM)/lib/NLDM/$$name.gz ]; then gunzip -c $(FLOW_PLATFORM)/lib/NLDM/$$name.gz > $(dir $@)$$name; \
+	  else cp $(FLOW_PLATFORM)/lib/NLDM/$$name $(dir $@)$$name; fi; done
+	@touch $@
+
+# Synthesis
+$(FLOW_BUILD)/1_synth.md5: $(FLOW_RTL) flow/synth.tcl flow/config.tcl FORCE
+	$(call flow_stamp,LANES=$(LANES))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.md5 $(FLOW_BUILD)/lib/done
+	@echo "flow: synthesis, LANES = $(LANES)"
+	@RTL_FILES="$(FLOW_RTL)" LANES=$(LANES) $(FLOW_YOSYS) -c flow/synth.tcl > $(FLOW_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	@grep "^synth:" $(FLOW_BUILD)/logs/1_synth.log
+
+# Floorplan, scan flops and power grid
+$(FLOW_BUILD)/2_floorplan.md5: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/pins.tcl flow/config.tcl FORCE
+	$(call flow_stamp,LANES=$(LANES))
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.md5
+	@echo "flow: floorplan"
+	@LANES=$(LANES) $(FLOW_OPENROAD) flow/floorplan.tcl > $(FLOW_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/2_floorplan.log; exit 1; }
+	@grep "^floorplan:" $(FLOW_BUILD)/logs/2_floorplan.log
+
+$(FLOW_BUILD)/2_scan.md5: $(FLOW_BUILD)/2_floorplan.odb flow/scan.tcl flow/config.tcl FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/2_scan.md5
+	@echo "flow: scan flops"
+	@$(FLOW_OPENROAD) flow/scan.tcl > $(FLOW_BUILD)/logs/2_scan.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/2_scan.log; exit 1; }
+	@grep "^scan:" $(FLOW_BUILD)/logs/2_scan.log
+
+$(FLOW_BUILD)/2_pdn.md5: $(FLOW_BUILD)/2_scan.odb flow/pdn.tcl flow/config.tcl FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_pdn.md5
+	@echo "flow: power grid"
+	@$(FLOW_OPENROAD) flow/pdn.tcl > $(FLOW_BUILD)/logs/2_pdn.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/2_pdn.log; exit 1; }
+	@grep "^pdn:\|PSM-0040" $(FLOW_BUILD)/logs/2_pdn.log
+
+# Placement
+# The global stage holds the checks that CI needs: the SDC read without a
+# warning, check_setup, legal macros and connected supplies.
+$(FLOW_BUILD)/3_1_global.md5: $(FLOW_BUILD)/2_pdn.odb flow/global_place.tcl flow/pins.tcl flow/config.tcl constraints/func.sdc FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/3_1_global.md5
+	@echo "flow: global placement"
+	@$(FLOW_OPENROAD) flow/global_place.tcl > $(FLOW_BUILD)/logs/3_1_global.log 2>&1 \
+	  || { grep "^place:\|ERROR" $(FLOW_BUILD)/logs/3_1_global.log | tail -40; exit 1; }
+	@grep "^place:" $(FLOW_BUILD)/logs/3_1_global.log
+
+$(FLOW_BUILD)/3_place.md5: $(FLOW_BUILD)/3_1_global.odb flow/place.tcl flow/config.tcl constraints/func.sdc FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
+	@echo "flow: repair and detailed placement"
+	@$(FLOW_OPENROAD) flow/place.tcl > $(FLOW_BUILD)/logs/3_place.log 2>&1 \
+	  || { tail -40 $(FLOW_BUILD)/logs/3_place.log; exit 1; }
+	@grep "^place:\|^wns\|^tns\|^worst" $(FLOW_BUILD)/logs/3_place.log
+
+# Floorplan and scan targets
+flow-check: $(FLOW_BUILD)/3_place.odb
+	LANES=$(LANES) $(FLOW_OPENROAD) flow/check_floorplan.tcl
+
+# Constraints and taps before routing
+flow-early: $(FLOW_BUILD)/3_place.odb
+	signoff run signoff/adec.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
+
+# Cell counts for one, two and three lanes
+lanes: $(FLOW_BUILD)/lib/done
+	@mkdir -p $(FLOW_BUILD)/lanes $(FLOW_BUILD)/reports
+	@echo "flow: synthesis with LANES = 1, 2 and 3"
+	@for count in 1 2 3; do \
+	  RTL_FILES="$(FLOW_RTL)" LANES=$$count NETLIST=$(FLOW_BUILD)/lanes/synth_$$count.v \
+	    STAT_REPORT=$(FLOW_BUILD)/lanes/stat_$$count.txt \
+	    $(FLOW_YOSYS) -c flow/synth.tcl > $(FLOW_BUILD)/lanes/synth_$$count.log 2>&1 & \
+	done; wait
+	@{ echo "lanes cells area_um2"; for count in 1 2 3; do \
+	  grep "^synth: cells" $(FLOW_BUILD)/lanes/synth_$$count.log \
+	    | sed "s/^synth: cells \([0-9]*\), area \([0-9.]*\) um2/$$count \1 \2/"; \
+	  done; } | tee $(FLOW_BUILD)/reports/lanes.txt
+	@test $$(wc -l < $(FLOW_BUILD)/reports/lanes.txt) -eq 4 || { echo "flow: a lane count failed to synthesize"; exit 1; }

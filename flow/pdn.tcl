@@ -1,0 +1,99 @@
+# Power grid
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+read_db $build_dir/2_scan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+# M7 straps are sparse because M7 also carries signals, and M8 and M9 hold the block pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Collect macro masters by orientation
+set upright {}
+set turned {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getOrient] in {R0 MY MX R180}} {
+        set group upright
+    } else {
+        set group turned
+    }
+    if {$master ni [set $group]} {
+        lappend $group $master
+    }
+}
+foreach master $upright {
+    if {$master in $turned} {
+        error "instances of $master lie both upright and turned"
+    }
+}
+
+# Macro grid for upright macros
+# Their M4 supply stripes run east-west, so M5 straps cross them.
+define_pdn_grid -name macro_upright -macro -cells $upright -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macro_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid macro_upright -layers {M4 M5}
+add_pdn_connect -grid macro_upright -layers {M5 M6}
+
+# Macro grid for the turned overlap SRAM
+# Its M4 stripes run north-south like M5, so the M5 straps lie on every eighth
+# stripe pair instead of crossing them. Each net has a stripe every 0.768 um.
+set stripe_pitch 0.768
+foreach master $turned {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} break
+    }
+    set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+
+    # Find the first VDD stripe from the west
+    set first_vdd 1e9
+    foreach shape [[$inst findITerm VDD] getGeometries] {
+        lassign $shape layer box
+        if {[$layer getName] ne "M4"} continue
+        set center [expr {0.5 * ([$box xMin] + [$box xMax]) / double($dbu)}]
+        set first_vdd [expr {min($first_vdd, $center)}]
+    }
+    set offset [expr {fmod($first_vdd - $left, $stripe_pitch)}]
+
+    set grid turned_$master
+    define_pdn_grid -name $grid -macro -cells [list $master] -voltage_domains CORE \
+        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {0.5 * $stripe_pitch - 0.12}] \
+        -pitch [expr {8 * $stripe_pitch}] -offset $offset -starts_with POWER
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+puts "pdn: building the grid"
+pdngen
+
+# Check the supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db $build_dir/2_pdn.odb
+puts "pdn: done"

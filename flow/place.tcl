@@ -1,0 +1,105 @@
+# Placement
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+
+# Read the design
+source $platform/liberty_suppressions.tcl
+foreach lib [concat [std_libs SS] [macro_libs]] {
+    read_liberty $lib
+}
+read_db $build_dir/3_1_global.odb
+source $platform/setRC.tcl
+read_sdc $root_dir/constraints/func.sdc
+set block [ord::get_db_block]
+
+# Give each tied pin a tie cell of its own beside it
+puts "place: tie cells"
+repair_tie_fanout -separation 0.5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout -separation 0.5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+
+# Repair slew, capacitance and fanout
+# Case analysis holds the scan enable and test mode low, which hides their
+# loads (every flop and every clock gate) from the repair, so both are
+# released for this step.
+puts "place: repair_design"
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Repair setup at SS
+# Without it the placed slack was about 500 ps worse, mostly for want of faster Vt.
+puts "place: repair_timing"
+repair_timing -setup -skip_last_gasp
+
+# Legalize
+puts "place: detailed placement"
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at SS
+puts "place: timing at SS"
+estimate_parasitics -placement
+file mkdir $report_dir
+set timing_report $report_dir/place_timing.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $timing_report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+report_wns
+report_tns
+report_worst_slack -min
+
+# Report the worst setup path of each unit
+set units {stream_in frame_buffer configuration unpacker side_info exponent bit_alloc dequant sweep transform frame_ctrl}
+set unit_report $report_dir/place_units.txt
+set channel [open $unit_report w]
+foreach unit $units {
+    set pins [get_pins -quiet "$unit.*/D"]
+    if {[llength $pins] == 0} continue
+    set ends [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+    if {[llength $ends] == 0} continue
+    set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+    puts $channel [format "%-14s %8.1f ps" $unit $slack]
+    puts [format "place: worst setup slack in %-14s %8.1f ps" $unit $slack]
+}
+close $channel
+foreach unit $units {
+    set pins [get_pins -quiet "$unit.*/D"]
+    if {[llength $pins] == 0} continue
+    report_checks -path_delay max -to $pins -format full_clock_expanded -digits 1 >> $unit_report
+}
+
+# Report the unpacker loop
+# The bit pointer is the offset register, which feeds itself every field.
+set unpacker_report $report_dir/place_unpacker.txt
+report_checks -path_delay max -from [get_cells -quiet unpacker.*] -to [get_pins -quiet unpacker.*/D] \
+    -group_path_count 3 -format full_clock_expanded -digits 1 > $unpacker_report
+set pointer [get_cells -quiet unpacker.offset*]
+if {[llength $pointer] > 0} {
+    set ends [find_timing_paths -from $pointer -to [get_pins -quiet unpacker.offset*/D] -path_delay max]
+    if {[llength $ends] > 0} {
+        puts [format "place: unpacker pointer loop slack %.1f ps" [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+    report_checks -path_delay max -from $pointer -to [get_pins -quiet unpacker.offset*/D] \
+        -format full_clock_expanded -digits 1 >> $unpacker_report
+}
+
+# Report the Vt mix
+array set flavours {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+        incr flavours($flavour)
+    }
+}
+set kit_cells [expr {$flavours(L) + $flavours(R) + $flavours(SL)}]
+puts [format "place: cells LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" $flavours(L) $flavours(R) $flavours(SL) \
+    [expr {100.0 * $flavours(SL) / $kit_cells}]]
+
+# Report area
+report_design_area
+
+write_db $build_dir/3_place.odb
+puts "place: done"

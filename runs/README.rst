@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at SS with
+the functional constraints, 5% derates (10% on the SRAMs), 33 ps setup
+uncertainty and an ideal clock before the tree. Figures that involve the SRAMs
+rest on their typical-only models and are estimates. ``cells`` is the
+synthesized count; ``logic`` excludes buffers and ties as the sign-off size
+check counts them (ceiling 156,000).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - cells (logic)
+     - cell area um2
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - record
+   * - 1
+     - synthesis
+     - 189,767
+     - 23,087
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``first_synthesis.rst``
+   * - 2
+     - placement
+     - 175,073 (163,020)
+     - 21,201
+     - -415
+     - not kept
+     - not run
+     - not run
+     - not run
+     - ``first_placement.rst``
+   * - 3
+     - placement
+     - 167,883 (156,305)
+     - 20,542
+     - -12.6
+     - -89.9
+     - not run
+     - not run
+     - not run
+     - ``first_placement.rst``
+
+Hold, global-route overflow and DRC come with the clock tree and routing
+stages, which have not run yet.

@@ -59,22 +59,52 @@ module adec_bit_alloc_mask (
         .deltlen    (deltlen),
         .deltba     (deltba),
         .band       (band),
+        .band_step  (psd_pop),
         .settled    (settled),
         .delta      (delta)
     );
 
     // Issue a band once its psd, and the next band's where lowcomp or the
     // early break looks ahead, are integrated
-    wire low_band;
-    wire skip_lfe;
-    wire needs_next;
+    wire       low_band;
+    wire       skip_lfe;
+    wire [5:0] band_after;
+    reg        needs_next;
 
     assign low_band   = !coupling && band < 6'd22;
     assign skip_lfe   = lfe && band == 6'd6;
-    assign needs_next = low_band && !skip_lfe;
+    assign band_after = band + 6'd1;
     assign psd_pop    = psd_count != 3'd0
                      && (!needs_next || psd_count != 3'd1 || psd_finished)
                      && settled && mask_space;
+
+    // Decide the look-ahead for the next band a cycle early
+    function looks_ahead;
+        input [5:0] next_band;
+        begin
+            looks_ahead = !coupling && next_band < 6'd22 && !(lfe && next_band == 6'd6);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (go)
+            needs_next <= looks_ahead(start_band);
+        else if (psd_pop)
+            needs_next <= looks_ahead(band_after);
+    end
+
+    // Hold gain minus decay for the section, so a leak is compared with the
+    // psd in one sum: leak - decay > psd - gain exactly when
+    // psd - leak - (gain - decay) is negative
+    reg  signed [12:0] fast_margin;
+    reg  signed [12:0] slow_margin;
+
+    always @(posedge clk) begin
+        if (go) begin
+            fast_margin <= $signed({1'b0, fgain}) - $signed({5'd0, fdecay});
+            slow_margin <= $signed({1'b0, sgain}) - $signed({5'd0, sdecay});
+        end
+    end
 
     // Step lowcomp and the leaks
     wire signed [15:0] psd;
@@ -83,6 +113,10 @@ module adec_bit_alloc_mask (
     wire signed [15:0] slow_floor;
     wire signed [15:0] fast_decayed;
     wire signed [15:0] slow_decayed;
+    wire signed [17:0] fast_gap;
+    wire signed [17:0] slow_gap;
+    wire               fast_keeps;
+    wire               slow_keeps;
     wire               rise;
     wire               fall;
     reg  [8:0]         lowcomp_next;
@@ -93,6 +127,12 @@ module adec_bit_alloc_mask (
     assign slow_floor   = psd - $signed({4'd0, sgain});
     assign fast_decayed = fastleak - $signed({8'd0, fdecay});
     assign slow_decayed = slowleak - $signed({8'd0, sdecay});
+    assign fast_gap     = {{2{psd[15]}}, psd} - {{2{fastleak[15]}}, fastleak}
+                        - {{5{fast_margin[12]}}, fast_margin};
+    assign slow_gap     = {{2{psd[15]}}, psd} - {{2{slowleak[15]}}, slowleak}
+                        - {{5{slow_margin[12]}}, slow_margin};
+    assign fast_keeps   = fast_gap[17];
+    assign slow_keeps   = slow_gap[17];
     assign rise         = (psd + 16'sd256 == psd_ahead);
     assign fall         = (psd > psd_ahead);
 
@@ -128,7 +168,7 @@ module adec_bit_alloc_mask (
             fastleak <= {5'd0, cplfleak, 8'd0} + 16'sd768;
             slowleak <= {5'd0, cplsleak, 8'd0} + 16'sd768;
         end else if (psd_pop) begin
-            band    <= band + 6'd1;
+            band    <= band_after;
             lowcomp <= lowcomp_next;
             if (early_band) begin
                 fastleak <= fast_floor;
@@ -136,8 +176,8 @@ module adec_bit_alloc_mask (
                 if (band == 6'd6 || (band >= 6'd2 && !skip_lfe && psd <= psd_ahead))
                     early <= 1'b0;
             end else begin
-                fastleak <= (fast_decayed > fast_floor) ? fast_decayed : fast_floor;
-                slowleak <= (slow_decayed > slow_floor) ? slow_decayed : slow_floor;
+                fastleak <= fast_keeps ? fast_decayed : fast_floor;
+                slowleak <= slow_keeps ? slow_decayed : slow_floor;
             end
         end
     end
@@ -149,13 +189,12 @@ module adec_bit_alloc_mask (
             s1_valid <= psd_pop;
     end
 
+    // Load the stage every cycle, so the pop enables only the loop state
     always @(posedge clk) begin
-        if (psd_pop) begin
-            s1_mode  <= early_band ? EXCITE_EARLY : (low_band ? EXCITE_LOW : EXCITE_LEAK);
-            s1_band  <= band;
-            s1_psd   <= psd;
-            s1_delta <= delta;
-        end
+        s1_mode  <= early_band ? EXCITE_EARLY : (low_band ? EXCITE_LOW : EXCITE_LEAK);
+        s1_band  <= band;
+        s1_psd   <= psd;
+        s1_delta <= delta;
     end
 
     // Stage 2: excitation, knee and hearing threshold

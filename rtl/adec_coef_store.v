@@ -28,12 +28,14 @@ module adec_coef_store (
     output wire         section_written
 );
 
-    localparam IDLE    = 2'd0;
-    localparam WAIT    = 2'd1;
-    localparam MERGE   = 2'd2;
-    localparam PENDING = 2'd3;
+    localparam [2:0] IDLE    = 3'd0;
+    localparam [2:0] READ    = 3'd1;
+    localparam [2:0] ISSUED  = 3'd2;
+    localparam [2:0] WAIT    = 3'd3;
+    localparam [2:0] MERGE   = 3'd4;
+    localparam [2:0] PENDING = 3'd5;
 
-    reg  [1:0]   state;
+    reg  [2:0]   state;
     reg  [7:0]   bin;
     reg  [143:0] blocks;
     reg  [15:0]  side;
@@ -41,22 +43,25 @@ module adec_coef_store (
     reg  [3:0]   base;
     reg          side_write;
     reg  [255:0] merged;
+    reg          port_enable;
+    reg          port_write;
+    reg  [7:0]   port_address;
 
     wire         accept;
     wire         in_cpl;
-    wire         write_now;
-    wire         write_late;
+    wire         bin_read;
+    wire         bin_write;
     wire [255:0] merge_word;
-    wire [255:0] write_word;
-    wire         sram_enable;
-    wire         sram_write;
-    wire [7:0]   sram_address;
 
-    // Reads for the lanes win the port
-    assign accept     = (state == IDLE) && coef_valid && !read_request;
-    assign coef_ready = (state == IDLE) && !read_request;
+    // Take a bin whenever idle, so the handshake never waits on the lanes' reads
+    assign coef_ready = (state == IDLE);
+    assign accept     = coef_ready && coef_valid;
 
     assign in_cpl = cplinu && (coef_bin >= cplstrt) && (coef_bin < cplend);
+
+    // Reads for the lanes win the port
+    assign bin_read  = !read_request && (accept || (state == READ));
+    assign bin_write = !read_request && write_allowed && ((state == MERGE) || (state == PENDING));
 
     always @(posedge clk) begin
         if (reset || abort) begin
@@ -65,20 +70,23 @@ module adec_coef_store (
             case (state)
                 IDLE: begin
                     if (accept)
-                        state <= WAIT;
+                        state <= bin_read ? ISSUED : READ;
+                end
+                READ: begin
+                    if (bin_read)
+                        state <= ISSUED;
+                end
+                ISSUED: begin
+                    state <= WAIT;
                 end
                 WAIT: begin
                     state <= MERGE;
                 end
-                MERGE: begin
-                    if (write_now)
+                default: begin
+                    if (bin_write)
                         state <= IDLE;
                     else
                         state <= PENDING;
-                end
-                default: begin
-                    if (write_late)
-                        state <= IDLE;
                 end
             endcase
         end
@@ -96,18 +104,26 @@ module adec_coef_store (
         end
     end
 
-    // Place block b in slot (base + b) mod 10
+    // Place block b in slot (base + b) mod 10. The slot's block is worked out
+    // from the base while the word is read, so the merge is only a select.
     genvar slot;
 
     generate
         for (slot = 0; slot < 10; slot = slot + 1) begin : slots
             wire [4:0] offset;
             wire [4:0] block;
+            reg  [2:0] slot_block;
+            reg        slot_owned;
 
             assign offset = slot + 5'd10 - {1'b0, base};
             assign block  = (offset >= 5'd10) ? offset - 5'd10 : offset;
 
-            assign merge_word[24*slot+23:24*slot] = (block < 5'd6) ? blocks[24*block+:24] : read_data[24*slot+23:24*slot];
+            always @(posedge clk) begin
+                slot_block <= block[2:0];
+                slot_owned <= (block < 5'd6);
+            end
+
+            assign merge_word[24*slot+23:24*slot] = slot_owned ? blocks[24*slot_block+:24] : read_data[24*slot+23:24*slot];
         end
     endgenerate
 
@@ -118,24 +134,30 @@ module adec_coef_store (
             merged <= merge_word;
     end
 
-    // Write once the wait rule allows it
-    assign write_bin     = bin;
-    assign write_now     = (state == MERGE) && write_allowed && !read_request;
-    assign write_late    = (state == PENDING) && write_allowed && !read_request;
-    assign write_word    = (state == MERGE) ? merge_word : merged;
+    assign write_bin       = bin;
+    assign section_written = bin_write && last;
 
-    assign section_written = (write_now || write_late) && last;
-
-    assign sram_enable  = read_request || accept || write_now || write_late;
-    assign sram_write   = !read_request && (write_now || write_late);
-    assign sram_address = read_request ? read_address : (accept ? coef_bin : bin);
+    // Drive the macro from registers, one cycle after the port is granted.
+    // The merged word stays put until the next bin's merge, so it feeds the
+    // macro's write data directly.
+    always @(posedge clk) begin
+        if (reset) begin
+            port_enable  <= 1'b0;
+            port_write   <= 1'b0;
+            port_address <= 8'd0;
+        end else begin
+            port_enable  <= read_request || bin_read || bin_write;
+            port_write   <= bin_write;
+            port_address <= read_request ? read_address : (state == IDLE ? coef_bin : bin);
+        end
+    end
 
     adec_sram_256x256 memory (
         .clk        (clk),
-        .enable     (sram_enable),
-        .write      (sram_write),
-        .address    (sram_address),
-        .write_data (write_word),
+        .enable     (port_enable),
+        .write      (port_write),
+        .address    (port_address),
+        .write_data (merged),
         .read_data  (read_data)
     );
 

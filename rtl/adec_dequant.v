@@ -67,7 +67,7 @@ module adec_dequant (
     assign queue_count_next = queue_count + {1'b0, bin_starts} - {1'b0, queue_release};
 
     // Reserve a queue entry for every bin before its first field is taken.
-    // A head that the IDCT is reading leaves within two cycles, well before
+    // A head that the IDCT starts leaves after the next cycle, well before
     // the new bin's first write four cycles after it is taken.
     wire head_leaving;
 
@@ -192,29 +192,6 @@ module adec_dequant (
             vq_missing <= s1_vector && !table_loaded;
     end
 
-    // Level codes, one code repeated for a single field
-    wire [11:0] group_codes;
-    wire        group_bad;
-    reg  [3:0]  single_code;
-    reg         single_bad;
-
-    adec_dequant_group splitter (
-        .bap   (s1_bap),
-        .group (s1_value[6:0]),
-        .codes (group_codes),
-        .bad   (group_bad)
-    );
-
-    always @(*) begin
-        if (s1_bap == 5'd3) begin
-            single_code = {1'b0, s1_value[2:0]};
-            single_bad  = (s1_value[2:0] == 3'd7);
-        end else begin
-            single_code = s1_value[3:0];
-            single_bad  = (s1_value[3:0] == 4'd15);
-        end
-    end
-
     // Plain and gain-adaptive mantissas, q << (24 - bits)
     reg  [4:0]  value_bits;
     wire [23:0] value_mantissa;
@@ -253,19 +230,18 @@ module adec_dequant (
     // Bin fields carried from stage 2 to stage 4
     localparam META_MISSING   = 0;
     localparam META_HALF      = 1;
-    localparam META_BAD       = 2;
-    localparam META_DITHER    = 3;
-    localparam META_AHT       = 6;
-    localparam META_COUPLING  = 7;
-    localparam META_ENDS      = 8;
-    localparam META_COMPLETES = 9;
-    localparam META_PASS      = 10;
-    localparam META_INDEX     = 11;
-    localparam META_BIN       = 14;
-    localparam META_EXPONENT  = 22;
-    localparam META_BAP       = 27;
-    localparam META_KIND      = 30;
-    localparam META_BITS      = 33;
+    localparam META_DITHER    = 2;
+    localparam META_AHT       = 5;
+    localparam META_COUPLING  = 6;
+    localparam META_ENDS      = 7;
+    localparam META_COMPLETES = 8;
+    localparam META_PASS      = 9;
+    localparam META_INDEX     = 10;
+    localparam META_BIN       = 13;
+    localparam META_EXPONENT  = 21;
+    localparam META_BAP       = 26;
+    localparam META_KIND      = 29;
+    localparam META_BITS      = 32;
 
     wire                 s1_completes;
     wire [2:0]           s1_dither_pass;
@@ -285,50 +261,95 @@ module adec_dequant (
                       s1_chan == 3'd6,
                       s1_aht,
                       s1_dither_pass,
-                      (s1_kind == KIND_SINGLE) ? single_bad : group_bad,
                       s1_value[0],
                       !table_loaded};
 
     // Stage 2: codebook request, dither multiply
     reg                  s2_valid;
     reg  [META_BITS-1:0] s2_meta;
-    reg  [11:0]          s2_codes;
+    reg  [6:0]           s2_value;
     reg  [23:0]          s2_mantissa;
-    reg                  s2_read;
-    reg  [7:0]           s2_address;
 
     always @(posedge clk) begin
-        if (reset || abort) begin
+        if (reset || abort)
             s2_valid <= 1'b0;
-            s2_read  <= 1'b0;
-        end else begin
+        else
             s2_valid <= s1_valid;
-            s2_read  <= s1_vector && table_loaded;
-        end
     end
 
     always @(posedge clk) begin
         s2_meta     <= s1_meta;
-        s2_codes    <= (s1_kind == KIND_SINGLE) ? {3{single_code}} : group_codes;
+        s2_value    <= s1_value[6:0];
         s2_mantissa <= value_mantissa;
-        s2_address  <= vector_address;
+    end
+
+    // Register every codebook pin. A write lands one cycle after the
+    // loader's strobe, with its own copy of the data, because the loader
+    // shifts the next word in at once.
+    reg          codebook_enable;
+    reg          codebook_write;
+    reg  [7:0]   codebook_address;
+    reg  [191:0] codebook_write_data;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            codebook_enable <= 1'b0;
+            codebook_write  <= 1'b0;
+        end else begin
+            codebook_enable <= cb_write_valid || (s1_vector && table_loaded && !abort);
+            codebook_write  <= cb_write_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        codebook_address    <= cb_write_valid ? cb_write_address : vector_address;
+        codebook_write_data <= cb_write_data;
     end
 
     wire [255:0] codebook_data;
 
     adec_sram_256x256 codebook (
         .clk        (clk),
-        .enable     (cb_write_valid || s2_read),
-        .write      (cb_write_valid),
-        .address    (cb_write_valid ? cb_write_address : s2_address),
-        .write_data ({64'd0, cb_write_data}),
+        .enable     (codebook_enable),
+        .write      (codebook_write),
+        .address    (codebook_address),
+        .write_data ({64'd0, codebook_write_data}),
         .read_data  (codebook_data)
     );
+
+    // Level codes, one code repeated for a single field
+    wire [2:0]  s2_kind;
+    wire [2:0]  s2_bap;
+    wire [11:0] group_codes;
+    wire        group_bad;
+    reg  [3:0]  single_code;
+    reg         single_bad;
+
+    assign s2_kind = s2_meta[META_KIND +: 3];
+    assign s2_bap  = s2_meta[META_BAP +: 3];
+
+    adec_dequant_group splitter (
+        .bap   ({2'd0, s2_bap}),
+        .group (s2_value),
+        .codes (group_codes),
+        .bad   (group_bad)
+    );
+
+    always @(*) begin
+        if (s2_bap == 3'd3) begin
+            single_code = {1'b0, s2_value[2:0]};
+            single_bad  = (s2_value[2:0] == 3'd7);
+        end else begin
+            single_code = s2_value[3:0];
+            single_bad  = (s2_value[3:0] == 4'd15);
+        end
+    end
 
     // Stage 3: levels, write and zero masks
     reg                  s3_valid;
     reg  [META_BITS-1:0] s3_meta;
     reg  [11:0]          s3_codes;
+    reg                  s3_bad;
     reg  [23:0]          s3_mantissa;
 
     always @(posedge clk) begin
@@ -340,7 +361,8 @@ module adec_dequant (
 
     always @(posedge clk) begin
         s3_meta     <= s2_meta;
-        s3_codes    <= s2_codes;
+        s3_codes    <= (s2_kind == KIND_SINGLE) ? {3{single_code}} : group_codes;
+        s3_bad      <= (s2_kind == KIND_SINGLE) ? single_bad : group_bad;
         s3_mantissa <= s2_mantissa;
     end
 
@@ -380,11 +402,11 @@ module adec_dequant (
                     end
                     KIND_SINGLE: begin
                         write_mask[b] = (s3_index == b);
-                        zero_mask[b]  = s3_meta[META_BAD];
+                        zero_mask[b]  = s3_bad;
                     end
                     KIND_GROUP: begin
                         write_mask[b] = s3_group4 ? (s3_index == b / 2) : (s3_index == b / 3);
-                        zero_mask[b]  = s3_meta[META_BAD];
+                        zero_mask[b]  = s3_bad;
                     end
                     KIND_VECTOR: begin
                         write_mask[b] = 1'b1;
@@ -481,6 +503,7 @@ module adec_dequant (
     reg  [1:0]   queue_full;
     reg          queue_write;
     reg          queue_read;
+    reg          head_entry;
 
     wire [143:0] head_data;
     wire         head_aht;
@@ -507,7 +530,9 @@ module adec_dequant (
         end
     endgenerate
 
-    assign head_data = queue_read ? queue_data[287:144] : queue_data[143:0];
+    // Select head data with a copy of the read pointer, so the pointer
+    // that decides the issue stays lightly loaded
+    assign head_data = head_entry ? queue_data[287:144] : queue_data[143:0];
     assign head_aht  = queue_aht[queue_read];
 
     // Issue the head bin to the output directly or through the IDCT
@@ -515,23 +540,41 @@ module adec_dequant (
     reg        output_write;
     reg        output_read;
 
+    reg        operands_ready;
+
     wire       issue;
     wire       issue_bypass;
     wire       issue_transform;
     wire       transform_busy;
-    wire       transform_last_pass;
+    wire       transform_last_read;
 
-    assign issue           = queue_full[queue_read] && !transform_busy && output_count < 2'd2;
+    assign issue           = queue_full[queue_read] && !transform_busy && !output_count[1]
+                          && (operands_ready || !head_aht);
     assign issue_bypass    = issue && !head_aht;
     assign issue_transform = issue && head_aht;
-    assign queue_release   = issue_bypass || transform_last_pass;
-    assign head_leaving    = issue_transform || (transform_busy && !transform_last_pass);
+    assign queue_release   = issue_bypass || transform_last_read;
+    assign head_leaving    = issue_transform;
+
+    // The IDCT loads the head's first operands, blocks 0 and 1, in every
+    // cycle that starts no bin and is not its second pass. They are current
+    // if the head neither moved nor had those blocks written in that cycle.
+    wire head_written;
+
+    assign head_written = s4_valid && queue_write == queue_read && s4_write_mask[1:0] != 2'b00;
+
+    always @(posedge clk) begin
+        if (reset || abort)
+            operands_ready <= 1'b0;
+        else
+            operands_ready <= !queue_release && !issue_transform && !head_written;
+    end
 
     always @(posedge clk) begin
         if (reset || abort) begin
             queue_full  <= 2'b00;
             queue_write <= 1'b0;
             queue_read  <= 1'b0;
+            head_entry  <= 1'b0;
         end else begin
             if (s4_completes) begin
                 queue_full[queue_write] <= 1'b1;
@@ -540,6 +583,7 @@ module adec_dequant (
             if (queue_release) begin
                 queue_full[queue_read] <= 1'b0;
                 queue_read             <= !queue_read;
+                head_entry             <= !head_entry;
             end
         end
     end
@@ -556,11 +600,35 @@ module adec_dequant (
         .start_tag    (output_write),
         .values       (head_data),
         .busy         (transform_busy),
-        .last_pass    (transform_last_pass),
+        .last_read    (transform_last_read),
         .result_valid (result_valid),
         .result_tag   (result_tag),
         .results      (results)
     );
+
+    // Copy a bypassed bin in the cycle after its issue, from registered
+    // selects. Its queue entry is released at issue but cannot be written
+    // again before the next bin's stage 4, four cycles after that bin is
+    // taken.
+    reg          copy_valid;
+    reg          copy_entry;
+    reg          copy_source;
+
+    wire [143:0] copy_data;
+
+    always @(posedge clk) begin
+        if (reset || abort)
+            copy_valid <= 1'b0;
+        else
+            copy_valid <= issue_bypass;
+    end
+
+    always @(posedge clk) begin
+        copy_entry  <= output_write;
+        copy_source <= head_entry;
+    end
+
+    assign copy_data = copy_source ? queue_data[287:144] : queue_data[143:0];
 
     // Output buffer, two entries, reserved in bin order at issue
     reg  [287:0] output_data;
@@ -577,20 +645,36 @@ module adec_dequant (
         for (e = 0; e < 2; e = e + 1) begin : output_entries
             always @(posedge clk) begin
                 if (issue && output_write == e) begin
-                    output_bin[8*e +: 8]  <= queue_bin[8*queue_read +: 8];
-                    output_side[6*e +: 6] <= queue_side[6*queue_read +: 6];
-                    output_ends[e]        <= queue_ends[queue_read];
+                    output_bin[8*e +: 8]  <= head_entry ? queue_bin[15:8] : queue_bin[7:0];
+                    output_side[6*e +: 6] <= head_entry ? queue_side[11:6] : queue_side[5:0];
+                    output_ends[e]        <= head_entry ? queue_ends[1] : queue_ends[0];
                 end
             end
 
             always @(posedge clk) begin
-                if (issue_bypass && output_write == e)
-                    output_data[144*e +: 144] <= head_data;
+                if (copy_valid && copy_entry == e)
+                    output_data[144*e +: 144] <= copy_data;
                 else if (result_valid && result_tag == e)
                     output_data[144*e +: 144] <= results;
             end
         end
     endgenerate
+
+    // Take the late output handshake through the last gate only
+    reg  [1:0] done_filled;
+    wire [1:0] count_kept;
+    wire [1:0] count_popped;
+
+    always @(*) begin
+        done_filled = output_done;
+        if (copy_valid)
+            done_filled[copy_entry] = 1'b1;
+        if (result_valid)
+            done_filled[result_tag] = 1'b1;
+    end
+
+    assign count_kept   = output_count + {1'b0, issue};
+    assign count_popped = issue ? output_count : output_count - 2'd1;
 
     always @(posedge clk) begin
         if (reset || abort) begin
@@ -601,15 +685,14 @@ module adec_dequant (
         end else begin
             if (issue)
                 output_write <= !output_write;
-            if (issue_bypass)
-                output_done[output_write] <= 1'b1;
-            if (result_valid)
-                output_done[result_tag] <= 1'b1;
             if (output_pop) begin
-                output_done[output_read] <= 1'b0;
-                output_read              <= !output_read;
+                output_done  <= done_filled & ~(2'b01 << output_read);
+                output_count <= count_popped;
+                output_read  <= !output_read;
+            end else begin
+                output_done  <= done_filled;
+                output_count <= count_kept;
             end
-            output_count <= output_count + {1'b0, issue} - {1'b0, output_pop};
         end
     end
 

@@ -7,39 +7,44 @@ module adec_dequant_group (
     output reg         bad
 );
 
-    wire [6:0] third_1;
-    wire [6:0] third_2;
-    wire [6:0] fifth_1;
-    wire [6:0] fifth_2;
-    wire [6:0] eleventh;
+    // Tabulate the digits of every group value, first block in the low code.
+    // A lookup maps to far fewer levels than dividers by the level counts.
+    wire [11:0] threes [0:127];
+    wire [11:0] fives [0:127];
+    wire [11:0] elevens [0:127];
 
-    // Divide by the level counts
-    assign third_1  = group / 7'd9;
-    assign third_2  = group / 7'd3;
-    assign fifth_1  = group / 7'd25;
-    assign fifth_2  = group / 7'd5;
-    assign eleventh = group / 7'd11;
+    genvar value;
 
-    // Pick the digits, first block in the low code
+    generate
+        for (value = 0; value < 128; value = value + 1) begin : digits
+            localparam integer THREE_0  = value / 9;
+            localparam integer THREE_1  = (value / 3) % 3;
+            localparam integer THREE_2  = value % 3;
+            localparam integer FIVE_0   = value / 25;
+            localparam integer FIVE_1   = (value / 5) % 5;
+            localparam integer FIVE_2   = value % 5;
+            localparam integer ELEVEN_0 = value / 11;
+            localparam integer ELEVEN_1 = value % 11;
+
+            assign threes[value]  = {THREE_2[3:0], THREE_1[3:0], THREE_0[3:0]};
+            assign fives[value]   = {FIVE_2[3:0], FIVE_1[3:0], FIVE_0[3:0]};
+            assign elevens[value] = {4'd0, ELEVEN_1[3:0], ELEVEN_0[3:0]};
+        end
+    endgenerate
+
     always @(*) begin
         case (bap)
             5'd1: begin
-                codes = {group[3:0] - 4'd3 * third_2[3:0],
-                         third_2[3:0] - 4'd3 * third_1[3:0],
-                         third_1[3:0]};
-                bad = (group > 7'd26);
+                codes = threes[group];
+                bad   = (group > 7'd26);
             end
             5'd2: begin
-                codes = {group[3:0] - 4'd5 * fifth_2[3:0],
-                         fifth_2[3:0] - 4'd5 * fifth_1[3:0],
-                         fifth_1[3:0]};
-                bad = (group > 7'd124);
+                codes = fives[group];
+                bad   = (group > 7'd124);
             end
             default: begin
-                codes = {4'd0,
-                         group[3:0] - 4'd11 * eleventh[3:0],
-                         eleventh[3:0]};
-                bad = (group > 7'd120);
+                codes = elevens[group];
+                bad   = (group > 7'd120);
             end
         endcase
     end

@@ -71,7 +71,8 @@ module adec_frame_ctrl #(
     output reg              irq
 );
 
-    integer i;
+    integer slot;
+    integer substream;
 
     // Frame in the core
     reg       in_core;
@@ -171,9 +172,9 @@ module adec_frame_ctrl #(
 
     always @(*) begin
         frame_mask = 8'd0;
-        for (i = 0; i < 6; i = i + 1) begin
-            if (slot_map[4 * i + 3] & ((i == 5) ? hdr_lfeon : (i < full_channels)))
-                frame_mask = frame_mask | (8'd1 << slot_map[4 * i +: 3]);
+        for (slot = 0; slot < 6; slot = slot + 1) begin
+            if (slot_map[4 * slot + 3] & ((slot == 5) ? hdr_lfeon : (slot < full_channels)))
+                frame_mask = frame_mask | (8'd1 << slot_map[4 * slot +: 3]);
         end
     end
 
@@ -191,6 +192,7 @@ module adec_frame_ctrl #(
     reg        silence_waiting;
     reg [1:0]  pcm_done_count;
     reg        pcm_done_previous;
+    reg [1:0]  silence_done_count;
     reg [7:0]  line_mask [0:7];
 
     wire       push;
@@ -201,6 +203,8 @@ module adec_frame_ctrl #(
     wire [2:0] head_substream;
     wire [7:0] head_line_mask;
     wire       pcm_done_edge;
+    wire       silence_done_edge;
+    wire       silence_sent;
     wire       good_complete;
     wire       silence_start;
     wire       silence_empty;
@@ -211,7 +215,8 @@ module adec_frame_ctrl #(
 
     assign push        = leave_good | leave_aborted;
     assign push_events = leave_good ? {vq_seen_next, section_format_next, 3'b000, 1'b1} :
-                         (crc_failed_next | size_failed_next) ? {3'b000, size_failed_next, crc_failed_next, 1'b0} :
+                         size_failed_next ? 6'b000100 :
+                         crc_failed_next ? 6'b000010 :
                          {1'b0, header_format_next, header_unsupported_next, 3'b000};
 
     assign head_present   = end_count != 2'd0;
@@ -220,8 +225,12 @@ module adec_frame_ctrl #(
     assign head_substream = end_substream[end_head];
     assign head_line_mask = line_mask[head_substream];
 
-    // The window clock can stop with its done pulse still high, so count edges
-    assign pcm_done_edge = pcm_frame_done & ~pcm_done_previous;
+    // Count edges, the window clock can stop with its done pulse still high
+    // The window also reports the last beat of a silence run. Output leaves in
+    // order, so the next edge after a silence run is that run's and is dropped.
+    assign silence_sent      = silence_valid & silence_ready & silence_last;
+    assign silence_done_edge = pcm_frame_done & ~pcm_done_previous & (silence_done_count != 2'd0);
+    assign pcm_done_edge     = pcm_frame_done & ~pcm_done_previous & (silence_done_count == 2'd0);
 
     assign good_complete    = head_present & ~head_silence & (~head_has_pcm | (pcm_done_count != 2'd0));
     assign silence_start    = head_present & head_silence & ~silence_valid & ~line_clear_valid;
@@ -242,11 +251,13 @@ module adec_frame_ctrl #(
             silence_waiting   <= 1'b0;
             pcm_done_count    <= 2'd0;
             pcm_done_previous <= 1'b0;
+            silence_done_count <= 2'd0;
         end else begin
             end_count         <= end_count_next;
             silence_waiting   <= silence_waiting_next;
             pcm_done_previous <= pcm_frame_done;
             pcm_done_count    <= pcm_done_count + {1'b0, pcm_done_edge} - {1'b0, good_complete & head_has_pcm};
+            silence_done_count <= silence_done_count + {1'b0, silence_sent} - {1'b0, silence_done_edge};
             if (head_complete)
                 end_head <= ~end_head;
             if (push) begin
@@ -316,8 +327,8 @@ module adec_frame_ctrl #(
     // Record line masks and status at each frame end
     always @(posedge clk) begin
         if (reset) begin
-            for (i = 0; i < 8; i = i + 1)
-                line_mask[i] <= 8'd0;
+            for (substream = 0; substream < 8; substream = substream + 1)
+                line_mask[substream] <= 8'd0;
             status_events    <= 7'd0;
             status_substream <= 3'd0;
             status_dialnorm  <= 5'd0;

@@ -8,7 +8,7 @@ module adec_idct6 (
     input  wire         start_tag,
     input  wire [143:0] values,
     output wire         busy,
-    output wire         last_pass,
+    output wire         last_read,
     output reg          result_valid,
     output reg          result_tag,
     output wire [143:0] results
@@ -43,7 +43,8 @@ module adec_idct6 (
     assign v4 = values[96 +: 24];
     assign v5 = values[120 +: 24];
 
-    // Three passes a bin, the values held by the caller until the last
+    // Three passes a bin. The values are read until the second pass, and the
+    // caller starts a bin only once its first operands have been loaded.
     reg  [1:0] pass;
     reg        pass_tag;
 
@@ -62,29 +63,28 @@ module adec_idct6 (
     end
 
     assign busy      = (pass != 2'd0);
-    assign last_pass = (pass == 2'd2);
+    assign last_read = (pass == 2'd1);
 
-    // Eleven products on four multipliers. C[m][0] is the same for every m,
-    // C[2][3] equals C[1][3], C[2][4] equals C[0][4] and C[1][2] is zero.
+    // Load the next pass's operands ahead of the multipliers, the first
+    // pass's whenever no bin is starting. Tap 0 gives the even terms and
+    // tap m + 1 the odd terms of X[m] and X[5-m], with C[m][0] the same for
+    // every m, C[2][3] equal to C[1][3], C[2][4] equal to C[0][4] and C[1][2]
+    // zero. The even term C[1][4] waits for the free slot of the last pass.
     reg  [95:0] operands;
     reg  [63:0] factors;
     wire [95:0] products;
 
-    always @(*) begin
-        case (pass)
-            2'd0: begin
-                operands = {v1, v1, v1, v0};
-                factors  = {weight(2, 1), weight(1, 1), weight(0, 1), weight(0, 0)};
-            end
-            2'd1: begin
-                operands = {v4, v4, v3, v3};
-                factors  = {weight(1, 4), weight(0, 4), weight(1, 3), weight(0, 3)};
-            end
-            default: begin
-                operands = {v5, v5, v5, v5};
-                factors  = {weight(2, 5), weight(2, 5), weight(1, 5), weight(0, 5)};
-            end
-        endcase
+    always @(posedge clk) begin
+        if (start && !busy) begin
+            operands <= {v3, v3, v3, v4};
+            factors  <= {weight(1, 3), weight(1, 3), weight(0, 3), weight(0, 4)};
+        end else if (pass == 2'd1) begin
+            operands <= {v5, v5, v5, v4};
+            factors  <= {weight(2, 5), weight(1, 5), weight(0, 5), weight(1, 4)};
+        end else begin
+            operands <= {v1, v1, v1, v0};
+            factors  <= {weight(2, 1), weight(1, 1), weight(0, 1), weight(0, 0)};
+        end
     end
 
     genvar k;
@@ -101,18 +101,15 @@ module adec_idct6 (
         end
     endgenerate
 
-    // C[0][2] is exactly 2^14 and C[2][2] exactly -2^14, so mul rounds a halving
-    wire signed [24:0] v2_wide;
-    wire signed [24:0] rounded_up;
-    wire signed [24:0] rounded_down;
-    wire signed [23:0] half_up;
-    wire signed [23:0] half_down;
+    // Hold v2 from the start until the first products arrive. C[0][2] is
+    // exactly 2^14 and C[2][2] exactly -2^14, so mul rounds a halving:
+    // (v2 >>> 1) + v2[0] and -(v2 >>> 1).
+    reg  [23:0] held_v2;
 
-    assign v2_wide      = {v2[23], v2};
-    assign rounded_up   = v2_wide + 25'sd1;
-    assign rounded_down = 25'sd1 - v2_wide;
-    assign half_up      = rounded_up[24:1];
-    assign half_down    = rounded_down[24:1];
+    always @(posedge clk) begin
+        if (!busy)
+            held_v2 <= v2;
+    end
 
     // Follow each pass through the multipliers
     reg        issued;
@@ -121,6 +118,8 @@ module adec_idct6 (
     reg        product_valid;
     reg  [1:0] product_pass;
     reg        product_tag;
+    reg        first;
+    reg  [2:0] even_used;
 
     always @(posedge clk) begin
         if (reset || abort) begin
@@ -142,71 +141,67 @@ module adec_idct6 (
         result_tag   <= product_tag;
     end
 
-    // Accumulate the even and odd sums at full width
-    reg  signed [25:0] even0;
-    reg  signed [25:0] even1;
-    reg  signed [25:0] even2;
-    reg  signed [25:0] odd0;
-    reg  signed [25:0] odd1;
-    reg  signed [25:0] odd2;
-
-    wire signed [25:0] p0;
-    wire signed [25:0] p1;
-    wire signed [25:0] p2;
-    wire signed [25:0] p3;
-
-    assign p0 = {{2{products[23]}}, products[0 +: 24]};
-    assign p1 = {{2{products[47]}}, products[24 +: 24]};
-    assign p2 = {{2{products[71]}}, products[48 +: 24]};
-    assign p3 = {{2{products[95]}}, products[72 +: 24]};
-
+    // Decode the pass of the products a cycle ahead. The even term of X[1]
+    // and X[4] skips the second pass, that of the others the third.
     always @(posedge clk) begin
-        if (product_valid) begin
-            case (product_pass)
-                2'd0: begin
-                    even0 <= p0 + {{2{half_up[23]}}, half_up};
-                    even1 <= p0;
-                    even2 <= p0 + {{2{half_down[23]}}, half_down};
-                    odd0  <= p1;
-                    odd1  <= p2;
-                    odd2  <= p3;
-                end
-                2'd1: begin
-                    even0 <= even0 + p2;
-                    even1 <= even1 + p3;
-                    even2 <= even2 + p2;
-                    odd0  <= odd0 + p0;
-                    odd1  <= odd1 + p1;
-                    odd2  <= odd2 + p1;
-                end
-                default: begin
-                    odd0  <= odd0 + p0;
-                    odd1  <= odd1 + p1;
-                    odd2  <= odd2 + p2;
-                end
-            endcase
-        end
+        first     <= (issued_pass == 2'd0);
+        even_used <= {issued_pass != 2'd2, issued_pass != 2'd1, issued_pass != 2'd2};
     end
 
-    // Butterfly and saturate once, in the cycle before the next bin's
-    // first products overwrite the sums
+    // Accumulate X[m] = E_m + O_m and X[5-m] = E_m - O_m at full width. The
+    // carries add one for every inverted term and, in the first pass, the
+    // rounding bit of v2 to X[0] and X[5].
+    wire [26:0]  even;
+    wire [26:0]  half;
+    wire [161:0] bases;
+    wire [11:0]  carries;
+    reg  [161:0] sums;
+
+    assign even      = {{3{products[23]}}, products[0 +: 24]};
+    assign half      = {{4{held_v2[23]}}, held_v2[23:1]};
+    assign bases     = first ? {half, 27'd0, ~half, ~half, 27'd0, half} : sums;
+    assign carries   = first ? {held_v2[0], !held_v2[0], 2'd1, 2'd2, 2'd1, 2'd0, 1'b0, held_v2[0]}
+                             : {2'd1, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+
+    genvar m;
+
+    generate
+        for (m = 0; m < 3; m = m + 1) begin : accumulate
+            wire [26:0] even_term;
+            wire [26:0] odd_term;
+
+            assign even_term = even & {27{even_used[m]}};
+            assign odd_term  = {{3{products[24*m + 47]}}, products[24*(m + 1) +: 24]};
+
+            always @(posedge clk) begin
+                if (product_valid) begin
+                    sums[27*m +: 27]       <= bases[27*m +: 27] + even_term + odd_term
+                                            + {25'd0, carries[2*m +: 2]};
+                    sums[27*(5 - m) +: 27] <= bases[27*(5 - m) +: 27] + even_term + ~odd_term
+                                            + {25'd0, carries[2*(5 - m) +: 2]};
+                end
+            end
+        end
+    endgenerate
+
+    // Saturate in the cycle before the next bin's first products overwrite
+    // the sums
     function [23:0] saturate;
-        input signed [26:0] value;
+        input [26:0] value;
         begin
-            if (value > 27'sd8388607)
-                saturate = 24'h7fffff;
-            else if (value < -27'sd8388608)
+            if (value[26:23] == 4'b0000 || value[26:23] == 4'b1111)
+                saturate = value[23:0];
+            else if (value[26])
                 saturate = 24'h800000;
             else
-                saturate = value[23:0];
+                saturate = 24'h7fffff;
         end
     endfunction
 
-    assign results[0 +: 24]   = saturate(even0 + odd0);
-    assign results[24 +: 24]  = saturate(even1 + odd1);
-    assign results[48 +: 24]  = saturate(even2 + odd2);
-    assign results[72 +: 24]  = saturate(even2 - odd2);
-    assign results[96 +: 24]  = saturate(even1 - odd1);
-    assign results[120 +: 24] = saturate(even0 - odd0);
+    generate
+        for (m = 0; m < 6; m = m + 1) begin : clamp
+            assign results[24*m +: 24] = saturate(sums[27*m +: 27]);
+        end
+    endgenerate
 
 endmodule

@@ -26,13 +26,12 @@ module adec_lane (
     input  wire         multiply_enable,
     input  wire         post_multiply_enable,
 
-    // Bank writes
+    // Bank writes, with the bank swap one cycle ahead
     input  wire         write_enable0,
     input  wire         write_enable1,
     input  wire [6:0]   write_address0,
     input  wire [6:0]   write_address1,
     input  wire         write_bank_a,
-    input  wire         write_lane,
 
     // Post-twiddle result, imaginary part high
     output wire [47:0]  result
@@ -41,20 +40,15 @@ module adec_lane (
     // Banks
     wire [63:0] bank0_data;
     wire [63:0] bank1_data;
-    reg  [47:0] sum_a;
-    reg  [47:0] sum_b;
-    wire [47:0] bank0_write;
-    wire [47:0] bank1_write;
-
-    assign bank0_write = write_bank_a ? sum_b : sum_a;
-    assign bank1_write = write_bank_a ? sum_a : sum_b;
+    reg  [47:0] bank0_write;
+    reg  [47:0] bank1_write;
 
     adec_sram_128x64 bank0 (
         .clk           (clk),
         .read_enable   (read_enable0),
         .read_address  (read_address0),
         .read_data     (bank0_data),
-        .write_enable  (write_enable0 & write_lane),
+        .write_enable  (write_enable0),
         .write_address (write_address0),
         .write_data    ({16'd0, bank0_write}),
         .write_mask    ({16'd0, {48{1'b1}}})
@@ -65,7 +59,7 @@ module adec_lane (
         .read_enable   (read_enable1),
         .read_address  (read_address1),
         .read_data     (bank1_data),
-        .write_enable  (write_enable1 & write_lane),
+        .write_enable  (write_enable1),
         .write_address (write_address1),
         .write_data    ({16'd0, bank1_write}),
         .write_mask    ({16'd0, {48{1'b1}}})
@@ -175,34 +169,41 @@ module adec_lane (
 
     assign result = {y_imag, y_real};
 
-    // Form a + t and a - t, each part saturated
-    wire [24:0] sum_real;
-    wire [24:0] sum_imag;
-    wire [24:0] difference_real;
-    wire [24:0] difference_imag;
+    // Form a + t for one bank and a - t for the other, each part saturated
+    // The swap inverts t ahead of the adders rather than selecting after them,
+    // so the write data registers see no multiplexer behind the saturation.
+    function [23:0] saturate;
+        input [24:0] value;
+        begin
+            if (value[24] != value[23])
+                saturate = value[24] ? 24'h800000 : 24'h7fffff;
+            else
+                saturate = value[23:0];
+        end
+    endfunction
 
-    assign sum_real        = {a_delay[3][23], a_delay[3][23:0]} + {t_real[23], t_real};
-    assign sum_imag        = {a_delay[3][47], a_delay[3][47:24]} + {t_imag[23], t_imag};
-    assign difference_real = {a_delay[3][23], a_delay[3][23:0]} - {t_real[23], t_real};
-    assign difference_imag = {a_delay[3][47], a_delay[3][47:24]} - {t_imag[23], t_imag};
+    wire [24:0] a_real;
+    wire [24:0] a_imag;
+    wire [24:0] t_real_wide;
+    wire [24:0] t_imag_wide;
+    wire [24:0] bank0_real;
+    wire [24:0] bank0_imag;
+    wire [24:0] bank1_real;
+    wire [24:0] bank1_imag;
 
+    assign a_real      = {a_delay[3][23], a_delay[3][23:0]};
+    assign a_imag      = {a_delay[3][47], a_delay[3][47:24]};
+    assign t_real_wide = {t_real[23], t_real};
+    assign t_imag_wide = {t_imag[23], t_imag};
+    assign bank0_real  = a_real + (t_real_wide ^ {25{write_bank_a}}) + {24'd0, write_bank_a};
+    assign bank0_imag  = a_imag + (t_imag_wide ^ {25{write_bank_a}}) + {24'd0, write_bank_a};
+    assign bank1_real  = a_real + (t_real_wide ^ {25{~write_bank_a}}) + {24'd0, ~write_bank_a};
+    assign bank1_imag  = a_imag + (t_imag_wide ^ {25{~write_bank_a}}) + {24'd0, ~write_bank_a};
+
+    // Register each bank's write data right before the macro
     always @(posedge clk) begin
-        if (sum_imag[24] != sum_imag[23])
-            sum_a[47:24] <= sum_imag[24] ? 24'h800000 : 24'h7fffff;
-        else
-            sum_a[47:24] <= sum_imag[23:0];
-        if (sum_real[24] != sum_real[23])
-            sum_a[23:0] <= sum_real[24] ? 24'h800000 : 24'h7fffff;
-        else
-            sum_a[23:0] <= sum_real[23:0];
-        if (difference_imag[24] != difference_imag[23])
-            sum_b[47:24] <= difference_imag[24] ? 24'h800000 : 24'h7fffff;
-        else
-            sum_b[47:24] <= difference_imag[23:0];
-        if (difference_real[24] != difference_real[23])
-            sum_b[23:0] <= difference_real[24] ? 24'h800000 : 24'h7fffff;
-        else
-            sum_b[23:0] <= difference_real[23:0];
+        bank0_write <= {saturate(bank0_imag), saturate(bank0_real)};
+        bank1_write <= {saturate(bank1_imag), saturate(bank1_real)};
     end
 
 endmodule

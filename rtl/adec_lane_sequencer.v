@@ -33,20 +33,19 @@ module adec_lane_sequencer #(
     output reg  [31:0]      post_twiddle_short,
 
     // Multiplier enables
-    output wire             multiply_enable,
-    output wire             post_multiply_enable,
+    output reg              multiply_enable,
+    output reg              post_multiply_enable,
 
     // Post-twiddle results
     output reg              result_valid,
     output reg              result_second,
 
-    // Bank writes
-    output reg              write_enable0,
-    output reg              write_enable1,
+    // Bank writes, with the bank swap one cycle ahead
+    output reg  [LANES-1:0] write_enable0,
+    output reg  [LANES-1:0] write_enable1,
     output reg  [6:0]       write_address0,
     output reg  [6:0]       write_address1,
     output reg              write_bank_a,
-    output reg  [LANES-1:0] write_lanes,
 
     // Window credit and set tags
     input  wire             window_space,
@@ -370,7 +369,7 @@ module adec_lane_sequencer #(
 
     reg [7:0]        slot_valid;
     reg [5:0]        stage_post;
-    reg [4:0]        stage_multiply;
+    reg [3:0]        stage_multiply;
     reg [5:0]        stage_second;
     reg [1:0]        stage_butterfly;
     reg [1:0]        stage_handshake;
@@ -409,7 +408,7 @@ module adec_lane_sequencer #(
         if (reset) begin
             slot_valid      <= 8'd0;
             stage_post      <= 6'd0;
-            stage_multiply  <= 5'd0;
+            stage_multiply  <= 4'd0;
             stage_handshake <= 2'd0;
             stage_write[0]  <= {(LANES+17){1'b0}};
             stage_write[1]  <= {(LANES+17){1'b0}};
@@ -421,7 +420,7 @@ module adec_lane_sequencer #(
         end else begin
             slot_valid      <= {slot_valid[6:0], slot_twiddle | slot_butterfly};
             stage_post      <= {stage_post[4:0], slot_post};
-            stage_multiply  <= {stage_multiply[3:0], slot_butterfly | slot_pre};
+            stage_multiply  <= {stage_multiply[2:0], slot_butterfly | slot_pre};
             stage_handshake <= {stage_handshake[0], slot_pre & burst_second & pre_pair[0]};
             stage_write[0]  <= write_next;
             stage_write[1]  <= stage_write[0];
@@ -524,35 +523,38 @@ module adec_lane_sequencer #(
     end
 
     // Keep each product enabled for both multiplier stages
-    assign multiply_enable      = stage_multiply[3] | stage_multiply[4];
-    assign post_multiply_enable = stage_post[3] | stage_post[4];
-
     always @(posedge clk) begin
-        if (reset)
-            result_valid <= 1'b0;
-        else
-            result_valid <= stage_post[5];
+        if (reset) begin
+            multiply_enable      <= 1'b0;
+            post_multiply_enable <= 1'b0;
+            result_valid         <= 1'b0;
+        end else begin
+            multiply_enable      <= stage_multiply[2] | stage_multiply[3];
+            post_multiply_enable <= stage_post[2] | stage_post[3];
+            result_valid         <= stage_post[5];
+        end
     end
 
     always @(posedge clk) begin
         result_second <= stage_second[5];
     end
 
+    // Give each lane its own write enables
     always @(posedge clk) begin
         if (reset) begin
-            write_enable0 <= 1'b0;
-            write_enable1 <= 1'b0;
+            write_enable0 <= {LANES{1'b0}};
+            write_enable1 <= {LANES{1'b0}};
         end else begin
-            write_enable0 <= stage_write[6][0];
-            write_enable1 <= stage_write[6][1];
+            write_enable0 <= {LANES{stage_write[6][0]}} & stage_write[6][LANES+16:17];
+            write_enable1 <= {LANES{stage_write[6][1]}} & stage_write[6][LANES+16:17];
         end
     end
 
+    // Send the bank swap one cycle ahead of the write, for the lanes' write data registers
     always @(posedge clk) begin
         write_address0 <= stage_write[6][8:2];
         write_address1 <= stage_write[6][15:9];
-        write_bank_a   <= stage_write[6][16];
-        write_lanes    <= stage_write[6][LANES+16:17];
+        write_bank_a   <= stage_write[5][16];
     end
 
     assign busy = (pre_pair != 6'd0) | handshake_pending | (|occupied) | fft_pending | fft_busy

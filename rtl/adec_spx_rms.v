@@ -7,11 +7,11 @@ module adec_spx_rms #(
     input  wire                   reset,
     input  wire                   abort,
 
-    input  wire                   sample7,
-    input  wire [2:0]             block7,
-    input  wire                   band_first7,
-    input  wire                   band_last7,
-    input  wire [LANES*24-1:0]    source7,
+    input  wire                   sample8,
+    input  wire [2:0]             block8,
+    input  wire                   band_first8,
+    input  wire                   band_last8,
+    input  wire [LANES*24-1:0]    source8,
 
     input  wire [3:0]             band,
     input  wire [4:0]             subbands,
@@ -20,8 +20,8 @@ module adec_spx_rms #(
     input  wire [3:0]             bank_base,
     output wire                   busy,
 
-    input  wire [LANES*4-1:0]     read_bank,
     input  wire [3:0]             read_band,
+    input  wire [LANES*4-1:0]     read_bank,
     output wire [LANES*15-1:0]    read_nscale
 );
 
@@ -35,16 +35,28 @@ module adec_spx_rms #(
     localparam ROOT    = 2'd2;
     localparam SCALE   = 2'd3;
 
-    reg  [LANES*24-1:0] square_high8;
-    reg  [LANES*25-1:0] square_low8;
-    reg                 sample8;
-    reg  [2:0]          block8;
-    reg                 band_first8;
-    reg                 band_last8;
+    reg  [LANES*16-1:0] level9;
+    reg  [LANES*16-1:0] square_high10;
+    reg  [LANES*17-1:0] square_middle10;
+    reg  [LANES*16-1:0] square_low10;
+    reg  [LANES*31-1:0] square11;
+    reg                 sample9;
+    reg                 sample10;
+    reg  [2:0]          block9;
+    reg  [2:0]          block10;
+    reg                 band_first9;
+    reg                 band_first10;
+    reg                 band_last9;
+    reg                 band_last10;
+    reg                 band_done11;
+    reg                 band_done12;
+    reg  [5:0]          active11;
+    reg  [5:0]          restart11;
 
     reg  [37:0]         total [0:5];
     reg  [37:0]         snapshot [0:5];
     reg  [14:0]         nscale_store [0:BANKS*15-1];
+    reg  [BANKS*15-1:0] band_nscale;
 
     reg  [1:0]          state;
     reg  [3:0]          step;
@@ -54,90 +66,135 @@ module adec_spx_rms #(
     reg  [4:0]          finish_middle;
     reg  [4:0]          finish_spxblnd;
     reg  [3:0]          finish_bank_base;
-    reg  [29:0]         mean_high;
-    reg  [19:0]         mean_low;
+    reg  [12:0]         finish_reciprocal;
+    reg  [15:0]         finish_nblend;
+    reg  [23:0]         level;
+    reg                 level_valid;
+    reg  [2:0]          level_block;
+    reg  [16:0]         part [0:5];
+    reg                 part_valid;
+    reg  [2:0]          part_block;
+    reg  [36:0]         mean;
     reg                 mean_valid;
     reg  [2:0]          mean_block;
     reg  [5:0]          saturate;
     reg  [29:0]         radicand [0:5];
     reg  [16:0]         remainder [0:5];
     reg  [14:0]         root [0:5];
+    reg  [14:0]         scale_root;
+    reg                 store_enable;
+    reg  [3:0]          store_bank;
 
-    wire                band_done;
     wire [15:0]         reciprocal;
     wire [15:0]         nblend;
     wire [15:0]         sblend_unused;
     wire [5:0]          ratio_difference;
     wire [4:0]          ratio;
-    wire [2:0]          product_block;
     wire [2:0]          scale_block;
-    wire [2:0]          store_block;
-    wire [23:0]         level;
-    wire [36:0]         product;
-    wire [4:0]          bank_sum;
-    wire [3:0]          bank;
     wire signed [23:0]  nscale_product;
 
-    // Square the source values in two byte products
+    // Take h = x >>> 8 of the samples only
     genvar lane;
 
     generate
-        for (lane = 0; lane < LANES; lane = lane + 1) begin : squares
-            wire signed [15:0] level_in;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : levels
+            always @(posedge clk) begin
+                level9[16*lane+:16] <= sample8 ? source8[24*lane+8+:16] : 16'd0;
+            end
+        end
+    endgenerate
 
-            assign level_in = source7[24*lane+23:24*lane+8];
+    // Square h from its signed high and unsigned low bytes
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : squares
+            wire signed [7:0]  high;
+            wire signed [8:0]  low;
+            wire [15:0]        high_square;
+            wire signed [16:0] mixed;
+            wire [15:0]        low_square;
+            wire [30:0]        square;
+
+            assign high = level9[16*lane+8+:8];
+            assign low  = {1'b0, level9[16*lane+:8]};
 
             always @(posedge clk) begin
-                square_high8[24*lane+:24] <= level_in * $signed(level_in[15:8]);
-                square_low8[25*lane+:25]  <= level_in * $signed({1'b0, level_in[7:0]});
+                square_high10[16*lane+:16]   <= high * high;
+                square_middle10[17*lane+:17] <= high * low;
+                square_low10[16*lane+:16]    <= low[7:0] * low[7:0];
+            end
+
+            assign high_square = square_high10[16*lane+:16];
+            assign mixed       = square_middle10[17*lane+:17];
+            assign low_square  = square_low10[16*lane+:16];
+            assign square      = {high_square[14:0], 16'd0} + {{5{mixed[16]}}, mixed, 9'd0} + {15'd0, low_square};
+
+            always @(posedge clk) begin
+                square11[31*lane+:31] <= square;
             end
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (reset || abort)
-            sample8 <= 1'b0;
-        else
-            sample8 <= sample7;
-        block8      <= block7;
-        band_first8 <= band_first7;
-        band_last8  <= band_last7;
+        if (reset || abort) begin
+            sample9     <= 1'b0;
+            sample10    <= 1'b0;
+            band_done11 <= 1'b0;
+            band_done12 <= 1'b0;
+        end else begin
+            sample9     <= sample8;
+            sample10    <= sample9;
+            band_done11 <= sample10 && band_last10 && (block10 == LAST_BLOCK);
+            band_done12 <= band_done11;
+        end
+        block9       <= block8;
+        block10      <= block9;
+        band_first9  <= band_first8;
+        band_first10 <= band_first9;
+        band_last9   <= band_last8;
+        band_last10  <= band_last9;
     end
 
-    assign band_done = sample8 && band_last8 && (block8 == LAST_BLOCK);
-
-    // Accumulate each block's sum of squares
+    // Mark the blocks that a sample covers, and a band's first sample
     genvar index;
 
     generate
-        for (index = 0; index < 6; index = index + 1) begin : accumulators
-            wire        active;
-            wire [2:0]  offset;
-            wire [37:0] square_high;
-            wire [37:0] square_low;
-            wire [37:0] next;
+        for (index = 0; index < 6; index = index + 1) begin : coverage
+            wire [2:0] offset;
+            wire       covered;
 
-            assign offset      = index - block8;
-            assign active      = sample8 && (index >= block8) && (offset < LANE_COUNT);
-            assign square_high = {{6{square_high8[24*offset+23]}}, square_high8[24*offset+:24], 8'd0};
-            assign square_low  = {{13{square_low8[25*offset+24]}}, square_low8[25*offset+:25]};
-            assign next        = (band_first8 ? 38'd0 : total[index]) + square_high + square_low;
+            assign offset  = index - block10;
+            assign covered = sample10 && (index >= block10) && (offset < LANE_COUNT);
 
             always @(posedge clk) begin
-                if (active)
-                    total[index] <= next;
+                active11[index]  <= covered;
+                restart11[index] <= covered && band_first10;
+            end
+        end
+    endgenerate
+
+    // Accumulate each block's sum of squares. A set's first block is a
+    // multiple of the lane count, so block b always comes from lane b mod LANES.
+    generate
+        for (index = 0; index < 6; index = index + 1) begin : accumulators
+            wire [37:0] addend;
+
+            assign addend = {7'd0, square11[31*(index%LANES)+:31]};
+
+            always @(posedge clk) begin
+                if (active11[index])
+                    total[index] <= restart11[index] ? addend : total[index] + addend;
             end
 
-            // Take the band's totals after the last set of its last bin
+            // Take the band's totals once its last set is in
             always @(posedge clk) begin
-                if (band_done)
-                    snapshot[index] <= active ? next : total[index];
+                if (band_done12)
+                    snapshot[index] <= total[index];
             end
         end
     endgenerate
 
     always @(posedge clk) begin
-        if (band_done) begin
+        if (band_done12) begin
             finish_band      <= band;
             finish_subbands  <= subbands;
             finish_middle    <= middle;
@@ -149,7 +206,7 @@ module adec_spx_rms #(
     always @(posedge clk) begin
         if (reset || abort)
             pending <= 1'b0;
-        else if (band_done)
+        else if (band_done12)
             pending <= 1'b1;
         else if (state == IDLE)
             pending <= 1'b0;
@@ -172,6 +229,12 @@ module adec_spx_rms #(
         .sblend (sblend_unused)
     );
 
+    // Settle the table values while the band waits to start
+    always @(posedge clk) begin
+        finish_reciprocal <= reciprocal[12:0];
+        finish_nblend     <= nblend;
+    end
+
     always @(posedge clk) begin
         if (reset || abort) begin
             state <= IDLE;
@@ -185,7 +248,7 @@ module adec_spx_rms #(
                 end
                 PRODUCT: begin
                     step <= step + 4'd1;
-                    if (step == 4'd6) begin
+                    if (step == 4'd8) begin
                         step  <= 4'd0;
                         state <= ROOT;
                     end
@@ -199,29 +262,44 @@ module adec_spx_rms #(
                 end
                 default: begin
                     step <= step + 4'd1;
-                    if (step == 4'd7)
+                    if (step == 4'd8)
                         state <= IDLE;
                 end
             endcase
         end
     end
 
-    // Mean square as ((total >> 14) * recip) >> 16, one block a cycle
-    assign product_block = step[2:0];
-    assign level         = snapshot[product_block][37:14];
-    assign product       = {mean_high, 7'd0} + {17'd0, mean_low};
+    // Mean square as ((total >> 14) * recip) >> 16, one block a cycle,
+    // from six 4-bit slices of the level
+    genvar slice;
+
+    generate
+        for (slice = 0; slice < 6; slice = slice + 1) begin : slices
+            always @(posedge clk) begin
+                part[slice] <= level[4*slice+:4] * finish_reciprocal;
+            end
+        end
+    endgenerate
 
     always @(posedge clk) begin
-        mean_high  <= level[23:7] * reciprocal[12:0];
-        mean_low   <= level[6:0] * reciprocal[12:0];
-        mean_block <= product_block;
+        level       <= snapshot[step[2:0]][37:14];
+        level_block <= step[2:0];
+        part_block  <= level_block;
+        mean        <= {20'd0, part[0]} + {16'd0, part[1], 4'd0} + {12'd0, part[2], 8'd0} +
+                       {8'd0, part[3], 12'd0} + {4'd0, part[4], 16'd0} + {part[5], 20'd0};
+        mean_block  <= part_block;
     end
 
     always @(posedge clk) begin
-        if (reset || abort)
-            mean_valid <= 1'b0;
-        else
-            mean_valid <= (state == PRODUCT) && (step < 4'd6);
+        if (reset || abort) begin
+            level_valid <= 1'b0;
+            part_valid  <= 1'b0;
+            mean_valid  <= 1'b0;
+        end else begin
+            level_valid <= (state == PRODUCT) && (step < 4'd6);
+            part_valid  <= level_valid;
+            mean_valid  <= part_valid;
+        end
     end
 
     // Square root of ms << 14, one result bit a cycle
@@ -237,8 +315,8 @@ module adec_spx_rms #(
 
             always @(posedge clk) begin
                 if (mean_valid && mean_block == unit) begin
-                    saturate[unit]  <= |product[36:32];
-                    radicand[unit]  <= {product[31:16], 14'd0};
+                    saturate[unit]  <= |mean[36:32];
+                    radicand[unit]  <= {mean[31:16], 14'd0};
                     remainder[unit] <= 17'd0;
                     root[unit]      <= 15'd0;
                 end else if (state == ROOT) begin
@@ -259,28 +337,54 @@ module adec_spx_rms #(
 
     // Scale each RMS by the noise blend factor
     assign scale_block = (step < 4'd6) ? step[2:0] : 3'd5;
-    assign store_block = step[2:0] - 3'd2;
+
+    always @(posedge clk) begin
+        scale_root <= root[scale_block];
+    end
 
     adec_mul scale_mul (
         .clk (clk),
         .en  (1'b1),
-        .a   ({9'd0, root[scale_block]}),
-        .c   (nblend),
+        .a   ({9'd0, scale_root}),
+        .c   (finish_nblend),
         .p   (nscale_product)
     );
 
-    // Write nscale for the block into its bank
-    assign bank_sum = {1'b0, finish_bank_base} + {2'b00, store_block};
-    assign bank     = (bank_sum >= {1'b0, BANKS}) ? bank_sum[3:0] - BANKS : bank_sum[3:0];
-
+    // Write nscale for the block into its bank, one bank further each cycle
     always @(posedge clk) begin
-        if (state == SCALE && step >= 4'd2)
-            nscale_store[bank * 15 + finish_band] <= nscale_product[14:0];
+        if (reset || abort)
+            store_enable <= 1'b0;
+        else
+            store_enable <= (state == SCALE) && (step >= 4'd2) && (step < 4'd8);
     end
 
+    always @(posedge clk) begin
+        if (!store_enable)
+            store_bank <= finish_bank_base;
+        else
+            store_bank <= (store_bank + 4'd1 == BANKS) ? 4'd0 : store_bank + 4'd1;
+    end
+
+    genvar bank;
+    genvar entry;
+
     generate
+        for (bank = 0; bank < BANKS; bank = bank + 1) begin : banks
+            for (entry = 0; entry < 15; entry = entry + 1) begin : entries
+                always @(posedge clk) begin
+                    if (store_enable && (store_bank == bank) && (finish_band == entry))
+                        nscale_store[bank*15+entry] <= nscale_product[14:0];
+                end
+            end
+
+            // Read the band from every bank, then each lane's bank
+            always @(posedge clk) begin
+                band_nscale[15*bank+:15] <= nscale_store[bank*15+read_band];
+            end
+        end
+
         for (lane = 0; lane < LANES; lane = lane + 1) begin : reads
-            assign read_nscale[15*lane+:15] = nscale_store[read_bank[4*lane+:4] * 15 + read_band];
+            assign read_nscale[15*lane+:15] = band_nscale[15*read_bank[4*lane+:4]+:15];
         end
     endgenerate
 

@@ -51,6 +51,7 @@ module adec_stream_in (
 
     wire       accept;
     wire       take;
+    wire       skid_pop;
 
     assign accept = s_axis_tvalid & s_axis_tready;
 
@@ -70,31 +71,39 @@ module adec_stream_in (
         end else begin
             if (accept)
                 skid_write_pointer <= skid_write_pointer + 2'd1;
-            if (take)
+            if (skid_pop)
                 skid_read_pointer <= skid_read_pointer + 2'd1;
-            skid_count <= skid_count + {2'd0, accept} - {2'd0, take};
+            skid_count <= skid_count + {2'd0, accept} - {2'd0, skid_pop};
         end
     end
 
-    // Drop TREADY from the first edge of rst_n low
+
+    // Head beat, registered to keep the read mux off the decision paths
+    reg         head_valid;
+    reg  [31:0] head_data;
+    reg         head_last;
+    reg         head_config;
+    reg         head_first;
+    reg  [2:0]  head_substream;
+
+    assign skid_pop = (skid_count != 3'd0) & (~head_valid | take);
+
     always @(posedge clk) begin
-        s_axis_tready <= rst_n & (skid_count <= 3'd2);
+        if (reset)
+            head_valid <= 1'b0;
+        else if (~head_valid | take)
+            head_valid <= skid_count != 3'd0;
     end
 
-    // Head beat
-    wire        head_valid;
-    wire [31:0] head_data;
-    wire        head_last;
-    wire        head_config;
-    wire        head_first;
-    wire [2:0]  head_substream;
-
-    assign head_valid     = skid_count != 3'd0;
-    assign head_data      = skid_data[skid_read_pointer];
-    assign head_last      = skid_last[skid_read_pointer];
-    assign head_config    = skid_user[skid_read_pointer][0];
-    assign head_first     = skid_user[skid_read_pointer][1];
-    assign head_substream = skid_user[skid_read_pointer][4:2];
+    always @(posedge clk) begin
+        if (skid_pop) begin
+            head_data      <= skid_data[skid_read_pointer];
+            head_last      <= skid_last[skid_read_pointer];
+            head_config    <= skid_user[skid_read_pointer][0];
+            head_first     <= skid_user[skid_read_pointer][1];
+            head_substream <= skid_user[skid_read_pointer][4:2];
+        end
+    end
 
     // Packet state
     reg        in_packet;
@@ -122,6 +131,10 @@ module adec_stream_in (
     reg [2:0]  queue_count;
     reg [7:0]  write_pointer;
     reg [8:0]  used_words;
+    reg [8:0]  release_words;
+    reg [8:0]  release_less;
+    wire [8:0] used_after_release;
+    wire [8:0] used_after_growth;
     reg [1:0]  write_entry;
 
     // CRC pipeline
@@ -188,6 +201,48 @@ module adec_stream_in (
     assign word_assembled[31:0]   = (word_position == 2'd3) ? head_data : 32'd0;
 
     assign pop_head = fq_pop & ~queue_empty;
+
+    // Subtract the last release, with and without a new word
+    assign used_after_release = used_words - release_words;
+    assign used_after_growth  = used_words - release_less;
+
+    // Packet boundary
+    // After each TLAST, TREADY drops and the next beat waits with its TUSER
+    // sampled at the pins. A configuration packet is let in only when every
+    // frame ahead has left, so none of its beats is taken early.
+    reg        at_boundary;
+    reg        peek_valid;
+    reg        peek_first;
+    reg        peek_config;
+    wire       space;
+    wire       config_clear;
+    wire       open;
+    wire       packet_ends;
+
+    assign space        = skid_count <= 3'd2;
+    assign config_clear = cfg_allow & (queue_count == 3'd0) & (skid_count == 3'd0) & ~head_valid & ~in_packet;
+    assign open         = at_boundary & peek_valid & space & (~(peek_first & peek_config) | config_clear);
+    assign packet_ends  = accept & s_axis_tlast;
+
+    always @(posedge clk) begin
+        peek_valid  <= s_axis_tvalid & ~s_axis_tready;
+        peek_first  <= s_axis_tuser[1];
+        peek_config <= s_axis_tuser[0];
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            at_boundary <= 1'b1;
+        else if (packet_ends)
+            at_boundary <= 1'b1;
+        else if (open)
+            at_boundary <= 1'b0;
+    end
+
+    // Drop TREADY from the first edge of rst_n low, and at once after TLAST
+    always @(posedge clk) begin
+        s_axis_tready <= rst_n & ~packet_ends & (at_boundary ? open : space);
+    end
 
     // Packet framing
     always @(posedge clk) begin
@@ -270,7 +325,21 @@ module adec_stream_in (
             if (pop_head)
                 queue_head <= queue_head + 2'd1;
             queue_count <= queue_count + {2'd0, frame_take & starts_packet} - {2'd0, pop_head};
-            used_words  <= used_words + {8'd0, frame_take & completes_word} - (pop_head ? entry_words[queue_head] : 9'd0);
+            used_words  <= (frame_take & completes_word) ? used_after_growth : used_after_release;
+        end
+    end
+
+    // Release popped words a cycle late, which only delays free space
+    always @(posedge clk) begin
+        if (reset) begin
+            release_words <= 9'd0;
+            release_less  <= 9'h1FF;
+        end else if (pop_head) begin
+            release_words <= entry_words[queue_head];
+            release_less  <= entry_words[queue_head] - 9'd1;
+        end else begin
+            release_words <= 9'd0;
+            release_less  <= 9'h1FF;
         end
     end
 
@@ -380,6 +449,6 @@ module adec_stream_in (
     assign fq_crc_error  = entry_crc_error[queue_head];
     assign fq_size_error = entry_size_error[queue_head];
 
-    assign busy = in_packet | head_valid | fb_write_valid | cfg_beat_valid | crc_valid | check_valid;
+    assign busy = in_packet | head_valid | (skid_count != 3'd0) | fb_write_valid | cfg_beat_valid | crc_valid | check_valid;
 
 endmodule

@@ -125,17 +125,22 @@ module adec_sweep #(
         end
     endfunction
 
-    // Count the band starts at or below a bin
+    // Pick the band of a bin's 12-bin subband from the table of band numbers
     function [4:0] band_of;
         input [7:0]  bin;
-        input [17:1] starts;
+        input [89:0] bands;
         input [7:0]  first;
         integer      index;
+        reg   [18:0] above;
         begin
+            above[0]  = 1'b1;
+            above[18] = 1'b0;
+            for (index = 1; index <= 17; index = index + 1)
+                above[index] = ({24'd0, bin} >= {24'd0, first} + 12 * index);
             band_of = 5'd0;
-            for (index = 1; index <= 17; index = index + 1) begin
-                if (starts[index] && ({24'd0, bin} >= {24'd0, first} + 12 * index))
-                    band_of = band_of + 5'd1;
+            for (index = 0; index <= 17; index = index + 1) begin
+                if (above[index] && !above[index+1])
+                    band_of = band_of | bands[5*index+:5];
             end
         end
     endfunction
@@ -149,6 +154,8 @@ module adec_sweep #(
     reg  [4:0]             spx_end_sub;
     reg  [17:1]            cpl_starts;
     reg  [17:1]            spx_starts;
+    reg  [89:0]            cpl_bands;
+    reg  [89:0]            spx_bands;
     reg  [7:0]             spx_length;
     reg                    frame_live;
     reg                    sections_seen;
@@ -214,6 +221,9 @@ module adec_sweep #(
     wire                   table_close;
     wire [4:0]             table_first;
     wire [7:0]             table_middle;
+    reg                    table_write;
+    reg  [3:0]             table_write_band;
+    reg  [4:0]             table_write_middle;
     wire                   tables_ready;
     reg                    latch_active;
     reg  [1:0]             latch_count;
@@ -268,6 +278,8 @@ module adec_sweep #(
     reg  [3:0]             pass_step;
     reg  [3:0]             pass_band;
     reg  [4:0]             pass_band_start;
+    reg                    pass_band_first;
+    reg                    pass_band_last;
     reg                    pass_all_issued;
     reg  [2:0]             burst_count;
     reg                    band_in_flight;
@@ -278,13 +290,11 @@ module adec_sweep #(
     wire                   pass_previous_free;
     wire                   pass_ready;
     wire                   pass_start;
-    wire                   pass_band_first;
-    wire                   pass_band_last;
+    wire                   pass_advance;
     wire [4:0]             pass_first_sub;
     wire [7:0]             pass_middle;
     wire                   pass_issue;
     wire                   burst_issue;
-    wire                   burst_last;
     wire                   pass_drained;
     wire                   rms_busy;
     wire                   slot_valid;
@@ -293,32 +303,31 @@ module adec_sweep #(
     wire [7:0]             slot_bin;
     wire [7:0]             slot_source;
     wire                   slot_record;
-    wire                   slot_in_cpl;
-    wire                   slot_rebuild;
-    wire                   slot_zero;
-    wire [3:0]             slot_base;
     wire [2:0]             slot_block;
     wire [5:0]             slot_dithflag;
     wire [LANES-1:0]       slot_dith;
     wire                   read_request;
     wire [7:0]             read_address;
-    reg                    stage_valid [1:12];
-    reg                    stage_pass [1:12];
-    reg  [2:0]             stage_set [1:12];
-    reg  [2:0]             stage_position [1:12];
-    reg                    stage_parity [1:12];
-    reg  [7:0]             stage_bin [1:6];
-    reg                    stage_rebuild [1:6];
-    reg                    stage_extended [1:12];
-    reg  [2:0]             stage_chan [1:6];
-    reg  [4:0]             stage_spxblnd [1:6];
+    reg                    stage_valid [1:13];
+    reg                    stage_pass [1:13];
+    reg  [2:0]             stage_set [1:13];
+    reg  [2:0]             stage_position [1:13];
+    reg                    stage_parity [1:13];
+    reg  [7:0]             stage_bin [1:7];
+    reg                    stage_rebuild [2:7];
+    reg                    stage_extended [1:13];
+    reg  [2:0]             stage_chan [1:7];
+    reg  [4:0]             stage_spxblnd [1:2];
     reg  [3:0]             stage_bank [1:6];
-    reg                    stage_band_first [1:7];
-    reg                    stage_band_last [1:7];
-    reg  [3:0]             stage_spx_band [2:6];
+    reg                    stage_band_first [1:8];
+    reg                    stage_band_last [1:8];
+    reg  [3:0]             stage_spx_band [3:6];
+    reg  [4:0]             stage2_cpl_band;
+    reg  [4:0]             stage2_spx_band;
+    reg                    stage2_buffer;
+    reg  [4:0]             stage_ratio [3:7];
+    reg                    stage1_record;
     reg  [7:0]             stage1_source;
-    reg                    stage1_zero;
-    reg  [3:0]             stage1_base;
     reg  [LANES-1:0]       stage1_dith;
     reg                    stage1_buffer;
     reg                    stage1_capture;
@@ -326,24 +335,29 @@ module adec_sweep #(
     reg                    stage2_zero;
     reg  [3:0]             stage2_base;
     reg  [LANES-1:0]       stage2_dith;
-    reg  [LANES-1:0]       stage3_dith;
     reg                    stage2_capture;
     reg                    stage2_hold;
+    reg                    stage3_zero;
+    reg  [LANES-1:0]       stage3_dith;
+    reg                    stage3_capture;
+    reg                    stage3_hold;
+    reg  [LANES-1:0]       stage4_dith;
+    reg  [LANES*4-1:0]     stage7_bank;
+    wire                   stage1_in_cpl;
+    wire                   stage1_rebuild;
     wire [4:0]             cpl_band;
+    wire [2:0]             stage1_block;
     wire [2:0]             stage2_block;
     wire [2:0]             stage6_block;
     wire [2:0]             stage7_block;
-    wire                   sample7;
+    wire [2:0]             stage8_block;
+    wire                   sample8;
     wire [4:0]             spx_band;
-    wire [255:0]           read_data;
-    wire [LANES*24-1:0]    source7;
-    wire [LANES*24-1:0]    value12;
-    wire [LANES*15-1:0]    nscale6;
-    wire [LANES*4-1:0]     nscale_bank;
     wire [5:0]             blend_difference;
-    wire [4:0]             blend_ratio;
-    wire [15:0]            nblend_unused;
-    wire [15:0]            sblend6;
+    wire [255:0]           read_data;
+    wire [LANES*24-1:0]    source8;
+    wire [LANES*24-1:0]    value13;
+    wire [LANES*15-1:0]    nscale7;
     reg                    attribute_first [0:1];
     reg  [4:0]             attribute_group [0:1];
     reg  [LANES-1:0]       attribute_short [0:1];
@@ -397,6 +411,18 @@ module adec_sweep #(
         for (subband = 1; subband <= 17; subband = subband + 1) begin
             cpl_starts[subband] <= (subband > {28'd0, hdr_cplbegf}) && (subband <= {28'd0, hdr_cplendf} + 2) && !hdr_cplbndstrc[subband - {28'd0, hdr_cplbegf}];
             spx_starts[subband] <= (subband > spx_begin_sub) && (subband < spx_end_sub) && !hdr_spxbndstrc[subband - {27'd0, spx_begin_sub}];
+        end
+    end
+
+    // Number the bands of every subband. Each entry adds one start to the
+    // entry below, so the table settles 18 cycles after the header, long
+    // before the first section is swept.
+    always @(posedge clk) begin
+        cpl_bands[4:0] <= 5'd0;
+        spx_bands[4:0] <= 5'd0;
+        for (subband = 1; subband <= 17; subband = subband + 1) begin
+            cpl_bands[5*subband+:5] <= cpl_bands[5*(subband-1)+:5] + {4'd0, cpl_starts[subband]};
+            spx_bands[5*subband+:5] <= spx_bands[5*(subband-1)+:5] + {4'd0, spx_starts[subband]};
         end
     end
 
@@ -580,16 +606,26 @@ module adec_sweep #(
             table_sub <= table_sub + 5'd1;
             if (table_open)
                 table_start <= table_sub;
-            if (table_close) begin
-                middle_table[table_band] <= table_middle[7:3];
+            if (table_close)
                 table_band <= table_band + 4'd1;
-            end
         end else if (table_state == TABLE_MODULO) begin
             if (remainder_low >= spx_length)
                 remainder_low <= remainder_low - spx_length;
             if (remainder_high >= spx_length)
                 remainder_high <= remainder_high - spx_length;
         end
+    end
+
+    // Write a band's middle the cycle after its last subband
+    always @(posedge clk) begin
+        if (reset || abort || frame_start)
+            table_write <= 1'b0;
+        else
+            table_write <= (table_state == TABLE_BANDS) && table_close;
+        table_write_band   <= table_band;
+        table_write_middle <= table_middle[7:3];
+        if (table_write)
+            middle_table[table_write_band] <= table_write_middle;
     end
 
     // Offsets of bin 0 and bin 252 from spxstrt, modulo the source length
@@ -744,15 +780,13 @@ module adec_sweep #(
                         !record_passed[pass_candidate[0]];
     assign pass_start = pass_ready && pass_previous_free;
 
-    assign pass_band_first = (pass_step == 4'd0) && ((pass_sub == spx_begin_sub) || spx_starts[pass_sub]);
-    assign pass_band_last  = (pass_step == 4'd11) && ((pass_sub + 5'd1 == spx_end_sub) || spx_starts[pass_sub + 5'd1]);
     assign pass_first_sub  = pass_band_first ? pass_sub : pass_band_start;
     assign pass_middle     = 8'd25 + 8'd6 * ({3'd0, pass_first_sub} + {3'd0, pass_sub} + 8'd1);
 
     assign pass_issue  = (pass_state == PASS_ACTIVE) && !pass_all_issued && !sweep_issue && (burst_count == 3'd0) &&
                          !issue_block && (!pass_band_last || (!band_in_flight && !rms_busy));
-    assign burst_issue = (burst_count != 3'd0);
-    assign burst_last  = !pass_issue && (burst_count == LAST_SET);
+    assign burst_issue  = (burst_count != 3'd0);
+    assign pass_advance = burst_issue && (burst_count == LAST_SET);
     assign pass_drained = !band_in_flight && !rms_busy && (burst_count == 3'd0);
 
     always @(posedge clk) begin
@@ -789,7 +823,8 @@ module adec_sweep #(
         end
     end
 
-    // Walk destination bins spxstrt .. spxend-1 with their sources
+    // Walk destination bins spxstrt .. spxend-1 with their sources.
+    // The band edges of the next bin are set with the step, off the issue path.
     always @(posedge clk) begin
         if (pass_state == PASS_SETUP) begin
             pass_bin        <= hdr_spxstrt;
@@ -799,12 +834,16 @@ module adec_sweep #(
             pass_step       <= 4'd0;
             pass_band       <= 4'd0;
             pass_band_start <= spx_begin_sub;
+            pass_band_first <= 1'b1;
+            pass_band_last  <= 1'b0;
             pass_all_issued <= 1'b0;
-        end else if ((pass_issue || burst_issue) && burst_last) begin
-            pass_bin    <= pass_bin + 8'd1;
-            pass_offset <= wrap_increment(pass_offset, spx_length);
-            pass_source <= hdr_spxsrc + wrap_increment(pass_offset, spx_length);
-            pass_step   <= (pass_step == 4'd11) ? 4'd0 : pass_step + 4'd1;
+        end else if (pass_advance) begin
+            pass_bin        <= pass_bin + 8'd1;
+            pass_offset     <= wrap_increment(pass_offset, spx_length);
+            pass_source     <= hdr_spxsrc + wrap_increment(pass_offset, spx_length);
+            pass_step       <= (pass_step == 4'd11) ? 4'd0 : pass_step + 4'd1;
+            pass_band_first <= (pass_step == 4'd11) && spx_starts[pass_sub + 5'd1];
+            pass_band_last  <= (pass_step == 4'd10) && ((pass_sub + 5'd1 == spx_end_sub) || spx_starts[pass_sub + 5'd1]);
             if (pass_step == 4'd11)
                 pass_sub <= pass_sub + 5'd1;
             if (pass_band_first)
@@ -844,11 +883,6 @@ module adec_sweep #(
     assign slot_record  = sweep_issue ? sweep_record : pass_record;
     assign slot_block   = LANE_COUNT * slot_set;
 
-    assign slot_in_cpl  = hdr_cplinu && (slot_source >= hdr_cplstrt) && (slot_source < hdr_cplend);
-    assign slot_rebuild = record_coupled[slot_record] && slot_in_cpl;
-    assign slot_zero    = !slot_rebuild && (slot_source >= record_end[slot_record]);
-    assign slot_base    = slot_in_cpl ? record_cpl[slot_record] : record_main[slot_record];
-
     assign slot_dithflag = sweep_issue ? sweep_dithflag : pass_dithflag;
 
     generate
@@ -860,15 +894,16 @@ module adec_sweep #(
     assign read_request = sweep_issue || pass_issue;
     assign read_address = slot_source;
 
-    // Control pipeline, stage n is n cycles after the read request
+    // Control pipeline, stage n is n cycles after the slot is issued.
+    // The store drives its macro a cycle after the issue, so the word is in at stage 3.
 
     always @(posedge clk) begin
         if (reset || abort) begin
-            for (stage = 1; stage <= 12; stage = stage + 1)
+            for (stage = 1; stage <= 13; stage = stage + 1)
                 stage_valid[stage] <= 1'b0;
         end else begin
             stage_valid[1] <= slot_valid;
-            for (stage = 2; stage <= 12; stage = stage + 1)
+            for (stage = 2; stage <= 13; stage = stage + 1)
                 stage_valid[stage] <= stage_valid[stage-1];
         end
     end
@@ -879,75 +914,96 @@ module adec_sweep #(
         stage_position[1]   <= sweep_position;
         stage_parity[1]     <= group_parity;
         stage_bin[1]        <= slot_bin;
-        stage_rebuild[1]    <= slot_rebuild;
         stage_extended[1]   <= sweep_issue && sweep_extended;
         stage_chan[1]       <= record_chan[slot_record];
         stage_spxblnd[1]    <= sweep_issue ? sweep_spxblnd : pass_spxblnd;
         stage_bank[1]       <= record_bank[slot_record];
         stage_band_first[1] <= pass_band_first;
         stage_band_last[1]  <= pass_band_last;
+        stage1_record       <= slot_record;
         stage1_source       <= slot_source;
-        stage1_zero         <= slot_zero;
-        stage1_base         <= slot_base;
         stage1_dith         <= slot_dith;
         stage1_buffer       <= record_buffer[slot_record];
         stage1_capture      <= pass_issue;
         stage1_hold         <= burst_issue;
 
-        for (stage = 2; stage <= 12; stage = stage + 1) begin
+        for (stage = 2; stage <= 13; stage = stage + 1) begin
             stage_pass[stage]     <= stage_pass[stage-1];
             stage_set[stage]      <= stage_set[stage-1];
             stage_position[stage] <= stage_position[stage-1];
             stage_parity[stage]   <= stage_parity[stage-1];
             stage_extended[stage] <= stage_extended[stage-1];
         end
-        for (stage = 2; stage <= 6; stage = stage + 1) begin
-            stage_bin[stage]     <= stage_bin[stage-1];
-            stage_rebuild[stage] <= stage_rebuild[stage-1];
-            stage_chan[stage]    <= stage_chan[stage-1];
-            stage_spxblnd[stage] <= stage_spxblnd[stage-1];
-            stage_bank[stage]    <= stage_bank[stage-1];
-        end
         for (stage = 2; stage <= 7; stage = stage + 1) begin
+            stage_bin[stage]  <= stage_bin[stage-1];
+            stage_chan[stage] <= stage_chan[stage-1];
+        end
+        for (stage = 3; stage <= 7; stage = stage + 1)
+            stage_rebuild[stage] <= stage_rebuild[stage-1];
+        for (stage = 2; stage <= 6; stage = stage + 1)
+            stage_bank[stage] <= stage_bank[stage-1];
+        for (stage = 2; stage <= 8; stage = stage + 1) begin
             stage_band_first[stage] <= stage_band_first[stage-1];
             stage_band_last[stage]  <= stage_band_last[stage-1];
         end
-        for (stage = 3; stage <= 6; stage = stage + 1)
+        for (stage = 4; stage <= 6; stage = stage + 1)
             stage_spx_band[stage] <= stage_spx_band[stage-1];
+        for (stage = 4; stage <= 7; stage = stage + 1)
+            stage_ratio[stage] <= stage_ratio[stage-1];
 
-        stage2_zero    <= stage1_zero;
-        stage2_base    <= stage1_base;
-        stage2_dith    <= stage1_dith;
-        stage3_dith    <= stage2_dith;
-        stage2_capture <= stage1_capture;
-        stage2_hold    <= stage1_hold;
+        stage_spxblnd[2] <= stage_spxblnd[1];
+        stage2_dith      <= stage1_dith;
+        stage3_dith      <= stage2_dith;
+        stage4_dith      <= stage3_dith;
+        stage2_capture   <= stage1_capture;
+        stage3_capture   <= stage2_capture;
+        stage2_hold      <= stage1_hold;
+        stage3_hold      <= stage2_hold;
+        stage3_zero      <= stage2_zero;
     end
 
+    assign stage1_block = LANE_COUNT * stage_set[1];
     assign stage2_block = LANE_COUNT * stage_set[2];
     assign stage6_block = LANE_COUNT * stage_set[6];
     assign stage7_block = LANE_COUNT * stage_set[7];
-    assign sample7      = stage_valid[7] && stage_pass[7];
+    assign stage8_block = LANE_COUNT * stage_set[8];
+    assign sample8      = stage_valid[8] && stage_pass[8];
 
-    // Look up the bands and address the side information
-
-    assign cpl_band = band_of(stage1_source, cpl_starts, 8'd37);
-    assign spx_band = band_of(stage_bin[1], spx_starts, 8'd25);
+    // Place the bin in the coupling range and the channel's slots
+    assign stage1_in_cpl  = hdr_cplinu && (stage1_source >= hdr_cplstrt) && (stage1_source < hdr_cplend);
+    assign stage1_rebuild = record_coupled[stage1_record] && stage1_in_cpl;
 
     always @(posedge clk) begin
-        stage_spx_band[2] <= spx_band[3:0];
+        stage_rebuild[2] <= stage1_rebuild;
+        stage2_zero      <= !stage1_rebuild && (stage1_source >= record_end[stage1_record]);
+        stage2_base      <= stage1_in_cpl ? record_cpl[stage1_record] : record_main[stage1_record];
     end
 
+    // Look up the bands
+    assign cpl_band = band_of(stage1_source, cpl_bands, 8'd37);
+    assign spx_band = band_of(stage_bin[1], spx_bands, 8'd25);
+
+    always @(posedge clk) begin
+        stage2_cpl_band   <= cpl_band;
+        stage2_spx_band   <= spx_band;
+        stage2_buffer     <= stage1_buffer;
+        stage_spx_band[3] <= stage2_spx_band[3:0];
+    end
+
+    // Address the side information at stage 3, so that its coordinates come
+    // at stage 4 with the source values. The read registers only copy stage 2,
+    // which lets them sit next to the side information.
     always @(posedge clk) begin
         if (reset || abort) begin
             si_read_buffer   <= 1'b0;
             si_read_set      <= 2'd0;
             si_read_cpl_band <= 5'd0;
             si_read_spx_band <= 5'd0;
-        end else if (stage_valid[1]) begin
-            si_read_buffer   <= stage1_buffer;
-            si_read_set      <= stage_set[1][1:0];
-            si_read_cpl_band <= cpl_band;
-            si_read_spx_band <= spx_band;
+        end else if (stage_valid[2]) begin
+            si_read_buffer   <= stage2_buffer;
+            si_read_set      <= stage_set[2][1:0];
+            si_read_cpl_band <= stage2_cpl_band;
+            si_read_spx_band <= stage2_spx_band;
         end else begin
             si_read_buffer   <= latch_buffer;
         end
@@ -979,16 +1035,14 @@ module adec_sweep #(
         .section_written (section_written)
     );
 
-    // Blend factor of the bin's band
-    assign blend_difference = {1'b0, middle_table[stage_spx_band[6]]} - {1'b0, stage_spxblnd[6]};
-    assign blend_ratio      = blend_difference[5] ? 5'd0 : blend_difference[4:0];
+    // Blend ratio of the bin's band
+    assign blend_difference = {1'b0, middle_table[stage2_spx_band[3:0]]} - {1'b0, stage_spxblnd[2]};
 
-    adec_rom_blend blend_rom (
-        .ratio  (blend_ratio),
-        .nblend (nblend_unused),
-        .sblend (sblend6)
-    );
+    always @(posedge clk) begin
+        stage_ratio[3] <= blend_difference[5] ? 5'd0 : blend_difference[4:0];
+    end
 
+    // Each lane's nscale bank
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : banks
             localparam [4:0] OFFSET = lane;
@@ -996,7 +1050,10 @@ module adec_sweep #(
             wire [4:0] bank_sum;
 
             assign bank_sum = {1'b0, stage_bank[6]} + {2'b00, stage6_block} + OFFSET;
-            assign nscale_bank[4*lane+:4] = (bank_sum >= {1'b0, BANKS}) ? bank_sum[3:0] - BANKS : bank_sum[3:0];
+
+            always @(posedge clk) begin
+                stage7_bank[4*lane+:4] <= (bank_sum >= {1'b0, BANKS}) ? bank_sum[3:0] - BANKS : bank_sum[3:0];
+            end
         end
     endgenerate
 
@@ -1005,28 +1062,28 @@ module adec_sweep #(
     ) coupling (
         .clk          (clk),
         .frame_count  (hdr_frame_count),
-        .key_chan0    (record_chan[slot_record]),
-        .key_bin0     (slot_source),
-        .block0       (slot_block),
+        .key_chan1    (stage_chan[1]),
+        .key_bin1     (stage1_source),
+        .block1       (stage1_block),
         .word         (read_data),
-        .hold_capture (stage2_capture),
-        .use_hold     (stage2_hold),
-        .rotate       (stage2_base),
+        .hold_capture (stage3_capture),
+        .use_hold     (stage3_hold),
+        .rotate2      (stage2_base),
         .block2       (stage2_block),
-        .zero2        (stage2_zero),
-        .dith3        (stage3_dith),
-        .rebuild3     (stage_rebuild[3]),
-        .cplco3       (si_cplco),
-        .spxco3       (si_spxco),
-        .rebuild6     (stage_rebuild[6]),
-        .key_chan6    (stage_chan[6]),
-        .key_bin6     (stage_bin[6]),
-        .block6       (stage6_block),
-        .nscale6      (nscale6),
-        .sblend6      (sblend6),
-        .spxbin12     (stage_extended[12]),
-        .source7      (source7),
-        .value12      (value12)
+        .zero3        (stage3_zero),
+        .dith4        (stage4_dith),
+        .rebuild4     (stage_rebuild[4]),
+        .cplco4       (si_cplco),
+        .spxco4       (si_spxco),
+        .rebuild7     (stage_rebuild[7]),
+        .key_chan7    (stage_chan[7]),
+        .key_bin7     (stage_bin[7]),
+        .block7       (stage7_block),
+        .nscale7      (nscale7),
+        .ratio7       (stage_ratio[7]),
+        .spxbin13     (stage_extended[13]),
+        .source8      (source8),
+        .value13      (value13)
     );
 
     adec_spx_rms #(
@@ -1035,26 +1092,26 @@ module adec_sweep #(
         .clk          (clk),
         .reset        (reset),
         .abort        (abort),
-        .sample7      (sample7),
-        .block7       (stage7_block),
-        .band_first7  (stage_band_first[7]),
-        .band_last7   (stage_band_last[7]),
-        .source7      (source7),
+        .sample8      (sample8),
+        .block8       (stage8_block),
+        .band_first8  (stage_band_first[8]),
+        .band_last8   (stage_band_last[8]),
+        .source8      (source8),
         .band         (finish_band),
         .subbands     (finish_subbands),
         .middle       (finish_middle),
         .spxblnd      (pass_spxblnd),
         .bank_base    (record_bank[pass_record]),
         .busy         (rms_busy),
-        .read_bank    (nscale_bank),
         .read_band    (stage_spx_band[6]),
-        .read_nscale  (nscale6)
+        .read_bank    (stage7_bank),
+        .read_nscale  (nscale7)
     );
 
     // Group assembly and lane handshake
 
     assign group_issue = sweep_issue && (sweep_position == 3'd0);
-    assign land        = stage_valid[12] && !stage_pass[12];
+    assign land        = stage_valid[13] && !stage_pass[13];
     assign accept      = lane_in_valid && lane_in_ready;
     assign move        = assembly_full && (!lane_in_valid || lane_in_ready);
 
@@ -1096,14 +1153,14 @@ module adec_sweep #(
     always @(posedge clk) begin
         if (land) begin
             for (position = 0; position < LANES; position = position + 1)
-                assembly[24*(8*position+{29'd0, stage_position[12]})+:24] <= value12[24*position+:24];
+                assembly[24*(8*position+{29'd0, stage_position[13]})+:24] <= value13[24*position+:24];
         end
     end
 
     always @(posedge clk) begin
         if (reset || abort) begin
             assembly_full <= 1'b0;
-        end else if (land && stage_position[12] == 3'd7) begin
+        end else if (land && stage_position[13] == 3'd7) begin
             assembly_full <= 1'b1;
         end else if (move) begin
             assembly_full <= 1'b0;
@@ -1111,8 +1168,8 @@ module adec_sweep #(
     end
 
     always @(posedge clk) begin
-        if (land && stage_position[12] == 3'd7)
-            assembly_parity <= stage_parity[12];
+        if (land && stage_position[13] == 3'd7)
+            assembly_parity <= stage_parity[13];
     end
 
     always @(posedge clk) begin

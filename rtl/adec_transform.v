@@ -60,12 +60,11 @@ module adec_transform #(
     wire             post_multiply_enable;
     wire             result_valid;
     wire             result_second;
-    wire             write_enable0;
-    wire             write_enable1;
+    wire [LANES-1:0] write_enable0;
+    wire [LANES-1:0] write_enable1;
     wire [6:0]       write_address0;
     wire [6:0]       write_address1;
     wire             write_bank_a;
-    wire [LANES-1:0] write_lanes;
     wire             sequencer_busy;
 
     // Window credit and set tags
@@ -116,7 +115,6 @@ module adec_transform #(
         .write_address0       (write_address0),
         .write_address1       (write_address1),
         .write_bank_a         (write_bank_a),
-        .write_lanes          (write_lanes),
         .window_space         (pair_space),
         .post_issue           (post_issue),
         .post_short           (post_short),
@@ -149,12 +147,11 @@ module adec_transform #(
                 .post_twiddle_short   (post_twiddle_short),
                 .multiply_enable      (multiply_enable),
                 .post_multiply_enable (post_multiply_enable),
-                .write_enable0        (write_enable0),
-                .write_enable1        (write_enable1),
+                .write_enable0        (write_enable0[lane]),
+                .write_enable1        (write_enable1[lane]),
                 .write_address0       (write_address0),
                 .write_address1       (write_address1),
                 .write_bank_a         (write_bank_a),
-                .write_lane           (write_lanes[lane]),
                 .result               (result[lane*48 +: 48])
             );
         end

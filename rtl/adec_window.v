@@ -76,24 +76,28 @@ module adec_window #(
 
     // Output FIFO
     reg [39:0]         fifo_entry [0:DEPTH-1];
-    reg [2:0]          fifo_write_pointer;
-    reg [2:0]          fifo_read_pointer;
-    reg [3:0]          fifo_count;
-    reg [3:0]          fifo_reserved;
+    reg [3:0]          fifo_write_pointer;
+    reg [3:0]          fifo_read_pointer;
+    reg [3:0]          fifo_reserve_pointer;
+    wire [3:0]         fifo_reserved;
     wire               fifo_pop;
 
     // Item pipeline
     reg                item1_valid;
     reg                item2_valid;
     reg                item3_valid;
+    reg                item4_valid;
     reg [17:0]         item1_tag;
     reg [17:0]         item2_tag;
     reg [17:0]         item3_tag;
+    reg [14:0]         item4_tag;
     reg [23:0]         pcm_operand;
     reg [23:0]         delay_operand;
     reg [15:0]         pcm_weight;
     reg [15:0]         delay_weight;
     reg [23:0]         delay_chain;
+    reg [24:0]         pcm_sum;
+    reg                multiply_enable;
 
     wire [7:0]         line_marks;
 
@@ -308,13 +312,17 @@ module adec_window #(
 
     always @(posedge clk_window) begin
         if (reset) begin
-            item1_valid <= 1'b0;
-            item2_valid <= 1'b0;
-            item3_valid <= 1'b0;
+            item1_valid     <= 1'b0;
+            item2_valid     <= 1'b0;
+            item3_valid     <= 1'b0;
+            item4_valid     <= 1'b0;
+            multiply_enable <= 1'b0;
         end else begin
-            item1_valid <= item_go;
-            item2_valid <= item1_valid;
-            item3_valid <= item2_valid;
+            item1_valid     <= item_go;
+            item2_valid     <= item1_valid;
+            item3_valid     <= item2_valid;
+            item4_valid     <= item3_valid;
+            multiply_enable <= item_go | item1_valid;
         end
     end
 
@@ -322,14 +330,12 @@ module adec_window #(
         item1_tag <= item_tag;
         item2_tag <= item1_tag;
         item3_tag <= item2_tag;
+        item4_tag <= {item3_tag[17], item3_tag[13:0]};
     end
 
     // Window the PCM half and the delay half
     wire [23:0] pcm_product;
     wire [23:0] delay_product;
-    wire        multiply_enable;
-
-    assign multiply_enable = item1_valid | item2_valid;
 
     adec_mul multiply_pcm (
         .clk (clk_window),
@@ -348,112 +354,124 @@ module adec_window #(
     );
 
     // Read the stored delay for lane 0 and write the last lane's delay
+    // Every macro pin comes from a register loaded one cycle ahead, because
+    // the macro sits far from the logic. The read reaches the macro in item 1
+    // and the write in item 3. With one lane the write would fall on the read
+    // phase, so it is held for one more cycle and takes its data from the
+    // delay chain.
     wire [38:0] overlap_read_data;
-    wire        overlap_read;
-    wire        overlap_write;
-    wire [10:0] overlap_write_address;
+    wire        read_next;
+    wire        write_next;
+    wire [10:0] write_address_next;
     wire [23:0] overlap_write_data;
+    reg         overlap_enable;
+    reg         overlap_write;
+    reg  [10:0] overlap_address;
 
-    assign overlap_read = item1_valid & item1_tag[14] & ~item1_tag[16];
+    assign read_next = item_go & item_tag[14] & ~item_tag[16];
 
-    // With one lane the write would fall on the read phase, so it is held
-    // for one more cycle.
     generate
         if (LANES == 1) begin : late_write
-            reg        item4_valid;
-            reg [10:0] item4_address;
-
-            always @(posedge clk_window) begin
-                if (reset)
-                    item4_valid <= 1'b0;
-                else
-                    item4_valid <= item3_valid;
-            end
-
-            always @(posedge clk_window) begin
-                item4_address <= {item3_tag[13:11], item3_tag[7:0]};
-            end
-
-            assign overlap_write         = item4_valid;
-            assign overlap_write_address = item4_address;
-            assign overlap_write_data    = delay_chain;
+            assign write_next         = item3_valid;
+            assign write_address_next = {item3_tag[13:11], item3_tag[7:0]};
+            assign overlap_write_data = delay_chain;
         end else begin : direct_write
-            assign overlap_write         = item3_valid & item3_tag[15];
-            assign overlap_write_address = {item3_tag[13:11], item3_tag[7:0]};
-            assign overlap_write_data    = delay_product;
+            assign write_next         = item2_valid & item2_tag[15];
+            assign write_address_next = {item2_tag[13:11], item2_tag[7:0]};
+            assign overlap_write_data = delay_product;
         end
     endgenerate
 
+    always @(posedge clk_window) begin
+        if (reset) begin
+            overlap_enable <= 1'b0;
+            overlap_write  <= 1'b0;
+        end else begin
+            overlap_enable <= read_next | write_next;
+            overlap_write  <= write_next;
+        end
+    end
+
+    always @(posedge clk_window) begin
+        overlap_address <= write_next ? write_address_next : {item_tag[13:11], item_tag[7:0]};
+    end
+
     adec_sram_2048x39 overlap (
         .clk        (clk_window),
-        .enable     (overlap_read | overlap_write),
+        .enable     (overlap_enable),
         .write      (overlap_write),
-        .address    (overlap_write ? overlap_write_address : {item1_tag[13:11], item1_tag[7:0]}),
+        .address    (overlap_address),
         .write_data ({15'd0, overlap_write_data}),
         .read_data  (overlap_read_data)
     );
 
-    // Add the delay and scale
+    // Add the delay, then scale in the next cycle
     wire [23:0] delay_in;
     wire [24:0] overlap_sum;
     wire [23:0] pcm;
 
     assign delay_in    = item3_tag[14] ? (item3_tag[16] ? 24'd0 : overlap_read_data[23:0]) : delay_chain;
     assign overlap_sum = {pcm_product[23], pcm_product} + {delay_in[23], delay_in};
-    assign pcm         = (overlap_sum[24] != overlap_sum[23]) ? (overlap_sum[24] ? 24'h800000 : 24'h7fffff)
-                       : (overlap_sum[23] != overlap_sum[22]) ? (overlap_sum[23] ? 24'h800000 : 24'h7fffff)
-                       : {overlap_sum[22:0], 1'b0};
 
     always @(posedge clk_window) begin
-        if (item3_valid)
+        if (item3_valid) begin
             delay_chain <= delay_product;
+            pcm_sum     <= overlap_sum;
+        end
     end
 
+    assign pcm = (pcm_sum[24] != pcm_sum[23]) ? (pcm_sum[24] ? 24'h800000 : 24'h7fffff)
+               : (pcm_sum[23] != pcm_sum[22]) ? (pcm_sum[23] ? 24'h800000 : 24'h7fffff)
+               : {pcm_sum[22:0], 1'b0};
+
     // Queue PCM and silence for the output register
+    // Entries are reserved in push order by a third pointer, and the room
+    // left is taken from the registered read pointer, so m_axis_tready
+    // reaches only the output register and the read pointer.
     wire        silence_push;
     wire        fifo_push;
+    wire        fifo_valid;
     wire [39:0] push_entry;
     wire        pcm_active;
 
     assign pcm_active    = (pair_count != 2'd0) | slot_active | item1_valid | item2_valid | item3_valid
-                         | overlap_write;
+                         | item4_valid | overlap_enable;
+    assign fifo_reserved = fifo_reserve_pointer - fifo_read_pointer;
     assign silence_ready = (fifo_reserved != DEPTH) & ~pcm_active;
     assign silence_push  = silence_valid & silence_ready;
-    assign fifo_push     = item3_valid | silence_push;
-    assign push_entry    = item3_valid ? {item3_tag[17], 1'b0, item3_tag[13:0], pcm}
+    assign fifo_push     = item4_valid | silence_push;
+    assign push_entry    = item4_valid ? {item4_tag[14], 1'b0, item4_tag[13:0], pcm}
                                        : {silence_last, 1'b1, silence_tag, 24'd0};
+    assign fifo_valid    = fifo_write_pointer != fifo_read_pointer;
 
     always @(posedge clk_window) begin
         if (fifo_push)
-            fifo_entry[fifo_write_pointer] <= push_entry;
+            fifo_entry[fifo_write_pointer[2:0]] <= push_entry;
     end
 
     always @(posedge clk_window) begin
         if (reset) begin
-            fifo_write_pointer <= 3'd0;
-            fifo_read_pointer  <= 3'd0;
-            fifo_count         <= 4'd0;
-            fifo_reserved      <= 4'd0;
+            fifo_write_pointer   <= 4'd0;
+            fifo_read_pointer    <= 4'd0;
+            fifo_reserve_pointer <= 4'd0;
         end else begin
             if (fifo_push)
-                fifo_write_pointer <= fifo_write_pointer + 3'd1;
+                fifo_write_pointer <= fifo_write_pointer + 4'd1;
             if (fifo_pop)
-                fifo_read_pointer <= fifo_read_pointer + 3'd1;
-            fifo_count    <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
-            fifo_reserved <= fifo_reserved + (slot_start ? ITEMS : 4'd0) + {3'd0, silence_push}
-                           - {3'd0, fifo_pop};
+                fifo_read_pointer <= fifo_read_pointer + 4'd1;
+            fifo_reserve_pointer <= fifo_reserve_pointer + (slot_start ? ITEMS : 4'd0) + {3'd0, silence_push};
         end
     end
 
-    assign busy = pcm_active | (fifo_count != 4'd0);
+    assign busy = pcm_active | (fifo_reserve_pointer != fifo_read_pointer);
 
     // Output register and line marks
     adec_window_output output_stage (
         .clk              (clk),
         .reset            (reset),
         .rst_n            (rst_n),
-        .fifo_valid       (fifo_count != 4'd0),
-        .fifo_head        (fifo_entry[fifo_read_pointer]),
+        .fifo_valid       (fifo_valid),
+        .fifo_head        (fifo_entry[fifo_read_pointer[2:0]]),
         .fifo_pop         (fifo_pop),
         .set_end          (set_end),
         .set_line         (pair_line[head_pointer]),

@@ -104,7 +104,9 @@ module adec_transform_tb;
     );
 
     // Tables, read from the same ROMs the unit uses
-    reg  [7:0]  rom_index = 8'd0;
+    // The index starts away from 0, so the first read is an event in every
+    // simulator, and each read waits a whole time unit to settle.
+    reg  [7:0]  rom_index = 8'hff;
     wire [15:0] rom_twiddle_cosine;
     wire [15:0] rom_twiddle_sine;
     wire [15:0] rom_long_cosine;
@@ -491,7 +493,7 @@ module adec_transform_tb;
         index = $urandom(seed);
         for (index = 0; index < 256; index = index + 1) begin
             rom_index = index;
-            #0.01;
+            #1;
             if (index < 64) begin
                 twiddle_cosine[index] = $signed(rom_twiddle_cosine);
                 twiddle_sine[index]   = $signed(rom_twiddle_sine);

@@ -196,6 +196,9 @@ module adec_parser (
     reg  [2:0] segment;
     reg        exp_done_seen;
 
+    // Delta segment slots are written by constant index
+    integer    slot;
+
     wire       step;
     wire       in_header;
 
@@ -949,9 +952,13 @@ module adec_parser (
 
                     S_DELTSEG: begin
                         if (step) begin
-                            sec_deltoffst[5 * segment +: 5] <= top[32:28];
-                            sec_deltlen[4 * segment +: 4]   <= top[27:24];
-                            sec_deltba[3 * segment +: 3]    <= top[23:21];
+                            for (slot = 0; slot < 8; slot = slot + 1) begin
+                                if ({29'd0, segment} == slot) begin
+                                    sec_deltoffst[5 * slot +: 5] <= top[32:28];
+                                    sec_deltlen[4 * slot +: 4]   <= top[27:24];
+                                    sec_deltba[3 * slot +: 3]    <= top[23:21];
+                                end
+                            end
                             segment                         <= segment + 3'd1;
                             if (segment == sec_deltnseg) begin
                                 if (section_aht) begin

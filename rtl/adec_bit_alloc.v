@@ -208,6 +208,9 @@ module adec_bit_alloc (
     end
 
     // Band psd queue toward the masking stage
+    // Queue slots are written by constant index
+    integer     entry_slot;
+
     reg  [55:0] psd_queue;
     reg  [1:0]  psd_write;
     reg  [1:0]  psd_read;
@@ -218,7 +221,9 @@ module adec_bit_alloc (
 
     always @(posedge clk) begin
         if (psd_push)
-            psd_queue[14*psd_write +: 14] <= psd_next_sum;
+            for (entry_slot = 0; entry_slot < 4; entry_slot = entry_slot + 1)
+                if ({30'd0, psd_write} == entry_slot)
+                    psd_queue[14*entry_slot +: 14] <= psd_next_sum;
     end
 
     always @(posedge clk) begin
@@ -286,7 +291,9 @@ module adec_bit_alloc (
 
     always @(posedge clk) begin
         if (mask_valid)
-            mask_queue[16*mask_write +: 16] <= mask_value;
+            for (entry_slot = 0; entry_slot < 4; entry_slot = entry_slot + 1)
+                if ({30'd0, mask_write} == entry_slot)
+                    mask_queue[16*entry_slot +: 16] <= mask_value;
     end
 
     always @(posedge clk) begin
@@ -434,7 +441,9 @@ module adec_bit_alloc (
 
     always @(posedge clk) begin
         if (address_valid)
-            bap_queue[18*bap_write +: 18] <= entry;
+            for (entry_slot = 0; entry_slot < 4; entry_slot = entry_slot + 1)
+                if ({30'd0, bap_write} == entry_slot)
+                    bap_queue[18*entry_slot +: 18] <= entry;
     end
 
     always @(posedge clk) begin

@@ -217,8 +217,8 @@ module adec_sweep #(
     reg  [7:0]             remainder_high;
     reg  [7:0]             offset_low_start;
     reg  [7:0]             offset_high_start;
-    wire                   table_open;
-    wire                   table_close;
+    reg                    table_open;
+    reg                    table_close;
     wire [4:0]             table_first;
     wire [7:0]             table_middle;
     reg                    table_write;
@@ -366,6 +366,7 @@ module adec_sweep #(
     reg                    attribute_frame_last [0:1];
     reg                    attribute_channel_last [0:1];
     reg  [LANES*8*24-1:0]  assembly;
+    integer                bin_slot;
     reg                    assembly_full;
     reg                    assembly_parity;
     reg                    output_channel_last;
@@ -561,8 +562,6 @@ module adec_sweep #(
 
     // Band tables and source offsets, once a frame
 
-    assign table_open   = (table_sub == spx_begin_sub) || spx_starts[table_sub];
-    assign table_close  = (table_sub + 5'd1 == spx_end_sub) || spx_starts[table_sub + 5'd1];
     assign table_first  = table_open ? table_sub : table_start;
     assign table_middle = 8'd25 + 8'd6 * ({3'd0, table_first} + {3'd0, table_sub} + 8'd1);
     assign tables_ready = (table_state == TABLE_DONE);
@@ -594,16 +593,21 @@ module adec_sweep #(
         end
     end
 
-    // Walk the extension subbands for each band's middle bin
+    // Walk the extension subbands for each band's middle bin, with the band
+    // edges of the next subband set a step ahead
     always @(posedge clk) begin
         if (table_state == TABLE_IDLE) begin
             table_sub      <= spx_begin_sub;
+            table_open     <= 1'b1;
+            table_close    <= (spx_begin_sub + 5'd1 == spx_end_sub) || spx_starts[spx_begin_sub + 5'd1];
             table_start    <= spx_begin_sub;
             table_band     <= 4'd0;
             remainder_low  <= hdr_spxstrt;
             remainder_high <= 8'd252 - hdr_spxstrt;
         end else if (table_state == TABLE_BANDS) begin
-            table_sub <= table_sub + 5'd1;
+            table_sub   <= table_sub + 5'd1;
+            table_open  <= spx_starts[table_sub + 5'd1];
+            table_close <= (table_sub + 5'd2 == spx_end_sub) || spx_starts[table_sub + 5'd2];
             if (table_open)
                 table_start <= table_sub;
             if (table_close)
@@ -1153,7 +1157,9 @@ module adec_sweep #(
     always @(posedge clk) begin
         if (land) begin
             for (position = 0; position < LANES; position = position + 1)
-                assembly[24*(8*position+{29'd0, stage_position[13]})+:24] <= value13[24*position+:24];
+                for (bin_slot = 0; bin_slot < 8; bin_slot = bin_slot + 1)
+                    if ({29'd0, stage_position[13]} == bin_slot)
+                        assembly[24*(8*position+bin_slot)+:24] <= value13[24*position+:24];
         end
     end
 

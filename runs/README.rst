@@ -52,5 +52,16 @@ check counts them (ceiling 156,000).
      - not run
      - ``first_placement.rst``
 
+   * - 4
+     - placement
+     - 170,138 (159,000)
+     - 20,978
+     - -4.3
+     - -34.4
+     - not run
+     - not run
+     - not run
+     - ``first_placement.rst``
+
 Hold, global-route overflow and DRC come with the clock tree and routing
 stages, which have not run yet.

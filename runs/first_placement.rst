@@ -45,4 +45,29 @@ The worst setup slack, -12.6 ps, is within the 56 ps (5% of the period) that
 this stage allows. The unpacker's pointer loop has 111 ps to spare. Hold,
 the clock tree and routing were not run.
 
+Run 4
+-----
+
+The RTL of commit ``2fe2b4f``, with the slow unit paths retimed, the
+multiplier's low carry resolved in its first stage and the parser fix (run
+with ``make place flow-check``, 23.5 minutes on 4 cores)::
+
+   synth: cells 170138, area 32312.049160 um2
+   floorplan: L 61281 um2 in a 326.11 x 250.83 um core
+   scan: 21830 flops swapped
+   place: chain 0 has 1364 flops      (16 chains of 1,364 or 1,365)
+   wns max -4.34
+   tns max -34.44
+   place: worst setup slack in side_info   -4.3 ps
+   place: unpacker pointer loop slack 49.2 ps
+   place: cells LVT 30792, RVT 139164, SLVT 9628 (5.4% SLVT)
+   check: 0 misses
+
+Worst setup slack is -4.3 ps, inside the 56 ps allowed at placement, and
+``flow/check_floorplan.tcl`` passes every item. The loop has 49 ps left, less
+than run 3's 111 ps; the cause has not been read from the paths yet, and the
+loop is the path to watch after the clock tree. The
+sign-off size check counts 159,000 logic cells against the bar of 156,000
+(run 3: 156,305), so the size stays open.
+
 .. image:: place.png

@@ -48,3 +48,24 @@ frame limit by the plan's own figures, and the nearest-size rule would not
 restate that limit. The design is about three times the 52,000-cell estimate
 at every lane count; the estimate assumed 900-cell multipliers and fewer
 registers than the units hold (20,872 flip-flops).
+
+RTL as Yosys reads it
+---------------------
+
+The first mutant run stopped before drawing any mutant: with no mutant on,
+every bench run failed on the RTL as Yosys reads it (``read_slang``), while all
+passed in Verilator on the sources::
+
+   error run: with no mutant on, run test=config of adec_tb does not pass on
+   the RTL as Yosys reads it: ... frame 0 tag 0x1800 ... got 0x000004,
+   expected 0x00006a
+
+Each unit's Yosys reading was run beside its source under the bench, one unit
+at a time. Three units failed, the parser, the bit allocator and the sweep, and
+in each the lost writes were to a part-select whose index is a register (for
+example ``bap_queue[18*bap_write +: 18] <= entry``). Those writes now loop over
+constant slots. The mutant checks simulate this reading. The flow's
+synthesis reads the sources with Yosys's own Verilog frontend instead; whether
+runs 1 to 3 carry the same fault was not checked, and the gate-level
+simulation of the synthesized netlist, which has not run yet, is the check for
+it.

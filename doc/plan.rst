@@ -469,6 +469,9 @@ cycles and 128 twiddle cycles for a long block.
    * - frame, first input beat to last PCM beat
      - about 14,100, limit 16,000
 
+The bench's workload run measures 13,566 cycles for its slowest six-block 5.1
+frame (``FIGURE frame_cycles``).
+
 Clocking and reset
 ------------------
 

@@ -43,9 +43,11 @@ samples leave out of time order.
    * - every port in scan shift (100 MHz)
      - 40% of the period
 
-Every output comes from a register. Two inputs reach logic before a register:
-``m_axis_tready`` loads the output register, and ``rst_n`` gates the
-``s_axis_tready`` and ``m_axis_tvalid`` registers.
+Every output comes from a register. Three paths from input pins reach logic
+before a register: ``m_axis_tready`` loads the output register, ``rst_n``
+gates the ``s_axis_tready`` and ``m_axis_tvalid`` registers, and
+``s_axis_tvalid`` with ``s_axis_tlast`` clears the ``s_axis_tready`` register
+after the last beat of a packet (about three gates).
 
 Test
 ----

@@ -284,6 +284,12 @@ format error.
 A first-beat mark inside an open packet starts a new packet, and the open one
 is dropped.
 
+``s_axis_tready`` falls for at least two cycles after every beat with
+``s_axis_tlast``. At a packet boundary it stays low until the demux offers the
+next beat, because the block reads that beat's TUSER at the pins to decide
+whether the packet may enter (a configuration packet waits as described
+below). This costs two or three cycles a packet.
+
 Configuration packets
 ---------------------
 
@@ -395,6 +401,9 @@ Where requests meet
        its check
    * - frame buffer full
      - ``s_axis_tready`` low until the unpacker releases the oldest frame
+   * - silence of a failed frame and PCM of the frame before it
+     - the silence waits until that PCM has ended; its last beat carries
+       ``m_axis_tlast`` and ends the failed frame
    * - frames of two substreams on one line
      - stream order: each frame overlaps with what the frame before it on
        that line left

@@ -477,8 +477,10 @@ Clocking and reset
 
 ``clk`` is the only functional clock. The stream input, the configuration,
 the frame control and the output register run on it directly. A root clock
-gate feeds the decoding core, and the lanes, the bit allocator and the window
-stage have their own gates behind it. ``rst_n`` and ``scan_mode`` force every
+gate feeds the decoding core, and is open while a frame or a configuration
+packet is in the block, because codebook writes reach the dequantizer's SRAM
+on the core clock. The lanes, the bit allocator and the window stage have
+gates of their own. ``rst_n`` and ``scan_mode`` force every
 gate open.
 
 Floorplan

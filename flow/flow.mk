@@ -17,7 +17,7 @@ PYTHON_EXE ?= python3
 FLOW_LIBS := $(foreach group,AO_%_211120 INVBUF_%_220122 OA_%_211120 SEQ_%_220123 SIMPLE_%_211120,\
   $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,asap7sc7p5t_$(subst %,$(vt)_$(corner)_nldm,$(group)).lib)))
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route route final gds flow-check flow-early lanes FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route extract eco final gds flow-check flow-early lanes FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -28,6 +28,8 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+extract: $(FLOW_BUILD)/5_3_route.spef
+eco: $(FLOW_BUILD)/5_4_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -135,8 +137,29 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.md5
 	  || { grep "^route:\|ERROR" $(FLOW_BUILD)/logs/5_2_route.log | tail -40; exit 1; }
 	@grep "^route:" $(FLOW_BUILD)/logs/5_2_route.log
 
+# Routed ECO
+# The ECO reads parasitics extracted in a session of its own, since
+# extraction drops the router's patches from the database in memory.
+$(FLOW_BUILD)/5_3_route.md5: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/config.tcl FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_3_route.spef: $(FLOW_BUILD)/5_3_route.md5
+	@echo "flow: routed parasitics"
+	@BUILD_DIR=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/5_3_extract.log 2>&1 \
+	  || { grep "^extract:\|ERROR" $(FLOW_BUILD)/logs/5_3_extract.log | tail -40; exit 1; }
+	@grep "^extract:" $(FLOW_BUILD)/logs/5_3_extract.log
+
+$(FLOW_BUILD)/5_4_eco.md5: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_route.spef flow/eco.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.md5
+	@echo "flow: routed ECO"
+	@BUILD_DIR=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 \
+	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_4_eco.log | tail -40; exit 1; }
+	@grep "^eco:" $(FLOW_BUILD)/logs/5_4_eco.log | grep -v "clock buffer for"
+
 # Fill, extraction and final reports
-$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_2_route.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.md5

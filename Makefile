@@ -52,7 +52,7 @@ ci: lint model-test ci-bench place flow-check flow-early
 
 # Full pass from a clean checkout: layout to GDS, sign-off, then the own checks
 # Both run whatever the other's verdict, and the target fails if either fails.
-signoff: gds
+signoff: gds views
 	@status=0; \
 	signoff run signoff/adec.toml --out $(OUT)/signoff/adec || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=$(OUT)/signoff/adec/parasitics || status=1; \

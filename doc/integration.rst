@@ -65,7 +65,8 @@ The outline is an L whose northeast quarter is left to the sample-rate
 converter. The die is 327.51 x 252.18 um, and the notch starts at x 163.782 um
 and y 126.090 um. No pin lies on the two edges that face the notch, and the notch has
 no rows, cells, wires or grid. Supply pins ``VDD`` and ``VSS`` are on the M8
-and M9 mesh. Signals use M1 to M7 only, so you may route over the block on M8
+and M9 mesh, 1.6 um straps with one ``VDD`` and one ``VSS`` strap every
+10.8 um. Feed the block from the M9 straps over their whole length. Signals use M1 to M7 only, so you may route over the block on M8
 and M9 where the mesh leaves room.
 
 Views

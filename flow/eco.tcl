@@ -3,9 +3,16 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
+# Pick the round
+# Rerouting the touched nets costs some of the repair, so a second round
+# mends what the first round's routing undid.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+lassign [dict get {1 {5_2_route 5_3_route 5_4_eco} 2 {5_4_eco 5_5_eco 5_6_eco}} $round] input parasitics output
+puts "eco: round $round, $input.odb to $output.odb"
+
 # Read the routed design
 source $flow_dir/corners.tcl
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
@@ -16,11 +23,11 @@ set_dont_use $dont_use
 
 # Read the routed parasitics
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_3_route.spef
+    read_spef -corner $corner $build_dir/$parasitics.spef
 }
 report_corners "eco: before"
 file mkdir $report_dir
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_before_electrical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco${round}_before_electrical.txt
 
 # Note every cell as it stands
 set before {}
@@ -31,10 +38,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Buffer distant clock sinks
-# A sink that the tree builder left on a branch net far from its driver breaks
-# the clock slew limit, so it gets a clock buffer of its own beside it.
+# A register that the tree builder left on a branch net far from its driver
+# breaks the clock slew limit, so it gets a clock buffer of its own halfway
+# along the wire. Clock gates are left alone, since a buffer there delays
+# their whole branch.
 set clock_buffer BUFx12_ASAP7_75t_L
-set sink_reach [expr {50 * $dbu}]
+set sink_reach [expr {100 * $dbu}]
 set sink_index 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -48,17 +57,17 @@ foreach net [$block getNets] {
     lassign [$driver getAvgXY] found driver_x driver_y
     if {!$found} continue
     foreach iterm [$net getITerms] {
-        if {![$iterm isClocked]} continue
+        if {![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found || abs($x - $driver_x) + abs($y - $driver_y) <= $sink_reach} continue
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_sink_$sink_index]
-        set sink_net [odb::dbNet_create $block clock_sink_net_$sink_index]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_sink_${round}_$sink_index]
+        set sink_net [odb::dbNet_create $block clock_sink_net_${round}_$sink_index]
         $sink_net setSigType CLOCK
         $iterm disconnect
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $sink_net
         $iterm connect $sink_net
-        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setLocation [expr {round(0.5 * ($x + $driver_x))}] [expr {round(0.5 * ($y + $driver_y))}]
         $buffer setPlacementStatus PLACED
         puts [format "eco: clock buffer for %s/%s, %.1f um from %s" [[$iterm getInst] getName] \
             [[$iterm getMTerm] getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$net getName]]
@@ -70,23 +79,28 @@ puts "eco: $sink_index distant clock sinks buffered"
 # Buffer the ports
 # The scan enable and test mode are released from case analysis, which
 # buffer_ports and repair_design would otherwise skip.
-puts "eco: buffer_ports"
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
-buffer_ports -inputs -outputs
+if {$round == 1} {
+    puts "eco: buffer_ports"
+    buffer_ports -inputs -outputs
+}
 puts "eco: repair_design"
 repair_design
 set_case_analysis 0 $scan_ports
 
 # Repair setup at SS
+# The margin covers the touched nets, whose routed wires come out longer
+# than their estimate.
 puts "eco: repair_timing -setup"
-repair_timing -setup -skip_last_gasp
+set setup_margin 10
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Repair hold in functional mode
 # The shift paths are included as in the earlier stages, and the scan
 # ports' own paths to the enables stay out, since every mode holds them.
 puts "eco: repair_timing -hold"
-set hold_margin 6
+set hold_margin 10
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports
@@ -95,14 +109,27 @@ unset_path_exceptions -hold -from $scan_ports
 set_case_analysis 0 $scan_ports
 
 # Repair hold in shift mode
-# Shift mode counts the scan inputs from its own port budgets, which the
-# functional constraints do not give, so its SDC is read over them for this step.
+# Shift mode counts the scan ports from its own budgets, so its SDC is read
+# over the functional one for this step. Only scan paths are repaired here:
+# the other ports' hold buffers would land on functional setup paths, which
+# the 10 ns shift clock does not guard.
 puts "eco: repair_timing -hold in shift mode"
 read_sdc $root_dir/constraints/shift.sdc
+set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready rst_n}]
+set functional_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* status_* irq}]
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
 report_corners "eco: shift mode" hold
 repair_timing -hold -hold_margin $hold_margin
 report_corners "eco: shift mode repaired" hold
+unset_path_exceptions -hold -from $functional_inputs
+unset_path_exceptions -hold -to $functional_outputs
 read_sdc $root_dir/constraints/func.sdc
+
+# Repair setup again after the hold buffers
+puts "eco: repair_timing -setup after hold"
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+report_corners "eco: repaired"
 
 # Legalize the new and resized cells only
 set locked {}
@@ -152,7 +179,7 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changes
-set drc_report $report_dir/5_4_eco_drc.rpt
+set drc_report $report_dir/${output}_drc.rpt
 puts "eco: detailed_route with $threads threads"
 detailed_route -output_drc $drc_report -verbose 1
 if {![file exists $drc_report]} {
@@ -177,8 +204,8 @@ report_design_area
 
 # Keep a routing with violations under another name
 if {$violations > 0} {
-    write_db $build_dir/5_4_eco-drc.odb
+    write_db $build_dir/$output-drc.odb
     exit 1
 }
-write_db $build_dir/5_4_eco.odb
+write_db $build_dir/$output.odb
 puts "eco: done"

@@ -17,7 +17,7 @@ PYTHON_EXE ?= python3
 FLOW_LIBS := $(foreach group,AO_%_211120 INVBUF_%_220122 OA_%_211120 SEQ_%_220123 SIMPLE_%_211120,\
   $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,asap7sc7p5t_$(subst %,$(vt)_$(corner)_nldm,$(group)).lib)))
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route route extract eco final gds flow-check flow-early lanes FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route extract eco final gds views flow-check flow-early lanes FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -29,9 +29,10 @@ cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 extract: $(FLOW_BUILD)/5_3_route.spef
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_6_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
+views: $(foreach view,adec.lef adec_SS.lib adec_FF.lib adec_SS.spef adec_FF.spef,$(FLOW_BUILD)/views/$(view))
 
 # Write a stamp of the prerequisites' content and of $(1)
 define flow_stamp
@@ -138,14 +139,14 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.md5
 	@grep "^route:" $(FLOW_BUILD)/logs/5_2_route.log
 
 # Routed ECO
-# The ECO reads parasitics extracted in a session of its own, since
+# Each round reads parasitics extracted in a session of its own, since
 # extraction drops the router's patches from the database in memory.
 $(FLOW_BUILD)/5_3_route.md5: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_3_route.spef: $(FLOW_BUILD)/5_3_route.md5
 	@echo "flow: routed parasitics"
-	@BUILD_DIR=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/5_3_extract.log 2>&1 \
+	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=1 $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/5_3_extract.log 2>&1 \
 	  || { grep "^extract:\|ERROR" $(FLOW_BUILD)/logs/5_3_extract.log | tail -40; exit 1; }
 	@grep "^extract:" $(FLOW_BUILD)/logs/5_3_extract.log
 
@@ -153,13 +154,31 @@ $(FLOW_BUILD)/5_4_eco.md5: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_route.s
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.md5
-	@echo "flow: routed ECO"
-	@BUILD_DIR=$(FLOW_BUILD) $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 \
+	@echo "flow: routed ECO, round 1"
+	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=1 $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 \
 	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_4_eco.log | tail -40; exit 1; }
 	@grep "^eco:" $(FLOW_BUILD)/logs/5_4_eco.log | grep -v "clock buffer for"
 
+$(FLOW_BUILD)/5_5_eco.md5: $(FLOW_BUILD)/5_4_eco.odb flow/extract.tcl flow/config.tcl FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_5_eco.spef: $(FLOW_BUILD)/5_5_eco.md5
+	@echo "flow: parasitics after round 1"
+	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=2 $(FLOW_OPENROAD) flow/extract.tcl > $(FLOW_BUILD)/logs/5_5_extract.log 2>&1 \
+	  || { grep "^extract:\|ERROR" $(FLOW_BUILD)/logs/5_5_extract.log | tail -40; exit 1; }
+	@grep "^extract:" $(FLOW_BUILD)/logs/5_5_extract.log
+
+$(FLOW_BUILD)/5_6_eco.md5: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_5_eco.spef flow/eco.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.md5
+	@echo "flow: routed ECO, round 2"
+	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=2 $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_6_eco.log 2>&1 \
+	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_6_eco.log | tail -40; exit 1; }
+	@grep "^eco:" $(FLOW_BUILD)/logs/5_6_eco.log | grep -v "clock buffer for"
+
 # Fill, extraction and final reports
-$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_4_eco.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_6_eco.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.md5
@@ -194,6 +213,25 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  echo "flow: the stream-out warned"; exit 1; fi
 	@mv $(@:.gds=.partial.gds) $@
 	@echo "gds: $@ written, $$(grep -c 'ignored. Matches GDS_ALLOW_EMPTY' $(FLOW_BUILD)/logs/6_gds.log) SRAM cells left empty"
+
+# Hand-off views
+# A session loads one corner only, so the abstract and each corner run on their own.
+$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
+
+$(FLOW_BUILD)/7_views.md5: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views.tcl flow/config.tcl constraints/func.sdc FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/views/adec.lef: $(FLOW_BUILD)/7_views.md5
+	@echo "flow: LEF abstract"
+	@BUILD_DIR=$(FLOW_BUILD) VIEW_CORNER=none $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/7_views_abstract.log 2>&1 \
+	  || { grep "^views:\|ERROR" $(FLOW_BUILD)/logs/7_views_abstract.log | tail -40; exit 1; }
+	@grep "^views:" $(FLOW_BUILD)/logs/7_views_abstract.log
+
+$(FLOW_BUILD)/views/adec_%.lib $(FLOW_BUILD)/views/adec_%.spef: $(FLOW_BUILD)/7_views.md5
+	@echo "flow: timing views at $*"
+	@BUILD_DIR=$(FLOW_BUILD) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/7_views_$*.log 2>&1 \
+	  || { grep "^views:\|ERROR" $(FLOW_BUILD)/logs/7_views_$*.log | tail -40; exit 1; }
+	@grep "^views:" $(FLOW_BUILD)/logs/7_views_$*.log
 
 # Floorplan and scan targets
 flow-check: $(FLOW_BUILD)/3_place.odb

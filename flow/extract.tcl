@@ -9,6 +9,8 @@ set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 lassign [dict get {1 {5_2_route 5_3_route} 2 {5_4_eco 5_5_eco}} $round] input output
 
 # Read the routed design
+# The layer resistances need the Liberty units, so the libraries come first.
+source $flow_dir/corners.tcl
 read_db $build_dir/$input.odb
 source $platform/setRC.tcl
 

@@ -66,14 +66,34 @@ converter. The die is 327.51 x 252.18 um, and the notch starts at x 163.782 um
 and y 126.090 um. No pin lies on the two edges that face the notch, and the notch has
 no rows, cells, wires or grid. Supply pins ``VDD`` and ``VSS`` are on the M8
 and M9 mesh, 1.6 um straps with one ``VDD`` and one ``VSS`` strap every
-10.8 um. Feed the block from the M9 straps over their whole length. Signals use M1 to M7 only, so you may route over the block on M8
-and M9 where the mesh leaves room.
+10.8 um. Feed the block from the M9 straps over their whole length. Signals
+use M1 to M7 only, so you may route over the block on M8 and M9 where the
+mesh leaves room.
 
 Views
 -----
 
 ``make gds`` builds the layout views from a clean checkout: the GDS
 (``build/adec/6_final.gds``), the final netlist (``6_final.v``), the DEF and
-the database. The constraints of both modes are in ``constraints/``. The LEF
-abstract, the Liberty timing models at SS and FF and the SPEF at each corner
-are not yet written by the flow.
+the database. ``make views`` adds the hand-off views in ``build/adec/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``adec.lef``
+     - abstract, 327.51 x 252.18 um, with obstructions on M1 to M7 over the L
+       only; M8 and M9 carry the supply straps as pins
+   * - ``adec_SS.lib``, ``adec_FF.lib``
+     - timing models, each written with only its own corner loaded
+   * - ``adec_SS.spef``, ``adec_FF.spef``
+     - the extracted parasitics
+
+The constraints of both modes are in ``constraints/``. The notch is free on
+every layer in the abstract, so you may place the sample-rate converter
+there. Note three limits of the timing models. Clock-to-output carries only
+the late delay, which on the first layout was 12 to 27 ps above the early
+one, so your hold check on the block's outputs is optimistic by that much and
+needs that margin. The supplies are plain pins in the models. The models
+hold no derates or clock uncertainty, so apply your own.

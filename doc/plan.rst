@@ -525,6 +525,19 @@ that each pin sits on its track. On this row grid such rows come every
      - MY and R0, pins toward their lane
      - south arm, one lane between each pair
 
+Power grid
+----------
+
+Followpin rails on M1 and M2 are joined by M5 and M6 straps every 5.4 um, and
+by M7, M8 and M9 straps every 10.8 um, with one ``VDD`` and one ``VSS`` strap
+in each pitch. The block's supply pins are the M8 and M9 straps. Each SRAM
+gets M5 straps of its own over its M4 supply stripes. The static drop is
+judged with the SoC feeding the M9 straps and with the specified SRAM powers
+(2 mW for each 256 x 256 and 2048 x 39 SRAM, 1 mW for the others). The
+analysis reports each SRAM's drop at a single point, and an SRAM 10 um from
+the nearest M7 strap dropped 3.8%, so the upper straps come at half the pitch
+that the cell rows alone need and no SRAM lies more than about 5 um from one.
+
 RTL freeze
 ----------
 

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at SS with
 the functional constraints, 5% derates (10% on the SRAMs), 33 ps setup
-uncertainty and an ideal clock before the tree. Run 8's slack and hold are
+uncertainty and an ideal clock before the tree. Run 8's and run 9's slack and hold are
 sign-off's, on the extracted layout with the propagated clock. Figures that involve the SRAMs
 rest on their typical-only models and are estimates. ``cells`` is the
 synthesized count; ``logic`` excludes buffers and ties as the sign-off size
@@ -105,3 +105,13 @@ check counts them (ceiling 156,000).
      - 0
      - ``layout_pass.rst``
 
+   * - 9
+     - GDS, views and sign-off from a clean checkout
+     - 171,047 (160,080)
+     - 21,059
+     - -5.6 (placed -15.1)
+     - -11.0 (placed -125.7)
+     - +2.7
+     - 0
+     - 0
+     - ``closure_pass.rst``

@@ -120,3 +120,21 @@ causes are in ``signoff/pending``. Passed: lock, design, bench, coverage,
 mutants (27 of 30, 16 of 20), gatesim (24 of 24), structure, crossings,
 equiv, goals, placement, macros, grid, routing, power (97.1 mW, estimate),
 parasitics, corners, sdc, constrained, exceptions, drc and lvs.
+
+The ``ir`` failure was the stale pending row, and ``record`` had no figures
+yet. A second full run on the same layout, with the row removed and
+``--record``, wrote ``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN adec (not signed off): 23 passed; open: size, rtl, slack,
+   clocks, electrical
+
+Own checks (``make own-checks`` on sign-off's SPEF): the scan flush passes
+(16 chains of 1,365 and 1,366 flops), the reset X run passes (no output X or
+Z in 264 cycles), the floorplan figures pass (59.0% of the L, SLVT 5.8%),
+the unpacker loop passes (setup +137.3 ps and hold +128.9 ps at SS, +590.2 ps
+and +59.7 ps at FF), and the clock tree check fails at SS on insertion
+(558 ps against 444 ps) and skew (130.3 ps against 111 ps); at FF it passes
+(356 ps, 98.8 ps).
+
+``make signoff`` took four hours on 15 cores from the clean checkout, with
+trials on run 8's database running beside it for the first two.

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling, twice the 52,000-cell estimate
-cells = 104000
+# planned size ceiling, twice the 165,000-cell estimate of two lanes
+# (36 multipliers of about 2,100 cells and 21,000 flip-flops)
+cells = 330000
 
 [limits]
 ir_drop_pct = 2
@@ -82,3 +83,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_frame_cycles"
 max = 16000
+
+# outline at RTL freeze, 53% utilization of the L (327.51 x 252.18 um)
+[[goal]]
+figure = "die_area_um2"
+max = 82592

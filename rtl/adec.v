@@ -204,7 +204,7 @@ module adec #(
     wire [6:0]   exp_field_value;
     wire         exp_done;
     wire         exp_format_error;
-    wire [7:0]   exp_read_address;
+    wire [7:0]   exp_read_offset;
     wire [4:0]   exp_read_data;
 
     // Bap FIFO head
@@ -489,7 +489,7 @@ module adec #(
         .field_value        (exp_field_value),
         .done               (exp_done),
         .format_error       (exp_format_error),
-        .read_address       (exp_read_address),
+        .read_offset        (exp_read_offset),
         .read_data          (exp_read_data)
     );
 
@@ -518,7 +518,7 @@ module adec #(
         .hdr_csnroffst      (hdr_csnroffst),
         .hdr_cplfleak       (hdr_cplfleak),
         .hdr_cplsleak       (hdr_cplsleak),
-        .exp_read_address   (exp_read_address),
+        .exp_read_offset    (exp_read_offset),
         .exp_read_data      (exp_read_data),
         .bap_valid          (bap_valid),
         .bap_value          (bap_value),

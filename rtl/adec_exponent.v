@@ -18,7 +18,7 @@ module adec_exponent (
     output reg        done,
     output reg        format_error,
 
-    input  wire [7:0] read_address,
+    input  wire [7:0] read_offset,
     output reg  [4:0] read_data
 );
 
@@ -275,14 +275,13 @@ module adec_exponent (
     end
 
     // Read, bin 0 holds the absolute exponent
-    wire [7:0] read_offset;
+    // The offset is bin - 1, registered by the bit allocator; bin 0 comes as 8'hff.
     wire [7:0] read_index;
 
-    assign read_offset = read_address - 8'd1;
-    assign read_index  = read_offset >> size_shift;
+    assign read_index = read_offset >> size_shift;
 
     always @(posedge clk) begin
-        if (read_address == 8'd0)
+        if (read_offset == 8'hff)
             read_data <= first_exponent;
         else
             read_data <= exponent_file[read_index];

@@ -7,12 +7,12 @@ module adec_exponent_tb;
     reg reset = 1, abort = 0;
     reg sec_start = 0; reg [2:0] sec_chan = 0; reg [1:0] sec_expstr = 1; reg [7:0] sec_first_bin = 0, sec_end_bin = 0;
     reg field_valid = 0, field_absolute = 0; reg [6:0] field_value = 0;
-    wire done, format_error; reg [7:0] read_address = 0; wire [4:0] read_data;
+    wire done, format_error; reg [7:0] read_offset = 8'hff; wire [4:0] read_data;
 
     adec_exponent dut (.clk(clk), .reset(reset), .abort(abort), .sec_start(sec_start), .sec_chan(sec_chan),
         .sec_expstr(sec_expstr), .sec_first_bin(sec_first_bin), .sec_end_bin(sec_end_bin),
         .field_valid(field_valid), .field_absolute(field_absolute), .field_value(field_value),
-        .done(done), .format_error(format_error), .read_address(read_address), .read_data(read_data));
+        .done(done), .format_error(format_error), .read_offset(read_offset), .read_data(read_data));
 
     integer errors = 0, done_count = 0, fe_count = 0;
     always @(posedge clk) begin
@@ -86,7 +86,7 @@ module adec_exponent_tb;
                 if (fe_count != bad) begin errors = errors + 1; $display("ERROR chan %0d: %0d format errors, %0d bad groups", chan, fe_count, bad); end
                 // read back the range in random order style: forward
                 for (bin = first; bin < last_end; bin = bin + 1) begin
-                    read_address = bin;
+                    read_offset = bin - 1;
                     @(negedge clk);
                     if (read_data !== model[bin]) begin
                         errors = errors + 1;

@@ -64,8 +64,9 @@ First round
      - Recounted cells are about 60,000 with two lanes and 50,000 with one; a
        nearest-size rule would pick one lane and miss 16,000 cycles.
      - serious
-     - Two lanes are kept unless they exceed the 104,000-cell ceiling or cannot
-       be placed (S2); the counts for one, two and three lanes are recorded.
+     - Two lanes are kept unless they exceed the 330,000-cell ceiling (Size
+       section of the specification) or cannot be placed (S2); the counts for
+       one, two and three lanes are recorded.
      - first-synthesis record in ``runs/``
    * - R7
      - With lanes waiting for a whole section and the writer waiting for a

@@ -483,6 +483,17 @@ on the core clock. The lanes, the bit allocator and the window stage have
 gates of their own. ``rst_n`` and ``scan_mode`` force every
 gate open.
 
+Synthesis inserts no clock gates of its own (``clock_gate_min_flops`` is 0).
+With insertion on, run 6 put 590 gates under the unit gates, and the tree
+builder left about 250 ps between gated and free branches at SS. Before
+repair, 13,172 endpoints missed hold by up to 217 ps, against 6,116 endpoints
+by up to 98 ps without the inserted gates. Power gives no reason to turn
+insertion on, because sign-off reports power without a limit. Run 9 draws
+97.06 mW on the workload at 1,111 ps without inserted gates, and like every
+power figure of the block it is an estimate, since the SRAM models are typical
+only. The gates written in the RTL (the root gate of the decoding core and the
+gates of the lanes, the bit allocator and the window stage) stay.
+
 Floorplan
 ---------
 
@@ -537,6 +548,53 @@ judged with the SoC feeding the M9 straps and with the specified SRAM powers
 analysis reports each SRAM's drop at a single point, and an SRAM 10 um from
 the nearest M7 strap dropped 3.8%, so the upper straps come at half the pitch
 that the cell rows alone need and no SRAM lies more than about 5 um from one.
+
+Size
+----
+
+The size ceiling is 330,000 cells, twice the estimate of 165,000 cells for two
+lanes. The sign-off size check counts logic cells, which leaves out the SRAMs,
+buffers and tie cells. The estimate is built from the multipliers, the
+flip-flops and the rest of the logic, and run 9's synthesized netlist comes
+within 4% of it.
+
+The RTL has 36 ``adec_mul`` instances. Each lane takes 13 of them, eight in
+its two complex multipliers and five in its slice of the coupling unit. The
+other 10 are shared: three for the dequantizer's dither, four in the
+six-point IDCT, one in the SPX RMS pre-pass and two in the window stage. The
+three small multipliers that square each lane's samples in the RMS pre-pass
+are counted with the other logic. One ``adec_mul``, synthesized alone with the
+flow's settings on run 9's RTL, has 2,023 cells, of which 75 are flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate, cells
+     - run 9, cells
+   * - multipliers, without their flip-flops
+     - 36 x 2,100 = 75,600
+     - 36 x 1,948 = 70,128
+   * - flip-flops
+     - 21,000
+     - 21,855
+   * - other logic (multiplexers, adders, control, ROM tables, buffers)
+     - 68,400
+     - 79,056
+   * - total
+     - 165,000
+     - 171,039
+   * - logic cells as the size check counts them
+     -
+     - 160,080
+   * - ceiling
+     - 330,000
+     - 330,000
+
+The other logic of run 9 is what remains after the multipliers and
+flip-flops are taken off the total. It also absorbs what flattening saves
+inside multipliers with constant inputs. Run 9 is 3.7% above the estimate and
+uses 49% of the ceiling by the size check's count.
 
 RTL freeze
 ----------

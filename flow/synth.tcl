@@ -25,7 +25,9 @@ hierarchy -check -top $design
 
 # Elaborate
 # Booth encoding takes about 4% off the cell count of the multipliers' design.
-synth -top $design -noabc -booth -run :fine
+# FSM recoding is off: s1_mode, s4_source and the parser's phase have no
+# reset, and the rtl check cannot pair a one-hot copy of such a register.
+synth -top $design -noabc -booth -nofsm -run :fine
 synth -top $design -noabc -run fine:check
 
 # Name flops after their registers
@@ -34,6 +36,9 @@ splitnets
 yosys rename -wire
 flatten
 opt -purge
+
+# Rename the flops that opt rebuilt after flattening
+yosys rename -wire t:*DFF* t:*dff*
 
 # Gate the clock of each set of enabled flops
 # A set of at least clock_gate_min_flops flops that share an enable loses its

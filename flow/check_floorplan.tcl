@@ -25,7 +25,8 @@ proc overlaps {box x0 y0 x1 y1} {
 }
 
 # Settings
-verdict "setting utilization" [expr {abs($utilization - 0.53) < 1e-6}] "$utilization"
+verdict "setting frozen core" [expr {abs($frozen_core_width - 326.430) < 1e-6 && abs($frozen_core_height - 251.100) < 1e-6}] \
+    "$frozen_core_width x $frozen_core_height um"
 verdict "setting scan chains" [expr {$scan_chains == 16}] "$scan_chains"
 verdict "setting top routing layer" [expr {$max_routing_layer eq "M7"}] "$max_routing_layer"
 
@@ -66,8 +67,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-verdict "outline" [expr {$width > $height && abs($width / $height - $aspect_ratio) < 0.05}] \
-    [format "%.2f x %.2f um, %.2f:1" $width $height [expr {$width / $height}]]
+verdict "outline" [expr {abs($width - 327.51) < 0.001 && abs($height - 252.18) < 0.001}] \
+    [format "%.2f x %.2f um" $width $height]
 
 # Notch
 set notch {}

@@ -77,8 +77,10 @@ set clock_gate_min_flops 0
 
 # Floorplan
 # The sample-rate converter takes the northeast quarter of the bounding box.
-set utilization 0.53
-set aspect_ratio 1.3
+# The core is the one derived at RTL freeze from 53% utilization of the L and
+# an aspect ratio of 1.3.
+set frozen_core_width 326.430
+set frozen_core_height 251.100
 set notch_fraction_x 0.5
 set notch_fraction_y 0.5
 set site asap7sc7p5t

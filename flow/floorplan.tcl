@@ -29,14 +29,15 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # Size the L
-# The box loses its northeast quarter, so the L holds 1 - fx * fy of it.
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set box_area [expr {$l_area / (1.0 - $notch_fraction_x * $notch_fraction_y)}]
-set core_height [expr {$row_height * round(sqrt($box_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+# The outline is the one frozen with the RTL, so that a later netlist keeps the
+# die that the SoC floorplan reserves. The utilization is reported only.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: L %.0f um2 in a %.2f x %.2f um core" $l_area $core_width $core_height]
+set l_area [expr {$core_width * $core_height * (1.0 - $notch_fraction_x * $notch_fraction_y)}]
+puts [format "floorplan: L %.0f um2 in a %.2f x %.2f um core, utilization %.1f%%" $l_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -11,6 +11,7 @@ foreach lib [concat [std_libs SS] [macro_libs]] {
 read_db $build_dir/3_1_global.odb
 source $platform/setRC.tcl
 read_sdc $root_dir/constraints/func.sdc
+set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Give each tied pin a tie cell of its own beside it
@@ -18,13 +19,49 @@ puts "place: tie cells"
 repair_tie_fanout -separation 0.5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 0.5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 
-# Repair slew, capacitance and fanout
+# Buffer the ports
 # Case analysis holds the scan enable and test mode low, which hides their
-# loads (every flop and every clock gate) from the repair, so both are
-# released for this step.
+# loads (every flop and every clock gate) from buffer_ports and the repair, so
+# both are released for these steps.
+puts "place: buffer_ports"
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set existing {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+buffer_ports -inputs -outputs
+
+# Move each port buffer to its pin
+# The port's own net is kept out of later repairs, so that its buffer stays
+# beside the pin and the SoC sees one buffer input or output at every port.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set found 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $existing [$inst getName]]} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr port_buffers
+        set found 1
+    }
+    if {$found} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+puts "place: $port_buffers port buffers placed at their pins"
+detailed_placement
+
+# Repair slew, capacitance and fanout
 puts "place: repair_design"
 estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 

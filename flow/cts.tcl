@@ -17,6 +17,72 @@ set_dont_use $dont_use
 # The platform's clock estimate is 51 ohm/um, while M5, where the trunks run, has about 19.
 set_wire_rc -clock -layer M5
 
+# Place each unit clock gate at the centroid of its registers
+# The gate's subtree then starts where its sinks are, and the root tree
+# carries the clock across the die to it.
+set db [ord::get_db]
+proc sink_centroid {net} {
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr count
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+foreach gate $gates {
+    lassign [sink_centroid [[$gate findITerm GCLK] getNet]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s at %.1f %.1f" [$gate getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set core_gate [$block findInst gate_core.gate]
+lassign [$core_gate getLocation] hub_x hub_y
+
+# Drive the free registers from the clock hub
+# The registers outside every gate form two groups, the stream input and the
+# configuration in the northwest and the output stage and frame control in
+# the southwest. Each group gets a buffer at the core gate and a tree of its
+# own, which the tree builder balances against the gated branches. On one
+# shared net their tree spread 114 ps.
+set clock_buffer BUFx16f_ASAP7_75t_SL
+set clock_net [[$block findBTerm clk] getNet]
+set free_split_y [expr {round(100.0 * $dbu)}]
+set free_nets {}
+foreach side {north south} {
+    set net [odb::dbNet_create $block clk_free_$side]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] clock_free_$side]
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $hub_x $hub_y
+    $buffer setPlacementStatus PLACED
+    dict set free_nets $side $net
+}
+set free_count {north 0 south 0}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [string match clock_free_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set side [expr {$y < $free_split_y ? "south" : "north"}]
+    $iterm disconnect
+    $iterm connect [dict get $free_nets $side]
+    dict incr free_count $side
+}
+puts "cts: free registers [dict get $free_count north] north, [dict get $free_count south] south"
+detailed_placement
+
 # Detach the SRAM clock pins
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of their flops. They join the register tree once it is built.
@@ -37,11 +103,13 @@ if {[dict size $macro_clocks] == 0} {
 puts "cts: [dict size $macro_clocks] SRAM clocks detached"
 
 # Build the tree
-# The trunks get no non-default rule, since timing repair after the tree
-# can stop with ODB-0445 on one.
-set clock_buffer BUFx12_ASAP7_75t_L
+# SLVT buffers of x16 take about 20% off each level against LVT x12. Clusters
+# of up to 30 sinks within 80 um and a buffer at least every 70 um leave six
+# to seven levels below the core gate. The trunks get no non-default rule,
+# since timing repair after the tree can stop with ODB-0445 on one.
 puts "cts: clock_tree_synthesis"
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 80 -distance_between_buffers 70 -apply_ndr none
 set tree_masters [list $clock_buffer]
 
 # Find the driver of a net
@@ -66,73 +134,89 @@ proc tree_root {net} {
     }
 }
 
-# Collect the register clock pins under each root
-set register_clocks {}
+# Hang the SRAMs on the register tree
+# Each SRAM gets a buffer of its own on the parent net of the leaf buffer
+# nearest its clock pin, so that it sees the same latency as that leaf's
+# flops. The buffer stands halfway between the leaf buffer and the pin,
+# which splits the wire between the parent net and the SRAM's own net.
+set leaf_buffers {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-        set net [$iterm getNet]
-        dict lappend register_clocks [[tree_root $net] getName] [list $iterm $net]
+    if {[[$inst getMaster] getName] ni $tree_masters} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    set drives_registers 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isClocked] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_registers 1
+            break
+        }
+    }
+    if {$drives_registers} {
+        dict lappend leaf_buffers [[tree_root [$output getNet]] getName] $inst
     }
 }
-
-# Hang the SRAMs on the register tree
-# Each SRAM gets a buffer of its own beside the leaf buffer of its nearest
-# register, so that it sees the same latency as its flops.
 set macro_index 0
 dict for {key pins} $macro_clocks {
     lassign $key inst_name root_name
     set inst [$block findInst $inst_name]
-    set root [$block findNet $root_name]
-    lassign [$inst getLocation] macro_x macro_y
-    set first_pin [$inst findITerm [lindex $pins 0]]
-    lassign [$first_pin getAvgXY] found pin_x pin_y
+    lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
     if {!$found} {
-        set pin_x $macro_x
-        set pin_y $macro_y
+        lassign [$inst getLocation] pin_x pin_y
     }
 
-    # Find the nearest register under the same root
+    # Find the nearest leaf buffer under the same root
     set nearest ""
     set best 1e18
-    if {[dict exists $register_clocks $root_name]} {
-        foreach entry [dict get $register_clocks $root_name] {
-            lassign $entry iterm net
-            lassign [[$iterm getInst] getLocation] x y
+    if {[dict exists $leaf_buffers $root_name]} {
+        foreach leaf [dict get $leaf_buffers $root_name] {
+            lassign [$leaf getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$distance < $best} {
                 set best $distance
-                set nearest $net
+                set nearest $leaf
             }
         }
     }
+    if {$nearest eq ""} {
+        error "no leaf buffer under $root_name for $inst_name"
+    }
 
-    # Connect the SRAM beside the leaf buffer, or to the root if no tree grew
-    set driver [expr {$nearest eq "" ? "NULL" : [net_driver $nearest]}]
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tree_masters} {
-        set parent [[[$driver getInst] findITerm A] getNet]
-        set leaf_master [[$driver getInst] getMaster]
-        set buffer [odb::dbInst_create $block $leaf_master clock_macro_$macro_index]
-        set macro_net [odb::dbNet_create $block clock_macro_net_$macro_index]
-        $macro_net setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $macro_net
-        $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-        $buffer setPlacementStatus PLACED
-        set target $macro_net
-        set via "[$parent getName]"
-    } else {
-        set target $root
-        set via "[$root getName] directly"
-    }
+    # Connect the SRAM through a buffer of its own
+    lassign [$nearest getLocation] leaf_x leaf_y
+    set parent [[$nearest findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clock_macro_$macro_index]
+    set macro_net [odb::dbNet_create $block clock_macro_net_$macro_index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $macro_net
+    $buffer setLocation [expr {round(0.5 * ($leaf_x + $pin_x))}] [expr {round(0.5 * ($leaf_y + $pin_y))}]
+    $buffer setPlacementStatus PLACED
     foreach pin_name $pins {
-        [$inst findITerm $pin_name] connect $target
+        [$inst findITerm $pin_name] connect $macro_net
     }
-    puts [format "cts: %s %s on %s, nearest register %.1f um away" $inst_name [join $pins /] $via [expr {$best / double($dbu)}]]
+    puts [format "cts: %s %s on %s, leaf buffer %s %.1f um away" $inst_name [join $pins /] [$parent getName] \
+        [$nearest getName] [expr {$best / double($dbu)}]]
     incr macro_index
 }
+
+# Drive the tree from a buffer at the clock pin
+# The tree builder's root buffer stands at the middle of the root net's
+# sinks, about 140 um from the pin, and the wire repair then put buffers
+# wherever the long port net crossed its limit. One x24 buffer at the pin
+# gives the trunk a fixed start.
+set root_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clock_root]
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $clock_net
+[$root_buffer findITerm Y] connect $root_net
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm clk] getBBox]
+$root_buffer setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+$root_buffer setPlacementStatus PLACED
 
 # Legalize the tree
 puts "cts: detailed placement of the tree"
@@ -146,6 +230,26 @@ set ::clock_tree_built 1
 read_sdc $root_dir/constraints/func.sdc
 repair_clock_nets
 estimate_parasitics -placement
+source $flow_dir/clock_balance.tcl
+unset_timing_derate
+report_branches "cts: built"
+
+# Balance the leaf nets
+# Each leaf net whose mean arrival lies more than 15 ps before the median
+# gets delay buffers ahead of its leaf buffer, about 20 ps each. Late sinks
+# are left where the tree put them, because moving them onto earlier nets
+# slowed those nets' whole subtrees. Derates are off while the arrivals are
+# read.
+foreach pass {1 2} {
+    unset_timing_derate
+    delay_early_leaves $pass [median_arrival] 20 15 $clock_buffer
+    detailed_placement
+    estimate_parasitics -placement
+    read_sdc $root_dir/constraints/func.sdc
+}
+unset_timing_derate
+report_branches "cts: balanced"
+read_sdc $root_dir/constraints/func.sdc
 report_corners "cts: before repair"
 
 # Repair setup at SS

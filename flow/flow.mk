@@ -110,7 +110,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
 	@grep "^place:\|^wns\|^tns\|^worst" $(FLOW_BUILD)/logs/3_place.log
 
 # Clock tree
-$(FLOW_BUILD)/4_cts.md5: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/4_cts.md5: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.md5
@@ -239,7 +239,7 @@ flow-check: $(FLOW_BUILD)/3_place.odb
 
 # Constraints and taps before routing
 flow-early: $(FLOW_BUILD)/3_place.odb
-	signoff run signoff/adec.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
+	signoff run signoff/adec.toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early $(if $(FLOW_THREADS),-j $(FLOW_THREADS))
 
 # Cell counts for one, two and three lanes
 lanes: $(FLOW_BUILD)/lib/done

@@ -29,6 +29,28 @@ report_corners "eco: before"
 file mkdir $report_dir
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco${round}_before_electrical.txt
 
+# Pass a clean design through unchanged
+# Every reroute costs time and some slack, so a round that finds setup and
+# hold met in both modes and no electrical violation writes its input as it
+# is.
+set electrical [string trim [read [set channel [open $report_dir/eco${round}_before_electrical.txt]]]]
+close $channel
+set clean [expr {[sta::worst_slack -corner SS -max] >= 0 && $electrical eq ""}]
+foreach corner {SS FF} {
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+}
+read_sdc $root_dir/constraints/shift.sdc
+foreach corner {SS FF} {
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+}
+read_sdc $root_dir/constraints/func.sdc
+if {$clean} {
+    puts "eco: nothing to repair, $input.odb passes unchanged"
+    write_db $build_dir/$output.odb
+    puts "eco: done"
+    exit 0
+}
+
 # Note every cell as it stands
 set before {}
 foreach inst [$block getInsts] {
@@ -76,24 +98,22 @@ foreach net [$block getNets] {
 }
 puts "eco: $sink_index distant clock sinks buffered"
 
-# Buffer the ports
-# The scan enable and test mode are released from case analysis, which
-# buffer_ports and repair_design would otherwise skip.
+# Repair slew and capacitance
+# The margins cover the rerouted nets, which come out longer than their
+# estimate. The scan enable and test mode are released from case analysis,
+# which would hide their loads from the repair. Port buffers come from
+# placement, so none is added here.
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
-if {$round == 1} {
-    puts "eco: buffer_ports"
-    buffer_ports -inputs -outputs
-}
 puts "eco: repair_design"
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $scan_ports
 
 # Repair setup at SS
-# The margin covers the touched nets, whose routed wires come out longer
-# than their estimate.
+# The margin covers the touched nets, whose routed wires cost run 9 about
+# 20 ps against the estimate that the repair used.
 puts "eco: repair_timing -setup"
-set setup_margin 10
+set setup_margin 25
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Repair hold in functional mode

@@ -44,11 +44,83 @@ $(SIM)/Vadec_tb: $(RTL) $(MACROS) $(CELLS) tb/adec_tb.v
 sim: $(SIM)/Vadec_tb
 	$(SIM)/Vadec_tb +test=$(TEST) +seed=$(SEED) +period_ns=1.111
 
-# Continuous integration: bench, mutants and coverage, then the flow through placement
-ci-bench:
-	signoff run signoff/adec.toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
+# Continuous integration
+# The sign-off function checks run beside the flow, and each part writes a
+# log of its own under build/ci. Thread counts are fixed so that the run
+# stays within 15 cores: the flow's share goes to synthesis and placement,
+# the rest to the function checks, and both to the two checks on the
+# placed database once the others are done.
+CI_OUT           := $(OUT)/ci
+CI_FLOW_THREADS  ?= 8
+CI_SIGNOFF_CORES ?= 7
+CI_LATE_CORES    := $(shell echo $$(( $(CI_FLOW_THREADS) + $(CI_SIGNOFF_CORES) - 1 )))
+CI_PARTS         := lint model-test ci-bench place flow-check flow-early
 
-ci: lint model-test ci-bench place flow-check flow-early
+.PHONY: $(CI_PARTS:%=ci-part-%)
+
+ci-bench:
+	signoff run signoff/adec.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out $(OUT)/signoff/ci
+
+# Run every part that can run, then name each part's verdict
+ci:
+	@rm -rf $(CI_OUT)
+	@mkdir -p $(CI_OUT)
+	@echo "ci: $(CI_FLOW_THREADS) flow threads, $(CI_SIGNOFF_CORES) sign-off cores, logs in $(CI_OUT)"
+	@status=0; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j 4 $(CI_PARTS:%=ci-part-%) || status=1; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	for part in $(CI_PARTS); do \
+	  if [ -f $(CI_OUT)/$$part.status ]; then echo "ci:   $$part $$(cat $(CI_OUT)/$$part.status)"; \
+	  else echo "ci:   $$part not run"; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; \
+	echo "ci: PASS"
+
+# Part commands
+# The checks on the placed database take it as built: -o keeps the sub-make
+# from walking the stage stamps while the other check walks them too.
+CI_RUN_lint       := lint
+CI_RUN_model-test := model-test
+CI_RUN_ci-bench   := ci-bench
+CI_RUN_place      := place FLOW_THREADS=$(CI_FLOW_THREADS)
+CI_RUN_flow-check := flow-check -o $(FLOW_BUILD)/3_place.odb
+CI_RUN_flow-early := flow-early -o $(FLOW_BUILD)/3_place.odb FLOW_THREADS=$(CI_LATE_CORES)
+
+# Stage logs
+# A flow stage prints only its verdict line when it fails, so the newest
+# stage log is shown as well.
+CI_STAGE_LOGS_place := $(FLOW_BUILD)/logs
+
+# Part order
+ci-part-flow-check: ci-part-place
+ci-part-flow-early: ci-part-place ci-part-ci-bench
+
+# Run one part into its log and show the log's tail if it fails
+# Stage and verdict lines are copied out as they come, under the part's name.
+CI_PROGRESS := ^(flow|synth|place|check|SIGNOFF|PASS|FAIL|OPEN|N/A)[: ]
+
+$(CI_PARTS:%=ci-part-%): ci-part-%:
+	@mkdir -p $(CI_OUT)
+	@echo "ci: $* started"
+	@start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory $(CI_RUN_$*) 2>&1; echo $$? > $(CI_OUT)/$*.exit; } | tee $(CI_OUT)/$*.log \
+	  | grep --line-buffered -E '$(CI_PROGRESS)' | while IFS= read -r line; do echo "ci: $* | $$line"; done; \
+	took=$$(( $$(date +%s) - start )); \
+	if [ "$$(cat $(CI_OUT)/$*.exit)" = 0 ]; then \
+	  echo "passed in $$took s" > $(CI_OUT)/$*.status; \
+	  echo "ci: $* passed in $$took s"; \
+	else \
+	  echo "FAILED after $$took s, log $(CI_OUT)/$*.log" > $(CI_OUT)/$*.status; \
+	  echo "ci: $* FAILED after $$took s; the last lines of $(CI_OUT)/$*.log:"; \
+	  tail -n 40 $(CI_OUT)/$*.log | while IFS= read -r line; do echo "ci: $* ! $$line"; done; \
+	  stages="$(CI_STAGE_LOGS_$*)"; \
+	  newest=$$([ -n "$$stages" ] && ls -t $$stages/*.log 2>/dev/null | head -n 1); \
+	  if [ -n "$$newest" ]; then \
+	    echo "ci: $* stopped in $$newest, whose last lines are:"; \
+	    tail -n 20 $$newest | while IFS= read -r line; do echo "ci: $* ! $$line"; done; \
+	  fi; \
+	  exit 1; \
+	fi
 
 # Full pass from a clean checkout: layout to GDS, sign-off, then the own checks
 # Both run whatever the other's verdict, and the target fails if either fails.

@@ -483,6 +483,56 @@ on the core clock. The lanes, the bit allocator and the window stage have
 gates of their own. ``rst_n`` and ``scan_mode`` force every
 gate open.
 
+The clock tree is built from the floorplan. ``clk`` enters on the west edge
+at y = 122 um, where an x24 SLVT buffer drives the trunk. The trunk runs east
+to the clock hub, the centroid of the core gate's registers near the inner
+corner of the L (about x 135 um, y 117 um). Each unit gate stands at the
+centroid of its own registers: the core gate at the hub, the bit allocator's
+gate in the west arm north of the hub, the window gate in the southwest
+corner and the two lane gates in the south arm. The tree builder carries the
+root net to the five gates and to two buffers at the hub that drive the
+registers outside every gate, one for the stream input and configuration in
+the northwest and one for the output stage and frame control in the
+southwest. It delays the gates of the shallow branches to match the core
+branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tree buffers
+     - BUFx16f SLVT, x24 SLVT at the clock pin
+   * - clusters
+     - up to 30 sinks within 80 um, a buffer at least every 70 um
+   * - levels below the core gate
+     - 5 to 6
+   * - levels below the other gates and the free-register buffers
+     - 2 to 4
+   * - clock routing layers
+     - M4 to M7, no non-default rule
+   * - wire model while the tree is built
+     - M5 (about 19 ohm/um, against the platform's 51)
+
+The SRAM clock pins are taken off before the tree is built, because the tree
+builder would give them a tree of their own that clocks them ahead of their
+flops. Each SRAM then gets a buffer on the parent net of the leaf buffer
+nearest its clock pin, placed halfway between the two, so that it sees the
+latency of that leaf's flops. After the tree is built every leaf net whose
+mean arrival lies more than 15 ps before the median arrival gets delay
+buffers of about 20 ps ahead of its leaf buffer, in two passes. The port
+registers sit on the free-register and window branches, so that balancing
+brings them to the mean as well.
+
+The budget follows from the period. Insertion is held to 40% of it (444 ps),
+so that the 5% derates charge at most 4% of the period to a path whose
+branches part at the root. Skew over flops and SRAM clock pins is held to 10%
+(111 ps), and every port register must lie within 5% (55.6 ps) of the mean
+register arrival, from which the port budgets count. The tree is aimed about
+20 ps inside the insertion limit and 40 ps inside the skew limit at the tree
+stage, to leave room for routing, which added about 7 ps of insertion in run
+9.
+
 Synthesis inserts no clock gates of its own (``clock_gate_min_flops`` is 0).
 With insertion on, run 6 put 590 gates under the unit gates, and the tree
 builder left about 250 ps between gated and free branches at SS. Before

@@ -1,18 +1,19 @@
 Blanco-ADEC own checks
 ======================
 
-Blanco-ADEC is signed off by the machine's ``signoff`` command. Five checks of
+Blanco-ADEC is signed off by the machine's ``signoff`` command. Six checks of
 the project's own cover what it does not measure: the scan chains of the final
 netlist, X on the outputs after reset, the final utilization and Vt mix, the
-clock tree's skew and insertion, and the routed slack of the unpacker's bit
-pointer loop. Each prints its progress, ends with a line that says PASS or
+clock tree's skew and insertion, the routed slack of the unpacker's bit
+pointer loop, and the equivalence of the units whose registers sign-off's
+``rtl`` check cannot pair. Each prints its progress, ends with a line that says PASS or
 FAIL, and exits non-zero on a failure. A check that cannot run (a missing
 database, Liberty file or tool, a crash, a report it cannot read) fails too.
 
 Running the checks
 ------------------
 
-``make own-checks`` runs all five on the final database of the build and names
+``make own-checks`` runs all six on the final database of the build and names
 those that failed. Each also has a target of its own. The checks read the build
 folder from ``CHECK_BUILD``, so ``make own-checks
 CHECK_BUILD=/path/to/build CHECK_OUT=/path/to/scratch`` checks another build
@@ -71,6 +72,10 @@ and keeps its files apart.
    * - ``unpacker-loop``
      - setup and hold slack of ``unpacker.offset`` to itself, SS and FF
      - either slack is negative
+   * - ``rtl-units``
+     - equivalence of ``adec_config`` and ``adec_bit_alloc`` with the flow's
+       synthesis of each
+     - a cell stays unproven, or a proof times out or cannot be read
 
 Scan flush
 ----------
@@ -186,12 +191,27 @@ Without ``CHECK_SPEF_DIR``, the clock and loop checks take the newest
 the database. An older SPEF belongs to another layout and is never read. A
 SPEF is matched to its corner by ``SS`` or ``FF`` in its name.
 
+RTL units
+---------
+
+Sign-off's ``rtl`` check cannot pair registers without reset that synthesis
+makes constant or merges (see the run record on the RTL against the netlist).
+For the units that hold them, the check synthesizes the unit alone with the
+steps of ``flow/synth.tcl``, cuts the SRAM read data to shared inputs on both
+sides, and proves the RTL and the synthesized unit equal with Yosys
+(``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over two cycles,
+``equiv_status -assert``). Two cycles suffice because every such register is
+loaded from defined logic by then. ``RTL_UNITS`` names the units and depths.
+The sweep (``RTL_UNITS=adec_sweep:3``) is not part of the default set, because
+``equiv_make`` pairs only wires of equal width and synthesis narrows some of
+the sweep's, so 23 of its 18,624 cells stay unproven.
+
 Self tests
 ----------
 
 Each check has a target that builds a broken input in a scratch folder under
 ``CHECK_OUT``, runs the check on it and passes only when the check fails for
-the expected reason. ``make own-checks-selftest`` runs all five.
+the expected reason. ``make own-checks-selftest`` runs all six.
 
 .. list-table::
    :header-rows: 1
@@ -219,3 +239,7 @@ the expected reason. ``make own-checks-selftest`` runs all five.
      - the database with 40 hold buffers in front of the D pin of one pointer
        flop
      - negative setup slack at that flop
+   * - ``rtl-units-selftest``
+     - ``adec_config`` with ``table_base`` computed with ``- 1`` in place of
+       ``- 2`` on the synthesized side only
+     - ``table_base`` unproven

@@ -15,9 +15,11 @@ CHECK_RESET_X = CHECK_OUT=$(CHECK_OUT) scripts/reset_x.sh
 CHECK_FIGURES = $(CHECK_ENV) scripts/floorplan_figures.sh
 CHECK_CLOCK = $(CHECK_ENV) CHECK_DB=$(CHECK_CLOCK_DB) scripts/corners.sh clock scripts/clock_tree.tcl
 CHECK_UNPACKER = $(CHECK_ENV) scripts/corners.sh unpacker scripts/unpacker_loop.tcl
+CHECK_RTL_UNITS = CHECK_OUT=$(CHECK_OUT) LANES=$(LANES) scripts/rtl_units.sh
 
-.PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop \
-  own-checks-selftest scan-flush-selftest reset-x-selftest floorplan-figures-selftest clock-tree-selftest unpacker-loop-selftest
+.PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units \
+  own-checks-selftest scan-flush-selftest reset-x-selftest floorplan-figures-selftest clock-tree-selftest unpacker-loop-selftest \
+  rtl-units-selftest
 
 # Run every check and name the ones that failed
 own-checks:
@@ -27,6 +29,7 @@ own-checks:
 	$(CHECK_FIGURES) || failed="$$failed floorplan-figures"; \
 	$(CHECK_CLOCK) || failed="$$failed clock-tree"; \
 	$(CHECK_UNPACKER) || failed="$$failed unpacker-loop"; \
+	$(CHECK_RTL_UNITS) || failed="$$failed rtl-units"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
 
@@ -50,6 +53,10 @@ clock-tree:
 unpacker-loop:
 	@$(CHECK_UNPACKER)
 
+# Prove each unit's RTL equal to the flow's synthesis of it
+rtl-units:
+	@$(CHECK_RTL_UNITS)
+
 # Run each check on a broken input, where it must fail
 CHECK_SCAN_FLUSH_SELFTEST = $(CHECK_ENV) scripts/scan_flush_selftest.sh
 CHECK_RESET_X_SELFTEST = CHECK_OUT=$(CHECK_OUT) scripts/reset_x_selftest.sh
@@ -58,6 +65,7 @@ CHECK_CLOCK_SELFTEST = $(CHECK_ENV) CHECK_DB=$(CHECK_CLOCK_DB) scripts/timing_se
   "flop insertion .* to unpacker.offset\\[[0-9]*\\]"
 CHECK_UNPACKER_SELFTEST = $(CHECK_ENV) scripts/timing_selftest.sh unpacker scripts/unpacker_loop.tcl D 40 \
   "MISS setup slack .* to unpacker.offset\\[[0-9]*\\]"
+CHECK_RTL_UNITS_SELFTEST = CHECK_OUT=$(CHECK_OUT) LANES=$(LANES) scripts/rtl_units_selftest.sh
 
 own-checks-selftest:
 	@failed=""; \
@@ -66,6 +74,7 @@ own-checks-selftest:
 	$(CHECK_FIGURES_SELFTEST) || failed="$$failed floorplan-figures"; \
 	$(CHECK_CLOCK_SELFTEST) || failed="$$failed clock-tree"; \
 	$(CHECK_UNPACKER_SELFTEST) || failed="$$failed unpacker-loop"; \
+	$(CHECK_RTL_UNITS_SELFTEST) || failed="$$failed rtl-units"; \
 	if [ -n "$$failed" ]; then echo "own checks selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks selftest: PASS"
 
@@ -83,3 +92,6 @@ clock-tree-selftest:
 
 unpacker-loop-selftest:
 	@$(CHECK_UNPACKER_SELFTEST)
+
+rtl-units-selftest:
+	@$(CHECK_RTL_UNITS_SELFTEST)

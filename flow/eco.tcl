@@ -169,13 +169,34 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed or moved
-set touched {}
+# The nets of the cells in the same row within 1 um of a changed cell go too.
+# Their old wires can leave a neighbour's pin without an access point once
+# the new cell stands beside it (DRT-1231 in run 10), and they are routed
+# again along their kept guides.
+set changed {}
+set rows {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] $inst
     if {[dict exists $before $name]} {
         lassign [dict get $before $name] master location
         if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
     }
+    lappend changed $inst
+}
+set reach [expr {round(1.0 * $dbu)}]
+set neighbours {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [dict get $rows [$box yMin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        dict set neighbours [$other getName] $other
+    }
+}
+set touched {}
+foreach inst [concat $changed [dict values $neighbours]] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -183,6 +204,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
+puts "eco: [llength $changed] changed cells, [dict size $neighbours] cells beside them"
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
@@ -199,9 +221,41 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route the changes
+# A pin left without an access point stops the router (DRT-1231). Its net's
+# wire is then dropped as well and the routing starts again, up to three
+# times.
 set drc_report $report_dir/${output}_drc.rpt
-puts "eco: detailed_route with $threads threads"
-detailed_route -output_drc $drc_report -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    puts "eco: detailed_route with $threads threads, attempt $attempt"
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
+
+    # Find the pin in the stage log, since the error carries only its code
+    set pin_name ""
+    set log_file $build_dir/logs/$output.log
+    if {$message eq "DRT-1231" && [file exists $log_file]} {
+        set channel [open $log_file r]
+        foreach line [split [read $channel] "\n"] {
+            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+        }
+        close $channel
+    }
+    if {$attempt >= 3 || $pin_name eq ""} {
+        puts "eco: detailed_route stopped: $message"
+        exit 1
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        puts "eco: no cell for the pin $pin_name"
+        exit 1
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco: $pin_name has no access point, [$net getName] is routed again"
+}
 if {![file exists $drc_report]} {
     puts "eco: the router wrote no DRC report"
     exit 1

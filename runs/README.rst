@@ -7,7 +7,7 @@ uncertainty and an ideal clock before the tree. Run 8's and run 9's slack and ho
 sign-off's, on the extracted layout with the propagated clock. Figures that involve the SRAMs
 rest on their typical-only models and are estimates. ``cells`` is the
 synthesized count; ``logic`` excludes buffers and ties as the sign-off size
-check counts them (ceiling 156,000).
+check counts them (ceiling 330,000; it was 156,000 until run 9).
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,14 @@ check counts them (ceiling 156,000).
      - 0
      - 0
      - ``closure_pass.rst``
+   * - 9a to 9q
+     - clock tree only, 16 trials from run 9's placement and one from the
+       new netlist's
+     - as run 9, last 171,135
+     - as run 9
+     - +0.8 after the tree's repair, last trial
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``clock_tree.rst``

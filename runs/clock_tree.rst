@@ -161,10 +161,50 @@ trial netlist the wire repair put its first buffer about 50 um from the pin,
 and the core gate's clock pin came 35 ps later (169.8 ps) than on run 9's
 placement. With the buffer at the pin it came at 144.4 ps.
 
+Routed tree
+-----------
+
+Run 10 built this tree in ``make signoff`` from a clean checkout, with the
+same figures at the tree stage as the last trial. On its detailed routing
+(``5_2_route.odb``, before the ECO) with the parasitics that
+``flow/extract.tcl`` wrote, the own clock-tree check (``make clock-tree``)
+read the following. The port registers come from the branch report above,
+on the same database and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - limit
+   * - insertion, flops and SRAMs
+     - 340.8 to 404.2 ps
+     - 233.9 to 292.8 ps
+     - 444 ps
+   * - skew
+     - 63.4 ps
+     - 58.9 ps
+     - 111 ps
+   * - port registers, farthest from the flop mean
+     - 33.8 ps
+     - not read
+     - 55.6 ps
+   * - worst clock slew at a sink
+     - 67.2 ps
+     - 60.2 ps
+     - reported
+
+Routing took 20 ps off the estimate of the tree stage, since the trunks run
+on M5 to M7. The tree stage's own estimate with the platform's clock wire
+(51 ohm/um, which ``make clock-tree CHECK_CLOCK_DB=4_cts.odb`` uses for want
+of parasitics) reads 418.3 to 561.1 ps, so that figure does not stand for the
+routed tree.
+
 Not done
 --------
 
-The routed tree is judged by run 10. Timing repair ran after the tree only in
-the last trials. On the new netlist's placement it took setup at SS from
--210.3 ps to +0.2 ps, and hold to 12 ps or more at both corners with the
-shift paths included.
+The final tree, after the ECO, is judged by sign-off and the own checks of
+run 10. Timing repair ran after the tree only in the last trials. On the new
+netlist's placement it took setup at SS from -210.3 ps to +0.2 ps, and hold
+to 12 ps or more at both corners with the shift paths included.

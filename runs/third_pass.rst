@@ -82,14 +82,20 @@ form stopped twice more on other scan pins of untouched flops
 (``transform.window.item1_tag[4]/SI`` after two iterations and 719
 violations, then ``sweep.coupling.lanes[0].couple_mul.saved_carry[17]/SI``
 after two iterations and 1,432 violations). Each attempt restarts the
-router from the first iteration and takes about 20 minutes.
+router from the first iteration and takes about 20 minutes. The third
+attempt ran to the end but stayed at 1,432 violations from its fourth
+iteration on (794 of them ``Recheck`` markers, 200 end-of-line keep-outs, 186
+shorts and 148 spacing violations, spread over the die), so the script kept
+the result as ``5_4_eco-drc.odb`` and stopped. A router that restarts in the
+session where it stopped does not converge, so the in-session retry is no
+fix.
 
 What was not run
 ----------------
 
-The ECO's third attempt, the second ECO round, the final stage, GDS, the
-views, sign-off and the own checks on the final database did not run in this
-pass. Run 9 remains the last run with a full sign-off. The next step is to
-route the ECO by dropping every signal wire and keeping the guides, which
-the router completes without the stale pin access, or to make each retry a
-session of its own.
+The second ECO round, the final stage, GDS, the views, sign-off and the own
+checks on the final database did not run in this pass. Run 9 remains the last run with a full sign-off. The next step is to
+split the ECO into a repair session that writes the database with the
+touched wires dropped and a routing session of its own, so that a pin
+without access can be met by a fresh session with that net dropped too, or
+to drop every signal wire and route along the kept guides.

@@ -168,94 +168,42 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed or moved
-# The nets of the cells in the same row within 1 um of a changed cell go too.
-# Their old wires can leave a neighbour's pin without an access point once
-# the new cell stands beside it (DRT-1231 in run 10), and they are routed
-# again along their kept guides.
-set changed {}
-set rows {}
+# Route every signal and clock net again along its guides
+# The router computes pin access only for the pins of nets that it has to
+# route. Once a net is left with its old wire, a violation beside it makes
+# the router rip that wire up in a later iteration, and a pin without an
+# access point then stops it (DRT-1231 on scan pins of untouched flops in
+# run 10, three times, and an in-session retry ended stuck at 1,432
+# violations). So every wire goes and every pin gets access: the guides of
+# the untouched nets are kept, and the changed nets get new ones from the
+# incremental global route. The detailed route then costs as much as the
+# first one (about 50 minutes at 8 threads).
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] $inst
     if {[dict exists $before $name]} {
         lassign [dict get $before $name] master location
         if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
     }
-    lappend changed $inst
+    incr changed
 }
-set reach [expr {round(1.0 * $dbu)}]
-set neighbours {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    foreach other [dict get $rows [$box yMin]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
-        dict set neighbours [$other getName] $other
-    }
-}
-set touched {}
-foreach inst [concat $changed [dict values $neighbours]] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-puts "eco: [llength $changed] changed cells, [dict size $neighbours] cells beside them"
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
-        dict set touched [$net getName] $net
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $changed changed cells"
 global_route -end_incremental
-
-# Route the changes
-# A pin left without an access point stops the router (DRT-1231). Its net's
-# wire is then dropped as well and the routing starts again, up to three
-# times.
-set drc_report $report_dir/${output}_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-    puts "eco: detailed_route with $threads threads, attempt $attempt"
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} break
-
-    # Find the pin in the stage log, since the error carries only its code
-    set pin_name ""
-    set log_file $build_dir/logs/$output.log
-    if {$message eq "DRT-1231" && [file exists $log_file]} {
-        set channel [open $log_file r]
-        foreach line [split [read $channel] "\n"] {
-            regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-        }
-        close $channel
-    }
-    if {$attempt >= 3 || $pin_name eq ""} {
-        puts "eco: detailed_route stopped: $message"
-        exit 1
-    }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        puts "eco: no cell for the pin $pin_name"
-        exit 1
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    puts "eco: $pin_name has no access point, [$net getName] is routed again"
+    incr rerouted
 }
+puts "eco: $rerouted nets to route again"
+
+# Route
+set drc_report $report_dir/${output}_drc.rpt
+puts "eco: detailed_route with $threads threads"
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 if {![file exists $drc_report]} {
     puts "eco: the router wrote no DRC report"
     exit 1
@@ -273,6 +221,8 @@ if {![design_is_routed -verbose]} {
     puts "eco: some nets are left unrouted"
     exit 1
 }
+set antenna_nets [check_antennas -report_file $report_dir/${output}_antennas.txt]
+puts "eco: $antenna_nets nets break antenna rules"
 report_buffers eco
 report_design_area
 

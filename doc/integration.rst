@@ -1,81 +1,324 @@
 Integration notes
 =================
 
-Blanco-ADEC is delivered as a hard macro for one instance on the media clock.
-This page is for you as the SoC integrator: what the block needs around it,
-what it assumes of its neighbours, and what views you receive.
+Blanco-ADEC decodes enhanced AC-3 (Annex E) frames into 24-bit PCM for the
+audio mixer. It is delivered as one flat ASAP7 hard macro with eight SRAMs and
+an L-shaped outline, for a single instance on the media clock beside the
+sample-rate converter. These notes are for you as the SoC integrator. They
+give the outline and pins, what the block expects of its clock, reset and
+neighbours, how to hook up test and power, and what the views you receive
+contain. Layout figures come from run 9, the last run with a final database.
+
+Outline
+-------
+
+The block is an L inside a bounding box of 327.51 x 252.18 um (82,592 um2),
+with its origin at the southwest corner. The northeast quarter of the box is
+the notch, which is left to the sample-rate converter. The L itself covers
+61,947 um2 and has these corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - x, um
+     - y, um
+   * - southwest
+     - 0
+     - 0
+   * - southeast
+     - 327.510
+     - 0
+   * - east end of the notch's south edge
+     - 327.510
+     - 126.090
+   * - inner corner
+     - 163.782
+     - 126.090
+   * - north end of the notch's west edge
+     - 163.782
+     - 252.180
+   * - northwest
+     - 0
+     - 252.180
+
+The notch holds no rows, cells, wires or supply straps, and the abstract
+leaves it free on every layer, so you can place the sample-rate converter
+there. Over the L the abstract obstructs M1 to M7 and the implant layers.
+Signals inside the block stay on M7 and below, and M8 and M9 carry only the
+supply straps, so you may route over the L on M8 and M9 in the 6.0 um gaps
+that the straps leave in each 10.8 um pitch (see Power grid).
+
+Pins
+----
+
+Signal pins are placed at the floorplan by ``flow/pins.tcl``. They sit on M4
+on the west and east edges and on M5 on the north and south edges, each a
+0.024 x 0.084 um rectangle reaching in from the edge. Where pins bunch, they
+sit 0.096 um apart, on every second track. The stream input, clock and reset
+are on the west edge, the PCM stream, status and interrupt on the south edge
+east of the overlap SRAM, the scan inputs and scan controls on the north edge
+of the west arm, and the scan outputs on the east edge of the south arm. No
+pin lies on the stretches of the north and east edges that border the notch,
+or within 2 um of them.
+
+The pin placer assigns the places within a group to shorten the wires inside
+the block, so the bits of a bus are not in bit order along the edge, and the
+buses that share an edge are interleaved. The table gives each port's stretch
+of edge and the ports that share it. The LEF abstract gives the exact place of
+each pin.
+
+The table below was generated from run 9's final database by ``make
+pin-table`` (a target in ``scripts/checks.mk``), which runs
+``scripts/pin_table.tcl`` on ``$(OUT)/adec/6_final.odb``. Run it again on
+each new final database. The supply pins are described under Power grid.
+
+.. include:: pin_table.inc
 
 Clock and reset
 ---------------
 
-Drive ``clk`` from the media clock at up to 900 MHz. It is the block's only
-functional clock, so nothing inside crosses clock domains. The block gates its
-own decoding core off between frames, so you need no external gate. Clock
-latency inside the block is balanced to the mean arrival that the port budgets
-count from.
+Drive ``clk`` from the media clock at up to 900 MHz, the specified clock
+(1,111 ps at SS, 0.63 V and 100 C). It is the block's only clock in both
+modes, so nothing inside crosses clock domains. The block gates the clocks of
+its decoding core, lanes, bit allocator and window stage itself, so you need no
+external gate.
+
+The block's own clock tree lies between the ``clk`` pin (west edge, y 122.22
+um) and its registers. In run 9 the mean clock arrival at the registers was
+487 ps at SS. The port budgets count from that mean arrival, not from the
+pin, so balance your tree against the block's registers. The timing models
+carry the block's latency as its clock tree path. Sign-off requires every port
+register to lie within 5% of the period (55.6 ps) of the mean arrival. Run 9
+misses this at SS, where 22 of the 146 port registers lie up to 64.8 ps from
+the mean (the reset register 65 ps early).
 
 ``rst_n`` is synchronous and active low. Hold it low for at least 8 cycles
-with the clock running. The block registers it once next to the pin, so treat
-it as an ordinary synchronous input with the default budget.
+with the clock running, as the interface document (Blanco-ADEC interface,
+section Reset) requires. The bench and the reset X check never reset for fewer
+than 8 cycles, so a shorter reset is not verified. The block registers
+``rst_n`` once next to the pin, and all units reset from that register. The
+registered reset also opens the clock gates, so the gated units reset with the
+rest. ``rst_n`` reaches two further registers directly, so that
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the first clock edge with
+``rst_n`` low. Reset does not clear the SRAMs, which nothing reads before
+writing.
 
 Stream interfaces
 -----------------
 
 The transport demux must deliver frames in the channel-ordered form of the
-interface document, with the TUSER bits that document defines. It must mark
-the first beat of every packet, because after a reset the block drops beats up
-to the next mark. The mixer must store PCM samples by their tag, because
-samples leave out of time order.
+interface document (Blanco-ADEC interface, section Frames), with
+``s_axis_tuser`` as that document defines it: bit 0 high for a configuration
+packet, bit 1 high on the first beat of a packet, and the substream number in
+bits 4:2. Mark the first beat of every packet, because after a reset the block
+drops beats up to the next mark, and a mark inside an open packet drops that
+packet. ``s_axis_tready`` falls for at least two cycles after every beat with
+``s_axis_tlast``, which costs two or three cycles a packet.
 
-.. list-table:: Port budgets at 900 MHz, from the mean clock arrival
+Every output is driven from a register through a port buffer. Three input
+paths reach logic before a register:
+
+- ``m_axis_tready`` loads the PCM output register and advances the read
+  pointer of the output FIFO.
+- ``rst_n`` clears the ``s_axis_tready`` and ``m_axis_tvalid`` registers.
+- ``s_axis_tvalid`` with ``s_axis_tlast`` clears the ``s_axis_tready``
+  register after the last beat of a packet.
+
+The other inputs enter registers directly.
+
+PCM tag and sample order
+------------------------
+
+Each PCM beat carries a tag on ``m_axis_tuser`` that says where the sample
+belongs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 7:0
+     - sample position in the block, 0 to 255
+   * - 10:8
+     - block of the frame, 0 to 5
+   * - 13:11
+     - output line, 0 to 7
+   * - 14
+     - set on the zero samples that stand in for a failed frame
+
+Samples leave out of time order, because the two lanes finish two blocks
+together and each post-twiddle step gives two positions. The mixer must
+therefore store each sample by its tag, at index ``256 * block + position`` of
+its output line, and not in arrival order. Each enabled channel gives 1,536
+samples on its line, and each tag of a frame appears exactly once.
+``m_axis_tlast`` marks the last sample of the frame, and only then is the
+frame complete on all its lines. Samples of one frame do not mix with those of
+the next, so the mixer can release a frame's lines as soon as it has seen
+``m_axis_tlast``. A failed frame repeats the lines of the last good frame of
+its substream with zero samples and tag bit 14 set, and a substream with no
+good frame yet gives no samples.
+
+Port budgets
+------------
+
+Each budget is the part of the period that lies outside the block, counted
+from the mean clock arrival at the block's registers. It is the input delay
+for an input and the output delay for an output. The minimum delay of each
+port is 0 ps. The constraints drive the inputs from a ``BUFx2_ASAP7_75t_R``
+and load the outputs with 5 fF.
+
+.. list-table:: Port budgets, from the mean clock arrival
    :header-rows: 1
 
    * - ports
+     - mode and period
      - budget
-   * - ``s_axis_*`` inputs and ``s_axis_tready``
-     - 555 ps input and output delay
-   * - ``m_axis_*`` outputs and ``m_axis_tready``
-     - 445 ps output and input delay
-   * - ``status_*``, ``irq``
-     - 500 ps output delay
-   * - ``rst_n``, ``scan_*``
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``,
+       ``s_axis_tready``
+     - functional, 1,111 ps
+     - 555 ps
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+       ``m_axis_tready``
+     - functional, 1,111 ps
      - 445 ps
-   * - every port in scan shift (100 MHz)
-     - 40% of the period
+   * - ``status_*``, ``irq``
+     - functional, 1,111 ps
+     - 500 ps
+   * - ``rst_n``, ``scan_in``, ``scan_out``
+     - functional, 1,111 ps
+     - 445 ps
+   * - every port but ``clk``
+     - scan shift, 10,000 ps
+     - 4,000 ps (40%)
 
-Every output comes from a register. Three paths from input pins reach logic
-before a register: ``m_axis_tready`` loads the output register, ``rst_n``
-gates the ``s_axis_tready`` and ``m_axis_tvalid`` registers, and
-``s_axis_tvalid`` with ``s_axis_tlast`` clears the ``s_axis_tready`` register
-after the last beat of a packet (about three gates).
+In the functional constraints ``scan_en`` and ``scan_mode`` are held at 0, and
+in the shift constraints at 1, so neither has a budget of its own.
 
 Test
 ----
 
-Scan shift runs at 100 MHz through 16 balanced chains between ``scan_in`` and
-``scan_out``. Hold ``scan_mode`` high in test to open every clock gate, and
-``scan_en`` high to shift. In functional mode tie both low. Scan flip-flops
-invert, so a chain's output is the complement of its input after an odd
-number of stages.
+The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
+with flops dealt into them by placement. The chains are balanced to within one
+flop (1,365 or 1,366 flops in run 9). Shift runs on ``clk`` at up to 100 MHz.
 
-Floorplan and power
--------------------
+.. list-table::
+   :header-rows: 1
 
-The outline is an L whose northeast quarter is left to the sample-rate
-converter. The die is 327.51 x 252.18 um, and the notch starts at x 163.782 um
-and y 126.090 um. No pin lies on the two edges that face the notch, and the notch has
-no rows, cells, wires or grid. Supply pins ``VDD`` and ``VSS`` are on the M8
-and M9 mesh, 1.6 um straps with one ``VDD`` and one ``VSS`` strap every
-10.8 um. Feed the block from the M9 straps over their whole length. Signals
-use M1 to M7 only, so you may route over the block on M8 and M9 where the
-mesh leaves room.
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+   * - functional
+     - 0
+     - 0
+   * - scan shift
+     - 1
+     - 1
+   * - scan capture
+     - 1
+     - 0
+
+``scan_mode`` opens all clock gates, and ``scan_en`` selects the scan input of
+all flops. Tie both low in functional use. The scan flops have only an
+inverted output, so each stage inverts, and a chain of odd length returns the
+complement of what was shifted in.
+
+Neither mode times ``scan_en`` or ``scan_mode``, because each mode holds both
+constant, and their buffer trees reach all scan flops and clock gates. Treat
+them as static and change them only while ``clk`` is stopped. Capture runs the
+functional paths, which are timed only in the functional mode at 1,111 ps
+with the gates under their own enables. No mode constrains capture with
+``scan_mode`` high.
+
+Power grid
+----------
+
+The block's supply pins are its ``VDD`` and ``VSS`` straps on M8 and M9. Each
+10.8 um pitch holds one ``VSS`` and one ``VDD`` strap, 1.6 um wide and 1.6 um
+apart, which leaves a 6.0 um gap to the next pair. Below them the grid
+continues to the cell rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width, um
+     - pitch, um
+     - role
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - block pins, fed by your grid
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - block pins
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - inside the block
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - inside the block
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - inside the block, and straps of their own over each SRAM
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rows
+     - follow-pin rails
+
+In run 9 the M9 ``VSS`` straps are centred at x = 3.24 + 10.8 k um and the
+``VDD`` straps at x = 6.44 + 10.8 k um, 30 of each. They run from y 0.531 um
+to 251.649 um in the west arm and to 125.090 um east of the notch. The M8
+straps use the same offsets in y, 23 of each, and end at x 162.782 um above
+the notch height. The straps stop 1 um short of the notch.
+
+Connect your grid to each M9 strap of both nets along its whole length.
+Sign-off feeds each supply net over its pins on their highest layer, M9,
+because the sign-off configuration names no other sources, so the drop below
+holds only for a grid that does the same. A grid that reaches the straps at a
+few points adds its own drop inside the block.
+
+The specification limits the static drop inside the block to 2% of the supply
+(14 mV at the typical 0.7 V). Sign-off judges it at the workload's power in
+functional mode at the typical corner, with the specified SRAM powers of 2 mW
+for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
+128 x 64 SRAM, each drawn at a single point.
+
+.. list-table:: Static drop in run 9, an estimate on the specified SRAM powers
+   :header-rows: 1
+
+   * - net
+     - drop
+     - limit
+   * - ``VDD``
+     - 0.87%
+     - 2%
+   * - ``VSS``
+     - 1.44%
+     - 2%
+
+The workload drew 97.1 mW in run 9, also an estimate, since the kit's SRAM
+models are typical only.
 
 Views
 -----
 
 ``make gds`` builds the layout views from a clean checkout: the GDS
 (``build/adec/6_final.gds``), the final netlist (``6_final.v``), the DEF and
-the database. ``make views`` adds the hand-off views in ``build/adec/views``:
+the database. The SRAM cells in the GDS are empty, because the kit's SRAM
+macros have no layout. ``make views`` adds the hand-off views in
+``build/adec/views``:
 
 .. list-table::
    :header-rows: 1
@@ -83,17 +326,44 @@ the database. ``make views`` adds the hand-off views in ``build/adec/views``:
    * - file
      - content
    * - ``adec.lef``
-     - abstract, 327.51 x 252.18 um, with obstructions on M1 to M7 over the L
-       only; M8 and M9 carry the supply straps as pins
+     - abstract, 327.51 x 252.18 um, with obstructions over the L only on
+       M1 to M7 and the implant layers, and the M8 and M9 supply straps as pins
    * - ``adec_SS.lib``, ``adec_FF.lib``
-     - timing models, each written with only its own corner loaded
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written
+       with only its own corner loaded
    * - ``adec_SS.spef``, ``adec_FF.spef``
      - the extracted parasitics
 
-The constraints of both modes are in ``constraints/``. The notch is free on
-every layer in the abstract, so you may place the sample-rate converter
-there. Note three limits of the timing models. Clock-to-output carries only
-the late delay, which on the first layout was 12 to 27 ps above the early
-one, so your hold check on the block's outputs is optimistic by that much and
-needs that margin. The supplies are plain pins in the models. The models
-hold no derates or clock uncertainty, so apply your own.
+The constraints of both modes are in ``constraints/``.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models are written from the functional constraints with the
+propagated clock, so they hold no shift-mode arcs, and ``scan_en`` and
+``scan_mode`` have no arcs at all. Time scan shift at the SoC against the
+shift budgets above. Four more things are not in the models:
+
+- The derates of the block's constraints (5% early and late on cells and
+  wires, 10% on the SRAMs) are set aside by the model writer. Apply your own
+  on-chip variation to the block's arcs.
+- The clock uncertainty (33 ps setup, 8 ps hold) is not in the arcs. Apply
+  your own.
+- The driving cell of ``clk`` (about 25 ps) is left out, so that your own
+  clock driver counts once.
+- Each model is written at its corner's nominal supply, and the block's own
+  static drop (up to 2%) is not in its arcs.
+
+Paths through an SRAM rest on the kit's typical-only SRAM models in both
+corners, so their delays are estimates.
+
+Content of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 9 each model holds setup and hold arcs for the 57 input pins that
+reach a register, clock-to-output arcs for all 91 output pins, and the
+block's minimum and maximum clock tree path. The clock-to-output arcs carry
+only the late delay, which on run 8's layout was 12 to 27 ps above the early
+one, so your hold check on the block's outputs is optimistic by up to that
+much and needs that margin. ``VDD`` and ``VSS`` are plain input pins in the
+models, with no supply attributes.

@@ -19,7 +19,7 @@ CHECK_RTL_UNITS = CHECK_OUT=$(CHECK_OUT) LANES=$(LANES) scripts/rtl_units.sh
 
 .PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units \
   own-checks-selftest scan-flush-selftest reset-x-selftest floorplan-figures-selftest clock-tree-selftest unpacker-loop-selftest \
-  rtl-units-selftest
+  rtl-units-selftest pin-table
 
 # Run every check and name the ones that failed
 own-checks:
@@ -56,6 +56,10 @@ unpacker-loop:
 # Prove each unit's RTL equal to the flow's synthesis of it
 rtl-units:
 	@$(CHECK_RTL_UNITS)
+
+# Write the pin table of the integration notes from the final database
+pin-table:
+	@PIN_DB=$(OUT)/adec/6_final.odb PIN_TABLE=doc/pin_table.inc $(FLOW_OPENROAD) scripts/pin_table.tcl
 
 # Run each check on a broken input, where it must fail
 CHECK_SCAN_FLUSH_SELFTEST = $(CHECK_ENV) scripts/scan_flush_selftest.sh

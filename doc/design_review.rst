@@ -162,8 +162,10 @@ Second round
      - The unpacker starts a frame only after every sweep of the frame before
        it has ended, so header registers, slot map and side information are
        never shared between frames, and both bases restart at 0.
-     - ``test=coupling`` (3/0 coupled frame followed by a frame without
-       coupling); C-model slot ownership
+     - ``test=coupling``, case ``coupling_off`` (four 3/0 frames with L and
+       R coupled and C uncoupled across the whole coupling range, each
+       followed at once by a 2/0, 5.1, 3/0 or 1/0 frame without coupling);
+       C-model slot ownership
    * - S2
      - The nearest-size rule for ``LANES`` selects one lane, which misses the
        16,000-cycle frame time and drops two SRAMs.

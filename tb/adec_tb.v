@@ -1251,6 +1251,14 @@ module adec_tb;
         end
     endtask
 
+    task test_coupling;
+        begin
+            test_plain("coupling");
+            load_case("coupling_off");
+            run_case(1);
+        end
+    endtask
+
     task test_config;
         integer s;
         integer u;
@@ -1535,7 +1543,7 @@ module adec_tb;
             "config":       test_config;
             "plain":        test_plain("plain");
             "aht":          test_plain("aht");
-            "coupling":     test_plain("coupling");
+            "coupling":     test_coupling;
             "spx":          test_plain("spx");
             "blksw":        test_plain("blksw");
             "errors":       test_plain("errors");

@@ -66,6 +66,59 @@ module adec_tb;
         .scan_out         (scan_out)
     );
 
+    // Field probe
+    // The bench must not reach inside the block, and it also runs on
+    // netlists, so the unpacker's registers come from a probe module that is
+    // built only with ADEC_FIELD_PROBE (tb/field_rate.sh builds one for the
+    // RTL or for a netlist). Without it the field rate is not measured.
+    wire       probe_present;
+    wire       probe_can_hold;
+    wire       probe_mode;
+    wire       probe_taken;
+    wire [2:0] probe_kind;
+    wire       probe_last;
+    wire [2:0] probe_chan;
+    wire       probe_primed;
+    wire       probe_fetch_active;
+    wire [1:0] probe_slot_valid;
+    wire [2:0] probe_read_chunk;
+    wire       probe_field_ready;
+    wire       probe_take;
+    reg        field_hold;
+
+`ifdef ADEC_FIELD_PROBE
+    adec_field_probe field_probe (
+        .hold         (field_hold),
+        .present      (probe_present),
+        .can_hold     (probe_can_hold),
+        .mode         (probe_mode),
+        .taken        (probe_taken),
+        .kind         (probe_kind),
+        .last         (probe_last),
+        .chan         (probe_chan),
+        .primed       (probe_primed),
+        .fetch_active (probe_fetch_active),
+        .slot_valid   (probe_slot_valid),
+        .read_chunk   (probe_read_chunk),
+        .field_ready  (probe_field_ready),
+        .take         (probe_take)
+    );
+`else
+    assign probe_present      = 1'b0;
+    assign probe_can_hold     = 1'b0;
+    assign probe_mode         = 1'b0;
+    assign probe_taken        = 1'b0;
+    assign probe_kind         = 3'd0;
+    assign probe_last         = 1'b0;
+    assign probe_chan         = 3'd0;
+    assign probe_primed       = 1'b0;
+    assign probe_fetch_active = 1'b0;
+    assign probe_slot_valid   = 2'd0;
+    assign probe_read_chunk   = 3'd0;
+    assign probe_field_ready  = 1'b0;
+    assign probe_take         = 1'b0;
+`endif
+
     // Clock
     real period_ns;
 
@@ -192,6 +245,41 @@ module adec_tb;
     integer finished;
     integer loaded_key;
 
+    // Field monitor state
+    integer field_stall_at;
+    integer field_stall_done;
+    integer field_quiet;
+    reg     mode_seen;
+    reg     chunks_seen;
+    reg     ready_seen;
+    reg     ready_seen_earlier;
+    integer take_streak;
+    integer longest_streak;
+    integer section_open;
+    integer section_chan;
+    integer section_fields;
+    integer section_first;
+    integer section_last;
+    integer section_run_fields;
+    integer section_run_cycles;
+    integer channel_sections [0:7];
+    integer channel_fields   [0:7];
+    integer channel_cycles   [0:7];
+    integer run_open;
+    integer run_first;
+    integer run_last;
+    integer run_fields;
+    integer pause_refill;
+    integer pause_held;
+    integer pause_stall;
+    integer stall_cycle;
+    integer runs_count;
+    integer runs_fields;
+    integer runs_cycles;
+    integer refill_cycles;
+    integer held_cycles;
+    integer stall_cycles;
+
     // Random numbers
     function [31:0] random_next;
         input [31:0] state;
@@ -221,6 +309,9 @@ module adec_tb;
             finished = 1;
             $display("run %s: %0d cycles, %0d segments, %0d frames, %0d samples, %0d resets",
                      test_name, cycle_count, segments_checked, frames_checked, samples_checked, reset_count);
+            if (probe_present)
+                $display("fields: %0d plain and GAQ runs, %0d fields in %0d cycles, paused %0d cycles for refill and %0d held by the dequantizer, stalled %0d",
+                         runs_count, runs_fields, runs_cycles, refill_cycles, held_cycles, stall_cycles);
             if (error_count == 0)
                 $display("BENCH PASS");
             else
@@ -827,6 +918,200 @@ module adec_tb;
         end
     endtask
 
+    // Field rate
+    // The probe's taken is the unpacker's stage-1 valid, so a field shows one
+    // cycle after the cycle that took it. Every cycle number below is the
+    // cycle of the take, and the conditions of that cycle are the samples
+    // kept from the edge before.
+    //
+    // A plain or GAQ run is a sequence of bins of one section whose fields
+    // are all ungrouped plain (bap 3, 5, 6 to 15) or gain-adaptive (hebap 8
+    // to 19), and the unpacker must take one such field every cycle from the
+    // run's first field to its last. A cycle of a run without a field is
+    // allowed only for one of two reasons. Either the window lacks its two
+    // chunks (a bit-buffer refill), or the dequantizer held field_ready low
+    // in the cycle before, which is the only way the four output credits run
+    // out. Any other such cycle is a stall and fails the run. A run ends at a
+    // field of another kind and with its section, so the bit allocation at a
+    // section's start and the pauses around grouped, VQ and zero bins never
+    // count.
+    function integer fast_kind(input [2:0] kind);
+        fast_kind = kind == 3'd1 || kind == 3'd3 || kind == 3'd5;
+    endfunction
+
+    task close_field_run(input integer counted);
+        begin
+            if (run_open && counted) begin
+                runs_count = runs_count + 1;
+                runs_fields = runs_fields + run_fields;
+                runs_cycles = runs_cycles + run_last - run_first + 1;
+                section_run_fields = section_run_fields + run_fields;
+                section_run_cycles = section_run_cycles + run_last - run_first + 1;
+            end
+            run_open = 0;
+            run_fields = 0;
+            pause_refill = 0;
+            pause_held = 0;
+            pause_stall = 0;
+        end
+    endtask
+
+    task close_field_section(input integer counted);
+        integer cycles;
+        begin
+            if (section_open && section_fields > 0 && counted) begin
+                cycles = section_last - section_first + 1;
+                channel_sections[section_chan] = channel_sections[section_chan] + 1;
+                channel_fields[section_chan] = channel_fields[section_chan] + section_fields;
+                channel_cycles[section_chan] = channel_cycles[section_chan] + cycles;
+                $display("fields: channel %0d section, %0d fields in %0d cycles (%0.3f a cycle), plain and GAQ runs %0d fields in %0d cycles",
+                         section_chan, section_fields, cycles, 1.0 * section_fields / cycles,
+                         section_run_fields, section_run_cycles);
+            end
+            section_open = 0;
+            section_fields = 0;
+            section_run_fields = 0;
+            section_run_cycles = 0;
+        end
+    endtask
+
+    task watch_fields;
+        integer when;
+        reg     chunks_now;
+        reg     fast;
+        begin
+            field_hold = 1'b0;
+            when = cycle_count - 1;
+            chunks_now = probe_primed && probe_fetch_active && probe_slot_valid[probe_read_chunk[2]] &&
+                         (probe_read_chunk[1:0] != 2'd3 || probe_slot_valid[!probe_read_chunk[2]]);
+            fast = probe_taken && fast_kind(probe_kind);
+            if (!rst_n)
+                field_quiet = 3;
+
+            // Drop whatever a reset cuts
+            if (field_quiet > 0 || !reset_seen) begin
+                if (field_quiet > 0)
+                    field_quiet = field_quiet - 1;
+                close_field_run(0);
+                close_field_section(0);
+                take_streak = 0;
+            end else begin
+                if (probe_taken && !mode_seen)
+                    fail($sformatf("field taken in cycle %0d outside a mantissa section", when));
+
+                // Consecutive cycles with a field
+                if (probe_taken) begin
+                    take_streak = take_streak + 1;
+                    if (take_streak > longest_streak)
+                        longest_streak = take_streak;
+                end else begin
+                    take_streak = 0;
+                end
+
+                // Plain and GAQ runs
+                if (fast) begin
+                    if (run_open) begin
+                        if (pause_stall > 0)
+                            fail($sformatf("unpacker stalls inside a plain or GAQ run in cycle %0d, %0d stalled before the next field",
+                                           stall_cycle, pause_stall));
+                        refill_cycles = refill_cycles + pause_refill;
+                        held_cycles = held_cycles + pause_held;
+                        stall_cycles = stall_cycles + pause_stall;
+                    end else begin
+                        run_open = 1;
+                        run_first = when;
+                    end
+                    run_fields = run_fields + 1;
+                    run_last = when;
+                    pause_refill = 0;
+                    pause_held = 0;
+                    pause_stall = 0;
+                end else if (probe_taken || !mode_seen) begin
+                    close_field_run(1);
+                end else if (run_open) begin
+                    if (!chunks_seen) begin
+                        pause_refill = pause_refill + 1;
+                    end else if (!ready_seen_earlier) begin
+                        pause_held = pause_held + 1;
+                    end else begin
+                        if (pause_stall == 0)
+                            stall_cycle = when;
+                        pause_stall = pause_stall + 1;
+                    end
+                end
+
+                // Mantissa sections
+                if (probe_taken) begin
+                    if (section_fields == 0) begin
+                        section_first = when;
+                        section_chan = probe_chan;
+                    end
+                    section_fields = section_fields + 1;
+                    section_last = when;
+                end
+                if (mode_seen)
+                    section_open = 1;
+                else
+                    close_field_section(1);
+
+                // Stall injection for the self test
+                // The cycle is one in which the unpacker would take the next
+                // field of the same bin, with chunks at hand and field_ready
+                // high the cycle before, so no allowed pause can cover it.
+                if (field_stall_at > 0 && !field_stall_done && fast && !probe_last &&
+                    runs_fields + run_fields >= field_stall_at && chunks_now && ready_seen) begin
+                    if (!probe_can_hold) begin
+                        fail("the probe of this build cannot hold the take low");
+                        field_stall_done = 1;
+                    end else if (probe_take) begin
+                        field_hold = 1'b1;
+                        field_stall_done = 1;
+                        $display("field stall: holding the unpacker's take low in cycle %0d", cycle_count);
+                    end
+                end
+            end
+
+            ready_seen_earlier = ready_seen;
+            ready_seen = probe_field_ready;
+            chunks_seen = chunks_now;
+            mode_seen = probe_mode;
+        end
+    endtask
+
+    // Field figures of the workload
+    task report_fields;
+        integer channel;
+        real    rate;
+        real    lowest;
+        begin
+            if (!probe_present) begin
+                $display("note: this build has no field probe, so the field rate is not measured");
+                if (field_stall_at > 0)
+                    fail("+field_stall needs a build with the field probe");
+            end else begin
+                lowest = 2.0;
+                for (channel = 0; channel < 8; channel = channel + 1) begin
+                    if (channel_cycles[channel] > 0) begin
+                        rate = 1.0 * channel_fields[channel] / channel_cycles[channel];
+                        $display("fields: channel %0d, %0d sections, %0d fields in %0d cycles, %0.3f a cycle",
+                                 channel, channel_sections[channel], channel_fields[channel], channel_cycles[channel], rate);
+                        if (rate < lowest)
+                            lowest = rate;
+                    end
+                end
+                if (runs_fields == 0 || lowest > 1.0) begin
+                    fail("no plain or GAQ run seen, so the field rate is not measured");
+                end else begin
+                    $display("FIGURE field_run_cycles %0d", longest_streak);
+                    $display("FIGURE mantissa_fields_per_cycle %0.3f", lowest);
+                    $display("FIGURE plain_gaq_fields_per_cycle %0.3f", 1.0 * runs_fields / runs_cycles);
+                end
+                if (field_stall_at > 0 && !field_stall_done)
+                    fail($sformatf("no cycle found to hold the take low after %0d plain and GAQ fields", field_stall_at));
+            end
+        end
+    endtask
+
     // Next beat the demux would send
     function integer source_index(input integer dummy);
         if (rest_ptr < rest_end)
@@ -996,6 +1281,8 @@ module adec_tb;
         if (bench_running == 1 && !finished && $realtime > 0.0) begin
             cycle_count = cycle_count + 1;
             monitor;
+            if (probe_present)
+                watch_fields;
             drive;
             account;
             quiet_cycles = quiet_cycles + 1;
@@ -1451,6 +1738,7 @@ module adec_tb;
             $display("FIGURE frame_cycles %0d", workload_max);
             if (workload_max > 16000)
                 fail($sformatf("frame takes %0d cycles, limit 16000", workload_max));
+            report_fields;
         end
     endtask
 
@@ -1520,6 +1808,35 @@ module adec_tb;
         m_held_last = 1'b0;
         reset_seen = 0;
         workload_max = 0;
+        field_hold = 1'b0;
+        field_stall_done = 0;
+        field_quiet = 0;
+        mode_seen = 1'b0;
+        chunks_seen = 1'b0;
+        ready_seen = 1'b0;
+        ready_seen_earlier = 1'b0;
+        take_streak = 0;
+        longest_streak = 0;
+        section_open = 0;
+        section_fields = 0;
+        section_run_fields = 0;
+        section_run_cycles = 0;
+        run_open = 0;
+        run_fields = 0;
+        pause_refill = 0;
+        pause_held = 0;
+        pause_stall = 0;
+        runs_count = 0;
+        runs_fields = 0;
+        runs_cycles = 0;
+        refill_cycles = 0;
+        held_cycles = 0;
+        stall_cycles = 0;
+        for (i = 0; i < 8; i = i + 1) begin
+            channel_sections[i] = 0;
+            channel_fields[i] = 0;
+            channel_cycles[i] = 0;
+        end
         finished = 0;
         loaded_key = -1;
         for (i = 0; i < 32768; i = i + 1)
@@ -1534,6 +1851,8 @@ module adec_tb;
             random_state = 1;
         if (!$value$plusargs("max_cycles=%d", max_cycles))
             max_cycles = 3000000;
+        if (!$value$plusargs("field_stall=%d", field_stall_at))
+            field_stall_at = 0;
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 1.111;
         $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);

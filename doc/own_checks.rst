@@ -251,8 +251,8 @@ bench with the RTL probe and runs the workload with ``+field_stall=1000``.
 After the first 1,000 plain and GAQ fields, the bench holds the unpacker's
 take low for one cycle in which the unpacker would otherwise take the next
 field of the same bin, with both chunks in the window and ``field_ready`` high
-the cycle before. The held cycle delays the frame by one cycle and changes no
-sample, so only the monitor can fail the run. The self test passes only when
+the cycle before. The held cycle delays the unpacker by one cycle and changes
+no sample, so only the monitor can fail the run. The self test passes only when
 the run ends ``BENCH FAIL`` with the single error ``unpacker stalls inside a
 plain or GAQ run``. Holding the take needs the RTL, so the netlist probe
 cannot run the self test.

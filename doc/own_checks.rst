@@ -256,3 +256,104 @@ no sample, so only the monitor can fail the run. The self test passes only when
 the run ends ``BENCH FAIL`` with the single error ``unpacker stalls inside a
 plain or GAQ run``. Holding the take needs the RTL, so the netlist probe
 cannot run the self test.
+
+Hand-off views
+--------------
+
+Beside the six checks above, ``make views`` reads back the views that it
+writes for the SoC integrator in ``build/adec/views``, and stops if they do
+not read or do not agree with the final database. ``make views-check`` runs
+the readback alone. It reads the folder from ``VIEWS_DIR``, writes its logs
+and figures to ``VIEWS_OUT`` (``build/adec/views_check``), and
+``VIEWS_CORNERS`` and ``VIEWS_MODES`` narrow it to some corners or modes.
+The figures of a passing run are copied to ``views/readback.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - view
+     - what the readback requires
+   * - ``adec.gds``
+     - a stream that opens with a header, ends with ENDLIB and holds the
+       structure ``adec``
+   * - ``adec.lef``
+     - reads after the kit's technology LEF as a block, has one signal pin
+       for each port bit of the netlist, ``VDD`` and ``VSS`` on M8 and M9
+       only, obstructions on M1 to M7 that cover the L and leave one
+       rectangle open at the northeast corner, and none on M8 or M9
+   * - ``adec_SS.lib``, ``adec_FF.lib`` (late) and ``adec_SS_early.lib``,
+       ``adec_FF_early.lib`` (early)
+     - read into OpenSTA with ``read_liberty -max`` and ``-min``, have one
+       pin for each port bit, the abstract's supplies as ``pg_pin`` groups,
+       and ``related_power_pin`` and ``related_ground_pin`` on every pin
+   * - ``adec.v``
+     - links against the kit's Liberty files and the SRAM models, where
+       only cells without pins (fill, decaps, taps) may lack a Liberty cell
+   * - ``adec_SS.spef``, ``adec_FF.spef``
+     - read onto the netlist, where only drivers without a load may go
+       without parasitics
+   * - ``adec_func_*.sdc``, ``adec_shift_*.sdc``
+     - read on a wrapper that holds one instance of the model, and leave
+       untimed only the ports under case analysis
+
+The timing comparison runs in functional mode at SS and FF, each session in
+OpenSTA on its own. The wrapper is timed through the late and early models
+with ``adec_func_<corner>.sdc``, and the netlist with its SPEF under
+``constraints/func.sdc``, both without derates, since the models hold none.
+For every input the check takes the worst setup and hold slack of the paths
+from it, for every output the worst late and early slack of the paths to it,
+and it reports the model's slack minus the netlist's. Differences go to
+``differences_func_<corner>.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - limit
+     - value
+     - reason
+   * - model better than netlist
+     - 3 ps
+     - the budget's driving cell at ``clk`` sees the model's lumped pin
+       capacitance, about 2 ps off the netlist's early clock arrival at SS
+   * - model worse than netlist
+     - 20 ps
+     - setup arcs are taken with the driven edge at each input and hold
+       arcs with an ideal edge, which on the longest input wires reads up
+       to 17 ps worse than the netlist at SS
+
+A port timed on one side only fails the check. Shift mode is read on the
+wrapper at both corners but not compared: with ``scan_mode`` held high,
+OpenSTA carries no clock through the kit's integrated clock gates, and the
+netlist leaves the flops behind them, ``scan_in`` and ``scan_out``
+unclocked (39,061 unconstrained endpoints at SS on run 9).
+
+On run 9's final database the readback passed in about 3 minutes on two
+threads, with these ranges of the model's slack minus the netlist's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output late
+     - output early
+   * - SS
+     - -8.91 to +2.21 ps
+     - -17.09 to -2.60 ps
+     - -0.11 to +0.83 ps
+     - +1.24 to +2.11 ps
+   * - FF
+     - -7.20 to +0.81 ps
+     - -4.72 to +1.11 ps
+     - +0.07 to +0.94 ps
+     - +0.27 to +1.02 ps
+
+``make views-check-selftest`` runs the readback twice on broken copies of the
+views in ``VIEWS_OUT/selftest`` and passes only if both fail for the
+expected reason. A copy of ``adec_SS.lib`` cut to half its length must fail
+to read. An ``adec_FF_early.lib`` that holds the late tables must make the
+outputs' early slack read better than the netlist's, by 9.9 to 15.9 ps on
+run 9.

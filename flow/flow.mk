@@ -17,7 +17,8 @@ PYTHON_EXE ?= python3
 FLOW_LIBS := $(foreach group,AO_%_211120 INVBUF_%_220122 OA_%_211120 SEQ_%_220123 SIMPLE_%_211120,\
   $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF TT,asap7sc7p5t_$(subst %,$(vt)_$(corner)_nldm,$(group)).lib)))
 
-.PHONY: synth floorplan scan pdn global_place place cts global_route route extract eco final gds views flow-check flow-early lanes FORCE
+.PHONY: synth floorplan scan pdn global_place place cts global_route route extract eco final gds views views-check views-check-selftest \
+  flow-check flow-early lanes FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -32,7 +33,9 @@ extract: $(FLOW_BUILD)/5_3_route.spef
 eco: $(FLOW_BUILD)/5_6_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
-views: $(foreach view,adec.lef adec_SS.lib adec_FF.lib adec_SS.spef adec_FF.spef,$(FLOW_BUILD)/views/$(view))
+FLOW_VIEWS := adec.gds adec.v adec.lef signoff.csv final_timing.txt \
+  $(foreach corner,SS FF,adec_$(corner).lib adec_$(corner)_early.lib adec_$(corner).spef adec_func_$(corner).sdc adec_shift_$(corner).sdc)
+views: $(FLOW_VIEWS:%=$(FLOW_BUILD)/views/%) $(FLOW_BUILD)/views/readback.txt
 
 # Write a stamp of the prerequisites' content and of $(1)
 define flow_stamp
@@ -216,9 +219,9 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 
 # Hand-off views
 # A session loads one corner only, so the abstract and each corner run on their own.
-$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
+$(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/final_timing.txt: $(FLOW_BUILD)/6_final.odb ;
 
-$(FLOW_BUILD)/7_views.md5: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/7_views.md5: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef flow/views.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/views/adec.lef: $(FLOW_BUILD)/7_views.md5
@@ -227,11 +230,84 @@ $(FLOW_BUILD)/views/adec.lef: $(FLOW_BUILD)/7_views.md5
 	  || { grep "^views:\|ERROR" $(FLOW_BUILD)/logs/7_views_abstract.log | tail -40; exit 1; }
 	@grep "^views:" $(FLOW_BUILD)/logs/7_views_abstract.log
 
-$(FLOW_BUILD)/views/adec_%.lib $(FLOW_BUILD)/views/adec_%.spef: $(FLOW_BUILD)/7_views.md5
+$(FLOW_BUILD)/views/adec_%.lib $(FLOW_BUILD)/views/adec_%_early.lib $(FLOW_BUILD)/views/adec_%.spef \
+  $(FLOW_BUILD)/views/adec_func_%.sdc $(FLOW_BUILD)/views/adec_shift_%.sdc: $(FLOW_BUILD)/7_views.md5
 	@echo "flow: timing views at $*"
-	@BUILD_DIR=$(FLOW_BUILD) VIEW_CORNER=$* $(FLOW_OPENROAD) flow/views.tcl > $(FLOW_BUILD)/logs/7_views_$*.log 2>&1 \
-	  || { grep "^views:\|ERROR" $(FLOW_BUILD)/logs/7_views_$*.log | tail -40; exit 1; }
-	@grep "^views:" $(FLOW_BUILD)/logs/7_views_$*.log
+	@for step in drive model; do \
+	  log=$(FLOW_BUILD)/logs/7_views_$*_$$step.log; \
+	  BUILD_DIR=$(FLOW_BUILD) VIEW_CORNER=$* VIEW_STEP=$$step $(FLOW_OPENROAD) flow/views.tcl > $$log 2>&1 \
+	    || { grep "^views:\|ERROR" $$log | tail -40; exit 1; }; \
+	  grep "^views:" $$log; \
+	done
+
+# Layout, netlist and run record, copied as they are
+define views_copy
+	@mkdir -p $(dir $@)
+	@cp $< $@.new && mv $@.new $@
+	@echo "views: $(notdir $@) copied from $<"
+endef
+
+$(FLOW_BUILD)/views/adec.gds: $(FLOW_BUILD)/6_final.gds
+	$(views_copy)
+
+$(FLOW_BUILD)/views/adec.v: $(FLOW_BUILD)/6_final.v
+	$(views_copy)
+
+$(FLOW_BUILD)/views/signoff.csv: runs/signoff.csv
+	$(views_copy)
+
+$(FLOW_BUILD)/views/final_timing.txt: $(FLOW_BUILD)/reports/final_timing.txt
+	$(views_copy)
+
+# Read the views back
+# VIEWS_DIR and VIEWS_OUT point the check at other views and keep its files
+# apart. VIEWS_CORNERS and VIEWS_MODES narrow it.
+VIEWS_DIR ?= $(FLOW_BUILD)/views
+VIEWS_OUT ?= $(FLOW_BUILD)/views_check
+VIEWS_CORNERS ?= SS FF
+VIEWS_MODES ?= func shift
+VIEWS_CHECK = BUILD_DIR=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$(VIEWS_OUT) \
+  VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_MODES="$(VIEWS_MODES)" $(FLOW_OPENROAD) flow/views_check.tcl
+
+$(FLOW_BUILD)/views/readback.txt: $(FLOW_VIEWS:%=$(FLOW_BUILD)/views/%) flow/views_check.tcl
+	@echo "flow: views read back"
+	@$(VIEWS_CHECK)
+	@cp $(VIEWS_OUT)/readback.txt $@
+
+views-check:
+	@$(VIEWS_CHECK)
+
+# Run the check on broken views, where it must fail
+# A truncated SS model must fail to read, and an FF early model that holds
+# the late tables must read better than the netlist at the outputs.
+VIEWS_SELFTEST = $(VIEWS_OUT)/selftest
+
+views-check-selftest:
+	@rm -rf $(VIEWS_SELFTEST)
+	@mkdir -p $(VIEWS_SELFTEST)/truncated $(VIEWS_SELFTEST)/late
+	@for file in $(FLOW_VIEWS); do \
+	  ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_SELFTEST)/truncated/$$file; \
+	  ln -s $(abspath $(VIEWS_DIR))/$$file $(VIEWS_SELFTEST)/late/$$file; \
+	done
+	@rm $(VIEWS_SELFTEST)/truncated/adec_SS.lib
+	@head -c $$(( $$(wc -c < $(VIEWS_DIR)/adec_SS.lib) / 2 )) $(VIEWS_DIR)/adec_SS.lib > $(VIEWS_SELFTEST)/truncated/adec_SS.lib
+	@rm $(VIEWS_SELFTEST)/late/adec_FF_early.lib
+	@sed 's/^library (adec_FF) {/library (adec_FF_early) {/' $(VIEWS_DIR)/adec_FF.lib > $(VIEWS_SELFTEST)/late/adec_FF_early.lib
+	@echo "views-check-selftest: truncated adec_SS.lib"
+	@if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_SELFTEST)/truncated \
+	  VIEWS_OUT=$(VIEWS_SELFTEST)/truncated/out > $(VIEWS_SELFTEST)/truncated.log 2>&1; then \
+	  echo "views-check-selftest: FAIL, the check passed a truncated model"; exit 1; fi
+	@grep "^views-check: FAIL" $(VIEWS_SELFTEST)/truncated.log
+	@grep -q "adec_SS.lib does not read" $(VIEWS_SELFTEST)/truncated.log \
+	  || { echo "views-check-selftest: FAIL, the check failed for another reason"; exit 1; }
+	@echo "views-check-selftest: late tables in adec_FF_early.lib"
+	@if $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_SELFTEST)/late VIEWS_OUT=$(VIEWS_SELFTEST)/late/out \
+	  VIEWS_CORNERS=FF VIEWS_MODES=func > $(VIEWS_SELFTEST)/late.log 2>&1; then \
+	  echo "views-check-selftest: FAIL, the check passed late tables as early ones"; exit 1; fi
+	@grep "^views-check: FAIL\|early" $(VIEWS_SELFTEST)/late.log
+	@grep -q "^views-check: FAIL, FF func, the model reads .* better" $(VIEWS_SELFTEST)/late.log \
+	  || { echo "views-check-selftest: FAIL, the check failed for another reason"; exit 1; }
+	@echo "views-check-selftest: PASS"
 
 # Floorplan and scan targets
 flow-check: $(FLOW_BUILD)/3_place.odb

@@ -1,19 +1,20 @@
 Blanco-ADEC own checks
 ======================
 
-Blanco-ADEC is signed off by the machine's ``signoff`` command. Six checks of
+Blanco-ADEC is signed off by the machine's ``signoff`` command. Seven checks of
 the project's own cover what it does not measure: the scan chains of the final
 netlist, X on the outputs after reset, the final utilization and Vt mix, the
 clock tree's skew and insertion, the routed slack of the unpacker's bit
-pointer loop, and the equivalence of the units whose registers sign-off's
-``rtl`` check cannot pair. Each prints its progress, ends with a line that says PASS or
+pointer loop, the equivalence of the units whose registers sign-off's
+``rtl`` check cannot pair, and the unpacker's field rate in plain and GAQ
+runs. Each prints its progress, ends with a line that says PASS or
 FAIL, and exits non-zero on a failure. A check that cannot run (a missing
 database, Liberty file or tool, a crash, a report it cannot read) fails too.
 
 Running the checks
 ------------------
 
-``make own-checks`` runs all six on the final database of the build and names
+``make own-checks`` runs all seven on the final database of the build and names
 those that failed. Each also has a target of its own. The checks read the build
 folder from ``CHECK_BUILD``, so ``make own-checks
 CHECK_BUILD=/path/to/build CHECK_OUT=/path/to/scratch`` checks another build
@@ -34,7 +35,8 @@ and keeps its files apart.
      - logs, netlists, traces and reports of the checks
    * - ``CHECK_DB``
      - ``$(CHECK_BUILD)/6_final.odb``
-     - database for every check but the reset check, which runs on the RTL
+     - database for every check but the reset check, which runs on the RTL,
+       and the field rate, which reads ``6_final.v`` beside it
    * - ``CHECK_CLOCK_DB``
      - ``$(CHECK_DB)``
      - database for the clock check, ``4_cts.odb`` before routing
@@ -76,6 +78,11 @@ and keeps its files apart.
      - equivalence of ``adec_config`` and ``adec_bit_alloc`` with the flow's
        synthesis of each
      - a cell stays unproven, or a proof times out or cannot be read
+   * - ``field-rate``, ``field-rate-netlist``
+     - fields a cycle in plain and GAQ runs of ``test=workload``, ``plain``
+       and ``aht`` on the RTL, and of the workload on the final netlist
+     - a cycle inside such a run passes without a field, other than a wait
+       for input that the frame buffer does not hold yet
 
 Scan flush
 ----------
@@ -206,12 +213,150 @@ The sweep (``RTL_UNITS=adec_sweep:3``) is not part of the default set, because
 ``equiv_make`` pairs only wires of equal width and synthesis narrows some of
 the sweep's, so 23 of its 18,624 cells stay unproven.
 
+Field rate
+----------
+
+The unpacker takes one field a cycle, and it must keep that rate through
+every run of plain fields (bap 3, 5 and 6 to 15) and
+gain-adaptive fields (hebap 8 to 19). A run is a sequence of such bins in one
+section. It ends at a field of another kind and with its section, so grouped,
+VQ and zero bins and the pauses around them lie outside every run.
+
+``tb/field_rate.sh`` builds the bench with ``ADEC_FIELD_PROBE`` and a probe
+module that reads unpacker, fetch, dequantizer and stream input registers.
+On the RTL the probe is ``tb/adec_field_probe.v``. For a netlist,
+``tb/field_probe.py`` writes one that finds the same flops by name. The
+sign-off bench is built without the probe and reaches nothing inside the
+block.
+
+A cycle inside a run without a field fails the run, whatever holds the take
+back. The one exception is a refill for a dry input. When the fetch has a
+free slot for the word the window lacks and the frame buffer does not hold
+that word yet, the cycles without a field until the word arrives are allowed,
+because the interface document lets ``s_axis_tvalid`` fall inside a frame.
+Every other cycle without a field is a stall. The bench sorts stalls by what
+held them (``field_ready`` low the cycle before, a missing chunk whose word
+was in the frame buffer, or anything else), prints the first cycle and the
+count of each kind, and counts one error when the run ends.
+
+``make field-rate`` runs ``test=workload``, ``plain`` and ``aht`` on the RTL
+into ``CHECK_OUT/field_rate``, in about half a minute on three threads.
+``make field-rate-netlist`` runs the workload on ``CHECK_BUILD/6_final.v``
+into ``CHECK_OUT/field_rate_netlist``, with cell models from the typical
+Liberty files in ``CHECK_BUILD/lib``. On run 9's final netlist it took 10.6
+minutes on three threads and 3.4 GB. The workload prints these figures ahead
+of its verdict:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - meaning
+   * - ``field_run_cycles``
+     - longest streak of cycles with a field, of any kind
+   * - ``mantissa_fields_per_cycle``
+     - fields a cycle of the slowest channel, over its mantissa sections
+   * - ``plain_gaq_fields_per_cycle``
+     - fields over cycles of all plain and GAQ runs
+   * - ``plain_gaq_held_cycles``
+     - cycles of those runs without a field while ``field_ready`` was low
+       the cycle before
+
+Both targets fail on the current design, and the failure is a listed miss.
+On the RTL the runs give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - runs
+     - fields
+     - cycles
+     - fields a cycle
+     - stalled cycles, all held by ``field_ready``
+     - runs with a stall
+   * - ``test=workload``
+     - 116
+     - 12,324
+     - 16,186
+     - 0.761
+     - 3,862
+     - 101
+   * - ``test=plain``
+     - 169
+     - 13,956
+     - 17,851
+     - 0.782
+     - 3,895
+     - 155
+   * - ``test=aht``
+     - 86
+     - 7,674
+     - 10,199
+     - 0.752
+     - 2,525
+     - 80
+
+The workload also gives ``frame_cycles`` 13,567, ``field_run_cycles`` 420
+and ``mantissa_fields_per_cycle`` 0.259 (channel 6, the coupling channel), and
+it gives every figure unchanged on run 9's final netlist. No cycle waited for a dry input in these runs. In
+``test=directed`` one cycle waited for a word that was already in the frame
+buffer, after 32-bit escaped GAQ fields had emptied a word in four cycles.
+
+The stalls come from the coefficient store. It holds one bin at a time for
+its read, merge and write, which takes four cycles (take and read, two cycles
+of read latency, merge and write), and the lanes' reads win its port. The
+sweep reads a group in a burst of eight, and in the workload's runs the lanes
+read in 40% of the cycles, so a bin whose read or write meets a burst waits up
+to eight cycles. There the store spent 7.0 cycles a bin on average (four of
+its own, 1.4 waiting to read and 1.6 waiting to write), while a run delivers a
+bin of six fields every six cycles. The dequantizer's two output entries and
+its two reserved queue entries fill, and ``field_ready`` falls at the first
+field of the next bin. The design review (R8) counts two store accesses a
+bin, which beside the lanes' 768 reads of a 1,728-cycle channel period (R7)
+fit in the port. That count holds only if the store can use any free port
+cycle, which one bin in flight cannot.
+
+Each held cycle of the workload is charged below to the state of the
+dequantizer and the store in the cycle that set ``field_ready`` low. The
+states were read on the RTL with a temporary probe that is not part of the
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - state
+     - held cycles
+   * - output entries full, the store's read waits for the lanes' reads
+     - 717
+   * - output entries full, the store's write waits for the lanes' reads
+     - 1,028
+   * - output entries full, the store writes a bin that the lanes' reads
+       held back
+     - 376
+   * - output entries full, the store in its own read, wait and merge
+     - 726
+   * - output entries full, the store taking the next bin
+     - 696
+   * - queue entries held by shorter bins ahead of the run, still in the
+       dequantizer's stages
+     - 162
+   * - the six-point IDCT busy with an earlier bin of an AHT channel
+     - 157
+   * - the store's write waiting for the previous channel's first sweep
+     - 0
+
+Of the held cycles, 911 fall in a run's first bin and 2,464 after its
+seventh bin.
+
 Self tests
 ----------
 
 Each check has a target that builds a broken input in a scratch folder under
 ``CHECK_OUT``, runs the check on it and passes only when the check fails for
-the expected reason. ``make own-checks-selftest`` runs all six.
+the expected reason. ``make own-checks-selftest`` runs all seven.
 
 .. list-table::
    :header-rows: 1
@@ -243,24 +388,22 @@ the expected reason. ``make own-checks-selftest`` runs all six.
      - ``adec_config`` with ``table_base`` computed with ``- 1`` in place of
        ``- 2`` on the synthesized side only
      - ``table_base`` unproven
+   * - ``field-rate-selftest``
+     - the workload on the RTL with the unpacker's take held low for one
+       cycle after 1,000 plain and GAQ fields, in a cycle with both chunks in
+       the window and ``field_ready`` high the cycle before
+     - the stall error as the run's only error, and that cycle as the one
+       stall with chunks and ``field_ready``
 
-The bench's field monitor, which fails a run when the unpacker stalls inside a
-run of plain or GAQ fields, has a self test of its own outside
-``make own-checks-selftest``. ``tb/field_rate.sh selftest OUT`` builds the
-bench with the RTL probe and runs the workload with ``+field_stall=1000``.
-After the first 1,000 plain and GAQ fields, the bench holds the unpacker's
-take low for one cycle in which the unpacker would otherwise take the next
-field of the same bin, with both chunks in the window and ``field_ready`` high
-the cycle before. The held cycle delays the unpacker by one cycle and changes
-no sample, so only the monitor can fail the run. The self test passes only when
-the run ends ``BENCH FAIL`` with the single error ``unpacker stalls inside a
-plain or GAQ run``. Holding the take needs the RTL, so the netlist probe
-cannot run the self test.
+The held cycle delays the unpacker by one cycle and changes no sample. The
+design's own stalls fail the workload as well, so the self test also requires
+the monitor to sort the held cycle apart from them. Holding the take needs the
+RTL, so the netlist probe cannot run the self test.
 
 Hand-off views
 --------------
 
-Beside the six checks above, ``make views`` reads back the views that it
+Beside the seven checks above, ``make views`` reads back the views that it
 writes for the SoC integrator in ``build/adec/views``, and stops if they do
 not read or do not agree with the final database. ``make views-check`` runs
 the readback alone. It reads the folder from ``VIEWS_DIR``, writes its logs

@@ -16,10 +16,12 @@ CHECK_FIGURES = $(CHECK_ENV) scripts/floorplan_figures.sh
 CHECK_CLOCK = $(CHECK_ENV) CHECK_DB=$(CHECK_CLOCK_DB) scripts/corners.sh clock scripts/clock_tree.tcl
 CHECK_UNPACKER = $(CHECK_ENV) scripts/corners.sh unpacker scripts/unpacker_loop.tcl
 CHECK_RTL_UNITS = CHECK_OUT=$(CHECK_OUT) LANES=$(LANES) scripts/rtl_units.sh
+CHECK_FIELD_RATE = tb/field_rate.sh rtl $(CHECK_OUT)/field_rate workload plain aht
+CHECK_FIELD_RATE_NETLIST = tb/field_rate.sh $(CHECK_BUILD)/6_final.v $(CHECK_OUT)/field_rate_netlist workload
 
-.PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units \
+.PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units field-rate field-rate-netlist \
   own-checks-selftest scan-flush-selftest reset-x-selftest floorplan-figures-selftest clock-tree-selftest unpacker-loop-selftest \
-  rtl-units-selftest pin-table
+  rtl-units-selftest field-rate-selftest pin-table
 
 # Run every check and name the ones that failed
 own-checks:
@@ -30,6 +32,8 @@ own-checks:
 	$(CHECK_CLOCK) || failed="$$failed clock-tree"; \
 	$(CHECK_UNPACKER) || failed="$$failed unpacker-loop"; \
 	$(CHECK_RTL_UNITS) || failed="$$failed rtl-units"; \
+	$(CHECK_FIELD_RATE) || failed="$$failed field-rate"; \
+	$(CHECK_FIELD_RATE_NETLIST) || failed="$$failed field-rate-netlist"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
 
@@ -57,6 +61,14 @@ unpacker-loop:
 rtl-units:
 	@$(CHECK_RTL_UNITS)
 
+# Fail a stall of the unpacker inside a plain or GAQ run, on the RTL
+field-rate:
+	@$(CHECK_FIELD_RATE)
+
+# The same on the final netlist, workload only
+field-rate-netlist:
+	@$(CHECK_FIELD_RATE_NETLIST)
+
 # Write the pin table of the integration notes from the final database
 pin-table:
 	@PIN_DB=$(OUT)/adec/6_final.odb PIN_TABLE=doc/pin_table.inc $(FLOW_OPENROAD) scripts/pin_table.tcl
@@ -70,6 +82,7 @@ CHECK_CLOCK_SELFTEST = $(CHECK_ENV) CHECK_DB=$(CHECK_CLOCK_DB) scripts/timing_se
 CHECK_UNPACKER_SELFTEST = $(CHECK_ENV) scripts/timing_selftest.sh unpacker scripts/unpacker_loop.tcl D 40 \
   "MISS setup slack .* to unpacker.offset\\[[0-9]*\\]"
 CHECK_RTL_UNITS_SELFTEST = CHECK_OUT=$(CHECK_OUT) LANES=$(LANES) scripts/rtl_units_selftest.sh
+CHECK_FIELD_RATE_SELFTEST = tb/field_rate.sh selftest $(CHECK_OUT)/field_rate_selftest
 
 own-checks-selftest:
 	@failed=""; \
@@ -79,6 +92,7 @@ own-checks-selftest:
 	$(CHECK_CLOCK_SELFTEST) || failed="$$failed clock-tree"; \
 	$(CHECK_UNPACKER_SELFTEST) || failed="$$failed unpacker-loop"; \
 	$(CHECK_RTL_UNITS_SELFTEST) || failed="$$failed rtl-units"; \
+	$(CHECK_FIELD_RATE_SELFTEST) || failed="$$failed field-rate"; \
 	if [ -n "$$failed" ]; then echo "own checks selftest: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks selftest: PASS"
 
@@ -99,3 +113,6 @@ unpacker-loop-selftest:
 
 rtl-units-selftest:
 	@$(CHECK_RTL_UNITS_SELFTEST)
+
+field-rate-selftest:
+	@$(CHECK_FIELD_RATE_SELFTEST)

@@ -71,52 +71,73 @@ module adec_tb;
     // netlists, so the unpacker's registers come from a probe module that is
     // built only with ADEC_FIELD_PROBE (tb/field_rate.sh builds one for the
     // RTL or for a netlist). Without it the field rate is not measured.
-    wire       probe_present;
-    wire       probe_can_hold;
-    wire       probe_mode;
-    wire       probe_taken;
-    wire [2:0] probe_kind;
-    wire       probe_last;
-    wire [2:0] probe_chan;
-    wire       probe_primed;
-    wire       probe_fetch_active;
-    wire [1:0] probe_slot_valid;
-    wire [2:0] probe_read_chunk;
-    wire       probe_field_ready;
-    wire       probe_take;
-    reg        field_hold;
+    wire        probe_present;
+    wire        probe_can_hold;
+    wire        probe_mode;
+    wire        probe_taken;
+    wire [2:0]  probe_kind;
+    wire        probe_last;
+    wire [2:0]  probe_chan;
+    wire        probe_primed;
+    wire        probe_fetch_active;
+    wire [1:0]  probe_slot_valid;
+    wire [2:0]  probe_read_chunk;
+    wire        probe_field_ready;
+    wire        probe_take;
+    wire        probe_fill_slot;
+    wire [1:0]  probe_slot_pending;
+    wire        probe_read_request;
+    wire [8:0]  probe_fetch_index;
+    wire [1:0]  probe_frame_head;
+    wire [35:0] probe_frame_words;
+    wire [3:0]  probe_frame_complete;
+    reg         field_hold;
 
 `ifdef ADEC_FIELD_PROBE
     adec_field_probe field_probe (
-        .hold         (field_hold),
-        .present      (probe_present),
-        .can_hold     (probe_can_hold),
-        .mode         (probe_mode),
-        .taken        (probe_taken),
-        .kind         (probe_kind),
-        .last         (probe_last),
-        .chan         (probe_chan),
-        .primed       (probe_primed),
-        .fetch_active (probe_fetch_active),
-        .slot_valid   (probe_slot_valid),
-        .read_chunk   (probe_read_chunk),
-        .field_ready  (probe_field_ready),
-        .take         (probe_take)
+        .hold           (field_hold),
+        .present        (probe_present),
+        .can_hold       (probe_can_hold),
+        .mode           (probe_mode),
+        .taken          (probe_taken),
+        .kind           (probe_kind),
+        .last           (probe_last),
+        .chan           (probe_chan),
+        .primed         (probe_primed),
+        .fetch_active   (probe_fetch_active),
+        .slot_valid     (probe_slot_valid),
+        .read_chunk     (probe_read_chunk),
+        .field_ready    (probe_field_ready),
+        .take           (probe_take),
+        .fill_slot      (probe_fill_slot),
+        .slot_pending   (probe_slot_pending),
+        .read_request   (probe_read_request),
+        .fetch_index    (probe_fetch_index),
+        .frame_head     (probe_frame_head),
+        .frame_words    (probe_frame_words),
+        .frame_complete (probe_frame_complete)
     );
 `else
-    assign probe_present      = 1'b0;
-    assign probe_can_hold     = 1'b0;
-    assign probe_mode         = 1'b0;
-    assign probe_taken        = 1'b0;
-    assign probe_kind         = 3'd0;
-    assign probe_last         = 1'b0;
-    assign probe_chan         = 3'd0;
-    assign probe_primed       = 1'b0;
-    assign probe_fetch_active = 1'b0;
-    assign probe_slot_valid   = 2'd0;
-    assign probe_read_chunk   = 3'd0;
-    assign probe_field_ready  = 1'b0;
-    assign probe_take         = 1'b0;
+    assign probe_present        = 1'b0;
+    assign probe_can_hold       = 1'b0;
+    assign probe_mode           = 1'b0;
+    assign probe_taken          = 1'b0;
+    assign probe_kind           = 3'd0;
+    assign probe_last           = 1'b0;
+    assign probe_chan           = 3'd0;
+    assign probe_primed         = 1'b0;
+    assign probe_fetch_active   = 1'b0;
+    assign probe_slot_valid     = 2'd0;
+    assign probe_read_chunk     = 3'd0;
+    assign probe_field_ready    = 1'b0;
+    assign probe_take           = 1'b0;
+    assign probe_fill_slot      = 1'b0;
+    assign probe_slot_pending   = 2'd0;
+    assign probe_read_request   = 1'b0;
+    assign probe_fetch_index    = 9'd0;
+    assign probe_frame_head     = 2'd0;
+    assign probe_frame_words    = 36'd0;
+    assign probe_frame_complete = 4'd0;
 `endif
 
     // Clock
@@ -251,8 +272,10 @@ module adec_tb;
     integer field_quiet;
     reg     mode_seen;
     reg     chunks_seen;
+    reg     dry_seen;
     reg     ready_seen;
     reg     ready_seen_earlier;
+    reg [1:0] dry_slots;
     integer take_streak;
     integer longest_streak;
     integer section_open;
@@ -269,16 +292,25 @@ module adec_tb;
     integer run_first;
     integer run_last;
     integer run_fields;
+    integer run_stalled;
     integer pause_refill;
     integer pause_held;
-    integer pause_stall;
-    integer stall_cycle;
+    integer pause_late;
+    integer pause_other;
+    integer pause_held_at;
+    integer pause_late_at;
+    integer pause_other_at;
     integer runs_count;
+    integer runs_stalled;
     integer runs_fields;
     integer runs_cycles;
     integer refill_cycles;
     integer held_cycles;
-    integer stall_cycles;
+    integer late_cycles;
+    integer other_cycles;
+    integer first_held;
+    integer first_late;
+    integer first_other;
 
     // Random numbers
     function [31:0] random_next;
@@ -304,14 +336,36 @@ module adec_tb;
     endtask
 
     // Error reporting
+    // Field rate verdict
+    // The error is counted here and not through fail, which would end the
+    // run again from inside its end.
+    task judge_fields;
+        integer stalled;
+        begin
+            stalled = held_cycles + late_cycles + other_cycles;
+            $display("fields: %0d plain and GAQ runs, %0d fields in %0d cycles, paused %0d cycles for a dry input, stalled %0d",
+                     runs_count, runs_fields, runs_cycles, refill_cycles, stalled);
+            if (held_cycles > 0)
+                $display("fields: stall held by field_ready, first in cycle %0d, %0d in all", first_held, held_cycles);
+            if (late_cycles > 0)
+                $display("fields: stall for a word in the frame buffer, first in cycle %0d, %0d in all", first_late, late_cycles);
+            if (other_cycles > 0)
+                $display("fields: stall with chunks and field_ready, first in cycle %0d, %0d in all", first_other, other_cycles);
+            if (stalled > 0) begin
+                error_count = error_count + 1;
+                $display("ERROR cycle %0d segment %0d: unpacker stalls inside a plain or GAQ run, %0d cycles without a field in %0d of %0d runs",
+                         cycle_count, segment, stalled, runs_stalled, runs_count);
+            end
+        end
+    endtask
+
     task finish_run;
         begin
             finished = 1;
             $display("run %s: %0d cycles, %0d segments, %0d frames, %0d samples, %0d resets",
                      test_name, cycle_count, segments_checked, frames_checked, samples_checked, reset_count);
             if (probe_present)
-                $display("fields: %0d plain and GAQ runs, %0d fields in %0d cycles, paused %0d cycles for refill and %0d held by the dequantizer, stalled %0d",
-                         runs_count, runs_fields, runs_cycles, refill_cycles, held_cycles, stall_cycles);
+                judge_fields;
             if (error_count == 0)
                 $display("BENCH PASS");
             else
@@ -927,32 +981,64 @@ module adec_tb;
     // A plain or GAQ run is a sequence of bins of one section whose fields
     // are all ungrouped plain (bap 3, 5, 6 to 15) or gain-adaptive (hebap 8
     // to 19), and the unpacker must take one such field every cycle from the
-    // run's first field to its last. A cycle of a run without a field is
-    // allowed only for one of two reasons. Either the window lacks its two
-    // chunks (a bit-buffer refill), or the dequantizer held field_ready low
-    // in the cycle before, which is the only way the four output credits run
-    // out. Any other such cycle is a stall and fails the run. A run ends at a
-    // field of another kind and with its section, so the bit allocation at a
-    // section's start and the pauses around grouped, VQ and zero bins never
-    // count.
+    // run's first field to its last. A run ends at a field of another kind
+    // and with its section, so the bit allocation at a section's start and
+    // the pauses around grouped, VQ and zero bins never count.
+    //
+    // A cycle of a run without a field fails the run, whatever holds the take
+    // back, with one exception. The window may lack a chunk whose word the
+    // fetch had to wait for because the frame buffer did not hold it yet,
+    // which happens only when the input runs dry. Such a cycle is allowed
+    // until the word arrives. Every other cycle without a field is a stall,
+    // sorted for the report by what held it: field_ready low in the cycle
+    // before (the four output credits are out), a missing chunk whose word
+    // was already in the frame buffer, or anything else.
     function integer fast_kind(input [2:0] kind);
         fast_kind = kind == 3'd1 || kind == 3'd3 || kind == 3'd5;
     endfunction
+
+    task clear_field_pause;
+        begin
+            pause_refill = 0;
+            pause_held = 0;
+            pause_late = 0;
+            pause_other = 0;
+        end
+    endtask
 
     task close_field_run(input integer counted);
         begin
             if (run_open && counted) begin
                 runs_count = runs_count + 1;
+                runs_stalled = runs_stalled + run_stalled;
                 runs_fields = runs_fields + run_fields;
                 runs_cycles = runs_cycles + run_last - run_first + 1;
                 section_run_fields = section_run_fields + run_fields;
                 section_run_cycles = section_run_cycles + run_last - run_first + 1;
             end
             run_open = 0;
+            run_stalled = 0;
             run_fields = 0;
-            pause_refill = 0;
-            pause_held = 0;
-            pause_stall = 0;
+            clear_field_pause;
+        end
+    endtask
+
+    // Add a pause that a field of the run has ended
+    task count_field_pause;
+        begin
+            if (pause_held > 0 && first_held < 0)
+                first_held = pause_held_at;
+            if (pause_late > 0 && first_late < 0)
+                first_late = pause_late_at;
+            if (pause_other > 0 && first_other < 0)
+                first_other = pause_other_at;
+            if (pause_held + pause_late + pause_other > 0)
+                run_stalled = 1;
+            refill_cycles = refill_cycles + pause_refill;
+            held_cycles = held_cycles + pause_held;
+            late_cycles = late_cycles + pause_late;
+            other_cycles = other_cycles + pause_other;
+            clear_field_pause;
         end
     endtask
 
@@ -978,6 +1064,9 @@ module adec_tb;
     task watch_fields;
         integer when;
         reg     chunks_now;
+        reg     dry_now;
+        reg     lacking;
+        reg     written;
         reg     fast;
         begin
             field_hold = 1'b0;
@@ -988,6 +1077,16 @@ module adec_tb;
             if (!rst_n)
                 field_quiet = 3;
 
+            // Mark a slot whose word the fetch waits for while the frame buffer lacks it
+            lacking = probe_slot_valid[probe_read_chunk[2]] ? !probe_read_chunk[2] : probe_read_chunk[2];
+            written = probe_fetch_index < probe_frame_words[9 * probe_frame_head +: 9];
+            dry_slots = dry_slots & ~probe_slot_valid & {2{probe_fetch_active}};
+            if (probe_fetch_active && !probe_slot_valid[lacking] && !probe_slot_pending[lacking] &&
+                probe_fill_slot == lacking && !probe_read_request && !written &&
+                !probe_frame_complete[probe_frame_head])
+                dry_slots[lacking] = 1'b1;
+            dry_now = !chunks_now && probe_primed && dry_slots[lacking];
+
             // Drop whatever a reset cuts
             if (field_quiet > 0 || !reset_seen) begin
                 if (field_quiet > 0)
@@ -995,6 +1094,8 @@ module adec_tb;
                 close_field_run(0);
                 close_field_section(0);
                 take_streak = 0;
+                dry_slots = 2'b00;
+                dry_now = 1'b0;
             end else begin
                 if (probe_taken && !mode_seen)
                     fail($sformatf("field taken in cycle %0d outside a mantissa section", when));
@@ -1011,32 +1112,30 @@ module adec_tb;
                 // Plain and GAQ runs
                 if (fast) begin
                     if (run_open) begin
-                        if (pause_stall > 0)
-                            fail($sformatf("unpacker stalls inside a plain or GAQ run in cycle %0d, %0d stalled before the next field",
-                                           stall_cycle, pause_stall));
-                        refill_cycles = refill_cycles + pause_refill;
-                        held_cycles = held_cycles + pause_held;
-                        stall_cycles = stall_cycles + pause_stall;
+                        count_field_pause;
                     end else begin
                         run_open = 1;
                         run_first = when;
                     end
                     run_fields = run_fields + 1;
                     run_last = when;
-                    pause_refill = 0;
-                    pause_held = 0;
-                    pause_stall = 0;
                 end else if (probe_taken || !mode_seen) begin
                     close_field_run(1);
                 end else if (run_open) begin
-                    if (!chunks_seen) begin
+                    if (!chunks_seen && dry_seen) begin
                         pause_refill = pause_refill + 1;
                     end else if (!ready_seen_earlier) begin
+                        if (pause_held == 0)
+                            pause_held_at = when;
                         pause_held = pause_held + 1;
+                    end else if (!chunks_seen) begin
+                        if (pause_late == 0)
+                            pause_late_at = when;
+                        pause_late = pause_late + 1;
                     end else begin
-                        if (pause_stall == 0)
-                            stall_cycle = when;
-                        pause_stall = pause_stall + 1;
+                        if (pause_other == 0)
+                            pause_other_at = when;
+                        pause_other = pause_other + 1;
                     end
                 end
 
@@ -1057,7 +1156,8 @@ module adec_tb;
                 // Stall injection for the self test
                 // The cycle is one in which the unpacker would take the next
                 // field of the same bin, with chunks at hand and field_ready
-                // high the cycle before, so no allowed pause can cover it.
+                // high the cycle before, so the monitor sorts it under other
+                // stalls, apart from every stall of the design itself.
                 if (field_stall_at > 0 && !field_stall_done && fast && !probe_last &&
                     runs_fields + run_fields >= field_stall_at && chunks_now && ready_seen) begin
                     if (!probe_can_hold) begin
@@ -1074,6 +1174,7 @@ module adec_tb;
             ready_seen_earlier = ready_seen;
             ready_seen = probe_field_ready;
             chunks_seen = chunks_now;
+            dry_seen = dry_now;
             mode_seen = probe_mode;
         end
     endtask
@@ -1105,6 +1206,7 @@ module adec_tb;
                     $display("FIGURE field_run_cycles %0d", longest_streak);
                     $display("FIGURE mantissa_fields_per_cycle %0.3f", lowest);
                     $display("FIGURE plain_gaq_fields_per_cycle %0.3f", 1.0 * runs_fields / runs_cycles);
+                    $display("FIGURE plain_gaq_held_cycles %0d", held_cycles);
                 end
                 if (field_stall_at > 0 && !field_stall_done)
                     fail($sformatf("no cycle found to hold the take low after %0d plain and GAQ fields", field_stall_at));
@@ -1813,6 +1915,8 @@ module adec_tb;
         field_quiet = 0;
         mode_seen = 1'b0;
         chunks_seen = 1'b0;
+        dry_seen = 1'b0;
+        dry_slots = 2'b00;
         ready_seen = 1'b0;
         ready_seen_earlier = 1'b0;
         take_streak = 0;
@@ -1822,16 +1926,20 @@ module adec_tb;
         section_run_fields = 0;
         section_run_cycles = 0;
         run_open = 0;
+        run_stalled = 0;
         run_fields = 0;
-        pause_refill = 0;
-        pause_held = 0;
-        pause_stall = 0;
+        clear_field_pause;
         runs_count = 0;
+        runs_stalled = 0;
         runs_fields = 0;
         runs_cycles = 0;
         refill_cycles = 0;
         held_cycles = 0;
-        stall_cycles = 0;
+        late_cycles = 0;
+        other_cycles = 0;
+        first_held = -1;
+        first_late = -1;
+        first_other = -1;
         for (i = 0; i < 8; i = i + 1) begin
             channel_sections[i] = 0;
             channel_fields[i] = 0;

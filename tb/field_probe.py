@@ -5,19 +5,46 @@ import argparse
 import re
 import sys
 
-# Probe output, register, width; the same registers as tb/adec_field_probe.v
+# Probe output, register, width and entries; the same registers as
+# tb/adec_field_probe.v. An output with entries packs a register array,
+# entry after entry.
 SIGNALS = [
-    ("mode", "unpacker.parser.mantissa_mode", 1),
-    ("taken", "unpacker.mantissa.s1_valid", 1),
-    ("kind", "unpacker.mantissa.s1_kind", 3),
-    ("last", "unpacker.mantissa.s1_last", 1),
-    ("chan", "unpacker.mantissa.chan", 3),
-    ("primed", "unpacker.window_fill[1]", 1),
-    ("fetch_active", "unpacker.fetch.active", 1),
-    ("slot_valid", "unpacker.fetch.slot_valid", 2),
-    ("read_chunk", "unpacker.fetch.read_chunk", 3),
-    ("field_ready", "dequant.field_ready", 1),
+    ("mode", "unpacker.parser.mantissa_mode", 1, 0),
+    ("taken", "unpacker.mantissa.s1_valid", 1, 0),
+    ("kind", "unpacker.mantissa.s1_kind", 3, 0),
+    ("last", "unpacker.mantissa.s1_last", 1, 0),
+    ("chan", "unpacker.mantissa.chan", 3, 0),
+    ("primed", "unpacker.window_fill[1]", 1, 0),
+    ("fetch_active", "unpacker.fetch.active", 1, 0),
+    ("slot_valid", "unpacker.fetch.slot_valid", 2, 0),
+    ("read_chunk", "unpacker.fetch.read_chunk", 3, 0),
+    ("field_ready", "dequant.field_ready", 1, 0),
+    ("fill_slot", "unpacker.fetch.fill_slot", 1, 0),
+    ("slot_pending", "unpacker.fetch.slot_pending", 2, 0),
+    ("read_request", "unpacker.fetch.fb_read_request", 1, 0),
+    ("fetch_index", "unpacker.fetch.fetch_index", 9, 0),
+    ("frame_head", "stream_in.queue_head", 2, 0),
+    ("frame_words", "stream_in.entry_words", 9, 4),
+    ("frame_complete", "stream_in.entry_complete", 4, 0),
 ]
+
+PORTS = [
+    ("input ", 1, "hold"),
+    ("output", 1, "present"),
+    ("output", 1, "can_hold"),
+] + [("output", width * max(entries, 1), output) for output, _, width, entries in SIGNALS] + [
+    ("output", 1, "take"),
+]
+
+
+def register_bits(register, width, entries):
+    # Name every flop of a register, low bit first
+    if entries:
+        return [f"{register}[{entry}][{bit}]" for entry in range(entries) for bit in range(width)]
+    if width > 1:
+        return [f"{register}[{bit}]" for bit in range(width)]
+    return [register]
+
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((\s*\))?")
 
@@ -73,33 +100,22 @@ def main():
 
     # Map every probe bit to its flop
     lines = []
-    for output, register, width in SIGNALS:
-        for bit in range(width):
-            name = f"{register}[{bit}]" if width > 1 else register
+    for output, register, width, entries in SIGNALS:
+        names = register_bits(register, width, entries)
+        for bit, name in enumerate(names):
             reference, master = find_flop(instances, name)
-            target = f"{output}[{bit}]" if width > 1 else output
+            target = f"{output}[{bit}]" if len(names) > 1 else output
             lines.append(f"    assign {target} = {reference};\n")
             print(f"field probe: {target} from {master} {name}")
 
     with open(arguments.probe, "w") as probe:
         probe.write("// Unpacker field probe, written by tb/field_probe.py from " + arguments.netlist + "\n\n")
         probe.write("`timescale 1ns/1ps\n\n")
-        probe.write("module adec_field_probe (\n"
-                    "    input  wire       hold,\n"
-                    "    output wire       present,\n"
-                    "    output wire       can_hold,\n"
-                    "    output wire       mode,\n"
-                    "    output wire       taken,\n"
-                    "    output wire [2:0] kind,\n"
-                    "    output wire       last,\n"
-                    "    output wire [2:0] chan,\n"
-                    "    output wire       primed,\n"
-                    "    output wire       fetch_active,\n"
-                    "    output wire [1:0] slot_valid,\n"
-                    "    output wire [2:0] read_chunk,\n"
-                    "    output wire       field_ready,\n"
-                    "    output wire       take\n"
-                    ");\n\n")
+        ports = []
+        for direction, width, name in PORTS:
+            bits = f"[{width - 1}:0]" if width > 1 else ""
+            ports.append(f"    {direction} wire {bits:<6} {name}")
+        probe.write("module adec_field_probe (\n" + ",\n".join(ports) + "\n);\n\n")
         probe.write("    assign present  = 1'b1;\n")
         probe.write("    assign can_hold = 1'b0;\n")
         probe.write("    assign take     = 1'b0;\n\n")

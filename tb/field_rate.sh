@@ -54,14 +54,20 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --top-
     || { grep -m 10 "%Error" "$out/build.log"; fail "Verilator stopped"; }
 
 # Self test: a stall held into a plain run must fail the run
+# The design's own stalls fail the workload too, so the held cycle must also
+# be the one stall that the monitor finds with chunks and field_ready.
 if [ "$design" = selftest ]; then
     echo "field rate: workload with the take held low after $stall_field plain and GAQ fields"
     "$out/verilator/Vadec_tb" +test=workload +field_stall=$stall_field +period_ns=1.111 > "$out/selftest.log" 2>&1
-    grep "^field stall:\|^ERROR\|^BENCH" "$out/selftest.log" | sed 's/^/field rate: /'
+    grep "^field stall:\|^fields: [0-9]\|^fields: stall\|^ERROR\|^BENCH" "$out/selftest.log" | sed 's/^/field rate: /'
+    held=$(sed -n 's/^field stall: holding the unpacker.s take low in cycle \([0-9]*\)$/\1/p' "$out/selftest.log")
+    [ -n "$held" ] || fail "the bench held no take"
     grep -q "^BENCH FAIL" "$out/selftest.log" || fail "the run with a held take did not fail"
-    grep -q "unpacker stalls inside a plain or GAQ run" "$out/selftest.log" || fail "the run failed for another reason"
-    [ "$(grep -c '^ERROR' "$out/selftest.log")" = 1 ] || fail "the run reports more than the one stall"
-    echo "field rate: PASS, the held take fails the run as a stall"
+    grep -q "^ERROR.*unpacker stalls inside a plain or GAQ run" "$out/selftest.log" || fail "the run failed for another reason"
+    [ "$(grep -c '^ERROR' "$out/selftest.log")" = 1 ] || fail "the run reports more than the one stall error"
+    grep -q "^fields: stall with chunks and field_ready, first in cycle $held, 1 in all$" "$out/selftest.log" \
+        || fail "the monitor did not find the held take in cycle $held as a stall of its own"
+    echo "field rate: PASS, the take held in cycle $held fails the run as a stall"
     exit 0
 fi
 
@@ -70,7 +76,7 @@ failed=""
 for test in $tests; do
     echo "field rate: running $test"
     "$out/verilator/Vadec_tb" +test=$test +seed=1 +period_ns=1.111 > "$out/$test.log" 2>&1
-    grep "^FIGURE\|^fields: [0-9]\|^fields: channel [0-9],\|^ERROR\|^note: this build" "$out/$test.log" | sed "s/^/field rate: $test | /"
+    grep "^FIGURE\|^fields: [0-9]\|^fields: channel [0-9],\|^fields: stall\|^ERROR\|^note: this build" "$out/$test.log" | sed "s/^/field rate: $test | /"
     if grep -q "^BENCH FAIL" "$out/$test.log" || [ "$(grep "^BENCH" "$out/$test.log" | tail -n 1)" != "BENCH PASS" ]; then
         echo "field rate: $test failed, log $out/$test.log"
         failed="$failed $test"

@@ -206,6 +206,8 @@ module adec_tb;
     integer reset_count;
     integer frames_checked;
     integer samples_checked;
+    integer frames_expected;
+    integer samples_expected;
     integer segments_checked;
     integer max_cycles;
     integer quiet_cycles;
@@ -359,13 +361,27 @@ module adec_tb;
         end
     endtask
 
+    // End the run once, because code after $finish still runs up to the next wait
     task finish_run;
         begin
+            if (finished)
+                return;
             finished = 1;
             $display("run %s: %0d cycles, %0d segments, %0d frames, %0d samples, %0d resets",
                      test_name, cycle_count, segments_checked, frames_checked, samples_checked, reset_count);
             if (probe_present)
                 judge_fields;
+
+            // Fail a run that checked nothing of what its cases hold
+            if (frames_checked == 0 && frames_expected > 0) begin
+                error_count = error_count + 1;
+                $display("ERROR cycle %0d: no frame checked, the cases hold %0d frames with samples", cycle_count, frames_expected);
+            end
+            if (samples_checked == 0 && samples_expected > 0) begin
+                error_count = error_count + 1;
+                $display("ERROR cycle %0d: no sample checked, the cases hold %0d samples", cycle_count, samples_expected);
+            end
+
             if (error_count == 0)
                 $display("BENCH PASS");
             else
@@ -479,6 +495,35 @@ module adec_tb;
         end
     endtask
 
+    // Fail a case file that cannot be opened or holds no entry
+    // The check comes first because $readmemh only warns of a missing file and
+    // leaves the arrays as they were, which reads as an empty case.
+    task check_case_file(input string path);
+        integer file;
+        integer entries;
+        integer first;
+        string  line;
+        begin
+            file = $fopen(path, "r");
+            entries = 0;
+            if (file != 0) begin
+                while (entries == 0 && $fgets(line, file) > 0) begin
+                    first = line.getc(0);
+                    if ((first >= "0" && first <= "9") || (first >= "a" && first <= "f") || (first >= "A" && first <= "F"))
+                        entries = 1;
+                end
+                $fclose(file);
+            end
+
+            if (file == 0)
+                fail({"cannot open case file ", path});
+            else if (entries == 0)
+                fail({"case file ", path, " is empty"});
+            if (entries == 0)
+                finish_run;
+        end
+    endtask
+
     task load_case(input string name);
         integer i;
         integer seg;
@@ -493,6 +538,11 @@ module adec_tb;
             segment_live = 0;
             case_name = name;
             $display("loading case %s", name);
+            check_case_file({"tests/cases/", name, ".stim.hex"});
+            check_case_file({"tests/cases/", name, ".pcm.hex"});
+            check_case_file({"tests/cases/", name, ".status.hex"});
+            if (finished)
+                return;
             $readmemh({"tests/cases/", name, ".stim.hex"}, stim);
             $readmemh({"tests/cases/", name, ".pcm.hex"}, pcm);
             $readmemh({"tests/cases/", name, ".status.hex"}, status);
@@ -503,6 +553,12 @@ module adec_tb;
                 fail("case is larger than the bench arrays");
                 finish_run;
             end
+            if (stim_count == 0) begin
+                fail({"case ", name, " has no stimulus beats"});
+                finish_run;
+                return;
+            end
+            samples_expected = samples_expected + pcm_count;
 
             // Split beats into segments and units
             segment_count = 0;
@@ -579,6 +635,7 @@ module adec_tb;
                         if (frame_pcm_count[key] != 0)
                             fail($sformatf("sample entries of segment %0d frame %0d are not together", pcm[i][55:48], frame));
                         frame_pcm_first[key] = i;
+                        frames_expected = frames_expected + 1;
                         previous_key = key;
                     end
                     frame_pcm_count[key] = frame_pcm_count[key] + 1;
@@ -1865,6 +1922,8 @@ module adec_tb;
         reset_count = 0;
         frames_checked = 0;
         samples_checked = 0;
+        frames_expected = 0;
+        samples_expected = 0;
         segments_checked = 0;
         quiet_cycles = 0;
         segment = 0;

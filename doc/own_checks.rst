@@ -209,9 +209,24 @@ sides, and proves the RTL and the synthesized unit equal with Yosys
 (``equiv_make``, ``equiv_simple`` and ``equiv_induct`` over two cycles,
 ``equiv_status -assert``). Two cycles suffice because every such register is
 loaded from defined logic by then. ``RTL_UNITS`` names the units and depths.
-The sweep (``RTL_UNITS=adec_sweep:3``) is not part of the default set, because
-``equiv_make`` pairs only wires of equal width and synthesis narrows some of
-the sweep's, so 23 of its 18,624 cells stay unproven.
+
+``equiv_make`` pairs the wires of both sides by name, and only wires of equal
+width. Synthesis drops the unread top bits of some wires, so each such wire of
+the synthesized unit is rebuilt at its RTL width from the bits it kept before
+the pairing. The dropped bits stay undriven, and ``equiv_make`` skips undriven
+bits. A bit that synthesis tied to x after removing its flop is left undriven
+as well, because under ``-undef`` an x on the synthesized side never equals a
+defined RTL bit and would make the base case of the induction fail. The proof
+prints the number of rebuilt wires and names every bit left unpaired. A wire to
+rebuild that is a port, has an offset or is wider than in the RTL stops the
+proof.
+
+The sweep is not part of the default set. ``make rtl-units
+RTL_UNITS=adec_sweep:3`` runs it, which takes about 24 minutes on one thread
+and up to 7 GB, and it fails with 23 cells unproven. None of them comes from a
+narrowed wire. They are wires that synthesis gave another function where their
+value is not used, and two flops that read x from out-of-range selects in the
+RTL (see the run record on the RTL against the netlist).
 
 Field rate
 ----------
@@ -386,8 +401,9 @@ the expected reason. ``make own-checks-selftest`` runs all seven.
      - negative setup slack at that flop
    * - ``rtl-units-selftest``
      - ``adec_config`` with ``table_base`` computed with ``- 1`` in place of
-       ``- 2`` on the synthesized side only
-     - ``table_base`` unproven
+       ``- 2``, and ``adec_bit_alloc`` with bit 0 of the masking unit's
+       ``quantized`` set, each on the synthesized side only
+     - ``table_base`` and the rebuilt ``masking.quantized`` unproven
    * - ``field-rate-selftest``
      - the workload on the RTL with the unpacker's take held low for one
        cycle after 1,000 plain and GAQ fields, in a cycle with both chunks in

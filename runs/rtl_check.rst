@@ -71,8 +71,101 @@ same unit stands in for the check (``make rtl-units``). Its results are in
 the run records and in ``signoff/pending``. The check is seen to fail on a
 unit whose synthesized copy was broken on purpose.
 
+Sweep unit
+----------
+
+The stand-in left the sweep out because ``equiv_make`` pairs only wires of
+equal width. Synthesis drops the unread top bits of 139 of the sweep's wires,
+among them the carry-save rows of the multipliers and the pipeline copies
+``stage_set[4]`` and ``stage_set[5]``. Their bits went unpaired, so
+``stage6_block[2:1]``, which reads ``stage_set[5]``, could not be proven.
+
+The proof now rebuilds each narrowed wire of the synthesized unit at its RTL
+width from the bits it kept and leaves the dropped bits undriven, which
+``equiv_make`` skips. A first try paired every kept bit and stopped at once::
+
+    Proving existence of base case for step 1. (7201315 clauses over 2682614 variables)
+    Proof for base case failed. Circuit inherently diverges!
+
+The cause was ``rms.square_high10[15]``. Nothing reads it, synthesis removed its
+flop and tied the bit to x, and under ``-undef`` that x never equals the
+defined RTL bit. Bits tied to x are now left unpaired and named in the output::
+
+    rtl units: adec_sweep: 139 gate wires rebuilt at their RTL width
+    rtl units: adec_sweep: 1 gate bits tied to x left unpaired: rms.square_high10[15]
+
+The figures below come from ``scripts/rtl_units.sh`` on one thread, before and
+after the change, on the RTL of this commit. The earlier count of 18,601 of
+18,624 was taken before the sweep's queue and group slots were rewritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (depth)
+     - proven before
+     - proven after
+     - time after
+     - peak memory after
+   * - ``adec_config`` (2)
+     - 499 of 499
+     - 499 of 499
+     - 9 s
+     - 161 MB
+   * - ``adec_bit_alloc`` (2)
+     - 1,136 of 1,136
+     - 1,149 of 1,149
+     - 51 s
+     - 688 MB
+   * - ``adec_sweep`` (3)
+     - 18,633 of 18,658
+     - 23,150 of 23,173
+     - 1,419 s
+     - 6.9 GB
+
+The sweep took 1,182 s before the change. All 4,515 rebuilt bits and
+``stage6_block`` are proven, and 23 cells stay open. None comes from a narrowed
+wire. Their causes were found on the open part of the proof alone, with every
+other cell kept as proven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - cause
+   * - ``next_set[2:0]``, ``next_offset_group[7:0]``
+     - ``opt_dff`` moves the hold multiplexers of ``sweep_set`` and
+       ``sweep_offset_group`` into the flop enables, and the names stay on
+       the other input. In the netlist ``next_set`` is ``sweep_set + 1`` and
+       ``next_offset_group`` lacks the ``group_end`` hold, so both differ from
+       the RTL whenever the flop holds. The flops themselves are proven
+   * - ``wrap_back_four`` result bits 1 and 0
+     - the netlist selects x for both bits in some states where the RTL
+       gives a defined value
+   * - ``previous_read``
+     - the netlist takes ``sweep_set > 0`` from the inverter it also names
+       ``next_set[0]``, and ``equiv_make`` hands that reader the RTL's
+       ``next_set[0]``
+   * - ``sweep_offset_high[7:0]``, ``band_in_flight``
+     - x from out-of-range selects in the RTL, ``map_slots[4*sec_chan+3]``
+       for ``sec_chan`` 7 and ``spx_starts[pass_sub + 1]`` outside 1 to 17.
+       In the free states of the induction the x reaches RTL flops, the
+       netlist reads it through the paired wires, and its gates pass on x
+       where the RTL's logic gives a defined bit
+
+Without ``-undef``, ``sweep_offset_high`` and ``band_in_flight`` are proven at
+three cycles and the other 14 stay open. With ``-undef`` and ``sec_chan`` held
+below 7, a search over three cycles finds no counterexample for
+``sweep_offset_high[0]``. None of the 23 points to a difference in the design's
+behavior, but the sweep's proof is not closed. At 24 minutes it would also be
+too slow for the default set, so it stays optional and ``make rtl-units
+RTL_UNITS=adec_sweep:3`` fails.
+
 Not done
 --------
+
+The 23 open cells of the sweep were not removed. Leaving the renamed wires out
+of the pairing, holding ``sec_chan`` below 7 or proving without ``-undef``
+would each need a rule of its own in the check, and none was adopted.
 
 The bench and gate-level runs of the new netlist come with run 10's sign-off.
 The share of the extra cells that comes from ``-nofsm`` and the share from the

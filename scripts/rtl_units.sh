@@ -9,9 +9,9 @@ memory_kb=${RTL_UNITS_MEMORY_KB:-12000000}
 
 # Units and induction depths
 # The configuration and the bit allocator hold the registers that the rtl
-# check cannot pair. The sweep is left out by default: equiv_make pairs only
-# wires of equal width, synthesis narrows some of the sweep's, and 23 of its
-# 18,624 cells stay open at a depth of 3 (RTL_UNITS=adec_sweep:3 runs it).
+# check cannot pair. The sweep (RTL_UNITS=adec_sweep:3) is left out by
+# default: it runs for about 24 minutes and leaves 23 cells unproven, on wires
+# that synthesis gave another function and on x from out-of-range reads.
 units=${RTL_UNITS:-"adec_config:2 adec_bit_alloc:2"}
 
 fail() {
@@ -69,6 +69,7 @@ for entry in $units; do
         echo "rtl units: $unit: $stage"
         run_stage "$unit" "$stage" "$folder" "$depth" "$left"
         status=$?
+        grep "^rtl units: " "$folder/$stage.out"
         read seconds kilobytes < <(tail -1 "$folder/$stage.time" 2>/dev/null)
         [[ "$kilobytes" =~ ^[0-9]+$ ]] && [ "$kilobytes" -gt "$peak_kb" ] && peak_kb=$kilobytes
         echo "rtl units: $unit: $stage took ${seconds:-?} s, $(( ${kilobytes:-0} / 1024 )) MB"

@@ -66,6 +66,61 @@ proc flow_steps {} {
     return $commands
 }
 
+# Expand an RTLIL signal into its bits, least significant first
+proc signal_bits {text wires} {
+    set bits {}
+    foreach chunk [regexp -all -inline {\d+'[01xzm-]+|[\\$]\S+(?: \[\d+(?::\d+)?\])?} $text] {
+        if {[regexp {^\d+'(.*)$} $chunk -> value]} {
+            set bits [concat [lreverse [split $value ""]] $bits]
+            continue
+        }
+        if {![regexp {^(\S+) \[(\d+)(?::(\d+))?\]$} $chunk -> name high low]} {
+            set name $chunk
+            set high [expr {[lindex [dict get $wires $name] 0] - 1}]
+            set low 0
+        } elseif {$low eq ""} {
+            set low $high
+        }
+        set chunk_bits {}
+        for {set index $low} {$index <= $high} {incr index} {
+            lappend chunk_bits [list $name $index]
+        }
+        set bits [concat $chunk_bits $bits]
+    }
+    return $bits
+}
+
+# Read one module's wires and the bits that it ties to x
+proc read_wires {file module} {
+    set wires [dict create]
+    set tied [dict create]
+    set inside 0
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^module (\S+)$} $line -> name]} {
+            set inside [expr {$name eq "\\$module"}]
+        } elseif {!$inside} {
+            continue
+        } elseif {[regexp {^  wire (.*\s)?(\S+)$} $line -> options name]} {
+            set width 1
+            regexp {\mwidth (\d+)} $options -> width
+            dict set wires $name [list $width [string trim $options]]
+        } elseif {[regexp {^  connect (.*)$} $line -> text] && [regexp {\d+'[01xzm-]*x} $text]} {
+            if {![regexp {^(\{[^\}]*\}|\S+(?: \[[\d:]+\])?) (.*)$} $text -> left right]} {
+                close $channel
+                error "cannot read the connection $text in $file"
+            }
+            foreach bit [signal_bits $left $wires] value [signal_bits $right $wires] {
+                if {$value eq "x"} {
+                    dict lappend tied [lindex $bit 0] [lindex $bit 1]
+                }
+            }
+        }
+    }
+    close $channel
+    return [list $wires $tied]
+}
+
 if {$stage eq "gold"} {
 
     # Keep the RTL as written
@@ -94,9 +149,57 @@ if {$stage eq "gold"} {
 
 } elseif {$stage eq "proof"} {
 
-    # Pair the wires of both sides by name
+    # Rebuild the gate wires that synthesis narrowed or tied to x
+    # wreduce drops the unread top bits of a wire, and equiv_make pairs only
+    # wires of equal width. Each such wire is rebuilt at its RTL width from the
+    # bits it kept, so that equiv_make pairs those and skips the undriven rest.
+    # A bit that synthesis left without a driver, such as the removed flop of a
+    # bit that nothing reads, is tied to x and is left undriven as well. Under
+    # -undef an x on the gate side never equals a defined RTL value, so that
+    # pair would make the base case of the induction fail.
+    set gold_wires [lindex [read_wires $out/gold.il gold] 0]
+    lassign [read_wires $out/gate.il gate] gate_wires gate_tied
     read_rtlil $out/gold.il
     read_rtlil $out/gate.il
+    yosys cd gate
+    set rebuilt 0
+    set unpaired {}
+    dict for {name gate_wire} $gate_wires {
+        lassign $gate_wire width options
+        if {![string match "\\\\*" $name] || ![dict exists $gold_wires $name]} continue
+        set rtl_width [lindex [dict get $gold_wires $name] 0]
+        set tied [expr {[dict exists $gate_tied $name] ? [lsort -integer -unique [dict get $gate_tied $name]] : {}}]
+        if {$width == $rtl_width && ![llength $tied]} continue
+        if {[regexp {\m(input|output|inout|offset|upto)\M} $options]} {
+            error "cannot rebuild the gate wire $name ($options)"
+        }
+        if {$width > $rtl_width} {
+            error "the gate wire $name is wider than in the RTL ($width against $rtl_width bits)"
+        }
+        set kept "\$kept[string range $name 1 end]"
+        yosys rename $name $kept
+        yosys add -wire $name $rtl_width
+        set low 0
+        for {set index 0} {$index <= $width} {incr index} {
+            if {$index < $width && $index ni $tied} continue
+            if {$index > $low} {
+                set range "\[[expr {$index - 1}]:$low\]"
+                yosys connect -nomap -nounset -set $name$range $kept$range
+            }
+            set low [expr {$index + 1}]
+        }
+        foreach index $tied {
+            lappend unpaired "[string range $name 1 end]\[$index\]"
+        }
+        incr rebuilt
+    }
+    yosys cd
+    puts "rtl units: $unit: $rebuilt gate wires rebuilt at their RTL width"
+    if {[llength $unpaired]} {
+        puts "rtl units: $unit: [llength $unpaired] gate bits tied to x left unpaired: [join $unpaired {, }]"
+    }
+
+    # Pair the wires of both sides by name
     equiv_make gold gate equiv
     hierarchy -top equiv
 

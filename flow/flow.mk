@@ -30,7 +30,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 extract: $(FLOW_BUILD)/5_3_route.spef
-eco: $(FLOW_BUILD)/5_6_eco.odb
+eco: $(FLOW_BUILD)/5_8_fix.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 FLOW_VIEWS := adec.gds adec.v adec.lef signoff.csv final_timing.txt \
@@ -180,8 +180,36 @@ $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.md5
 	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_6_eco.log | tail -40; exit 1; }
 	@grep "^eco:" $(FLOW_BUILD)/logs/5_6_eco.log | grep -v "clock buffer for"
 
+# Closing ECO
+# Its routing drops only the touched wires. Exit status 3 means the router
+# met a pin without an access point, and the stage runs again dropping every
+# wire.
+$(FLOW_BUILD)/5_7_fix.md5: $(FLOW_BUILD)/5_6_eco.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_7_fix.spef: $(FLOW_BUILD)/5_7_fix.md5
+	@echo "flow: parasitics after round 2"
+	@BUILD_DIR=$(FLOW_BUILD) FIX_STEP=extract $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_7_extract.log 2>&1 \
+	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_7_extract.log | tail -40; exit 1; }
+	@grep "^fix:" $(FLOW_BUILD)/logs/5_7_extract.log
+
+$(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef flow/fix.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_8_fix.odb: $(FLOW_BUILD)/5_8_fix.md5
+	@echo "flow: closing ECO"
+	@BUILD_DIR=$(FLOW_BUILD) FIX_ROUTE=touched $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_8_fix.log 2>&1; status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	  grep "^fix:" $(FLOW_BUILD)/logs/5_8_fix.log; echo "flow: closing ECO again, every wire routed"; \
+	  BUILD_DIR=$(FLOW_BUILD) FIX_ROUTE=all $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_8_fix_all.log 2>&1; status=$$?; \
+	  grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_8_fix_all.log | tail -40; \
+	else \
+	  grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_8_fix.log | tail -40; \
+	fi; \
+	exit $$status
+
 # Fill, extraction and final reports
-$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_6_eco.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_8_fix.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.md5

@@ -1,0 +1,262 @@
+# Closing ECO on the routed design
+
+source [file join [file dirname [info script]] config.tcl]
+set_thread_count $threads
+source $flow_dir/corners.tcl
+read_db $build_dir/5_6_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $platform/setRC.tcl
+
+# Extract in a session of its own
+# Extraction drops the router's patches from the database in memory, so the
+# first session writes only the SPEF.
+set step [expr {[info exists ::env(FIX_STEP)] ? $::env(FIX_STEP) : "repair"}]
+if {$step eq "extract"} {
+    puts "fix: extract_parasitics from 5_6_eco.odb"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/5_7_fix.spef.new
+    file rename -force $build_dir/5_7_fix.spef.new $build_dir/5_7_fix.spef
+    puts "fix: done"
+    exit 0
+}
+
+# Read the routed parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/func.sdc
+set_dont_use $dont_use
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/5_7_fix.spef
+}
+report_corners "fix: before"
+
+# Note every cell as it stands
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Buffer slow clock sinks
+# Sign-off limits clock slew to 60 ps at TT, which the flow does not load.
+# In run 10 the pins over it (61.2 ps) read 65 to 67 ps at SS, on a leaf net
+# whose tree cluster reached 58 um and on a flop hung on a trunk net 60 um
+# away. Every net with a sink over 58 ps at SS gives its sinks over 50 ps a
+# buffer halfway between the driver and their centroid.
+set net_limit 58.0
+set sink_limit 50.0
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set slow {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        if {![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL"} continue
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $sink_limit} {
+            lappend slow $iterm
+        }
+    }
+    if {$driver ne "NULL" && $worst > $net_limit} {
+        lappend slow_nets [list $net $driver $slow $worst]
+    }
+}
+set clock_buffer BUFx4f_ASAP7_75t_SL
+set moved_leaves {}
+set index 0
+foreach entry $slow_nets {
+    lassign $entry net driver slow worst
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $slow {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $slow]
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_sink_3_$index]
+    set sink_net [odb::dbNet_create $block clock_sink_net_3_$index]
+    $sink_net setSigType CLOCK
+    foreach iterm $slow {
+        $iterm disconnect
+        $iterm connect $sink_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    $buffer setLocation [expr {round(0.5 * ($center_x + $driver_x))}] [expr {round(0.5 * ($center_y + $driver_y))}]
+    $buffer setPlacementStatus PLACED
+    puts [format "fix: %s worst %.1f ps at SS, %d sinks on clock_sink_3_%d" [$net getName] $worst $count $index]
+    lappend moved_leaves [$driver getInst]
+    incr index
+}
+puts "fix: $index clock sink buffers"
+
+# Centre the leaf buffers that gave up sinks
+# A leaf buffer stood next to another clock buffer in run 10, and the pair
+# drew the worst static drop on the VSS rail (2.0% at TT). A leaf whose far
+# sinks went to a new buffer moves to the centroid of the sinks it keeps.
+foreach inst $moved_leaves {
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst || [string match clock_sink_3_* [[$iterm getInst] getName]]} continue
+        if {![$iterm isClocked]} {
+            set leaf 0
+        }
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {!$leaf || $count == 0} continue
+    set box [$inst getBBox]
+    set x [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < 5 * $dbu} continue
+    $inst setLocation $x $y
+    puts [format "fix: %s moved %.1f um to the centroid of its %d sinks" [$inst getName] \
+        [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $count]
+}
+
+# Repair setup at SS
+# Only the touched nets are routed again, and round 2's full reroute cost the
+# side_info.cplco paths 35 ps against the repair's estimate, so the margin is
+# larger than the ECO's.
+puts "fix: repair_timing -setup"
+repair_timing -setup -skip_last_gasp -setup_margin 40
+
+# Repair hold in both modes
+puts "fix: repair_timing -hold"
+set scan_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_ports
+set_false_path -hold -from $scan_ports
+repair_timing -hold -hold_margin 10
+unset_path_exceptions -hold -from $scan_ports
+set_case_analysis 0 $scan_ports
+read_sdc $root_dir/constraints/shift.sdc
+set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready rst_n}]
+set functional_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* status_* irq}]
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
+repair_timing -hold -hold_margin 10
+unset_path_exceptions -hold -from $functional_inputs
+unset_path_exceptions -hold -to $functional_outputs
+read_sdc $root_dir/constraints/func.sdc
+report_corners "fix: repaired"
+
+# Legalize the new, moved and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# Drop the wires to route again
+# The touched mode drops the nets of changed cells and of their neighbours in
+# the same row within 1 um. If the router then meets a pin without an access
+# point (DRT-1231), the stage runs again in the full mode, which drops every
+# wire, since the router computes access only for the nets it routes.
+set mode [expr {[info exists ::env(FIX_ROUTE)] ? $::env(FIX_ROUTE) : "touched"}]
+set changed {}
+set rows {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict lappend rows [[$inst getBBox] yMin] $inst
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    lappend changed $inst
+}
+set touched {}
+if {$mode eq "all"} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+} else {
+    set reach [expr {round(1.0 * $dbu)}]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        foreach other [dict get $rows [$box yMin]] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "fix: [llength $changed] changed cells, [dict size $touched] nets to route again ($mode)"
+
+# Route
+set drc_report $report_dir/5_8_fix_drc.rpt
+puts "fix: detailed_route with $threads threads"
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    puts "fix: detailed_route stopped: $message"
+    exit [expr {$mode eq "all" ? 1 : 3}]
+}
+if {![file exists $drc_report]} {
+    puts "fix: the router wrote no DRC report"
+    exit 1
+}
+set channel [open $drc_report r]
+set violations 0
+foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $channel
+puts "fix: $violations DRC violations"
+if {![design_is_routed -verbose]} {
+    puts "fix: some nets are left unrouted"
+    exit 1
+}
+set antenna_nets [check_antennas -report_file $report_dir/5_8_fix_antennas.txt]
+puts "fix: $antenna_nets nets break antenna rules"
+report_buffers fix
+if {$violations > 0} {
+    write_db $build_dir/5_8_fix-drc.odb
+    exit 1
+}
+write_db $build_dir/5_8_fix.odb
+puts "fix: done"

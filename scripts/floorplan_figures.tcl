@@ -65,9 +65,11 @@ puts [format "figures: %s, L %.0f um2, rows %.0f um2" [file tail $database] $l_a
 puts [format "figures: %d cells, %.0f um2; macros %.0f um2" $cells $cell_area $macro_area]
 
 # Report utilization of the L against the floorplan
+# The core is frozen at the size that RTL freeze derived from 53% of the L.
+set utilization 0.53
 set l_utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
 set cell_utilization [expr {100.0 * $cell_area / $l_area}]
-puts [format "figures: info utilization of the L %.1f%% with macros (%.1f%% at the floorplan, %+.1f points), cells alone %.1f%%" \
+puts [format "figures: info utilization of the L %.1f%% with macros (%.1f%% at RTL freeze, %+.1f points), cells alone %.1f%%" \
     $l_utilization [expr {100.0 * $utilization}] [expr {$l_utilization - 100.0 * $utilization}] $cell_utilization]
 
 # Judge the row fill against the placement density

@@ -44,7 +44,9 @@ global_route -start_incremental
 # In run 10 the pins over it (61.2 ps) read 65 to 67 ps at SS, on a leaf net
 # whose tree cluster reached 58 um and on a flop hung on a trunk net 60 um
 # away. Every net with a sink over 58 ps at SS gives its sinks over 50 ps a
-# buffer halfway between the driver and their centroid.
+# buffer halfway between the driver and their centroid. SRAM clock pins are
+# left out: a BUFx4f ahead of one lane SRAM gave it 118 ps of slew and 452 ps
+# of insertion at SS.
 set net_limit 58.0
 set sink_limit 50.0
 set slow_nets {}
@@ -58,7 +60,8 @@ foreach net [$block getNets] {
             set driver $iterm
             continue
         }
-        if {![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isClocked] || [$master isBlock] || [string match ICG* [$master getName]]} continue
         set pin [sta::find_pin [$iterm getName]]
         if {$pin eq "NULL"} continue
         set slew [get_property $pin slew_max]

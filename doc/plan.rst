@@ -524,6 +524,18 @@ buffers of about 20 ps ahead of its leaf buffer, in two passes. The port
 registers sit on the free-register and window branches, so that balancing
 brings them to the mean as well.
 
+The closing ECO on the routed design buffers the slow sinks that the tree
+leaves. On every clock net with a sink slower than 58 ps at SS (sign-off
+limits clock slew to 60 ps at TT), the sinks slower than 50 ps get a BUFx4f
+SLVT buffer of their own, halfway between the net's driver and their
+centroid, and a leaf buffer that gave up sinks moves to the centroid of the
+rest. In run 10 these were four far sinks of one lane leaf (a cluster that
+reached 58 um from its buffer) and a window flop hung on a trunk net 60 um
+away. SRAM clock pins are left alone, since a small buffer ahead of one lane
+SRAM raised its slew to 118 ps and its insertion to 452 ps at SS. The cause
+lies in the tree's 80 um cluster diameter, which the next rebuild of the tree
+should reduce.
+
 The budget follows from the period. Insertion is held to 40% of it (444 ps),
 so that the 5% derates charge at most 4% of the period to a path whose
 branches part at the root. Skew over flops and SRAM clock pins is held to 10%

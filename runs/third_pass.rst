@@ -76,26 +76,107 @@ Detailed routing stopped ten minutes in with
 
 on a flop that the ECO had not touched. The ECO script was changed to drop
 the wires of every cell in the same row within 1 um of a changed cell (4,898
-nets in all) and, when the router still stops on a pin without an access
-point, to drop that pin's net and route again, up to three times. The second
-form stopped twice more on other scan pins of untouched flops
-(``transform.window.item1_tag[4]/SI`` after two iterations and 719
-violations, then ``sweep.coupling.lanes[0].couple_mul.saved_carry[17]/SI``
-after two iterations and 1,432 violations). Each attempt restarts the
-router from the first iteration and takes about 20 minutes. The third
-attempt ran to the end but stayed at 1,432 violations from its fourth
-iteration on (794 of them ``Recheck`` markers, 200 end-of-line keep-outs, 186
-shorts and 148 spacing violations, spread over the die), so the script kept
-the result as ``5_4_eco-drc.odb`` and stopped. A router that restarts in the
-session where it stopped does not converge, so the in-session retry is no
-fix.
+nets in all) and, when the router still stopped on a pin without an access
+point, to drop that pin's net and route again in the same session, up to
+three times. That form stopped twice more on scan pins of untouched flops
+(``transform.window.item1_tag[4]/SI``, then
+``sweep.coupling.lanes[0].couple_mul.saved_carry[17]/SI``), each in the
+second iteration, and the third attempt stayed at 1,432 violations from its
+fourth iteration on (794 of them ``Recheck`` markers).
 
-What was not run
-----------------
+The router's log gives the cause. Pin access ran on 4,630 pins only, those
+of the nets it had to route, so a flop whose nets kept their wires had no
+access points. When a violation beside such a net made the router rip it up
+in a later iteration, the pin had none to offer. The ECO now drops every
+signal and clock wire after the incremental global route, keeps every
+guide, and routes the whole block again (commit ``75e778a``). Pin access
+then covers every pin.
 
-The second ECO round, the final stage, GDS, the views, sign-off and the own
-checks on the final database did not run in this pass. Run 9 remains the last run with a full sign-off. The next step is to
-split the ECO into a repair session that writes the database with the
-touched wires dropped and a routing session of its own, so that a pin
-without access can be met by a fresh session with that net dropped too, or
-to drop every signal wire and route along the kept guides.
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - before (SS setup, FF hold)
+     - repaired estimate
+     - changed cells
+     - detailed route
+   * - 1
+     - -33.0 ps, -5.0 ps, 45 slew pins
+     - +25.4 ps, +10.0 ps
+     - 511
+     - 0 violations, 36 minutes, 27.3 GB
+   * - 2
+     - -3.8 ps, -3.6 ps
+     - +25.2 ps, +10.0 ps
+     - 126
+     - 0 violations, about 40 minutes
+
+Both rounds routed clean, with no antenna violation. Each full reroute
+changes every net's wiring, and the ``side_info.cplco`` paths lost 29 ps in
+round 1 and 35 ps in round 2 against the repair's estimate, so the final
+database read -10.4 ps at SS (``final: SS setup worst -10.4 ps, tns -14.7
+ps``).
+
+Sign-off
+--------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` then ran on the same
+checkout at ``75e778a`` (every stage before the ECO reused by content) and
+ended
+
+::
+
+   SIGNOFF FAIL adec (not signed off): 23 passed; failed: ir, electrical; open: rtl, slack, clocks
+
+The electrical check passed, and failed only because the pending row for it
+was still listed. Three real misses remain, each small:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 9
+     - run 10
+   * - setup at SS
+     - -5.6 ps on 3 endpoints
+     - -10.4 ps on 2 endpoints, both ``side_info.cplco`` from
+       ``sweep.si_read_cpl_band[4]``
+   * - hold, SS and FF, both modes
+     - +2.7 ps
+     - +7.8 ps
+   * - slew, capacitance, fanout
+     - 4 slew pins, worst 365 ps
+     - pass
+   * - port skew at port registers
+     - 64.8 ps on 22 of 146
+     - pass
+   * - clock slew at TT
+     - pass
+     - 61.2 ps on 3 pins (limit 60), all on ``clknet_leaf_28_clk_lane[0]``
+       or behind a trunk net
+   * - static IR drop at TT
+     - 0.87% VDD, 1.44% VSS
+     - 1.52% VDD, 2.0024% VSS (limit 2%) at ``clkbuf_3_7_0_clk_lane[0]``
+   * - rtl registers differing
+     - 551
+     - 127 differ, 4 without partner
+   * - power at the workload
+     - 97.1 mW
+     - 92.5 mW
+
+The own clock check passed on the final database (SS insertion 339.8 to
+400.1 ps, skew 60.3 ps; FF 234.1 to 288.9 ps, skew 54.9 ps), and so did the
+scan flush (16 chains of 1,365 to 1,366 flops), the reset check, the
+unpacker loop (setup +103.9 ps and hold +120.3 ps at SS, +593.3 ps and +55.5
+ps at FF) and ``rtl-units``. The floorplan figures stopped on a variable that
+the frozen core had removed from the configuration, a fault of the script
+that ``48a8e42`` fixes (row fill 51.5% against 62%, SLVT 6.0% of cells).
+
+The three misses have one cause each. The two slow clock pins hang on a leaf
+net whose cluster reached 58 um from its buffer (the tree builder's 80 um
+cluster diameter) and on a trunk net 60 um from a window flop. The worst
+static drop lies on a VSS rail where that same leaf buffer abuts another
+clock buffer, so both draw their current through one rail segment between
+M5 straps (next worst 11.8 mV elsewhere). The setup miss is the rerouting
+loss above. The closing ECO stage ``flow/fix.tcl`` (run 11) answers all
+three on the routed database.

@@ -7,7 +7,7 @@ an L-shaped outline, for a single instance on the media clock beside the
 sample-rate converter. These notes are for you as the SoC integrator. They
 give the outline and pins, what the block expects of its clock, reset and
 neighbours, how to hook up test and power, and what the views you receive
-contain. Layout figures come from run 9, the last run with a final database.
+contain. Layout and timing figures come from run 11, the run of record.
 
 Outline
 -------
@@ -52,23 +52,27 @@ that the straps leave in each 10.8 um pitch (see Power grid).
 Pins
 ----
 
-Signal pins are placed at the floorplan by ``flow/pins.tcl``. They sit on M4
-on the west and east edges and on M5 on the north and south edges, each a
-0.024 x 0.084 um rectangle reaching in from the edge. Where pins bunch, they
-sit 0.096 um apart, on every second track. The stream input, clock and reset
-are on the west edge, the PCM stream, status and interrupt on the south edge
-east of the overlap SRAM, the scan inputs and scan controls on the north edge
-of the west arm, and the scan outputs on the east edge of the south arm. No
-pin lies on the stretches of the north and east edges that border the notch,
+Signal pins are placed by ``flow/pins.tcl``, first at the floorplan and again
+after a global placement without pins, each within its stretch of edge. They
+sit on M4 on the west and east edges and on M5 on the north and south edges,
+each a 0.024 x 0.084 um rectangle reaching in from the edge. Where pins bunch,
+they sit 0.096 um apart, on every second track. The stream input, clock and
+reset are on the west edge, the PCM stream, status and interrupt on the south
+edge east of the overlap SRAM, the scan inputs and scan controls on the north
+edge of the west arm, and the scan outputs on the east edge of the south arm.
+No pin lies on the stretches of the north and east edges that border the notch,
 or within 2 um of them.
 
 The pin placer assigns the places within a group to shorten the wires inside
 the block, so the bits of a bus are not in bit order along the edge, and the
 buses that share an edge are interleaved. The table gives each port's stretch
 of edge and the ports that share it. The LEF abstract gives the exact place of
-each pin.
+each pin. Because the places within a stretch follow the placement, they can
+change from run to run (run 11 moved ``rst_n``, ``scan_mode`` and the ends of
+the ``scan_in`` and ``scan_out`` groups against run 9), while the stretches
+stay fixed.
 
-The table below was generated from run 9's final database by ``make
+The table below was generated from run 11's final database by ``make
 pin-table`` (a target in ``scripts/checks.mk``), which runs
 ``scripts/pin_table.tcl`` on ``$(OUT)/adec/6_final.odb``. Run it again on
 each new final database. The supply pins are described under Power grid.
@@ -85,13 +89,33 @@ its decoding core, lanes, bit allocator and window stage itself, so you need no
 external gate.
 
 The block's own clock tree lies between the ``clk`` pin (west edge, y 122.22
-um) and its registers. In run 9 the mean clock arrival at the registers was
-487 ps at SS. The port budgets count from that mean arrival, not from the
-pin, so balance your tree against the block's registers. The timing models
-carry the block's latency as its clock tree path. Sign-off requires every port
-register to lie within 5% of the period (55.6 ps) of the mean arrival. Run 9
-misses this at SS, where 22 of the 146 port registers lie up to 64.8 ps from
-the mean (the reset register 65 ps early).
+um) and its registers. The port budgets count from the mean clock arrival at
+the registers, not from the pin, so balance your tree against the block's
+registers. The timing models carry the block's latency as its clock tree
+path. Sign-off requires every port register to lie within 5% of the period
+(55.6 ps) of the mean arrival. Run 11 meets this at every corner:
+
+.. list-table:: Clock arrival and port skew in run 11
+   :header-rows: 1
+
+   * - corner
+     - mean arrival
+     - worst port register from the mean
+     - port registers over 55.6 ps
+   * - SS
+     - 352.4 ps
+     - 32.4 ps (``transform.window.fifo_read_pointer[0]``)
+     - 0 of 145
+   * - TT
+     - 282.8 ps
+     - 27.9 ps
+     - 0 of 145
+   * - FF
+     - 247.3 ps
+     - 31.5 ps
+     - 0 of 145
+
+The worst clock slew at the registers in run 11 was 53.3 ps at TT.
 
 ``rst_n`` is synchronous and active low. Hold it low for at least 8 cycles
 with the clock running, as the interface document (Blanco-ADEC interface,
@@ -200,7 +224,8 @@ Test
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
 with flops dealt into them by placement. The chains are balanced to within one
-flop (1,365 or 1,366 flops in run 9). Shift runs on ``clk`` at up to 100 MHz.
+flop (1,365 or 1,366 flops in run 11, as in run 9). Shift runs on ``clk`` at
+up to 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +302,12 @@ continues to the cell rows:
      - rows
      - follow-pin rails
 
-In run 9 the M9 ``VSS`` straps are centred at x = 3.24 + 10.8 k um and the
+In run 11 the M9 ``VSS`` straps are centred at x = 3.24 + 10.8 k um and the
 ``VDD`` straps at x = 6.44 + 10.8 k um, 30 of each. They run from y 0.531 um
 to 251.649 um in the west arm and to 125.090 um east of the notch. The M8
 straps use the same offsets in y, 23 of each, and end at x 162.782 um above
-the notch height. The straps stop 1 um short of the notch.
+the notch height. The straps stop 1 um short of the notch. These places were
+read from run 11's final database and are the same as in run 9.
 
 Connect your grid to each M9 strap of both nets along its whole length.
 Sign-off feeds each supply net over its pins on their highest layer, M9,
@@ -295,21 +321,22 @@ functional mode at the typical corner, with the specified SRAM powers of 2 mW
 for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
 128 x 64 SRAM, each drawn at a single point.
 
-.. list-table:: Static drop in run 9, an estimate on the specified SRAM powers
+.. list-table:: Static drop in run 11 at TT, an estimate on the specified SRAM
+   powers
    :header-rows: 1
 
    * - net
      - drop
      - limit
    * - ``VDD``
-     - 0.87%
+     - 1.52% (10.6 mV)
      - 2%
    * - ``VSS``
-     - 1.44%
+     - 1.69% (11.8 mV)
      - 2%
 
-The workload drew 97.1 mW in run 9, also an estimate, since the kit's SRAM
-models are typical only.
+The workload drew 92.5 mW at TT in run 11, also an estimate, since the kit's
+SRAM models are typical only.
 
 Views
 -----
@@ -317,53 +344,138 @@ Views
 ``make gds`` builds the layout views from a clean checkout: the GDS
 (``build/adec/6_final.gds``), the final netlist (``6_final.v``), the DEF and
 the database. The SRAM cells in the GDS are empty, because the kit's SRAM
-macros have no layout. ``make views`` adds the hand-off views in
-``build/adec/views``:
+macros have no layout. ``make views`` gathers the hand-off views in
+``build/adec/views`` and reads each of them back:
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+   * - ``adec.gds``, ``adec.v``
+     - copies of the GDS and the final netlist
    * - ``adec.lef``
      - abstract, 327.51 x 252.18 um, with obstructions over the L only on
-       M1 to M7 and the implant layers, and the M8 and M9 supply straps as pins
+       M1 to M7 and the implant layers, and the M8 and M9 supply straps as
+       ``VDD`` and ``VSS`` pins
    * - ``adec_SS.lib``, ``adec_FF.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written
-       with only its own corner loaded
+     - late timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
+       written with only its own corner loaded, to be read with
+       ``read_liberty -max``
+   * - ``adec_SS_early.lib``, ``adec_FF_early.lib``
+     - early timing models of the same corners, to be read with
+       ``read_liberty -min``
    * - ``adec_SS.spef``, ``adec_FF.spef``
-     - the extracted parasitics
+     - the extracted parasitics. The kit has one set of extraction rules, so
+       both files hold the same parasitics.
+   * - ``adec_func_SS.sdc``, ``adec_func_FF.sdc``, ``adec_shift_SS.sdc``,
+       ``adec_shift_FF.sdc``
+     - the constraints of each mode for the model of each corner
+   * - ``final_timing.txt``
+     - the worst paths of the final database
+   * - ``signoff.csv``
+     - a copy of the committed sign-off record (``runs/signoff.csv``)
+   * - ``readback.txt``
+     - the figures of the read-back check
 
-The constraints of both modes are in ``constraints/``.
+The ``signoff.csv`` in run 11's views still holds run 9's figures, because
+run 11's record was not committed when the views were made. Take run 11's
+figures from these notes. The constraints of the block itself are in
+``constraints/``.
+
+Content of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 11 each model holds setup and hold arcs for the 57 input pins that
+reach a register, clock-to-output arcs for all 91 output pins, and the
+block's minimum and maximum clock tree path. The setup arcs are taken with
+the edge that the budget's driving cell gives at each input and the hold arcs
+with an ideal edge, so that both err on the safe side.
+
+The late and early libraries of a corner differ only in their clock-to-output
+tables. The late library holds the late delay, and the early library the
+same tables moved down by the difference between the early and late arrival
+at each output and edge, measured without derates. In run 11 that difference
+was 20.6 to 34.8 ps at SS and 11.6 to 21.1 ps at FF. Read both, so that your
+hold check on the block's outputs uses the early delay.
+
+``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
+``primary_ground``), with a voltage map at the corner's nominal supply, and
+every signal pin names them as its ``related_power_pin`` and
+``related_ground_pin``.
+
+The model's constraints are written from ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Because the models hold the block's clock tree,
+each port budget is moved from the mean clock arrival to the ``clk`` pin. The
+clock arrival of the register that sign-off takes as the mean, without
+derates, is added to the input delays and taken from the output delays:
+
+.. list-table:: Clock arrival carried by the model constraints in run 11
+   :header-rows: 1
+
+   * - corner
+     - early
+     - late
+   * - SS
+     - 341.7 ps
+     - 362.1 ps
+   * - FF
+     - 240.6 ps
+     - 253.4 ps
+
+They keep the clock, its uncertainty, the case analysis on ``scan_en`` and
+``scan_mode``, the driving cell and the load, and leave out the derates.
+
+``make views`` reads every view back and stops if one does not read or does
+not agree with the final database, as described in Blanco-ADEC own checks,
+section Hand-off views. It also times a wrapper that holds one instance of
+the model against the flat netlist with its parasitics, in functional mode at
+SS and FF, both without derates. The model may read at most 3 ps better and
+20 ps worse than the netlist. In run 11 every view read back, and the model's
+port slack minus the netlist's lay in these ranges:
+
+.. list-table:: Model slack minus netlist slack in run 11
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output late
+     - output early
+   * - SS
+     - +1.92 to +1.95 ps
+     - -2.97 to -2.50 ps
+     - +0.15 to +0.70 ps
+     - +1.62 to +2.21 ps
+   * - FF
+     - +1.19 to +1.22 ps
+     - -1.00 to -0.80 ps
+     - -0.25 to +0.23 ps
+     - -0.02 to +0.53 ps
+
+The shift constraints are read on the wrapper at both corners but not
+compared with the netlist.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing models are written from the functional constraints with the
 propagated clock, so they hold no shift-mode arcs, and ``scan_en`` and
-``scan_mode`` have no arcs at all. Time scan shift at the SoC against the
-shift budgets above. Four more things are not in the models:
+``scan_mode`` have no arcs at all. The shift constraints of the views give
+the shift budgets at the ``clk`` pin, but the arcs they time are the
+functional ones, so time scan shift at the SoC against the shift budgets
+above. Four more things are not in the models:
 
 - The derates of the block's constraints (5% early and late on cells and
-  wires, 10% on the SRAMs) are set aside by the model writer. Apply your own
-  on-chip variation to the block's arcs.
-- The clock uncertainty (33 ps setup, 8 ps hold) is not in the arcs. Apply
+  wires, 10% on the SRAMs) are set aside by the model writer and left out of
+  the model constraints. Apply your own on-chip variation to the block's arcs.
+- The clock uncertainty (33 ps setup, 8 ps hold) is not in the arcs. The
+  model constraints set it on ``clk``, and at the top level you must apply
   your own.
-- The driving cell of ``clk`` (about 25 ps) is left out, so that your own
-  clock driver counts once.
+- The driving cell of ``clk`` (about 25 ps) is left out of the arcs, so that
+  your own clock driver counts once.
 - Each model is written at its corner's nominal supply, and the block's own
   static drop (up to 2%) is not in its arcs.
 
 Paths through an SRAM rest on the kit's typical-only SRAM models in both
 corners, so their delays are estimates.
-
-Content of the timing models
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In run 9 each model holds setup and hold arcs for the 57 input pins that
-reach a register, clock-to-output arcs for all 91 output pins, and the
-block's minimum and maximum clock tree path. The clock-to-output arcs carry
-only the late delay, which on run 8's layout was 12 to 27 ps above the early
-one, so your hold check on the block's outputs is optimistic by up to that
-much and needs that margin. ``VDD`` and ``VSS`` are plain input pins in the
-models, with no supply attributes.

@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Slack is at SS with
 the functional constraints, 5% derates (10% on the SRAMs), 33 ps setup
 uncertainty and an ideal clock before the tree. Run 8's and run 9's slack and hold are
-sign-off's, on the extracted layout with the propagated clock. Run 10's are
+sign-off's, on the extracted layout with the propagated clock. Run 10's and run 11's are
 sign-off's as well. Figures that involve the SRAMs
 rest on their typical-only models and are estimates. ``cells`` is the
 synthesized count; ``logic`` excludes buffers and ties as the sign-off size
@@ -135,6 +135,16 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - -10.4 (sign-off; -33.0 before the ECO, placed -0.6)
      - -14.7 (sign-off)
      - +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - ``third_pass.rst``
+   * - 11
+     - closing ECO, GDS, views and sign-off from a clean checkout
+     - 171,135 (160,066)
+     - 21,049
+     - +15.3 (sign-off)
+     - 0
+     - +2.9 (sign-off, FF)
      - 0
      - 0
      - ``third_pass.rst``

@@ -180,3 +180,91 @@ clock buffer, so both draw their current through one rail segment between
 M5 straps (next worst 11.8 mV elsewhere). The setup miss is the rerouting
 loss above. The closing ECO stage ``flow/fix.tcl`` (run 11) answers all
 three on the routed database.
+
+Closing ECO (run 11)
+--------------------
+
+Run 11 continues run 10's build folder from a clean checkout: every stage up
+to the second ECO round is reused by content, and ``flow/fix.tcl`` runs on
+the routed database as a stage of its own. It extracts round 2's result in a
+session of its own, buffers the slow sinks of clock nets, repairs setup with
+a 40 ps margin and hold in both modes, and drops only the wires of the
+changed cells and of their neighbours in the row, with a fallback to
+dropping every wire if the router meets a pin without an access point.
+
+The first attempt (``b8a0f34``) also buffered the clock pins of one lane
+SRAM, whose net read 58.5 ps at SS. The small buffer could not drive the
+SRAM's pins: the own clock check read 118 ps of slew and 452.1 ps of
+insertion there (limit 444 ps), so the run was stopped before sign-off and
+the rule now leaves SRAM pins alone (``c47b51b``). The second attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figure
+   * - slow clock sinks
+     - a window flop on ``clknet_2_1_0_clk_window`` (67.3 ps at SS) and four
+       sequencer flops on ``clknet_leaf_28_clk_lane[0]`` (65.7 ps) on buffers
+       of their own; that leaf buffer moved 10.0 um to the centroid of its 26
+       other sinks
+   * - repair estimate
+     - setup +40.2 ps at SS, hold +10.0 ps at FF
+   * - changed cells, nets routed again
+     - 156, 1,724 (pin access on 4,662 pins)
+   * - detailed route
+     - 0 violations, 0 antenna violations, 14.6 minutes, 27.5 GB
+   * - final stage, setup at SS
+     - +15.3 ps (-10.4 ps in run 10)
+   * - final stage, hold at FF
+     - +2.9 ps (+7.8 ps in run 10)
+
+The router met no pin without an access point, so the fallback did not run.
+Rerouting only the touched nets cost the setup repair 25 ps against its
+estimate, where round 2's full reroute had cost 35 ps.
+
+Sign-off of run 11
+------------------
+
+``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` ran on a clean
+checkout of ``47b57cd`` and ended
+
+::
+
+   SIGNOFF OPEN adec (not signed off): 27 passed; open: rtl
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 10
+     - run 11
+   * - setup at SS
+     - -10.4 ps on 2 endpoints
+     - +15.3 ps
+   * - hold, every corner and mode
+     - +7.8 ps
+     - +2.9 ps at FF
+   * - clock slew at TT
+     - 61.2 ps on 3 pins
+     - 53.3 ps
+   * - port skew at SS
+     - pass
+     - 32.4 ps (limit 55.6 ps)
+   * - static IR drop at TT
+     - 1.52% VDD, 2.0024% VSS
+     - 1.52% VDD, 1.69% VSS
+   * - own clock check at SS
+     - 339.8 to 400.1 ps, skew 60.3 ps
+     - 339.8 to 403.7 ps, skew 63.9 ps
+   * - power at the workload (TT)
+     - 92.5 mW
+     - 92.5 mW
+
+The worst VSS drop moved from the lane leaf to ``clkbuf_5_8_0_clk_core``
+(11.8 mV), the next hot spot of run 10. Moving the leaf buffer off the shared
+rail segment was enough. The ``rtl`` check still reads 127 registers as
+different, which ``signoff/pending`` lists as a fault of the check. Among the
+own checks, the clock tree, scan flush, reset, floorplan figures, unpacker
+loop (``unpacker_loop.rst``) and ``rtl-units`` pass. The field rate fails on
+the RTL, as expected, since the design has not changed.

@@ -218,6 +218,7 @@ module adec #(
     // Mantissa fields
     wire         field_valid;
     wire         field_ready;
+    wire         dequant_empty;
     wire [2:0]   field_kind;
     wire [15:0]  field_value;
     wire [4:0]   field_bap;
@@ -434,6 +435,7 @@ module adec #(
         .bap_pop            (bap_pop),
         .field_valid        (field_valid),
         .field_ready        (field_ready),
+        .dequant_empty      (dequant_empty),
         .field_kind         (field_kind),
         .field_value        (field_value),
         .field_bap          (field_bap),
@@ -534,6 +536,7 @@ module adec #(
         .abort              (abort),
         .field_valid        (field_valid),
         .field_ready        (field_ready),
+        .queue_empty        (dequant_empty),
         .field_kind         (field_kind),
         .field_value        (field_value),
         .field_bap          (field_bap),

@@ -25,7 +25,8 @@ module adec_coef_store (
 
     output wire [7:0]   write_bin,
     input  wire         write_allowed,
-    output wire         section_written
+    output wire         section_written,
+    output wire         port_wanted
 );
 
     localparam [2:0] IDLE    = 3'd0;
@@ -133,6 +134,10 @@ module adec_coef_store (
         if (state == MERGE)
             merged <= merge_word;
     end
+
+    // Ask the sweep to hold its reads while a bin waits for the port
+    assign port_wanted = (state == READ) || ((state == IDLE) && coef_valid) ||
+                         (((state == MERGE) || (state == PENDING)) && write_allowed);
 
     assign write_bin       = bin;
     assign section_written = bin_write && last;

@@ -7,6 +7,7 @@ module adec_dequant (
 
     input  wire         field_valid,
     output reg          field_ready,
+    output wire         queue_empty,
     input  wire [2:0]   field_kind,
     input  wire [15:0]  field_value,
     input  wire [4:0]   field_bap,
@@ -54,17 +55,17 @@ module adec_dequant (
     wire bin_starts;
     wire bin_open_next;
     wire queue_release;
-    wire [1:0] queue_count_next;
+    wire [2:0] queue_count_next;
 
     reg        bin_open;
-    reg  [1:0] queue_count;
+    reg  [2:0] queue_count;
 
     assign accept          = field_valid && field_ready;
     assign field_completes = field_last || (field_kind == KIND_ZERO);
     assign bin_starts      = accept && !bin_open;
     assign bin_open_next   = accept ? !field_completes : bin_open;
 
-    assign queue_count_next = queue_count + {1'b0, bin_starts} - {1'b0, queue_release};
+    assign queue_count_next = queue_count + {2'b0, bin_starts} - {2'b0, queue_release};
 
     // Reserve a queue entry for every bin before its first field is taken.
     // A head that the IDCT starts leaves after the next cycle, well before
@@ -74,16 +75,20 @@ module adec_dequant (
     always @(posedge clk) begin
         if (reset || abort) begin
             bin_open    <= 1'b0;
-            queue_count <= 2'd0;
+            queue_count <= 3'd0;
             field_ready <= 1'b0;
         end else begin
             bin_open    <= bin_open_next;
             queue_count <= queue_count_next;
             field_ready <= !(accept && field_kind == KIND_ZERO)
-                        && (bin_open_next || queue_count_next < 2'd2
-                            || (queue_count_next == 2'd2 && head_leaving));
+                        && (bin_open_next || queue_count_next < 3'd4
+                            || (queue_count_next == 3'd4 && head_leaving));
         end
     end
+
+    // No bin is open or waits in the queue, so a run of plain or GAQ bins
+    // that starts now finds every entry free
+    assign queue_empty = queue_count == 3'd0;
 
     // Hold end bin and dither flags from a section's first field on, because
     // the unpacker may already parse the next section's side information
@@ -494,16 +499,16 @@ module adec_dequant (
         end
     endgenerate
 
-    // Bin queue, two entries, filled at stage 4 and emptied at issue
-    reg  [287:0] queue_data;
-    reg  [15:0]  queue_bin;
-    reg  [11:0]  queue_side;
-    reg  [1:0]   queue_ends;
-    reg  [1:0]   queue_aht;
-    reg  [1:0]   queue_full;
-    reg          queue_write;
-    reg          queue_read;
-    reg          head_entry;
+    // Bin queue, four entries, filled at stage 4 and emptied at issue
+    reg  [575:0] queue_data;
+    reg  [31:0]  queue_bin;
+    reg  [23:0]  queue_side;
+    reg  [3:0]   queue_ends;
+    reg  [3:0]   queue_aht;
+    reg  [3:0]   queue_full;
+    reg  [1:0]   queue_write;
+    reg  [1:0]   queue_read;
+    reg  [1:0]   head_entry;
 
     wire [143:0] head_data;
     wire         head_aht;
@@ -511,7 +516,7 @@ module adec_dequant (
     genvar e;
 
     generate
-        for (e = 0; e < 2; e = e + 1) begin : queue_entries
+        for (e = 0; e < 4; e = e + 1) begin : queue_entries
             for (b = 0; b < 6; b = b + 1) begin : blocks
                 always @(posedge clk) begin
                     if (s4_valid && s4_write_mask[b] && queue_write == e)
@@ -532,7 +537,7 @@ module adec_dequant (
 
     // Select head data with a copy of the read pointer, so the pointer
     // that decides the issue stays lightly loaded
-    assign head_data = head_entry ? queue_data[287:144] : queue_data[143:0];
+    assign head_data = queue_data[144*head_entry +: 144];
     assign head_aht  = queue_aht[queue_read];
 
     // Issue the head bin to the output directly or through the IDCT
@@ -571,19 +576,19 @@ module adec_dequant (
 
     always @(posedge clk) begin
         if (reset || abort) begin
-            queue_full  <= 2'b00;
-            queue_write <= 1'b0;
-            queue_read  <= 1'b0;
-            head_entry  <= 1'b0;
+            queue_full  <= 4'b0000;
+            queue_write <= 2'd0;
+            queue_read  <= 2'd0;
+            head_entry  <= 2'd0;
         end else begin
             if (s4_completes) begin
                 queue_full[queue_write] <= 1'b1;
-                queue_write             <= !queue_write;
+                queue_write             <= queue_write + 2'd1;
             end
             if (queue_release) begin
                 queue_full[queue_read] <= 1'b0;
-                queue_read             <= !queue_read;
-                head_entry             <= !head_entry;
+                queue_read             <= queue_read + 2'd1;
+                head_entry             <= head_entry + 2'd1;
             end
         end
     end
@@ -612,7 +617,7 @@ module adec_dequant (
     // taken.
     reg          copy_valid;
     reg          copy_entry;
-    reg          copy_source;
+    reg  [1:0]   copy_source;
 
     wire [143:0] copy_data;
 
@@ -628,7 +633,7 @@ module adec_dequant (
         copy_source <= head_entry;
     end
 
-    assign copy_data = copy_source ? queue_data[287:144] : queue_data[143:0];
+    assign copy_data = queue_data[144*copy_source +: 144];
 
     // Output buffer, two entries, reserved in bin order at issue
     reg  [287:0] output_data;
@@ -641,9 +646,9 @@ module adec_dequant (
         for (e = 0; e < 2; e = e + 1) begin : output_entries
             always @(posedge clk) begin
                 if (issue && output_write == e) begin
-                    output_bin[8*e +: 8]  <= head_entry ? queue_bin[15:8] : queue_bin[7:0];
-                    output_side[6*e +: 6] <= head_entry ? queue_side[11:6] : queue_side[5:0];
-                    output_ends[e]        <= head_entry ? queue_ends[1] : queue_ends[0];
+                    output_bin[8*e +: 8]  <= queue_bin[8*head_entry +: 8];
+                    output_side[6*e +: 6] <= queue_side[6*head_entry +: 6];
+                    output_ends[e]        <= queue_ends[head_entry];
                 end
             end
 

@@ -239,6 +239,7 @@ module adec_sweep #(
     wire                   latch_done;
     wire                   latch_request;
     wire                   issue_block;
+    wire                   store_port;
     reg  [2:0]             sweep_position;
     reg  [7:0]             sweep_bin;
     reg  [7:0]             sweep_source;
@@ -644,7 +645,10 @@ module adec_sweep #(
     assign latch_pass    = (pass_state == PASS_SETUP) && (burst_count == 3'd0);
     assign latch_request = !latch_active && (latch_sweep || latch_pass);
     assign latch_done    = latch_active && (latch_count == 2'd3);
-    assign issue_block   = latch_active || latch_request;
+    // A bin that the store reads or writes takes the port ahead of the next
+    // lane read, so that the unpacker's read-merge-write keeps pace with a
+    // plain or GAQ run; the lanes keep at least four of a run's six cycles.
+    assign issue_block   = latch_active || latch_request || store_port;
 
     always @(posedge clk) begin
         if (reset || abort) begin
@@ -1036,7 +1040,8 @@ module adec_sweep #(
         .cplend          (hdr_cplend),
         .write_bin       (write_bin),
         .write_allowed   (write_allowed),
-        .section_written (section_written)
+        .section_written (section_written),
+        .port_wanted     (store_port)
     );
 
     // Blend ratio of the bin's band

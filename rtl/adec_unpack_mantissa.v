@@ -40,6 +40,7 @@ module adec_unpack_mantissa (
 
     output wire         field_valid,
     input  wire         field_ready,
+    input  wire         dequant_empty,
     output wire [2:0]   field_kind,
     output wire [15:0]  field_value,
     output wire [4:0]   field_bap,
@@ -165,8 +166,12 @@ module adec_unpack_mantissa (
     reg  [2:0] field_number;
     reg        last_field;
 
+    reg        last_fast;
+    reg        run_start;
+
     wire       finishing;
     wire       next_move;
+    wire       next_fast;
     wire       next_free;
     wire       load_next;
 
@@ -175,6 +180,29 @@ module adec_unpack_mantissa (
     assign next_free = ~next_valid | next_move;
     assign load_next = active & ~final_seen & bap_valid & next_free;
     assign bap_pop   = load_next;
+    assign next_fast = (next_kind == KIND_SINGLE) | (next_kind == KIND_PLAIN) | (next_kind == KIND_GAIN);
+
+    // Run start: a plain or GAQ bin that follows a bin of another kind, or
+    // that is the section's first bin. Its first field waits until every
+    // field before it has left the output FIFO and the dequantizer's bin
+    // queue is empty; the run then goes on at one field per cycle, since the
+    // store writes a bin in fewer cycles than a run brings one.
+    always @(posedge clk) begin
+        if (reset | flush) begin
+            last_fast <= 1'b0;
+            run_start <= 1'b0;
+        end else begin
+            if (go)
+                last_fast <= 1'b0;
+            else if (next_move)
+                last_fast <= next_fast;
+
+            if (next_move)
+                run_start <= next_fast & ~last_fast;
+            else if (take)
+                run_start <= 1'b0;
+        end
+    end
 
     always @(posedge clk) begin
         if (reset | flush) begin
@@ -331,7 +359,7 @@ module adec_unpack_mantissa (
     wire [2:0] credits_next;
 
     assign credits_next = credits - {2'd0, take} + {2'd0, pop};
-    assign ready        = cur_valid & credit_ok;
+    assign ready        = cur_valid & credit_ok & ~(run_start & ~(drained & dequant_empty));
     assign drained      = credits == 3'd4;
 
     always @(posedge clk) begin

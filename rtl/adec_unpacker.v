@@ -94,6 +94,7 @@ module adec_unpacker (
 
     output wire         field_valid,
     input  wire         field_ready,
+    input  wire         dequant_empty,
     output wire [2:0]   field_kind,
     output wire [15:0]  field_value,
     output wire [4:0]   field_bap,
@@ -465,6 +466,7 @@ module adec_unpacker (
         .format_error    (mantissa_error),
         .field_valid     (field_valid),
         .field_ready     (field_ready),
+        .dequant_empty   (dequant_empty),
         .field_kind      (field_kind),
         .field_value     (field_value),
         .field_bap       (field_bap),

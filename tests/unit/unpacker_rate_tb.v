@@ -175,6 +175,7 @@ module unpacker_rate_tb;
         .bap_pop              (bap_pop),
         .field_valid          (field_valid),
         .field_ready          (1'b1),
+        .dequant_empty        (1'b1),
         .field_kind           (field_kind),
         .field_value          (field_value),
         .field_bap            (field_bap),

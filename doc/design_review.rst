@@ -81,8 +81,13 @@ First round
        about 0.3 fields a cycle and grouped runs 0.55 to 0.8.
      - moderate
      - Rates stated per mantissa kind; the one-field-per-cycle demonstration
-       uses a GAQ or ungrouped run.
-     - ``tests/unit/unpacker_rate_tb.v`` (fields and cycles)
+       uses a GAQ or ungrouped run. The two accesses fit the port only if the
+       store may use any free port cycle: a bin waiting for the store now
+       takes the port ahead of the next lane read, the dequantizer queues
+       four bins, and a run's first field waits for the queue to empty
+       (specification, Field rate).
+     - ``tests/unit/unpacker_rate_tb.v`` (fields and cycles); ``make
+       field-rate`` and ``make field-rate-netlist`` on the whole block
    * - R9
      - SPX noise needs each band's RMS before any SPX bin can leave.
      - moderate

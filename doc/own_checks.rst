@@ -278,8 +278,7 @@ of its verdict:
      - cycles of those runs without a field while ``field_ready`` was low
        the cycle before
 
-Both targets fail on the current design, and the failure is a listed miss.
-On the RTL the runs give:
+On the RTL of the current design the runs give (``make field-rate``):
 
 .. list-table::
    :header-rows: 1
@@ -289,82 +288,45 @@ On the RTL the runs give:
      - fields
      - cycles
      - fields a cycle
-     - stalled cycles, all held by ``field_ready``
-     - runs with a stall
+     - stalled cycles
    * - ``test=workload``
      - 116
      - 12,324
-     - 16,186
-     - 0.761
-     - 3,862
-     - 101
+     - 12,324
+     - 1.000
+     - 0
    * - ``test=plain``
      - 169
      - 13,956
-     - 17,851
-     - 0.782
-     - 3,895
-     - 155
+     - 13,956
+     - 1.000
+     - 0
    * - ``test=aht``
      - 86
      - 7,674
-     - 10,199
-     - 0.752
-     - 2,525
-     - 80
-
-The workload also gives ``frame_cycles`` 13,567, ``field_run_cycles`` 420
-and ``mantissa_fields_per_cycle`` 0.259 (channel 6, the coupling channel), and
-it gives every figure unchanged on run 9's final netlist. No cycle waited for a dry input in these runs. In
-``test=directed`` one cycle waited for a word that was already in the frame
-buffer, after 32-bit escaped GAQ fields had emptied a word in four cycles.
-
-The stalls come from the coefficient store. It holds one bin at a time for
-its read, merge and write, which takes four cycles (take and read, two cycles
-of read latency, merge and write), and the lanes' reads win its port. The
-sweep reads a group in a burst of eight, and in the workload's runs the lanes
-read in 40% of the cycles, so a bin whose read or write meets a burst waits up
-to eight cycles. There the store spent 7.0 cycles a bin on average (four of
-its own, 1.4 waiting to read and 1.6 waiting to write), while a run delivers a
-bin of six fields every six cycles. The dequantizer's two output entries and
-its two reserved queue entries fill, and ``field_ready`` falls at the first
-field of the next bin. The design review (R8) counts two store accesses a
-bin, which beside the lanes' 768 reads of a 1,728-cycle channel period (R7)
-fit in the port. That count holds only if the store can use any free port
-cycle, which one bin in flight cannot.
-
-Each held cycle of the workload is charged below to the state of the
-dequantizer and the store in the cycle that set ``field_ready`` low. The
-states were read on the RTL with a temporary probe that is not part of the
-bench.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 75 25
-
-   * - state
-     - held cycles
-   * - output entries full, the store's read waits for the lanes' reads
-     - 717
-   * - output entries full, the store's write waits for the lanes' reads
-     - 1,028
-   * - output entries full, the store writes a bin that the lanes' reads
-       held back
-     - 376
-   * - output entries full, the store in its own read, wait and merge
-     - 726
-   * - output entries full, the store taking the next bin
-     - 696
-   * - queue entries held by shorter bins ahead of the run, still in the
-       dequantizer's stages
-     - 162
-   * - the six-point IDCT busy with an earlier bin of an AHT channel
-     - 157
-   * - the store's write waiting for the previous channel's first sweep
+     - 7,674
+     - 1.000
      - 0
 
-Of the held cycles, 911 fall in a run's first bin and 2,464 after its
-seventh bin.
+The workload also gives ``frame_cycles`` 13,708, ``field_run_cycles`` 654,
+``mantissa_fields_per_cycle`` 0.262 and ``plain_gaq_held_cycles`` 0. No cycle
+waited for a dry input.
+
+The earlier design, up to commit 0602d39, failed both targets: 0.761 fields
+a cycle in the workload's runs, 3,862 cycles held by ``field_ready`` in 101
+of 116 runs, the same on the RTL and on run 11's final netlist. Its
+coefficient store held one bin at a time for its read, merge and write (four
+cycles of its own), and the lanes' reads, which come in bursts of eight and
+took 40% of the workload's cycles, won its port. The store then spent 7.0
+cycles a bin on average against a run's six, and the dequantizer's two
+output entries and two queue entries filled. A temporary probe (not part of
+the bench) charged 2,121 held cycles to store waits behind lane reads, 1,422
+to the store's own read, merge and next-bin steps, 162 to queue entries held
+by shorter bins ahead of a run and 157 to the six-point IDCT; 911 fell in a
+run's first bin. Trials on copies of the RTL gave 0.968 with the store ahead
+of the lanes, 0.986 with four queue entries as well, and 1.000 with the
+run-start rule added. The specification's Field rate section states the three
+rules.
 
 Self tests
 ----------
@@ -412,8 +374,8 @@ the expected reason. ``make own-checks-selftest`` runs all seven.
        stall with chunks and ``field_ready``
 
 The held cycle delays the unpacker by one cycle and changes no sample. The
-design's own stalls fail the workload as well, so the self test also requires
-the monitor to sort the held cycle apart from them. Holding the take needs the
+self test also requires the monitor to sort the held cycle apart from any
+stall of the design's own, since the earlier design had many. Holding the take needs the
 RTL, so the netlist probe cannot run the self test.
 
 Hand-off views

@@ -469,8 +469,41 @@ cycles and 128 twiddle cycles for a long block.
    * - frame, first input beat to last PCM beat
      - about 14,100, limit 16,000
 
-The bench's workload run measures 13,566 cycles for its slowest six-block 5.1
+The bench's workload run measures 13,708 cycles for its slowest six-block 5.1
 frame (``FIGURE frame_cycles``).
+
+Field rate
+~~~~~~~~~~
+
+The unpacker takes one field per cycle through a run of ungrouped plain or
+GAQ bins (bap 3, 5 and 6 to 15, hebap 8 to 19), which brings a bin every six
+cycles. Three rules keep the path behind it at that pace:
+
+* The coefficient store's read-merge-write takes two SRAM accesses a bin.
+  While a bin waits for its read or its write, the store takes the port ahead
+  of the next lane read, so a run leaves the lanes at least four cycles in
+  six. A write that waits for the lanes to read the bin's previous channel
+  (``write_allowed``) does not hold the port.
+* The dequantizer's bin queue has four entries. An entry is reserved when a
+  bin's first field is taken and freed when the bin leaves for the store or
+  the IDCT.
+* A plain or GAQ bin that follows a bin of another kind, or opens a section,
+  starts a run. Its first field waits until the unpacker's output FIFO is
+  empty and no bin is open or queued in the dequantizer. Grouped, VQ and
+  zero bins can fill the queue faster than the store empties it, and a run
+  that started on that backlog would stall inside it.
+
+Grouped, VQ and zero bins go at the rate that the store and the dequantizer
+allow, which is below one field a cycle. A run still waits when the
+store holds a write for the lanes, that is when the unpacker is a full
+channel section ahead of the transform. With the field probe, the
+``workload``, ``plain`` and ``aht`` runs have no such wait (``make
+field-rate``). Built with the same probe, ``spx``, ``directed`` and
+``stalls`` (whose PCM stream stalls) hold 1,145, 3,133 and 7,363 cycles inside
+5, 6 and 4 of their 102, 114 and 231 runs. In ``spx``, a one-off count on a
+copy of the RTL with a counter added (not kept) gave 10 waits of the store
+for ``write_allowed`` longer than 20 cycles, 1,752 cycles in all, which covers
+those held cycles; the other two were not counted.
 
 Clocking and reset
 ------------------

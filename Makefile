@@ -124,11 +124,14 @@ $(CI_PARTS:%=ci-part-%): ci-part-%:
 
 # Full pass from a clean checkout: layout to GDS, sign-off, then the own checks
 # Both run whatever the other's verdict, and the target fails if either fails.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and
+# the views are made again after it, so that their copy of the records is
+# the one that this run wrote.
 SIGNOFF_ARGS ?=
 
 signoff: gds views
 	@status=0; \
 	signoff run signoff/adec.toml $(SIGNOFF_ARGS) --out $(OUT)/signoff/adec || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=$(OUT)/signoff/adec/parasitics || status=1; \
 	exit $$status

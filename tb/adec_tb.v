@@ -382,11 +382,14 @@ module adec_tb;
                 $display("ERROR cycle %0d: no sample checked, the cases hold %0d samples", cycle_count, samples_expected);
             end
 
-            if (error_count == 0)
+            // A failed run also ends with a non-zero exit status
+            if (error_count == 0) begin
                 $display("BENCH PASS");
-            else
+                $finish;
+            end else begin
                 $display("BENCH FAIL %0d errors", error_count);
-            $finish;
+                $fatal(1, "bench failed with %0d errors", error_count);
+            end
         end
     endtask
 

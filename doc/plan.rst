@@ -551,7 +551,12 @@ The SRAM clock pins are taken off before the tree is built, because the tree
 builder would give them a tree of their own that clocks them ahead of their
 flops. Each SRAM then gets a buffer on the parent net of the leaf buffer
 nearest its clock pin, placed halfway between the two, so that it sees the
-latency of that leaf's flops. After the tree is built every leaf net whose
+latency of that leaf's flops. Where that leaf is more than 90 um from the
+pin, the SRAM gets a chain of buffers at most 45 um apart instead, fed from
+the ancestor net of the leaf whose estimated arrival at the pin is nearest
+the leaf's (about 60 ps a tree level, 22 ps a chain stage). A window SRAM
+202 um from its nearest leaf otherwise came about 80 ps after the latest
+flop. After the tree is built every leaf net whose
 mean arrival lies more than 15 ps before the median arrival gets delay
 buffers of about 20 ps ahead of its leaf buffer, in two passes. The port
 registers sit on the free-register and window branches, so that balancing

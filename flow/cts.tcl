@@ -139,6 +139,16 @@ proc tree_root {net} {
 # nearest its clock pin, so that it sees the same latency as that leaf's
 # flops. The buffer stands halfway between the leaf buffer and the pin,
 # which splits the wire between the parent net and the SRAM's own net.
+#
+# Where that leaf lies more than two repeater spans from the pin, one buffer
+# would drive two long wires and clock the SRAM far behind its flops (a
+# window SRAM 202 um from its nearest leaf came 80 ps after the latest flop).
+# Such an SRAM gets a chain of buffers at most 45 um apart, fed from the
+# ancestor net of the leaf whose estimated arrival at the pin comes nearest
+# the leaf's own: a tree level costs about 60 ps, a chain stage about 22 ps.
+set repeater_span [expr {45 * $dbu}]
+set level_delay 60.0
+set stage_delay 22.0
 set leaf_buffers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $tree_masters} continue
@@ -155,6 +165,20 @@ foreach inst [$block getInsts] {
         dict lappend leaf_buffers [[tree_root [$output getNet]] getName] $inst
     }
 }
+
+# Place a new clock buffer on a net and give it a net of its own
+proc clock_repeater {master name input_net x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output_net
+}
+
 set macro_index 0
 dict for {key pins} $macro_clocks {
     lassign $key inst_name root_name
@@ -180,22 +204,46 @@ dict for {key pins} $macro_clocks {
     if {$nearest eq ""} {
         error "no leaf buffer under $root_name for $inst_name"
     }
-
-    # Connect the SRAM through a buffer of its own
     lassign [$nearest getLocation] leaf_x leaf_y
     set parent [[$nearest findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] clock_macro_$macro_index]
-    set macro_net [odb::dbNet_create $block clock_macro_net_$macro_index]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $macro_net
-    $buffer setLocation [expr {round(0.5 * ($leaf_x + $pin_x))}] [expr {round(0.5 * ($leaf_y + $pin_y))}]
-    $buffer setPlacementStatus PLACED
+
+    if {$best <= 2 * $repeater_span} {
+        # Connect the SRAM through a buffer of its own
+        set macro_net [clock_repeater [$nearest getMaster] clock_macro_$macro_index $parent \
+            [expr {0.5 * ($leaf_x + $pin_x)}] [expr {0.5 * ($leaf_y + $pin_y)}]]
+        set source "[$parent getName], leaf buffer [$nearest getName]"
+    } else {
+        # Walk up from the leaf and pick the tap whose chain lands nearest
+        # the leaf's arrival
+        set candidates {}
+        set driver [net_driver $parent]
+        set level 1
+        while {$driver ne "NULL"} {
+            set driver_inst [$driver getInst]
+            lassign [$driver_inst getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            set stages [expr {max(1, int(ceil(double($distance) / $repeater_span)))}]
+            set estimate [expr {$stages * $stage_delay - $level * $level_delay}]
+            lappend candidates [list [expr {abs($estimate)}] [$driver getNet] $x $y $stages $level $estimate]
+            if {[[$driver_inst getMaster] getName] ni $tree_masters} break
+            set driver [net_driver [[$driver_inst findITerm A] getNet]]
+            incr level
+        }
+        lassign [lindex [lsort -real -index 0 $candidates] 0] - tap_net tap_x tap_y stages level estimate
+        set net $tap_net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set fraction [expr {double($stage) / $stages}]
+            set net [clock_repeater [$nearest getMaster] clock_macro_${macro_index}_$stage $net \
+                [expr {$tap_x + $fraction * ($pin_x - $tap_x)}] [expr {$tap_y + $fraction * ($pin_y - $tap_y)}]]
+        }
+        set macro_net $net
+        set source [format "%s, %d levels above leaf buffer %s, through %d buffers (estimate %+.0f ps)" \
+            [$tap_net getName] $level [$nearest getName] $stages $estimate]
+    }
     foreach pin_name $pins {
         [$inst findITerm $pin_name] connect $macro_net
     }
-    puts [format "cts: %s %s on %s, leaf buffer %s %.1f um away" $inst_name [join $pins /] [$parent getName] \
-        [$nearest getName] [expr {$best / double($dbu)}]]
+    puts [format "cts: %s %s on %s, %.1f um from the leaf" $inst_name [join $pins /] $source [expr {$best / double($dbu)}]]
     incr macro_index
 }
 

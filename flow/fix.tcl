@@ -185,8 +185,11 @@ global_route -end_incremental
 # Drop the wires to route again
 # The touched mode drops the nets of changed cells and of their neighbours in
 # the same row within 1 um. If the router then meets a pin without an access
-# point (DRT-1231), the stage runs again in the full mode, which drops every
-# wire, since the router computes access only for the nets it routes.
+# point (DRT-1231), the stage runs again in the touched mode with the cells
+# of those pins added to the changed ones (FIX_PINS_FROM names the logs that
+# list them), since the router computes access only for the nets it routes.
+# A full reroute after a touched one cost run 12 about 50 ps of setup against
+# the repair, so only the last attempt, the full mode, drops every wire.
 set mode [expr {[info exists ::env(FIX_ROUTE)] ? $::env(FIX_ROUTE) : "touched"}]
 set changed {}
 set rows {}
@@ -198,6 +201,29 @@ foreach inst [$block getInsts] {
         if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
     }
     lappend changed $inst
+}
+set blocked 0
+if {[info exists ::env(FIX_PINS_FROM)]} {
+    foreach log $::env(FIX_PINS_FROM) {
+        if {[catch {open $log r} channel]} {
+            puts "fix: cannot read $log"
+            exit 1
+        }
+        foreach line [split [read $channel] "\n"] {
+            if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} continue
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                puts "fix: no cell $inst_name, named in $log"
+                exit 1
+            }
+            if {[lsearch -exact $changed $inst] < 0} {
+                lappend changed $inst
+                incr blocked
+            }
+        }
+        close $channel
+    }
+    puts "fix: $blocked cells whose pins lacked access added to the changed ones"
 }
 set touched {}
 if {$mode eq "all"} {

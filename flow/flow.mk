@@ -182,8 +182,9 @@ $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.md5
 
 # Closing ECO
 # Its routing drops only the touched wires. Exit status 3 means the router
-# met a pin without an access point, and the stage runs again dropping every
-# wire.
+# met a pin without an access point: the stage runs again, up to three times
+# in all, with the cells of such pins added to the touched ones, and then
+# once dropping every wire.
 $(FLOW_BUILD)/5_7_fix.md5: $(FLOW_BUILD)/5_6_eco.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
 
@@ -198,13 +199,18 @@ $(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef 
 
 $(FLOW_BUILD)/5_8_fix.odb: $(FLOW_BUILD)/5_8_fix.md5
 	@echo "flow: closing ECO"
-	@BUILD_DIR=$(FLOW_BUILD) FIX_ROUTE=touched $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_8_fix.log 2>&1; status=$$?; \
+	@logs=""; status=3; attempt=0; \
+	while [ $$status -eq 3 ] && [ $$attempt -lt 3 ]; do \
+	  attempt=$$((attempt + 1)); log=$(FLOW_BUILD)/logs/5_8_fix_$$attempt.log; \
+	  if [ $$attempt -gt 1 ]; then echo "flow: closing ECO again, attempt $$attempt, cells of pins without access added"; fi; \
+	  BUILD_DIR=$(FLOW_BUILD) FIX_ROUTE=touched FIX_PINS_FROM="$$logs" $(FLOW_OPENROAD) flow/fix.tcl > $$log 2>&1; status=$$?; \
+	  grep "^fix:\|ERROR" $$log | tail -40; \
+	  logs="$$logs $$log"; \
+	done; \
 	if [ $$status -eq 3 ]; then \
-	  grep "^fix:" $(FLOW_BUILD)/logs/5_8_fix.log; echo "flow: closing ECO again, every wire routed"; \
+	  echo "flow: closing ECO again, every wire routed"; \
 	  BUILD_DIR=$(FLOW_BUILD) FIX_ROUTE=all $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_8_fix_all.log 2>&1; status=$$?; \
 	  grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_8_fix_all.log | tail -40; \
-	else \
-	  grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_8_fix.log | tail -40; \
 	fi; \
 	exit $$status
 

@@ -148,3 +148,14 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - 0
      - ``third_pass.rst``
+   * - 12
+     - rebuild from synthesis of the field-rate RTL, to GDS and views;
+       sign-off stopped for lack of memory
+     - 177,887 (logic not counted)
+     - not counted
+     - -13.5 (final stage, SS)
+     - -17.7
+     - -11.4 (final stage, FF)
+     - 0
+     - 0
+     - ``fourth_pass.rst``

@@ -1,0 +1,116 @@
+Fourth layout pass
+==================
+
+Run 12 is ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` from a clean
+checkout, a rebuild from synthesis of the RTL that keeps plain and GAQ runs
+at one field per cycle (commit ``d1dc43c``). Synthesis, floorplan, scan,
+power grid and placement ran at ``d1dc43c``. The first clock tree clocked the
+window's overlap SRAM at 487.6 ps (SS, no derate) against flops at 337.3 to
+409.4 ps: the SRAM's clock pin lay 202 um from the nearest leaf of the
+window's tree, and the single buffer halfway drove two 100 um wires. The run
+was stopped in global routing, the SRAM hookup was changed (beyond 90 um a
+chain of buffers at most 45 um apart from the ancestor net whose estimated
+arrival lands nearest the leaf's), and the run went on at ``1f39042`` from
+the clock tree, reusing the earlier stages by content. Figures come from the
+stage logs. The SRAM figures rest on typical-only models and are estimates.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 10 (and run 11 from the closing ECO on)
+     - run 12
+   * - synthesis, cells
+     - 171,135
+     - 177,887 (the four-entry bin queue and its selects)
+   * - scan, flops swapped
+     - 21,846
+     - 22,175
+   * - floorplan, utilization of the L
+     - 52.9%
+     - 54.1%, die held at 327.51 x 252.18 um
+   * - placement, setup WNS at SS
+     - -0.6 ps
+     - +0.3 ps (``side_info``), with 150 port buffers at their pins
+   * - placement, unpacker pointer loop at SS
+     - +95.6 ps
+     - +48.5 ps, under the specification's 5% of the period (55.6 ps)
+   * - clock tree, SRAM arrivals (estimate, no derate)
+     - 365.3 to 408.8 ps
+     - 365.2 to 405.9 ps (first tree: 365.2 to 479.4 ps)
+   * - clock tree, flops and SRAMs after balancing (no derate)
+     - 359.9 to 424.3 ps, skew 64.4 ps
+     - 338.7 to 411.5 ps, skew 72.8 ps
+   * - clock tree, setup and hold after repair
+     - +0.8 ps SS; +16.5 ps SS, +3.1 ps FF
+     - +0.4 ps SS; +13.0 ps SS, -0.8 ps FF
+   * - global route, overflow and setup at SS after repair
+     - 0, -9.2 ps
+     - 0, -53.4 ps (TNS -367.5 ps, lane 0 ``post_multiply``)
+   * - detailed route, violations
+     - 0
+     - 0, 30 minutes on 12 threads
+   * - routed, before the ECO, setup at SS and hold at FF
+     - -33.0 ps, -5.0 ps
+     - -54.7 ps (TNS -591.9 ps), -28.8 ps (TNS -2,768.5 ps)
+   * - ECO round 1: repaired estimate, changed cells, violations
+     - not kept
+     - +25.1 ps setup, +10.0 ps hold at FF; 1,226 cells; 0 violations
+   * - ECO round 2: routed before, repaired estimate, changed cells
+     - not kept
+     - -8.4 ps setup, -16.2 ps hold at FF; +25.5 and +10.0 ps; 143 cells
+   * - closing ECO: before, clock sink buffers, repaired estimate
+     - -10.4 ps (run 10's sign-off); 3 buffers
+     - -0.1 ps setup, +5.9 ps hold at FF; 8 buffers; +40.1 ps, 226 cells
+   * - closing ECO routing
+     - touched nets, 0 violations (run 11)
+     - DRT-1231 on two scan-enable pins of untouched flops, then every wire
+       routed again, 0 violations
+   * - final stage, extracted, at SS and FF
+     - see run 11's sign-off
+     - setup -13.5 ps (TNS -17.7 ps) at SS; hold -5.9 ps at SS, -11.4 ps
+       (TNS -198.1 ps) at FF
+
+The full reroute of the closing ECO cost 53.6 ps of setup against its
+repaired estimate, as run 10's full reroute had cost about 35 ps. Run 12's
+sign-off was stopped by the kernel's out-of-memory killer after its
+coverage check (about 19 GB), while run 13's router ran beside it, so run
+12 has no sign-off verdict. Its own checks ran on its final database with
+the parasitics that sign-off had written before it stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - run 12
+   * - scan flush
+     - PASS, 16 chains of 1,385 and 1,386 flops
+   * - reset X
+     - PASS
+   * - floorplan figures
+     - PASS, row fill 53.3%, SLVT 6.1% of cells, the L 59.4% used with
+       macros
+   * - clock tree
+     - PASS: SS 327.3 to 433.0 ps, skew 105.7 ps; FF 222.3 to 306.5 ps,
+       skew 84.2 ps (limits 444.4 and 111.1 ps)
+   * - unpacker loop
+     - PASS: setup +62.0 ps and hold +131.0 ps at SS, setup +543.2 ps and
+       hold +62.3 ps at FF
+   * - rtl units
+     - PASS, 499 of 499 and 1,149 of 1,149
+   * - field rate, RTL and final netlist
+     - PASS, 1.000 fields a cycle in plain and GAQ runs, no stall, on the
+       RTL (workload, ``plain``, ``aht``) and on run 12's final netlist
+       (workload)
+
+Run 13
+------
+
+Run 13 goes on from run 12's database after the second ECO round, in a
+copy of its build folder, at commit ``9f3ed59``: the closing ECO now routes
+the touched nets again with the cells of pins that lacked access added,
+and drops every wire only after three such attempts. Its second attempt
+added the two flops that the router named.

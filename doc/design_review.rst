@@ -248,10 +248,14 @@ Found in verification and layout
 Surviving mutants
 -----------------
 
-Sign-off's mutant check catches 27 of 30 mutants, 16 of 20 in control logic
-(run 11), and proves two more equivalent (9 and 91). The seven survivors
-were read against the RTL, and no test within the interface could catch any
-of them. The reasons below come from reading the RTL, not from a proof.
+Sign-off's mutant check catches 27 of 30 mutants and 17 of 20 in control
+logic on the current RTL (``signoff run --only mutants,coverage`` at commit
+``d1dc43c``, whose RTL is the current one), and proves three more
+equivalent (8, 91 and 109). The six survivors were read against the RTL,
+and no test within the interface could catch any of them. The reasons below
+come from reading the RTL, not from a proof. Run 11, on the earlier RTL,
+caught 16 of 20 in control logic; its seventh survivor (109, the reset of
+``dithflage``) is now among those proved equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +286,7 @@ of them. The reasons below come from reading the RTL, not from a proof.
      - ``adec_bit_alloc_mask.v:103``, ``go`` stuck at 1 for ``slow_margin``
      - Its inputs change only while a header is parsed, and the next header
        is parsed only after every sweep of the frame before it.
-   * - 109
-     - ``adec_parser.v:309``, reset ignored for ``dithflage``
-     - Every frame loads ``dithflage`` in its header before any section reads
-       it.
-   * - 110
-     - ``adec_sweep.v:460``, ``sec_start`` inverted for ``cpl_base``
+   * - 111
+     - ``adec_sweep.v:461``, ``sec_start`` inverted for ``cpl_base``
      - ``cpl_base`` is always 0, because the coupling section is a frame's
        first section.

@@ -69,10 +69,11 @@ buses that share an edge are interleaved. The table gives each port's stretch
 of edge and the ports that share it. The LEF abstract gives the exact place of
 each pin. Because the places within a stretch follow the placement, they can
 change from run to run (run 11 moved ``rst_n``, ``scan_mode`` and the ends of
-the ``scan_in`` and ``scan_out`` groups against run 9), while the stretches
-stay fixed.
+the ``scan_in`` and ``scan_out`` groups against run 9, and run 13 moved
+``scan_mode`` and ends of the ``scan_in`` and ``scan_out`` groups again),
+while the stretches stay fixed.
 
-The table below was generated from run 11's final database by ``make
+The table below was generated from run 13's final database by ``make
 pin-table`` (a target in ``scripts/checks.mk``), which runs
 ``scripts/pin_table.tcl`` on ``$(OUT)/adec/6_final.odb``. Run it again on
 each new final database. The supply pins are described under Power grid.

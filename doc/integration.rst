@@ -380,14 +380,15 @@ macros have no layout. ``make views`` gathers the hand-off views in
      - the figures of the read-back check
 
 The ``signoff.csv`` in run 11's views still holds run 9's figures, because
-run 11's record was not committed when the views were made. Take run 11's
-figures from these notes. The constraints of the block itself are in
+run 11's record was not committed when the views were made; ``make
+signoff`` now makes the views again after a recorded sign-off, so that
+their copy is the run's own. The constraints of the block itself are in
 ``constraints/``.
 
 Content of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run 11 each model holds setup and hold arcs for the 57 input pins that
+In run 13 each model holds setup and hold arcs for the 57 input pins that
 reach a register, clock-to-output arcs for all 91 output pins, and the
 block's minimum and maximum clock tree path. The setup arcs are taken with
 the edge that the budget's driving cell gives at each input and the hold arcs
@@ -396,8 +397,8 @@ with an ideal edge, so that both err on the safe side.
 The late and early libraries of a corner differ only in their clock-to-output
 tables. The late library holds the late delay, and the early library the
 same tables moved down by the difference between the early and late arrival
-at each output and edge, measured without derates. In run 11 that difference
-was 20.6 to 34.8 ps at SS and 11.6 to 21.1 ps at FF. Read both, so that your
+at each output and edge, measured without derates. In run 13 that difference
+was 19.9 to 31.2 ps at SS and 11.7 to 19.1 ps at FF. Read both, so that your
 hold check on the block's outputs uses the early delay.
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
@@ -411,18 +412,18 @@ each port budget is moved from the mean clock arrival to the ``clk`` pin. The
 clock arrival of the register that sign-off takes as the mean, without
 derates, is added to the input delays and taken from the output delays:
 
-.. list-table:: Clock arrival carried by the model constraints in run 11
+.. list-table:: Clock arrival carried by the model constraints in run 13
    :header-rows: 1
 
    * - corner
      - early
      - late
    * - SS
-     - 341.7 ps
-     - 362.1 ps
+     - 333.3 ps
+     - 353.8 ps
    * - FF
-     - 240.6 ps
-     - 253.4 ps
+     - 232.8 ps
+     - 245.3 ps
 
 They keep the clock, its uncertainty, the case analysis on ``scan_en`` and
 ``scan_mode``, the driving cell and the load, and leave out the derates.
@@ -432,10 +433,11 @@ not agree with the final database, as described in Blanco-ADEC own checks,
 section Hand-off views. It also times a wrapper that holds one instance of
 the model against the flat netlist with its parasitics, in functional mode at
 SS and FF, both without derates. The model may read at most 3 ps better and
-20 ps worse than the netlist. In run 11 every view read back, and the model's
-port slack minus the netlist's lay in these ranges:
+20 ps worse than the netlist. In run 13 every view read back, and the model's
+port slack minus the netlist's lay in these ranges (run 11's are in the
+project history):
 
-.. list-table:: Model slack minus netlist slack in run 11
+.. list-table:: Model slack minus netlist slack in run 13
    :header-rows: 1
 
    * - corner
@@ -444,15 +446,15 @@ port slack minus the netlist's lay in these ranges:
      - output late
      - output early
    * - SS
-     - +1.92 to +1.95 ps
-     - -2.97 to -2.50 ps
-     - +0.15 to +0.70 ps
-     - +1.62 to +2.21 ps
+     - +2.02 to +2.07 ps
+     - -2.96 to -2.41 ps
+     - +0.04 to +0.95 ps
+     - +1.22 to +2.13 ps
    * - FF
-     - +1.19 to +1.22 ps
-     - -1.00 to -0.80 ps
-     - -0.25 to +0.23 ps
-     - -0.02 to +0.53 ps
+     - +1.29 to +1.33 ps
+     - -0.98 to -0.70 ps
+     - -0.36 to +0.43 ps
+     - -0.45 to +0.46 ps
 
 The shift constraints are read on the wrapper at both corners but not
 compared with the netlist.

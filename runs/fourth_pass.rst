@@ -114,3 +114,32 @@ copy of its build folder, at commit ``9f3ed59``: the closing ECO now routes
 the touched nets again with the cells of pins that lacked access added,
 and drops every wire only after three such attempts. Its second attempt
 added the two flops that the router named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 13
+   * - closing ECO, first attempt
+     - the same repair as run 12 (226 cells, +40.1 ps setup at SS and +9.9
+       ps hold at FF estimated), DRT-1231 on the same two pins
+   * - closing ECO, second attempt
+     - 228 cells (the two flops added), 2,433 nets routed again, 0
+       violations
+   * - final stage, extracted, at SS and FF
+     - setup -3.8 ps (TNS -4.9 ps) at SS, lane 1 ``post_multiply``; hold
+       -8.6 ps at SS, -27.1 ps (TNS -821.8 ps) at FF
+
+The touched reroute kept more of the setup repair than run 12's full
+reroute (-3.8 against -13.5 ps), but the hold at FF fell to -27.1 ps. The
+worst hold paths end at scan inputs of lane 1's ``post_twiddle`` flops. The
+closing ECO had moved 29 of the 30 sinks of lane 1's leaf net 8 onto a new
+sink buffer (``clock_sink_3_2``, BUFx4f) and moved the leaf buffer 21.9 um
+towards the one flop it kept. That leaf buffer hangs on a parent net of 11
+loads spread over 100 um (x = 163 to 266 um), and in the final extraction it
+and the sink buffer put the 29 flops' clock at 332 ps at FF, 109 ps after
+the lane 0 flops that feed their scan inputs through three hold buffers.
+The ECO's hold repair had judged these paths on estimated parasitics for the
+rerouted clock nets and saw +9.9 ps. The remedies are for the next pass: a
+second repair round on the extracted closing ECO, and a tree whose leaves
+need no sink buffers.

@@ -3,7 +3,24 @@
 source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 source $flow_dir/corners.tcl
-read_db $build_dir/5_6_eco.odb
+
+# Round 1 works on the second ECO round's result and buffers slow clock
+# sinks; round 2 repairs what round 1's routing left, on its extraction,
+# without touching the clock.
+set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+if {$round == 1} {
+    set input 5_6_eco
+    set spef 5_7_fix
+    set output 5_8_fix
+} elseif {$round == 2} {
+    set input 5_8_fix
+    set spef 5_9_fix
+    set output 5_10_fix
+} else {
+    puts "fix: no round $round"
+    exit 1
+}
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
@@ -13,11 +30,11 @@ source $platform/setRC.tcl
 # first session writes only the SPEF.
 set step [expr {[info exists ::env(FIX_STEP)] ? $::env(FIX_STEP) : "repair"}]
 if {$step eq "extract"} {
-    puts "fix: extract_parasitics from 5_6_eco.odb"
+    puts "fix: extract_parasitics from $input.odb"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build_dir/5_7_fix.spef.new
-    file rename -force $build_dir/5_7_fix.spef.new $build_dir/5_7_fix.spef
+    write_spef $build_dir/$spef.spef.new
+    file rename -force $build_dir/$spef.spef.new $build_dir/$spef.spef
     puts "fix: done"
     exit 0
 }
@@ -28,7 +45,7 @@ set ::clock_tree_built 1
 read_sdc $root_dir/constraints/func.sdc
 set_dont_use $dont_use
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_7_fix.spef
+    read_spef -corner $corner $build_dir/$spef.spef
 }
 report_corners "fix: before"
 
@@ -51,7 +68,7 @@ set net_limit 58.0
 set sink_limit 50.0
 set slow_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {$round != 1 || [$net getSigType] ne "CLOCK"} continue
     set driver NULL
     set slow {}
     set worst 0.0
@@ -142,8 +159,10 @@ foreach inst $moved_leaves {
 # Only the touched nets are routed again, and round 2's full reroute cost the
 # side_info.cplco paths 35 ps against the repair's estimate, so the margin is
 # larger than the ECO's.
+# Round 2 changes no clock net and routes only a few nets, so its margin is
+# small.
 puts "fix: repair_timing -setup"
-repair_timing -setup -skip_last_gasp -setup_margin 40
+repair_timing -setup -skip_last_gasp -setup_margin [expr {$round == 1 ? 40 : 15}]
 
 # Repair hold in both modes
 puts "fix: repair_timing -hold"
@@ -257,7 +276,7 @@ dict for {name net} $touched {
 puts "fix: [llength $changed] changed cells, [dict size $touched] nets to route again ($mode)"
 
 # Route
-set drc_report $report_dir/5_8_fix_drc.rpt
+set drc_report $report_dir/${output}_drc.rpt
 puts "fix: detailed_route with $threads threads"
 if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
     puts "fix: detailed_route stopped: $message"
@@ -280,12 +299,12 @@ if {![design_is_routed -verbose]} {
     puts "fix: some nets are left unrouted"
     exit 1
 }
-set antenna_nets [check_antennas -report_file $report_dir/5_8_fix_antennas.txt]
+set antenna_nets [check_antennas -report_file $report_dir/${output}_antennas.txt]
 puts "fix: $antenna_nets nets break antenna rules"
 report_buffers fix
 if {$violations > 0} {
-    write_db $build_dir/5_8_fix-drc.odb
+    write_db $build_dir/$output-drc.odb
     exit 1
 }
-write_db $build_dir/5_8_fix.odb
+write_db $build_dir/$output.odb
 puts "fix: done"

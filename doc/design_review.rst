@@ -250,7 +250,7 @@ Surviving mutants
 
 Sign-off's mutant check catches 27 of 30 mutants and 17 of 20 in control
 logic on the current RTL (``signoff run --only mutants,coverage`` at commit
-``d1dc43c``, whose RTL is the current one), and proves three more
+``d1dc43c``, and the same in run 13's full sign-off), and proves three more
 equivalent (8, 91 and 109). The six survivors were read against the RTL,
 and no test within the interface could catch any of them. The reasons below
 come from reading the RTL, not from a proof. Run 11, on the earlier RTL,

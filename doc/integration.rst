@@ -7,7 +7,9 @@ an L-shaped outline, for a single instance on the media clock beside the
 sample-rate converter. These notes are for you as the SoC integrator. They
 give the outline and pins, what the block expects of its clock, reset and
 neighbours, how to hook up test and power, and what the views you receive
-contain. Layout and timing figures come from run 11, the run of record.
+contain. Layout and timing figures come from run 13, the latest layout of
+the current RTL, which is not signed off: it misses setup, hold, clock slew
+and the VSS drop limit (see the README).
 
 Outline
 -------
@@ -94,9 +96,9 @@ um) and its registers. The port budgets count from the mean clock arrival at
 the registers, not from the pin, so balance your tree against the block's
 registers. The timing models carry the block's latency as its clock tree
 path. Sign-off requires every port register to lie within 5% of the period
-(55.6 ps) of the mean arrival. Run 11 meets this at every corner:
+(55.6 ps) of the mean arrival. Run 13 meets this at every corner:
 
-.. list-table:: Clock arrival and port skew in run 11
+.. list-table:: Clock arrival and port skew in run 13
    :header-rows: 1
 
    * - corner
@@ -104,19 +106,21 @@ path. Sign-off requires every port register to lie within 5% of the period
      - worst port register from the mean
      - port registers over 55.6 ps
    * - SS
-     - 352.4 ps
-     - 32.4 ps (``transform.window.fifo_read_pointer[0]``)
-     - 0 of 145
+     - 344.1 ps
+     - 22.7 ps (``sweep.coupling.lanes[1].coordinate_mul.saved_carry[0]``)
+     - 0 of 146
    * - TT
-     - 282.8 ps
-     - 27.9 ps
-     - 0 of 145
+     - 274.9 ps
+     - 20.5 ps
+     - 0 of 146
    * - FF
-     - 247.3 ps
-     - 31.5 ps
-     - 0 of 145
+     - 239.4 ps
+     - 21.1 ps (``stream_in.pin_user[2]``)
+     - 0 of 146
 
-The worst clock slew at the registers in run 11 was 53.3 ps at TT.
+The worst clock slew at the registers in run 13 was 114.4 ps at TT, on 109
+flops behind the closing ECO's sink buffers, over the 60 ps limit (run 11:
+53.3 ps).
 
 ``rst_n`` is synchronous and active low. Hold it low for at least 8 cycles
 with the clock running, as the interface document (Blanco-ADEC interface,
@@ -225,7 +229,8 @@ Test
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
 with flops dealt into them by placement. The chains are balanced to within one
-flop (1,365 or 1,366 flops in run 11, as in run 9). Shift runs on ``clk`` at
+flop (1,385 or 1,386 flops in runs 12 and 13; 1,365 or 1,366 in run 11).
+Shift runs on ``clk`` at
 up to 100 MHz.
 
 .. list-table::
@@ -322,7 +327,7 @@ functional mode at the typical corner, with the specified SRAM powers of 2 mW
 for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
 128 x 64 SRAM, each drawn at a single point.
 
-.. list-table:: Static drop in run 11 at TT, an estimate on the specified SRAM
+.. list-table:: Static drop in run 13 at TT, an estimate on the specified SRAM
    powers
    :header-rows: 1
 
@@ -330,14 +335,15 @@ for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
      - drop
      - limit
    * - ``VDD``
-     - 1.52% (10.6 mV)
+     - 0.96% (6.74 mV)
      - 2%
    * - ``VSS``
-     - 1.69% (11.8 mV)
+     - 2.06% (14.5 mV), at ``clkbuf_6_32__f_clk_core``, missed
      - 2%
 
-The workload drew 92.5 mW at TT in run 11, also an estimate, since the kit's
-SRAM models are typical only.
+Run 11 read 1.52% on ``VDD`` and 1.69% on ``VSS``. The workload drew 93.9
+mW at TT in run 13, also an estimate, since the kit's SRAM models are
+typical only.
 
 Views
 -----

@@ -159,3 +159,14 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - 0
      - ``fourth_pass.rst``
+   * - 13
+     - run 12 redone from its closing ECO (touched reroute retried), GDS,
+       views and full sign-off: SIGNOFF FAIL (ir, slack, clocks; rtl open)
+     - 177,879 (166,660)
+     - 25,014
+     - -3.8 (sign-off)
+     - -4.9
+     - -27.1 (sign-off, FF)
+     - 0
+     - 0
+     - ``fourth_pass.rst``

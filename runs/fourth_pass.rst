@@ -143,3 +143,42 @@ The ECO's hold repair had judged these paths on estimated parasitics for the
 rerouted clock nets and saw +9.9 ps. The remedies are for the next pass: a
 second repair round on the extracted closing ECO, and a tree whose leaves
 need no sink buffers.
+
+Run 13's sign-off ended ``SIGNOFF FAIL adec (not signed off): 23 passed;
+failed: ir, slack, clocks; open: rtl``, and recorded ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 13
+   * - slack
+     - setup -3.8 ps at SS (2 of 45,228 endpoints, lane 1
+       ``post_multiply``); hold -8.6 ps at SS (6), -10.4 ps at TT (35),
+       -27.1 ps at FF (86, TNS -821.8 ps), the same in both modes
+   * - clocks
+     - slew 114.4 ps at TT on 109 of 22,175 flop clock pins (limit 60 ps),
+       worst at ``transform.sequencer.write_address1[1]``, behind a sink
+       buffer; port skew 22.7, 20.5 and 21.1 ps at SS, TT and FF, 0 of 146
+       over 55.6 ps
+   * - ir
+     - ``VDD`` 0.96%; ``VSS`` 2.06% (14.5 mV) at ``clkbuf_6_32__f_clk_core``
+       (164.2, 45.4 um), limit 2%
+   * - rtl (open)
+     - 259 RTL registers without partner, 3,587 of 22,507 registers, 3
+       outputs (``status_substream``) and 4 lane SRAM address bits read as
+       different; run 11 read 127 registers and 4 without partner
+   * - electrical
+     - pass: slew 307.5 ps at SS (limit 320), capacitance 19.2 of 23.0 fF
+   * - bench, gate level, mutants, coverage
+     - pass: 15 of 15; 24 of 24; 27 of 30 and 17 of 20; 94.7% of lines and
+       91.3% of branches
+   * - size, equivalence, structure, crossings, DRC, LVS, routing, grid
+     - pass
+   * - power
+     - 93.9 mW at TT on the workload (estimate)
+
+Every miss goes back to the clock tree: the closing ECO's BUFx4f sink
+buffers carry 25 to 30 sinks each, which sets the clock slew and, through
+clock nets judged on estimated parasitics, the hold misses; the drop
+hotspot sits at a tree buffer of the core gate's branch.

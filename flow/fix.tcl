@@ -91,7 +91,11 @@ foreach net [$block getNets] {
         lappend slow_nets [list $net $driver $slow $worst]
     }
 }
-set clock_buffer BUFx4f_ASAP7_75t_SL
+# A BUFx4f serves a few sinks. Run 13 hung 7 to 30 sinks on each of
+# eight and read 114.4 ps of clock slew at TT behind them, so more than
+# eight sinks get the tree's own BUFx16f.
+set small_buffer BUFx4f_ASAP7_75t_SL
+set large_buffer BUFx16f_ASAP7_75t_SL
 set moved_leaves {}
 set index 0
 foreach entry $slow_nets {
@@ -107,6 +111,7 @@ foreach entry $slow_nets {
     set count [llength $slow]
     set center_x [expr {$sum_x / $count}]
     set center_y [expr {$sum_y / $count}]
+    set clock_buffer [expr {$count > 8 ? $large_buffer : $small_buffer}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_sink_3_$index]
     set sink_net [odb::dbNet_create $block clock_sink_net_3_$index]
     $sink_net setSigType CLOCK
@@ -118,7 +123,7 @@ foreach entry $slow_nets {
     [$buffer findITerm Y] connect $sink_net
     $buffer setLocation [expr {round(0.5 * ($center_x + $driver_x))}] [expr {round(0.5 * ($center_y + $driver_y))}]
     $buffer setPlacementStatus PLACED
-    puts [format "fix: %s worst %.1f ps at SS, %d sinks on clock_sink_3_%d" [$net getName] $worst $count $index]
+    puts [format "fix: %s worst %.1f ps at SS, %d sinks on clock_sink_3_%d (%s)" [$net getName] $worst $count $index $clock_buffer]
     lappend moved_leaves [$driver getInst]
     incr index
 }

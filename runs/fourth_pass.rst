@@ -179,6 +179,6 @@ failed: ir, slack, clocks; open: rtl``, and recorded ``runs/signoff.csv``:
      - 93.9 mW at TT on the workload (estimate)
 
 Every miss goes back to the clock tree: the closing ECO's BUFx4f sink
-buffers carry 25 to 30 sinks each, which sets the clock slew and, through
+buffers carry 7 to 30 sinks each, which sets the clock slew and, through
 clock nets judged on estimated parasitics, the hold misses; the drop
 hotspot sits at a tree buffer of the core gate's branch.

@@ -182,3 +182,22 @@ Every miss goes back to the clock tree: the closing ECO's BUFx4f sink
 buffers carry 7 to 30 sinks each, which sets the clock slew and, through
 clock nets judged on estimated parasitics, the hold misses; the drop
 hotspot sits at a tree buffer of the core gate's branch.
+
+Run 13's own checks (``make own-checks`` inside ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - run 13
+   * - scan flush, reset X, floorplan figures, rtl units
+     - PASS (16 chains of 1,385 and 1,386 flops; row fill 53.3%, SLVT 6.1%)
+   * - clock tree
+     - FAIL at SS: 328.5 to 443.2 ps, skew 114.6 ps (limit 111.1 ps), the
+       latest flop behind a sink buffer of lane 1; PASS at FF, 222.8 to 317.4
+       ps, skew 94.6 ps
+   * - unpacker loop
+     - PASS: setup +58.7 ps and hold +131.2 ps at SS, setup +543.6 ps and
+       hold +62.5 ps at FF (``unpacker_loop.rst``)
+   * - field rate on the RTL
+     - PASS, 1.000 fields a cycle, no stall

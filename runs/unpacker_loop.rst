@@ -1,12 +1,13 @@
-Unpacker pointer loop, run 11
+Unpacker pointer loop, run 13
 =============================
 
 The bit pointer (``unpacker.offset`` and its one-hot copy
 ``unpacker.offset_select``), the window shift, the field-length decision and
 the pointer add form a loop of one cycle. ``make unpacker-loop`` times every
-path from the 37 pointer flops back to their own inputs on run 11's final
+path from the 37 pointer flops back to their own inputs on run 13's final
 database, with sign-off's extracted parasitics, the functional constraints
-and their derates.
+and their derates. Run 11, of the earlier RTL, gave +121.8 and +120.3 ps at
+SS and +606.1 and +55.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -15,11 +16,11 @@ and their derates.
      - setup
      - hold
    * - SS
-     - +121.8 ps to ``unpacker.offset_select[18]``
-     - +120.3 ps to ``unpacker.offset_select[11]``
+     - +58.7 ps to ``unpacker.offset_select[31]``
+     - +131.2 ps to ``unpacker.offset_select[1]``
    * - FF
-     - +606.1 ps to ``unpacker.offset_select[10]``
-     - +55.5 ps to ``unpacker.offset_select[11]``
+     - +543.6 ps to ``unpacker.offset_select[9]``
+     - +62.5 ps to ``unpacker.offset_select[1]``
 
 The worst setup path at SS and the worst hold path at FF follow, as the
 check wrote them to ``build/adec/checks/unpacker_loop_SS.txt`` and
@@ -28,9 +29,9 @@ and each flop are left out of the excerpts.
 
 Setup at SS::
 
-   Startpoint: unpacker.offset_select[0]$_SDFFE_PP1P_
+   Startpoint: unpacker.offset_select[6]$_SDFFE_PP0P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: unpacker.offset_select[18]$_SDFFE_PP0P_
+   Endpoint: unpacker.offset_select[31]$_SDFFE_PP0P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: max
@@ -38,46 +39,49 @@ Setup at SS::
    -------------------------------------------------------------------------
                            0.0    0.0   clock clk (rise edge)
                            0.0    0.0   clock source latency
-                   31.0    5.6  389.2 ^ unpacker.offset_select[0]$_SDFFE_PP1P_/CLK (SDFHx1_ASAP7_75t_L)
-        4    4.9   72.4   91.2  480.4 ^ unpacker.offset_select[0]$_SDFFE_PP1P_/QN (SDFHx1_ASAP7_75t_L)
-        3    4.2   59.4   51.6  532.0 v _302967_/Y (INVx1_ASAP7_75t_R)
-        1    0.6   17.3   55.9  587.9 v _303421_/Y (AO22x1_ASAP7_75t_R)
-        1    1.1   19.7   35.6  623.5 v _303424_/Y (OR4x1_ASAP7_75t_SL)
-        1    0.5   17.1   16.1  639.6 ^ _303425_/Y (NOR2x1_ASAP7_75t_R)
-        2    8.2   69.5   56.2  695.8 ^ _303426_/Y (AND2x2_ASAP7_75t_R)
-        1    0.6   23.7   31.3  727.2 v _303427_/Y (NOR2x1_ASAP7_75t_R)
-        2    2.1   36.3   26.9  754.0 ^ _303428_/Y (INVx1_ASAP7_75t_R)
-        1    1.0   33.8   20.5  774.5 v _303850_/Y (OAI21x1_ASAP7_75t_R)
-        5    7.3  114.6   66.9  841.4 ^ _303854_/Y (NOR2x1_ASAP7_75t_R)
-        2    3.1   58.2   55.3  896.6 v _303897_/Y (INVx1_ASAP7_75t_R)
-       10   13.8   98.6   53.9  950.5 ^ _303898_/Y (NOR2x2_ASAP7_75t_L)
-        1    1.3   35.1   39.2  989.7 v _304074_/Y (NAND2x1_ASAP7_75t_R)
-        1    1.0   38.2   18.8 1008.5 ^ _304075_/Y (OAI21x1_ASAP7_75t_R)
-        2    2.5   34.4   32.4 1040.9 v _304076_/Y (NOR2x1_ASAP7_75t_R)
-        5    9.6  155.6   81.8 1122.7 ^ _304213_/Y (NAND2x1_ASAP7_75t_R)
-        4    6.4  107.4  110.5 1233.2 v _304226_/Y (NOR3x1_ASAP7_75t_R)
-        1    1.0   55.0   45.0 1278.2 ^ _304281_/Y (NAND3x1_ASAP7_75t_R)
-        1    1.0   33.9   23.5 1301.7 v _304282_/Y (AOI21x1_ASAP7_75t_R)
-                   33.9    0.1 1301.8 v unpacker.offset_select[18]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
-                               1301.8   data arrival time
+                   23.0    2.6  374.8 ^ unpacker.offset_select[6]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+        5    6.5   74.6   95.3  470.1 v unpacker.offset_select[6]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+        5    7.2  117.0   82.4  552.5 ^ _316131_/Y (INVx1_ASAP7_75t_R)
+        1    0.9   24.5   64.4  616.9 ^ _316133_/Y (AO22x1_ASAP7_75t_R)
+        1    1.0   15.0   19.3  636.2 ^ _316134_/Y (OR4x1_ASAP7_75t_SL)
+        1    1.0   17.9   17.7  654.0 v _316145_/Y (NOR2x1_ASAP7_75t_R)
+        2    7.7  125.9   65.8  719.8 ^ _316173_/Y (NAND2x1_ASAP7_75t_R)
+        1    0.7   32.6   31.7  751.5 v _316213_/Y (NAND2x1_ASAP7_75t_R)
+        2    2.2   39.4   30.8  782.3 ^ _316214_/Y (INVx1_ASAP7_75t_R)
+        1    1.1   53.7   25.0  807.3 v _316240_/Y (OAI21x1_ASAP7_75t_R)
+        7   11.3  125.8   63.9  871.2 ^ _316244_/Y (OAI21x1_ASAP7_75t_SL)
+        4    5.6   73.5   51.0  922.2 v _316245_/Y (INVx1_ASAP7_75t_SL)
+        2    1.8   59.3   43.3  965.6 ^ _316246_/Y (NAND2x1_ASAP7_75t_R)
+        5    7.2   67.4   41.0 1006.6 v _316247_/Y (INVx1_ASAP7_75t_SL)
+        1    0.6   12.6   41.5 1048.1 v _317270_/Y (AND3x1_ASAP7_75t_R)
+        7    7.3   33.8   30.6 1078.7 v _317271_/Y (BUFx2_ASAP7_75t_SL)
+        1    0.8   42.0   30.2 1108.8 ^ _317351_/Y (AOI22x1_ASAP7_75t_R)
+        1    4.3   51.9   45.2 1154.0 ^ _317363_/Y (AND3x1_ASAP7_75t_SL)
+        8    8.7   50.2   43.3 1197.3 ^ _317364_/Y (BUFx2_ASAP7_75t_SL)
+        8    8.8   75.8   46.9 1244.2 v _317365_/Y (INVx1_ASAP7_75t_SL)
+       10   15.2   65.8   57.0 1301.2 v _317366_/Y (BUFx2_ASAP7_75t_SL)
+        1    0.9   43.1   46.6 1347.9 ^ _317367_/Y (NAND3x1_ASAP7_75t_R)
+        1    1.1   34.6   22.1 1370.0 v _317369_/Y (AOI21x1_ASAP7_75t_R)
+                   34.6    0.2 1370.2 v unpacker.offset_select[31]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                               1370.2   data arrival time
                         1111.0 1111.0   clock clk (rise edge)
                            0.0 1111.0   clock source latency
-                   19.0    0.6 1437.4 ^ unpacker.offset_select[18]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
-                         -33.0 1404.4   clock uncertainty
-                          38.7 1443.1   clock reconvergence pessimism
-                         -19.5 1423.6   library setup time
-                               1423.6   data required time
+                   18.1    0.5 1432.0 ^ unpacker.offset_select[31]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                         -33.0 1399.0   clock uncertainty
+                          49.9 1448.9   clock reconvergence pessimism
+                         -20.0 1428.9   library setup time
+                               1428.9   data required time
    -------------------------------------------------------------------------
-                               1423.6   data required time
-                               -1301.8   data arrival time
+                               1428.9   data required time
+                               -1370.2   data arrival time
    -------------------------------------------------------------------------
-                                121.8   slack (MET)
+                                 58.7   slack (MET)
 
 Hold at FF::
 
-   Startpoint: unpacker.offset_select[11]$_SDFFE_PP0P_
+   Startpoint: unpacker.offset_select[1]$_SDFFE_PP0P_
                (rising edge-triggered flip-flop clocked by clk)
-   Endpoint: unpacker.offset_select[11]$_SDFFE_PP0P_
+   Endpoint: unpacker.offset_select[1]$_SDFFE_PP0P_
              (rising edge-triggered flip-flop clocked by clk)
    Path Group: clk
    Path Type: min
@@ -85,22 +89,22 @@ Hold at FF::
    -------------------------------------------------------------------------
                            0.0    0.0   clock clk (rise edge)
                            0.0    0.0   clock source latency
-                   14.4    1.9  231.7 ^ unpacker.offset_select[11]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
-        2    1.1   13.4   30.6  262.3 ^ unpacker.offset_select[11]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
-        5    4.9   28.2   15.8  278.1 v _302715_/Y (INVx1_ASAP7_75t_R)
-        1    1.1   13.4   14.8  293.0 ^ _304259_/Y (NAND2x1_ASAP7_75t_R)
-        1    0.7    8.9    7.9  300.9 v _304261_/Y (AOI21x1_ASAP7_75t_R)
-                    8.9    0.0  300.9 v unpacker.offset_select[11]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+                   15.4    2.8  224.5 ^ unpacker.offset_select[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    2.7   22.3   35.7  260.2 ^ unpacker.offset_select[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+        7    7.0   35.0   16.9  277.0 v _316150_/Y (INVx1_ASAP7_75t_SL)
+        1    0.9   15.4   15.7  292.7 ^ _317449_/Y (NAND2x1_ASAP7_75t_R)
+        1    0.6    8.8    8.1  300.9 v _317453_/Y (AOI21x1_ASAP7_75t_R)
+                    8.8    0.0  300.9 v unpacker.offset_select[1]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
                                 300.9   data arrival time
                            0.0    0.0   clock clk (rise edge)
                            0.0    0.0   clock source latency
-                   16.1    2.4  270.2 ^ unpacker.offset_select[11]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
-                           8.0  278.2   clock uncertainty
-                         -38.4  239.7   clock reconvergence pessimism
-                           5.7  245.4   library hold time
-                                245.4   data required time
+                   17.4    3.6  261.7 ^ unpacker.offset_select[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+                           8.0  269.7   clock uncertainty
+                         -37.2  232.5   clock reconvergence pessimism
+                           5.9  238.5   library hold time
+                                238.5   data required time
    -------------------------------------------------------------------------
-                                245.4   data required time
+                                238.5   data required time
                                -300.9   data arrival time
    -------------------------------------------------------------------------
-                                 55.5   slack (MET)
+                                 62.5   slack (MET)

@@ -199,5 +199,8 @@ Run 13's own checks (``make own-checks`` inside ``make signoff``):
    * - unpacker loop
      - PASS: setup +58.7 ps and hold +131.2 ps at SS, setup +543.6 ps and
        hold +62.5 ps at FF (``unpacker_loop.rst``)
-   * - field rate on the RTL
-     - PASS, 1.000 fields a cycle, no stall
+   * - field rate on the RTL and on the final netlist
+     - PASS, 1.000 fields a cycle, no stall, in both
+
+``make own-checks`` therefore ended ``own checks: FAIL: clock-tree``, and
+``make signoff`` failed.

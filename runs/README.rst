@@ -170,3 +170,14 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - 0
      - ``fourth_pass.rst``
+   * - 14
+     - run 13 from its closing ECO with BUFx16f sink buffers and a second
+       closing round, to the final stage only
+     - 177,879 (166,660)
+     - not kept
+     - -16.0 (final stage, SS)
+     - -42.7
+     - +8.7 (final stage, FF)
+     - 0
+     - 0
+     - ``fourth_pass.rst``

@@ -204,3 +204,34 @@ Run 13's own checks (``make own-checks`` inside ``make signoff``):
 
 ``make own-checks`` therefore ended ``own checks: FAIL: clock-tree``, and
 ``make signoff`` failed.
+
+Run 14 (final stage only, not signed off)
+-----------------------------------------
+
+Run 14 goes on from run 13's database after the second ECO round, in a copy
+of its build folder, at commit ``7e72f3e``: sink buffers of more than eight
+sinks are BUFx16f, and a second closing round repairs on an extraction of
+the first round's routing. It reached the final stage; GDS, views,
+sign-off and the own checks were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 14
+   * - closing round 1
+     - six BUFx16f and two BUFx4f sink buffers; repair estimate +40.1 ps
+       setup, +9.8 ps hold at FF; second routing attempt clean
+   * - closing round 1, routed and extracted
+     - setup -30.7 ps (TNS -275.4 ps) at SS, hold -17.9 ps (TNS -66.6 ps) at
+       FF
+   * - closing round 2
+     - repair estimate +15.3 ps setup, +9.8 ps hold at FF; 123 cells, 1,309
+       nets routed again, 0 violations
+   * - final stage, extracted
+     - setup -16.0 ps (TNS -42.7 ps) at SS; hold +12.7 ps at SS, +8.7 ps at
+       FF
+
+The second round mends hold, but each touched reroute still costs 30 ps or
+more of setup against the repair's estimate, so setup needs either a larger
+margin in the last round or a tree that needs no patching.

@@ -5,8 +5,8 @@ set_thread_count $threads
 source $flow_dir/corners.tcl
 
 # Round 1 works on the second ECO round's result and buffers slow clock
-# sinks; round 2 repairs what round 1's routing left, on its extraction,
-# without touching the clock.
+# sinks; rounds 2 and 3 repair what the previous routing left, on its
+# extraction, without touching the clock.
 set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
 if {$round == 1} {
     set input 5_6_eco
@@ -16,6 +16,10 @@ if {$round == 1} {
     set input 5_8_fix
     set spef 5_9_fix
     set output 5_10_fix
+} elseif {$round == 3} {
+    set input 5_10_fix
+    set spef 5_11_fix
+    set output 5_12_fix
 } else {
     puts "fix: no round $round"
     exit 1
@@ -60,10 +64,9 @@ global_route -start_incremental
 # Sign-off limits clock slew to 60 ps at TT, which the flow does not load.
 # In run 10 the pins over it (61.2 ps) read 65 to 67 ps at SS, on a leaf net
 # whose tree cluster reached 58 um and on a flop hung on a trunk net 60 um
-# away. Every net with a sink over 58 ps at SS gives its sinks over 50 ps a
-# buffer halfway between the driver and their centroid. SRAM clock pins are
-# left out: a BUFx4f ahead of one lane SRAM gave it 118 ps of slew and 452 ps
-# of insertion at SS.
+# away. Every net with a sink over 58 ps at SS gives its sinks over 50 ps
+# buffers of their own. SRAM clock pins are left out: a BUFx4f ahead of one
+# lane SRAM gave it 118 ps of slew and 452 ps of insertion at SS.
 set net_limit 58.0
 set sink_limit 50.0
 set slow_nets {}
@@ -91,48 +94,81 @@ foreach net [$block getNets] {
         lappend slow_nets [list $net $driver $slow $worst]
     }
 }
-# A BUFx4f serves a few sinks. Run 13 hung 7 to 30 sinks on each of
-# eight and read 114.4 ps of clock slew at TT behind them, so more than
-# eight sinks get the tree's own BUFx16f.
-set small_buffer BUFx4f_ASAP7_75t_SL
-set large_buffer BUFx16f_ASAP7_75t_SL
+# Cluster the slow sinks
+# One buffer halfway to all slow sinks of a net left them spread over tens of
+# microns: in run 14, BUFx16f buffers with 11 to 25 such sinks read up to
+# 95.4 ps at TT. Each cluster now takes the sink farthest from the driver and
+# at most eleven more within 12 um of it, and gets a BUFx4f at its centroid.
+set cluster_buffer BUFx4f_ASAP7_75t_SL
+set cluster_reach [expr {round(12 * $dbu)}]
+set cluster_size 12
+set buffer_master [[ord::get_db] findMaster $cluster_buffer]
+set half_width [expr {[$buffer_master getWidth] / 2}]
 set moved_leaves {}
 set index 0
 foreach entry $slow_nets {
     lassign $entry net driver slow worst
     lassign [$driver getAvgXY] found driver_x driver_y
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $slow {
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
+    set left $slow
+    set clusters 0
+    while {[llength $left] > 0} {
+        set far -1
+        foreach iterm $left {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $far} {
+                set far $distance
+                set seed_x $x
+                set seed_y $y
+            }
+        }
+        set near {}
+        foreach iterm $left {
+            lassign [$iterm getAvgXY] found x y
+            lappend near [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $iterm $x $y]
+        }
+        set group {}
+        set left {}
+        foreach item [lsort -integer -index 0 $near] {
+            lassign $item distance iterm
+            if {[llength $group] < $cluster_size && $distance <= $cluster_reach} {
+                lappend group $item
+            } else {
+                lappend left $iterm
+            }
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+            incr sum_x [lindex $item 2]
+            incr sum_y [lindex $item 3]
+        }
+        set count [llength $group]
+        set buffer [odb::dbInst_create $block $buffer_master clock_sink_3_$index]
+        set sink_net [odb::dbNet_create $block clock_sink_net_3_$index]
+        $sink_net setSigType CLOCK
+        foreach item $group {
+            set iterm [lindex $item 1]
+            $iterm disconnect
+            $iterm connect $sink_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $sink_net
+        $buffer setLocation [expr {$sum_x / $count - $half_width}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        incr index
+        incr clusters
     }
-    set count [llength $slow]
-    set center_x [expr {$sum_x / $count}]
-    set center_y [expr {$sum_y / $count}]
-    set clock_buffer [expr {$count > 8 ? $large_buffer : $small_buffer}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_sink_3_$index]
-    set sink_net [odb::dbNet_create $block clock_sink_net_3_$index]
-    $sink_net setSigType CLOCK
-    foreach iterm $slow {
-        $iterm disconnect
-        $iterm connect $sink_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $sink_net
-    $buffer setLocation [expr {round(0.5 * ($center_x + $driver_x))}] [expr {round(0.5 * ($center_y + $driver_y))}]
-    $buffer setPlacementStatus PLACED
-    puts [format "fix: %s worst %.1f ps at SS, %d sinks on clock_sink_3_%d (%s)" [$net getName] $worst $count $index $clock_buffer]
+    puts [format "fix: %s worst %.1f ps at SS, %d sinks in %d clusters" [$net getName] $worst [llength $slow] $clusters]
     lappend moved_leaves [$driver getInst]
-    incr index
 }
 puts "fix: $index clock sink buffers"
 
 # Centre the leaf buffers that gave up sinks
 # A leaf buffer stood next to another clock buffer in run 10, and the pair
 # drew the worst static drop on the VSS rail (2.0% at TT). A leaf whose far
-# sinks went to a new buffer moves to the centroid of the sinks it keeps.
+# sinks went to new buffers moves to the centroid of its loads, the new
+# buffers among them.
 foreach inst $moved_leaves {
     set net [[$inst findITerm Y] getNet]
     set sum_x 0
@@ -140,8 +176,8 @@ foreach inst $moved_leaves {
     set count 0
     set leaf 1
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst || [string match clock_sink_3_* [[$iterm getInst] getName]]} continue
-        if {![$iterm isClocked]} {
+        if {[$iterm getInst] eq $inst} continue
+        if {![$iterm isClocked] && ![string match clock_sink_3_* [[$iterm getInst] getName]]} {
             set leaf 0
         }
         lassign [$iterm getAvgXY] found x y
@@ -156,18 +192,98 @@ foreach inst $moved_leaves {
     lassign [$inst getLocation] old_x old_y
     if {abs($x - $old_x) + abs($y - $old_y) < 5 * $dbu} continue
     $inst setLocation $x $y
-    puts [format "fix: %s moved %.1f um to the centroid of its %d sinks" [$inst getName] \
+    puts [format "fix: %s moved %.1f um to the centroid of its %d loads" [$inst getName] \
         [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $count]
 }
 
+# Move clock buffers off rails that no stripe reaches
+# The VSS stripes on M5 stop short of the last rail below each lane SRAM's
+# halo, so that rail is fed from stripes up to 15 um away along M1 and M2.
+# In run 13 a BUFx16f of the tree on it drew 2.06% of static drop on VSS
+# (the limit is 2%). A clock buffer whose VSS rail has no stripe within
+# 8 um moves by whole row pairs, keeping its orientation, to the nearest
+# rail that has one within 5.4 um.
+set vss_rails {}
+set vss_stripes {}
+foreach swire [[$block findNet VSS] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M2"} {
+            lappend vss_rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+        } elseif {$layer eq "M5"} {
+            lappend vss_stripes [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+proc stripe_distance {x y} {
+    set best 1e12
+    foreach rail $::vss_rails {
+        lassign $rail rail_y left right
+        if {$rail_y != $y || $x < $left || $x > $right} continue
+        foreach stripe $::vss_stripes {
+            lassign $stripe stripe_x low high
+            if {$y >= $low && $y <= $high && $stripe_x >= $left && $stripe_x <= $right} {
+                set best [expr {min($best, abs($stripe_x - $x))}]
+            }
+        }
+    }
+    return $best
+}
+proc on_rail {x y} {
+    foreach rail $::vss_rails {
+        lassign $rail rail_y left right
+        if {$rail_y == $y && $x >= $left && $x <= $right} {
+            return 1
+        }
+    }
+    return 0
+}
+set rail_moves 0
+set row_pair [expr {round(0.54 * $dbu)}]
+foreach inst [$block getInsts] {
+    if {$round != 1 || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set rail_y ""
+    foreach edge [list [$box yMin] [$box yMax]] {
+        if {[on_rail $x $edge]} {
+            set rail_y $edge
+        }
+    }
+    if {$rail_y eq "" || [stripe_distance $x $rail_y] <= 8 * $dbu} continue
+    set target ""
+    foreach step {1 2 3 4 5} {
+        foreach sign {-1 1} {
+            set y [expr {$rail_y + $sign * $step * $row_pair}]
+            if {$target eq "" && [on_rail $x $y] && [stripe_distance $x $y] <= 5.4 * $dbu} {
+                set target $y
+            }
+        }
+    }
+    if {$target eq ""} {
+        puts "fix: [$inst getName] has no fed rail within 2.7 um"
+        continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $old_x [expr {$old_y + $target - $rail_y}]
+    puts [format "fix: %s moved %.2f um to a rail fed %.1f um away, from %.1f um" [$inst getName] \
+        [expr {($target - $rail_y) / double($dbu)}] [expr {[stripe_distance $x $target] / double($dbu)}] \
+        [expr {[stripe_distance $x $rail_y] / double($dbu)}]]
+    incr rail_moves
+}
+puts "fix: $rail_moves clock buffers moved to fed rails"
+
 # Repair setup at SS
-# Only the touched nets are routed again, and round 2's full reroute cost the
-# side_info.cplco paths 35 ps against the repair's estimate, so the margin is
-# larger than the ECO's.
-# Round 2 changes no clock net and routes only a few nets, so its margin is
-# small.
-puts "fix: repair_timing -setup"
-repair_timing -setup -skip_last_gasp -setup_margin [expr {$round == 1 ? 40 : 15}]
+# The touched reroutes of run 14 cost the side_info.spxco paths 31 to 70 ps
+# against the repair's estimate: the repair reads placement parasitics on the
+# nets it changes, and the net from sweep.si_read_buffer spans 53 um. The
+# margin therefore shrinks only from round to round.
+set setup_margin [dict get {1 40 2 30 3 20} $round]
+puts "fix: repair_timing -setup, margin $setup_margin ps"
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Repair hold in both modes
 puts "fix: repair_timing -hold"

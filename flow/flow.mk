@@ -30,7 +30,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 extract: $(FLOW_BUILD)/5_3_route.spef
-eco: $(FLOW_BUILD)/5_10_fix.odb
+eco: $(FLOW_BUILD)/5_12_fix.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 FLOW_VIEWS := adec.gds adec.v adec.lef signoff.csv final_timing.txt \
@@ -181,75 +181,61 @@ $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.md5
 	@grep "^eco:" $(FLOW_BUILD)/logs/5_6_eco.log | grep -v "clock buffer for"
 
 # Closing ECO
-# Its routing drops only the touched wires. Exit status 3 means the router
-# met a pin without an access point: the stage runs again, up to three times
-# in all, with the cells of such pins added to the touched ones, and then
-# once dropping every wire.
+# Three rounds, each repairing on an extraction of the previous routing.
+# Round 1 also buffers slow clock sinks; rounds 2 and 3 leave the clock
+# alone. In run 14 each touched reroute lost 30 ps or more of setup against
+# the repair's estimate, so the last round mends what the second leaves.
+# flow/fix_round.sh retries the routing of a round for pins without access.
 $(FLOW_BUILD)/5_7_fix.md5: $(FLOW_BUILD)/5_6_eco.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_7_fix.spef: $(FLOW_BUILD)/5_7_fix.md5
-	@echo "flow: parasitics after round 2"
+	@echo "flow: parasitics after the ECO"
 	@BUILD_DIR=$(FLOW_BUILD) FIX_STEP=extract $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_7_extract.log 2>&1 \
 	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_7_extract.log | tail -40; exit 1; }
 	@grep "^fix:" $(FLOW_BUILD)/logs/5_7_extract.log
 
-$(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef flow/fix.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef flow/fix.tcl flow/fix_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_8_fix.odb: $(FLOW_BUILD)/5_8_fix.md5
-	@echo "flow: closing ECO"
-	@logs=""; status=3; attempt=0; \
-	while [ $$status -eq 3 ] && [ $$attempt -lt 3 ]; do \
-	  attempt=$$((attempt + 1)); log=$(FLOW_BUILD)/logs/5_8_fix_$$attempt.log; \
-	  if [ $$attempt -gt 1 ]; then echo "flow: closing ECO again, attempt $$attempt, cells of pins without access added"; fi; \
-	  BUILD_DIR=$(FLOW_BUILD) FIX_ROUTE=touched FIX_PINS_FROM="$$logs" $(FLOW_OPENROAD) flow/fix.tcl > $$log 2>&1; status=$$?; \
-	  grep "^fix:\|ERROR" $$log | tail -40; \
-	  logs="$$logs $$log"; \
-	done; \
-	if [ $$status -eq 3 ]; then \
-	  echo "flow: closing ECO again, every wire routed"; \
-	  BUILD_DIR=$(FLOW_BUILD) FIX_ROUTE=all $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_8_fix_all.log 2>&1; status=$$?; \
-	  grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_8_fix_all.log | tail -40; \
-	fi; \
-	exit $$status
+	@echo "flow: closing ECO, round 1"
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 1 $(FLOW_BUILD)/logs/5_8_fix
 
-# Second closing round
-# It repairs on an extraction of the first round's routing, which judged the
-# rerouted clock nets on estimated parasitics; in run 13 the routed result
-# then missed hold at FF by 27 ps. Its routing follows the first round's
-# rules for pins without access.
 $(FLOW_BUILD)/5_9_fix.md5: $(FLOW_BUILD)/5_8_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_9_fix.spef: $(FLOW_BUILD)/5_9_fix.md5
-	@echo "flow: parasitics after the closing ECO"
+	@echo "flow: parasitics after round 1"
 	@BUILD_DIR=$(FLOW_BUILD) FIX_ROUND=2 FIX_STEP=extract $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_9_extract.log 2>&1 \
 	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_9_extract.log | tail -40; exit 1; }
 	@grep "^fix:" $(FLOW_BUILD)/logs/5_9_extract.log
 
-$(FLOW_BUILD)/5_10_fix.md5: $(FLOW_BUILD)/5_8_fix.odb $(FLOW_BUILD)/5_9_fix.spef flow/fix.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_10_fix.md5: $(FLOW_BUILD)/5_8_fix.odb $(FLOW_BUILD)/5_9_fix.spef flow/fix.tcl flow/fix_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_10_fix.odb: $(FLOW_BUILD)/5_10_fix.md5
 	@echo "flow: closing ECO, round 2"
-	@logs=""; status=3; attempt=0; \
-	while [ $$status -eq 3 ] && [ $$attempt -lt 3 ]; do \
-	  attempt=$$((attempt + 1)); log=$(FLOW_BUILD)/logs/5_10_fix_$$attempt.log; \
-	  if [ $$attempt -gt 1 ]; then echo "flow: closing ECO round 2 again, attempt $$attempt, cells of pins without access added"; fi; \
-	  BUILD_DIR=$(FLOW_BUILD) FIX_ROUND=2 FIX_ROUTE=touched FIX_PINS_FROM="$$logs" $(FLOW_OPENROAD) flow/fix.tcl > $$log 2>&1; status=$$?; \
-	  grep "^fix:\|ERROR" $$log | tail -40; \
-	  logs="$$logs $$log"; \
-	done; \
-	if [ $$status -eq 3 ]; then \
-	  echo "flow: closing ECO round 2 again, every wire routed"; \
-	  BUILD_DIR=$(FLOW_BUILD) FIX_ROUND=2 FIX_ROUTE=all $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_10_fix_all.log 2>&1; status=$$?; \
-	  grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_10_fix_all.log | tail -40; \
-	fi; \
-	exit $$status
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 2 $(FLOW_BUILD)/logs/5_10_fix
+
+$(FLOW_BUILD)/5_11_fix.md5: $(FLOW_BUILD)/5_10_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_11_fix.spef: $(FLOW_BUILD)/5_11_fix.md5
+	@echo "flow: parasitics after round 2"
+	@BUILD_DIR=$(FLOW_BUILD) FIX_ROUND=3 FIX_STEP=extract $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_11_extract.log 2>&1 \
+	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_11_extract.log | tail -40; exit 1; }
+	@grep "^fix:" $(FLOW_BUILD)/logs/5_11_extract.log
+
+$(FLOW_BUILD)/5_12_fix.md5: $(FLOW_BUILD)/5_10_fix.odb $(FLOW_BUILD)/5_11_fix.spef flow/fix.tcl flow/fix_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(call flow_stamp)
+
+$(FLOW_BUILD)/5_12_fix.odb: $(FLOW_BUILD)/5_12_fix.md5
+	@echo "flow: closing ECO, round 3"
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 3 $(FLOW_BUILD)/logs/5_12_fix
 
 # Fill, extraction and final reports
-$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_10_fix.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_12_fix.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.md5

@@ -170,7 +170,9 @@ Second round
      - ``test=coupling``, case ``coupling_off`` (four 3/0 frames with L and
        R coupled and C uncoupled across the whole coupling range, each
        followed at once by a 2/0, 5.1, 3/0 or 1/0 frame without coupling);
-       C-model slot ownership
+       C-model slot ownership; ``make fault-s1``, whose planted fault
+       (``hdr_cplinu`` kept into the next frame) passes case ``coupling``
+       and fails ``coupling_off``
    * - S2
      - The nearest-size rule for ``LANES`` selects one lane, which misses the
        16,000-cycle frame time and drops two SRAMs.

@@ -328,6 +328,72 @@ of the lanes, 0.986 with four queue entries as well, and 1.000 with the
 run-start rule added. The specification's Field rate section states the three
 rules.
 
+Planted fault for review finding S1
+-----------------------------------
+
+Review finding S1 of the design review is covered by case ``coupling_off``
+of ``test=coupling``. ``make fault-s1`` shows that the case catches a broken
+rule. It copies ``rtl/`` to ``FAULT_S1_OUT/fault`` (``build/fault_s1`` by
+default), applies ``tests/cases/faults/s1_coupling_flag.patch``, builds the
+bench on the copy and on ``rtl/`` as it is, the way ``make sim`` does, and
+runs ``test=coupling`` with seed 1 on both. The check passes only when the
+RTL as it is passes, and the faulted copy finishes case ``coupling`` without
+an error and then fails in ``coupling_off``, first with a sample or status
+mismatch. The bench names a case only when it loads it, so each error is
+charged to the case loaded last before it. A patch that does not apply or
+changes nothing, a failed build, a run past 600 s or a log without a verdict
+fails the check. ``FAULT_THREADS`` sets Verilator's threads (3), and
+``scripts/fault_s1.sh --patch FILE`` plants another fault.
+
+The planted fault takes the per-frame clear off ``hdr_cplinu`` in the parser
+and lets the coupling flag only set it, so a frame with coupling leaves the
+flag set in the frames after it. The header register is then shared between
+frames, against the rule of S1. The frame after a coupled one reads a
+coupling channel section that its stream does not hold, and its channel
+sections from the wrong bits. Only ``coupling_off`` follows a frame with
+coupling by one without, so case ``coupling`` passes.
+
+Each trial below ran ``test=coupling`` with seed 1 on a copy of the RTL of
+commit ``ac76d6c``. A bench build took about 50 s on three threads and each
+run under 2 s. ``make fault-s1`` took 91 to 102 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - fault
+     - outcome
+   * - ``hdr_cplinu`` kept into the next frame (the planted fault)
+     - ``coupling`` passes, and ``coupling_off`` fails in frame 1, the 2/0
+       after the first 3/0, at cycle 64,466 with ``tag 0x0 (line 0 block 0
+       position 0): got 0xf56dda, expected 0xf56daa``. Seeds 2 to 4 give
+       the same first mismatch.
+   * - the sweep ends a frame one channel early
+     - case ``coupling`` fails in frame 0 at cycle 14,498 on line 5 (LFE),
+       the frame's last channel
+   * - a channel counts as swept at its last read, not when the lanes take
+       its last group
+     - case ``coupling`` fails in frame 5, its last, at cycle 52,335 on
+       line 1, blocks 4 and 5. With the core's clock gate held open the
+       same fault passes both cases, so the core clock stopped with the
+       last group still in the sweep's pipeline.
+   * - slot bases kept from frame to frame
+     - passes. A frame starts only after the last sweep of the one before,
+       so its writes and reads use the same bases wherever they begin, and
+       the bench cannot see the restart at 0.
+   * - writes of an uncoupled channel in a coupled frame no longer wait for
+       the channel before
+     - passes
+
+A fault that lets frames overlap cuts off the sweeps of the frame before,
+because a frame start clears the sweep, so it fails case ``coupling``
+before ``coupling_off`` runs. The second row shows this, and so did an
+earlier trial in which a frame left the core when its parsing ended, which
+the watchdog stopped in case ``coupling``. The last row is a weakness of
+the bench: ``test=coupling`` does not show that the write wait of review
+finding R2 is needed for such a channel. No other test was run on that
+fault.
+
 Self tests
 ----------
 
@@ -372,6 +438,14 @@ the expected reason. ``make own-checks-selftest`` runs all seven.
        the window and ``field_ready`` high the cycle before
      - the stall error as the run's only error, and that cycle as the one
        stall with chunks and ``field_ready``
+   * - ``fault-s1-selftest``
+     - an empty patch, and a patch that changes only the title comment of
+       ``adec_parser.v``
+     - the patch refused as planting nothing, and the faulted bench passing
+       ``test=coupling``
+
+``make own-checks-selftest`` does not run ``fault-s1-selftest``, which
+takes about 100 s for its two builds.
 
 The held cycle delays the unpacker by one cycle and changes no sample. The
 self test also requires the monitor to sort the held cycle apart from any

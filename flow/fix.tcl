@@ -243,8 +243,8 @@ set rail_moves 0
 set row_pair [expr {round(0.54 * $dbu)}]
 foreach inst [$block getInsts] {
     if {$round != 1 || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set buffer_output [$inst findITerm Y]
+    if {$buffer_output eq "NULL" || [$buffer_output getNet] eq "NULL" || [[$buffer_output getNet] getSigType] ne "CLOCK"} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set rail_y ""
@@ -282,8 +282,19 @@ puts "fix: $rail_moves clock buffers moved to fed rails"
 # nets it changes, and the net from sweep.si_read_buffer spans 53 um. The
 # margin therefore shrinks only from round to round.
 set setup_margin [dict get {1 40 2 30 3 20} $round]
-puts "fix: repair_timing -setup, margin $setup_margin ps"
-repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+# Retry without buffering if the repair stops
+# Round 2 of run 15 stopped in the rebuffering of one net (RSZ-0074, a global
+# route that reaches 1 of its 3 pins). Exit status 4 makes the round run again
+# with FIX_SKIP_BUFFERING=1, which leaves sizing, swaps and cloning.
+set setup_options {}
+if {[info exists ::env(FIX_SKIP_BUFFERING)] && $::env(FIX_SKIP_BUFFERING) eq "1"} {
+    lappend setup_options -skip_buffering
+}
+puts "fix: repair_timing -setup, margin $setup_margin ps $setup_options"
+if {[catch {repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options} message]} {
+    puts "fix: repair_timing stopped: $message"
+    exit 4
+}
 
 # Repair hold in both modes
 puts "fix: repair_timing -hold"

@@ -200,7 +200,7 @@ $(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef 
 
 $(FLOW_BUILD)/5_8_fix.odb: $(FLOW_BUILD)/5_8_fix.md5
 	@echo "flow: closing ECO, round 1"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 1 $(FLOW_BUILD)/logs/5_8_fix
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 1 $(FLOW_BUILD)/logs/5_8_fix $@
 
 $(FLOW_BUILD)/5_9_fix.md5: $(FLOW_BUILD)/5_8_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
@@ -216,7 +216,7 @@ $(FLOW_BUILD)/5_10_fix.md5: $(FLOW_BUILD)/5_8_fix.odb $(FLOW_BUILD)/5_9_fix.spef
 
 $(FLOW_BUILD)/5_10_fix.odb: $(FLOW_BUILD)/5_10_fix.md5
 	@echo "flow: closing ECO, round 2"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 2 $(FLOW_BUILD)/logs/5_10_fix
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 2 $(FLOW_BUILD)/logs/5_10_fix $@
 
 $(FLOW_BUILD)/5_11_fix.md5: $(FLOW_BUILD)/5_10_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
@@ -232,7 +232,7 @@ $(FLOW_BUILD)/5_12_fix.md5: $(FLOW_BUILD)/5_10_fix.odb $(FLOW_BUILD)/5_11_fix.sp
 
 $(FLOW_BUILD)/5_12_fix.odb: $(FLOW_BUILD)/5_12_fix.md5
 	@echo "flow: closing ECO, round 3"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 3 $(FLOW_BUILD)/logs/5_12_fix
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 3 $(FLOW_BUILD)/logs/5_12_fix $@
 
 # Fill, extraction and final reports
 $(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_12_fix.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE

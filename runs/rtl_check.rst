@@ -160,6 +160,52 @@ behavior, but the sweep's proof is not closed. At 24 minutes it would also be
 too slow for the default set, so it stays optional and ``make rtl-units
 RTL_UNITS=adec_sweep:3`` fails.
 
+The check's draw
+----------------
+
+Run 13's full sign-off read the final netlist of the current RTL as far
+worse than run 11's: 259 RTL registers without a partner, 3,587 registers,
+3 outputs and 4 lane SRAM address bits different. To find whether the
+netlist or the check caused it, ``signoff run signoff/adec.toml --only rtl
+-j 2`` was run alone on run 13's database from its own checkout
+(``9f3ed59``), once with the default draw and once with ``--seed 7``, and
+with ``--seed 7`` on run 14's database (``7e72f3e``, the same RTL):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist, draw
+     - RTL registers without partner
+     - registers read as different
+     - outputs, SRAM inputs
+   * - run 13, default
+     - 259 (``status_substream[1]``, ``status_substream[0]``,
+       ``frame_ctrl.core_substream[1]`` ...)
+     - 3,587 of 22,507
+     - 3 of 75, 4 of 1,310
+   * - run 13, ``--seed 7``
+     - 4 (the masking margins' bit 0 and ``s3_mask[1:0]``)
+     - 127 of 22,765
+     - 0, 0
+   * - run 14, ``--seed 7``
+     - 4, the same
+     - 127 of 22,765, the same
+     - 0, 0
+
+The 127 are the unreset storage points above. The same netlist read under
+another draw loses its pairing for hundreds of registers, so the jump comes
+from the check's draw, not from the netlist, and the ``rtl`` row in
+``signoff/pending`` keeps its ``tool:`` reason with these figures. From the
+default draw's report::
+
+    note: 259 registers of the RTL have no partner: status_substream[1], status_substream[0], frame_ctrl.core_substream[1], frame_ctrl.core_substream[0], transform.sequencer.fft_short[0] and 254 more
+    note: 50 registers of the final netlist have no partner: _329086_, _329087_, _329088_, _329089_, _329090_ and 45 more
+
+and from ``--seed 7``::
+
+    fail registers: 127 of 22765 registers' next states differ from the RTL: configuration.cb_write_address[0], ...
+    note: 4 registers of the RTL have no partner: bit_alloc.masking.slow_margin[0], bit_alloc.masking.fast_margin[0], bit_alloc.masking.s3_mask[1], bit_alloc.masking.s3_mask[0]
+
 Not done
 --------
 

@@ -282,26 +282,48 @@ puts "fix: $rail_moves clock buffers moved to fed rails"
 # nets it changes, and the net from sweep.si_read_buffer spans 53 um. The
 # margin therefore shrinks only from round to round.
 set setup_margin [dict get {1 40 2 30 3 20} $round]
-# Retry without buffering if the repair stops
-# Round 2 of run 15 stopped in the rebuffering of one net (RSZ-0074, a global
-# route that reaches 1 of its 3 pins). Exit status 4 makes the round run again
-# with FIX_SKIP_BUFFERING=1, which leaves sizing, swaps and cloning.
-set setup_options {}
-if {[info exists ::env(FIX_SKIP_BUFFERING)] && $::env(FIX_SKIP_BUFFERING) eq "1"} {
-    lappend setup_options -skip_buffering
+
+# Keep nets that the resizer cannot read as routed
+# Round 2 of run 15 stopped on one net (RSZ-0074, a routed tree that reaches
+# 1 of its 3 pins), with and without buffering. Exit status 4 makes the round
+# run again with the nets named in FIX_KEEP_FROM's logs held untouched during
+# the repair.
+set kept {}
+if {[info exists ::env(FIX_KEEP_FROM)]} {
+    foreach log $::env(FIX_KEEP_FROM) {
+        if {[catch {open $log r} channel]} {
+            puts "fix: cannot read $log"
+            exit 1
+        }
+        foreach line [split [read $channel] "\n"] {
+            if {![regexp {RSZ-0074\].* net '([^']+)'} $line -> net_name]} continue
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                puts "fix: no net $net_name, named in $log"
+                exit 1
+            }
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+        close $channel
+    }
+    puts "fix: [llength $kept] nets held untouched in the repair"
 }
-puts "fix: repair_timing -setup, margin $setup_margin ps $setup_options"
-if {[catch {repair_timing -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_options} message]} {
-    puts "fix: repair_timing stopped: $message"
-    exit 4
+proc repair {args} {
+    if {[catch {repair_timing {*}$args} message]} {
+        puts "fix: repair_timing stopped: $message"
+        exit 4
+    }
 }
+puts "fix: repair_timing -setup, margin $setup_margin ps"
+repair -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Repair hold in both modes
 puts "fix: repair_timing -hold"
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports
-repair_timing -hold -hold_margin 10
+repair -hold -hold_margin 10
 unset_path_exceptions -hold -from $scan_ports
 set_case_analysis 0 $scan_ports
 read_sdc $root_dir/constraints/shift.sdc
@@ -309,11 +331,15 @@ set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axi
 set functional_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* status_* irq}]
 set_false_path -hold -from $functional_inputs
 set_false_path -hold -to $functional_outputs
-repair_timing -hold -hold_margin 10
+repair -hold -hold_margin 10
 unset_path_exceptions -hold -from $functional_inputs
 unset_path_exceptions -hold -to $functional_outputs
 read_sdc $root_dir/constraints/func.sdc
 report_corners "fix: repaired"
+
+foreach net $kept {
+    $net setDoNotTouch 0
+}
 
 # Legalize the new, moved and resized cells only
 set locked {}

@@ -564,15 +564,28 @@ brings them to the mean as well.
 
 The closing ECO on the routed design buffers the slow sinks that the tree
 leaves. On every clock net with a sink slower than 58 ps at SS (sign-off
-limits clock slew to 60 ps at TT), the sinks slower than 50 ps get a BUFx4f
-SLVT buffer of their own, halfway between the net's driver and their
-centroid, and a leaf buffer that gave up sinks moves to the centroid of the
-rest. In run 10 these were four far sinks of one lane leaf (a cluster that
-reached 58 um from its buffer) and a window flop hung on a trunk net 60 um
-away. SRAM clock pins are left alone, since a small buffer ahead of one lane
-SRAM raised its slew to 118 ps and its insertion to 452 ps at SS. The cause
-lies in the tree's 80 um cluster diameter, which the next rebuild of the tree
-should reduce.
+limits clock slew to 60 ps at TT), the sinks slower than 50 ps are gathered
+into clusters of at most 12 sinks within 12 um of the sink farthest from the
+driver, and each cluster gets a BUFx4f SLVT buffer at its centroid. A leaf
+buffer that gave up sinks moves to the centroid of its loads, the new
+buffers among them. One buffer halfway to all slow sinks of a net, as used
+up to run 14, left them spread over tens of microns and read 95.4 ps at TT
+behind BUFx16f buffers of 11 to 25 sinks. SRAM clock pins are left alone,
+since a small buffer ahead of one lane SRAM raised its slew to 118 ps and
+its insertion to 452 ps at SS. The cause lies in the tree's 80 um cluster
+diameter, which the next rebuild of the tree should reduce.
+
+The VSS stripes on M5 stop short of the last rail below each lane SRAM's
+halo, so that rail is fed along M1 and M2 from stripes up to 15 um away. The
+closing ECO moves a clock buffer whose VSS rail has no stripe within 8 um by
+whole row pairs to the nearest rail with a stripe within 5.4 um, because a
+BUFx16f of the tree on such a rail drew 2.06% of static drop on VSS in run 13.
+
+The closing ECO runs in three rounds on the extraction of the routing
+before. Each repairs setup at SS with a margin of 40, 30 and 20 ps, and hold
+in both modes with 10 ps, and routes only the nets it touched, because a
+touched reroute kept 31 to 70 ps less setup than the repair estimated, and a
+full reroute about 50 ps less.
 
 The budget follows from the period. Insertion is held to 40% of it (444 ps),
 so that the 5% derates charge at most 4% of the period to a path whose

@@ -283,40 +283,20 @@ puts "fix: $rail_moves clock buffers moved to fed rails"
 # margin therefore shrinks only from round to round.
 set setup_margin [dict get {1 40 2 30 3 20} $round]
 
-# Keep nets that the resizer cannot read as routed
-# Round 2 of run 15 stopped on one net (RSZ-0074, a routed tree that reaches
-# 1 of its 3 pins), with and without buffering. Exit status 4 makes the round
-# run again with the nets named in FIX_KEEP_FROM's logs held untouched during
-# the repair.
-set kept {}
-if {[info exists ::env(FIX_KEEP_FROM)]} {
-    foreach log $::env(FIX_KEEP_FROM) {
-        if {[catch {open $log r} channel]} {
-            puts "fix: cannot read $log"
-            exit 1
-        }
-        foreach line [split [read $channel] "\n"] {
-            if {![regexp {RSZ-0074\].* net '([^']+)'} $line -> net_name]} continue
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} {
-                puts "fix: no net $net_name, named in $log"
-                exit 1
-            }
-            $net setDoNotTouch 1
-            lappend kept $net
-        }
-        close $channel
-    }
-    puts "fix: [llength $kept] nets held untouched in the repair"
-}
+# Size only after round 1
+# Round 2 of run 15 stopped on RSZ-0074 (net _107484_, whose routed tree
+# reaches 1 of its 3 pins) with and without buffering, and with the net and
+# its cells marked do-not-touch. Sizing and pin swaps alone reached +31.4 ps
+# at SS on the same database, so rounds 2 and 3 change no net's topology.
+set setup_moves [expr {$round == 1 ? {} : {-sequence sizeup,swap}}]
 proc repair {args} {
     if {[catch {repair_timing {*}$args} message]} {
         puts "fix: repair_timing stopped: $message"
-        exit 4
+        exit 1
     }
 }
-puts "fix: repair_timing -setup, margin $setup_margin ps"
-repair -setup -skip_last_gasp -setup_margin $setup_margin
+puts "fix: repair_timing -setup, margin $setup_margin ps $setup_moves"
+repair -setup -skip_last_gasp -setup_margin $setup_margin {*}$setup_moves
 
 # Repair hold in both modes
 puts "fix: repair_timing -hold"
@@ -336,10 +316,6 @@ unset_path_exceptions -hold -from $functional_inputs
 unset_path_exceptions -hold -to $functional_outputs
 read_sdc $root_dir/constraints/func.sdc
 report_corners "fix: repaired"
-
-foreach net $kept {
-    $net setDoNotTouch 0
-}
 
 # Legalize the new, moved and resized cells only
 set locked {}

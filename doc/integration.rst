@@ -7,9 +7,9 @@ an L-shaped outline, for a single instance on the media clock beside the
 sample-rate converter. These notes are for you as the SoC integrator. They
 give the outline and pins, what the block expects of its clock, reset and
 neighbours, how to hook up test and power, and what the views you receive
-contain. Layout and timing figures come from run 13, the latest layout of
-the current RTL, which is not signed off: it misses setup, hold, clock slew
-and the VSS drop limit (see the README).
+contain. Layout and timing figures come from run 15, the layout of release 1.0,
+which is not signed off: it meets timing at every corner but misses the
+static drop limit on ``VSS`` (see the README).
 
 Outline
 -------
@@ -75,8 +75,8 @@ the ``scan_in`` and ``scan_out`` groups against run 9, and run 13 moved
 ``scan_mode`` and ends of the ``scan_in`` and ``scan_out`` groups again),
 while the stretches stay fixed.
 
-The table below was generated from run 13's final database by ``make
-pin-table`` (a target in ``scripts/checks.mk``), which runs
+The table below was generated from run 15's final database, the same as
+from run 13's, by ``make pin-table`` (a target in ``scripts/checks.mk``), which runs
 ``scripts/pin_table.tcl`` on ``$(OUT)/adec/6_final.odb``. Run it again on
 each new final database. The supply pins are described under Power grid.
 
@@ -96,9 +96,9 @@ um) and its registers. The port budgets count from the mean clock arrival at
 the registers, not from the pin, so balance your tree against the block's
 registers. The timing models carry the block's latency as its clock tree
 path. Sign-off requires every port register to lie within 5% of the period
-(55.6 ps) of the mean arrival. Run 13 meets this at every corner:
+(55.6 ps) of the mean arrival. Run 15 meets this at every corner:
 
-.. list-table:: Clock arrival and port skew in run 13
+.. list-table:: Clock arrival and port skew in run 15
    :header-rows: 1
 
    * - corner
@@ -106,21 +106,21 @@ path. Sign-off requires every port register to lie within 5% of the period
      - worst port register from the mean
      - port registers over 55.6 ps
    * - SS
-     - 344.1 ps
-     - 22.7 ps (``sweep.coupling.lanes[1].coordinate_mul.saved_carry[0]``)
+     - 343.8 ps
+     - 22.5 ps (``sweep.coupling.lanes[1].coordinate_mul.saved_carry[0]``)
      - 0 of 146
    * - TT
-     - 274.9 ps
-     - 20.5 ps
+     - 274.7 ps
+     - 20.3 ps
      - 0 of 146
    * - FF
-     - 239.4 ps
-     - 21.1 ps (``stream_in.pin_user[2]``)
+     - 239.2 ps
+     - 21.3 ps (``stream_in.pin_user[2]``)
      - 0 of 146
 
-The worst clock slew at the registers in run 13 was 114.4 ps at TT, on 109
-flops behind the closing ECO's sink buffers, over the 60 ps limit (run 11:
-53.3 ps).
+The worst clock slew at the registers in run 15 was 49.2 ps at TT, under
+the 60 ps limit (run 13: 114.4 ps on 109 flops behind the closing ECO's
+earlier sink buffers).
 
 ``rst_n`` is synchronous and active low. Hold it low for at least 8 cycles
 with the clock running, as the interface document (Blanco-ADEC interface,
@@ -327,7 +327,7 @@ functional mode at the typical corner, with the specified SRAM powers of 2 mW
 for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
 128 x 64 SRAM, each drawn at a single point.
 
-.. list-table:: Static drop in run 13 at TT, an estimate on the specified SRAM
+.. list-table:: Static drop in run 15 at TT, an estimate on the specified SRAM
    powers
    :header-rows: 1
 
@@ -338,11 +338,13 @@ for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
      - 0.96% (6.74 mV)
      - 2%
    * - ``VSS``
-     - 2.06% (14.5 mV), at ``clkbuf_6_32__f_clk_core``, missed
+     - 2.07% (14.5 mV), at ``clkbuf_6_32__f_clk_core``, missed
      - 2%
 
+The worst ``VSS`` drop lies on the last rail below lane 0's first SRAM halo,
+which the block's M5 stripes do not reach (the README's Known weaknesses).
 Run 11 read 1.52% on ``VDD`` and 1.69% on ``VSS``. The workload drew 93.9
-mW at TT in run 13, also an estimate, since the kit's SRAM models are
+mW at TT in run 15, also an estimate, since the kit's SRAM models are
 typical only.
 
 Views
@@ -394,7 +396,7 @@ their copy is the run's own. The constraints of the block itself are in
 Content of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run 13 each model holds setup and hold arcs for the 57 input pins that
+In run 15 each model holds setup and hold arcs for the 57 input pins that
 reach a register, clock-to-output arcs for all 91 output pins, and the
 block's minimum and maximum clock tree path. The setup arcs are taken with
 the edge that the budget's driving cell gives at each input and the hold arcs
@@ -403,7 +405,7 @@ with an ideal edge, so that both err on the safe side.
 The late and early libraries of a corner differ only in their clock-to-output
 tables. The late library holds the late delay, and the early library the
 same tables moved down by the difference between the early and late arrival
-at each output and edge, measured without derates. In run 13 that difference
+at each output and edge, measured without derates. In run 15 that difference
 was 19.9 to 31.2 ps at SS and 11.7 to 19.1 ps at FF. Read both, so that your
 hold check on the block's outputs uses the early delay.
 
@@ -418,18 +420,18 @@ each port budget is moved from the mean clock arrival to the ``clk`` pin. The
 clock arrival of the register that sign-off takes as the mean, without
 derates, is added to the input delays and taken from the output delays:
 
-.. list-table:: Clock arrival carried by the model constraints in run 13
+.. list-table:: Clock arrival carried by the model constraints in run 15
    :header-rows: 1
 
    * - corner
      - early
      - late
    * - SS
-     - 333.3 ps
-     - 353.8 ps
+     - 333.0 ps
+     - 353.6 ps
    * - FF
-     - 232.8 ps
-     - 245.3 ps
+     - 233.4 ps
+     - 244.4 ps
 
 They keep the clock, its uncertainty, the case analysis on ``scan_en`` and
 ``scan_mode``, the driving cell and the load, and leave out the derates.
@@ -439,11 +441,12 @@ not agree with the final database, as described in Blanco-ADEC own checks,
 section Hand-off views. It also times a wrapper that holds one instance of
 the model against the flat netlist with its parasitics, in functional mode at
 SS and FF, both without derates. The model may read at most 3 ps better and
-20 ps worse than the netlist. In run 13 every view read back, and the model's
-port slack minus the netlist's lay in these ranges (run 11's are in the
-project history):
+20 ps worse than the netlist. In run 15 every view read back, and the model's
+port slack minus the netlist's lay in these ranges (earlier runs' are in the
+project history). The largest difference is 3.22 ps, on the input hold of
+``s_axis_tdata[14]`` at SS, where the model is the more pessimistic:
 
-.. list-table:: Model slack minus netlist slack in run 13
+.. list-table:: Model slack minus netlist slack in run 15
    :header-rows: 1
 
    * - corner
@@ -452,15 +455,15 @@ project history):
      - output late
      - output early
    * - SS
-     - +2.02 to +2.07 ps
-     - -2.96 to -2.41 ps
-     - +0.04 to +0.95 ps
-     - +1.22 to +2.13 ps
+     - +1.76 to +1.80 ps
+     - -3.22 to -2.69 ps
+     - +0.30 to +1.22 ps
+     - +1.49 to +2.40 ps
    * - FF
-     - +1.29 to +1.33 ps
-     - -0.98 to -0.70 ps
-     - -0.36 to +0.43 ps
-     - -0.45 to +0.46 ps
+     - +0.92 to +0.96 ps
+     - -1.40 to -1.13 ps
+     - +0.01 to +0.80 ps
+     - -0.02 to +0.89 ps
 
 The shift constraints are read on the wrapper at both corners but not
 compared with the netlist.

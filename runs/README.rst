@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow that decided something. Slack is at SS with
 the functional constraints, 5% derates (10% on the SRAMs), 33 ps setup
 uncertainty and an ideal clock before the tree. Run 8's and run 9's slack and hold are
-sign-off's, on the extracted layout with the propagated clock. Run 10's and run 11's are
+sign-off's, on the extracted layout with the propagated clock. Run 10's, 11's, 13's and 15's are
 sign-off's as well. Figures that involve the SRAMs
 rest on their typical-only models and are estimates. ``cells`` is the
 synthesized count; ``logic`` excludes buffers and ties as the sign-off size
@@ -181,3 +181,15 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - 0
      - ``fourth_pass.rst``
+   * - 15
+     - release 1.0: run 14 from its closing ECO with clustered sink buffers
+       and three closing rounds, GDS, views and full sign-off: SIGNOFF FAIL
+       (ir; rtl open)
+     - 177,880 (166,660)
+     - 25,022
+     - +6.8 (sign-off)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - 0
+     - ``fifth_pass.rst``

@@ -1,0 +1,110 @@
+Fifth layout pass
+=================
+
+Run 15 is the release run: ``make signoff FLOW_THREADS=12
+SIGNOFF_ARGS=--record`` on a clean checkout of ``033cbae``, in a copy of run
+14's build folder. The stages up to the second ECO round were reused by
+content (synthesis to placement built at ``d1dc43c``, the clock tree to the
+second ECO round at ``1f39042``), and the closing ECO, final stage, GDS,
+views, sign-off and own checks ran at ``033cbae``. The SRAM figures rest on
+typical-only models and are estimates.
+
+Run 14's misses
+---------------
+
+``signoff run --only clocks,slack,ir,electrical`` on run 14's final
+database (``7e72f3e``) gave three misses, all in the closing ECO's work:
+
+::
+
+    fail setup/func/SS: -0.015982 ns (at least 0), sweep.si_read_buffer$_SDFF_PP0_/QN to side_info.spxco[20]$_SDFF_PP0_/D; 5 of 45228 endpoints miss
+    fail slew/func/TT: 95.389 ps (at most 60), transform.sequencer.write_address1[1]$_DFF_P_/CLK; 62 of 22175 pins over
+    fail drop/VSS: 2.0734 % (at most 2), 14.5 mV at clkbuf_6_32__f_clk_core (164.214, 45.36)
+
+Setup. Every endpoint under 16 ps at SS is a ``side_info.spxco`` or
+``cplco`` flop fed from ``sweep.si_read_buffer``. Its select net
+``_161148_`` runs 53 um from a BUFx4f to ten loads (271 ps of slew, 89.8 ps
+of wire delay at the far load). Each closing round repaired these paths on
+the extracted routing and lost part of the gain when the touched nets were
+routed again: round 1 estimated +40.1 ps and routed -30.7 ps, round 2
+estimated +15.3 ps and routed -16.0 ps. On the final database, placement
+estimates read the worst path 22.5 ps better than the extraction, and the
+wire capacitance of the nets on the 200 worst paths within 4 to 16%.
+
+Clock slew. The 62 pins over the limit hang on three of the eight sink
+buffers of round 1 (``clock_sink_3_2``, ``_3``, ``_5``, BUFx16f, 11 to 25
+sinks each). One buffer halfway to all slow sinks of a leaf left them spread
+over tens of microns.
+
+Static drop. The VSS stripes on M5 near the lane SRAMs end at y = 44.84 um,
+below the VSS rail at y = 45.36 um that runs under the SRAMs' halo from x =
+163.5 um, while the VDD stripes reach the VDD rail at 45.09 um. That rail is
+fed along M1 and M2 from the stripes at x = 178.98 um and beyond, so the
+tree buffer at x = 164.2 um drew the worst VSS drop, and the rail between
+the two lanes (x = 232 to 260 um) read up to 13.3 mV.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+   * - ``ac76d6c``
+     - slow clock sinks in clusters of at most 12 within 12 um, each with a
+       BUFx4f at its centroid; clock buffers on VSS rails without a stripe
+       within 8 um move by row pairs to a fed rail; a third closing round,
+       setup margins 40, 30 and 20 ps
+   * - ``249ddd9``
+     - the rail step had reused the variable that names the round's
+       database, so round 1 wrote under a pin's name and round 2 read run
+       14's round 1; the step now has its own name, and a round that leaves
+       its database unwritten fails
+   * - ``033cbae``
+     - round 2 stopped on RSZ-0074 (net ``_107484_``, whose routed tree
+       reaches 1 of its 3 pins) with and without buffering, and with the net
+       and its cells marked do-not-touch; rounds 2 and 3 repair setup by
+       sizing and pin swaps only, which estimated +31.4 ps at SS on the same
+       database
+
+On run 14's round 2 input, placement estimates of the 29 cluster buffers'
+nets read 9 to 30 ps of sink slew at SS, and the rail step moved three
+buffers (``clkbuf_6_32__f_clk_core`` from a rail fed 14.8 um away to one fed
+4.0 um away, ``clkbuf_leaf_9_clk_lane[1]`` and ``clkbuf_leaf_472_clk_core``).
+
+Run 15
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 14
+     - run 15
+   * - closing round 1: before, clock work, repaired estimate
+     - -0.1 ps setup, +5.9 ps hold at FF; 8 sink buffers; +40.1 ps, 226
+       cells
+     - the same before; 29 cluster buffers on 8 nets, 2 leaves centred, 3
+       buffers moved to fed rails; +40.1 ps, +9.8 ps hold at FF, 251 cells
+   * - closing round 1 routing
+     - DRT-1231 on two scan-enable pins, then touched nets with their cells
+       added, 0 violations
+     - the same, 2,682 nets, 0 violations
+   * - closing round 2: before, repaired estimate
+     - -30.7 ps setup, -17.9 ps hold at FF; +15.3 ps, 123 cells
+     - -28.8 ps setup, +2.8 ps hold at FF; +31.4 ps by sizing and swaps,
+       69 cells, 714 nets, 0 violations
+   * - closing round 3: before, repaired estimate
+     - not run
+     - +15.4 ps setup, +12.7 ps hold at SS, +9.9 ps at FF; +20.6 ps, 1
+       cell, 10 nets
+   * - final stage, extracted, at SS and FF
+     - setup -16.0 ps (TNS -42.7 ps) at SS; hold +12.7 ps at SS, +8.7 ps at
+       FF
+     - setup +6.8 ps at SS; hold +12.7 ps at SS, +10.0 ps at FF
+
+Sizing and pin swaps kept more of their estimate than buffering had: round
+2 routed 16.0 ps below its estimate over 714 nets, where run 14's round 2
+lost 31.3 ps over 1,309 nets. The cluster buffers kept hold at FF positive
+through round 1's routing (+2.8 ps, against -17.9 ps in run 14).

@@ -108,3 +108,82 @@ Sizing and pin swaps kept more of their estimate than buffering had: round
 2 routed 16.0 ps below its estimate over 714 nets, where run 14's round 2
 lost 31.3 ps over 1,309 nets. The cluster buffers kept hold at FF positive
 through round 1's routing (+2.8 ps, against -17.9 ps in run 14).
+
+Sign-off
+--------
+
+Run 15's sign-off ended ``SIGNOFF FAIL adec (not signed off): 25 passed;
+failed: ir; open: rtl`` and recorded ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 13
+     - run 15
+   * - slack
+     - setup -3.8 ps at SS (2 endpoints); hold -27.1 ps at FF (86), -10.4 ps
+       at TT, -8.6 ps at SS
+     - pass: setup +6.8 ps at SS (``bit_alloc.exp_read_offset`` to
+       ``exponent.read_data[2]``); hold +12.7 ps at SS, +13.4 ps at TT,
+       +10.0 ps at FF
+   * - clocks
+     - slew 114.4 ps at TT on 109 pins
+     - pass: slew 49.2 ps at TT; port skew 22.5 ps at SS
+   * - ir
+     - VSS 2.06%, VDD 0.96%
+     - VSS 2.07% at ``clkbuf_6_32__f_clk_core`` (164.214, 45.36), VDD 0.96%
+   * - rtl (open, ``tool:``)
+     - 259 RTL registers without partner, 3,587 differ
+     - 253 without partner, 3,589 of 22,510 differ
+   * - electrical
+     - slew 307.5 ps, capacitance 19.2 fF
+     - slew 307.4 ps, capacitance 19.2 fF
+
+The rail step had moved ``clkbuf_6_32__f_clk_core`` 0.54 um down to a rail
+fed 4.0 um away, but the cell stands at the same place in the ECO's input
+and in the final database (x 163.62 um, y 45.09 to 45.36 um, MX): the
+legalization after the repair put it back on its old site, which it had
+just left free. The drop is therefore the same as in run 14. A move to a
+free site, or stripes on to that rail, is left for the next layout run.
+
+``make signoff`` then made the views again, read them back (PASS, models
+within -3.22 to +2.40 ps at SS and -1.40 to +0.96 ps at FF), ran the own
+checks (PASS) and exited 1 on the sign-off verdict. ``signoff run
+signoff/adec.toml --release``, run once on the same database after the
+recorded sign-off, ended ``SIGNOFF FAIL adec (not signed off): 26 passed;
+failed: rtl, ir``, with ``record`` passing against run 15's record.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - run 15
+   * - scan flush
+     - PASS, 16 chains of 1,385 and 1,386 flops
+   * - reset X
+     - PASS, no output X or Z in 264 cycles
+   * - floorplan figures
+     - PASS, row fill 53.3%, SLVT 6.2% of cells, the L 59.4% used with
+       macros
+   * - clock tree
+     - PASS: SS 328.5 to 434.7 ps, skew 106.2 ps; FF 222.8 to 309.4 ps,
+       skew 86.7 ps (limits 444.4 and 111.1 ps)
+   * - unpacker loop
+     - PASS: setup +57.8 ps and hold +131.2 ps at SS, setup +543.1 ps and
+       hold +62.5 ps at FF (``unpacker_loop.rst``)
+   * - rtl units
+     - PASS, 499 of 499 and 1,149 of 1,149
+   * - field rate, RTL
+     - PASS, 1.000 fields a cycle in plain and GAQ runs, no stall
+       (workload, ``plain``, ``aht``)
+   * - field rate, final netlist
+     - PASS, 1.000 fields a cycle (12,324 fields in 12,324 cycles, 116 runs),
+       no stall, ``field_run_cycles`` 654 (workload)
+
+Run 13's own checks had failed the clock tree (skew 114.6 ps at SS). With
+the cluster buffers in place of run 13's sink buffers, the latest flop
+arrives at 434.7 ps at SS against 443.2 ps.

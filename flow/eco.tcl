@@ -168,68 +168,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route every signal and clock net again along its guides
-# The router computes pin access only for the pins of nets that it has to
-# route. Once a net is left with its old wire, a violation beside it makes
-# the router rip that wire up in a later iteration, and a pin without an
-# access point then stops it (DRT-1231 on scan pins of untouched flops in
-# run 10, three times, and an in-session retry ended stuck at 1,432
-# violations). So every wire goes and every pin gets access: the guides of
-# the untouched nets are kept, and the changed nets get new ones from the
-# incremental global route. The detailed route then costs as much as the
-# first one (about 50 minutes at 8 threads).
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    incr changed
-}
-puts "eco: $changed changed cells"
+# Route the changed nets again
 global_route -end_incremental
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-
-# Route
-set drc_report $report_dir/${output}_drc.rpt
-puts "eco: detailed_route with $threads threads"
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-if {![file exists $drc_report]} {
-    puts "eco: the router wrote no DRC report"
-    exit 1
-}
-set channel [open $drc_report r]
-set violations 0
-foreach line [split [read $channel] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-    }
-}
-close $channel
-puts "eco: $violations DRC violations"
-if {![design_is_routed -verbose]} {
-    puts "eco: some nets are left unrouted"
-    exit 1
-}
-set antenna_nets [check_antennas -report_file $report_dir/${output}_antennas.txt]
-puts "eco: $antenna_nets nets break antenna rules"
-report_buffers eco
-report_design_area
-
-# Keep a routing with violations under another name
-if {$violations > 0} {
-    write_db $build_dir/$output-drc.odb
-    exit 1
-}
-write_db $build_dir/$output.odb
-puts "eco: done"
+set stage eco
+source $flow_dir/reroute.tcl

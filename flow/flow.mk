@@ -153,14 +153,12 @@ $(FLOW_BUILD)/5_3_route.spef: $(FLOW_BUILD)/5_3_route.md5
 	  || { grep "^extract:\|ERROR" $(FLOW_BUILD)/logs/5_3_extract.log | tail -40; exit 1; }
 	@grep "^extract:" $(FLOW_BUILD)/logs/5_3_extract.log
 
-$(FLOW_BUILD)/5_4_eco.md5: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_route.spef flow/eco.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_4_eco.md5: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_route.spef flow/eco.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.md5
 	@echo "flow: routed ECO, round 1"
-	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=1 $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 \
-	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_4_eco.log | tail -40; exit 1; }
-	@grep "^eco:" $(FLOW_BUILD)/logs/5_4_eco.log | grep -v "clock buffer for"
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh eco 1 $(FLOW_BUILD)/logs/5_4_eco $@
 
 $(FLOW_BUILD)/5_5_eco.md5: $(FLOW_BUILD)/5_4_eco.odb flow/extract.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
@@ -171,21 +169,18 @@ $(FLOW_BUILD)/5_5_eco.spef: $(FLOW_BUILD)/5_5_eco.md5
 	  || { grep "^extract:\|ERROR" $(FLOW_BUILD)/logs/5_5_extract.log | tail -40; exit 1; }
 	@grep "^extract:" $(FLOW_BUILD)/logs/5_5_extract.log
 
-$(FLOW_BUILD)/5_6_eco.md5: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_5_eco.spef flow/eco.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_6_eco.md5: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_5_eco.spef flow/eco.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.md5
 	@echo "flow: routed ECO, round 2"
-	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=2 $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_6_eco.log 2>&1 \
-	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_6_eco.log | tail -40; exit 1; }
-	@grep "^eco:" $(FLOW_BUILD)/logs/5_6_eco.log | grep -v "clock buffer for"
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh eco 2 $(FLOW_BUILD)/logs/5_6_eco $@
 
 # Closing ECO
 # Three rounds, each repairing on an extraction of the previous routing.
 # Round 1 also buffers slow clock sinks; rounds 2 and 3 leave the clock
 # alone. In run 14 each touched reroute lost 30 ps or more of setup against
 # the repair's estimate, so the last round mends what the second leaves.
-# flow/fix_round.sh retries the routing of a round for pins without access.
 $(FLOW_BUILD)/5_7_fix.md5: $(FLOW_BUILD)/5_6_eco.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
 
@@ -195,12 +190,12 @@ $(FLOW_BUILD)/5_7_fix.spef: $(FLOW_BUILD)/5_7_fix.md5
 	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_7_extract.log | tail -40; exit 1; }
 	@grep "^fix:" $(FLOW_BUILD)/logs/5_7_extract.log
 
-$(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef flow/fix.tcl flow/fix_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef flow/fix.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_8_fix.odb: $(FLOW_BUILD)/5_8_fix.md5
 	@echo "flow: closing ECO, round 1"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 1 $(FLOW_BUILD)/logs/5_8_fix $@
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh fix 1 $(FLOW_BUILD)/logs/5_8_fix $@
 
 $(FLOW_BUILD)/5_9_fix.md5: $(FLOW_BUILD)/5_8_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
@@ -211,12 +206,12 @@ $(FLOW_BUILD)/5_9_fix.spef: $(FLOW_BUILD)/5_9_fix.md5
 	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_9_extract.log | tail -40; exit 1; }
 	@grep "^fix:" $(FLOW_BUILD)/logs/5_9_extract.log
 
-$(FLOW_BUILD)/5_10_fix.md5: $(FLOW_BUILD)/5_8_fix.odb $(FLOW_BUILD)/5_9_fix.spef flow/fix.tcl flow/fix_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_10_fix.md5: $(FLOW_BUILD)/5_8_fix.odb $(FLOW_BUILD)/5_9_fix.spef flow/fix.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_10_fix.odb: $(FLOW_BUILD)/5_10_fix.md5
 	@echo "flow: closing ECO, round 2"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 2 $(FLOW_BUILD)/logs/5_10_fix $@
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh fix 2 $(FLOW_BUILD)/logs/5_10_fix $@
 
 $(FLOW_BUILD)/5_11_fix.md5: $(FLOW_BUILD)/5_10_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
@@ -227,12 +222,12 @@ $(FLOW_BUILD)/5_11_fix.spef: $(FLOW_BUILD)/5_11_fix.md5
 	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_11_extract.log | tail -40; exit 1; }
 	@grep "^fix:" $(FLOW_BUILD)/logs/5_11_extract.log
 
-$(FLOW_BUILD)/5_12_fix.md5: $(FLOW_BUILD)/5_10_fix.odb $(FLOW_BUILD)/5_11_fix.spef flow/fix.tcl flow/fix_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_12_fix.md5: $(FLOW_BUILD)/5_10_fix.odb $(FLOW_BUILD)/5_11_fix.spef flow/fix.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_12_fix.odb: $(FLOW_BUILD)/5_12_fix.md5
 	@echo "flow: closing ECO, round 3"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/fix_round.sh 3 $(FLOW_BUILD)/logs/5_12_fix $@
+	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh fix 3 $(FLOW_BUILD)/logs/5_12_fix $@
 
 # Fill, extraction and final reports
 $(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_12_fix.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE

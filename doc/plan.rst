@@ -662,6 +662,18 @@ analysis reports each SRAM's drop at a single point, and an SRAM 10 um from
 the nearest M7 strap dropped 3.8%, so the upper straps come at half the pitch
 that the cell rows alone need and no SRAM lies more than about 5 um from one.
 
+Every rail must reach an M5 strap of its own supply within one and a half
+strap pitches (8.1 um) along the row. The rows stop at the SRAM halo, which
+is eight rows (2.16 um) deep, so the last rail below or above an SRAM lies on
+the halo's edge. Core straps cut at that edge cannot hold a via on the rail,
+and the rail is then fed along M1 and M2 only. Below two lane SRAMs such a
+rail lay 16 um from its nearest via and gave 2.07% of static drop on VSS, and
+the rails under the codebook, the coefficient store and the frame buffer lay
+22 um from theirs. The core straps therefore keep only 1.89 um (seven rows)
+of clearance below and above each SRAM, and the full 2.16 um at its sides.
+The power-grid stage measures the distance from every rail point to its
+nearest via and stops when one lies beyond the limit.
+
 Size
 ----
 

@@ -53,10 +53,16 @@ foreach master $upright {
     }
 }
 
+# Core grid clearance around the macros
+# The rows stop at the macro halo, which is a whole number of rows, so the
+# last rail lies on the halo edge. Core straps cut at that edge cannot hold a
+# via on that rail, and the rail was then fed only along M1 and M2. Below and
+# above each macro the straps therefore run one row into the halo.
+set strap_halo [list $macro_halo [expr {$macro_halo - $row_height}] $macro_halo [expr {$macro_halo - $row_height}]]
+
 # Macro grid for upright macros
 # Their M4 supply stripes run east-west, so M5 straps cross them.
-define_pdn_grid -name macro_upright -macro -cells $upright -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name macro_upright -macro -cells $upright -voltage_domains CORE -halo $strap_halo
 add_pdn_stripe -grid macro_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macro_upright -layers {M4 M5}
 add_pdn_connect -grid macro_upright -layers {M5 M6}
@@ -82,8 +88,7 @@ foreach master $turned {
     set offset [expr {fmod($first_vdd - $left, $stripe_pitch)}]
 
     set grid turned_$master
-    define_pdn_grid -name $grid -macro -cells [list $master] -voltage_domains CORE \
-        -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    define_pdn_grid -name $grid -macro -cells [list $master] -voltage_domains CORE -halo $strap_halo
     add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {0.5 * $stripe_pitch - 0.12}] \
         -pitch [expr {8 * $stripe_pitch}] -offset $offset -starts_with POWER
     add_pdn_connect -grid $grid -layers {M4 M5}
@@ -92,6 +97,72 @@ foreach master $turned {
 
 puts "pdn: building the grid"
 pdngen
+
+# Check that the straps reach every rail
+# The rail below two lane SRAMs' halos was fed along M1 and M2 from straps
+# up to 16 um away and read 2.07% of static drop. A row end can lie a whole
+# strap pitch (5.4 um) from the last via, so no rail point may lie more than
+# one and a half pitches from an M2 via of its supply.
+set strap_reach [expr {round(1.5 * 5.4 * $dbu)}]
+set via_rows {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set bottom [[$box getTechVia] getBottomLayer]
+            } else {
+                set bottom [$via getBottomLayer]
+            }
+            if {[$bottom getName] ne "M2"} continue
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            dict lappend via_rows $y [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set unfed 0
+set worst 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach y [list [$box yMin] [$box yMax]] {
+        set points [list [$box xMin]]
+        if {[dict exists $via_rows $y]} {
+            foreach x [lsort -integer [dict get $via_rows $y]] {
+                if {$x >= [$box xMin] && $x <= [$box xMax]} {
+                    lappend points $x
+                }
+            }
+        }
+        lappend points [$box xMax]
+        set last [expr {[llength $points] - 1}]
+        set reach 0
+        for {set index 1} {$index <= $last} {incr index} {
+            set span [expr {[lindex $points $index] - [lindex $points [expr {$index - 1}]]}]
+            if {$index > 1 && $index < $last} {
+                set span [expr {$span / 2}]
+            }
+            if {$span > $reach} {
+                set reach $span
+                set reach_x [lindex $points [expr {$index - 1}]]
+            }
+        }
+        if {$last == 1} {
+            set reach [expr {[$box xMax] - [$box xMin]}]
+            set reach_x [$box xMin]
+        }
+        set worst [expr {max($worst, $reach)}]
+        if {$reach > $strap_reach} {
+            incr unfed
+            puts [format "pdn: rail at y %.3f lies %.2f um from its nearest strap via, from x %.3f (row %s)" \
+                [expr {$y / double($dbu)}] [expr {$reach / double($dbu)}] [expr {$reach_x / double($dbu)}] [$row getName]]
+        }
+    }
+}
+puts [format "pdn: farthest rail point %.2f um from a strap via, %d rows" [expr {$worst / double($dbu)}] [llength [$block getRows]]]
+if {$unfed > 0} {
+    error "$unfed row edges have rail segments beyond reach of a strap via"
+}
 
 # Check the supplies
 foreach net {VDD VSS} {

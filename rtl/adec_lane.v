@@ -107,16 +107,53 @@ module adec_lane (
         endcase
     end
 
+    // Encode the selected twiddles into Booth digits
+    wire [31:0] twiddle;
+    wire [31:0] post_twiddle;
+    wire [23:0] twiddle_real_digits;
+    wire [23:0] twiddle_imag_digits;
+    wire [23:0] post_real_digits;
+    wire [23:0] post_imag_digits;
+
+    assign twiddle      = select_pre_short ? twiddle_short : twiddle_long;
+    assign post_twiddle = select_post_short ? post_twiddle_short : post_twiddle_long;
+
+    adec_mul_encode twiddle_real_encode (
+        .c         (twiddle[15:0]),
+        .times_one (twiddle_real_digits[7:0]),
+        .times_two (twiddle_real_digits[15:8]),
+        .negate    (twiddle_real_digits[23:16])
+    );
+
+    adec_mul_encode twiddle_imag_encode (
+        .c         (twiddle[31:16]),
+        .times_one (twiddle_imag_digits[7:0]),
+        .times_two (twiddle_imag_digits[15:8]),
+        .negate    (twiddle_imag_digits[23:16])
+    );
+
+    adec_mul_encode post_real_encode (
+        .c         (post_twiddle[15:0]),
+        .times_one (post_real_digits[7:0]),
+        .times_two (post_real_digits[15:8]),
+        .negate    (post_real_digits[23:16])
+    );
+
+    adec_mul_encode post_imag_encode (
+        .c         (post_twiddle[31:16]),
+        .times_one (post_imag_digits[7:0]),
+        .times_two (post_imag_digits[15:8]),
+        .negate    (post_imag_digits[23:16])
+    );
+
     // Register the multiplier operands
     wire [47:0] b_data;
     wire [47:0] a_data;
     wire [47:0] z_data;
     reg  [23:0] operand_real;
     reg  [23:0] operand_imag;
-    reg  [31:0] operand_twiddle;
     reg  [23:0] post_real;
     reg  [23:0] post_imag;
-    reg  [31:0] post_twiddle;
     reg  [47:0] a_delay [0:3];
 
     assign b_data = select_b_bank ? bank1_data[47:0] : bank0_data[47:0];
@@ -124,12 +161,36 @@ module adec_lane (
     assign z_data = select_post_bank ? bank1_data[47:0] : bank0_data[47:0];
 
     always @(posedge clk) begin
-        operand_real    <= select_butterfly ? b_data[23:0] : pre_a;
-        operand_imag    <= select_butterfly ? b_data[47:24] : pre_b;
-        operand_twiddle <= select_pre_short ? twiddle_short : twiddle_long;
-        post_real       <= z_data[23:0];
-        post_imag       <= z_data[47:24];
-        post_twiddle    <= select_post_short ? post_twiddle_short : post_twiddle_long;
+        operand_real <= select_butterfly ? b_data[23:0] : pre_a;
+        operand_imag <= select_butterfly ? b_data[47:24] : pre_b;
+        post_real    <= z_data[23:0];
+        post_imag    <= z_data[47:24];
+    end
+
+    // Register the twiddle digits once for each multiplier
+    // The copies hold the same value. Each bit then drives the 26 bits of one
+    // partial-product row, where a shared register drove two multipliers'
+    // encoders and rows through a buffer tree. The keep attribute stops
+    // synthesis from merging the copies.
+    reg  [23:0] operand_digits_real_real;
+    reg  [23:0] operand_digits_imag_imag;
+    reg  [23:0] operand_digits_imag_real;
+    reg  [23:0] operand_digits_real_imag;
+    reg  [23:0] post_digits_real_real;
+    reg  [23:0] post_digits_imag_imag;
+    reg  [23:0] post_digits_imag_real;
+    reg  [23:0] post_digits_real_imag;
+
+    (* keep *)
+    always @(posedge clk) begin
+        operand_digits_real_real <= twiddle_real_digits;
+        operand_digits_imag_real <= twiddle_real_digits;
+        operand_digits_imag_imag <= twiddle_imag_digits;
+        operand_digits_real_imag <= twiddle_imag_digits;
+        post_digits_real_real    <= post_real_digits;
+        post_digits_imag_real    <= post_real_digits;
+        post_digits_imag_imag    <= post_imag_digits;
+        post_digits_real_imag    <= post_imag_digits;
     end
 
     // Delay the butterfly's a input to the sum stage
@@ -147,25 +208,29 @@ module adec_lane (
     wire [23:0] y_imag;
 
     adec_lane_complex_mul butterfly_multiply (
-        .clk    (clk),
-        .enable (multiply_enable),
-        .x_real (operand_real),
-        .x_imag (operand_imag),
-        .c_real (operand_twiddle[15:0]),
-        .c_imag (operand_twiddle[31:16]),
-        .y_real (t_real),
-        .y_imag (t_imag)
+        .clk              (clk),
+        .enable           (multiply_enable),
+        .x_real           (operand_real),
+        .x_imag           (operand_imag),
+        .digits_real_real (operand_digits_real_real),
+        .digits_imag_imag (operand_digits_imag_imag),
+        .digits_imag_real (operand_digits_imag_real),
+        .digits_real_imag (operand_digits_real_imag),
+        .y_real           (t_real),
+        .y_imag           (t_imag)
     );
 
     adec_lane_complex_mul post_multiply (
-        .clk    (clk),
-        .enable (post_multiply_enable),
-        .x_real (post_real),
-        .x_imag (post_imag),
-        .c_real (post_twiddle[15:0]),
-        .c_imag (post_twiddle[31:16]),
-        .y_real (y_real),
-        .y_imag (y_imag)
+        .clk              (clk),
+        .enable           (post_multiply_enable),
+        .x_real           (post_real),
+        .x_imag           (post_imag),
+        .digits_real_real (post_digits_real_real),
+        .digits_imag_imag (post_digits_imag_imag),
+        .digits_imag_real (post_digits_imag_real),
+        .digits_real_imag (post_digits_real_imag),
+        .y_real           (y_real),
+        .y_imag           (y_imag)
     );
 
     assign result = {y_imag, y_real};

@@ -5,8 +5,13 @@ module adec_lane_complex_mul (
     input  wire               enable,
     input  wire signed [23:0] x_real,
     input  wire signed [23:0] x_imag,
-    input  wire signed [15:0] c_real,
-    input  wire signed [15:0] c_imag,
+
+    // Booth digits of the twiddle for each product, {negate, times_two, times_one}
+    input  wire [23:0]        digits_real_real,
+    input  wire [23:0]        digits_imag_imag,
+    input  wire [23:0]        digits_imag_real,
+    input  wire [23:0]        digits_real_imag,
+
     output reg  signed [23:0] y_real,
     output reg  signed [23:0] y_imag
 );
@@ -16,36 +21,44 @@ module adec_lane_complex_mul (
     wire signed [23:0] imag_real;
     wire signed [23:0] real_imag;
 
-    adec_mul multiply_real_real (
-        .clk (clk),
-        .en  (enable),
-        .a   (x_real),
-        .c   (c_real),
-        .p   (real_real)
+    adec_mul_booth multiply_real_real (
+        .clk       (clk),
+        .en        (enable),
+        .a         (x_real),
+        .times_one (digits_real_real[7:0]),
+        .times_two (digits_real_real[15:8]),
+        .negate    (digits_real_real[23:16]),
+        .p         (real_real)
     );
 
-    adec_mul multiply_imag_imag (
-        .clk (clk),
-        .en  (enable),
-        .a   (x_imag),
-        .c   (c_imag),
-        .p   (imag_imag)
+    adec_mul_booth multiply_imag_imag (
+        .clk       (clk),
+        .en        (enable),
+        .a         (x_imag),
+        .times_one (digits_imag_imag[7:0]),
+        .times_two (digits_imag_imag[15:8]),
+        .negate    (digits_imag_imag[23:16]),
+        .p         (imag_imag)
     );
 
-    adec_mul multiply_imag_real (
-        .clk (clk),
-        .en  (enable),
-        .a   (x_imag),
-        .c   (c_real),
-        .p   (imag_real)
+    adec_mul_booth multiply_imag_real (
+        .clk       (clk),
+        .en        (enable),
+        .a         (x_imag),
+        .times_one (digits_imag_real[7:0]),
+        .times_two (digits_imag_real[15:8]),
+        .negate    (digits_imag_real[23:16]),
+        .p         (imag_real)
     );
 
-    adec_mul multiply_real_imag (
-        .clk (clk),
-        .en  (enable),
-        .a   (x_real),
-        .c   (c_imag),
-        .p   (real_imag)
+    adec_mul_booth multiply_real_imag (
+        .clk       (clk),
+        .en        (enable),
+        .a         (x_real),
+        .times_one (digits_real_imag[7:0]),
+        .times_two (digits_real_imag[15:8]),
+        .negate    (digits_real_imag[23:16]),
+        .p         (real_imag)
     );
 
     // Combine the products, each sum saturated

@@ -5,6 +5,69 @@ module adec_mul (
     input  wire               en,
     input  wire signed [23:0] a,
     input  wire signed [15:0] c,
+    output wire signed [23:0] p
+);
+
+    wire [7:0] times_one;
+    wire [7:0] times_two;
+    wire [7:0] negate;
+
+    adec_mul_encode encode (
+        .c         (c),
+        .times_one (times_one),
+        .times_two (times_two),
+        .negate    (negate)
+    );
+
+    adec_mul_booth booth (
+        .clk       (clk),
+        .en        (en),
+        .a         (a),
+        .times_one (times_one),
+        .times_two (times_two),
+        .negate    (negate),
+        .p         (p)
+    );
+
+endmodule
+
+// Radix-4 Booth digits of the constant
+
+module adec_mul_encode (
+    input  wire [15:0] c,
+    output wire [7:0]  times_one,
+    output wire [7:0]  times_two,
+    output wire [7:0]  negate
+);
+
+    genvar digit;
+
+    wire [16:0] extended_c;
+
+    assign extended_c = {c, 1'b0};
+
+    generate
+        for (digit = 0; digit < 8; digit = digit + 1) begin : booth
+            wire [2:0] bits;
+
+            assign bits             = extended_c[2*digit+2:2*digit];
+            assign times_one[digit] = bits[1] ^ bits[0];
+            assign times_two[digit] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+            assign negate[digit]    = bits[2];
+        end
+    endgenerate
+
+endmodule
+
+// Multiply by Booth digits
+
+module adec_mul_booth (
+    input  wire               clk,
+    input  wire               en,
+    input  wire signed [23:0] a,
+    input  wire [7:0]         times_one,
+    input  wire [7:0]         times_two,
+    input  wire [7:0]         negate,
     output reg  signed [23:0] p
 );
 
@@ -14,31 +77,21 @@ module adec_mul (
 
     genvar digit;
 
-    wire [16:0] extended_c;
     wire [25:0] extended_a;
     wire [39:0] rows [0:7];
     wire [39:0] negate_row;
-    wire [7:0]  negate;
 
-    assign extended_c   = {c, 1'b0};
-    assign extended_a   = {{2{a[23]}}, a};
+    assign extended_a = {{2{a[23]}}, a};
 
-    // Form the radix-4 Booth partial products
+    // Form the partial products
     generate
         for (digit = 0; digit < 8; digit = digit + 1) begin : booth
-            wire [2:0]  bits;
-            wire        one;
-            wire        two;
             wire [25:0] magnitude;
             wire [25:0] product;
 
-            assign bits          = extended_c[2*digit+2:2*digit];
-            assign one           = bits[1] ^ bits[0];
-            assign two           = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-            assign negate[digit] = bits[2];
-            assign magnitude     = ({26{one}} & extended_a) | ({26{two}} & {extended_a[24:0], 1'b0});
-            assign product       = magnitude ^ {26{bits[2]}};
-            assign rows[digit]   = {14'd0, ~product[25], product[24:0]} << (2 * digit);
+            assign magnitude   = ({26{times_one[digit]}} & extended_a) | ({26{times_two[digit]}} & {extended_a[24:0], 1'b0});
+            assign product     = magnitude ^ {26{negate[digit]}};
+            assign rows[digit] = {14'd0, ~product[25], product[24:0]} << (2 * digit);
         end
     endgenerate
 

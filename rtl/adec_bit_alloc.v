@@ -25,7 +25,7 @@ module adec_bit_alloc (
     input  wire [5:0]  hdr_csnroffst,
     input  wire [2:0]  hdr_cplfleak,
     input  wire [2:0]  hdr_cplsleak,
-    output reg  [7:0]  exp_read_offset,
+    output wire [7:0]  exp_read_offset,
     input  wire [4:0]  exp_read_data,
     output wire        bap_valid,
     output wire [4:0]  bap_value,
@@ -380,17 +380,10 @@ module adec_bit_alloc (
         allocate_mask_data <= allocate_mask_wait;
     end
 
-    // Drive the read offset for the slot's owner
-    // The exponent unit takes bin - 1, with bin 0 as 8'hff, so that its 252-entry
-    // read starts from a register instead of a decrement.
-    always @(posedge clk) begin
-        if (reset)
-            exp_read_offset <= 8'hff;
-        else if (integrate_issue)
-            exp_read_offset <= integrate_bin - 8'd1;
-        else if (allocate_issue)
-            exp_read_offset <= allocate_bin - 8'd1;
-    end
+    // Offer the read offset of the slot's owner
+    // The exponent unit takes bin - 1, with bin 0 as 8'hff, and registers it
+    // in decoded form. Its read in a cycle without an issue is not used.
+    assign exp_read_offset = integrate_issue ? integrate_bin - 8'd1 : allocate_bin - 8'd1;
 
     // Stage 1: bap table address, (psd - mask) >> 5 clamped to 0 .. 63
     reg                address_valid;

@@ -25,6 +25,7 @@ module adec_exponent (
     localparam COUPLING_CHANNEL = 3'd6;
 
     integer group;
+    integer entry;
 
     // Section, captured with the absolute exponent
     reg        coupling;
@@ -275,16 +276,37 @@ module adec_exponent (
     end
 
     // Read, bin 0 holds the absolute exponent
-    // The offset is bin - 1, registered by the bit allocator; bin 0 comes as 8'hff.
-    wire [7:0] read_index;
+    // The offset is bin - 1, with bin 0 as 8'hff, and arrives a cycle ahead of
+    // the read. It is registered as two one-hot halves of the index, so that
+    // the 252-entry read starts from selects that each drive 16 gates rather
+    // than from a shifter and a decoder.
+    wire [7:0]  next_index;
+    reg         read_first;
+    reg  [15:0] read_row;
+    reg  [15:0] read_column;
 
-    assign read_index = read_offset >> size_shift;
+    assign next_index = read_offset >> size_shift;
 
     always @(posedge clk) begin
-        if (read_offset == 8'hff)
+        read_first  <= read_offset == 8'hff;
+        read_row    <= 16'd1 << next_index[7:4];
+        read_column <= 16'd1 << next_index[3:0];
+    end
+
+    // Pick the entry whose row and column are both selected
+    reg [4:0] selected;
+
+    always @(*) begin
+        selected = 5'd0;
+        for (entry = 0; entry < 252; entry = entry + 1)
+            selected = selected | ({5{read_row[entry / 16] & read_column[entry % 16]}} & exponent_file[entry]);
+    end
+
+    always @(posedge clk) begin
+        if (read_first)
             read_data <= first_exponent;
         else
-            read_data <= exponent_file[read_index];
+            read_data <= selected;
     end
 
 endmodule

@@ -265,6 +265,28 @@ module adec_unpacker (
                   | ({6{select2}} & length2)
                   | ({6{select2_escape}} & length2_escape);
 
+    // Decode every end position ahead of the pick
+    // Picking among decoded candidates keeps the 32-way decoder off the
+    // one-hot pointer's path behind the gain and escape.
+    wire [31:0] select_at0;
+    wire [31:0] select_at1;
+    wire [31:0] select_at1_escape;
+    wire [31:0] select_at2;
+    wire [31:0] select_at2_escape;
+    wire [31:0] next_select;
+
+    assign select_at0        = 32'd1 << sum0[4:0];
+    assign select_at1        = 32'd1 << sum1[4:0];
+    assign select_at1_escape = 32'd1 << sum1_escape[4:0];
+    assign select_at2        = 32'd1 << sum2[4:0];
+    assign select_at2_escape = 32'd1 << sum2_escape[4:0];
+
+    assign next_select = ({32{select0}} & select_at0)
+                       | ({32{select1}} & select_at1)
+                       | ({32{select1_escape}} & select_at1_escape)
+                       | ({32{select2}} & select_at2)
+                       | ({32{select2_escape}} & select_at2_escape);
+
     assign escape  = (gain == 2'd1) ? escape1 : (gain == 2'd2) & escape2;
     assign advance = take ? sum[6:5] : 2'd0;
 
@@ -281,7 +303,7 @@ module adec_unpacker (
                 window_fill <= window_fill + 2'd1;
         end else if (take) begin
             offset        <= sum[4:0];
-            offset_select <= 32'd1 << sum[4:0];
+            offset_select <= next_select;
         end
     end
 

@@ -369,15 +369,17 @@ Units
      - channel maps, codebook loader and loaded flags, interrupt enables
    * - unpacker
      - ``adec_unpacker``, ``adec_parser``
-     - bit pointer, two-word window, shifter, field-length decision, pointer
-       add; the parser state machine of header and sections
+     - bit pointer and its one-hot copy, two-word window, shifter,
+       field-length decision, pointer add; the parser state machine of header
+       and sections
    * - side information
      - ``adec_side_info``
      - block switch and dither flags, coupling and SPX coordinates, two
        buffers
    * - exponent decode
      - ``adec_exponent``
-     - exponent groups into a 256 x 5-bit register file
+     - exponent groups into a 252 x 5-bit flop store, read through one-hot
+       row and column selects
    * - bit allocation
      - ``adec_bit_alloc``
      - bap or hebap for each bin, through a FIFO to the unpacker
@@ -396,7 +398,8 @@ Units
        RMS pre-pass
    * - transform lane
      - ``adec_lane`` (``LANES`` copies)
-     - pre-twiddle, FFT, post-twiddle in two 128 x 64 banks
+     - pre-twiddle, FFT, post-twiddle in two 128 x 64 banks, twiddles
+       registered as Booth digits
    * - window
      - ``adec_window``
      - window, overlap SRAM, PCM output register
@@ -405,9 +408,29 @@ Units
      - frame start and abort, silence, status and interrupt, clock-gate
        enables
 
-Shared primitives are ``adec_mul`` (the ``mul`` operator, two cycles),
+Shared primitives are ``adec_mul`` (the ``mul`` operator, two cycles, built
+from ``adec_mul_encode`` and ``adec_mul_booth``),
 ``adec_clock_gate`` (the only place that instantiates the kit's ICG cell) and
 the SRAM wrappers ``adec_sram_*``.
+
+Three groups of registers are shaped for the 1,111 ps period. Each lane
+encodes its twiddles into radix-4 Booth digits (``times_one``, ``times_two``
+and ``negate`` for each of eight digits) ahead of its operand registers, and
+each of the eight multipliers of its two complex multipliers has a register
+copy of its own digits. A register bit then drives one row of partial
+products. The copies carry the ``keep`` attribute, because synthesis merges
+flops that have the same input.
+
+The bit allocator offers an exponent read (bin - 1, with bin 0 as ``8'hff``)
+in its issue cycle. The exponent unit registers it, shifted by the group
+size, as a one-hot row of index bits 7:4, a one-hot column of bits 3:0 and a
+bin-0 flag, and reads the entry whose row and column are both set. The
+exponent reaches the bit allocator's first stage three cycles after the
+issue.
+
+The unpacker decodes each of its five candidate end positions to one-hot
+beside the escape compare, and picks the one-hot pointer among them with the
+same selects as the binary pointer, so no decoder lies behind the pick.
 
 Memory map
 ----------
@@ -671,13 +694,14 @@ buffers and tie cells. The estimate is built from the multipliers, the
 flip-flops and the rest of the logic, and run 9's synthesized netlist comes
 within 4% of it.
 
-The RTL has 36 ``adec_mul`` instances. Each lane takes 13 of them, eight in
-its two complex multipliers and five in its slice of the coupling unit. The
-other 10 are shared: three for the dequantizer's dither, four in the
-six-point IDCT, one in the SPX RMS pre-pass and two in the window stage. The
-three small multipliers that square each lane's samples in the RMS pre-pass
-are counted with the other logic. One ``adec_mul``, synthesized alone with the
-flow's settings on run 9's RTL, has 2,023 cells, of which 75 are flip-flops.
+The RTL has 36 multipliers. Each lane takes 13 of them, eight
+``adec_mul_booth`` in its two complex multipliers and five ``adec_mul`` in
+its slice of the coupling unit. The other 10 are shared: three for the
+dequantizer's dither, four in the six-point IDCT, one in the SPX RMS
+pre-pass and two in the window stage. The three small multipliers that
+square each lane's samples in the RMS pre-pass are counted with the other
+logic. One ``adec_mul``, synthesized alone with the flow's settings on run
+9's RTL, has 2,023 cells, of which 75 are flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -717,6 +741,18 @@ derives from the frozen netlist at 53% utilization of the L is given below
 (21,059 um2 of cells and 11,501 um2 of macros at synthesis). From the freeze
 on, an RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
+
+After release 1.0 the registers above were changed on the slack reports. At
+global route the lanes' post-twiddle multiplier read -158 ps before repair
+(``transform.lanes[0]`` ``post_multiply`` to ``saved_carry[14]``), and run
+12 ended that stage at -53.4 ps after repair. The exponent read was the
+worst path of run 15 (+6.8 ps routed) and missed by 5.6 ps in run 9. The
+pointer loop read +48.5 ps at placement in run 12, under 5% of the period
+(55.6 ps). No stage was added. Only the exponent read register moved, from
+the bit allocator into the exponent unit, and the bit allocator sees its
+exponent in the same cycle as before. The run record on the RTL changes for
+setup gives the causes and the synthesis figures. The layout has not been
+rebuilt on this RTL.
 
 .. list-table::
    :header-rows: 1

@@ -191,3 +191,14 @@ Hold at FF::
                                -300.9   data arrival time
    -------------------------------------------------------------------------
                                  62.5   slack (MET)
+
+RTL after release 1.0
+---------------------
+
+In the setup path at SS above, the decoder of the next one-hot pointer
+(``_317364_`` to ``_317369_``) takes 215.9 ps after the pick of the end
+position. The RTL after release 1.0 decodes the five candidate end
+positions ahead of the pick, which takes that decoder out of the loop (see
+the run record on the RTL changes for setup). On synthesized netlists
+without wires the loop went from +235.7 to +384.2 ps at SS. No layout has
+been timed on that RTL yet.

@@ -95,14 +95,27 @@ module adec_bit_alloc_mask (
 
     // Hold gain minus decay for the section, so a leak is compared with the
     // psd in one sum: leak - decay > psd - gain exactly when
-    // psd - leak - (gain - decay) is negative
-    reg  signed [12:0] fast_margin;
-    reg  signed [12:0] slow_margin;
+    // psd - leak - (gain - decay) is negative. The low bits that every table
+    // code gives alike are not stored: each fast gain is a multiple of 128
+    // and each fast decay is 3 modulo 4, so the fast margin ends in 01, and
+    // each slow gain is even and each slow decay odd, so the slow margin
+    // ends in 1.
+    wire signed [12:0] fast_difference;
+    wire signed [12:0] slow_difference;
+    wire signed [12:0] fast_margin;
+    wire signed [12:0] slow_margin;
+    reg         [12:2] fast_margin_high;
+    reg         [12:1] slow_margin_high;
+
+    assign fast_difference = $signed({1'b0, fgain}) - $signed({5'd0, fdecay});
+    assign slow_difference = $signed({1'b0, sgain}) - $signed({5'd0, sdecay});
+    assign fast_margin     = $signed({fast_margin_high, 2'b01});
+    assign slow_margin     = $signed({slow_margin_high, 1'b1});
 
     always @(posedge clk) begin
         if (go) begin
-            fast_margin <= $signed({1'b0, fgain}) - $signed({5'd0, fdecay});
-            slow_margin <= $signed({1'b0, sgain}) - $signed({5'd0, sdecay});
+            fast_margin_high <= fast_difference[12:2];
+            slow_margin_high <= slow_difference[12:1];
         end
     end
 

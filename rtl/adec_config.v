@@ -83,19 +83,23 @@ module adec_config (
     reg [2:0]  beat_in_word;
     reg        too_long;
     reg [7:0]  table_base;
-    reg [8:0]  table_words;
+    reg [7:1]  table_words;
 
     wire       codebook_packet;
+    wire [7:0] table_size;
     wire       table_full;
 
-    assign codebook_packet = packet_type == TYPE_CODEBOOK;
-    assign table_full      = {1'b0, word_count} == table_words;
-
     // Table t holds 2^t words from word 2^t - 2
+    // Bit 0 of the size and of the first word are both set for table 0 only,
+    // so the size takes its bit 0 from the first word's register.
+    assign codebook_packet = packet_type == TYPE_CODEBOOK;
+    assign table_size      = 8'd1 << packet_index;
+    assign table_full      = word_count == {table_words, table_base[0]};
+
     // The size is registered from the first beat, so it is stale in the first
     // data beat. Only word 0 is taken there, which every table has.
     always @(posedge clk) begin
-        table_words <= 9'd1 << packet_index;
+        table_words <= table_size[7:1];
         table_base  <= (8'd1 << packet_index) - 8'd2;
     end
 

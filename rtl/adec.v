@@ -237,7 +237,7 @@ module adec #(
     wire [4:0]   si_write_band;
     wire [7:0]   si_write_data;
     wire [5:0]   si_write_dithflag;
-    wire         si_read_buffer;
+    wire [3:0]   si_read_buffer;
     wire [1:0]   si_read_set;
     wire [4:0]   si_read_cpl_band;
     wire [4:0]   si_read_spx_band;

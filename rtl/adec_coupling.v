@@ -13,7 +13,7 @@ module adec_coupling #(
     input  wire [255:0]          word,
     input  wire                  hold_capture,
     input  wire                  use_hold,
-    input  wire [3:0]            rotate2,
+    input  wire [3:1]            rotate2,
     input  wire [2:0]            block2,
     input  wire                  zero3,
 
@@ -36,8 +36,10 @@ module adec_coupling #(
 );
 
     // Rotate the word so that block b sits in position b
+    wire [383:0] slots;
     wire [143:0] rotated;
     wire [143:0] blocks;
+    wire [191:0] block_words;
     wire         zero_bap3;
     wire [4:0]   cplexp3;
     wire [15:0]  nblend_unused;
@@ -50,21 +52,29 @@ module adec_coupling #(
     reg  [4:0]   cplexp4;
     reg  [15:0]  sblend8;
 
-    // The slot of each block is worked out a stage ahead of the word
+    // Pad the ten slots to sixteen, so that a 4-bit slot never selects x
+    assign slots = {144'd0, word[239:0]};
+
+    // The slot of each block is worked out a stage ahead of the word.
+    // The base is even, so bit 0 of the slot is that of the position.
     genvar position;
 
     generate
         for (position = 0; position < 6; position = position + 1) begin : rotation
-            wire [4:0] slot_sum;
-            reg  [3:0] slot3;
+            localparam [4:0] POSITION = position;
 
-            assign slot_sum = {1'b0, rotate2} + position;
+            wire [4:0] slot_sum;
+            wire [3:0] slot;
+            reg  [3:1] slot3;
+
+            assign slot_sum = {1'b0, rotate2, 1'b0} + POSITION;
+            assign slot     = (slot_sum >= 5'd10) ? slot_sum[3:0] - 4'd10 : slot_sum[3:0];
 
             always @(posedge clk) begin
-                slot3 <= (slot_sum >= 5'd10) ? slot_sum[3:0] - 4'd10 : slot_sum[3:0];
+                slot3 <= slot[3:1];
             end
 
-            assign rotated[24*position+23:24*position] = word[24*slot3+:24];
+            assign rotated[24*position+23:24*position] = slots[24*{slot3, POSITION[0]}+:24];
         end
     endgenerate
 
@@ -77,7 +87,8 @@ module adec_coupling #(
         end
     end
 
-    assign blocks    = use_hold ? hold_blocks : rotated;
+    assign blocks      = use_hold ? hold_blocks : rotated;
+    assign block_words = {48'd0, blocks};
     assign zero_bap3 = use_hold ? hold_zero_bap : word[245];
     assign cplexp3   = use_hold ? hold_cplexp : word[244:240];
 
@@ -98,8 +109,10 @@ module adec_coupling #(
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
+            localparam [2:0] LANE = lane;
+
             wire [2:0]         block_key1;
-            reg  [2:0]         block_select;
+            wire [2:0]         block_select;
             wire [2:0]         block_key7;
             wire signed [23:0] noise_dither;
             wire signed [23:0] noise_spx;
@@ -159,11 +172,27 @@ module adec_coupling #(
             );
 
             // Select this lane's block
-            always @(posedge clk) begin
-                block_select <= block2 + lane;
+            // With an even lane count, block2 is even and bit 0 of the block
+            // is that of the lane number.
+            if (LANES % 2 == 0) begin : pair
+                reg [2:1] block_high;
+
+                always @(posedge clk) begin
+                    block_high <= block2[2:1] + LANE[2:1];
+                end
+
+                assign block_select = {block_high, LANE[0]};
+            end else begin : single
+                reg [2:0] block_whole;
+
+                always @(posedge clk) begin
+                    block_whole <= block2 + LANE;
+                end
+
+                assign block_select = block_whole;
             end
 
-            assign selected = blocks[24*block_select+:24];
+            assign selected = block_words[24*block_select+:24];
 
             always @(posedge clk) begin
                 coefficient4 <= zero3 ? 24'sd0 : selected;

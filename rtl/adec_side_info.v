@@ -15,7 +15,7 @@ module adec_side_info #(
     input  wire [7:0]         write_data,
     output reg  [5:0]         write_dithflag,
 
-    input  wire               read_buffer,
+    input  wire [3:0]         read_buffer,
     input  wire [1:0]         read_set,
     input  wire [4:0]         read_cpl_band,
     input  wire [4:0]         read_spx_band,
@@ -164,20 +164,35 @@ module adec_side_info #(
         end
     endgenerate
 
+    // Copies of the buffer select
+    // read_buffer holds four equal copies, each for one group of readers.
+    wire flag_buffer;
+    wire cpl_buffer;
+    wire spx_buffer;
+    wire source_buffer;
+
+    assign flag_buffer   = read_buffer[0];
+    assign cpl_buffer    = read_buffer[1];
+    assign spx_buffer    = read_buffer[2];
+    assign source_buffer = read_buffer[3];
+
     // Plain outputs of the buffer being read
-    assign blksw    = blksw_flags[read_buffer];
-    assign dithflag = dither_flags[read_buffer];
-    assign spxblnd  = spx_blend[read_buffer];
+    assign blksw    = blksw_flags[flag_buffer];
+    assign dithflag = dither_flags[flag_buffer];
+    assign spxblnd  = spx_blend[flag_buffer];
 
     // Select the band in each of the six blocks with one-hot AND-OR trees,
-    // then each lane's source block. A band past the last reads as zero.
-    wire [1:0]  read_buffer_select;
+    // then each lane's source block. A band past the last reads as zero, and
+    // so does block 6, which no source names.
+    wire [1:0]  cpl_buffer_select;
+    wire [1:0]  spx_buffer_select;
     wire [17:0] cpl_band_select;
     wire [16:0] spx_band_select;
-    wire [47:0] cpl_band_coords;
-    wire [35:0] spx_band_coords;
+    wire [55:0] cpl_band_coords;
+    wire [41:0] spx_band_coords;
 
-    assign read_buffer_select = 2'b01 << read_buffer;
+    assign cpl_buffer_select = 2'b01 << cpl_buffer;
+    assign spx_buffer_select = 2'b01 << spx_buffer;
     assign cpl_band_select    = 18'd1 << read_cpl_band;
     assign spx_band_select    = 17'd1 << read_spx_band;
 
@@ -197,7 +212,7 @@ module adec_side_info #(
                 localparam BAND   = term % CPL_BANDS;
                 localparam ROW    = (BUFFER * 6 + block) * CPL_BANDS + BAND;
 
-                assign cpl_terms[8*term +: 8] = cpl_coords[8*ROW +: 8] & {8{read_buffer_select[BUFFER] & cpl_band_select[BAND]}};
+                assign cpl_terms[8*term +: 8] = cpl_coords[8*ROW +: 8] & {8{cpl_buffer_select[BUFFER] & cpl_band_select[BAND]}};
 
                 if (term == 0) begin : first
                     assign cpl_any[7:0] = cpl_terms[7:0];
@@ -211,7 +226,7 @@ module adec_side_info #(
                 localparam BAND   = term % SPX_BANDS;
                 localparam ROW    = (BUFFER * 6 + block) * SPX_BANDS + BAND;
 
-                assign spx_terms[6*term +: 6] = spx_coords[6*ROW +: 6] & {6{read_buffer_select[BUFFER] & spx_band_select[BAND]}};
+                assign spx_terms[6*term +: 6] = spx_coords[6*ROW +: 6] & {6{spx_buffer_select[BUFFER] & spx_band_select[BAND]}};
 
                 if (term == 0) begin : first
                     assign spx_any[5:0] = spx_terms[5:0];
@@ -223,6 +238,9 @@ module adec_side_info #(
             assign cpl_band_coords[8*block +: 8] = cpl_any[8*(2*CPL_BANDS-1) +: 8];
             assign spx_band_coords[6*block +: 6] = spx_any[6*(2*SPX_BANDS-1) +: 6];
         end
+
+        assign cpl_band_coords[55:48] = 8'd0;
+        assign spx_band_coords[41:36] = 6'd0;
 
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             localparam [3:0] LANE_INDEX = lane;
@@ -242,8 +260,8 @@ module adec_side_info #(
             wire [4:0]  spx_shift;
 
             assign lane_block = LANE_COUNT * {2'd0, read_set} + LANE_INDEX;
-            assign cpl_from   = (lane_block < 4'd6) ? cpl_source[{read_buffer, lane_block[2:0]}] : NO_SOURCE;
-            assign spx_from   = (lane_block < 4'd6) ? spx_source[{read_buffer, lane_block[2:0]}] : NO_SOURCE;
+            assign cpl_from   = (lane_block < 4'd6) ? cpl_source[{source_buffer, lane_block[2:0]}] : NO_SOURCE;
+            assign spx_from   = (lane_block < 4'd6) ? spx_source[{source_buffer, lane_block[2:0]}] : NO_SOURCE;
             assign cpl_sent   = (cpl_from == NO_SOURCE) ? 8'd0 : cpl_band_coords[8*cpl_from +: 8];
             assign spx_sent   = (spx_from == NO_SOURCE) ? 6'd0 : spx_band_coords[6*spx_from +: 6];
 
@@ -254,8 +272,8 @@ module adec_side_info #(
             assign spx_mantissa = spx_sent[1:0];
             assign cpl_scaled   = (cpl_exponent == 4'd15) ? {1'b0, cpl_mantissa, 11'd0} : {1'b0, 1'b1, cpl_mantissa, 10'd0};
             assign spx_scaled   = (spx_exponent == 4'd15) ? {1'b0, spx_mantissa, 13'd0} : {1'b0, 1'b1, spx_mantissa, 12'd0};
-            assign cpl_shift    = {1'b0, cpl_exponent} + {2'd0, cpl_master[read_buffer], 1'b0} + {3'd0, cpl_master[read_buffer]};
-            assign spx_shift    = {1'b0, spx_exponent} + {2'd0, spx_master[read_buffer], 1'b0} + {3'd0, spx_master[read_buffer]};
+            assign cpl_shift    = {1'b0, cpl_exponent} + {2'd0, cpl_master[source_buffer], 1'b0} + {3'd0, cpl_master[source_buffer]};
+            assign spx_shift    = {1'b0, spx_exponent} + {2'd0, spx_master[source_buffer], 1'b0} + {3'd0, spx_master[source_buffer]};
 
             always @(posedge clk) begin
                 if (reset) begin

@@ -43,7 +43,7 @@ module adec_sweep #(
     input  wire [15:0]            coef_side,
     input  wire                   coef_last,
 
-    output reg                    si_read_buffer,
+    output reg  [3:0]             si_read_buffer,
     output reg  [1:0]             si_read_set,
     output reg  [4:0]             si_read_cpl_band,
     output reg  [4:0]             si_read_spx_band,
@@ -111,10 +111,12 @@ module adec_sweep #(
         end
     endfunction
 
-    function [3:0] add_six;
-        input [3:0] base;
+    // Slot bases start at 0 and step by 6 in a ring of 10, so they are always
+    // even and only bits 3:1 are kept
+    function [3:1] add_six;
+        input [3:1] base;
         begin
-            add_six = (base >= 4'd4) ? base - 4'd4 : base + 4'd6;
+            add_six = (base >= 3'd2) ? base - 3'd2 : base + 3'd3;
         end
     endfunction
 
@@ -149,11 +151,17 @@ module adec_sweep #(
     reg  [2:0]             full_channels;
     reg  [5:0]             present;
     reg  [23:0]            map_slots;
+    wire [31:0]            slot_fields;
+    wire [7:0]             cpl_channels;
+    wire [7:0]             spx_channels;
     reg  [5:0]             enables;
     reg  [4:0]             spx_begin_sub;
     reg  [4:0]             spx_end_sub;
     reg  [17:1]            cpl_starts;
     reg  [17:1]            spx_starts;
+    wire [31:0]            spx_start_flags;
+    wire [31:0]            cpl_structure;
+    wire [31:0]            spx_structure;
     reg  [89:0]            cpl_bands;
     reg  [89:0]            spx_bands;
     reg  [7:0]             spx_length;
@@ -161,9 +169,9 @@ module adec_sweep #(
     reg                    sections_seen;
     reg  [3:0]             total_channels;
     reg  [2:0]             total_enabled;
-    reg  [3:0]             main_base;
-    reg  [3:0]             cpl_base;
-    reg  [3:0]             cpl_next;
+    reg  [3:1]             main_base;
+    reg  [3:1]             cpl_base;
+    reg  [3:1]             cpl_next;
     reg  [3:0]             lane_count;
     reg  [3:0]             bank_next;
     reg                    record_valid [0:1];
@@ -173,15 +181,14 @@ module adec_sweep #(
     reg  [2:0]             record_chan [0:1];
     reg                    record_buffer [0:1];
     reg  [7:0]             record_end [0:1];
-    reg  [3:0]             record_main [0:1];
-    reg  [3:0]             record_cpl [0:1];
+    reg  [3:1]             record_main [0:1];
+    reg  [3:1]             record_cpl [0:1];
     reg                    record_coupled [0:1];
     reg                    record_spx [0:1];
     reg                    record_enable [0:1];
     reg  [2:0]             record_line [0:1];
-    reg  [3:0]             record_bank [0:1];
-    reg  [3:0]             queue_main [0:1];
-    reg  [3:0]             queue_cpl [0:1];
+    reg  [3:1]             queue_main [0:1];
+    reg  [3:1]             queue_cpl [0:1];
     reg                    queue_side [0:1];
     reg                    queue_lane [0:1];
     reg  [3:0]             queue_index [0:1];
@@ -306,6 +313,7 @@ module adec_sweep #(
     wire                   slot_record;
     wire [2:0]             slot_block;
     wire [5:0]             slot_dithflag;
+    wire [15:0]            slot_dithflags;
     wire [LANES-1:0]       slot_dith;
     wire                   read_request;
     wire [7:0]             read_address;
@@ -319,7 +327,6 @@ module adec_sweep #(
     reg                    stage_extended [1:13];
     reg  [2:0]             stage_chan [1:7];
     reg  [4:0]             stage_spxblnd [1:2];
-    reg  [3:0]             stage_bank [1:6];
     reg                    stage_band_first [1:8];
     reg                    stage_band_last [1:8];
     reg  [3:0]             stage_spx_band [3:6];
@@ -334,7 +341,7 @@ module adec_sweep #(
     reg                    stage1_capture;
     reg                    stage1_hold;
     reg                    stage2_zero;
-    reg  [3:0]             stage2_base;
+    reg  [3:1]             stage2_base;
     reg  [LANES-1:0]       stage2_dith;
     reg                    stage2_capture;
     reg                    stage2_hold;
@@ -343,7 +350,9 @@ module adec_sweep #(
     reg                    stage3_capture;
     reg                    stage3_hold;
     reg  [LANES-1:0]       stage4_dith;
-    reg  [LANES*4-1:0]     stage7_bank;
+    wire [3:0]             pass_bank_base;
+    wire [3:0]             stage6_bank;
+    wire [LANES*4-1:0]     stage7_bank;
     wire                   stage1_in_cpl;
     wire                   stage1_rebuild;
     wire [4:0]             cpl_band;
@@ -363,7 +372,7 @@ module adec_sweep #(
     reg  [4:0]             attribute_group [0:1];
     reg  [LANES-1:0]       attribute_short [0:1];
     reg  [2:0]             attribute_line [0:1];
-    reg  [2:0]             attribute_block [0:1];
+    reg  [2:0]             attribute_set [0:1];
     reg                    attribute_frame_last [0:1];
     reg                    attribute_channel_last [0:1];
     reg  [LANES*8*24-1:0]  assembly;
@@ -375,6 +384,7 @@ module adec_sweep #(
     wire                   land;
     wire                   move;
     wire [LANES-1:0]       set_short;
+    wire [15:0]            set_blksw;
 
     genvar lane;
 
@@ -405,14 +415,25 @@ module adec_sweep #(
             enables[position] = map_slots[4*position+3];
     end
 
+    // Pad the tables that a 3-bit channel or 5-bit subband reads, so that a
+    // value past the end selects 0 and never x
+    assign slot_fields     = {8'd0, map_slots};
+    assign cpl_channels    = {3'd0, hdr_chincpl};
+    assign spx_channels    = {3'd0, hdr_chinspx};
+    assign cpl_structure   = {14'd0, hdr_cplbndstrc};
+    assign spx_structure   = {14'd0, hdr_spxbndstrc};
+    assign spx_start_flags = {14'd0, spx_starts, 1'b0};
+
     // Mark the subbands that open a new band
     always @(posedge clk) begin
         spx_begin_sub <= (hdr_spxbegf < 3'd6) ? {2'b00, hdr_spxbegf} + 5'd2 : {1'b0, hdr_spxbegf, 1'b0} - 5'd3;
         spx_end_sub   <= (hdr_spxendf < 3'd3) ? {2'b00, hdr_spxendf} + 5'd5 : {1'b0, hdr_spxendf, 1'b0} + 5'd3;
         spx_length    <= hdr_spxstrt - hdr_spxsrc;
         for (subband = 1; subband <= 17; subband = subband + 1) begin
-            cpl_starts[subband] <= (subband > {28'd0, hdr_cplbegf}) && (subband <= {28'd0, hdr_cplendf} + 2) && !hdr_cplbndstrc[subband - {28'd0, hdr_cplbegf}];
-            spx_starts[subband] <= (subband > spx_begin_sub) && (subband < spx_end_sub) && !hdr_spxbndstrc[subband - {27'd0, spx_begin_sub}];
+            cpl_starts[subband] <= (subband > {28'd0, hdr_cplbegf}) && (subband <= {28'd0, hdr_cplendf} + 2) &&
+                                   !cpl_structure[(subband - {28'd0, hdr_cplbegf}) & 31];
+            spx_starts[subband] <= (subband > spx_begin_sub) && (subband < spx_end_sub) &&
+                                   !spx_structure[(subband - {27'd0, spx_begin_sub}) & 31];
         end
     end
 
@@ -437,9 +458,9 @@ module adec_sweep #(
     end
 
     assign sec_lane    = (sec_chan != 3'd6);
-    assign sec_coupled = hdr_cplinu && (sec_chan < 3'd5) && hdr_chincpl[sec_chan];
-    assign sec_spx     = hdr_spxinu && (sec_chan < 3'd5) && hdr_chinspx[sec_chan];
-    assign sec_enable  = map_slots[4*sec_chan+3];
+    assign sec_coupled = hdr_cplinu && cpl_channels[sec_chan];
+    assign sec_spx     = hdr_spxinu && spx_channels[sec_chan];
+    assign sec_enable  = slot_fields[4*sec_chan+3];
 
     // Sweep state used by the wait rule and the pre-pass
 
@@ -447,9 +468,9 @@ module adec_sweep #(
         if (reset || abort || frame_start) begin
             frame_live    <= !reset && !abort;
             sections_seen <= 1'b0;
-            main_base     <= 4'd0;
-            cpl_base      <= 4'd0;
-            cpl_next      <= 4'd6;
+            main_base     <= 3'd0;
+            cpl_base      <= 3'd0;
+            cpl_next      <= 3'd3;
             lane_count    <= 4'd0;
             queue_head    <= 1'b0;
             queue_tail    <= 1'b0;
@@ -531,10 +552,8 @@ module adec_sweep #(
             record_coupled[lane_count[0]] <= sec_coupled;
             record_spx[lane_count[0]]     <= sec_spx;
             record_enable[lane_count[0]]  <= sec_enable;
-            record_line[lane_count[0]]    <= map_slots[4*sec_chan+:3];
+            record_line[lane_count[0]]    <= slot_fields[4*sec_chan+:3];
         end
-        if (pass_start)
-            record_bank[pass_candidate[0]] <= bank_next;
     end
 
     always @(posedge clk) begin
@@ -543,6 +562,46 @@ module adec_sweep #(
         else if (pass_start)
             bank_next <= bank_add_six(bank_next);
     end
+
+    // Nscale bank of each record, and its copies down to stage 6
+    // With an even bank count the bases are even too, so bit 0 is not stored.
+    generate
+        if (BANK_TOTAL % 2 == 0) begin : bank_pairs
+            reg [3:1] record_bank [0:1];
+            reg [3:1] stage_bank [1:6];
+
+            always @(posedge clk) begin
+                if (pass_start)
+                    record_bank[pass_candidate[0]] <= bank_next[3:1];
+            end
+
+            always @(posedge clk) begin
+                stage_bank[1] <= record_bank[slot_record];
+                for (stage = 2; stage <= 6; stage = stage + 1)
+                    stage_bank[stage] <= stage_bank[stage-1];
+            end
+
+            assign pass_bank_base = {record_bank[pass_record], 1'b0};
+            assign stage6_bank    = {stage_bank[6], 1'b0};
+        end else begin : bank_singles
+            reg [3:0] record_bank [0:1];
+            reg [3:0] stage_bank [1:6];
+
+            always @(posedge clk) begin
+                if (pass_start)
+                    record_bank[pass_candidate[0]] <= bank_next;
+            end
+
+            always @(posedge clk) begin
+                stage_bank[1] <= record_bank[slot_record];
+                for (stage = 2; stage <= 6; stage = stage + 1)
+                    stage_bank[stage] <= stage_bank[stage-1];
+            end
+
+            assign pass_bank_base = record_bank[pass_record];
+            assign stage6_bank    = stage_bank[6];
+        end
+    endgenerate
 
     // Hold a write until the channel before has read the bin
     assign head_lane      = queue_lane[queue_head];
@@ -600,15 +659,15 @@ module adec_sweep #(
         if (table_state == TABLE_IDLE) begin
             table_sub      <= spx_begin_sub;
             table_open     <= 1'b1;
-            table_close    <= (spx_begin_sub + 5'd1 == spx_end_sub) || spx_starts[spx_begin_sub + 5'd1];
+            table_close    <= (spx_begin_sub + 5'd1 == spx_end_sub) || spx_start_flags[spx_begin_sub + 5'd1];
             table_start    <= spx_begin_sub;
             table_band     <= 4'd0;
             remainder_low  <= hdr_spxstrt;
             remainder_high <= 8'd252 - hdr_spxstrt;
         end else if (table_state == TABLE_BANDS) begin
             table_sub   <= table_sub + 5'd1;
-            table_open  <= spx_starts[table_sub + 5'd1];
-            table_close <= (table_sub + 5'd2 == spx_end_sub) || spx_starts[table_sub + 5'd2];
+            table_open  <= spx_start_flags[table_sub + 5'd1];
+            table_close <= (table_sub + 5'd2 == spx_end_sub) || spx_start_flags[table_sub + 5'd2];
             if (table_open)
                 table_start <= table_sub;
             if (table_close)
@@ -850,8 +909,8 @@ module adec_sweep #(
             pass_offset     <= wrap_increment(pass_offset, spx_length);
             pass_source     <= hdr_spxsrc + wrap_increment(pass_offset, spx_length);
             pass_step       <= (pass_step == 4'd11) ? 4'd0 : pass_step + 4'd1;
-            pass_band_first <= (pass_step == 4'd11) && spx_starts[pass_sub + 5'd1];
-            pass_band_last  <= (pass_step == 4'd10) && ((pass_sub + 5'd1 == spx_end_sub) || spx_starts[pass_sub + 5'd1]);
+            pass_band_first <= (pass_step == 4'd11) && spx_start_flags[pass_sub + 5'd1];
+            pass_band_last  <= (pass_step == 4'd10) && ((pass_sub + 5'd1 == spx_end_sub) || spx_start_flags[pass_sub + 5'd1]);
             if (pass_step == 4'd11)
                 pass_sub <= pass_sub + 5'd1;
             if (pass_band_first)
@@ -891,11 +950,12 @@ module adec_sweep #(
     assign slot_record  = sweep_issue ? sweep_record : pass_record;
     assign slot_block   = LANE_COUNT * slot_set;
 
-    assign slot_dithflag = sweep_issue ? sweep_dithflag : pass_dithflag;
+    assign slot_dithflag  = sweep_issue ? sweep_dithflag : pass_dithflag;
+    assign slot_dithflags = {10'd0, slot_dithflag};
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : dither_flags
-            assign slot_dith[lane] = slot_dithflag[slot_block + lane];
+            assign slot_dith[lane] = slot_dithflags[(slot_block + lane) & 15];
         end
     endgenerate
 
@@ -925,7 +985,6 @@ module adec_sweep #(
         stage_extended[1]   <= sweep_issue && sweep_extended;
         stage_chan[1]       <= record_chan[slot_record];
         stage_spxblnd[1]    <= sweep_issue ? sweep_spxblnd : pass_spxblnd;
-        stage_bank[1]       <= record_bank[slot_record];
         stage_band_first[1] <= pass_band_first;
         stage_band_last[1]  <= pass_band_last;
         stage1_record       <= slot_record;
@@ -948,8 +1007,6 @@ module adec_sweep #(
         end
         for (stage = 3; stage <= 7; stage = stage + 1)
             stage_rebuild[stage] <= stage_rebuild[stage-1];
-        for (stage = 2; stage <= 6; stage = stage + 1)
-            stage_bank[stage] <= stage_bank[stage-1];
         for (stage = 2; stage <= 8; stage = stage + 1) begin
             stage_band_first[stage] <= stage_band_first[stage-1];
             stage_band_last[stage]  <= stage_band_last[stage-1];
@@ -1003,18 +1060,27 @@ module adec_sweep #(
     // which lets them sit next to the side information.
     always @(posedge clk) begin
         if (reset || abort) begin
-            si_read_buffer   <= 1'b0;
             si_read_set      <= 2'd0;
             si_read_cpl_band <= 5'd0;
             si_read_spx_band <= 5'd0;
         end else if (stage_valid[2]) begin
-            si_read_buffer   <= stage2_buffer;
             si_read_set      <= stage_set[2][1:0];
             si_read_cpl_band <= stage2_cpl_band;
             si_read_spx_band <= stage2_spx_band;
-        end else begin
-            si_read_buffer   <= latch_buffer;
         end
+    end
+
+    // Load the buffer select into four equal copies, one for each group of
+    // readers in the side information, so that none needs a buffer tree.
+    // keep stops synthesis from merging them back into one flop.
+    (* keep *)
+    always @(posedge clk) begin
+        if (reset || abort)
+            si_read_buffer <= 4'd0;
+        else if (stage_valid[2])
+            si_read_buffer <= {4{stage2_buffer}};
+        else
+            si_read_buffer <= {4{latch_buffer}};
     end
 
     // Datapath
@@ -1032,8 +1098,8 @@ module adec_sweep #(
         .coef_data       (coef_data),
         .coef_side       (coef_side),
         .coef_last       (coef_last),
-        .main_base       (queue_main[queue_head]),
-        .cpl_base        (queue_cpl[queue_head]),
+        .main_base       ({queue_main[queue_head], 1'b0}),
+        .cpl_base        ({queue_cpl[queue_head], 1'b0}),
         .side_enable     (queue_side[queue_head]),
         .cplinu          (hdr_cplinu),
         .cplstrt         (hdr_cplstrt),
@@ -1052,16 +1118,34 @@ module adec_sweep #(
     end
 
     // Each lane's nscale bank
+    // With an even lane count the base, the block and the bank count are all
+    // even, so bit 0 of a lane's bank is that of its lane number.
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : banks
             localparam [4:0] OFFSET = lane;
 
             wire [4:0] bank_sum;
+            wire [3:0] bank;
 
-            assign bank_sum = {1'b0, stage_bank[6]} + {2'b00, stage6_block} + OFFSET;
+            assign bank_sum = {1'b0, stage6_bank} + {2'b00, stage6_block} + OFFSET;
+            assign bank     = (bank_sum >= {1'b0, BANKS}) ? bank_sum[3:0] - BANKS : bank_sum[3:0];
 
-            always @(posedge clk) begin
-                stage7_bank[4*lane+:4] <= (bank_sum >= {1'b0, BANKS}) ? bank_sum[3:0] - BANKS : bank_sum[3:0];
+            if (LANES % 2 == 0) begin : pair
+                reg [3:1] bank7;
+
+                always @(posedge clk) begin
+                    bank7 <= bank[3:1];
+                end
+
+                assign stage7_bank[4*lane+:4] = {bank7, OFFSET[0]};
+            end else begin : single
+                reg [3:0] bank7;
+
+                always @(posedge clk) begin
+                    bank7 <= bank;
+                end
+
+                assign stage7_bank[4*lane+:4] = bank7;
             end
         end
     endgenerate
@@ -1110,7 +1194,7 @@ module adec_sweep #(
         .subbands     (finish_subbands),
         .middle       (finish_middle),
         .spxblnd      (pass_spxblnd),
-        .bank_base    (record_bank[pass_record]),
+        .bank_base    (pass_bank_base),
         .busy         (rms_busy),
         .read_band    (stage_spx_band[6]),
         .read_bank    (stage7_bank),
@@ -1124,9 +1208,11 @@ module adec_sweep #(
     assign accept      = lane_in_valid && lane_in_ready;
     assign move        = assembly_full && (!lane_in_valid || lane_in_ready);
 
+    assign set_blksw = {10'd0, sweep_blksw};
+
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : shorts
-            assign set_short[lane] = sweep_blksw[LANE_COUNT*sweep_set+lane];
+            assign set_short[lane] = set_blksw[(LANE_COUNT*sweep_set+lane) & 15];
         end
     endgenerate
 
@@ -1136,7 +1222,7 @@ module adec_sweep #(
             attribute_group[group_parity]        <= sweep_group;
             attribute_short[group_parity]        <= set_short;
             attribute_line[group_parity]         <= record_line[sweep_record];
-            attribute_block[group_parity]        <= LANE_COUNT * sweep_set;
+            attribute_set[group_parity]          <= sweep_set;
             attribute_frame_last[group_parity]   <= sweep_last_enabled && (sweep_set == LAST_SET);
             attribute_channel_last[group_parity] <= (sweep_set == LAST_SET) && (sweep_group == 5'd31);
         end
@@ -1199,7 +1285,7 @@ module adec_sweep #(
             lane_in_group       <= attribute_group[assembly_parity];
             lane_in_short       <= attribute_short[assembly_parity];
             lane_in_line        <= attribute_line[assembly_parity];
-            lane_in_block       <= attribute_block[assembly_parity];
+            lane_in_block       <= LANE_COUNT * attribute_set[assembly_parity];
             lane_in_frame_last  <= attribute_frame_last[assembly_parity];
             output_channel_last <= attribute_channel_last[assembly_parity];
         end else if (accept) begin

@@ -16,8 +16,8 @@ module adec_coef_store (
     input  wire [15:0]  coef_side,
     input  wire         coef_last,
 
-    input  wire [3:0]   main_base,
-    input  wire [3:0]   cpl_base,
+    input  wire [3:1]   main_base,
+    input  wire [3:1]   cpl_base,
     input  wire         side_enable,
     input  wire         cplinu,
     input  wire [7:0]   cplstrt,
@@ -41,7 +41,7 @@ module adec_coef_store (
     reg  [143:0] blocks;
     reg  [15:0]  side;
     reg          last;
-    reg  [3:0]   base;
+    reg  [3:1]   base;
     reg          side_write;
     reg  [255:0] merged;
     reg          port_enable;
@@ -107,20 +107,25 @@ module adec_coef_store (
 
     // Place block b in slot (base + b) mod 10. The slot's block is worked out
     // from the base while the word is read, so the merge is only a select.
+    // Bases are even, so bit 0 of the block is that of the slot.
     genvar slot;
 
     generate
         for (slot = 0; slot < 10; slot = slot + 1) begin : slots
+            localparam [4:0] SLOT = slot;
+
             wire [4:0] offset;
             wire [4:0] block;
-            reg  [2:0] slot_block;
+            wire [2:0] slot_block;
+            reg  [2:1] slot_pair;
             reg        slot_owned;
 
-            assign offset = slot + 5'd10 - {1'b0, base};
-            assign block  = (offset >= 5'd10) ? offset - 5'd10 : offset;
+            assign offset     = SLOT + 5'd10 - {1'b0, base, 1'b0};
+            assign block      = (offset >= 5'd10) ? offset - 5'd10 : offset;
+            assign slot_block = {slot_pair, SLOT[0]};
 
             always @(posedge clk) begin
-                slot_block <= block[2:0];
+                slot_pair  <= block[2:1];
                 slot_owned <= (block < 5'd6);
             end
 

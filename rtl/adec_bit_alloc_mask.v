@@ -255,12 +255,17 @@ module adec_bit_alloc_mask (
 
     // Stage 3: masking curve
     reg                s3_valid;
-    reg  signed [15:0] s3_mask;
+    reg         [15:2] s3_mask;
     reg  [10:0]        s3_delta;
 
     wire signed [15:0] raised;
+    wire signed [15:0] masked;
 
+    // Keep no bits 1:0 of the mask
+    // The delta is a multiple of 128, each floor of 16 and each SNR offset
+    // of 4, so these bits reach no bit of the quantized mask.
     assign raised = s2_excite + $signed({4'd0, s2_knee});
+    assign masked = (raised > $signed({4'd0, s2_threshold})) ? raised : $signed({4'd0, s2_threshold});
 
     always @(posedge clk) begin
         if (reset || abort)
@@ -270,7 +275,7 @@ module adec_bit_alloc_mask (
     end
 
     always @(posedge clk) begin
-        s3_mask  <= (raised > $signed({4'd0, s2_threshold})) ? raised : $signed({4'd0, s2_threshold});
+        s3_mask  <= masked[15:2];
         s3_delta <= s2_delta;
     end
 
@@ -286,7 +291,7 @@ module adec_bit_alloc_mask (
     end
 
     always @(posedge clk) begin
-        s4_mask <= s3_mask + $signed({{6{s3_delta[10]}}, s3_delta}) - offset;
+        s4_mask <= $signed({s3_mask, 2'b00}) + $signed({{6{s3_delta[10]}}, s3_delta}) - offset;
     end
 
     // Stage 5: clamp, quantize to 0x1fe0 and restore the floor

@@ -59,6 +59,8 @@ reset and that synthesis made constant or merged.
      - bit 0 of the unreset fast and slow margins is 1 for every code, so it
        becomes a constant after flattening
 
+The RTL no longer holds any of these bits (Constant storage, below).
+
 ``opt -purge -keepdc`` would clear the 32 unmatched points but none of the
 differs, because the record bits are folded inside ``synth`` before the
 flattening, so it is not used.
@@ -160,6 +162,30 @@ behavior, but the sweep's proof is not closed. At 24 minutes it would also be
 too slow for the default set, so it stays optional and ``make rtl-units
 RTL_UNITS=adec_sweep:3`` fails.
 
+With every select of the sweep bounded (Constant storage, below), no x from
+a select reaches the proof any more. ``sweep_offset_high`` and
+``band_in_flight`` are proven, and the 14 cells left open are
+``next_set[2:0]``, ``next_offset_group[7:0]``, ``previous_read`` and the two
+result bits of ``wrap_back_four``, with the causes given in the table above.
+The figures come from ``make rtl-units RTL_UNITS="adec_config:2
+adec_bit_alloc:2 adec_sweep:3"`` on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (depth)
+     - ``060175a``
+     - ``698a870``
+   * - ``adec_config`` (2)
+     - 504 of 504, 8 s
+     - 504 of 504, 12 s
+   * - ``adec_bit_alloc`` (2)
+     - 1,172 of 1,172, 55 s
+     - 1,179 of 1,179, 66 s
+   * - ``adec_sweep`` (3)
+     - 23,434 of 23,448, 1,943 s, 6.9 GB
+     - 23,421 of 23,435, 1,599 s, 6.9 GB
+
 The check's draw
 ----------------
 
@@ -206,12 +232,131 @@ and from ``--seed 7``::
     fail registers: 127 of 22765 registers' next states differ from the RTL: configuration.cb_write_address[0], ...
     note: 4 registers of the RTL have no partner: bit_alloc.masking.slow_margin[0], bit_alloc.masking.fast_margin[0], bit_alloc.masking.s3_mask[1], bit_alloc.masking.s3_mask[0]
 
+Constant storage
+----------------
+
+Every point of the ``--seed 7`` draw came from a register bit that keeps one
+value from its first load on, which synthesis folded into a constant or
+merged with another flop. The check left unpaired the bits that are loaded
+with 1 some cycles after reset (lane 1's block, the odd slots, the margins)
+and the two merged bits of the configuration, and read the logic behind them
+as different. The RTL now keeps none of these bits as storage. Function and
+latency are unchanged, and the bench passes all 15 runs with 13,708 cycles
+for the slowest frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - value after the first load
+     - now
+   * - slot bases, ``queue_main``, ``queue_cpl``, ``record_main``,
+       ``record_cpl``, ``stage2_base`` and the store's ``base``, bit 0
+     - 0, because bases step by 6 from 0 in a ring of 10
+     - bits 3:1 are kept
+   * - nscale bank of each record and its stage copies, bit 0
+     - 0, because the 8 banks are taken 6 at a time from 0
+     - bits 3:1 are kept when the bank count is even
+   * - ``coupling.rotation[p].slot3[0]``, ``store.slots[s].slot_block[0]``
+     - bit 0 of ``p`` or ``s``
+     - a constant of the position or slot
+   * - ``coupling`` lane ``block_select[0]``, lane bank bit 0
+     - bit 0 of the lane number
+     - a constant of the lane when the lane count is even
+   * - ``configuration.table_words[0]``, ``[8]``
+     - ``table_base[0]``, and 0
+     - bit 0 read from ``table_base``, bit 8 dropped
+   * - ``masking`` fast margin bits 1:0, slow margin bit 0
+     - 01 and 1 for every code of the tables
+     - constants
+   * - ``masking.s3_mask[1:0]``
+     - read by no quantized bit, because delta, floor and SNR offset have
+       no bits 1:0
+     - not stored
+
+The same change bounds every select of the sweep, the coupling unit and the
+side information whose index can leave its vector. The tables read with a
+3-bit channel or a 5-bit subband (slot map, ``chincpl``, ``chinspx``, band
+structures, ``spx_starts``, dither and block switch flags, coupling slots and
+blocks, band coordinates) are padded with zeros, so an index past the end
+reads 0 and never x. Every index within range reads what it read before.
+
+The check was run on the synthesized netlist after the scan swap: a folder
+holding ``6_final.odb`` as a link to the build's ``2_scan.odb`` is named with
+``-D build=``, and each run has its own ``--out`` folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist, draw
+     - RTL registers without partner
+     - registers read as different
+     - outputs, SRAM inputs
+   * - run 13, ``--seed 7`` (before)
+     - 4
+     - 127 of 22,765
+     - 0, 0
+   * - ``060175a`` synthesized, default
+     - 7 (``store.slots[s].slot_block[0]`` for odd ``s``, ``s3_mask[1:0]``)
+     - 120 of 22,727, all of them ``store.merged[239:120]`` behind the
+       odd slots
+     - 0 of 75, 0 of 1,310
+   * - ``698a870`` synthesized, default
+     - 0
+     - 0 of 22,719, 36 undecided
+     - 0 of 75, 0 of 1,310
+   * - ``698a870`` synthesized, ``--seed 7``
+     - 0
+     - 0 of 22,718, 35 undecided
+     - 0 of 75, 0 of 1,310
+
+Both draws pass the check on the netlist of ``698a870``, in 899 s and 970 s.
+From the default draw's report::
+
+    PASS  rtl          7 of 7 items passed, 899 s
+            note: not a full proof: 36 of 68878 compare points rest on 20000 random cycles (stream_in.crc_state[0], stream_in.crc_state[15], stream_in.crc_state[1] and 33 more)
+
+The undecided points rest on 64 random runs of 20,000 cycles, which find no
+difference. They are the squares of the RMS unit that ABC rebuilt
+(``rms.square_middle10``, 16 bits), three bits of the stream CRC, and single
+bits whose logic synthesis restructured. For fast margin bits 12:10 (every
+fast margin is below 1,024) and bit 3 of the nscale bank copies,
+``rms.finish_bank_base`` and ``rms.store_bank`` (no base is above 6), synthesis
+used values that are never reached, which one step of induction from a free
+state cannot see. The others are bit 2 of both ``record_bank`` entries,
+``lowcomp[4]``, ``record_index[0][0]``, ``total_channels[3]`` and
+``parser.spx_last_band[3]``, whose causes were not looked into. The
+``--seed 7`` draw leaves the same points but ``spx_last_band[3]``.
+
+The synthesized netlist, not the final one, was checked here, so the
+``rtl`` row in ``signoff/pending`` stands until a layout of this RTL is
+read.
+
+Side information select copies
+------------------------------
+
+``si_read_buffer`` selected the buffer for the side information's flags,
+both coordinate tables and the source blocks, and drove them all through one
+flop and a buffer tree ahead of twelve levels of logic. The sweep now loads
+the same value into four flops, one each for the flags, the coupling rows,
+the extension rows and the source blocks and masters. The always block
+carries ``(* keep *)``, which Yosys copies onto its flops, so ``opt_merge``
+leaves the four apart. The synthesized netlist of ``698a870`` holds
+``sweep.si_read_buffer[0]`` to ``[3]``, which feed 12, 32, 50 and 15 gates
+through 1, 4, 5 and 1 buffers that ABC added. The check pairs the four as
+clones of one RTL value. The top level only widens the wire to four bits.
+Timing after placement was not run.
+
 Not done
 --------
 
-The 23 open cells of the sweep were not removed. Leaving the renamed wires out
-of the pairing, holding ``sec_chan`` below 7 or proving without ``-undef``
-would each need a rule of its own in the check, and none was adopted.
+The 14 open cells of the sweep were not removed. Leaving the renamed wires
+out of the pairing or proving without ``-undef`` would each need a rule of
+its own in the check, and none was adopted.
+
+Bits that synthesis folds to 0, such as the low entry of ``cpl_bands`` and
+``spx_bands`` or bit 15 of the coordinates and their copies, are still
+stored. The check pairs them, so they were left.
 
 The bench and gate-level runs of the new netlist come with run 10's sign-off.
 The share of the extra cells that comes from ``-nofsm`` and the share from the

@@ -1412,6 +1412,78 @@ static void case_coupling_off(void)
     }
 }
 
+/* Decode a section's groups and return the exponent of one bin */
+static int decoded_exponent(section_t *section, int bin)
+{
+    memcpy(section->groups_used, section->groups, sizeof(section->groups));
+    decode_exponents(section);
+    return section->exponent[bin];
+}
+
+/* Exponent strategies that change from section to section. A D15 channel
+   leaves other values in the entries of bins 64 and 128, where bin 0 of the
+   D45 and D25 channels after it would land if it were shifted. Each LFE has
+   six different exponents and follows a section of larger groups, and a bad
+   chexpstr follows a D45 section. */
+static void case_exponents(void)
+{
+    static const int strategies_51[6] = { 1, 3, 2, 1, 3, 1 };
+    static const int strategies_30[4] = { 3, 0, 2, 3 };
+    gframe_t frame;
+    int index;
+    int tries;
+
+    /* 5.1, D15 L, then D45 C, D25 R, D15 Ls, D45 Rs and the LFE */
+    frame_defaults(&frame, 7, 1);
+    frame_sections(&frame);
+    for (index = 0; index < frame.nsections; index++) {
+        frame.sections[index].chexpstr = strategies_51[index];
+        frame.sections[index].chbwcod = 60;
+    }
+    frame_exponents(&frame);
+    frame.sections[1].absexp = 3;
+    frame.sections[2].absexp = 4;
+    for (tries = 0; tries < 1000; tries++) {
+        int at64 = decoded_exponent(&frame.sections[0], 64);
+        int at128 = decoded_exponent(&frame.sections[0], 128);
+
+        if (at64 > 4 && at128 > 4)
+            break;
+        random_exponents(&frame.sections[0]);
+    }
+    if (tries == 1000) {
+        fprintf(stderr, "adec_gen: no D15 exponents above 4 at bins 64 and 128\n");
+        exit(1);
+    }
+    printf("adec_gen: exponents: L bins 64 and 128 at %d and %d, C and R absexp 3 and 4\n",
+        decoded_exponent(&frame.sections[0], 64), decoded_exponent(&frame.sections[0], 128));
+
+    /* LFE deltas of +1 give 6 to 11 in bins 1 to 6 */
+    flat_exponents(&frame.sections[5], 5, 93);
+    send_frame(&frame, 2400);
+
+    /* 3/0 with LFE, D45 L, chexpstr 0 on C, D25 R, then an LFE with chexpstr 3 */
+    frame_defaults(&frame, 3, 1);
+    frame_sections(&frame);
+    for (index = 0; index < frame.nsections; index++) {
+        frame.sections[index].chexpstr = strategies_30[index];
+        frame.sections[index].chbwcod = rnd_range(40, 60);
+    }
+    frame_exponents(&frame);
+
+    /* LFE deltas of -1 give 13 down to 8 */
+    flat_exponents(&frame.sections[3], 14, 31);
+    send_frame(&frame, 2000);
+
+    /* 2/0 with D25 L, D45 R, after the LFE above */
+    frame_defaults(&frame, 2, 0);
+    frame_sections(&frame);
+    frame.sections[0].chexpstr = 2;
+    frame.sections[1].chexpstr = 3;
+    frame_exponents(&frame);
+    send_frame(&frame, 1400);
+}
+
 /* Many frames with every feature drawn at random, for checking the model */
 static void case_random(void)
 {
@@ -1464,6 +1536,7 @@ static const case_t cases[] = {
     { "workload", case_workload, 0x1009 },
     { "directed", case_directed, 0x100b },
     { "coupling_off", case_coupling_off, 0x100c },
+    { "exponents", case_exponents, 0x100d },
     { "random", case_random, 0x100a },
 };
 

@@ -33,13 +33,16 @@ clean:
 	rm -rf $(OUT)/adec $(OUT)/signoff
 
 # Build the bench with Verilator and run one test (TEST=plain, SEED=1)
+# This build adds the exponent read check, which the sign-off bench leaves out.
 TEST ?= plain
 SEED ?= 1
 SIM  := $(OUT)/sim
+SIM_THREADS ?= 4
 
-$(SIM)/Vadec_tb: $(RTL) $(MACROS) $(CELLS) tb/adec_tb.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module adec_tb \
-	  -Mdir $(SIM) tb/adec_tb.v $(RTL) $(MACROS) $(CELLS) > $(SIM).log 2>&1 || (tail -20 $(SIM).log; false)
+$(SIM)/Vadec_tb: $(RTL) $(MACROS) $(CELLS) tb/adec_tb.v tb/adec_exponent_check.v
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module adec_tb \
+	  -Mdir $(SIM) +define+ADEC_EXPONENT_CHECK tb/adec_tb.v tb/adec_exponent_check.v $(RTL) $(MACROS) $(CELLS) \
+	  > $(SIM).log 2>&1 || (tail -20 $(SIM).log; false)
 
 sim: $(SIM)/Vadec_tb
 	$(SIM)/Vadec_tb +test=$(TEST) +seed=$(SEED) +period_ns=1.111

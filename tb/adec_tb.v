@@ -140,6 +140,12 @@ module adec_tb;
     assign probe_frame_complete = 4'd0;
 `endif
 
+    // Exponent read check
+    // Built by make sim only, since it reads registers inside the block.
+`ifdef ADEC_EXPONENT_CHECK
+    adec_exponent_check exponent_check ();
+`endif
+
     // Clock
     real period_ns;
 
@@ -371,6 +377,9 @@ module adec_tb;
                      test_name, cycle_count, segments_checked, frames_checked, samples_checked, reset_count);
             if (probe_present)
                 judge_fields;
+`ifdef ADEC_EXPONENT_CHECK
+            exponent_check.report;
+`endif
 
             // Fail a run that checked nothing of what its cases hold
             if (frames_checked == 0 && frames_expected > 0) begin
@@ -1700,6 +1709,14 @@ module adec_tb;
         end
     endtask
 
+    task test_plain_exponents;
+        begin
+            test_plain("plain");
+            load_case("exponents");
+            run_case(1);
+        end
+    endtask
+
     task test_coupling;
         begin
             test_plain("coupling");
@@ -2030,7 +2047,8 @@ module adec_tb;
 
         case (test_name)
             "config":       test_config;
-            "plain":        test_plain("plain");
+            "plain":        test_plain_exponents;
+            "exponents":    test_plain("exponents");
             "aht":          test_plain("aht");
             "coupling":     test_coupling;
             "spx":          test_plain("spx");

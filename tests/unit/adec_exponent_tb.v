@@ -84,9 +84,11 @@ module adec_exponent_tb;
                 repeat (3) @(negedge clk);
                 if (done_count != 1) begin errors = errors + 1; $display("ERROR chan %0d: %0d done pulses", chan, done_count); end
                 if (fe_count != bad) begin errors = errors + 1; $display("ERROR chan %0d: %0d format errors, %0d bad groups", chan, fe_count, bad); end
-                // read back the range in random order style: forward
+                // read back the range, two cycles a read: select registers, then data
                 for (bin = first; bin < last_end; bin = bin + 1) begin
                     read_offset = bin - 1;
+                    @(negedge clk);
+                    read_offset = $urandom;
                     @(negedge clk);
                     if (read_data !== model[bin]) begin
                         errors = errors + 1;

@@ -336,7 +336,8 @@ module unpacker_rate_tb;
                 random_state = next_random(random_state);
                 code = (gaqmod == 3) ? random_state % 3 : random_state % 2;
                 gain = (gaqmod == 3) ? code : code * gaqmod;
-                put(code, (gaqmod == 3) ? 2 : 1);
+                if (gaqmod != 0)
+                    put(code, (gaqmod == 3) ? 2 : 1);
                 small_bits = bits - gain;
                 for (block = 0; block < 6; block = block + 1) begin
                     random_state = next_random(random_state);
@@ -482,9 +483,13 @@ module unpacker_rate_tb;
                 $display("FAIL %0s: %0d of %0d fields", name, taken, expect_count);
                 failures = failures + 1;
             end
-            $display("%0s: fields %0d cycles %0d", name, taken, last_cycle - first_cycle + 1);
+            $display("%0s: fields %0d cycles %0d bins %0d", name, taken, last_cycle - first_cycle + 1, BINS);
             if (last_cycle - first_cycle + 1 > taken) begin
                 $display("FAIL %0s: below one field per cycle", name);
+                failures = failures + 1;
+            end
+            if (last_cycle - first_cycle + 1 > 6 * BINS) begin
+                $display("FAIL %0s: below one bin in six cycles", name);
                 failures = failures + 1;
             end
             repeat (10) @(posedge clk);
@@ -506,6 +511,8 @@ module unpacker_rate_tb;
         run("plain, bap 3, 5, 6 to 15", 0, 0);
         run("GAQ, gaqmod 3, escapes", 1, 3);
         run("GAQ, gaqmod 1, escapes", 1, 1);
+        run("GAQ, gaqmod 2, escapes", 1, 2);
+        run("GAQ, gaqmod 0", 1, 0);
         if (failures == 0)
             $display("PASS");
         else

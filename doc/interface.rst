@@ -369,7 +369,7 @@ for each of its values, and a GAQ gain code of 3 counts as gain 1. A section
 that runs past the end of the frame reads zero bits there, without an event,
 while a header that runs past it is a header format error. Further
 substitutes: ``chexpstr`` 0, or an LFE ``chexpstr`` other than 1, decodes as
-D15; ``chbwcod`` above 60 as 60; ``cplcoe`` or ``spxcoe`` 0 in block 0 gives
+D15 with its own groups (exponents are never reused from another section); ``chbwcod`` above 60 as 60; ``cplcoe`` or ``spxcoe`` 0 in block 0 gives
 coordinates of exponent 0 and mantissa 0 until a block sends new ones. Delta
 bit-allocation bands past 49 are dropped without an event.
 

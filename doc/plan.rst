@@ -133,6 +133,20 @@ For a full-bandwidth or LFE channel the first exponent applies to bin 0 and
 the groups to bins 1 onward. For the coupling channel the absolute exponent is
 only the reference, and the groups cover ``cplstrt`` onward.
 
+The group size is that of the strategy the section is decoded with, taken
+together with its ``absexp``, and it serves both the decode and every read of
+the section. ``chexpstr`` 0, and an LFE ``chexpstr`` other than 1, are format
+errors that decode as D15 with the D15 number of groups (see the interface
+document), so the LFE always has group size 1 and no section reuses the
+exponents or the group size of the section before it.
+
+The exponent unit stores one entry for each decoded exponent (252 entries).
+Bin ``b`` from 1 up reads entry ``(b - 1) >> s``, with ``s`` = 0, 1 and 2 for
+D15, D25 and D45. Bin 0 reads ``absexp`` under every strategy, and never an
+entry. The store is not cleared between sections, so a bin-0 read that went
+through the shift would find entry 127 (D25) or 63 (D45), which hold the
+exponents of bins 128 and 64 of an earlier D15 channel.
+
 Bit allocation
 ~~~~~~~~~~~~~~
 
@@ -213,8 +227,37 @@ format error). For gain ``G`` = 2^g, each mantissa is first an ``m - g``-bit
 field. If ``g`` is above 0 and the field equals the escape code (the most
 negative value, ``1`` followed by zeros), an ``m``-bit large mantissa follows
 at once and gives the value. Otherwise the small field, sign-extended to
-``m`` bits, gives it. Either way the mantissa is ``q << (24 - m)``. The
-unpacker takes an escaped mantissa, small and large part, as one field.
+``m`` bits, gives it. Either way the mantissa is ``q << (24 - m)``.
+
+The unpacker takes an escaped mantissa, small and large part, as one field,
+and it takes a bin's gain field together with the bin's first mantissa as one
+field as well. A GAQ bin is therefore six fields with or without a gain. The
+gain of the first field holds for the five after it. The unpacker forms the
+candidate lengths of a field ahead of the gain and escape decode and picks one
+of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``gaqmod``
+     - first field of a bin, bits
+     - each later field, bits
+   * - 0
+     - ``m``
+     - ``m``
+   * - 1
+     - ``1 + m``, ``1 + (m - 1)``, ``1 + (m - 1) + m``
+     - ``m``, or ``m - 1`` and ``(m - 1) + m`` after gain 2
+   * - 2
+     - ``1 + m``, ``1 + (m - 2)``, ``1 + (m - 2) + m``
+     - ``m``, or ``m - 2`` and ``(m - 2) + m`` after gain 4
+   * - 3
+     - ``2 + m``, ``2 + (m - 1)``, ``2 + (m - 1) + m``, ``2 + (m - 2)``,
+       ``2 + (m - 2) + m``
+     - ``m``, or as for ``gaqmod`` 1 after gain 2 and as for ``gaqmod`` 2
+       after gain 4
+
+A gain code of 3 under ``gaqmod`` 3 takes ``2 + m`` bits, as gain 1.
 
 Dither
 ~~~~~~
@@ -424,9 +467,21 @@ flops that have the same input.
 The bit allocator offers an exponent read (bin - 1, with bin 0 as ``8'hff``)
 in its issue cycle. The exponent unit registers it, shifted by the group
 size, as a one-hot row of index bits 7:4, a one-hot column of bits 3:0 and a
-bin-0 flag, and reads the entry whose row and column are both set. The
-exponent reaches the bit allocator's first stage three cycles after the
-issue.
+bin-0 flag, and reads the entry whose row and column are both set. The flag is
+decoded from the offset before the shift, and with it set the read returns
+``absexp`` whatever the row and column select. The exponent reaches the bit
+allocator's first stage three cycles after the issue.
+
+These read registers, and the read, wait and data stages of the bit
+allocator, have no enable. A read is issued only when its result has room
+ahead of it, so it never has to wait once issued. Integration and allocation
+issue in alternate cycles. Integration issues while ``psd_count +
+psd_pending`` is below 4 (band sums in the four-entry queue, and bands whose
+last bin is issued but whose sum is not yet queued). Allocation issues while
+``bap_reserved`` is below 4 (bins issued and not yet taken from the
+four-entry bap FIFO). A full bap FIFO therefore holds the next issue, never a
+read in flight. The bit allocator's clock gate stays open while a read is in
+flight or a bap waits in the FIFO.
 
 The unpacker decodes each of its five candidate end positions to one-hot
 beside the escape compare, and picks the one-hot pointer among them with the
@@ -500,7 +555,8 @@ Field rate
 
 The unpacker takes one field per cycle through a run of ungrouped plain or
 GAQ bins (bap 3, 5 and 6 to 15, hebap 8 to 19), which brings a bin every six
-cycles. Three rules keep the path behind it at that pace:
+cycles, because a GAQ bin's gain travels with its first mantissa
+(Mantissas). Three rules keep the path behind it at that pace:
 
 * The coefficient store's read-merge-write takes two SRAM accesses a bin.
   While a bin waits for its read or its write, the store takes the port ahead

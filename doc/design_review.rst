@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, each time by reviewers who had
 only the requirements and the plan and who worked concrete cases through it.
-The first round found the cases R1 to R16, the second S1 to S6. Each row gives
+The first round found the cases R1 to R16, the second S1 to S6, and a review
+after the RTL changes for setup found T1 to T4. Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Bench runs are named
 by their plusargs (``test=coupling``); cases are the files in ``tests/cases``.
@@ -208,6 +209,84 @@ Second round
      - The tag is line, block and position in ``m_axis_tuser``; the interface
        document states that the mixer stores samples by tag.
      - every bench run compares samples by tag
+
+Review of the RTL changes for setup
+-----------------------------------
+
+After the three RTL changes for setup (lane twiddles as Booth digits, the
+exponent read register moved into the exponent unit as one-hot row and column
+selects, the unpacker's one-hot pointer pick), the specification was reviewed
+again and the cases T1 to T4 were found. In each of them the RTL already did
+the right thing, and only the specification's text was unclear. Each fix is
+text, and each case now has a test that was seen to fail on a copy of the RTL
+with the fault planted (not kept). The exponent read check is built by ``make
+sim`` only (Own checks, Exponent read check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - T1
+     - Bin 0 is offered as ``8'hff`` and shifted by the group size. If its
+       flag were decoded after the shift, bin 0 of a D45 or D25 channel would
+       read entry 63 or 127, which a D15 channel before it filled with the
+       exponents of bins 64 and 128.
+     - medium
+     - Text only. The RTL decodes the flag from the unshifted offset
+       (``read_first``), and the flag overrides the entry. The specification
+       now states that bin 0 reads ``absexp`` under every strategy and that
+       the flag is decoded before the shift.
+     - case ``exponents`` in ``test=plain`` (D15 channel with 11 and 10 at
+       bins 64 and 128, then D45 and D25 channels with ``absexp`` 3 and 4);
+       exponent read check; ``tests/unit/adec_exponent_tb.v``. With the flag
+       taken after the shift, all three fail, as do ``test=plain``, ``aht``,
+       ``workload`` and ``directed``.
+   * - T2
+     - The moved read registers have no stated enable, so a full bap FIFO
+       might seem to stall a read between issue and use, and the exponent
+       would then belong to another bin.
+     - medium
+     - Text only. Both units' read registers and the bit allocator's read,
+       wait and data stages have no enable, and an issue needs room for its
+       result (``psd_count + psd_pending`` below 4, ``bap_reserved`` below
+       4), so no read is in flight across a stall. The specification now
+       states this credit rule.
+     - exponent read check on ``make sim TEST=stalls``: 17,198 reads, 6,718
+       issued after the full FIFO held allocation, 4,442 ending while it was
+       full. An enable on ``read_exponent`` under a full FIFO, and a wait
+       stage held there, each fail it at once.
+   * - T3
+     - The group size of the read shift was not defined for ``chexpstr`` 0
+       (A/52's reuse) or for the LFE, which could keep the size of the D45
+       section before it.
+     - low
+     - Text only. The parser substitutes D15 for ``chexpstr`` 0 and for an
+       LFE ``chexpstr`` other than 1, with a format error, and the exponent
+       unit takes the size with each section's ``absexp``. The specification
+       now says so, and the interface document that nothing is reused.
+     - case ``exponents`` (5.1 with D45 Rs and an LFE with six different
+       exponents; 3/0 with D45 L, ``chexpstr`` 0 on C and an LFE with
+       ``chexpstr`` 3). An LFE that keeps the size fails the case, the
+       exponent read check and ``test=plain``, ``aht``, ``workload``;
+       ``chexpstr`` 0 that keeps the strategy fails the case and
+       ``test=errors``.
+   * - T4
+     - The GAQ gain was described as a field of its own, yet a GAQ bin is
+       claimed every six cycles.
+     - low
+     - Text only. The unpacker takes the gain with the bin's first mantissa
+       as one field (``length0`` to ``length2_escape`` include it). The
+       specification now says so and lists the candidate lengths for each
+       ``gaqmod``.
+     - ``tests/unit/unpacker_rate_tb.v``, now with ``gaqmod`` 0 to 3: 438
+       fields of 73 bins in 438 cycles each; ``make field-rate`` (``aht``).
+       A seventh cycle for each bin fails it, and so does gain 2 in place of
+       4 under ``gaqmod`` 2.
 
 Found in verification and layout
 --------------------------------

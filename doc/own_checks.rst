@@ -394,6 +394,75 @@ the bench: ``test=coupling`` does not show that the write wait of review
 finding R2 is needed for such a channel. No other test was run on that
 fault.
 
+Exponent read check
+-------------------
+
+``make sim`` builds the bench with ``tb/adec_exponent_check.v`` and
+``ADEC_EXPONENT_CHECK``. The check reads registers of the bit allocator and
+the exponent unit, so the sign-off bench is built without it. For every
+exponent read that the bit allocator issues, the check takes the store entry
+by the specification's rule (``absexp`` for bin 0, entry ``(b - 1) >> s``
+otherwise, with ``s`` from the strategy that the exponent unit receives with
+the section's ``absexp``). Three cycles later the bit allocator's first stage
+must hold that value and its data flag must be set, and the flag must be
+clear in every cycle that follows no issue. Each miss is a bench error. The
+run ends with a line of figures, and a run that checked no read fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make sim TEST=``
+     - reads
+     - bin 0 under D25 or D45
+     - cycles with a full bap FIFO holding allocation
+     - issues after such a hold
+     - reads ending while it was full
+   * - ``stalls``
+     - 17,198
+     - 80
+     - 18,847
+     - 6,718
+     - 4,442
+   * - ``plain`` (cases ``plain`` and ``exponents``)
+     - 17,076
+     - 60
+     - 11,434
+     - 6,640
+     - 4,472
+   * - ``exponents``
+     - 4,686
+     - 14
+     - 3,305
+     - 1,869
+     - 1,258
+
+Each fault below was planted in a copy of the RTL, which was then built the
+way ``make sim`` builds and run with ``TEST=exponents`` and ``TEST=stalls``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - outcome
+   * - bin-0 flag decoded after the shift
+     - both fail on the check, first with ``bin 0 with shift 2 captured 11,
+       store entry 3`` in ``exponents`` (the D15 exponent of bin 64)
+   * - ``read_exponent`` loads only while the bap FIFO has room
+     - both fail on the check at once
+   * - the wait stage of allocation holds while the bap FIFO is full
+     - both fail with a data flag missing three cycles after an issue
+   * - the LFE keeps the group size of the section before
+     - both fail on the check at the LFE's bin 2
+   * - ``chexpstr`` 0 keeps the strategy of the section before
+     - ``exponents`` fails on PCM in frame 1, line 1 (C). ``stalls`` passes,
+       since the check reads the strategy that the parser hands on.
+
+The unit bench ``tests/unit/adec_exponent_tb.v`` drives the exponent unit
+alone through 400 random sections and reads every bin back through the
+registered selects. It runs with ``iverilog -g2012 tests/unit/adec_exponent_tb.v
+rtl/adec_exponent.v`` and fails on the first and fourth faults above.
+
 Self tests
 ----------
 

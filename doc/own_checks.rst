@@ -295,10 +295,10 @@ On the RTL of the current design the runs give (``make field-rate``):
      - 12,324
      - 1.000
      - 0
-   * - ``test=plain``
-     - 169
-     - 13,956
-     - 13,956
+   * - ``test=plain`` (cases ``plain`` and ``exponents``)
+     - 225
+     - 20,340
+     - 20,340
      - 1.000
      - 0
    * - ``test=aht``

@@ -108,7 +108,7 @@ proc delay_early_leaves {pass target step tolerance master} {
     puts [format "cts: balance pass %d, target %.1f ps, %d delay buffers on %d leaf nets" $pass $target $added $nets]
 }
 
-# Name the branch of every tree net: the gate above it, or the root
+# Name the branch of every tree net: the gate or free-register buffer above it, or the root
 proc clock_branches {} {
     set block [ord::get_db_block]
     set branches {}
@@ -116,6 +116,8 @@ proc clock_branches {} {
     foreach inst [$block getInsts] {
         if {[is_clock_gate $inst]} {
             lappend starts [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+        } elseif {[string match clock_free_* [$inst getName]]} {
+            lappend starts [list [[$inst findITerm Y] getNet] [$inst getName]]
         }
     }
     foreach start $starts {
@@ -235,5 +237,314 @@ proc report_branches {stage} {
     if {[llength $ports] > 0} {
         report_spread $stage "port registers" $ports
         puts [format "%s: port register farthest from the flop mean %s, %.1f ps" $stage $worst_name $worst]
+    }
+}
+
+# Clock pins of registers and SRAMs, against the other loads of a clock net
+proc is_clock_sink {iterm} {
+    return [expr {[$iterm isClocked] && ![is_clock_gate [$iterm getInst]]}]
+}
+
+# Halve a group of sinks along its longer side until each part fits
+# A part fits with at most $size sinks, none farther than $reach from the
+# part's centroid. Each sink is a list of iterm, x and y.
+proc sink_groups {sinks reach size} {
+    set count [llength $sinks]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    set far 0.0
+    foreach sink $sinks {
+        set far [expr {max($far, abs([lindex $sink 1] - $center_x) + abs([lindex $sink 2] - $center_y))}]
+    }
+    if {($count <= $size && $far <= $reach) || $count == 1} {
+        return [list [list $sinks $center_x $center_y]]
+    }
+    set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {$count / 2}]
+    return [concat [sink_groups [lrange $sorted 0 $half-1] $reach $size] \
+        [sink_groups [lrange $sorted $half end] $reach $size]]
+}
+
+# Give a group of sinks a clock buffer of its own on a net
+proc group_buffer {master name input_net group} {
+    set block [ord::get_db_block]
+    lassign $group sinks x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    foreach sink $sinks {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {round($x - ([$box xMax] - [$box xMin]) / 2)}] [expr {round($y - ([$box yMax] - [$box yMin]) / 2)}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Split the leaf nets whose sinks lie beyond the leaf buffer's reach
+# A leaf net keeps its first group on its buffer, which moves to the group's
+# centroid, and its other groups get buffers beside it on the parent net, so
+# that no sink gains a level. Sinks on a net that also drives buffers or
+# gates get buffers of their own on that net. Hanging the extra groups on
+# the parent of the nearest leaf instead crowded the long bottom nets of the
+# lane trees and put 25 ps on their latest sinks.
+proc split_leaves {master reach size} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach_dbu [expr {$reach * $dbu}]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    set added 0
+    set split 0
+    set mixed 0
+    foreach net $nets {
+        set driver [clock_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set sinks {}
+        set others 0
+        set far 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![is_clock_sink $iterm]} {
+                # Count what carries the clock on, not the tree builder's dummy loads
+                set load [$iterm getInst]
+                if {[is_clock_gate $load] || ([is_clock_buffer $load] && [[$load findITerm Y] getNet] ne "NULL")} {
+                    incr others
+                }
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+            set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        if {[llength $sinks] == 0} continue
+        set leaf [expr {$others == 0 && [is_clock_buffer [$driver getInst]]}]
+        if {$leaf && $far <= $reach_dbu && [llength $sinks] <= $size} continue
+        set groups [sink_groups $sinks $reach_dbu $size]
+        if {$leaf} {
+            set leaf_buffer [$driver getInst]
+            set input [[$leaf_buffer findITerm A] getNet]
+            lassign [lindex $groups 0] - x y
+            set box [$leaf_buffer getBBox]
+            $leaf_buffer setLocation [expr {round($x - ([$box xMax] - [$box xMin]) / 2)}] [expr {round($y - ([$box yMax] - [$box yMin]) / 2)}]
+            set groups [lrange $groups 1 end]
+            incr split
+        } else {
+            set input $net
+            incr mixed
+        }
+        foreach group $groups {
+            group_buffer $master clock_leaf_$added $input $group
+            incr added
+        }
+    }
+    puts [format "cts: %d leaf nets split and %d nets with sinks beside buffers, %d leaf buffers added (reach %.0f um, up to %d sinks)" \
+        $split $mixed $added $reach $size]
+}
+
+# Clock sinks below a net, through the tree's buffers
+proc branch_sinks {net} {
+    set sinks {}
+    set stack [list $net]
+    while {[llength $stack] > 0} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[is_clock_sink $iterm]} {
+                lappend sinks $iterm
+            } elseif {[is_clock_buffer [$iterm getInst]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend stack [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Delay each early branch ahead of its gate or free-register buffer
+# Every branch's arrivals are read before the first edit, since an edit on
+# the root net leaves it without parasitics until the next estimate. The
+# count rounds down and keeps the branch's latest sink before the latest
+# sink of the tree, so that no branch ends late, and the leaf passes mend
+# the rest.
+proc delay_early_branches {pass target step tolerance master} {
+    set block [ord::get_db_block]
+    set branches {}
+    set ceiling 0.0
+    foreach inst [$block getInsts] {
+        if {[is_clock_gate $inst]} {
+            lassign {CLK GCLK} input_name output_name
+        } elseif {[string match clock_free_* [$inst getName]]} {
+            lassign {A Y} input_name output_name
+        } else {
+            continue
+        }
+        set sum 0.0
+        set count 0
+        set latest 0.0
+        foreach iterm [branch_sinks [[$inst findITerm $output_name] getNet]] {
+            set arrival [clock_arrival $iterm]
+            if {$arrival eq ""} continue
+            set sum [expr {$sum + $arrival}]
+            set latest [expr {max($latest, $arrival)}]
+            incr count
+        }
+        if {$count == 0} continue
+        set ceiling [expr {max($ceiling, $latest)}]
+        lappend branches [list $inst $input_name [expr {$sum / $count}] $latest]
+    }
+    set early {}
+    foreach branch $branches {
+        lassign $branch inst input_name mean latest
+        set buffers 0
+        if {$mean < $target - $tolerance} {
+            set buffers [expr {max(0, min(int(($target - $mean) / $step), int(($ceiling - $latest) / $step)))}]
+        }
+        puts [format "cts: balance pass %d, branch %-24s mean %6.1f ps, latest %6.1f ps, %d delay buffers" \
+            $pass [$inst getName] $mean $latest $buffers]
+        if {$buffers > 0} {
+            lappend early [list $inst $input_name $buffers]
+        }
+    }
+    set added 0
+    foreach entry $early {
+        lassign $entry inst input_name buffers
+        lassign [$inst getLocation] x y
+        set input [$inst findITerm $input_name]
+        set upstream [$input getNet]
+        $input disconnect
+        for {set index 0} {$index < $buffers} {incr index} {
+            set buffer [new_clock_buffer $master clock_branch_delay_${pass}_$added $x $y]
+            set delay_net [odb::dbNet_create $block clock_branch_delay_net_${pass}_$added]
+            $delay_net setSigType CLOCK
+            [$buffer findITerm A] connect $upstream
+            [$buffer findITerm Y] connect $delay_net
+            set upstream $delay_net
+            incr added
+        }
+        $input connect $upstream
+    }
+    puts [format "cts: balance pass %d, target %.1f ps, %d delay buffers ahead of branches" $pass $target $added]
+}
+
+# Report the worst clock slew at register and SRAM clock pins
+proc report_clock_slew {stage limit} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [concat [all_registers -edge_triggered -clock_pins] [get_pins -quiet -filter "is_clock" -of_objects [get_cells -quiet -filter "is_memory == 1" *]]] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} continue
+        if {$slew > $limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "cts: worst clock sink slew %.1f ps at %s, %d sinks over %.0f ps" $worst $worst_pin $over $limit]
+}
+
+# Branch of each register, from the net at its clock pin
+proc register_branch {pin branches} {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        return "port"
+    }
+    foreach clock_pin [get_pins -of_objects $cell] {
+        if {![get_property $clock_pin is_clock]} continue
+        set net [get_nets -quiet -of_objects $clock_pin]
+        if {$net eq ""} break
+        # The database escapes the brackets in net names, the timer does not
+        set name [string map {[ \\[ ] \\]} [get_full_name $net]]
+        if {[dict exists $branches $name]} {
+            return [dict get $branches $name]
+        }
+        break
+    }
+    return "other"
+}
+
+# Report hold misses by the branches that launch and capture them
+proc report_hold_pairs {stage scene limit} {
+    set branches [clock_branches]
+    set pairs {}
+    set scan 0
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count $limit -endpoint_path_count 1 -slack_max 0] {
+        set start [get_property $path_end startpoint]
+        set end [get_property $path_end endpoint]
+        set key "[register_branch $start $branches] to [register_branch $end $branches]"
+        dict incr pairs $key
+        if {[string match */SI [get_full_name $end]]} {
+            incr scan
+        }
+        incr count
+    }
+    puts "$stage: $count hold misses at $scene, $scan of them at scan inputs"
+    foreach {pair number} [lrange [lsort -integer -decreasing -stride 2 -index 1 $pairs] 0 23] {
+        puts [format "%s:   %6d %s" $stage $number $pair]
+    }
+}
+
+# Count the hold buffers by the pins they end at
+proc report_hold_buffers {stage} {
+    set block [ord::get_db_block]
+    set kinds {}
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} continue
+        set ends {}
+        set stack [list [[$inst findITerm Y] getNet]]
+        while {[llength $stack] > 0} {
+            set net [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                set pin [[$iterm getMTerm] getName]
+                if {[string match hold* [$load getName]]} {
+                    lappend stack [[$load findITerm Y] getNet]
+                } elseif {[$master isBlock]} {
+                    dict set ends SRAM 1
+                } elseif {[$master isSequential] && $pin in {SI D}} {
+                    dict set ends $pin 1
+                } else {
+                    dict set ends logic 1
+                }
+            }
+        }
+        set names [dict keys $ends]
+        set kind [expr {[llength $names] == 1 ? [lindex $names 0] : "mixed"}]
+        dict incr kinds $kind
+    }
+    set total 0
+    foreach kind [dict keys $kinds] {
+        incr total [dict get $kinds $kind]
+    }
+    puts "$stage: hold buffers $total"
+    foreach kind [lsort [dict keys $kinds]] {
+        puts [format "%s:   ending at %-6s %6d" $stage $kind [dict get $kinds $kind]]
     }
 }

@@ -155,7 +155,8 @@ database and ``constraints/func.sdc`` with the tree built, so the clock is
 propagated. Parasitics come from the sign-off SPEF of the corner when there is
 one (below). Without it they are estimated from the global routes when the
 session has them, extracted with the kit's rules from a routed database, or
-estimated from placement, and the log says which.
+estimated from placement with clock wires on M4 and M5, as the clock tree
+stage builds them, and the log says which.
 
 The clock check takes the SDC's derates off, so that its figures are the
 tree's own. The figure at a pin is the late arrival of the rising edge. The

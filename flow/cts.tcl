@@ -5,6 +5,7 @@ set_thread_count $threads
 
 # Read the design
 source $flow_dir/corners.tcl
+source $flow_dir/clock_balance.tcl
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,9 +14,22 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 read_sdc $root_dir/constraints/func.sdc
 set_dont_use $dont_use
 
-# Estimate clock wires on M5
-# The platform's clock estimate is 51 ohm/um, while M5, where the trunks run, has about 19.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M4 and M5
+# Clock nets route on M4 to M7. M4 has the highest resistance and
+# capacitance of the horizontal layers and M5 of the vertical ones, so the
+# estimate never reads a wire light, where M5 alone read horizontal leaf
+# wires 9% light in capacitance. The platform's own clock estimate (51
+# ohm/um, 0.145 fF/um) reads the trunks slow and the leaves light.
+set_wire_rc -clock -layers {M4 M5}
+
+# Give the tree its slew target
+# Sign-off limits clock slew to 60 ps at TT, and the tree aims at 50 ps at
+# TT. Leaf slew comes mostly from the wire and reads 8 to 11% higher at SS,
+# so the target is 55 ps at SS, with at most 45 fF on each buffer.
+set clock_slew 55
+set clock_load 45
+set_max_transition -clock_path $clock_slew [get_clocks clk]
+configure_cts_characterization -max_slew [expr {$clock_slew * 1e-12}] -max_cap [expr {$clock_load * 1e-15}]
 
 # Place each unit clock gate at the centroid of its registers
 # The gate's subtree then starts where its sinks are, and the root tree
@@ -53,7 +67,7 @@ lassign [$core_gate getLocation] hub_x hub_y
 # The registers outside every gate form two groups, the stream input and the
 # configuration in the northwest and the output stage and frame control in
 # the southwest. Each group gets a buffer at the core gate and a tree of its
-# own, which the tree builder balances against the gated branches. On one
+# own, which is balanced against the gated branches like a gate. On one
 # shared net their tree spread 114 ps.
 set clock_buffer BUFx16f_ASAP7_75t_SL
 set clock_net [[$block findBTerm clk] getNet]
@@ -103,14 +117,25 @@ if {[dict size $macro_clocks] == 0} {
 puts "cts: [dict size $macro_clocks] SRAM clocks detached"
 
 # Build the tree
-# SLVT buffers of x16 take about 20% off each level against LVT x12. Clusters
-# of up to 30 sinks within 80 um and a buffer at least every 70 um leave six
-# to seven levels below the core gate. The trunks get no non-default rule,
+# SLVT buffers of x16 take about 20% off each level against LVT x12. The
+# tree builder clusters up to 24 sinks within 50 um, and a buffer stands at
+# least every 70 um. Its own delay buffers ahead of the gates are left out,
+# because it counts them before the SRAMs and the leaf splits are in place.
+# The gates are balanced below instead. The trunks get no non-default rule,
 # since timing repair after the tree can stop with ODB-0445 on one.
+set leaf_size 24
+set leaf_reach 30
 puts "cts: clock_tree_synthesis"
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 80 -distance_between_buffers 70 -apply_ndr none
+    -sink_clustering_size $leaf_size -sink_clustering_max_diameter 50 -distance_between_buffers 70 \
+    -apply_ndr none -no_insertion_delay
 set tree_masters [list $clock_buffer]
+
+# Split the leaves that reach too far
+# The tree builder measures the cluster diameter in units of the shorter
+# side of its branch's sink box, so in the south arm its leaves reached 79 um
+# from their buffer. Every leaf keeps its sinks within 30 um of its buffer.
+split_leaves $clock_buffer $leaf_reach $leaf_size
 
 # Find the driver of a net
 proc net_driver {net} {
@@ -137,8 +162,9 @@ proc tree_root {net} {
 # Hang the SRAMs on the register tree
 # Each SRAM gets a buffer of its own on the parent net of the leaf buffer
 # nearest its clock pin, so that it sees the same latency as that leaf's
-# flops. The buffer stands halfway between the leaf buffer and the pin,
-# which splits the wire between the parent net and the SRAM's own net.
+# flops. The buffer is an x24 at the pin, because an SRAM clock pin takes
+# 25 fF and a lane bank has two: from halfway along a 33 um wire an x16
+# gave them 72 ps of slew at SS.
 #
 # Where that leaf lies more than two repeater spans from the pin, one buffer
 # would drive two long wires and clock the SRAM far behind its flops (a
@@ -147,6 +173,7 @@ proc tree_root {net} {
 # ancestor net of the leaf whose estimated arrival at the pin comes nearest
 # the leaf's own: a tree level costs about 60 ps, a chain stage about 22 ps.
 set repeater_span [expr {45 * $dbu}]
+set macro_buffer [$db findMaster BUFx24_ASAP7_75t_SL]
 set level_delay 60.0
 set stage_delay 22.0
 set leaf_buffers {}
@@ -209,8 +236,7 @@ dict for {key pins} $macro_clocks {
 
     if {$best <= 2 * $repeater_span} {
         # Connect the SRAM through a buffer of its own
-        set macro_net [clock_repeater [$nearest getMaster] clock_macro_$macro_index $parent \
-            [expr {0.5 * ($leaf_x + $pin_x)}] [expr {0.5 * ($leaf_y + $pin_y)}]]
+        set macro_net [clock_repeater $macro_buffer clock_macro_$macro_index $parent $pin_x $pin_y]
         set source "[$parent getName], leaf buffer [$nearest getName]"
     } else {
         # Walk up from the leaf and pick the tap whose chain lands nearest
@@ -232,8 +258,12 @@ dict for {key pins} $macro_clocks {
         lassign [lindex [lsort -real -index 0 $candidates] 0] - tap_net tap_x tap_y stages level estimate
         set net $tap_net
         for {set stage 0} {$stage < $stages} {incr stage} {
-            set fraction [expr {double($stage) / $stages}]
-            set net [clock_repeater [$nearest getMaster] clock_macro_${macro_index}_$stage $net \
+            set fraction [expr {double($stage + 1) / $stages}]
+            set master [$nearest getMaster]
+            if {$stage == $stages - 1} {
+                set master $macro_buffer
+            }
+            set net [clock_repeater $master clock_macro_${macro_index}_$stage $net \
                 [expr {$tap_x + $fraction * ($pin_x - $tap_x)}] [expr {$tap_y + $fraction * ($pin_y - $tap_y)}]]
         }
         set macro_net $net
@@ -278,9 +308,22 @@ set ::clock_tree_built 1
 read_sdc $root_dir/constraints/func.sdc
 repair_clock_nets
 estimate_parasitics -placement
-source $flow_dir/clock_balance.tcl
 unset_timing_derate
 report_branches "cts: built"
+
+# Balance the gates
+# Each gate or free-register buffer whose registers' mean arrival lies more
+# than 15 ps before the median gets delay buffers ahead of its clock pin,
+# about 15 ps each, in two passes.
+foreach pass {1 2} {
+    unset_timing_derate
+    delay_early_branches $pass [median_arrival] 15 15 $clock_buffer
+    detailed_placement
+    estimate_parasitics -placement
+    read_sdc $root_dir/constraints/func.sdc
+}
+unset_timing_derate
+report_branches "cts: gates balanced"
 
 # Balance the leaf nets
 # Each leaf net whose mean arrival lies more than 15 ps before the median
@@ -297,6 +340,7 @@ foreach pass {1 2} {
 }
 unset_timing_derate
 report_branches "cts: balanced"
+report_clock_slew "cts: balanced" $clock_slew
 read_sdc $root_dir/constraints/func.sdc
 report_corners "cts: before repair"
 
@@ -314,6 +358,7 @@ set hold_margin 12
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports
+report_hold_pairs "cts: before hold repair" FF 100000
 repair_timing -hold -hold_margin $hold_margin
 report_corners "cts: shift paths included" hold
 unset_path_exceptions -hold -from $scan_ports
@@ -350,6 +395,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: clock gates $gates"
 report_buffers cts
+report_hold_buffers cts
+report_clock_slew cts $clock_slew
 report_design_area
 
 write_db $build_dir/4_cts.odb

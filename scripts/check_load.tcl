@@ -84,7 +84,9 @@ if {$spef ne ""} {
     read_spef $extracted
     set parasitics "extracted from the routed wires with the kit's rules into $extracted"
 } else {
+    # Estimate clock wires on M4 and M5, as the clock tree stage does
+    set_wire_rc -clock -layers {M4 M5}
     estimate_parasitics -placement
-    set parasitics "estimate from placement, since the database has no routes"
+    set parasitics "estimate from placement with clock wires on M4 and M5, since the database has no routes"
 }
 puts "check: $corner, [file tail $database], parasitics: $parasitics"

@@ -24,8 +24,9 @@ set_wire_rc -clock -layers {M4 M5}
 
 # Give the tree its slew target
 # Sign-off limits clock slew to 60 ps at TT, and the tree aims at 50 ps at
-# TT. Leaf slew comes mostly from the wire and reads 8 to 11% higher at SS,
-# so the target is 55 ps at SS, with at most 45 fF on each buffer.
+# TT. A slow leaf's slew comes mostly from the wire and reads 8 to 11%
+# higher at SS, so the target is 55 ps at SS, with at most 45 fF on each
+# buffer.
 set clock_slew 55
 set clock_load 45
 set_max_transition -clock_path $clock_slew [get_clocks clk]

@@ -526,8 +526,7 @@ corner and the two lane gates in the south arm. The tree builder carries the
 root net to the five gates and to two buffers at the hub that drive the
 registers outside every gate, one for the stream input and configuration in
 the northwest and one for the output stage and frame control in the
-southwest. It delays the gates of the shallow branches to match the core
-branch.
+southwest.
 
 .. list-table::
    :header-rows: 1
@@ -535,9 +534,13 @@ branch.
    * - item
      - value
    * - tree buffers
-     - BUFx16f SLVT, x24 SLVT at the clock pin
-   * - clusters
-     - up to 30 sinks within 80 um, a buffer at least every 70 um
+     - BUFx16f SLVT, x24 SLVT at the clock pin and at each SRAM clock pin
+   * - leaf nets
+     - up to 24 sinks, each within 30 um of its leaf buffer
+   * - tree builder's clusters
+     - 24 sinks within 50 um, a buffer at least every 70 um
+   * - slew target of the tree
+     - 55 ps at SS on every clock net, at most 45 fF on each buffer
    * - levels below the core gate
      - 5 to 6
    * - levels below the other gates and the free-register buffers
@@ -545,35 +548,31 @@ branch.
    * - clock routing layers
      - M4 to M7, no non-default rule
    * - wire model while the tree is built
-     - M5 (about 19 ohm/um, against the platform's 51)
+     - M4 for horizontal and M5 for vertical wires
 
 The SRAM clock pins are taken off before the tree is built, because the tree
 builder would give them a tree of their own that clocks them ahead of their
-flops. Each SRAM then gets a buffer on the parent net of the leaf buffer
-nearest its clock pin, placed halfway between the two, so that it sees the
-latency of that leaf's flops. Where that leaf is more than 90 um from the
-pin, the SRAM gets a chain of buffers at most 45 um apart instead, fed from
-the ancestor net of the leaf whose estimated arrival at the pin is nearest
-the leaf's (about 60 ps a tree level, 22 ps a chain stage). A window SRAM
-202 um from its nearest leaf otherwise came about 80 ps after the latest
-flop. After the tree is built every leaf net whose
-mean arrival lies more than 15 ps before the median arrival gets delay
-buffers of about 20 ps ahead of its leaf buffer, in two passes. The port
-registers sit on the free-register and window branches, so that balancing
-brings them to the mean as well.
+flops. Each SRAM then gets an x24 buffer at its clock pin, fed from the
+parent net of the leaf buffer nearest the pin, so that it sees the latency
+of that leaf's flops. An SRAM clock pin takes 25 fF and a lane bank has two,
+so the buffer stands at the pin: from halfway along a 33 um wire an x16 gave
+a lane bank 72 ps of slew at SS. Where that leaf is more than 90 um from the
+pin, the SRAM gets a chain of buffers at most 45 um apart instead, the last
+at the pin, fed from the ancestor net of the leaf whose estimated arrival at
+the pin is nearest the leaf's (about 60 ps a tree level, 22 ps a chain
+stage).
 
-The closing ECO on the routed design buffers the slow sinks that the tree
-leaves. On every clock net with a sink slower than 58 ps at SS (sign-off
-limits clock slew to 60 ps at TT), the sinks slower than 50 ps are gathered
-into clusters of at most 12 sinks within 12 um of the sink farthest from the
-driver, and each cluster gets a BUFx4f SLVT buffer at its centroid. A leaf
-buffer that gave up sinks moves to the centroid of its loads, the new
-buffers among them. One buffer halfway to all slow sinks of a net, as used
-up to run 14, left them spread over tens of microns and read 95.4 ps at TT
-behind BUFx16f buffers of 11 to 25 sinks. SRAM clock pins are left alone,
-since a small buffer ahead of one lane SRAM raised its slew to 118 ps and
-its insertion to 452 ps at SS. The cause lies in the tree's 80 um cluster
-diameter, which the next rebuild of the tree should reduce.
+The closing ECO on the routed design buffers slow sinks that are left. On
+every clock net with a sink slower than 58 ps at SS, the sinks slower than
+50 ps are gathered into clusters of at most 12 sinks within 12 um of the
+sink farthest from the driver, and each cluster gets a BUFx4f SLVT buffer at
+its centroid. A leaf buffer that gave up sinks moves to the centroid of its
+loads, the new buffers among them. SRAM clock pins are left alone. Release
+1.0 needed 29 such buffers, on leaves of 30 sinks over up to 80 um. With
+every sink within 30 um of its leaf buffer when the tree is built (43 um at
+most after legalization), the estimate at the tree stage reads at most
+40.2 ps at SS, so the step should find nothing to do. It stays until a
+routed run confirms that.
 
 The VSS stripes on M5 stop short of the last rail below each lane SRAM's
 halo, so that rail is fed along M1 and M2 from stripes up to 15 um away. The
@@ -591,10 +590,9 @@ The budget follows from the period. Insertion is held to 40% of it (444 ps),
 so that the 5% derates charge at most 4% of the period to a path whose
 branches part at the root. Skew over flops and SRAM clock pins is held to 10%
 (111 ps), and every port register must lie within 5% (55.6 ps) of the mean
-register arrival, from which the port budgets count. The tree is aimed about
-20 ps inside the insertion limit and 40 ps inside the skew limit at the tree
-stage, to leave room for routing, which added about 7 ps of insertion in run
-9.
+register arrival, from which the port budgets count. At the tree stage
+the tree is aimed at 420 ps of insertion, 95 ps of skew and 45 ps between
+any port register and the mean, to leave room for routing.
 
 Synthesis inserts no clock gates of its own (``clock_gate_min_flops`` is 0).
 With insertion on, run 6 put 590 gates under the unit gates, and the tree
@@ -606,6 +604,124 @@ insertion on, because sign-off reports power without a limit. Run 9 draws
 power figure of the block it is an estimate, since the SRAM models are typical
 only. The gates written in the RTL (the root gate of the decoding core and the
 gates of the lanes, the bit allocator and the window stage) stay.
+
+Leaf size and clock slew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off limits clock slew to 60 ps at TT. The tree is aimed at 50 ps at TT
+in the estimate, which leaves 10 ps for routing. On slow leaves, whose
+slew comes mostly from the wire, the estimate reads 8 to 11% higher at SS
+than at TT (up to 25% on compact ones), so the target is given to the tree
+builder as 55 ps at SS. It
+enters the tree builder's wire characterization and the session's clock
+slew limit (``set_max_transition -clock_path``). The SDC does not carry
+it, because sign-off judges clock slew by its own limit.
+
+The leaf size follows from the leaf buffer's drive and the wire load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+   * - BUFx16f SLVT output slew at 30, 45 and 60 fF (40 ps in)
+     - 29, 40, 51 ps
+     - 22, 30, 37 ps
+   * - flop clock pin
+     - 0.47 fF
+     - 0.51 fF
+   * - M4 wire
+     - 20.3 ohm/um, 0.189 fF/um
+     - as SS
+
+A leaf buffer is loaded with at most 45 fF, which it drives with 40 ps of
+slew at SS. Its 24 sinks take 11 fF, which leaves 34 fF, about 180 um of
+wire, for the net, more than 24 sinks within 30 um of the buffer need. The
+wire to the farthest sink adds a ramp of its own: the slowest leaf of the
+tree (24 sinks, the farthest 24.6 um away) reads 35.6 ps at SS and 30.1 ps
+at TT, and the lane banks' x24 buffers 40.2 and 32.1 ps. The tree builder
+measures its cluster diameter in units of the shorter side of its branch's
+sink box, so in the south arm its clusters of 30 sinks within 80 um reached
+79 um from their buffer, and 197 sinks lay more than 30 um from theirs.
+After the tree is built, every leaf net with a sink more than 30 um from its
+buffer is therefore split: the buffer keeps the first group of sinks and
+moves to its centroid, and each other group gets a buffer of the same cell
+on the same parent net. Flops that the tree builder hung on an upper net
+beside buffers (one window flop sat 125 um from its driver) get buffers of
+their own on that net. Hanging split groups on the parent net of the nearest
+leaf instead crowded the long bottom nets of the lane trees and made their
+latest sinks 25 ps later.
+
+The tree is built on an estimate of M4 for horizontal and M5 for vertical
+wires. Clock nets route on M4 to M7, and M4 and M5 have the highest
+resistance and capacitance of each direction, so the estimate never reads a
+wire light. M5 alone, as the tree used before, reads horizontal leaf wires
+9% light in capacitance. On the same tree the three estimates read as
+follows at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire model
+     - core gate clock pin
+     - latest flop
+     - worst leaf slew
+   * - platform's clock wire (51 ohm/um, 0.145 fF/um)
+     - 172.2 ps
+     - 521.7 ps
+     - n/a
+   * - M5
+     - 136.6 ps
+     - 409.4 ps
+     - 73.1 ps
+   * - M4 and M5
+     - 140.2 ps
+     - 414.5 ps
+     - 73.2 ps
+
+Routing took about 20 ps of insertion off the M5 estimate in run 10, since
+the trunks run on M5 to M7, so the estimate of M4 and M5 reads the routed
+insertion about 25 ps high.
+
+Balancing
+~~~~~~~~~
+
+The tree builder's own delay buffers ahead of the gates are left out
+(``-no_insertion_delay``). It counted them before the SRAMs and the leaf
+splits were in place, and on release 1.0's tree it put three of them ahead
+of both lane gates. The flow balances in two steps instead. First, every
+gate or free-register buffer whose registers' mean arrival lies more than
+15 ps before the median gets delay buffers of about 15 ps ahead of its clock
+pin, as many as fit without moving its latest sink past the latest sink of
+the tree. Then every leaf net whose mean arrival lies more than 15 ps before
+the median gets delay buffers of about 20 ps ahead of its leaf buffer, in
+two passes. No leaf net drives buffers, so a delay buffer never delays a
+subtree. On release 1.0's tree the leaf passes did so for the lane 0 flops
+that hung on upper nets, which put some lane 0 leaves 47 ps after the
+median. The port registers sit on the free-register and window branches, so
+that balancing brings them to the mean as well.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The repair after the tree inserts 9,590 hold buffers, about as many as on
+release 1.0's tree (9,326), although the skew at SS fell from 72.2 to 51.3
+ps. Two thirds of them (6,277) end only at scan inputs, and 1,306 more end
+at scan inputs and other pins together. Before the repair, 1,869 of the
+2,454 endpoints that missed hold at FF were scan inputs. Most misses are
+scan hops, a flop's output straight into the next flop's scan input, and
+most of those run between gate branches: the core branch into itself
+(479), the bit allocator into the core (203), the core into the northwest
+free registers (182), lane 1 into the core (175), lane 0 into the core
+(146). For 1,198 of 1,987 scan-input misses the two clock paths part 7 or 8
+nets above the capturing leaf, at a gate or the root, and no miss is
+between flops on one leaf. There the 5% early and late derates charge
+nearly the whole insertion (about 270 ps at FF) against a hop of one
+clock-to-output delay, and the 12 ps margin of the repair and 8 ps of hold
+uncertainty come on top. The lane 0 delay buffers of release 1.0's tree
+were not the cause. Fewer hold buffers need scan chains that stay within
+one gate branch, which the tree cannot give.
 
 Floorplan
 ---------

@@ -546,7 +546,7 @@ southwest.
    * - levels below the other gates and the free-register buffers
      - 2 to 4
    * - clock routing layers
-     - M4 to M7, no non-default rule
+     - M4 to M7, double width and spacing on the nets above the leaves
    * - wire model while the tree is built
      - M4 for horizontal and M5 for vertical wires
 
@@ -571,7 +571,7 @@ loads, the new buffers among them. SRAM clock pins are left alone. Release
 1.0 needed 29 such buffers, on leaves of 30 sinks over up to 80 um. With
 every sink within 30 um of its leaf buffer when the tree is built (43 um at
 most after legalization), the estimate at the tree stage reads at most
-40.2 ps at SS, so the step should find nothing to do. It stays until a
+37.1 ps at SS, so the step should find nothing to do. It stays until a
 routed run confirms that.
 
 The VSS stripes on M5 stop short of the last rail below each lane SRAM's
@@ -639,8 +639,8 @@ A leaf buffer is loaded with at most 45 fF, which it drives with 40 ps of
 slew at SS. Its 24 sinks take 11 fF, which leaves 34 fF, about 180 um of
 wire, for the net, more than 24 sinks within 30 um of the buffer need. The
 wire to the farthest sink adds a ramp of its own: the slowest leaf of the
-tree (24 sinks, the farthest 24.6 um away) reads 35.6 ps at SS and 30.1 ps
-at TT, and the lane banks' x24 buffers 40.2 and 32.1 ps. The tree builder
+tree (24 sinks, the farthest 24.6 um away) reads 35.5 ps at SS and 30.0 ps
+at TT, and the lane banks' x24 buffers 37.1 and 29.4 ps. The tree builder
 measures its cluster diameter in units of the shorter side of its branch's
 sink box, so in the south arm its clusters of 30 sinks within 80 um reached
 79 um from their buffer, and 197 sinks lay more than 30 um from theirs.
@@ -680,9 +680,10 @@ follows at SS.
      - 414.5 ps
      - 73.2 ps
 
-Routing took about 20 ps of insertion off the M5 estimate in run 10, since
-the trunks run on M5 to M7, so the estimate of M4 and M5 reads the routed
-insertion about 25 ps high.
+Without a routing rule, routing took about 20 ps of insertion off the M5
+estimate in run 10, since the trunks run on M5 to M7, so the estimate of M4
+and M5 reads the routed insertion high. The estimate counts the rule of the
+nets above the leaves (below).
 
 Balancing
 ~~~~~~~~~
@@ -702,26 +703,55 @@ that hung on upper nets, which put some lane 0 leaves 47 ps after the
 median. The port registers sit on the free-register and window branches, so
 that balancing brings them to the mean as well.
 
+Routing rule
+~~~~~~~~~~~~
+
+The nets above the leaves (151 of them: the root tree, the trees of the
+gates down to the parents of the leaf buffers, and the SRAM chains) are
+routed at double width and double spacing. The rule halves their
+resistance, which the estimate counts: on the same tree it took the latest
+sink at SS from 413.4 to 367.1 ps and the skew from 51.3 to 38.8 ps. It also
+keeps other wires away from the nets that carry every register's clock.
+Leaf nets keep the default rule, because they hold most of the clock wire
+and their slew is within target without it.
+
+Timing repair after the tree once stopped with ODB-0445 on the tree
+builder's own rule, and the tree was then built without one. The resizer
+cannot undo a change on a net that carries a rule. The tree builder puts
+its rule on whole tree levels, and it hangs some flops on upper nets (one
+window flop sat 125 um from its driver on such a net), so a flop that the
+repair resized or swapped there was the likely trigger. The stop was not
+reproduced. Now no register or SRAM clock pin hangs on a ruled net, and the
+gates on them are left out of sizing, so the repair touches no cell on a
+ruled net. With the rule, the tree stage's setup repair (110 cells resized,
+13 buffers inserted, 6 removed) and hold repair ran through. The rule must be in place before
+the balancing and the repair, which read the estimate: given after the
+balancing, it moved the latest sink 40 ps earlier and left the repaired
+paths missing setup by 4.0 ps and hold by 6.7 ps. Routing with the rule was
+not tried.
+
 Hold buffers
 ~~~~~~~~~~~~
 
-The repair after the tree inserts 9,590 hold buffers, about as many as on
-release 1.0's tree (9,326), although the skew at SS fell from 72.2 to 51.3
-ps. Two thirds of them (6,277) end only at scan inputs, and 1,306 more end
-at scan inputs and other pins together. Before the repair, 1,869 of the
-2,454 endpoints that missed hold at FF were scan inputs. Most misses are
-scan hops, a flop's output straight into the next flop's scan input, and
-most of those run between gate branches: the core branch into itself
-(479), the bit allocator into the core (203), the core into the northwest
-free registers (182), lane 1 into the core (175), lane 0 into the core
-(146). For 1,198 of 1,987 scan-input misses the two clock paths part 7 or 8
-nets above the capturing leaf, at a gate or the root, and no miss is
-between flops on one leaf. There the 5% early and late derates charge
-nearly the whole insertion (about 270 ps at FF) against a hop of one
-clock-to-output delay, and the 12 ps margin of the repair and 8 ps of hold
-uncertainty come on top. The lane 0 delay buffers of release 1.0's tree
-were not the cause. Fewer hold buffers need scan chains that stay within
-one gate branch, which the tree cannot give.
+The repair after the tree inserts 7,774 hold buffers, against 9,326 on
+release 1.0's tree. Two thirds of them (5,066) end only at scan inputs, and
+913 more end at scan inputs and other pins together. Before the repair,
+1,399 of the 1,960 endpoints that missed hold at FF were scan inputs. Most
+misses are scan hops, a flop's output straight into the next flop's scan
+input, and most of those run between gate branches: the core branch into
+itself (298), the bit allocator into the core (195), the core into the
+northwest free registers (184), lane 1 into the core (148), lane 0 into the
+core (139). On the tree without the rule, the two clock paths of 1,198 of
+1,987 scan-input misses parted 7 or 8 nets above the capturing leaf, at a
+gate or the root, and no miss was between flops on one leaf. There the 5%
+early and late derates charge nearly the whole insertion against a hop of
+one clock-to-output delay, and the 12 ps margin of the repair and 8 ps of
+hold uncertainty come on top. The count therefore follows the insertion
+more than the skew: lowering the skew from 72.2 to 51.3 ps at the same
+insertion left it at 9,590, and the rule's 46 ps less insertion took it to
+7,774. The lane 0 delay buffers of release 1.0's tree were not the cause.
+Scan chains that stay within one gate branch would remove most of the rest,
+which the tree cannot do.
 
 Floorplan
 ---------

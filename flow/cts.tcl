@@ -122,8 +122,9 @@ puts "cts: [dict size $macro_clocks] SRAM clocks detached"
 # tree builder clusters up to 24 sinks within 50 um, and a buffer stands at
 # least every 70 um. Its own delay buffers ahead of the gates are left out,
 # because it counts them before the SRAMs and the leaf splits are in place.
-# The gates are balanced below instead. The trunks get no non-default rule,
-# since timing repair after the tree can stop with ODB-0445 on one.
+# The gates are balanced below instead. The tree builder's own non-default
+# rule is left off, since timing repair stopped with ODB-0445 on it, and the
+# nets above the leaves get a rule of their own below.
 set leaf_size 24
 set leaf_reach 30
 puts "cts: clock_tree_synthesis"
@@ -296,6 +297,28 @@ set core [$block getCoreArea]
 set pin_box [[$block findBTerm clk] getBBox]
 $root_buffer setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 $root_buffer setPlacementStatus PLACED
+
+# Give the nets above the leaves double width and spacing
+# The rule halves their resistance and keeps neighbours away. No register or
+# SRAM clock pin hangs on these nets, and the gates on them are left out of
+# sizing, so timing repair touches no cell on a ruled net. It stopped with
+# ODB-0445 on the tree builder's own rule.
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [is_clock_sink $iterm]} {
+            incr sinks
+        }
+    }
+    if {$sinks > 0} continue
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+}
+puts "cts: double width and spacing on $trunk_nets nets above the leaves"
 
 # Legalize the tree
 puts "cts: detailed placement of the tree"

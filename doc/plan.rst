@@ -653,17 +653,21 @@ most after legalization), the estimate at the tree stage reads at most
 37.1 ps at SS, so the step should find nothing to do. It stays until a
 routed run confirms that.
 
-The VSS stripes on M5 stop short of the last rail below each lane SRAM's
-halo, so that rail is fed along M1 and M2 from stripes up to 15 um away. The
-closing ECO moves a clock buffer whose VSS rail has no stripe within 8 um by
-whole row pairs to the nearest rail with a stripe within 5.4 um, because a
-BUFx16f of the tree on such a rail drew 2.06% of static drop on VSS in run 13.
+Every rail reaches a strap of its supply (see Power grid), so the closing
+ECO no longer moves clock buffers between rails.
 
-The closing ECO runs in three rounds on the extraction of the routing
-before. Each repairs setup at SS with a margin of 40, 30 and 20 ps, and hold
-in both modes with 10 ps, and routes only the nets it touched, because a
-touched reroute kept 31 to 70 ps less setup than the repair estimated, and a
-full reroute about 50 ps less.
+The routed ECO runs two rounds and the closing ECO three, each on the
+extraction of the routing before. The routed rounds repair slew,
+capacitance, setup at SS with a margin of 25 ps and hold in both modes with
+10 ps. The closing rounds repair setup with margins of 40, 30 and 20 ps, and
+hold with 10 ps. Every round routes only the nets of the cells it changed
+and of their neighbours within 1 um in the same row, because each reroute
+moves the parasitics that the repair was judged on: a touched reroute kept
+31 to 70 ps less setup than the repair estimated, and a full reroute about
+50 ps less. Where the router meets a pin without an access point
+(DRT-1231), the round runs again with that pin's cell added to the changed
+ones, up to three times, and only then drops every wire. The round's log
+names that fallback when it is used.
 
 The budget follows from the period. Insertion is held to 40% of it (444 ps),
 so that the 5% derates charge at most 4% of the period to a path whose

@@ -237,10 +237,10 @@ module adec #(
     wire [4:0]   si_write_band;
     wire [7:0]   si_write_data;
     wire [5:0]   si_write_dithflag;
-    wire [3:0]   si_read_buffer;
-    wire [1:0]   si_read_set;
-    wire [4:0]   si_read_cpl_band;
-    wire [4:0]   si_read_spx_band;
+    wire         si_next_buffer;
+    wire [1:0]   si_next_set;
+    wire [4:0]   si_next_cpl_band;
+    wire [4:0]   si_next_spx_band;
     wire [LANES*16-1:0] si_cplco;
     wire [LANES*16-1:0] si_spxco;
     wire [5:0]   si_blksw;
@@ -466,10 +466,10 @@ module adec #(
         .write_band         (si_write_band),
         .write_data         (si_write_data),
         .write_dithflag     (si_write_dithflag),
-        .read_buffer        (si_read_buffer),
-        .read_set           (si_read_set),
-        .read_cpl_band      (si_read_cpl_band),
-        .read_spx_band      (si_read_spx_band),
+        .next_buffer        (si_next_buffer),
+        .next_set           (si_next_set),
+        .next_cpl_band      (si_next_cpl_band),
+        .next_spx_band      (si_next_spx_band),
         .cplco              (si_cplco),
         .spxco              (si_spxco),
         .blksw              (si_blksw),
@@ -600,10 +600,10 @@ module adec #(
         .coef_data          (coef_data),
         .coef_side          (coef_side),
         .coef_last          (coef_last),
-        .si_read_buffer     (si_read_buffer),
-        .si_read_set       (si_read_set),
-        .si_read_cpl_band   (si_read_cpl_band),
-        .si_read_spx_band   (si_read_spx_band),
+        .si_next_buffer     (si_next_buffer),
+        .si_next_set        (si_next_set),
+        .si_next_cpl_band   (si_next_cpl_band),
+        .si_next_spx_band   (si_next_spx_band),
         .si_cplco           (si_cplco),
         .si_spxco           (si_spxco),
         .si_blksw           (si_blksw),

@@ -15,10 +15,10 @@ module adec_side_info #(
     input  wire [7:0]         write_data,
     output reg  [5:0]         write_dithflag,
 
-    input  wire [3:0]         read_buffer,
-    input  wire [1:0]         read_set,
-    input  wire [4:0]         read_cpl_band,
-    input  wire [4:0]         read_spx_band,
+    input  wire               next_buffer,
+    input  wire [1:0]         next_set,
+    input  wire [4:0]         next_cpl_band,
+    input  wire [4:0]         next_spx_band,
     output reg  [LANES*16-1:0] cplco,
     output reg  [LANES*16-1:0] spxco,
     output wire [5:0]         blksw,
@@ -54,6 +54,10 @@ module adec_side_info #(
     reg  [4:0] spx_blend [0:1];
     reg  [2:0] cpl_source [0:15];
     reg  [2:0] spx_source [0:15];
+    reg  [1:0] cpl_master_next [0:1];
+    reg  [1:0] spx_master_next [0:1];
+    reg  [2:0] cpl_source_next [0:15];
+    reg  [2:0] spx_source_next [0:15];
 
     wire [3:0] source_index;
     wire [2:0] previous_source_cpl;
@@ -68,13 +72,7 @@ module adec_side_info #(
             for (index = 0; index < 2; index = index + 1) begin
                 blksw_flags[index]  <= 6'd0;
                 dither_flags[index] <= 6'h3F;
-                cpl_master[index]   <= 2'd0;
-                spx_master[index]   <= 2'd0;
                 spx_blend[index]    <= 5'd0;
-            end
-            for (index = 0; index < 16; index = index + 1) begin
-                cpl_source[index] <= NO_SOURCE;
-                spx_source[index] <= NO_SOURCE;
             end
             write_dithflag <= 6'h3F;
         end else if (write) begin
@@ -86,26 +84,59 @@ module adec_side_info #(
                     dither_flags[write_buffer] <= write_data[5:0];
                     write_dithflag             <= write_data[5:0];
                 end
-                KIND_CPLCO: begin
-                    cpl_source[source_index] <= write_block;
-                end
-                KIND_CPLREP: begin
-                    cpl_source[source_index] <= previous_source_cpl;
-                end
-                KIND_MSTRCPL: begin
-                    cpl_master[write_buffer] <= write_data[1:0];
-                end
-                KIND_SPXCO: begin
-                    spx_source[source_index] <= write_block;
-                end
-                KIND_SPXREP: begin
-                    spx_source[source_index] <= previous_source_spx;
-                end
                 KIND_SPXHEAD: begin
-                    spx_blend[write_buffer]  <= write_data[6:2];
-                    spx_master[write_buffer] <= write_data[1:0];
+                    spx_blend[write_buffer] <= write_data[6:2];
+                end
+                default: begin
                 end
             endcase
+        end
+    end
+
+    // Source blocks and masters after this cycle's write
+    // The lane lookup reads these, so that a write in the cycle before the
+    // read is seen exactly as the registers will hold it.
+    always @(*) begin
+        for (index = 0; index < 2; index = index + 1) begin
+            cpl_master_next[index] = cpl_master[index];
+            spx_master_next[index] = spx_master[index];
+        end
+        for (index = 0; index < 16; index = index + 1) begin
+            cpl_source_next[index] = cpl_source[index];
+            spx_source_next[index] = spx_source[index];
+        end
+
+        if (reset) begin
+            for (index = 0; index < 2; index = index + 1) begin
+                cpl_master_next[index] = 2'd0;
+                spx_master_next[index] = 2'd0;
+            end
+            for (index = 0; index < 16; index = index + 1) begin
+                cpl_source_next[index] = NO_SOURCE;
+                spx_source_next[index] = NO_SOURCE;
+            end
+        end else if (write) begin
+            case (write_kind)
+                KIND_CPLCO:    cpl_source_next[source_index] = write_block;
+                KIND_CPLREP:   cpl_source_next[source_index] = previous_source_cpl;
+                KIND_MSTRCPL:  cpl_master_next[write_buffer] = write_data[1:0];
+                KIND_SPXCO:    spx_source_next[source_index] = write_block;
+                KIND_SPXREP:   spx_source_next[source_index] = previous_source_spx;
+                KIND_SPXHEAD:  spx_master_next[write_buffer] = write_data[1:0];
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk) begin
+        for (index = 0; index < 2; index = index + 1) begin
+            cpl_master[index] <= cpl_master_next[index];
+            spx_master[index] <= spx_master_next[index];
+        end
+        for (index = 0; index < 16; index = index + 1) begin
+            cpl_source[index] <= cpl_source_next[index];
+            spx_source[index] <= spx_source_next[index];
         end
     end
 
@@ -164,17 +195,40 @@ module adec_side_info #(
         end
     endgenerate
 
-    // Copies of the buffer select
-    // read_buffer holds four equal copies, each for one group of readers.
-    wire flag_buffer;
-    wire cpl_buffer;
-    wire spx_buffer;
-    wire source_buffer;
+    // Read address
+    // The sweep gives the address a cycle ahead, and an abort clears it.
+    wire       address_clear;
+    wire       address_buffer;
+    wire [1:0] address_set;
+    reg  [4:0] read_cpl_band;
+    reg  [4:0] read_spx_band;
+    reg  [1:0] cpl_scale;
+    reg  [1:0] spx_scale;
 
-    assign flag_buffer   = read_buffer[0];
-    assign cpl_buffer    = read_buffer[1];
-    assign spx_buffer    = read_buffer[2];
-    assign source_buffer = read_buffer[3];
+    assign address_clear  = reset | abort;
+    assign address_buffer = address_clear ? 1'b0 : next_buffer;
+    assign address_set    = address_clear ? 2'd0 : next_set;
+
+    always @(posedge clk) begin
+        read_cpl_band <= address_clear ? 5'd0 : next_cpl_band;
+        read_spx_band <= address_clear ? 5'd0 : next_spx_band;
+        cpl_scale     <= cpl_master_next[address_buffer];
+        spx_scale     <= spx_master_next[address_buffer];
+    end
+
+    // Load the buffer select into three equal copies, one for each group of
+    // readers, so that none needs a buffer tree. keep stops synthesis from
+    // merging them back into one flop.
+    reg flag_buffer;
+    reg cpl_buffer;
+    reg spx_buffer;
+
+    (* keep *)
+    always @(posedge clk) begin
+        flag_buffer <= address_buffer;
+        cpl_buffer  <= address_buffer;
+        spx_buffer  <= address_buffer;
+    end
 
     // Plain outputs of the buffer being read
     assign blksw    = blksw_flags[flag_buffer];
@@ -246,8 +300,8 @@ module adec_side_info #(
             localparam [3:0] LANE_INDEX = lane;
 
             wire [3:0]  lane_block;
-            wire [2:0]  cpl_from;
-            wire [2:0]  spx_from;
+            reg  [2:0]  cpl_from;
+            reg  [2:0]  spx_from;
             wire [7:0]  cpl_sent;
             wire [5:0]  spx_sent;
             wire [3:0]  cpl_exponent;
@@ -259,9 +313,14 @@ module adec_side_info #(
             wire [4:0]  cpl_shift;
             wire [4:0]  spx_shift;
 
-            assign lane_block = LANE_COUNT * {2'd0, read_set} + LANE_INDEX;
-            assign cpl_from   = (lane_block < 4'd6) ? cpl_source[{source_buffer, lane_block[2:0]}] : NO_SOURCE;
-            assign spx_from   = (lane_block < 4'd6) ? spx_source[{source_buffer, lane_block[2:0]}] : NO_SOURCE;
+            // Look up the lane's source blocks a cycle ahead of the read
+            assign lane_block = LANE_COUNT * {2'd0, address_set} + LANE_INDEX;
+
+            always @(posedge clk) begin
+                cpl_from <= (lane_block < 4'd6) ? cpl_source_next[{address_buffer, lane_block[2:0]}] : NO_SOURCE;
+                spx_from <= (lane_block < 4'd6) ? spx_source_next[{address_buffer, lane_block[2:0]}] : NO_SOURCE;
+            end
+
             assign cpl_sent   = (cpl_from == NO_SOURCE) ? 8'd0 : cpl_band_coords[8*cpl_from +: 8];
             assign spx_sent   = (spx_from == NO_SOURCE) ? 6'd0 : spx_band_coords[6*spx_from +: 6];
 
@@ -272,8 +331,8 @@ module adec_side_info #(
             assign spx_mantissa = spx_sent[1:0];
             assign cpl_scaled   = (cpl_exponent == 4'd15) ? {1'b0, cpl_mantissa, 11'd0} : {1'b0, 1'b1, cpl_mantissa, 10'd0};
             assign spx_scaled   = (spx_exponent == 4'd15) ? {1'b0, spx_mantissa, 13'd0} : {1'b0, 1'b1, spx_mantissa, 12'd0};
-            assign cpl_shift    = {1'b0, cpl_exponent} + {2'd0, cpl_master[source_buffer], 1'b0} + {3'd0, cpl_master[source_buffer]};
-            assign spx_shift    = {1'b0, spx_exponent} + {2'd0, spx_master[source_buffer], 1'b0} + {3'd0, spx_master[source_buffer]};
+            assign cpl_shift    = {1'b0, cpl_exponent} + {2'd0, cpl_scale, 1'b0} + {3'd0, cpl_scale};
+            assign spx_shift    = {1'b0, spx_exponent} + {2'd0, spx_scale, 1'b0} + {3'd0, spx_scale};
 
             always @(posedge clk) begin
                 if (reset) begin

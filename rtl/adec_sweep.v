@@ -43,10 +43,10 @@ module adec_sweep #(
     input  wire [15:0]            coef_side,
     input  wire                   coef_last,
 
-    output reg  [3:0]             si_read_buffer,
-    output reg  [1:0]             si_read_set,
-    output reg  [4:0]             si_read_cpl_band,
-    output reg  [4:0]             si_read_spx_band,
+    output reg                    si_next_buffer,
+    output reg  [1:0]             si_next_set,
+    output reg  [4:0]             si_next_cpl_band,
+    output reg  [4:0]             si_next_spx_band,
     input  wire [LANES*16-1:0]    si_cplco,
     input  wire [LANES*16-1:0]    si_spxco,
     input  wire [5:0]             si_blksw,
@@ -236,6 +236,7 @@ module adec_sweep #(
     reg  [1:0]             latch_count;
     reg                    latch_target;
     reg                    latch_buffer;
+    wire                   latch_select;
     reg  [5:0]             sweep_blksw;
     reg  [5:0]             sweep_dithflag;
     reg  [4:0]             sweep_spxblnd;
@@ -330,9 +331,7 @@ module adec_sweep #(
     reg                    stage_band_first [1:8];
     reg                    stage_band_last [1:8];
     reg  [3:0]             stage_spx_band [3:6];
-    reg  [4:0]             stage2_cpl_band;
     reg  [4:0]             stage2_spx_band;
-    reg                    stage2_buffer;
     reg  [4:0]             stage_ratio [3:7];
     reg                    stage1_record;
     reg  [7:0]             stage1_source;
@@ -723,10 +722,12 @@ module adec_sweep #(
         end
     end
 
+    assign latch_select = latch_sweep ? record_buffer[sweep_index[0]] : record_buffer[pass_record];
+
     always @(posedge clk) begin
         if (!latch_active) begin
             latch_target <= !latch_sweep;
-            latch_buffer <= latch_sweep ? record_buffer[sweep_index[0]] : record_buffer[pass_record];
+            latch_buffer <= latch_select;
         end
         if (latch_done && !latch_target) begin
             sweep_blksw    <= si_blksw;
@@ -1049,38 +1050,34 @@ module adec_sweep #(
     assign spx_band = band_of(stage_bin[1], spx_bands, 8'd25);
 
     always @(posedge clk) begin
-        stage2_cpl_band   <= cpl_band;
         stage2_spx_band   <= spx_band;
-        stage2_buffer     <= stage1_buffer;
         stage_spx_band[3] <= stage2_spx_band[3:0];
     end
 
     // Address the side information at stage 3, so that its coordinates come
-    // at stage 4 with the source values. The read registers only copy stage 2,
-    // which lets them sit next to the side information.
+    // at stage 4 with the source values. These registers hold at stage 2 the
+    // address that the side information registers for stage 3, because it
+    // looks up each lane's source blocks a cycle ahead. Between slots the
+    // buffer takes what latch_buffer takes at the same edge.
     always @(posedge clk) begin
         if (reset || abort) begin
-            si_read_set      <= 2'd0;
-            si_read_cpl_band <= 5'd0;
-            si_read_spx_band <= 5'd0;
-        end else if (stage_valid[2]) begin
-            si_read_set      <= stage_set[2][1:0];
-            si_read_cpl_band <= stage2_cpl_band;
-            si_read_spx_band <= stage2_spx_band;
+            si_next_set      <= 2'd0;
+            si_next_cpl_band <= 5'd0;
+            si_next_spx_band <= 5'd0;
+        end else if (stage_valid[1]) begin
+            si_next_set      <= stage_set[1][1:0];
+            si_next_cpl_band <= cpl_band;
+            si_next_spx_band <= spx_band;
         end
     end
 
-    // Load the buffer select into four equal copies, one for each group of
-    // readers in the side information, so that none needs a buffer tree.
-    // keep stops synthesis from merging them back into one flop.
-    (* keep *)
     always @(posedge clk) begin
-        if (reset || abort)
-            si_read_buffer <= 4'd0;
-        else if (stage_valid[2])
-            si_read_buffer <= {4{stage2_buffer}};
+        if (stage_valid[1] && !(reset || abort))
+            si_next_buffer <= stage1_buffer;
+        else if (!latch_active)
+            si_next_buffer <= latch_select;
         else
-            si_read_buffer <= {4{latch_buffer}};
+            si_next_buffer <= latch_buffer;
     end
 
     // Datapath

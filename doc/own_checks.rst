@@ -466,6 +466,98 @@ alone through 400 random sections and reads every bin back through the
 registered selects. It runs with ``iverilog -g2012 tests/unit/adec_exponent_tb.v
 rtl/adec_exponent.v`` and fails on the first and fourth faults above.
 
+Side information read check
+---------------------------
+
+``make sim`` also builds ``tb/adec_side_info_check.v`` with
+``ADEC_SIDE_INFO_CHECK``. The side information looks up each lane's source
+blocks and the masters a cycle ahead of its coordinate read, and the check
+shows that it reads what a lookup at the read would give. It rebuilds the
+read address (set, buffer, coupling band and SPX band) from the sweep's stage
+2 registers and ``latch_buffer`` by the old rule, and in every cycle after
+the first reset it compares the band, buffer copies, ``cpl_from``,
+``spx_from`` and both masters with a lookup in the current source blocks and
+masters. It also registers ``cplco`` and ``spxco`` from the coordinate rows by
+the specification's formula and compares them with the outputs. Each miss is a
+bench error, and a run that compared no cycle fails. The check is written for
+``LANES`` = 2.
+
+All twelve runs of the sign-off bench pass with it on ``96c9436``. The last
+column counts lane lookups whose source entry a write of the cycle before
+changed, which the lookup must see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make sim TEST=``
+     - cycles compared
+     - cycles with a slot read
+     - lookups changed by a write
+   * - ``config``
+     - 53,211
+     - 17,664
+     - 0
+   * - ``plain``
+     - 99,229
+     - 36,864
+     - 0
+   * - ``aht``
+     - 29,509
+     - 9,984
+     - 0
+   * - ``coupling``
+     - 107,951
+     - 38,400
+     - 13
+   * - ``spx``
+     - 48,441
+     - 20,736
+     - 13
+   * - ``blksw``
+     - 32,936
+     - 12,288
+     - 0
+   * - ``errors``
+     - 91,341
+     - 15,432
+     - 4
+   * - ``stalls``
+     - 213,549
+     - 46,848
+     - 6
+   * - ``reset_mid``
+     - 76,931
+     - 22,320
+     - 0
+   * - ``reset_random``
+     - 49,732
+     - 16,133
+     - 0
+   * - ``workload``
+     - 75,640
+     - 27,648
+     - 16
+   * - ``directed``
+     - 92,227
+     - 25,176
+     - 28
+
+Each fault below was planted in a copy of the RTL, which was then built the
+way ``make sim`` builds and run with ``TEST=coupling``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - outcome
+   * - the lane lookup reads the source blocks before the cycle's write
+     - fails at cycle 2,913 (lane 0 source 7 where the lookup gives 0), and
+       ``cplco`` differs in the next cycle
+   * - between slots ``si_next_buffer`` takes ``latch_buffer`` a cycle late
+     - fails at cycle 4,858 on the buffer copies and the masters, and on
+       ``cplco`` in the next cycle
+
 Self tests
 ----------
 

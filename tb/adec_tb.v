@@ -146,6 +146,12 @@ module adec_tb;
     adec_exponent_check exponent_check ();
 `endif
 
+    // Side information read check
+    // Built by make sim only, for the same reason.
+`ifdef ADEC_SIDE_INFO_CHECK
+    adec_side_info_check side_info_check ();
+`endif
+
     // Clock
     real period_ns;
 
@@ -379,6 +385,9 @@ module adec_tb;
                 judge_fields;
 `ifdef ADEC_EXPONENT_CHECK
             exponent_check.report;
+`endif
+`ifdef ADEC_SIDE_INFO_CHECK
+            side_info_check.report;
 `endif
 
             // Fail a run that checked nothing of what its cases hold

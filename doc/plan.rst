@@ -456,7 +456,7 @@ from ``adec_mul_encode`` and ``adec_mul_booth``),
 ``adec_clock_gate`` (the only place that instantiates the kit's ICG cell) and
 the SRAM wrappers ``adec_sram_*``.
 
-Three groups of registers are shaped for the 1,111 ps period. Each lane
+Four groups of registers are shaped for the 1,111 ps period. Each lane
 encodes its twiddles into radix-4 Booth digits (``times_one``, ``times_two``
 and ``negate`` for each of eight digits) ahead of its operand registers, and
 each of the eight multipliers of its two complex multipliers has a register
@@ -486,6 +486,20 @@ flight or a bap waits in the FIFO.
 The unpacker decodes each of its five candidate end positions to one-hot
 beside the escape compare, and picks the one-hot pointer among them with the
 same selects as the binary pointer, so no decoder lies behind the pick.
+
+The sweep addresses the side information at stage 3 of its slot pipeline,
+and each lane's ``cplco`` and ``spxco`` are registered for stage 4. The
+sweep registers the address (set, buffer, coupling band and SPX band) at
+stage 2, and the side information registers it for stage 3 beside its
+coordinate rows, with the buffer select in three kept copies for the flags,
+the coupling rows and the SPX rows. At the same edge the side information
+registers each lane's source blocks (``cpl_from`` and ``spx_from``) and both
+masters of the buffer. It looks them up in the values that the source blocks
+and masters take at that edge, so that a write in the cycle before the read is
+seen exactly as a lookup at stage 3 would see it. Only the band select, the
+coordinate decode and the shift are left for stage 3. An abort or reset
+clears the address. Between slots the address holds, and the buffer is that
+of the channel whose flags the sweep latches.
 
 Memory map
 ----------
@@ -971,6 +985,16 @@ the bit allocator into the exponent unit, and the bit allocator sees its
 exponent in the same cycle as before. The run record on the RTL changes for
 setup gives the causes and the synthesis figures. The layout has not been
 rebuilt on this RTL.
+
+The side information read was changed on the placement of ``71c72b8`` at SS
+with an ideal clock. Its worst setup path ran from ``sweep.si_read_set[0]``
+to ``side_info.cplco[1]`` and ended at -37.7 ps after repair (1,080.9 ps
+against 1,043.2 ps required), through 24 levels of logic and three repeaters
+between the two units, and ``side_info.cplco`` and ``spxco`` had led every
+earlier layout (down to -158 ps before repair at global route). The read
+address and the source-block lookup moved a cycle ahead (Units), and
+``cplco`` and ``spxco`` reach the lanes in the same cycle with the same
+values.
 
 .. list-table::
    :header-rows: 1

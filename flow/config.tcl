@@ -112,3 +112,9 @@ set min_clock_routing_layer M4
 
 # Placement
 set place_density 0.62
+
+# Signal wire estimate, in kohm and fF per um
+# Fitted to the routed extraction of the nets on the 200 worst setup paths
+# (34.2 ohm and 0.201 fF per um of Steiner tree, past the pin vias). The kit's
+# 32.3 ohm and 0.173 fF read those paths a mean 41.6 ps better than routed.
+set signal_wire_rc {0.034 0.200}

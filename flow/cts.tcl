@@ -9,6 +9,7 @@ read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 read_sdc $root_dir/constraints/func.sdc
 set_dont_use $dont_use

@@ -8,6 +8,7 @@ source $flow_dir/corners.tcl
 read_db $build_dir/4_cts.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set ::clock_tree_built 1

@@ -10,6 +10,7 @@ foreach lib [concat [std_libs SS] [macro_libs]] {
 }
 read_db $build_dir/3_1_global.odb
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 read_sdc $root_dir/constraints/func.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]

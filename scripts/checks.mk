@@ -21,7 +21,7 @@ CHECK_FIELD_RATE_NETLIST = tb/field_rate.sh $(CHECK_BUILD)/6_final.v $(CHECK_OUT
 
 .PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units field-rate field-rate-netlist \
   own-checks-selftest scan-flush-selftest reset-x-selftest floorplan-figures-selftest clock-tree-selftest unpacker-loop-selftest \
-  rtl-units-selftest field-rate-selftest pin-table fault-s1 fault-s1-selftest
+  rtl-units-selftest field-rate-selftest pin-table fault-s1 fault-s1-selftest parasitic-correlation
 
 # Run every check and name the ones that failed
 own-checks:
@@ -68,6 +68,12 @@ field-rate:
 # The same on the final netlist, workload only
 field-rate-netlist:
 	@$(CHECK_FIELD_RATE_NETLIST)
+
+# Compare the placement and global-route estimates with the routed extraction
+CORR_BUILD ?= $(CHECK_BUILD)
+
+parasitic-correlation:
+	@CORR_BUILD=$(CORR_BUILD) CORR_OUT=$(CHECK_OUT)/correlation scripts/parasitic_correlation.sh
 
 # Plant the S1 fault in a copy of the RTL, which must fail case coupling_off
 FAULT_S1_OUT ?= $(OUT)/fault_s1

@@ -302,8 +302,12 @@ read_sdc $root_dir/constraints/func.sdc
 report_corners "cts: before repair"
 
 # Repair setup at SS
+# The margin covers the routed wires, which the placement estimate misses by
+# a spread of 44 ps on the 200 worst paths, and the clock estimated on M5,
+# which reads those paths a mean 10 ps better than routed.
 puts "cts: repair_timing -setup"
-repair_timing -setup -skip_last_gasp
+set setup_margin 40
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Repair hold, judged at FF
 # Case analysis holds the scan enable and test mode low, which hides the

@@ -65,8 +65,12 @@ puts "grt: repair_design"
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# The setup margin covers the hold buffers, legalization and incremental
+# route that follow, which took the reference build from +0.01 ps after this
+# repair to -53.4 ps at the stage's end, and leaves the stage 25 ps.
 puts "grt: repair_timing -setup"
-repair_timing -setup -skip_last_gasp
+set setup_margin 80
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 puts "grt: repair_timing -hold"
 set hold_margin 12
 set scan_ports [get_ports {scan_en scan_mode}]

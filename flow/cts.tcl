@@ -302,9 +302,9 @@ read_sdc $root_dir/constraints/func.sdc
 report_corners "cts: before repair"
 
 # Repair setup at SS
-# The margin covers the routed wires, which the placement estimate misses by
-# a spread of 44 ps on the 200 worst paths, and the clock estimated on M5,
-# which reads those paths a mean 10 ps better than routed.
+# The margin covers the routed wires. The placement estimate reads the 200
+# worst routed paths a mean 7 ps too well (10 ps from the clock on M5), with
+# a spread of 53 ps.
 puts "cts: repair_timing -setup"
 set setup_margin 40
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin

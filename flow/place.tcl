@@ -69,7 +69,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Repair setup at SS
 # Without it the placed slack was about 500 ps worse, mostly for want of faster Vt.
 # The margin stands for the propagated clock, which took a mean 21 ps from the
-# 200 worst paths once the tree was built, and for the tree's legalization (3 ps).
+# worst register paths once the tree was built, and for the tree's
+# legalization (3 ps).
 puts "place: repair_timing"
 set setup_margin 25
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin

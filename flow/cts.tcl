@@ -10,6 +10,7 @@ read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 read_sdc $root_dir/constraints/func.sdc
 set_dont_use $dont_use
@@ -369,8 +370,12 @@ read_sdc $root_dir/constraints/func.sdc
 report_corners "cts: before repair"
 
 # Repair setup at SS
+# The margin covers the routed wires. The placement estimate reads the 200
+# worst routed paths a mean 7 ps too well (10 ps from the clock on M5), with
+# a spread of 53 ps.
 puts "cts: repair_timing -setup"
-repair_timing -setup -skip_last_gasp
+set setup_margin 40
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Repair hold, judged at FF
 # Case analysis holds the scan enable and test mode low, which hides the

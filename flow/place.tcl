@@ -10,6 +10,7 @@ foreach lib [concat [std_libs SS] [macro_libs]] {
 }
 read_db $build_dir/3_1_global.odb
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
 read_sdc $root_dir/constraints/func.sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -67,8 +68,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup at SS
 # Without it the placed slack was about 500 ps worse, mostly for want of faster Vt.
+# The margin stands for the propagated clock, which took a mean 21 ps from the
+# worst register paths once the tree was built, and for the tree's
+# legalization (3 ps).
 puts "place: repair_timing"
-repair_timing -setup -skip_last_gasp
+set setup_margin 25
+repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 
 # Legalize
 puts "place: detailed placement"

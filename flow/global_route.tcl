@@ -66,10 +66,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # The setup margin covers the hold buffers, legalization and incremental
-# route that follow, which took the reference build from +0.01 ps after this
-# repair to -53.4 ps at the stage's end, and leaves the stage 25 ps.
+# route that follow, and leaves the stage 25 ps. Those cost run 12 53.4 ps
+# after 1,577 hold buffers, and run 16, with the tree rebuilt, 6.0 ps after
+# 921. Two global routes of one database differed by up to 30 ps.
 puts "grt: repair_timing -setup"
-set setup_margin 80
+set setup_margin 40
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 puts "grt: repair_timing -hold"
 set hold_margin 12

@@ -487,6 +487,25 @@ The unpacker decodes each of its five candidate end positions to one-hot
 beside the escape compare, and picks the one-hot pointer among them with the
 same selects as the binary pointer, so no decoder lies behind the pick.
 
+Each of the two side information buffers holds one channel section: its
+block switch and dither flags, ``spxblnd``, the coordinates of its six blocks
+with each block's source block, one coupling master and one SPX master. A
+section sends ``mstrcplco`` once for a coupled channel, and ``mstrspxco`` and
+``spxblnd`` once for an SPX channel, ahead of the blocks' ``cplcoe`` and
+``spxcoe`` (interface document, Channel section). The parser writes each of
+them once into the section's buffer, so every block of the channel and both
+lanes scale by the same master. In A/52 the masters and ``spxblnd`` come
+again with each block's new coordinates, while the channel-ordered frame sends
+one of each a section.
+
+The sweep reads a channel in sets. Set ``s`` holds the blocks that the lanes
+read together, and lane ``l`` reads block ``LANES * s + l``, so with two lanes
+``s`` runs from 0 to 2 (blocks 0 and 1, 2 and 3, 4 and 5). A block number of 6
+or more names no block and reads as zero coordinates. With two lanes only set
+3 gives one, and the sweep never issues it. The address carries ``s`` in two
+bits, which is enough for two, three or six lanes but not for one lane, whose
+sets run to 5.
+
 The sweep addresses the side information at stage 3 of its slot pipeline,
 and each lane's ``cplco`` and ``spxco`` are registered for stage 4. The
 sweep registers the address (set, buffer, coupling band and SPX band) at
@@ -497,9 +516,33 @@ registers each lane's source blocks (``cpl_from`` and ``spx_from``) and both
 masters of the buffer. It looks them up in the values that the source blocks
 and masters take at that edge, so that a write in the cycle before the read is
 seen exactly as a lookup at stage 3 would see it. Only the band select, the
-coordinate decode and the shift are left for stage 3. An abort or reset
-clears the address. Between slots the address holds, and the buffer is that
-of the channel whose flags the sweep latches.
+coordinate decode and the shift are left for stage 3.
+
+This holds because the slot pipeline never stalls. Every stage register of
+the sweep moves on every cycle, and the sweep holds work back only at issue
+(for a flag latch, the store's port, a lane credit or a pass burst), so a slot
+at stage 2 is at stage 3 and stage 4 in the next two cycles, and a gap
+between slots is a cycle without a valid slot. The set and band registers
+load only with a valid slot and hold between slots. The buffer register loads
+the slot's buffer with a valid slot, and otherwise the buffer that
+``latch_buffer`` takes at the same edge, which is the buffer of the channel
+whose flags the sweep latches next. In a cycle with an abort or reset the side
+information takes set 0, buffer 0 and band 0 in place of the sweep's address,
+for the bands, the buffer copies, the source blocks and the masters alike.
+
+The three buffer copies take at every edge what the sweep's stage 3 buffer
+register took before the lookup moved ahead, so ``blksw``, ``dithflag`` and
+``spxblnd`` change at the same edges as before. The sweep asks for a
+channel's flags in the setup cycle of a sweep or an SPX pass, issues no slot
+in that cycle or the four after it, and takes the flags at the end of the
+fourth. The flag copy selects the channel's buffer from the third cycle
+after the request at the latest, so the flags are steady for at least two
+cycles before they are taken.
+
+The coordinates of a cycle without a valid slot, such as those read after an
+abort or reset, are don't-care. The coupling unit carries them, but a value
+reaches the lanes only with a valid slot at stage 13, and the SPX pre-pass
+sums only valid slots at stage 8.
 
 Memory map
 ----------
@@ -994,7 +1037,14 @@ between the two units, and ``side_info.cplco`` and ``spxco`` had led every
 earlier layout (down to -158 ps before repair at global route). The read
 address and the source-block lookup moved a cycle ahead (Units), and
 ``cplco`` and ``spxco`` reach the lanes in the same cycle with the same
-values.
+values. On this RTL (``96c9436``) the bench passes 15 of 15, the mutants are
+caught 30 of 30 and 18 of 20, coverage is 94.8% of lines and 91.3% of
+branches, and the side information read check passes on all twelve bench runs
+(Own checks). Synthesized, it has 173,705 cells and +194.9 ps of worst setup
+at SS without wires, and the paths into ``cplco`` and ``spxco`` keep at least
++196.5 ps (run record on the side information read). The layout of this RTL
+is judged in run 18, from placement to global route, and its placed slack is
+not yet recorded.
 
 .. list-table::
    :header-rows: 1

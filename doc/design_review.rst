@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work, each time by reviewers who had
 only the requirements and the plan and who worked concrete cases through it.
 The first round found the cases R1 to R16, the second S1 to S6, and a review
-after the RTL changes for setup found T1 to T4. Each row gives
+after the RTL changes for setup found T1 to T4, and a review after the side
+information read moved a cycle ahead found U1 to U5. Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Bench runs are named
 by their plusargs (``test=coupling``); cases are the files in ``tests/cases``.
@@ -287,6 +288,118 @@ sim`` only (Own checks, Exponent read check).
        fields of 73 bins in 438 cycles each; ``make field-rate`` (``aht``).
        A seventh cycle for each bin fails it, and so does gain 2 in place of
        4 under ``gaqmod`` 2.
+
+Review of the side information read
+-----------------------------------
+
+After the side information read moved a cycle ahead (the sweep gives the
+address at stage 2, and the side information registers each lane's source
+blocks and the masters beside its coordinate rows), the specification was
+reviewed again and the cases U1 to U5 were found. In four of them the RTL
+does the right thing and the fix is text. U5 also leaves one case open for a
+one-lane build. The side information read check is built by ``make sim``
+only (Own checks, Side information read check). In every cycle after the
+first reset it compares the bands, the three buffer copies, each lane's
+``cpl_from`` and ``spx_from``, both masters, ``cplco`` and ``spxco`` with a
+lookup by the rule that held before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - U1
+     - One coupling master and one SPX master for each buffer, shared by both
+       lanes, where A/52 sends the masters with each block's coordinates. A
+       channel whose blocks used different masters would be scaled wrongly.
+     - reported high, text only
+     - The frame format sends ``mstrcplco`` once for each coupled channel
+       section and ``mstrspxco`` and ``spxblnd`` once for each SPX channel
+       section, ahead of the blocks' ``cplcoe`` and ``spxcoe``. The parser
+       writes each once into the section's buffer (``S_MSTRCPL``,
+       ``S_SPXHEAD``), and a buffer holds one section, so one master for each
+       buffer is exactly what the format carries. The specification now says
+       so.
+     - case ``coupling`` in ``test=coupling``: ``mstrcplco`` 0, 1, 1, 0, 0
+       across the five coupled channels of the first frame, and mixed in two
+       more frames. Case ``spx``: ``mstrspxco`` and ``spxblnd`` differ between
+       channels in four of its six frames. Cases ``workload`` and
+       ``directed`` mix masters as well. Every run compares PCM with the C
+       model, which scales by each section's own masters.
+   * - U2
+     - The flags (``blksw``, ``dithflag``, ``spxblnd``) are read through the
+       side information's own copy of the buffer select, and nothing said
+       when the sweep latches them relative to a change of buffer.
+     - medium, text only
+     - The three copies take at every edge what the sweep's stage 3 buffer
+       register took before (the slot's buffer, ``latch_buffer`` between
+       slots, 0 after an abort or reset), so the flags change at the same
+       edges as before. The specification now states this and the latch
+       timing: no slot is issued in the request cycle or the four after it,
+       the flag copy holds the channel's buffer from the third cycle after
+       the request at the latest, and the flags are taken at the end of the
+       fourth. The two-cycle margin comes from reading the RTL, and no check
+       measures it.
+     - side information read check on all twelve runs, which compares the
+       flag copy (``flag_buffer``) with the old rule in every cycle. The flags
+       are read from that copy alone. Planted, ``si_next_buffer`` taking
+       ``latch_buffer`` a cycle late fails it at cycle 4,858 of ``coupling``.
+   * - U3
+     - The claim that ``cplco`` and ``spxco`` are unchanged assumes that no
+       slot holds between stages 2 and 4. A hold there would leave the
+       registered source blocks one slot off.
+     - medium, text only
+     - The slot pipeline has no hold. ``stage_valid`` and every stage
+       register move on every cycle, and the sweep holds work back only at
+       issue (flag latch, store port, lane credit, pass burst), so a gap is
+       a cycle without a valid slot. ``si_next_set`` and the bands load only
+       with a valid slot and hold otherwise, and ``si_next_buffer`` takes the
+       slot's buffer or what ``latch_buffer`` takes. The specification now
+       states the rule.
+     - side information read check on ``make sim TEST=stalls`` (input gaps
+       and the PCM ready low 30% of the time, with long holds): 213,549
+       cycles compared, 46,848 with a slot read. The check compares the gap
+       cycles too.
+   * - U4
+     - The specification did not say what was run after the change.
+     - low, text only
+     - RTL freeze now gives the bench (15 of 15), mutants (30 of 30 and 18 of
+       20), coverage (94.8% of lines and 91.3% of branches), the check on
+       the twelve runs and the synthesis figures of the run record on the
+       side information read. The layout of this RTL is judged in run 18
+       (placement to global route), and its placed slack is not yet
+       recorded.
+     - run record on the side information read
+   * - U5
+     - After an abort or reset the source blocks might be looked up at the
+       stage 2 address from before the abort while the band and buffer are
+       cleared. The set was not defined, nor its range for each ``LANES``, nor
+       what set 3 reads with two lanes.
+     - low, text only for two lanes, open for one lane
+     - The side information clears set, buffer and bands together
+       (``address_clear``), and the lane lookup and the masters use the
+       cleared address, so all of them read set 0, buffer 0 and band 0 after
+       an abort or reset. No slot is valid then, and the lanes ignore the
+       coordinates of a cycle without one: a value lands only with a valid
+       slot at stage 13, and the SPX pre-pass sums only valid slots at stage
+       8. The specification now defines the set (lane ``l`` reads block
+       ``LANES * s + l``, 0 to 2 with two lanes), says that set 3 reads zero
+       and is never issued, and that reads outside valid slots are don't-care.
+       Open: the set travels in two bits (``si_next_set``, as
+       ``si_read_set`` did before the change). One lane needs sets 0 to 5, so
+       its sets 4 and 5 would read the source blocks of blocks 0 and 1. The
+       frozen RTL has two lanes, and the RTL was not changed.
+     - side information read check, which compares the source blocks and
+       masters in the cycle after every abort and reset. ``errors`` and
+       ``directed`` abort in 20 and 13 cycles, 4 and 3 of them with a nonzero
+       address from the sweep (counted once with a probe added to a copy of
+       the check, not kept). ``reset_mid`` and ``reset_random`` cover resets.
+       The set 3 bound of the lookup is the side information's two uncovered
+       branches. Nothing covers one lane, and the check is written for two.
 
 Found in verification and layout
 --------------------------------

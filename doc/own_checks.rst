@@ -529,7 +529,7 @@ changed, which the lookup must see.
      - 76,931
      - 22,320
      - 0
-   * - ``reset_random``
+   * - ``reset_random SEED=2``
      - 49,732
      - 16,133
      - 0

@@ -503,8 +503,8 @@ read together, and lane ``l`` reads block ``LANES * s + l``, so with two lanes
 ``s`` runs from 0 to 2 (blocks 0 and 1, 2 and 3, 4 and 5). A block number of 6
 or more names no block and reads as zero coordinates. With two lanes only set
 3 gives one, and the sweep never issues it. The address carries ``s`` in two
-bits, which is enough for two, three or six lanes but not for one lane, whose
-sets run to 5.
+bits, which is enough for two, three or six lanes. One lane has sets 0 to 5,
+so a one-lane build needs a three-bit set (Design review, U5).
 
 The sweep addresses the side information at stage 3 of its slot pipeline,
 and each lane's ``cplco`` and ``spxco`` are registered for stage 4. The

@@ -66,8 +66,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # The setup margin covers the hold buffers, legalization and incremental
-# route that follow, and leaves the stage 25 ps. Those cost run 12 53.4 ps
-# after 1,577 hold buffers, and run 16, with the tree rebuilt, 6.0 ps after
+# route that follow, and leaves the stage 25 ps. Those cost run 16 53.4 ps
+# after 1,577 hold buffers, and run 17, with the tree rebuilt, 6.0 ps after
 # 921. Two global routes of one database differed by up to 30 ps.
 puts "grt: repair_timing -setup"
 set setup_margin 40

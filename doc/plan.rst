@@ -1043,8 +1043,9 @@ branches, and the side information read check passes on all twelve bench runs
 (Own checks). Synthesized, it has 173,705 cells and +194.9 ps of worst setup
 at SS without wires, and the paths into ``cplco`` and ``spxco`` keep at least
 +196.5 ps (run record on the side information read). The layout of this RTL
-is judged in run 18, from placement to global route, and its placed slack is
-not yet recorded.
+was judged in run 18, from placement to global route. Placement ended at
++13.3 ps of worst setup at SS (``side_info``), where run 17, without the
+change, ended at -37.7 ps on the path above.
 
 .. list-table::
    :header-rows: 1

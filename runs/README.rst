@@ -193,3 +193,36 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - 0
      - ``fifth_pass.rst``
+   * - 16
+     - release 1.0's commit ``fefad01`` from an empty build folder, to the
+       routed extraction; static drop read on the routed database
+     - 177,887
+     - not kept
+     - -53.4 (global route)
+     - -367.5
+     - -29.3 (global route, FF)
+     - 0
+     - 0
+     - ``sixth_pass.rst``
+   * - 17
+     - power grid, rebuilt tree and RTL setup fixes (``71c72b8``), to the
+       routed extraction
+     - 172,685
+     - not kept
+     - -5.8 (global route)
+     - -20.4
+     - +1.4 (global route, FF)
+     - 0
+     - not finished
+     - ``sixth_pass.rst``
+   * - 18
+     - run 17 with the side information read a cycle ahead, the fitted wire
+       model and stage margins (``ba62c2d``), to global route
+     - 173,705
+     - not kept
+     - +15.7 (global route)
+     - 0
+     - +1.5 (global route, FF)
+     - 0
+     - not run
+     - ``sixth_pass.rst``

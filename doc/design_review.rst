@@ -484,3 +484,27 @@ caught 16 of 20 in control logic; its seventh survivor (109, the reset of
      - ``adec_sweep.v:461``, ``sec_start`` inverted for ``cpl_base``
      - ``cpl_base`` is always 0, because the coupling section is a frame's
        first section.
+
+On the RTL of ``ba62c2d`` the draw is a different one: 30 of 30 and 18 of
+20 in control logic are caught (``make ci`` of that commit, and the mutant
+check of its side information change), 2 and 1 are proved equivalent, and
+two survive. Mutant 95 is the one above. Mutant 108 is the change that the
+check proved equivalent as 109 on the earlier RTL; this time it was left
+unproved. The reason below comes from reading the RTL, not from a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - location
+     - reason it survives
+   * - 108
+     - ``adec_parser.v:309``, ``reset`` stuck at 0 in the logic of
+       ``dithflage``
+     - ``dithflage`` has no reset, and its only load is in state
+       ``H_FLAGS``. With the mutant it can also load in a reset cycle that
+       finds the parser in ``H_FLAGS``. Reset sends the parser to ``IDLE``.
+       The flag's only reader is state ``S_BLKSW`` (the dither enable of a
+       block), and from ``IDLE`` the parser reaches it only through
+       ``H_SYNC`` and ``H_FLAGS`` of a new frame, which loads the flag again
+       before it is read.

@@ -124,8 +124,8 @@ puts "cts: [dict size $macro_clocks] SRAM clocks detached"
 # least every 70 um. Its own delay buffers ahead of the gates are left out,
 # because it counts them before the SRAMs and the leaf splits are in place.
 # The gates are balanced below instead. The tree builder's own non-default
-# rule is left off, since timing repair stopped with ODB-0445 on it, and the
-# nets above the leaves get a rule of their own below.
+# rule is left off, since timing repair stopped with ODB-0445 on it, and no
+# other rule is given (see below).
 set leaf_size 24
 set leaf_reach 30
 puts "cts: clock_tree_synthesis"
@@ -299,27 +299,13 @@ set pin_box [[$block findBTerm clk] getBBox]
 $root_buffer setLocation [$core xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 $root_buffer setPlacementStatus PLACED
 
-# Give the nets above the leaves double width and spacing
-# The rule halves their resistance and keeps neighbours away. No register or
-# SRAM clock pin hangs on these nets, and the gates on them are left out of
-# sizing, so timing repair touches no cell on a ruled net. It stopped with
-# ODB-0445 on the tree builder's own rule.
-create_ndr -name clock_trunk -spacing *2 -width *2
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [is_clock_sink $iterm]} {
-            incr sinks
-        }
-    }
-    if {$sinks > 0} continue
-    $net setNonDefaultRule $trunk_rule
-    incr trunk_nets
-}
-puts "cts: double width and spacing on $trunk_nets nets above the leaves"
+# The nets above the leaves keep the default routing rule
+# With any non-default rule in the block the detailed router takes about
+# 1.8 times the memory: on run 16's database it read 21.1 GB at 10% of its
+# first pass with an unused rule added, against 12.0 GB without, and run 17,
+# with double width and spacing here, was stopped by the kernel at 42.3 GB.
+# The tree is estimated at default width (M4 and M5), so the estimate and
+# the routing agree.
 
 # Legalize the tree
 puts "cts: detailed placement of the tree"

@@ -682,7 +682,7 @@ southwest.
    * - levels below the other gates and the free-register buffers
      - 2 to 4
    * - clock routing layers
-     - M4 to M7, double width and spacing on the nets above the leaves
+     - M4 to M7, default width and spacing (see Routing rule)
    * - wire model while the tree is built
      - M4 for horizontal and M5 for vertical wires
 
@@ -822,8 +822,7 @@ follows at SS.
 
 Without a routing rule, routing took about 20 ps of insertion off the M5
 estimate in run 10, since the trunks run on M5 to M7, so the estimate of M4
-and M5 reads the routed insertion high. The estimate counts the rule of the
-nets above the leaves (below).
+and M5 reads the routed insertion high.
 
 Balancing
 ~~~~~~~~~
@@ -846,29 +845,49 @@ that balancing brings them to the mean as well.
 Routing rule
 ~~~~~~~~~~~~
 
-The nets above the leaves (151 of them: the root tree, the trees of the
-gates down to the parents of the leaf buffers, and the SRAM chains) are
-routed at double width and double spacing. The rule halves their
-resistance, which the estimate counts: on the same tree it took the latest
-sink at SS from 413.4 to 367.1 ps and the skew from 51.3 to 38.8 ps. It also
-keeps other wires away from the nets that carry every register's clock.
-Leaf nets keep the default rule, because they hold most of the clock wire
-and their slew is within target without it.
+Every clock net keeps the default width and spacing, on M4 to M7. A double
+width and spacing on the nets above the leaves (151 to 161 of them: the
+root tree, the trees of the gates down to the parents of the leaf buffers,
+and the SRAM chains) halved their resistance in the estimate: on one tree
+it took the latest sink at SS from 413.4 to 367.1 ps and the skew from 51.3
+to 38.8 ps. The detailed router cannot carry it at this size. With any
+non-default rule in the block, used or not, it takes about 1.8 times the
+memory. The router holds the routing windows of a batch, up to 1,024 of
+them, at once (so its memory does not follow the thread count); what the
+rule adds to each window was not traced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - memory at 10% of the first pass
+     - at 20%
+   * - run 16, no rule
+     - 12.0 GB
+     - 17.3 GB
+   * - run 16 with an unused rule added
+     - 21.1 GB
+     - not reached (stopped)
+   * - run 18, 161 nets with the rule
+     - 21.6 GB
+     - 32.5 GB
+   * - run 17, rule taken off its nets but left in the block (4 threads)
+     - not logged
+     - 31.4 GB
+
+Run 17's router grew to 42.3 GB at 80% of its first pass and was stopped by
+the kernel, on a machine of 47 GB. Fewer threads do not help (4 and 8
+read the same), and OpenROAD's Tcl interface has no command that removes a
+rule from a block. The rule also raised the router's violations by about
+40%. Without it the tree is estimated, built and routed at the width the
+estimate assumes, and it costs insertion and hold buffers instead: the
+figures below are of the tree with the rule, and the tree without it is
+recorded with the run that builds it.
 
 Timing repair after the tree once stopped with ODB-0445 on the tree
-builder's own rule, and the tree was then built without one. The resizer
-cannot undo a change on a net that carries a rule. The tree builder puts
-its rule on whole tree levels, and it hangs some flops on upper nets (one
-window flop sat 125 um from its driver on such a net), so a flop that the
-repair resized or swapped there was the likely trigger. The stop was not
-reproduced. Now no register or SRAM clock pin hangs on a ruled net, and the
-gates on them are left out of sizing, so the repair touches no cell on a
-ruled net. With the rule, the tree stage's setup repair (110 cells resized,
-13 buffers inserted, 6 removed) and hold repair ran through. The rule must be in place before
-the balancing and the repair, which read the estimate: given after the
-balancing, it moved the latest sink 40 ps earlier and left the repaired
-paths missing setup by 4.0 ps and hold by 6.7 ps. Routing with the rule was
-not tried.
+builder's own rule, and the tree is built without one. The resizer cannot
+undo a change on a net that carries a rule, and a flop that the repair
+resized or swapped on a ruled upper net was the likely trigger.
 
 Hold buffers
 ~~~~~~~~~~~~

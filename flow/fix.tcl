@@ -53,6 +53,47 @@ foreach corner {SS FF} {
 }
 report_corners "fix: before"
 
+# Pass a clean design through unchanged
+# A round that finds setup and hold met in both modes, no electrical
+# violation and, in round 1, no clock net with a sink over the slew limit
+# below writes its input as it is, since every reroute costs time and some
+# slack.
+file mkdir $report_dir
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/fix${round}_before_electrical.txt
+set electrical [string trim [read [set channel [open $report_dir/fix${round}_before_electrical.txt]]]]
+close $channel
+set clean [expr {[sta::worst_slack -corner SS -max] >= 0 && $electrical eq ""}]
+foreach corner {SS FF} {
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+}
+read_sdc $root_dir/constraints/shift.sdc
+foreach corner {SS FF} {
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+}
+read_sdc $root_dir/constraints/func.sdc
+set net_limit 58.0
+set slowest 0.0
+foreach net [$block getNets] {
+    if {$round != 1 || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isClocked] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL"} continue
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+}
+if {$round == 1} {
+    puts [format "fix: slowest clock sink %.1f ps at SS" $slowest]
+}
+if {$clean && $slowest <= $net_limit} {
+    puts "fix: nothing to repair, $input.odb passes unchanged"
+    write_db $build_dir/$output.odb
+    puts "fix: done"
+    exit 0
+}
+
 # Note every cell as it stands
 set before {}
 foreach inst [$block getInsts] {
@@ -67,7 +108,6 @@ global_route -start_incremental
 # away. Every net with a sink over 58 ps at SS gives its sinks over 50 ps
 # buffers of their own. SRAM clock pins are left out: a BUFx4f ahead of one
 # lane SRAM gave it 118 ps of slew and 452 ps of insertion at SS.
-set net_limit 58.0
 set sink_limit 50.0
 set slow_nets {}
 foreach net [$block getNets] {

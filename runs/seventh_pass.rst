@@ -80,3 +80,94 @@ the default rule on every net (``flow/cts.tcl``; plan, Clocking, "Routing
 rule"). The tree is estimated, built and routed at default width, so its
 estimate and its routing agree; the cost is insertion and hold buffers, in
 the next section.
+
+Run 20 to global route
+----------------------
+
+Run 20 started on a clean clone of ``8f248b3`` with an empty build folder
+(``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record``). Trial c gave its
+reading while that run was in global route, so the run was stopped there,
+the checkout was moved to ``370ec19`` (``flow/cts.tcl`` without the rule)
+and the same command went on in the same build folder. The flow stamps each
+stage with the content of its inputs, so synthesis to placement, whose
+inputs are the same at both commits, stood, and the clock tree and all that
+follows were made at ``370ec19``. Before the closing ECO began, the
+checkout moved once more, to ``82e210a``, whose closing ECO passes a clean
+database through unchanged as the routed ECO rounds already did; no other
+file of the flow changed. The first start's clock tree stage repeated run
+18's to the digit (+17.7 ps, 6,892 hold buffers, 294.5 to 391.2 ps at SS
+with derates) at 12 threads where run 18 used 6.
+
+Worst setup slack at SS in ps, TNS in brackets where logged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 18 (with the rule)
+     - run 20 (without)
+   * - cells after synthesis
+     - 173,705
+     - 173,705
+   * - placement, after repair
+     - +13.3
+     - +13.3
+   * - pointer loop at placement
+     - +109.3
+     - +109.3
+   * - clock tree, before repair
+     - -195.2 (-1,614.9)
+     - -201.3 (-2,701.6)
+   * - clock tree, end
+     - +17.7
+     - +26.3
+   * - global route, before repair
+     - +13.1 (0)
+     - +14.7 (0)
+   * - global route, end
+     - +15.7 (0)
+     - +25.0 (0)
+   * - FF hold at global route, end
+     - +1.5
+     - -0.7 (-1.0)
+   * - hold buffers at the tree stage, at global route
+     - 6,892, 1,046
+     - 8,514, 1,273
+
+The tree without the rule, at SS without derates after balancing (the
+stage's branch report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 18 (with the rule)
+     - run 20 (without)
+     - aim
+   * - arrival at flops and SRAM clock pins
+     - 331.4 to 373.8 ps
+     - 366.3 to 422.9 ps
+     - 420 ps at most
+   * - skew
+     - 42.4 ps
+     - 56.5 ps
+     - 95 ps at most
+   * - port register farthest from the mean
+     - not logged
+     - 16.4 ps
+     - 45 ps at most
+   * - worst sink slew, SS
+     - 34.3 ps
+     - 34.8 ps
+     - 50 ps at TT
+
+With derates the stage reads ``cts: SS clock arrival at registers 326.4 to
+441.5 ps, skew 115.1 ps``. The latest sink lies 2.9 ps past the 420 ps
+aim; the own clock check holds the final layout to 444.4 ps and 111.1 ps
+without derates. Of the 8,514 hold buffers at the tree stage, 5,821 end at
+scan inputs only and 902 at scan inputs and other pins; before the repair,
+1,765 of the 2,361 hold misses at FF were scan inputs, most between gate
+branches (583 within the core branch, 241 from the northwest free registers
+into the core). The chains are still stitched by placement, not by clock
+leaf. Global route reached its +25 ps aim; the hold miss it leaves at FF
+(-0.7 ps on one path) is for the routed ECO.

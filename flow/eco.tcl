@@ -162,6 +162,18 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# Keep each new, moved or resized cell one site away from its neighbours
+# In run 20 a cell that the hold repair placed against a scan flop left the
+# flop's SE pin without an access point (DRT-1231) on every routing attempt,
+# however many wires around it were dropped.
+set padded 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] isCore]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
+puts "eco: $padded cells legalized with one free site on each side"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

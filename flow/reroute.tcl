@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
 
 # Add the cells of pins that had no access point
 set blocked 0
+set blocked_cells {}
 if {[info exists ::env(ROUTE_PINS_FROM)]} {
     foreach log $::env(ROUTE_PINS_FROM) {
         if {[catch {open $log r} channel]} {
@@ -45,6 +46,9 @@ if {[info exists ::env(ROUTE_PINS_FROM)]} {
             if {[lsearch -exact $changed $inst] < 0} {
                 lappend changed $inst
                 incr blocked
+            }
+            if {[lsearch -exact $blocked_cells $inst] < 0} {
+                lappend blocked_cells $inst
             }
         }
         close $channel
@@ -76,6 +80,41 @@ if {$mode eq "all"} {
         }
     }
 }
+# Clear the ground around each cell whose pin had no access point
+# Dropping the wires of the cell's own row was not enough in run 20: the
+# same scan enable pin stayed without an access point. Every net whose
+# global route guide comes within 1 um of such a cell is routed again too.
+if {$mode ne "all" && [llength $blocked_cells] > 0} {
+    set reach [expr {round(1.0 * $dbu)}]
+    set windows {}
+    foreach inst $blocked_cells {
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+        set hit 0
+        foreach guide [$net getGuides] {
+            set b [$guide getBox]
+            foreach window $windows {
+                lassign $window x0 y0 x1 y1
+                if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] >= $y0 && [$b yMin] <= $y1} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            dict set touched [$net getName] $net
+            incr cleared
+        }
+    }
+    puts "$stage: $cleared more nets whose guides pass within 1 um of those cells"
+}
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

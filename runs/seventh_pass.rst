@@ -171,3 +171,69 @@ branches (583 within the core branch, 241 from the northwest free registers
 into the core). The chains are still stitched by placement, not by clock
 leaf. Global route reached its +25 ps aim; the hold miss it leaves at FF
 (-0.7 ps on one path) is for the routed ECO.
+
+Detailed route of run 20
+------------------------
+
+Without the rule the router ran as run 16's did: 0 violations after its
+passes (41,092 after the first), 0 antenna violations, 48 minutes at 12
+threads, peak 23.2 GB. The routed extraction reads, before any repair::
+
+    eco: before: SS setup worst 41.3 ps, tns 0.0 ps; hold worst 15.6 ps, tns 0.0 ps
+    eco: before: FF setup worst 347.9 ps, tns 0.0 ps; hold worst -14.9 ps, tns -28.4 ps
+
+Setup at SS gained 16.3 ps from global route to the routed extraction, and
+the first routed ECO round has only hold at FF to repair.
+
+Routed ECO, round 1
+-------------------
+
+The round's repair inserted hold buffers and left every corner met on its
+estimate (``eco: repaired: SS setup worst 41.3 ps ...; FF ... hold worst
+10.0 ps``), with 370 cells changed. Rerouting only the touched nets then
+failed on a pin without an access point, on each attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit
+     - nets routed again
+     - stop
+   * - 1
+     - ``82e210a``
+     - 3,742
+     - DRT-1231 on ``side_info...cpl_rows[13].coord[5]`` pin SE, at 40% of
+       the first pass
+   * - 2
+     - ``82e210a``, that flop added to the changed cells
+     - 3,754
+     - stopped by hand in the second pass, to try the next change
+   * - 1
+     - ``11952af`` (changed cells legalized one free site from their
+       neighbours)
+     - 3,681
+     - the same pin, at 40% of the first pass
+   * - 2
+     - ``11952af``, that flop added
+     - 3,693
+     - DRT-1231 on ``transform.lanes[0]...bank0.read_data[18]`` pin SI, in
+       the third pass (524 violations left after the second)
+   * - 3
+     - ``11952af``
+     -
+     - stopped at its start
+
+Every pin had an access point in the router's own pin access pass
+(``#stdCellPinNoAp = 0``), and padding the new cells did not help, so the
+pin loses its access points to the wires of untouched nets that stay in
+place around it. The first pin's flop sits under an x16 clock leaf buffer,
+and its scan enable pin has a long M2 shape that such wires crowd.
+``c490399`` adds the nets whose global route guides pass within 1 um of
+such a cell to the ones routed again (173 nets around the first pin), and
+goes to the full reroute as soon as an attempt names no new pin. Given the
+time left in the session, round 1 was then run by hand in the fallback
+mode that ``flow/route_round.sh`` would have reached: every wire dropped
+and the whole design routed again at ``c490399``
+(``ROUTE_MODE=all``, log ``5_4_eco_all.log``), and ``make signoff`` went on
+from there.

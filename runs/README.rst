@@ -226,3 +226,26 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - not run
      - ``sixth_pass.rst``
+   * - 19
+     - detailed router memory: three trials on the global routes of runs
+       16 and 18 (``8f248b3``), each stopped after its reading
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``seventh_pass.rst``
+   * - 20
+     - run of record for release 1.1: ``make signoff FLOW_THREADS=12`` on a
+       clean checkout with an empty build folder, clock tree without the
+       rule (``370ec19`` on); routed, first routed ECO rerouting in full
+     - 173,705
+     - not kept
+     - +41.3 (routed extraction, before ECO)
+     - 0
+     - -14.9 (routed, FF, before ECO)
+     - 0
+     - not yet
+     - ``seventh_pass.rst``

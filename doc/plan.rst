@@ -910,7 +910,9 @@ more than the skew: lowering the skew from 72.2 to 51.3 ps at the same
 insertion left it at 9,590, and the rule's 46 ps less insertion took it to
 7,774. The lane 0 delay buffers of release 1.0's tree were not the cause.
 Scan chains that stay within one gate branch would remove most of the rest,
-which the tree cannot do.
+which the tree cannot do. Without the rule (see Routing rule) run 20's tree
+stage inserts 8,514, 5,821 of them at scan inputs alone, and global route
+1,273 more.
 
 Floorplan
 ---------

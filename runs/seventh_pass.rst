@@ -237,3 +237,11 @@ mode that ``flow/route_round.sh`` would have reached: every wire dropped
 and the whole design routed again at ``c490399``
 (``ROUTE_MODE=all``, log ``5_4_eco_all.log``), and ``make signoff`` went on
 from there.
+
+The full reroute of round 1 ended with 0 violations and 0 antenna
+violations, 10,064 hold buffers in the design. Its extraction reads::
+
+    eco: before: SS setup worst 43.3 ps, tns 0.0 ps; hold worst 12.7 ps, tns 0.0 ps
+    eco: before: FF setup worst 346.4 ps, tns 0.0 ps; hold worst -3.7 ps, tns -3.7 ps
+
+so round 2 repairs one hold endpoint at FF.

@@ -245,3 +245,25 @@ violations, 10,064 hold buffers in the design. Its extraction reads::
     eco: before: FF setup worst 346.4 ps, tns 0.0 ps; hold worst -3.7 ps, tns -3.7 ps
 
 so round 2 repairs one hold endpoint at FF.
+
+Routed ECO, round 2, and the closing rounds
+-------------------------------------------
+
+Round 2 repaired that endpoint (108 cells changed, FF hold +10.0 ps on its
+estimate) and met the same scan enable pin without an access point on its
+first attempt. The second attempt, at ``c490399``, routed the 160 nets whose
+guides pass within 1 um of that flop again as well (1,409 nets in all) and
+ended with 0 violations and 0 antenna violations; the touched mode works
+once the ground around such a cell is cleared. The extraction of its
+result reads::
+
+    fix: before: SS setup worst 43.3 ps, tns 0.0 ps; hold worst 18.6 ps, tns 0.0 ps
+    fix: before: FF setup worst 346.4 ps, tns 0.0 ps; hold worst 4.6 ps, tns 0.0 ps
+    fix: slowest clock sink 42.6 ps at SS
+    fix: nothing to repair, 5_6_eco.odb passes unchanged
+
+The touched reroute cost no setup slack (+43.3 ps at SS on the repair's
+estimate and on the extraction after it). The first closing round found
+setup, hold, the electrical limits and the clock sink slew met and passed
+the database through; no closing round changed a cell, so RSZ-0074 had no
+occasion to appear.

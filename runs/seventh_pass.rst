@@ -267,3 +267,22 @@ estimate and on the extraction after it). The first closing round found
 setup, hold, the electrical limits and the clock sink slew met and passed
 the database through; no closing round changed a cell, so RSZ-0074 had no
 occasion to appear.
+
+Final stage
+-----------
+
+The final stage placed 121,915 decap and 116,659 filler cells, extracted,
+and reads (``6_final.log``)::
+
+    final: SS setup worst 43.3 ps, tns 0.0 ps; hold worst 18.6 ps, tns 0.0 ps
+    final: FF setup worst 346.4 ps, tns 0.0 ps; hold worst 4.6 ps, tns 0.0 ps
+    final: SS power 436.0 mW, leakage 2.84 mW, at default activity
+    final: SS clock arrival at registers 310.3 to 438.8 ps, skew 128.5 ps
+
+(the arrival line with derates). These are the flow's own figures;
+sign-off's are in the next section once it has run. The picture below is
+run 20's final database (``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``): rows, SRAMs and cells coloured by unit, most
+of the grey being the fill.
+
+.. image:: run20_layout.png

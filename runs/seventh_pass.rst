@@ -312,3 +312,35 @@ is a failing own check of run 20.
 Sign-off was then started by hand with the recipe's own command, ``signoff
 run signoff/adec.toml --record --out build/signoff/adec``, in the same
 checkout and build folder, so that run 20 has a sign-off verdict.
+
+Sign-off of run 20 (partial record)
+-----------------------------------
+
+``signoff run signoff/adec.toml --record --out build/signoff/adec``,
+started by hand at 09:33 on run 20's final database. The session ended
+while it ran; the items it had finished by then (log lines as printed)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed (162952 of the 330000 cells planned)
+    PASS  structure    6 of 6 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  mutants      2 of 2 items passed (survivors 95 and 108)
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+
+The clocks, constraints, static drop, ``rtl`` and record items, and the
+verdict, were not in when this record was written, so run 20 has no
+sign-off verdict here; the own checks after sign-off have not run. The
+SRAM paths rest on typical-only views and are estimates.

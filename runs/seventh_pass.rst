@@ -344,3 +344,10 @@ The clocks, constraints, static drop, ``rtl`` and record items, and the
 verdict, were not in when this record was written, so run 20 has no
 sign-off verdict here; the own checks after sign-off have not run. The
 SRAM paths rest on typical-only views and are estimates.
+
+Later items of the same sign-off run: ``macros``, ``exceptions``,
+``constrained``, ``clocks`` (10 of 10) and ``sdc`` pass. ``rtl`` passes 7 of
+8 items on the final netlist and fails only on its ``signoff/pending`` row,
+which the check asks to remove since nothing fails under it; ``ir`` reads
+a static drop of about 1.1% (VSS) and 1.06% (VDD) on the new grid and
+likewise fails only on its stale pending row. Both rows are removed.

@@ -660,6 +660,11 @@ The timing comparison runs in functional mode at SS and FF, each session in
 OpenSTA on its own. The wrapper is timed through the late and early models
 with ``adec_func_<corner>.sdc``, and the netlist with its SPEF under
 ``constraints/func.sdc``, both without derates, since the models hold none.
+The netlist's copy of the constraints names the reference register of the
+model's SDC (its ``Reference clock pin`` comment) in place of
+``at_mean_arrival``: in OpenSTA without the database, sign-off's helper
+counts the SRAM clock pins in the mean, which OpenROAD leaves out, and it
+picked a register about 1 ps off the model's on run 20.
 For every input the check takes the worst setup and hold slack of the paths
 from it, for every output the worst late and early slack of the paths to it,
 and it reports the model's slack minus the netlist's. Differences go to
@@ -674,8 +679,9 @@ and it reports the model's slack minus the netlist's. Differences go to
      - reason
    * - model better than netlist
      - 3 ps
-     - the budget's driving cell at ``clk`` sees the model's lumped pin
-       capacitance, about 2 ps off the netlist's early clock arrival at SS
+     - the model's tables are scalars at one clock edge; the port pins
+       carry their nets' least and most capacitance, so the budget's
+       driving cell at ``clk`` sees what it sees on the netlist
    * - model worse than netlist
      - 20 ps
      - setup arcs are taken with the driven edge at each input and hold
@@ -709,6 +715,34 @@ threads, with these ranges of the model's slack minus the netlist's:
      - -4.72 to +1.11 ps
      - +0.07 to +0.94 ps
      - +0.27 to +1.02 ps
+
+On run 20's final database the readback first failed at SS: every input's
+setup slack read 3.06 to 3.08 ps better on the model than on the netlist.
+The models then gave ``clk`` one capacitance, 2.43 fF, where the kit's
+clock root buffer has a rise range of 1.80 to 2.35 fF, so the budget's
+driving cell reached the model 1.9 ps later on the early edge than on the
+netlist; the other 1.0 ps was the reference register, which the flat
+session picked afresh. With both fixed the readback passes (``make views``
+on run 20, four threads, about 4 minutes a corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - output late
+     - output early
+   * - SS
+     - -0.08 to -0.05 ps
+     - -3.20 to -2.81 ps
+     - +0.04 to +0.93 ps
+     - -0.98 to -0.06 ps
+   * - FF
+     - +0.00 to +0.03 ps
+     - -1.46 to -1.28 ps
+     - +0.03 to +0.86 ps
+     - -0.82 to -0.07 ps
 
 ``make views-check-selftest`` runs the readback twice on broken copies of the
 views in ``VIEWS_OUT/selftest`` and passes only if both fail for the

@@ -58,8 +58,9 @@ proc model_tables {text type} {
 # The writer lists the supplies as plain input pins. Every other pin gets
 # them as its related pins. Shifts move cell_rise and cell_fall of the
 # rising_edge arcs, by output pin and edge, and holds replace the tables of
-# the hold_rising arcs, by input pin and table.
-proc edit_model {text library supplies shifts holds} {
+# the hold_rising arcs, by input pin and table. Ranges give each input pin in
+# them its least capacitance beside the written one, as rise and fall ranges.
+proc edit_model {text library supplies shifts holds ranges} {
     set power [lindex [dict keys [dict filter $supplies value primary_power]] 0]
     set ground [lindex [dict keys [dict filter $supplies value primary_ground]] 0]
     set lines {}
@@ -96,6 +97,20 @@ proc edit_model {text library supplies shifts holds} {
                 "$indent  related_power_pin : \"$power\";" \
                 "$indent  related_ground_pin : \"$ground\";"
             continue
+        } elseif {[regexp {^\s*bus\("[^"]+"\) \{$} $line]} {
+            set pin ""
+        } elseif {[regexp {^(\s*)capacitance : ([-0-9.eE+]+);$} $line -> indent most] && [dict exists $ranges $pin]} {
+            lassign [dict get $ranges $pin] least measured
+            if {abs($most - $measured) > 0.001 || $least > $most} {
+                fail [format "%s capacitance %s written, %.4f to %.4f fF measured" $pin $most $least $measured]
+            }
+            set least [format %.4f $least]
+            lappend lines $line
+            foreach edge {rise fall} {
+                lappend lines "${indent}${edge}_capacitance : $most;" "${indent}${edge}_capacitance_range ($least, $most);"
+            }
+            incr changed
+            continue
         } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
             set arc ""
             set table ""
@@ -125,7 +140,7 @@ proc edit_model {text library supplies shifts holds} {
 # count from the reference register's clock arrival, carry that arrival: it
 # is added to input delays and taken from output delays. The derates are left
 # out, because the model holds the block's delays without them.
-proc write_model_sdc {source target corner early late} {
+proc write_model_sdc {source target corner reference early late} {
     set paragraphs {}
     set clock ""
     foreach paragraph [split [string map {"\n\n" "\x01"} [string trim [read_text $source]]] "\x01"] {
@@ -138,7 +153,8 @@ proc write_model_sdc {source target corner early late} {
             set lines [list \
                 "# Budgets count from the reference register's clock arrival" \
                 [format "# The model holds the clock tree, so each budget below carries that arrival at %s," $corner] \
-                [format "# %.1f ps early and %.1f ps late, added to input and taken from output delays." $early $late]]
+                [format "# %.1f ps early and %.1f ps late, added to input and taken from output delays." $early $late] \
+                "# Reference clock pin: $reference"]
             if {[file tail $source] ne "func.sdc"} {
                 lappend lines "# Every clock gate is open in this mode, so the reference is that of func.sdc."
             }
@@ -429,6 +445,24 @@ set setup [sta::worst_slack -corner $corner -max]
 set hold [sta::worst_slack -corner $corner -min]
 puts [format "views: %s without driving cells and loads, setup worst %.1f ps, hold worst %.1f ps" $corner $setup $hold]
 
+# Measure the least capacitance at each input
+# The writer gives a pin the most capacitance of its net. The kit's input
+# pins also have a least one, which early paths see: at clk, the budget's
+# driving cell is about 2 ps faster at SS into 1.85 fF than into the model's
+# 2.43 fF. The range is the net's, the least over both edges.
+set scene [sta::cmd_scene]
+set ranges {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set term [[[sta::top_instance] find_pin $name] term]
+    set net [expr {$term eq "NULL" ? "NULL" : [$term net]}]
+    if {$net eq "NULL"} {
+        fail "input $name has no net"
+    }
+    dict set ranges $name [lmap side {min max} {sta::capacitance_sta_ui [$net capacitance $scene $side]}]
+}
+puts [format "views: %s least input capacitance measured at %d inputs" $corner [dict size $ranges]]
+
 # Write the timing model twice
 # The top level's edge at an input is unknown, and the model's checks do not
 # depend on it. The setup arcs come from the edge that the budget's driving
@@ -488,16 +522,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 set early_lib $view_dir/${design}_${corner}_early.lib
-lassign [edit_model $model ${design}_$corner $supplies {} $holds] late_text changed
-if {$changed != 2 * $hold_arcs} {
-    fail "$changed hold tables replaced for $hold_arcs hold arcs"
+lassign [edit_model $model ${design}_$corner $supplies {} $holds $ranges] late_text changed
+if {$changed != 2 * $hold_arcs + [dict size $ranges]} {
+    fail "$changed hold tables and capacitances replaced for $hold_arcs hold arcs and [dict size $ranges] inputs"
 }
 set channel [open $lib.new w]
 puts -nonewline $channel $late_text
 close $channel
-lassign [edit_model $model ${design}_${corner}_early $supplies $shifts $holds] early_text changed
-if {$changed != 2 * $outputs + 2 * $hold_arcs} {
-    fail "$changed tables changed for $outputs outputs and $hold_arcs hold arcs"
+lassign [edit_model $model ${design}_${corner}_early $supplies $shifts $holds $ranges] early_text changed
+if {$changed != 2 * $outputs + 2 * $hold_arcs + [dict size $ranges]} {
+    fail "$changed tables and capacitances changed for $outputs outputs, $hold_arcs hold arcs and [dict size $ranges] inputs"
 }
 set channel [open $early_lib.new w]
 puts -nonewline $channel $early_text
@@ -510,7 +544,7 @@ puts "views: $corner models, $setup_arcs setup and hold arcs, $output_arcs clock
 lassign $reference_arrival reference early_latency late_latency
 foreach mode {func shift} {
     set target $view_dir/${design}_${mode}_$corner.sdc
-    write_model_sdc $root_dir/constraints/$mode.sdc $target.new $corner $early_latency $late_latency
+    write_model_sdc $root_dir/constraints/$mode.sdc $target.new $corner $reference $early_latency $late_latency
     take $target
 }
 

@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] config.tcl]
 # Largest port slack difference, model against flat, in ps
 # The model may read worse than the flat netlist by the pessimistic limit,
 # since its input checks are taken with edges chosen to err on the safe
-# side, but better only by the optimistic limit, which covers the driving
-# cell at the clock pin seeing the model's lumped capacitance.
+# side, but better only by the optimistic limit, which covers the rounding
+# of the model's tables and its one clock edge. Its pins carry the least and
+# the most capacitance of their nets, as the kit's cells do.
 set optimistic_limit_ps 3.0
 set pessimistic_limit_ps 20.0
 
@@ -225,8 +226,29 @@ if {$step eq "flat"} {
     puts "views-check: [file tail $spef] read, $unannotated drivers without parasitics, none with a load"
 
     # Time the ports
+    # The budgets count from the register that the drive step took as the
+    # reference in OpenROAD with the database, where at_mean_arrival leaves
+    # the SRAM clock pins out of the mean. OpenSTA alone counts them and may
+    # pick another register, about 1 ps off at SS on run 20. The flat
+    # session reads a copy of the constraints that names the model's
+    # reference register instead.
+    set model_sdc [read_text $views_dir/${design}_${mode}_$corner.sdc]
+    if {[regexp -all -line {^# Reference clock pin: \S+$} $model_sdc] != 1
+        || ![regexp -line {^# Reference clock pin: (\S+)$} $model_sdc -> reference]} {
+        fail "[file tail $views_dir/${design}_${mode}_$corner.sdc] names no single reference clock pin"
+    }
+    if {[get_pins -quiet $reference] eq ""} {
+        fail "the reference clock pin $reference is not in the netlist"
+    }
+    set text [read_text $root_dir/constraints/$mode.sdc]
+    set call {set outside [at_mean_arrival clk]}
+    if {[llength [lsearch -all -exact [split $text \n] $call]] != 1} {
+        fail "constraints/$mode.sdc has no single line '$call'"
+    }
+    set flat_sdc $out_dir/flat_${mode}_$corner.sdc
+    write_text $flat_sdc [string map [list $call "set outside \[list -clock clk -reference_pin \[get_pins {$reference}\]\]"] $text]
     set ::clock_tree_built 1
-    read_sdc $root_dir/constraints/$mode.sdc
+    read_sdc $flat_sdc
     unset_timing_derate
     set flat [port_figures]
     write_text $out_dir/flat_${mode}_$corner.txt $flat

@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Slack is at SS with
 the functional constraints, 5% derates (10% on the SRAMs), 33 ps setup
 uncertainty and an ideal clock before the tree. Run 8's and run 9's slack and hold are
 sign-off's, on the extracted layout with the propagated clock. Run 10's, 11's, 13's and 15's are
-sign-off's as well. Figures that involve the SRAMs
+sign-off's as well, and so are run 20's. Figures that involve the SRAMs
 rest on their typical-only models and are estimates. ``cells`` is the
 synthesized count; ``logic`` excludes buffers and ties as the sign-off size
 check counts them (ceiling 330,000; it was 156,000 until run 9).
@@ -240,12 +240,13 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
    * - 20
      - run of record for release 1.1: ``make signoff FLOW_THREADS=12`` on a
        clean checkout with an empty build folder, clock tree without the
-       rule (``370ec19`` on); routed, first routed ECO rerouting in full
-     - 173,705
-     - not kept
-     - +41.3 (routed extraction, before ECO)
+       rule (``370ec19`` on), first routed ECO rerouting in full, views
+       and sign-off at ``c51d07e``; SIGNOFF PASS
+     - 173,697 (162,952)
+     - 24,696
+     - +43.3
      - 0
-     - -14.9 (routed, FF, before ECO)
+     - +6.6 (FF)
      - 0
-     - not yet
+     - 0
      - ``seventh_pass.rst``

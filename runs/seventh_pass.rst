@@ -18,8 +18,9 @@ checkout. The SRAM figures rest on typical-only models and are estimates.
      - detailed router memory: three trials at 8 threads on the global
        routes of runs 16 and 18, each stopped once it had given its reading
    * - 20
-     - ``8f248b3``, then ``370ec19`` from the clock tree on and ``82e210a``
-       for the closing ECO
+     - ``8f248b3``, then ``370ec19`` from the clock tree on, ``82e210a``,
+       ``11952af`` and ``c490399`` for the routed ECO, ``c51d07e`` for the
+       hand-off views and sign-off
      - run of record: ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record``
        on a clean checkout with an empty build folder
 
@@ -302,19 +303,14 @@ signoff`` stopped before sign-off::
 
 Every input's setup slack reads 3.06 to 3.08 ps better on the model than on
 the netlist, the same offset at every port, which points at the clock's
-arrival rather than at any input's arc. The limit's reason is the budget's
-driving cell at ``clk``, which sees the model's lumped pin capacitance and
-read about 2 ps off the netlist's early clock arrival on run 9; the tree
-without the routing rule moved that by about 1 ps. The cause has not been
-traced further, the FF session was not reached, and the limit stays. This
-is a failing own check of run 20.
+arrival rather than at any input's arc. The FF session was not reached.
 
 Sign-off was then started by hand with the recipe's own command, ``signoff
 run signoff/adec.toml --record --out build/signoff/adec``, in the same
 checkout and build folder, so that run 20 has a sign-off verdict.
 
-Sign-off of run 20 (partial record)
------------------------------------
+Sign-off of run 20, first start
+-------------------------------
 
 ``signoff run signoff/adec.toml --record --out build/signoff/adec``,
 started by hand at 09:33 on run 20's final database. The session ended
@@ -351,3 +347,142 @@ Later items of the same sign-off run: ``macros``, ``exceptions``,
 which the check asks to remove since nothing fails under it; ``ir`` reads
 a static drop of about 1.1% (VSS) and 1.06% (VDD) on the new grid and
 likewise fails only on its stale pending row. Both rows are removed.
+
+Hand-off views, traced
+----------------------
+
+The full paths of ``s_axis_tdata[6]`` in both sessions of the readback
+show two causes. The budget's driving cell (BUFx2) at ``clk`` drives the
+clock root buffer, whose input has a rise capacitance range of 1.80 to
+2.35 fF in the kit's Liberty. On the netlist the early clock edge, which
+setup captures with, sees 1.88 fF and arrives at the port after 6.97 ps
+with a 19.9 ps slew. The model gave ``clk`` one capacitance, the net's most
+(2.43 fF), so the same edge arrived after 8.91 ps, 1.9 ps later, and every
+setup check through the model gained that. The other 1.0 ps came from the
+reference register: the flat session picked its own with
+``at_mean_arrival``, and in OpenSTA without the database sign-off's helper
+counts the SRAM clock pins in the mean, which it leaves out in OpenROAD. It
+picked ``dequant.dither.lanes[2].scale.booth.saved_sum[15]`` (349.6 ps
+early, 370.7 ps late) where the model's constraints carry
+``sweep.coupling.lanes[1].nscale8[0]`` (350.7 and 369.7 ps).
+
+``c51d07e`` fixes both at their cause. The models give every input pin
+the least and the most capacitance of its net, as rise and fall ranges
+(the least over both edges, which errs early), and ``make views`` fails if
+the writer's capacitance differs from the net's most by over 0.001 fF. The
+model's SDC names its reference register, and the flat session times the
+netlist against that register. The 3.0 ps limit is unchanged. ``make
+views`` on run 20's database then passes, and ``make
+views-check-selftest`` still fails both broken copies for their reasons
+(the late tables in ``adec_FF_early.lib`` read up to 19.47 ps better):
+
+.. list-table::
+   :header-rows: 1
+
+   * - model minus netlist, SS
+     - before (readback of the first start)
+     - after (``c51d07e``)
+   * - input setup
+     - +3.06 to +3.08 ps
+     - -0.08 to -0.05 ps
+   * - input hold
+     - -1.63 to -1.23 ps
+     - -3.20 to -2.81 ps
+   * - output late
+     - -0.98 to -0.09 ps
+     - +0.04 to +0.93 ps
+   * - output early
+     - +0.00 to +0.92 ps
+     - -0.98 to -0.06 ps
+
+At FF the readback reads -1.46 to +0.86 ps. The views stage alone ran
+again; it reads only the final database and its SPEF.
+
+Sign-off of run 20
+------------------
+
+The sign-off command of the first start, run again by hand on the same
+build at ``97e7b1a`` (the flow of ``c490399``; later commits changed
+documents and ``signoff/pending`` only), ended::
+
+    SIGNOFF PASS adec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks run after it, against its SPEF, passed: scan flush (16
+chains of 1,403 and 1,404 flops), reset X, floorplan figures (row fill
+52.6%, SLVT 6.4% of cells), clock tree, pointer loop, unit proofs and both
+field-rate runs. ``make ci`` on a fresh clone of ``c51d07e`` with an empty
+home passed in 1,588 s.
+
+The whole recipe, ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` in
+the run's checkout at ``c51d07e``, then ran in one piece on the same build
+folder: every flow stage stood by its content stamp, the views were read
+back, and sign-off, the views and the own checks ran as the recipe orders
+them. Sign-off ended as the hand run had, with the same figures::
+
+    figures: bench_frame_cycles=13708 synth_cells=1.737e+05 die_area_um2=82591 core_area_um2=81967 cell_area_um2=24696 wire_length_um=1.0702e+06 power_mw=97.506 period_ns=1.111 setup_slack_ns=0.043341 hold_slack_ns=0.006591 timed_endpoints=91790 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS adec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``runs/signoff.csv`` holds its record (``6135b9c``). The views were then made and read back again
+(``views-check: PASS``), and ``make own-checks`` passed: scan flush, reset
+X, floorplan figures, clock tree, pointer loop, unit proofs and both
+field-rate runs. The recipe took about two hours, one of them in
+sign-off and 47 minutes in the own checks.
+
+Sign-off figures of run 20, all corners and both modes (``slack``,
+``clocks``, ``electrical``, ``ir``, ``power``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, functional mode
+     - +43.3 ps
+     - +276.3 ps
+     - +338.3 ps
+   * - hold, functional mode
+     - +18.6 ps
+     - +14.7 ps
+     - +6.6 ps
+   * - setup, shift mode
+     - +5,455.0 ps
+     - +5,610.3 ps
+     - +5,698.1 ps
+   * - port register skew (limit 55.6 ps)
+     - 44.1 ps
+     - 42.5 ps
+     - 42.2 ps
+   * - worst slew (limit 320 ps)
+     - 286.1 ps
+     - 247.1 ps
+     - 259.1 ps
+
+The clock slew is 38.7 ps at TT against 60 ps, the static drop 1.10% on
+VDD and 1.06% on VSS against 2% (the SRAM powers are the specified
+figures, so an estimate), and the workload's power 97.5 mW at TT
+(estimate). The worst setup path runs from lane 0's ``post_imag[19]`` into
+``post_multiply``'s ``multiply_imag_imag``, the worst hold path at FF from
+``sweep.assembly[73]`` to the scan input of ``sweep.assembly[147]``. The own
+clock check reads the routed tree at 347.0 to 417.9 ps at SS without
+derates, 70.9 ps of skew, and 236.7 to 301.6 ps at FF, 64.9 ps.
+
+Release
+-------
+
+``signoff run signoff/adec.toml --release --out build/signoff/release`` ran
+once at ``6135b9c`` on the same build folder and ended::
+
+    SIGNOFF PASS adec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+What this pass leaves open:
+
+- The scan chains are stitched by placement. Ordering them by clock leaf
+  in the tree stage is judged on run 20's placement in
+  ``runs/scan_order.rst`` but has not been through a routed run.
+- The tree stage's latest sink was 2.9 ps past the 420 ps aim.
+- Round 1's touched reroute with ``c490399`` was not repeated on run 20's
+  routed database within this pass (see below).
+- RSZ-0074 had no occasion, so its cause is still not found.
+

@@ -6,6 +6,7 @@ set_thread_count $threads
 # Read the design
 source $flow_dir/corners.tcl
 source $flow_dir/clock_balance.tcl
+source $flow_dir/scan_order.tcl
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -352,6 +353,16 @@ foreach pass {1 2} {
 unset_timing_derate
 report_branches "cts: balanced"
 report_clock_slew "cts: balanced" $clock_slew
+
+# Order the scan chains by clock leaf
+# Placement stitched each chain west to east through a band of flops, so
+# most scan hops ran between leaves and many between gate branches, where
+# the derates charge the whole uncommon insertion against one
+# clock-to-output delay. Each chain keeps its flops and ports and is
+# restitched subtree by subtree.
+set chain_lengths [order_scan_chains "cts: scan order" $scan_chains]
+check_scan_chains "cts: scan order" $chain_lengths
+estimate_parasitics -placement
 read_sdc $root_dir/constraints/func.sdc
 report_corners "cts: before repair"
 
@@ -384,6 +395,7 @@ puts "cts: detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_scan_chains "cts: scan chains" $chain_lengths
 estimate_parasitics -placement
 
 # Report timing

@@ -113,7 +113,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
 	@grep "^place:\|^wns\|^tns\|^worst" $(FLOW_BUILD)/logs/3_place.log
 
 # Clock tree
-$(FLOW_BUILD)/4_cts.md5: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/4_cts.md5: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/scan_order.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.md5

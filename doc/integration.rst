@@ -233,6 +233,13 @@ flop (1,385 or 1,386 flops in runs 12, 13 and 15; 1,365 or 1,366 in run 11).
 Shift runs on ``clk`` at
 up to 100 MHz.
 
+Each chain holds the flops of one horizontal band of the placement, but it
+runs through them in clock tree order, not from west to east. The flops on
+one leaf buffer or clock gate output follow each other, and the leaves below
+one tree net follow each other in turn. The order therefore changes whenever
+the tree is rebuilt, so take the order of each chain from the final netlist
+and not from a previous release.
+
 .. list-table::
    :header-rows: 1
 

@@ -909,10 +909,31 @@ hold uncertainty come on top. The count therefore follows the insertion
 more than the skew: lowering the skew from 72.2 to 51.3 ps at the same
 insertion left it at 9,590, and the rule's 46 ps less insertion took it to
 7,774. The lane 0 delay buffers of release 1.0's tree were not the cause.
-Scan chains that stay within one gate branch would remove most of the rest,
-which the tree cannot do. Without the rule (see Routing rule) run 20's tree
-stage inserts 8,514, 5,821 of them at scan inputs alone, and global route
-1,273 more.
+Without the rule (see Routing rule) run 20's tree stage inserts 8,514, 5,821
+of them at scan inputs alone, and global route 1,273 more.
+
+The tree stage therefore orders every scan chain by the tree, once the tree
+is balanced and before the setup and hold repair. Each chain keeps the flops
+of its placement band and its ports, and is stitched again from the root
+down: the subtrees below a tree net that hold the chain's flops are visited
+one after the other, each in one stretch, along a short path through their
+centroids (nearest neighbour from the chain's entry, then 2-opt with the exit
+held), and the flops of one leaf follow by position. Consecutive flops then
+share a leaf wherever the chain's flops allow, and a chain crosses between
+gate branches only as often as its band requires. Each scan input hangs on
+its predecessor's own QN net, ahead of any buffer that placement repair put
+there, so that every stage inverts exactly once and no scan hop depends on a
+buffer that a later repair may resize or remove. The first scan input stays
+on the net from the ``scan_in`` buffer, and the ``scan_out`` buffer moves to
+the new last flop. The stage stops if a chain no longer runs from
+``scan_in`` to ``scan_out`` over its own flops, after the restitch and again
+after the hold repair. On run 20's placement the leaf changes along the
+chains fell from 10,593 to 1,482, the hold misses at scan inputs before the
+repair from 1,765 to 36, the tree stage's hold buffers from 8,514 to 2,878,
+and the hold buffers after global route from 9,787 to 3,293 (run record
+"Scan chain order"). The cost is a few long hops where a
+chain changes branch, up to 186 um, which the repair after global route
+buffers against the slew limit.
 
 Floorplan
 ---------

@@ -250,3 +250,16 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - 0
      - ``seventh_pass.rst``
+   * - 21
+     - tree stage and global route on run 20's placement, scan chains
+       restitched in clock tree order (``flow/scan_order.tcl``); hold
+       buffers 2,878 at the tree stage and 3,293 after global route,
+       against 8,514 and 9,787
+     - 173,697
+     - not kept
+     - +26.1 (global route)
+     - 0
+     - -2.0 (global route, FF)
+     - 0
+     - not run
+     - ``scan_order.rst``

@@ -229,7 +229,8 @@ Test
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
 with flops dealt into them by placement. The chains are balanced to within one
-flop (1,385 or 1,386 flops in runs 12, 13 and 15; 1,365 or 1,366 in run 11).
+flop (1,403 or 1,404 flops in run 20, release 1.1; 1,385 or 1,386 in
+release 1.0).
 Shift runs on ``clk`` at
 up to 100 MHz.
 

@@ -482,7 +482,41 @@ What this pass leaves open:
   in the tree stage is judged on run 20's placement in
   ``runs/scan_order.rst`` but has not been through a routed run.
 - The tree stage's latest sink was 2.9 ps past the 420 ps aim.
-- Round 1's touched reroute with ``c490399`` was not repeated on run 20's
-  routed database within this pass (see below).
+- Round 1's touched reroute needs up to three attempts (see below).
 - RSZ-0074 had no occasion, so its cause is still not found.
+
+Routed ECO round 1 again, touched nets only
+-------------------------------------------
+
+Round 1 was run once more with ``flow/route_round.sh`` at ``c51d07e``
+(whose ``flow/reroute.tcl`` is that of ``c490399``) on copies of run 20's
+routed database and extraction, at 8 threads in a build folder of its own.
+Two earlier tries beside the sign-off runs were stopped by the kernel in
+detailed route at 18 GB, for want of memory. The repair was the same as in
+run 20 (370 cells, FF hold +10.0 ps on its estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets routed again
+     - stop
+   * - 1
+     - 3,681
+     - DRT-1231 on ``side_info...cpl_rows[13].coord[5]`` pin SE, at 40% of
+       the first pass, as in run 20
+   * - 2
+     - 3,847 (154 around that flop)
+     - DRT-1231 on ``transform.lanes[0]...bank0.read_data[18]`` pin SI, in
+       a later pass with 260 violations left
+   * - 3
+     - 3,951 (248 around both flops)
+     - 0 violations, 0 antenna violations, detailed route 18.5 minutes,
+       peak 29.4 GB
+
+So the touched mode completes round 1 on its third attempt, about 75
+minutes in all against about 60 for the fallback's full reroute, and its
+memory peak lies above the full route's 23.2 GB. Its database was not
+extracted or carried further, and run 20's own round 1 stays the full
+reroute.
 

@@ -514,9 +514,10 @@ run 20 (370 cells, FF hold +10.0 ps on its estimate):
      - 0 violations, 0 antenna violations, detailed route 18.5 minutes,
        peak 29.4 GB
 
-So the touched mode completes round 1 on its third attempt, about 75
-minutes in all against about 60 for the fallback's full reroute, and its
-memory peak lies above the full route's 23.2 GB. Its database was not
+So the touched mode completes round 1 on its third attempt, in about 90
+minutes at 8 threads. Run 20's full reroute of the same round took about
+60 minutes at 12 threads, 41 of them in detailed route, with a peak of
+28.2 GB, about as much memory as the touched attempt. Its database was not
 extracted or carried further, and run 20's own round 1 stays the full
 reroute.
 

@@ -318,6 +318,7 @@ module adec #(
     adec_frame_buffer frame_buffer (
         .clk                (clk),
         .reset              (reset),
+        .test_enable        (scan_mode),
         .write_valid        (fb_write_valid),
         .write_address      (fb_write_address),
         .write_data         (fb_write_data),
@@ -533,6 +534,7 @@ module adec #(
     adec_dequant dequant (
         .clk                (clk_core),
         .reset              (reset),
+        .test_enable        (scan_mode),
         .abort              (abort),
         .field_valid        (field_valid),
         .field_ready        (field_ready),
@@ -567,6 +569,7 @@ module adec #(
     ) sweep (
         .clk                (clk_core),
         .reset              (reset),
+        .test_enable        (scan_mode),
         .abort              (abort),
         .frame_start        (frame_start),
         .frame_ok           (frame_ok),
@@ -630,6 +633,7 @@ module adec #(
         .clk_lane           (clk_lane),
         .clk_window         (clk_window),
         .reset              (reset),
+        .test_enable        (scan_mode),
         .rst_n              (rst_n),
         .in_valid           (lane_in_valid),
         .in_ready           (lane_in_ready),

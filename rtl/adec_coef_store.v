@@ -3,6 +3,7 @@
 module adec_coef_store (
     input  wire         clk,
     input  wire         reset,
+    input  wire         test_enable,
     input  wire         abort,
 
     input  wire         read_request,
@@ -164,6 +165,8 @@ module adec_coef_store (
 
     adec_sram_256x256 memory (
         .clk        (clk),
+        .reset      (reset),
+        .test_enable (test_enable),
         .enable     (port_enable),
         .write      (port_write),
         .address    (port_address),

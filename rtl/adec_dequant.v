@@ -3,6 +3,7 @@
 module adec_dequant (
     input  wire         clk,
     input  wire         reset,
+    input  wire         test_enable,
     input  wire         abort,
 
     input  wire         field_valid,
@@ -315,6 +316,8 @@ module adec_dequant (
 
     adec_sram_256x256 codebook (
         .clk        (clk),
+        .reset      (reset),
+        .test_enable (test_enable),
         .enable     (codebook_enable),
         .write      (codebook_write),
         .address    (codebook_address),

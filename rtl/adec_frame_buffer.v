@@ -3,6 +3,7 @@
 module adec_frame_buffer (
     input  wire         clk,
     input  wire         reset,
+    input  wire         test_enable,
 
     input  wire         write_valid,
     input  wire [7:0]   write_address,
@@ -24,6 +25,8 @@ module adec_frame_buffer (
 
     adec_sram_256x128 memory (
         .clk        (clk),
+        .reset      (reset),
+        .test_enable (test_enable),
         .enable     (read_request | write_valid),
         .write      (~read_request),
         .address    (read_request ? read_address : write_address),

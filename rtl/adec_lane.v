@@ -2,6 +2,8 @@
 
 module adec_lane (
     input  wire         clk,
+    input  wire         reset,
+    input  wire         test_enable,
     input  wire [191:0] in_data,
 
     // Bank reads, request cycle
@@ -46,6 +48,8 @@ module adec_lane (
 
     adec_sram_128x64 bank0 (
         .clk           (clk),
+        .reset         (reset),
+        .test_enable   (test_enable),
         .read_enable   (read_enable0),
         .read_address  (read_address0),
         .read_data     (bank0_data),
@@ -57,6 +61,8 @@ module adec_lane (
 
     adec_sram_128x64 bank1 (
         .clk           (clk),
+        .reset         (reset),
+        .test_enable   (test_enable),
         .read_enable   (read_enable1),
         .read_address  (read_address1),
         .read_data     (bank1_data),

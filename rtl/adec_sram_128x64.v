@@ -2,6 +2,8 @@
 
 module adec_sram_128x64 (
     input  wire        clk,
+    input  wire        reset,
+    input  wire        test_enable,
     input  wire        read_enable,
     input  wire [6:0]  read_address,
     output reg  [63:0] read_data,
@@ -11,14 +13,34 @@ module adec_sram_128x64 (
     input  wire [63:0] write_mask
 );
 
+    // Gate the macro clocks
+    // The macro draws its clock-pin energy on every edge, enabled or not, so
+    // each port's clock stops in cycles without an access.
+    wire read_clk;
+    wire write_clk;
+
+    adec_clock_gate gate_read (
+        .clk         (clk),
+        .enable      (read_enable | reset),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    adec_clock_gate gate_write (
+        .clk         (clk),
+        .enable      (write_enable | reset),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
     wire [63:0] macro_read_data;
 
     fakeregfile_128x64 memory (
-        .rclk      (clk),
+        .rclk      (read_clk),
         .ren_in    (read_enable),
         .raddr_in  (read_address),
         .rdata_out (macro_read_data),
-        .wclk      (clk),
+        .wclk      (write_clk),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),

@@ -5,6 +5,7 @@ module adec_sweep #(
 ) (
     input  wire                   clk,
     input  wire                   reset,
+    input  wire                   test_enable,
     input  wire                   abort,
 
     input  wire                   frame_start,
@@ -1085,6 +1086,7 @@ module adec_sweep #(
     adec_coef_store store (
         .clk             (clk),
         .reset           (reset),
+        .test_enable     (test_enable),
         .abort           (abort),
         .read_request    (read_request),
         .read_address    (read_address),

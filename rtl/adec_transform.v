@@ -7,6 +7,7 @@ module adec_transform #(
     input  wire [LANES-1:0]      clk_lane,
     input  wire                  clk_window,
     input  wire                  reset,
+    input  wire                  test_enable,
     input  wire                  rst_n,
 
     // Block sets from the sweep
@@ -132,6 +133,8 @@ module adec_transform #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             adec_lane transform_lane (
                 .clk                  (clk_lane[lane]),
+                .reset                (reset),
+                .test_enable          (test_enable),
                 .in_data              (in_data[lane*192 +: 192]),
                 .read_enable0         (read_enable0),
                 .read_enable1         (read_enable1),
@@ -166,6 +169,7 @@ module adec_transform #(
         .clk              (clk),
         .clk_window       (clk_window),
         .reset            (reset),
+        .test_enable      (test_enable),
         .rst_n            (rst_n),
         .post_issue       (post_issue),
         .post_short       (post_short),

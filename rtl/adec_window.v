@@ -6,6 +6,7 @@ module adec_window #(
     input  wire                clk,
     input  wire                clk_window,
     input  wire                reset,
+    input  wire                test_enable,
     input  wire                rst_n,
 
     // Post-twiddle pairs from the lanes
@@ -402,6 +403,8 @@ module adec_window #(
 
     adec_sram_2048x39 overlap (
         .clk        (clk_window),
+        .reset      (reset),
+        .test_enable (test_enable),
         .enable     (overlap_enable),
         .write      (overlap_write),
         .address    (overlap_address),

@@ -102,7 +102,9 @@ detailed_placement
 
 # Detach the SRAM clock pins
 # The tree builder puts macros on a tree of their own, which clocks them well
-# ahead of their flops. They join the register tree once it is built.
+# ahead of their flops. They join the register tree once it is built. An
+# SRAM clock gate comes off with its pin, and its clock pin's net is the one
+# whose tree the SRAM joins.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -110,14 +112,26 @@ foreach inst [$block getInsts] {
         if {![$iterm isClocked]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
-        dict lappend macro_clocks [list [$inst getName] [$net getName]] [[$iterm getMTerm] getName]
+        set gate_name ""
+        set driver [clock_driver $net]
+        if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+            set gate [$driver getInst]
+            set gate_name [$gate getName]
+            set gate_clock [$gate findITerm CLK]
+            if {[$gate_clock getNet] eq "NULL"} {
+                error "SRAM clock gate $gate_name drives more than one SRAM clock"
+            }
+            set net [$gate_clock getNet]
+            $gate_clock disconnect
+        }
+        dict lappend macro_clocks [list [$inst getName] [$net getName] $gate_name] [[$iterm getMTerm] getName]
         $iterm disconnect
     }
 }
 if {[dict size $macro_clocks] == 0} {
     error "no SRAM clock pins found"
 }
-puts "cts: [dict size $macro_clocks] SRAM clocks detached"
+puts "cts: [dict size $macro_clocks] SRAM clocks detached, [llength [lsearch -all -not -index 2 [dict keys $macro_clocks] {}]] of them gated"
 
 # Build the tree
 # SLVT buffers of x16 take about 20% off each level against LVT x12. The
@@ -210,9 +224,24 @@ proc clock_repeater {master name input_net x y} {
     return $output_net
 }
 
+# End an SRAM clock at its pin: the SRAM's gate, where it has one, then the buffer
+# The gate stands beside the pin in the buffer's place in the tree, so the
+# SRAM sees its leaf's latency plus the gate's delay.
+proc macro_clock_end {master name input_net x y gate_name} {
+    if {$gate_name ne ""} {
+        set gate [[ord::get_db_block] findInst $gate_name]
+        [$gate findITerm CLK] connect $input_net
+        $gate setLocation [expr {round($x)}] [expr {round($y)}]
+        $gate setPlacementStatus PLACED
+        set input_net [[$gate findITerm GCLK] getNet]
+        $input_net setSigType CLOCK
+    }
+    return [clock_repeater $master $name $input_net $x $y]
+}
+
 set macro_index 0
 dict for {key pins} $macro_clocks {
-    lassign $key inst_name root_name
+    lassign $key inst_name root_name gate_name
     set inst [$block findInst $inst_name]
     lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
     if {!$found} {
@@ -238,9 +267,23 @@ dict for {key pins} $macro_clocks {
     lassign [$nearest getLocation] leaf_x leaf_y
     set parent [[$nearest findITerm A] getNet]
 
+    # Take a gated SRAM's clock one level higher
+    # The gate puts about 40 ps on the SRAM's clock, and run 22's first tree,
+    # fed from the leaf's parent net, clocked the SRAMs 20 to 85 ps after
+    # their flops. A level takes about 60 ps, so the SRAM comes early, and
+    # the leaf passes below delay it to the median like any early leaf.
+    set gate_delay 0.0
+    if {$gate_name ne ""} {
+        set gate_delay 40.0
+        set upper [net_driver $parent]
+        if {$best <= 2 * $repeater_span && $upper ne "NULL" && [[[$upper getInst] getMaster] getName] in $tree_masters} {
+            set parent [[[$upper getInst] findITerm A] getNet]
+        }
+    }
+
     if {$best <= 2 * $repeater_span} {
         # Connect the SRAM through a buffer of its own
-        set macro_net [clock_repeater $macro_buffer clock_macro_$macro_index $parent $pin_x $pin_y]
+        set macro_net [macro_clock_end $macro_buffer clock_macro_$macro_index $parent $pin_x $pin_y $gate_name]
         set source "[$parent getName], leaf buffer [$nearest getName]"
     } else {
         # Walk up from the leaf and pick the tap whose chain lands nearest
@@ -253,29 +296,30 @@ dict for {key pins} $macro_clocks {
             lassign [$driver_inst getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             set stages [expr {max(1, int(ceil(double($distance) / $repeater_span)))}]
-            set estimate [expr {$stages * $stage_delay - $level * $level_delay}]
-            lappend candidates [list [expr {abs($estimate)}] [$driver getNet] $x $y $stages $level $estimate]
+            set estimate [expr {$stages * $stage_delay + $gate_delay - $level * $level_delay}]
+            # A late SRAM cannot be mended below, an early one can
+            set cost [expr {$estimate > 0 ? 2 * $estimate : -$estimate}]
+            lappend candidates [list $cost [$driver getNet] $x $y $stages $level $estimate]
             if {[[$driver_inst getMaster] getName] ni $tree_masters} break
             set driver [net_driver [[$driver_inst findITerm A] getNet]]
             incr level
         }
         lassign [lindex [lsort -real -index 0 $candidates] 0] - tap_net tap_x tap_y stages level estimate
         set net $tap_net
-        for {set stage 0} {$stage < $stages} {incr stage} {
+        for {set stage 0} {$stage < $stages - 1} {incr stage} {
             set fraction [expr {double($stage + 1) / $stages}]
-            set master [$nearest getMaster]
-            if {$stage == $stages - 1} {
-                set master $macro_buffer
-            }
-            set net [clock_repeater $master clock_macro_${macro_index}_$stage $net \
+            set net [clock_repeater [$nearest getMaster] clock_macro_${macro_index}_$stage $net \
                 [expr {$tap_x + $fraction * ($pin_x - $tap_x)}] [expr {$tap_y + $fraction * ($pin_y - $tap_y)}]]
         }
-        set macro_net $net
+        set macro_net [macro_clock_end $macro_buffer clock_macro_${macro_index}_$stage $net $pin_x $pin_y $gate_name]
         set source [format "%s, %d levels above leaf buffer %s, through %d buffers (estimate %+.0f ps)" \
             [$tap_net getName] $level [$nearest getName] $stages $estimate]
     }
     foreach pin_name $pins {
         [$inst findITerm $pin_name] connect $macro_net
+    }
+    if {$gate_name ne ""} {
+        append source ", gate $gate_name"
     }
     puts [format "cts: %s %s on %s, %.1f um from the leaf" $inst_name [join $pins /] $source [expr {$best / double($dbu)}]]
     incr macro_index

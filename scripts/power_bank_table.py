@@ -67,7 +67,7 @@ def main():
     clock_name = info['clocks']
     print(f'power bank table: {len(counts)} banks, {cycles} cycles of clk')
 
-    # Energy per flop clock toggle, from the power table
+    # Estimate each bank gate's saving
     cycle_rate = breakdown['clock_rate'] / 2
     flop_energy = breakdown['flop_clock_energy']
     gate_cost = breakdown['gate_cost_w']
@@ -127,9 +127,24 @@ def main():
                f'{len(macros)} SRAM clock pins, saving {sum(row["saving_uw"] for row in macros) / 1e3:.2f} mW; '
                f'banks over {gate_cost * 1e6:.2f} uW: {sum(1 for row in flops if row["net_saving_uw"] > 0)}, '
                f'net {sum(max(row["net_saving_uw"], 0) for row in flops) / 1e3:.2f} mW')
+    # Sum the savings by unit
+    by_unit = {}
+    for row in rows:
+        entry = by_unit.setdefault(row['unit'], [0, 0, 0.0, 0.0])
+        if row['width']:
+            entry[0] += 1
+            entry[1] += row['width']
+            entry[2] += row['saving_uw']
+        else:
+            entry[3] += row['saving_uw']
+    unit_rows = [[unit, banks, bits, f'{flop_saving / 1e3:.2f}', f'{macro_saving / 1e3:.2f}']
+                 for unit, (banks, bits, flop_saving, macro_saving)
+                 in sorted(by_unit.items(), key=lambda item: -(item[1][2] + item[1][3]))]
+    unit_text = rst_table(['Unit', 'Banks', 'Bits', 'Bank gates (mW)', 'SRAM clock gates (mW)'], unit_rows)
     print(text)
+    print(unit_text)
     print(f'power bank table: {summary}')
-    open(args.table, 'w').write(text + '\n\n' + summary + '\n')
+    open(args.table, 'w').write(text + '\n\n' + unit_text + '\n\n' + summary + '\n')
 
 
 if __name__ == '__main__':

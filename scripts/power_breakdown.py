@@ -33,8 +33,7 @@ UNITS = [
     ('transform.', 'transform sequencer'),
     ('frame_ctrl.', 'frame control'),
 ]
-UNIT_ORDER = [name for _, name in UNITS if True]
-UNIT_ORDER = list(dict.fromkeys(UNIT_ORDER)) + ['top']
+UNIT_ORDER = list(dict.fromkeys(name for _, name in UNITS)) + ['top']
 
 # Lines of the activity file's own loop
 ACTIVITY_CODE = {
@@ -263,6 +262,12 @@ def main():
     if other_clock_loads:
         fail(f'clock reaches {len(other_clock_loads)} pins that are not clock pins, e.g. {other_clock_loads[0]}')
 
+    # Find the root buffer on the clk port's net
+    roots = [inst for inst, net in clock_cells.items() if net == clock_port_net]
+    if len(roots) != 1:
+        fail(f'the clk port drives {len(roots)} clock cells, expected one root buffer')
+    root_cell = roots[0]
+
     # Compare with the database's CLOCK signal type
     typed = set()
     for line in open(args.netlist):
@@ -274,7 +279,7 @@ def main():
     print(f'power breakdown: {len(clock_nets)} traced clock nets, {len(typed)} typed CLOCK, '
           f'{len(traced_only)} traced only, {len(typed_only)} typed only')
 
-    # Sinks behind each clock cell
+    # Collect the sinks behind each clock cell
     flop_sinks = collections.defaultdict(list)
 
     def sinks_below(inst):
@@ -294,7 +299,7 @@ def main():
     for inst in clock_cells:
         sinks_below(inst)
 
-    # Roles in the clock network
+    # Sort the clock cells by role
     gates = sorted(inst for inst in clock_cells if masters[inst] == GATE)
     role = {}
     for inst in clock_cells:
@@ -309,7 +314,7 @@ def main():
         else:
             role[inst] = 'tree buffers and inverters'
 
-    # Group table
+    # Sum the groups
     groups = collections.OrderedDict()
     for name in ['root buffer', 'tree buffers and inverters', 'clock gates', 'SRAM clock buffers',
                  'registers (SDFH)', 'combinational logic', 'SRAMs, instance part', 'no signal pin']:
@@ -377,7 +382,7 @@ def main():
     print(f'power breakdown: clock nets switch {switching_w * 1e3:.3f} mW, of which wire {wire_w * 1e3:.3f} mW '
           f'and pins {(switching_w - wire_w) * 1e3:.3f} mW')
 
-    # Clock-pin power of one flop, from flops whose data pins never toggle
+    # Measure one flop's clock-pin energy on flops whose data pins never toggle
     quiet = collections.defaultdict(list)
     for inst, master in masters.items():
         if not master.startswith('SDFH'):
@@ -401,7 +406,7 @@ def main():
           + ', '.join(f'{master} {value * 1e15:.2f} fJ ({len(quiet[master])})'
                       for master, value in sorted(energy_per_toggle.items())))
 
-    # Unit of every instance
+    # Attribute every instance to a unit
     # Named flops and macros carry their unit in their name. Every other cell
     # takes the units of the flops, macros, gates and ports that its output
     # cone reaches first, split evenly. Clock cells take the units of the
@@ -443,6 +448,7 @@ def main():
     share = collections.defaultdict(lambda: collections.defaultdict(float))
     unattributed = collections.defaultdict(float)
     unattributed_cells = collections.Counter()
+    shared = collections.defaultdict(float)
     def sink_units(sink):
         if named(sink) or masters[sink].startswith(MACROS):
             return [unit_of(sink)]
@@ -451,7 +457,7 @@ def main():
 
     def clock_weights(inst):
         # A dummy load on the tree takes the units of the cell that drives it
-        while not flop_sinks[inst] and inst != 'clock_root':
+        while not flop_sinks[inst] and inst != root_cell:
             inst = driver[clock_cells[inst]][0]
         counts = collections.Counter()
         for sink, _ in flop_sinks[inst]:
@@ -478,6 +484,8 @@ def main():
             unattributed[kind] += row[4]
             unattributed_cells[master.split('_')[0]] += 1
             continue
+        if len(weights) > 1:
+            shared[kind] += row[4]
         for unit, weight in weights.items():
             share[unit][kind] += weight * row[4]
     for inst, master in masters.items():
@@ -487,6 +495,9 @@ def main():
     print(f'power breakdown: {sum(1 for inst in masters if inst not in reach and inst not in endpoint_unit and inst not in clock_cells)} '
           f'cells outside every cone, {sum(unattributed.values()) * 1e3:.4f} mW unattributed on '
           + ', '.join(f'{count} {cell}' for cell, count in unattributed_cells.most_common()))
+
+    print('power breakdown: split between units: '
+          + ', '.join(f'{kind} {value * 1e3:.3f} mW' for kind, value in sorted(shared.items())))
 
     kinds = ['clock network', 'registers (SDFH)', 'combinational logic', 'SRAMs, instance part', 'SRAMs, fixed part']
     rows = []
@@ -505,10 +516,9 @@ def main():
                             'SRAM fixed (mW)', 'Total (mW)'], rows)
     print(unit_table)
 
-    # Clock gates and their sinks
+    # List the sinks of each clock gate
     def gate_rows():
         domains = collections.OrderedDict()
-        domains['ungated'] = [sink for sink, _ in flop_sinks['clock_root'] if True]
         ungated = []
 
         def walk(inst):
@@ -518,7 +528,7 @@ def main():
                         walk(sink)
                     elif sink not in clock_cells:
                         ungated.append((sink, pin))
-        walk('clock_root')
+        walk(root_cell)
         domains['ungated'] = ungated
         for gate in gates:
             domains[gate] = flop_sinks[gate]
@@ -547,11 +557,11 @@ def main():
     gate_table = rst_table(['Clock', 'Flops', 'SRAM clock pins', 'Open fraction', 'ENA duty', 'Flops by unit'], rows)
     print(gate_table)
 
-    # Clock tree power per sink in each domain
+    # Share each domain's tree power among its sinks
     # A clock cell belongs to the nearest clock gate above it, or to the
     # ungated tree. The root buffer is shared by every sink and kept apart.
     def domain_of(inst):
-        while inst != 'clock_root':
+        while inst != root_cell:
             if masters[inst] == GATE:
                 return inst
             inst = driver[clock_cells[inst]][0]
@@ -559,7 +569,7 @@ def main():
 
     tree_cells = collections.defaultdict(list)
     for inst in clock_cells:
-        if inst != 'clock_root':
+        if inst != root_cell:
             tree_cells[domain_of(inst)].append(inst)
     rows = []
     for name, members in domains.items():
@@ -572,13 +582,13 @@ def main():
         gate_info[name]['tree_cells'] = len(cells)
         gate_info[name]['tree_energy_per_sink_toggle'] = per_sink
         rows.append([name, len(cells), milliwatts(tree), sink_count, f'{per_sink * 1e15:.2f}'])
-    root = power['clock_root'][4] - power['clock_root'][3]
+    root = power[root_cell][4] - power[root_cell][3]
     root_per_sink = root / sum(len(members) for members in domains.values()) / clock_rate
     tree_table = rst_table(['Clock', 'Clock cells', 'Dynamic (mW)', 'Sinks', 'Energy per sink per clock toggle (fJ)'], rows)
     print(tree_table)
     print(f'power breakdown: root buffer {root * 1e3:.3f} mW, {root_per_sink * 1e15:.3f} fJ per sink per toggle')
 
-    # SRAM clock pins and access
+    # Read the SRAM clock and access rates
     rows = []
     macro_info = {}
     for inst in sorted(inst for inst, master in masters.items() if master.startswith(MACROS)):
@@ -594,7 +604,7 @@ def main():
     macro_table = rst_table(['SRAM clock pin', 'Macro', 'Open fraction', 'Enable duty', 'Macro internal (mW)'], rows)
     print(macro_table)
 
-    # Cross-check with sign-off's own groups
+    # Compare with sign-off's own groups
     sram = groups['SRAMs, instance part']
     clock_groups = ['root buffer', 'tree buffers and inverters', 'clock gates', 'SRAM clock buffers']
     checks = [('total', grand, 'power_mw'),

@@ -1,0 +1,343 @@
+Power breakdown of release 1.1
+==============================
+
+Release 1.1 (commit 6135b9c, run 20) signs off at 97.51 mW at TT on the
+bench's workload (``+test=workload +period_ns=1.111``, 83,157 cycles, six
+frames). This record shows where that power goes. Every figure in the first
+three tables comes from sign-off's own power run, that is its per-instance
+table and the per-pin activity it annotated, on run 20's routed database.
+No other activity and no time window was used. The fourth table adds a
+simulation of the RTL under the unchanged bench, on the same run.
+
+The sign-off total is the instance table (86.51 mW) plus 11.00 mW that
+sign-off adds as a fixed figure for every macro, whatever its activity. The
+11.00 mW is exactly the ``macro_mw`` table of the sign-off limits: 2 mW for
+each of the two 256x256 RAMs and the 2048x39 RAM, 1 mW for the 256x128 RAM
+and 1 mW for each of the four 128x64 register files. Note that SRAM clock
+gating can therefore only reduce the instance part of the SRAM power
+(26.30 mW), never the fixed 11.00 mW.
+
+Most of the instance power is clock power. The clock network takes
+21.64 mW, the flops' clock pins about 22.66 mW and the SRAM clock pins
+about 26.2 mW, which leaves about 16 mW for data and leakage.
+
+Power by group
+--------------
+
+The clock network is found by tracing from the ``clk`` port. A net is a
+clock net when it is the port's net, or when a buffer or inverter drives it
+from an ``A`` input on a clock net, or a clock gate from a ``CLK`` input on a
+clock net. Every driver of a clock net is a clock cell. The trace gives
+1,456 clock nets, exactly the nets that the database types ``CLOCK``, and
+the script fails if a clock net reaches any pin other than a flop's
+``CLK``, an SRAM clock pin or a clock cell's input. The root buffer is the
+single cell on the port's net (``clock_root``). SRAM clock buffers are the
+clock cells whose every load is an SRAM clock pin. Every other clock cell,
+including the tree stage's dummy loads (``clkload*``), counts as the tree.
+
+Rows hold dynamic power. Leakage has a row of its own.
+
+==========================  =======  =============  ==============  ========
+Group                       Cells    Internal (mW)  Switching (mW)  Sum (mW)
+==========================  =======  =============  ==============  ========
+root buffer                 1        0.01           0.01            0.02
+tree buffers and inverters  1,527    12.87          8.52            21.38
+clock gates                 5        0.00           0.01            0.01
+SRAM clock buffers          8        0.11           0.12            0.23
+registers (SDFH)            22,463   23.26          1.01            24.27
+combinational logic         163,667  5.80           7.18            12.98
+SRAMs, instance part        8        26.22          0.08            26.30
+SRAMs, fixed part           8                                       11.00
+leakage, every cell         433,568                                 1.30
+total                                                               97.51
+==========================  =======  =============  ==============  ========
+
+The timer books a net's switching power to its driver, so the clock cells'
+switching (8.65 mW) is the charging of the clock nets. Of it, 2.49 mW is
+wire and 6.16 mW is the pins on those nets, mostly the flops' ``CLK`` pins.
+The wire part of a net is half its extracted capacitance times the square
+of 0.7 V times its driver's toggle rate.
+
+The flops' clock-pin internal power is measured on the 6,072 flops whose
+``D``, ``SI``, ``SE`` and ``QN`` never toggle on the workload, so their
+internal power is their clock pin's alone. Their median is 0.627 fJ per
+clock toggle, and every flop is an ``SDFHx1_ASAP7_75t_L``. At each flop's
+own clock rate this comes to 22.66 mW of the flops' 23.26 mW internal
+power, which leaves 0.60 mW for data.
+
+The four sums agree with sign-off's groups, which include leakage: clock
+21.724 mW, sequential 24.333 mW, macro 38.334 mW and total 97.506 mW.
+
+Power by unit
+-------------
+
+Flops and SRAMs keep their hierarchical names in the routed netlist and are
+placed in a unit by name. Every other cell takes the units of the flops,
+SRAMs, clock gates and output ports that its output cone reaches first,
+split evenly between them. The 16 flops without a name are treated the same
+way. A clock cell takes the units of the flops and SRAM clock pins that it
+clocks, split by sink count, and a dummy load takes those of its driver.
+Clock gates and output ports count as top. The frame buffer's units are
+``frame_buffer`` and ``unpacker``, the coupling and spectral extension unit
+is all of ``sweep`` (coupling, rms and spectral extension, and the
+coefficient store), and the six-point IDCT is ``dequant.idct``. The side
+information block (``side_info``) and the transform sequencer are listed on
+their own.
+
+Every cell reaches a unit, and 0.000 mW is left unattributed (one XOR2 with
+no load). Split between two or more units are 6.61 mW of clock cells above
+the leaves, 0.20 mW of logic and 0.01 mW of unnamed flops.
+
+===============================  ==========  ==============  ==========  ===============  ===============  ==========
+Unit                             Clock (mW)  Registers (mW)  Logic (mW)  SRAM inst. (mW)  SRAM fixed (mW)  Total (mW)
+===============================  ==========  ==============  ==========  ===============  ===============  ==========
+stream input and configuration   1.34        1.38            0.04        0.00             0.00             2.75
+frame buffer and unpacker        1.30        1.40            0.19        2.55             1.00             6.44
+side information                 2.48        3.23            0.12        0.00             0.00             5.83
+exponent                         1.18        1.45            0.04        0.00             0.00             2.67
+bit allocation                   0.20        0.17            0.03        0.00             0.00             0.40
+six-point IDCT                   0.44        0.57            0.29        0.00             0.00             1.31
+dequantizer                      1.66        1.96            0.22        2.33             2.00             8.17
+coupling and spectral extension  6.34        7.89            1.35        2.36             2.00             19.94
+transform lane 0                 1.62        2.00            4.32        8.90             2.00             18.85
+transform lane 1                 1.72        2.01            4.28        8.89             2.00             18.89
+window and output                2.35        1.48            1.84        2.31             2.00             9.98
+transform sequencer              0.62        0.56            0.27        0.00             0.00             1.45
+frame control                    0.47        0.24            0.01        0.00             0.00             0.71
+top                              0.00        0.00            0.11        0.00             0.00             0.12
+total                                                                                                      97.51
+===============================  ==========  ==============  ==========  ===============  ===============  ==========
+
+The unit figures include leakage.
+
+Clock gates as they stand
+-------------------------
+
+A gate's open fraction is its ``GCLK`` toggle rate over ``clk``'s
+(1.79856e9 toggles per second) in sign-off's activity, and it equals the
+duty of its ``ENA``. The sinks are found by following the clock network
+below each gate, and the ungated row holds the sinks reached from the root
+without passing a gate.
+
+====================  ======  ==========  =============  ============================================
+Clock                 Flops   SRAM clock  Open fraction  Flops by unit
+                              pins
+====================  ======  ==========  =============  ============================================
+ungated               1,634   1           1.0000         stream input and configuration 1,236,
+                                                         frame control 214, frame buffer and
+                                                         unpacker 133, window and output 50, top 1
+``gate_bit_alloc``    593     0           0.2488         bit allocation 593
+``gate_core``         15,841  2           0.9097         coupling and spectral extension 7,390,
+                                                         side information 3,185, dequantizer 1,989,
+                                                         exponent 1,453, frame buffer and unpacker
+                                                         1,267, six-point IDCT 557
+``gate_lanes[0]``     1,807   4           0.8895         transform lane 0 1,365, transform
+                                                         sequencer 442
+``gate_lanes[1]``     1,364   4           0.8895         transform lane 1 1,364
+``gate_window``       1,224   1           0.8903         window and output 1,223, six-point IDCT 1
+====================  ======  ==========  =============  ============================================
+
+The clock tree's power per sink, used for the estimates below, is each
+domain's clock cells' dynamic power over its sinks and its clock rate. The
+root buffer (0.02 mW) is left out.
+
+==================  ===========  ============  ======  ==========================================
+Clock               Clock cells  Dynamic (mW)  Sinks   Tree energy per sink per clock toggle (fJ)
+==================  ===========  ============  ======  ==========================================
+ungated             177          2.35          1,635   0.80
+``gate_bit_alloc``  31           0.13          593     0.50
+``gate_core``       863          13.09         15,843  0.50
+``gate_lanes[0]``   160          2.19          1,811   0.75
+``gate_lanes[1]``   119          1.68          1,368   0.77
+``gate_window``     190          2.20          1,225   1.12
+==================  ===========  ============  ======  ==========================================
+
+Every SRAM clock pin toggles whenever its clock is open. The models charge
+1.345 pJ per clock edge whether or not the macro is enabled, so the
+instance power of each SRAM is almost all clock pin. The RAMs' ``ce_in``
+enables an access and ``we_in`` makes it a write, and the register files'
+``ren_in`` and ``wen_in`` are active high. The access fraction is the duty
+in sign-off's activity.
+
+===================================================  =============  ======================  ============
+SRAM clock pin                                       Open fraction  Enable duty             Macro
+                                                                                            internal (mW)
+===================================================  =============  ======================  ============
+``dequant.codebook.memory.clk``                      0.9097         ce_in 0.0068,           2.20
+                                                                    we_in 0.0031
+``frame_buffer.memory.memory.clk``                   1.0000         ce_in 0.0156,           2.42
+                                                                    we_in 0.9922
+``sweep.store.memory.memory.clk``                    0.9097         ce_in 0.4289,           2.20
+                                                                    we_in 0.0482
+``transform.lanes[0].transform_lane.bank0.memory``   0.8895 (both)  ren_in 0.6634,          4.31
+                                                                    wen_in 0.6603
+``transform.lanes[0].transform_lane.bank1.memory``   0.8895 (both)  ren_in 0.6634,          4.31
+                                                                    wen_in 0.6603
+``transform.lanes[1].transform_lane.bank0.memory``   0.8895 (both)  ren_in 0.6634,          4.31
+                                                                    wen_in 0.6596
+``transform.lanes[1].transform_lane.bank1.memory``   0.8895 (both)  ren_in 0.6634,          4.31
+                                                                    wen_in 0.6596
+``transform.window.overlap.memory.clk``              0.8903         ce_in 0.6465,           2.16
+                                                                    we_in 0.3325
+===================================================  =============  ======================  ============
+
+Note that a RAM's ``we_in`` duty counts cycles without ``ce_in`` as well.
+The frame buffer holds ``we_in`` high for 99% of the run but is enabled in
+only 1.6% of cycles. The writes (``ce_in`` and ``we_in`` together) are in
+the next table.
+
+Register banks and their load fractions
+---------------------------------------
+
+The RTL is read by Yosys, its processes and memories are turned into flops,
+and ``opt_dff`` folds enables and synchronous clears into ``$dffe``,
+``$sdffe`` and ``$sdffce`` cells before the design is flattened, so that
+every flop cell keeps its unit's path. Cells of one register that share
+clock, enable and clear form one bank, and every bank of 8 bits or more is
+counted. The flat design is written out with a counter per bank, on the
+bank's own clock, for the cycles its enable and its clear are asserted, and
+one counter per clock for its open cycles. The unchanged bench runs it with
+sign-off's arguments. The run repeats sign-off's exactly (83,157 cycles,
+the same frame cycle counts, ``BENCH PASS``), its open cycles give the gate
+fractions of the previous section (``gate_core`` 75,649 cycles, 0.9097), and
+its SRAM enable counts match the activity's duty (frame buffer 1,298
+cycles, 0.0156). The 12 SRAM clock pins are counted as banks too, where a
+load is an enabled cycle.
+
+The load fraction is the cycles in which a bank loads or clears over its
+clock's open cycles. A bank gate would stop the bank's clock in the other
+open cycles. Its saving is estimated as
+
+  sinks x 2 toggles x (clock-pin energy + tree energy per sink) x idle open
+  cycles per second
+
+where a bank's sinks are its bits, or one for an SRAM clock pin, with 0.627 fJ per toggle for a flop's clock pin, 1.345 pJ per edge for an
+SRAM clock pin, and the tree energy per sink of the bank's domain from the
+table above. The 25 largest estimates follow.
+
+===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========
+Bank                                                 Bits  Unit                             Clock          Loads  Clears or writes  Open cycles  Load fraction  Saving (uW)
+===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========
+frame_buffer.memory.memory.clk                       SRAM  frame buffer and unpacker        ungated        1298   649               83157        0.016          2382.7
+dequant.codebook.memory.clk                          SRAM  dequantizer                      gate_core      562    254               75649        0.007          2185.1
+sweep.store.memory.memory.clk                        SRAM  coupling and spectral extension  gate_core      35664  4008              75649        0.471          1163.6
+sweep.lane_in_data                                   384   coupling and spectral extension  gate_core      3456                     75649        0.046          678.6
+transform.window.overlap.memory.clk                  SRAM  window and output                gate_window    53760  27648             74038        0.726          590.4
+transform.lanes[1].transform_lane.bank0.memory.wclk  SRAM  transform lane 1                 gate_lanes[1]  54848                    73972        0.741          556.6
+transform.lanes[1].transform_lane.bank1.memory.wclk  SRAM  transform lane 1                 gate_lanes[1]  54848                    73972        0.741          556.6
+transform.lanes[0].transform_lane.bank0.memory.wclk  SRAM  transform lane 0                 gate_lanes[0]  54912                    73972        0.742          554.8
+transform.lanes[0].transform_lane.bank1.memory.wclk  SRAM  transform lane 0                 gate_lanes[0]  54912                    73972        0.742          554.8
+transform.lanes[1].transform_lane.bank0.memory.rclk  SRAM  transform lane 1                 gate_lanes[1]  55168                    73972        0.746          547.3
+transform.lanes[1].transform_lane.bank1.memory.rclk  SRAM  transform lane 1                 gate_lanes[1]  55168                    73972        0.746          547.3
+transform.lanes[0].transform_lane.bank0.memory.rclk  SRAM  transform lane 0                 gate_lanes[0]  55168                    73972        0.746          547.3
+transform.lanes[0].transform_lane.bank1.memory.rclk  SRAM  transform lane 0                 gate_lanes[0]  55168                    73972        0.746          547.3
+configuration.cb_write_data                          192   stream input and configuration   ungated        1524                     83157        0.018          482.9
+sweep.store.merged                                   256   coupling and spectral extension  gate_core      4008                     75649        0.053          448.9
+dequant.idct.sums                                    162   six-point IDCT                   gate_core      6768                     75649        0.089          273.1
+sweep.coupling.hold_blocks                           144   coupling and spectral extension  gate_core      0                        75649        0.000          266.7
+dequant.output_data[287:144]                         144   dequantizer                      gate_core      2004                     75649        0.026          259.6
+dequant.output_data[143:0]                           144   dequantizer                      gate_core      2004                     75649        0.026          259.6
+sweep.store.blocks                                   144   coupling and spectral extension  gate_core      4008                     75649        0.053          252.5
+unpacker.fetch.words[127:0]                          128   frame buffer and unpacker        gate_core      327                      75649        0.004          236.0
+unpacker.fetch.words[255:128]                        128   frame buffer and unpacker        gate_core      328                      75649        0.004          236.0
+stream_in.word_buffer                                96    stream input and configuration   ungated        4114                     83157        0.049          233.8
+dequant.dither.noise                                 72    dequantizer                      gate_core      2634                     75649        0.035          128.7
+unpacker.window                                      64    frame buffer and unpacker        gate_core      2585                     75649        0.034          114.5
+===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========
+
+By unit, the estimates add up as follows.
+
+===============================  =====  ======  ===============  =====================
+Unit                             Banks  Bits    Bank gates (mW)  SRAM clock gates (mW)
+===============================  =====  ======  ===============  =====================
+coupling and spectral extension  188    3,990   7.26             1.16
+dequantizer                      36     1,025   1.85             2.19
+frame buffer and unpacker        30     769     1.33             2.38
+side information                 216    1,728   3.20             0.00
+transform lane 1                 24     592     0.55             2.21
+transform lane 0                 24     592     0.55             2.20
+stream input and configuration   24     783     1.63             0.00
+window and output                15     324     0.28             0.59
+six-point IDCT                   2      186     0.28             0.00
+bit allocation                   24     336     0.16             0.00
+frame control                    4      32      0.08             0.00
+exponent                         3      26      0.05             0.00
+total                            590    10,383  17.21            10.73
+===============================  =====  ======  ===============  =====================
+
+Of the 590 banks, 284 (3,736 bits, 6.89 mW of the estimate) never load on
+the workload. They are 122 of the 216 coupling coordinate banks of the side
+information block, every rms and spectral extension store of ``sweep``
+(``nscale_store``, ``radicand``, ``snapshot``, ``total``, ``remainder``,
+``root``), ``sweep.coupling.hold_blocks`` and three pass registers of
+``sweep``, and two segment registers of the bit allocator. Their estimate
+holds for this workload only. A further 54 banks (1,332 bits, the pipeline
+registers of the multipliers) have an enable that the parent ties high, so
+they load every cycle and are left out. The RTL also holds 6,600 bits in
+flops without an enable (``$dff`` and ``$sdff``) and 4,968 bits in enabled
+banks narrower than 8 bits, which are not counted.
+
+The whole list is written to ``banks.csv`` in the output folder, with the
+columns bank, kind, width, unit, clock, load, clear and write cycles, open
+cycles, load fraction, saving and the saving less one clock gate.
+
+Commands
+--------
+
+You can make every table again with one script, given run 20's flow build
+folder (``6_final.odb``, ``6_final.spef``) and its sign-off output folder
+(``power/instances.tsv``, ``activity/activity.tcl``, ``report.json``)::
+
+    POWER_FLOW=<flow build>/adec POWER_SIGNOFF=<sign-off output>/adec \
+        POWER_OUT=build/power scripts/power_breakdown.sh
+
+It runs these steps, in about 2 minutes on 3 threads.
+
+1. ``openroad -exit scripts/power_netlist.tcl`` dumps every signal pin of
+   ``6_final.odb`` with its direction, net and signal type.
+2. ``scripts/power_breakdown.py`` makes the group, unit, gate, tree and SRAM
+   tables from that dump, sign-off's instance table and activity, the
+   ``[power]`` table of the sign-off limits and ``6_final.spef``, and
+   compares its sums with sign-off's report.
+3. ``yosys -c scripts/power_banks.tcl`` writes the flat RTL as JSON, and
+   ``scripts/power_banks.py probe`` names each bank's clock, enable and clear.
+   Yosys writes the result as Verilog, and ``scripts/power_banks.py
+   counters`` adds the counters.
+4. Verilator builds ``tb/adec_tb.v`` unchanged around that netlist, the SRAM
+   models and the clock gate model, and the bench runs with
+   ``+verilator+seed+1 +test=workload +period_ns=1.111``.
+5. ``scripts/power_bank_table.py`` reads the counters and makes the bank
+   tables and ``banks.csv``.
+
+Each script stops with a ``FAIL`` line on an input that it cannot read or a
+line that it cannot parse. This was seen once for each reader: an activity
+line with brackets for braces, a power table line with a word for a
+number, and a counter line with a letter in a count::
+
+    power breakdown: FAIL, faults/activity.tcl:1000: unparsed line
+    power breakdown: FAIL, faults/instances.tsv:5000: unparsed number
+    power bank table: FAIL, faults/run.log:47: unparsed line
+
+What is estimated and what was not measured
+-------------------------------------------
+
+The group, unit and gate tables are sign-off's own figures, regrouped. The
+wire and pin split of the clock nets' switching, the flops' clock-pin share
+and all savings are estimates.
+
+* The bank saving takes the average tree energy per sink of the bank's
+  domain. A bank gate removes the leaf nets and buffers below it, but the
+  trunk above keeps toggling, so the estimate is high by part of the tree
+  share.
+* The new gate's own power is not in the saving column. The CSV also gives
+  the saving less 1.00 uW, the mean internal and leakage power of the five
+  existing gates. The enable logic of a new gate and the feedback
+  multiplexers it would remove are not counted, and its enable timing was
+  not checked.
+* Banks are RTL registers. Synthesis may have removed constant or unused
+  bits, so a bank can hold fewer flops in the netlist than its RTL width.
+* The register file saving assumes that the read and write clocks can be
+  gated apart.
+* Everything rests on one run of the workload at TT. Other streams, in
+  particular ones that load the coupling and spectral extension banks, other
+  corners and the power after any gating change were not measured.

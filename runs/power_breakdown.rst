@@ -193,7 +193,8 @@ The RTL is read by Yosys, its processes and memories are turned into flops,
 and ``opt_dff`` folds enables and synchronous clears into ``$dffe``,
 ``$sdffe`` and ``$sdffce`` cells before the design is flattened, so that
 every flop cell keeps its unit's path. Cells of one register that share
-clock, enable and clear form one bank, and every bank of 8 bits or more is
+clock, enable and clear form one bank, named after the narrowest wire of its
+own unit that holds all its bits, and every bank of 8 bits or more is
 counted. The flat design is written out with a counter per bank, on the
 bank's own clock, for the cycles its enable and its clear are asserted, and
 one counter per clock for its open cycles. The unchanged bench runs it with
@@ -238,20 +239,21 @@ sweep.coupling.hold_blocks                           144   coupling and spectral
 dequant.output_data[287:144]                         144   dequantizer                      gate_core      2004                     75649        0.026          259.6
 dequant.output_data[143:0]                           144   dequantizer                      gate_core      2004                     75649        0.026          259.6
 sweep.store.blocks                                   144   coupling and spectral extension  gate_core      4008                     75649        0.053          252.5
-unpacker.fetch.words[127:0]                          128   frame buffer and unpacker        gate_core      327                      75649        0.004          236.0
-unpacker.fetch.words[255:128]                        128   frame buffer and unpacker        gate_core      328                      75649        0.004          236.0
+unpacker.fetch.slot_data1                            128   frame buffer and unpacker        gate_core      327                      75649        0.004          236.0
+unpacker.fetch.slot_data0                            128   frame buffer and unpacker        gate_core      328                      75649        0.004          236.0
 stream_in.word_buffer                                96    stream input and configuration   ungated        4114                     83157        0.049          233.8
 dequant.dither.noise                                 72    dequantizer                      gate_core      2634                     75649        0.035          128.7
 unpacker.window                                      64    frame buffer and unpacker        gate_core      2585                     75649        0.034          114.5
 ===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========
 
-By unit, the estimates add up as follows.
+By unit, the estimates add up as follows. Less 1.00 uW for each new gate
+(see below), the bank gates come to 16.61 mW.
 
 ===============================  =====  ======  ===============  =====================
 Unit                             Banks  Bits    Bank gates (mW)  SRAM clock gates (mW)
 ===============================  =====  ======  ===============  =====================
 coupling and spectral extension  188    3,990   7.26             1.16
-dequantizer                      36     1,025   1.85             2.19
+dequantizer                      36     1,016   1.84             2.19
 frame buffer and unpacker        30     769     1.33             2.38
 side information                 216    1,728   3.20             0.00
 transform lane 1                 24     592     0.55             2.21
@@ -262,20 +264,23 @@ six-point IDCT                   2      186     0.28             0.00
 bit allocation                   24     336     0.16             0.00
 frame control                    4      32      0.08             0.00
 exponent                         3      26      0.05             0.00
-total                            590    10,383  17.21            10.73
+total                            590    10,374  17.19            10.73
 ===============================  =====  ======  ===============  =====================
 
 Of the 590 banks, 284 (3,736 bits, 6.89 mW of the estimate) never load on
-the workload. They are 122 of the 216 coupling coordinate banks of the side
-information block, every rms and spectral extension store of ``sweep``
-(``nscale_store``, ``radicand``, ``snapshot``, ``total``, ``remainder``,
+the workload. They are 122 of the 216 coupling coordinate rows of the side
+information block
+(``side_info.coord_buffers[*].coord_blocks[*].cpl_rows[*].coord``), every
+rms and spectral extension store of ``sweep`` (``nscale_store``, ``radicand``, ``snapshot``, ``total``, ``remainder``,
 ``root``), ``sweep.coupling.hold_blocks`` and three pass registers of
 ``sweep``, and two segment registers of the bit allocator. Their estimate
 holds for this workload only. A further 54 banks (1,332 bits, the pipeline
 registers of the multipliers) have an enable that the parent ties high, so
 they load every cycle and are left out. The RTL also holds 6,600 bits in
-flops without an enable (``$dff`` and ``$sdff``) and 4,968 bits in enabled
-banks narrower than 8 bits, which are not counted.
+flops without an enable (``$dff`` and ``$sdff``) and 4,977 bits in enabled
+banks narrower than 8 bits, which are not counted. Among the latter are the
+204 six-bit spectral extension coordinate rows of the side information block
+(1,224 bits).
 
 The whole list is written to ``banks.csv`` in the output folder, with the
 columns bank, kind, width, unit, clock, load, clear and write cycles, open

@@ -90,11 +90,18 @@ def probe(json_in, json_out, banks_out):
             fail(f'{cell_name} has a falling clock edge')
         connections = cell['connections']
         path = owner(cell_name)
+        # Name the register after the tightest wire of its own unit that holds all its bits
+        # A wire's hdlname gives one word per instance level, so a child's port has one too many.
         register = None
+        bits = set(connections['Q'])
+        depth = cell_name.count('.\\') + 1 if path else 0
         inside = [name for name in aliases.get(connections['Q'][0], [])
-                  if not path or name.startswith(path + '.')]
+                  if (not path or name.startswith(path + '.'))
+                  and len(module['netnames'][name]['attributes'].get('hdlname', name).split()) == depth + 1
+                  and bits <= set(module['netnames'][name]['bits'])]
         if inside:
-            register = (min(inside, key=lambda name: (name.count('.'), len(name))),)
+            register = (min(inside, key=lambda name: (len(module['netnames'][name]['bits']), name.count('.'),
+                                                      len(name))),)
         if register is None:
             fail(f'{cell_name} drives no register named in {path or "the top"}')
         key = (register[0], kind, signal(connections['CLK'][0]), signal(connections['EN'][0]),

@@ -137,20 +137,22 @@ ungated               1,634   1           1.0000         stream input and config
 ``gate_window``       1,224   1           0.8903         window and output 1,223, six-point IDCT 1
 ====================  ======  ==========  =============  ============================================
 
-The clock tree's power per sink, used for the estimates below, is each
-domain's clock cells' dynamic power over its sinks and its clock rate. The
-root buffer (0.02 mW) is left out.
+The clock tree's energy per sink, used for the estimates below, is each
+domain's clock cells' dynamic power over its sinks and its clock toggle
+rate, once for the whole tree of the domain and once for its leaf level
+alone. The leaf level is the cells that drive a flop or an SRAM clock pin,
+with the dummy loads on their nets. The root buffer (0.02 mW) is left out.
 
-==================  ===========  ============  ======  ==========================================
-Clock               Clock cells  Dynamic (mW)  Sinks   Tree energy per sink per clock toggle (fJ)
-==================  ===========  ============  ======  ==========================================
-ungated             177          2.35          1,635   0.80
-``gate_bit_alloc``  31           0.13          593     0.50
-``gate_core``       863          13.09         15,843  0.50
-``gate_lanes[0]``   160          2.19          1,811   0.75
-``gate_lanes[1]``   119          1.68          1,368   0.77
-``gate_window``     190          2.20          1,225   1.12
-==================  ===========  ============  ======  ==========================================
+==================  ===========  ============  ==========  =========  ======  =========  =========
+Clock               Clock cells  Dynamic (mW)  Leaf cells  Leaf (mW)  Sinks   Tree (fJ)  Leaf (fJ)
+==================  ===========  ============  ==========  =========  ======  =========  =========
+ungated             177          2.35          99          1.35       1,635   0.80       0.46
+``gate_bit_alloc``  31           0.13          26          0.11       593     0.50       0.42
+``gate_core``       863          13.09         692         10.52      15,843  0.50       0.41
+``gate_lanes[0]``   160          2.19          93          1.40       1,811   0.75       0.48
+``gate_lanes[1]``   119          1.68          75          1.12       1,368   0.77       0.51
+``gate_window``     190          2.20          59          0.77       1,225   1.12       0.39
+==================  ===========  ============  ==========  =========  ======  =========  =========
 
 Every SRAM clock pin toggles whenever its clock is open. The models charge
 1.345 pJ per clock edge whether or not the macro is enabled, so the
@@ -214,40 +216,43 @@ open cycles. Its saving is estimated as
 
 where a bank's sinks are its bits, or one for an SRAM clock pin, with 0.627 fJ per toggle for a flop's clock pin, 1.345 pJ per edge for an
 SRAM clock pin, and the tree energy per sink of the bank's domain from the
-table above. The 25 largest estimates follow.
+table above. The last column takes the leaf energy per sink instead. The 25
+largest estimates follow.
 
-===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========
-Bank                                                 Bits  Unit                             Clock          Loads  Clears or writes  Open cycles  Load fraction  Saving (uW)
-===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========
-frame_buffer.memory.memory.clk                       SRAM  frame buffer and unpacker        ungated        1298   649               83157        0.016          2382.7
-dequant.codebook.memory.clk                          SRAM  dequantizer                      gate_core      562    254               75649        0.007          2185.1
-sweep.store.memory.memory.clk                        SRAM  coupling and spectral extension  gate_core      35664  4008              75649        0.471          1163.6
-sweep.lane_in_data                                   384   coupling and spectral extension  gate_core      3456                     75649        0.046          678.6
-transform.window.overlap.memory.clk                  SRAM  window and output                gate_window    53760  27648             74038        0.726          590.4
-transform.lanes[1].transform_lane.bank0.memory.wclk  SRAM  transform lane 1                 gate_lanes[1]  54848                    73972        0.741          556.6
-transform.lanes[1].transform_lane.bank1.memory.wclk  SRAM  transform lane 1                 gate_lanes[1]  54848                    73972        0.741          556.6
-transform.lanes[0].transform_lane.bank0.memory.wclk  SRAM  transform lane 0                 gate_lanes[0]  54912                    73972        0.742          554.8
-transform.lanes[0].transform_lane.bank1.memory.wclk  SRAM  transform lane 0                 gate_lanes[0]  54912                    73972        0.742          554.8
-transform.lanes[1].transform_lane.bank0.memory.rclk  SRAM  transform lane 1                 gate_lanes[1]  55168                    73972        0.746          547.3
-transform.lanes[1].transform_lane.bank1.memory.rclk  SRAM  transform lane 1                 gate_lanes[1]  55168                    73972        0.746          547.3
-transform.lanes[0].transform_lane.bank0.memory.rclk  SRAM  transform lane 0                 gate_lanes[0]  55168                    73972        0.746          547.3
-transform.lanes[0].transform_lane.bank1.memory.rclk  SRAM  transform lane 0                 gate_lanes[0]  55168                    73972        0.746          547.3
-configuration.cb_write_data                          192   stream input and configuration   ungated        1524                     83157        0.018          482.9
-sweep.store.merged                                   256   coupling and spectral extension  gate_core      4008                     75649        0.053          448.9
-dequant.idct.sums                                    162   six-point IDCT                   gate_core      6768                     75649        0.089          273.1
-sweep.coupling.hold_blocks                           144   coupling and spectral extension  gate_core      0                        75649        0.000          266.7
-dequant.output_data[287:144]                         144   dequantizer                      gate_core      2004                     75649        0.026          259.6
-dequant.output_data[143:0]                           144   dequantizer                      gate_core      2004                     75649        0.026          259.6
-sweep.store.blocks                                   144   coupling and spectral extension  gate_core      4008                     75649        0.053          252.5
-unpacker.fetch.slot_data1                            128   frame buffer and unpacker        gate_core      327                      75649        0.004          236.0
-unpacker.fetch.slot_data0                            128   frame buffer and unpacker        gate_core      328                      75649        0.004          236.0
-stream_in.word_buffer                                96    stream input and configuration   ungated        4114                     83157        0.049          233.8
-dequant.dither.noise                                 72    dequantizer                      gate_core      2634                     75649        0.035          128.7
-unpacker.window                                      64    frame buffer and unpacker        gate_core      2585                     75649        0.034          114.5
-===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========
+===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========  ==============
+Bank                                                 Bits  Unit                             Clock          Loads  Clears or writes  Open cycles  Load fraction  Saving (uW)  Leaf only (uW)
+===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========  ==============
+frame_buffer.memory.memory.clk                       SRAM  frame buffer and unpacker        ungated        1298   649               83157        0.016          2382.7       2382.1
+dequant.codebook.memory.clk                          SRAM  dequantizer                      gate_core      562    254               75649        0.007          2185.1       2185.0
+sweep.store.memory.memory.clk                        SRAM  coupling and spectral extension  gate_core      35664  4008              75649        0.471          1163.6       1163.5
+sweep.lane_in_data                                   384   coupling and spectral extension  gate_core      3456                     75649        0.046          678.6        619.2
+transform.window.overlap.memory.clk                  SRAM  window and output                gate_window    53760  27648             74038        0.726          590.4        590.1
+transform.lanes[1].transform_lane.bank0.memory.wclk  SRAM  transform lane 1                 gate_lanes[1]  54848                    73972        0.741          556.6        556.5
+transform.lanes[1].transform_lane.bank1.memory.wclk  SRAM  transform lane 1                 gate_lanes[1]  54848                    73972        0.741          556.6        556.5
+transform.lanes[0].transform_lane.bank0.memory.wclk  SRAM  transform lane 0                 gate_lanes[0]  54912                    73972        0.742          554.8        554.7
+transform.lanes[0].transform_lane.bank1.memory.wclk  SRAM  transform lane 0                 gate_lanes[0]  54912                    73972        0.742          554.8        554.7
+transform.lanes[1].transform_lane.bank0.memory.rclk  SRAM  transform lane 1                 gate_lanes[1]  55168                    73972        0.746          547.3        547.2
+transform.lanes[1].transform_lane.bank1.memory.rclk  SRAM  transform lane 1                 gate_lanes[1]  55168                    73972        0.746          547.3        547.2
+transform.lanes[0].transform_lane.bank0.memory.rclk  SRAM  transform lane 0                 gate_lanes[0]  55168                    73972        0.746          547.3        547.2
+transform.lanes[0].transform_lane.bank1.memory.rclk  SRAM  transform lane 0                 gate_lanes[0]  55168                    73972        0.746          547.3        547.2
+configuration.cb_write_data                          192   stream input and configuration   ungated        1524                     83157        0.018          482.9        367.9
+sweep.store.merged                                   256   coupling and spectral extension  gate_core      4008                     75649        0.053          448.9        409.7
+dequant.idct.sums                                    162   six-point IDCT                   gate_core      6768                     75649        0.089          273.1        249.3
+sweep.coupling.hold_blocks                           144   coupling and spectral extension  gate_core      0                        75649        0.000          266.7        243.3
+dequant.output_data[287:144]                         144   dequantizer                      gate_core      2004                     75649        0.026          259.6        236.9
+dequant.output_data[143:0]                           144   dequantizer                      gate_core      2004                     75649        0.026          259.6        236.9
+sweep.store.blocks                                   144   coupling and spectral extension  gate_core      4008                     75649        0.053          252.5        230.4
+unpacker.fetch.slot_data1                            128   frame buffer and unpacker        gate_core      327                      75649        0.004          236.0        215.4
+unpacker.fetch.slot_data0                            128   frame buffer and unpacker        gate_core      328                      75649        0.004          236.0        215.4
+stream_in.word_buffer                                96    stream input and configuration   ungated        4114                     83157        0.049          233.8        178.1
+dequant.dither.noise                                 72    dequantizer                      gate_core      2634                     75649        0.035          128.7        117.4
+unpacker.window                                      64    frame buffer and unpacker        gate_core      2585                     75649        0.034          114.5        104.5
+===================================================  ====  ===============================  =============  =====  ================  ===========  =============  ===========  ==============
 
-By unit, the estimates add up as follows. Less 1.00 uW for each new gate
-(see below), the bank gates come to 16.61 mW.
+By unit, the estimates add up as follows. With the leaf energy instead of
+the whole tree's, the bank gates come to 15.24 mW, and less 1.00 uW for
+each new gate (see below) to 16.61 mW on the whole tree. The SRAM figures
+hardly depend on the tree.
 
 ===============================  =====  ======  ===============  =====================
 Unit                             Banks  Bits    Bank gates (mW)  SRAM clock gates (mW)
@@ -284,7 +289,8 @@ banks narrower than 8 bits, which are not counted. Among the latter are the
 
 The whole list is written to ``banks.csv`` in the output folder, with the
 columns bank, kind, width, unit, clock, load, clear and write cycles, open
-cycles, load fraction, saving and the saving less one clock gate.
+cycles, load fraction, the saving on the whole tree and on the leaf level,
+and the first less one clock gate.
 
 Commands
 --------
@@ -331,9 +337,10 @@ wire and pin split of the clock nets' switching, the flops' clock-pin share
 and all savings are estimates.
 
 * The bank saving takes the average tree energy per sink of the bank's
-  domain. A bank gate removes the leaf nets and buffers below it, but the
-  trunk above keeps toggling, so the estimate is high by part of the tree
-  share.
+  domain. A bank gate stops the leaf nets and buffers below it, but the
+  trunk above keeps toggling, so the whole-tree figure is high. The
+  leaf-only figure is nearer, but it still assumes that the bank's flops
+  share leaves with no other flops.
 * The new gate's own power is not in the saving column. The CSV also gives
   the saving less 1.00 uW, the mean internal and leakage power of the five
   existing gates. The enable logic of a new gate and the feedback

@@ -85,6 +85,7 @@ def main():
             tied.append(bank)
             continue
         tree = breakdown['gates'][gate]['tree_energy_per_sink_toggle']
+        leaf = breakdown['gates'][gate]['leaf_energy_per_sink_toggle']
         idle = opened - take
         macro = bank['kind'].startswith('fake')
         if macro:
@@ -95,12 +96,14 @@ def main():
             sinks = bank['width']
         # Two clock toggles per idle cycle, each on every sink's pin and its share of the tree
         saving = sinks * 2 * (pin_energy + tree) * idle / cycles * cycle_rate
+        leaf_saving = sinks * 2 * (pin_energy + leaf) * idle / cycles * cycle_rate
         rows.append({
             'bank': bank['name'], 'kind': bank['kind'], 'width': bank['width'], 'unit': unit_of(bank['name']),
             'clock': gate, 'load_cycles': load, 'clear_cycles': 0 if macro else clear,
             'write_cycles': clear if macro else 0, 'open_cycles': opened,
             'load_fraction': take / opened if opened else 0.0,
-            'saving_uw': saving * 1e6, 'net_saving_uw': (saving - gate_cost) * 1e6,
+            'saving_uw': saving * 1e6, 'leaf_saving_uw': leaf_saving * 1e6,
+            'net_saving_uw': (saving - gate_cost) * 1e6,
         })
     rows.sort(key=lambda row: -row['saving_uw'])
 
@@ -117,14 +120,16 @@ def main():
     for row in rows[:args.top]:
         table.append([row['bank'], row['width'] or 'SRAM', row['unit'], row['clock'].split('.')[0],
                       row['load_cycles'], row['clear_cycles'] or row['write_cycles'] or '', row['open_cycles'], f'{row["load_fraction"]:.3f}',
-                      f'{row["saving_uw"]:.1f}'])
+                      f'{row["saving_uw"]:.1f}', f'{row["leaf_saving_uw"]:.1f}'])
     text = rst_table(['Bank', 'Bits', 'Unit', 'Clock', 'Loads', 'Clears or writes', 'Open cycles', 'Load fraction',
-                      'Saving (uW)'], table)
+                      'Saving (uW)', 'Leaf only (uW)'], table)
     flops = [row for row in rows if row['width']]
     macros = [row for row in rows if not row['width']]
     summary = (f'{len(flops)} banks, {sum(row["width"] for row in flops)} bits, gross saving '
-               f'{sum(row["saving_uw"] for row in flops) / 1e3:.2f} mW; '
-               f'{len(macros)} SRAM clock pins, saving {sum(row["saving_uw"] for row in macros) / 1e3:.2f} mW; '
+               f'{sum(row["saving_uw"] for row in flops) / 1e3:.2f} mW, leaf only '
+               f'{sum(row["leaf_saving_uw"] for row in flops) / 1e3:.2f} mW; '
+               f'{len(macros)} SRAM clock pins, saving {sum(row["saving_uw"] for row in macros) / 1e3:.2f} mW, '
+               f'leaf only {sum(row["leaf_saving_uw"] for row in macros) / 1e3:.2f} mW; '
                f'banks over {gate_cost * 1e6:.2f} uW: {sum(1 for row in flops if row["net_saving_uw"] > 0)}, '
                f'net {sum(max(row["net_saving_uw"], 0) for row in flops) / 1e3:.2f} mW')
     # Sum the savings by unit

@@ -571,20 +571,31 @@ def main():
     for inst in clock_cells:
         if inst != root_cell:
             tree_cells[domain_of(inst)].append(inst)
+    # Keep the leaf level apart, that is the cells that drive a sink and the dummy loads on their nets
+    def drives_sink(inst):
+        return any(sink not in clock_cells for _, net in outputs[inst] for sink, _ in sinks[net])
+
+    leaves = {inst for inst in clock_cells if inst != root_cell and masters[inst] != GATE and drives_sink(inst)}
+    leaves |= {inst for inst in clock_cells if not flop_sinks[inst] and driver[clock_cells[inst]][0] in leaves}
     rows = []
     for name, members in domains.items():
         cells = tree_cells[name]
         tree = sum(power[inst][4] - power[inst][3] for inst in cells)
+        leaf = sum(power[inst][4] - power[inst][3] for inst in cells if inst in leaves)
         sink_count = len(members)
         rate = gate_info[name]['open'] * clock_rate
         per_sink = tree / sink_count / rate if sink_count else 0.0
+        leaf_per_sink = leaf / sink_count / rate if sink_count else 0.0
         gate_info[name]['tree_w'] = tree
         gate_info[name]['tree_cells'] = len(cells)
         gate_info[name]['tree_energy_per_sink_toggle'] = per_sink
-        rows.append([name, len(cells), milliwatts(tree), sink_count, f'{per_sink * 1e15:.2f}'])
+        gate_info[name]['leaf_energy_per_sink_toggle'] = leaf_per_sink
+        rows.append([name, len(cells), milliwatts(tree), sum(1 for inst in cells if inst in leaves), milliwatts(leaf),
+                     sink_count, f'{per_sink * 1e15:.2f}', f'{leaf_per_sink * 1e15:.2f}'])
     root = power[root_cell][4] - power[root_cell][3]
     root_per_sink = root / sum(len(members) for members in domains.values()) / clock_rate
-    tree_table = rst_table(['Clock', 'Clock cells', 'Dynamic (mW)', 'Sinks', 'Energy per sink per clock toggle (fJ)'], rows)
+    tree_table = rst_table(['Clock', 'Clock cells', 'Dynamic (mW)', 'Leaf cells', 'Leaf dynamic (mW)', 'Sinks',
+                            'Tree energy per sink per toggle (fJ)', 'Leaf energy per sink per toggle (fJ)'], rows)
     print(tree_table)
     print(f'power breakdown: root buffer {root * 1e3:.3f} mW, {root_per_sink * 1e15:.3f} fJ per sink per toggle')
 

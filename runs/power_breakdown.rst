@@ -84,9 +84,10 @@ coefficient store), and the six-point IDCT is ``dequant.idct``. The side
 information block (``side_info``) and the transform sequencer are listed on
 their own.
 
-Every cell reaches a unit, and 0.000 mW is left unattributed (one XOR2 with
-no load). Split between two or more units are 6.61 mW of clock cells above
-the leaves, 0.20 mW of logic and 0.01 mW of unnamed flops.
+Every cell but one reaches a unit, and 0.000 mW is left unattributed (one
+XOR2 whose cone reaches no sink). Split between two or more units are
+6.61 mW of clock cells whose sinks lie in several units, 0.20 mW of logic
+and 0.01 mW of unnamed flops.
 
 ===============================  ==========  ==============  ==========  ===============  ===============  ==========
 Unit                             Clock (mW)  Registers (mW)  Logic (mW)  SRAM inst. (mW)  SRAM fixed (mW)  Total (mW)

@@ -652,6 +652,18 @@ on the core clock. The lanes, the bit allocator and the window stage have
 gates of their own. ``rst_n`` and ``scan_mode`` force every
 gate open.
 
+Every SRAM clock pin has a gate of its own in the SRAM's wrapper, enabled by
+the access enable of its port (``ce_in``, or ``ren_in`` and ``wen_in`` for
+the two clocks of a lane bank) or by ``reset``, with ``scan_mode`` on its
+test input. An SRAM takes its clock-pin energy on every edge whether it is
+enabled or not (1.345 pJ an edge in the register file's model), and the
+SRAMs' clock pins drew 26.2 mW of release 1.1's 97.5 mW at TT, while the
+codebook was accessed in 0.7% of its open cycles and the frame buffer in
+1.6% (run record "Power breakdown of release 1.1"). The SRAM gate sits below
+its unit's gate, since it gates no flop and stands in the place of the SRAM's
+clock buffer (see below). The models hold ``rd_out`` in a cycle without an
+access, so the function is the same with the clock stopped.
+
 The clock tree is built from the floorplan. ``clk`` enters on the west edge
 at y = 122 um, where an x24 SLVT buffer drives the trunk. The trunk runs east
 to the clock hub, the centroid of the core gate's registers near the inner
@@ -686,17 +698,23 @@ southwest.
    * - wire model while the tree is built
      - M4 for horizontal and M5 for vertical wires
 
-The SRAM clock pins are taken off before the tree is built, because the tree
-builder would give them a tree of their own that clocks them ahead of their
-flops. Each SRAM then gets an x24 buffer at its clock pin, fed from the
-parent net of the leaf buffer nearest the pin, so that it sees the latency
-of that leaf's flops. An SRAM clock pin takes 25 fF and a lane bank has two,
-so the buffer stands at the pin: from halfway along a 33 um wire an x16 gave
-a lane bank 72 ps of slew at SS. Where that leaf is more than 90 um from the
+The SRAM clock pins and their gates are taken off before the tree is built,
+because the tree builder would give them a tree of their own that clocks them
+ahead of their flops. Each SRAM clock then gets its gate and an x24 buffer at
+the pin, fed from the net one level above the parent net of the leaf buffer
+nearest the pin. The gate adds about 40 ps and a level takes about 60, so
+the SRAM comes about 20 ps early and the leaf passes (Balancing) delay it to
+the median like any early leaf. Fed from the leaf's parent net, as the
+buffer alone was, the gated SRAMs came 20 to 85 ps after their flops in
+run 22. An SRAM clock pin takes 25 fF, so the buffer stands at the pin: from
+halfway along a 33 um wire an x16 gave a lane bank, whose two clock pins then
+shared a net, 72 ps of slew at SS. The gate alone (ICGx2) would give a pin
+about 60 ps at SS. Where that leaf is more than 90 um from the
 pin, the SRAM gets a chain of buffers at most 45 um apart instead, the last
 at the pin, fed from the ancestor net of the leaf whose estimated arrival at
 the pin is nearest the leaf's (about 60 ps a tree level, 22 ps a chain
-stage).
+stage, 40 ps for the gate), where an early estimate is preferred to a late
+one because only an early SRAM can be balanced afterwards.
 
 The closing ECO on the routed design buffers slow sinks that are left. On
 every clock net with a sink slower than 58 ps at SS, the sinks slower than
@@ -934,6 +952,40 @@ and the hold buffers after global route from 9,787 to 3,293 (run record
 "Scan chain order"). The cost is a few long hops where a
 chain changes branch, up to 186 um, which the repair after global route
 buffers against the slew limit.
+
+Timing margins
+--------------
+
+Area and power recovery (downsizing, moving cells from SLVT to LVT or RVT,
+removing hold buffers) may spend only the slack above the margins below. The
+constraints keep every figure of the requirements (33 ps of setup and 8 ps of
+hold uncertainty, the derates, the port budgets and both modes); the margins
+come on top of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - margin
+     - reason
+   * - setup at SS after global route
+     - +25 ps
+     - Two global routes of one placement differ by about 30 ps at the worst
+       path, and in run 14 a routed repair round kept 31 to 70 ps less setup
+       after its reroute than the repair had estimated. The routed rounds
+       must not have to recover more than that.
+   * - setup at SS, final extraction
+     - +20 ps
+     - The flow's extraction and sign-off's read the worst paths within a few
+       picoseconds of each other (run record "Parasitic correlation"), and
+       the block is integrated flat, where an integrator's own extraction and
+       wires at the ports come on top.
+   * - hold at FF, final extraction
+     - +3 ps
+     - Sign-off read run 20's FF hold 2.0 ps better than the flow's last
+       round (+6.6 against +4.6 ps), and the 8 ps of hold uncertainty already
+       stands for the clock's variation. The margin covers a difference of the
+       same size in the other direction.
 
 Floorplan
 ---------

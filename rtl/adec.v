@@ -458,7 +458,10 @@ module adec #(
         .LANES (LANES)
     ) side_info (
         .clk                (clk_core),
+        .root_clk           (clk),
+        .unit_enable        (enable_core),
         .reset              (reset),
+        .test_enable        (scan_mode),
         .abort              (abort),
         .write              (si_write),
         .write_kind         (si_write_kind),
@@ -480,7 +483,10 @@ module adec #(
 
     adec_exponent exponent (
         .clk                (clk_core),
+        .root_clk           (clk),
+        .unit_enable        (enable_core),
         .reset              (reset),
+        .test_enable        (scan_mode),
         .abort              (abort),
         .sec_start          (sec_start),
         .sec_chan           (sec_chan),
@@ -533,6 +539,8 @@ module adec #(
 
     adec_dequant dequant (
         .clk                (clk_core),
+        .root_clk           (clk),
+        .unit_enable        (enable_core),
         .reset              (reset),
         .test_enable        (scan_mode),
         .abort              (abort),
@@ -568,6 +576,8 @@ module adec #(
         .LANES (LANES)
     ) sweep (
         .clk                (clk_core),
+        .root_clk           (clk),
+        .unit_enable        (enable_core),
         .reset              (reset),
         .test_enable        (scan_mode),
         .abort              (abort),
@@ -632,6 +642,7 @@ module adec #(
         .clk                (clk),
         .clk_lane           (clk_lane),
         .clk_window         (clk_window),
+        .enable_window      (enable_window),
         .reset              (reset),
         .test_enable        (scan_mode),
         .rst_n              (rst_n),

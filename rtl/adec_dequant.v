@@ -2,6 +2,8 @@
 
 module adec_dequant (
     input  wire         clk,
+    input  wire         root_clk,
+    input  wire         unit_enable,
     input  wire         reset,
     input  wire         test_enable,
     input  wire         abort,
@@ -516,12 +518,31 @@ module adec_dequant (
     wire [143:0] head_data;
     wire         head_aht;
 
+    // Gate the queue's coefficients, written at stage 4 only
+    wire queue_enable;
+    wire queue_clk;
+
+    assign queue_enable = unit_enable & s4_valid & (|s4_write_mask) | reset;
+
+    adec_clock_gate gate_queue_data (
+        .clk         (root_clk),
+        .enable      (queue_enable),
+        .test_enable (test_enable),
+        .gated_clk   (queue_clk)
+    );
+
+    // Check that a closed gate holds back no write
+    always @(posedge root_clk) begin
+        if (unit_enable && !queue_enable)
+            assert (!(s4_valid && s4_write_mask != 6'd0));
+    end
+
     genvar e;
 
     generate
         for (e = 0; e < 4; e = e + 1) begin : queue_entries
             for (b = 0; b < 6; b = b + 1) begin : blocks
-                always @(posedge clk) begin
+                always @(posedge queue_clk) begin
                     if (s4_valid && s4_write_mask[b] && queue_write == e)
                         queue_data[144*e + 24*b +: 24] <= coefficients[24*b +: 24];
                 end
@@ -645,6 +666,25 @@ module adec_dequant (
     reg  [1:0]   output_ends;
     reg  [1:0]   output_done;
 
+    // Gate the output coefficients, loaded by a copy or an IDCT result
+    wire output_enable;
+    wire output_clk;
+
+    assign output_enable = unit_enable & (copy_valid | result_valid) | reset;
+
+    adec_clock_gate gate_output_data (
+        .clk         (root_clk),
+        .enable      (output_enable),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
+
+    // Check that a closed gate holds back no load
+    always @(posedge root_clk) begin
+        if (unit_enable && !output_enable)
+            assert (!copy_valid && !result_valid);
+    end
+
     generate
         for (e = 0; e < 2; e = e + 1) begin : output_entries
             always @(posedge clk) begin
@@ -655,7 +695,7 @@ module adec_dequant (
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge output_clk) begin
                 if (copy_valid && copy_entry == e)
                     output_data[144*e +: 144] <= copy_data;
                 else if (result_valid && result_tag == e)

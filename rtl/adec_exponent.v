@@ -2,7 +2,10 @@
 
 module adec_exponent (
     input  wire       clk,
+    input  wire       root_clk,
+    input  wire       unit_enable,
     input  wire       reset,
+    input  wire       test_enable,
     input  wire       abort,
 
     input  wire       sec_start,
@@ -258,7 +261,26 @@ module adec_exponent (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the register file, which takes one group in about a hundred cycles
+    wire file_enable;
+    wire file_clk;
+
+    assign file_enable = unit_enable & write_group | reset;
+
+    adec_clock_gate gate_exponent_file (
+        .clk         (root_clk),
+        .enable      (file_enable),
+        .test_enable (test_enable),
+        .gated_clk   (file_clk)
+    );
+
+    // Check that a closed gate holds back no write
+    always @(posedge root_clk) begin
+        if (unit_enable && !file_enable)
+            assert (!write_group);
+    end
+
+    always @(posedge file_clk) begin
         for (group = 0; group < 84; group = group + 1) begin
             if (write_group & (group_index == group[6:0])) begin
                 exponent_file[3 * group]     <= exponent1;

@@ -4,7 +4,10 @@ module adec_side_info #(
     parameter LANES = 2
 ) (
     input  wire               clk,
+    input  wire               root_clk,
+    input  wire               unit_enable,
     input  wire               reset,
+    input  wire               test_enable,
     input  wire               abort,
 
     input  wire               write,
@@ -63,11 +66,30 @@ module adec_side_info #(
     wire [2:0] previous_source_cpl;
     wire [2:0] previous_source_spx;
 
+    // Gate the flags and sources, which change only on a write or reset
+    wire flags_enable;
+    wire flags_clk;
+
+    assign flags_enable = unit_enable & write | reset;
+
+    adec_clock_gate gate_flags (
+        .clk         (root_clk),
+        .enable      (flags_enable),
+        .test_enable (test_enable),
+        .gated_clk   (flags_clk)
+    );
+
+    // Check that a closed gate holds back no write
+    always @(posedge root_clk) begin
+        if (unit_enable && !flags_enable)
+            assert (!reset && !write);
+    end
+
     assign source_index        = {write_buffer, write_block};
     assign previous_source_cpl = (write_block == 3'd0) ? NO_SOURCE : cpl_source[source_index - 4'd1];
     assign previous_source_spx = (write_block == 3'd0) ? NO_SOURCE : spx_source[source_index - 4'd1];
 
-    always @(posedge clk) begin
+    always @(posedge flags_clk) begin
         if (reset) begin
             for (index = 0; index < 2; index = index + 1) begin
                 blksw_flags[index]  <= 6'd0;
@@ -129,7 +151,7 @@ module adec_side_info #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge flags_clk) begin
         for (index = 0; index < 2; index = index + 1) begin
             cpl_master[index] <= cpl_master_next[index];
             spx_master[index] <= spx_master_next[index];
@@ -155,6 +177,25 @@ module adec_side_info #(
     assign block_select  = 6'b000001 << write_block;
     assign band_select   = 18'd1 << write_band;
 
+    // Gate the coordinate rows, written a few hundred times a frame
+    wire coords_enable;
+    wire coords_clk;
+
+    assign coords_enable = unit_enable & (cpl_write | spx_write) | reset;
+
+    adec_clock_gate gate_coords (
+        .clk         (root_clk),
+        .enable      (coords_enable),
+        .test_enable (test_enable),
+        .gated_clk   (coords_clk)
+    );
+
+    // Check that a closed gate holds back no write
+    always @(posedge root_clk) begin
+        if (unit_enable && !coords_enable)
+            assert (!cpl_write && !spx_write);
+    end
+
     genvar row_buffer;
     genvar row_block;
     genvar row_band;
@@ -171,7 +212,7 @@ module adec_side_info #(
 
                     reg [7:0] coord;
 
-                    always @(posedge clk) begin
+                    always @(posedge coords_clk) begin
                         if (cpl_write & block_write & band_select[row_band])
                             coord <= write_data;
                     end
@@ -184,7 +225,7 @@ module adec_side_info #(
 
                     reg [5:0] coord;
 
-                    always @(posedge clk) begin
+                    always @(posedge coords_clk) begin
                         if (spx_write & block_write & band_select[row_band])
                             coord <= write_data[5:0];
                     end

@@ -4,7 +4,10 @@ module adec_spx_rms #(
     parameter LANES = 2
 ) (
     input  wire                   clk,
+    input  wire                   root_clk,
+    input  wire                   unit_enable,
     input  wire                   reset,
+    input  wire                   test_enable,
     input  wire                   abort,
 
     input  wire                   sample8,
@@ -381,13 +384,32 @@ module adec_spx_rms #(
             store_bank <= (store_bank + 4'd1 == BANKS) ? 4'd0 : store_bank + 4'd1;
     end
 
+    // Gate the nscale banks, which load only while a band is scaled
+    wire store_gate_enable;
+    wire store_clk;
+
+    assign store_gate_enable = unit_enable & store_enable | reset;
+
+    adec_clock_gate gate_nscale_store (
+        .clk         (root_clk),
+        .enable      (store_gate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (store_clk)
+    );
+
+    // Check that a closed gate holds back no write
+    always @(posedge root_clk) begin
+        if (unit_enable && !store_gate_enable)
+            assert (!store_enable);
+    end
+
     genvar bank;
     genvar entry;
 
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : banks
             for (entry = 0; entry < 15; entry = entry + 1) begin : entries
-                always @(posedge clk) begin
+                always @(posedge store_clk) begin
                     if (store_enable && (store_bank == bank) && (finish_band == entry))
                         nscale_store[bank*15+entry] <= nscale_product[14:0];
                 end

@@ -4,6 +4,8 @@ module adec_sweep #(
     parameter LANES = 2
 ) (
     input  wire                   clk,
+    input  wire                   root_clk,
+    input  wire                   unit_enable,
     input  wire                   reset,
     input  wire                   test_enable,
     input  wire                   abort,
@@ -1182,7 +1184,10 @@ module adec_sweep #(
         .LANES (LANES)
     ) rms (
         .clk          (clk),
+        .root_clk     (root_clk),
+        .unit_enable  (unit_enable),
         .reset        (reset),
+        .test_enable  (test_enable),
         .abort        (abort),
         .sample8      (sample8),
         .block8       (stage8_block),
@@ -1292,7 +1297,26 @@ module adec_sweep #(
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the lane input word, which loads once a group
+    wire lane_data_enable;
+    wire lane_data_clk;
+
+    assign lane_data_enable = unit_enable & move | reset;
+
+    adec_clock_gate gate_lane_in_data (
+        .clk         (root_clk),
+        .enable      (lane_data_enable),
+        .test_enable (test_enable),
+        .gated_clk   (lane_data_clk)
+    );
+
+    // Check that a closed gate holds back no load
+    always @(posedge root_clk) begin
+        if (unit_enable && !lane_data_enable)
+            assert (!move);
+    end
+
+    always @(posedge lane_data_clk) begin
         if (move)
             lane_in_data <= assembly;
     end

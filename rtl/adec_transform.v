@@ -6,6 +6,7 @@ module adec_transform #(
     input  wire                  clk,
     input  wire [LANES-1:0]      clk_lane,
     input  wire                  clk_window,
+    input  wire                  enable_window,
     input  wire                  reset,
     input  wire                  test_enable,
     input  wire                  rst_n,
@@ -168,6 +169,7 @@ module adec_transform #(
     ) window (
         .clk              (clk),
         .clk_window       (clk_window),
+        .unit_enable      (enable_window),
         .reset            (reset),
         .test_enable      (test_enable),
         .rst_n            (rst_n),

@@ -5,6 +5,7 @@ module adec_window #(
 ) (
     input  wire                clk,
     input  wire                clk_window,
+    input  wire                unit_enable,
     input  wire                reset,
     input  wire                test_enable,
     input  wire                rst_n,
@@ -127,6 +128,28 @@ module adec_window #(
             pair_block[allocate_pointer] <= post_block;
             pair_last[allocate_pointer]  <= post_last;
         end
+    end
+
+    // Gate the window values, which load only with a lane result
+    wire values_enable;
+    wire values_clk;
+
+    assign values_enable = unit_enable & result_valid | reset;
+
+    adec_clock_gate gate_values (
+        .clk         (clk),
+        .enable      (values_enable),
+        .test_enable (test_enable),
+        .gated_clk   (values_clk)
+    );
+
+    // Check that a closed gate holds back no load
+    always @(posedge clk) begin
+        if (unit_enable && !values_enable)
+            assert (!result_valid);
+    end
+
+    always @(posedge values_clk) begin
         if (result_valid & ~result_second)
             first_value[arrive_pointer] <= result;
         if (result_valid & result_second)

@@ -23,6 +23,10 @@ foreach file $::env(RTL_FILES) {
 chparam -set LANES $lanes $design
 hierarchy -check -top $design
 
+# Drop the RTL's assertions
+# They check the bank gates in simulation and would stay as unmapped cells.
+chformal -remove
+
 # Elaborate
 # Booth encoding takes about 4% off the cell count of the multipliers' design.
 # FSM recoding is off: s1_mode, s4_source and the parser's phase have no

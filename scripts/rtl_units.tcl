@@ -29,6 +29,7 @@ proc read_unit {files} {
         chparam -set LANES $::lanes $::unit
     }
     hierarchy -check -top $::unit
+    chformal -remove
 }
 
 # Cut the SRAM read data

@@ -652,6 +652,60 @@ on the core clock. The lanes, the bit allocator and the window stage have
 gates of their own. ``rst_n`` and ``scan_mode`` force every
 gate open.
 
+Eight register banks that load in few of their unit's open cycles have a
+gate of their own as well. A bank gate is fed from ``clk`` beside the unit
+gates, so that no register lies below two gates, and its enable is the unit's
+enable ANDed with the bank's load, ORed with the registered reset. Its test
+enable is ``scan_mode``. The registers keep their own load conditions, so a
+bank holds the same values with its gate forced open. An assertion on
+``clk`` beside each gate fails when the unit is enabled, the gate is closed
+and a load condition of the bank is true.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - bank
+     - flops
+     - enable, before the unit's enable and the reset
+   * - ``side_info.gate_coords``
+     - coupling and SPX coordinate rows
+     - 2,952
+     - ``write`` of a ``cplco`` or ``spxco`` field
+   * - ``sweep.rms.gate_nscale_store``
+     - ``nscale_store``
+     - 1,800
+     - ``store_enable``
+   * - ``exponent.gate_exponent_file``
+     - ``exponent_file``
+     - 1,260
+     - ``write_group``
+   * - ``dequant.gate_queue_data``
+     - ``queue_data``
+     - 576
+     - ``s4_valid`` with a bit of ``s4_write_mask``
+   * - ``sweep.gate_lane_in_data``
+     - ``lane_in_data``
+     - 384
+     - ``move``
+   * - ``transform.window.gate_values``
+     - ``first_value`` and ``second_value``
+     - 384
+     - ``result_valid``
+   * - ``dequant.gate_output_data``
+     - ``output_data``
+     - 288
+     - ``copy_valid`` or ``result_valid``
+   * - ``side_info.gate_flags``
+     - flags, masters and source blocks of both buffers
+     - 144
+     - ``write`` (the reset clears these registers)
+
+The unit's enable is ``enable_core`` for the core's banks and
+``enable_window`` for the window values. Every enable is a register or a
+decode of a few registers ANDed with that enable, because the gate takes its
+clock about 200 to 250 ps ahead of the flops below it.
+
 The clock tree is built from the floorplan. ``clk`` enters on the west edge
 at y = 122 um, where an x24 SLVT buffer drives the trunk. The trunk runs east
 to the clock hub, the centroid of the core gate's registers near the inner

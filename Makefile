@@ -33,8 +33,8 @@ clean:
 	rm -rf $(OUT)/adec $(OUT)/signoff
 
 # Build the bench with Verilator and run one test (TEST=plain, SEED=1)
-# This build adds the exponent and side information read checks, which the
-# sign-off bench leaves out.
+# This build adds the exponent and side information read checks and the
+# RTL's assertions on the bank clock gates, which the sign-off bench leaves out.
 TEST ?= plain
 SEED ?= 1
 SIM  := $(OUT)/sim
@@ -43,7 +43,7 @@ SIM_THREADS ?= 4
 SIM_CHECKS := tb/adec_exponent_check.v tb/adec_side_info_check.v
 
 $(SIM)/Vadec_tb: $(RTL) $(MACROS) $(CELLS) tb/adec_tb.v $(SIM_CHECKS)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module adec_tb \
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module adec_tb \
 	  -Mdir $(SIM) +define+ADEC_EXPONENT_CHECK +define+ADEC_SIDE_INFO_CHECK tb/adec_tb.v $(SIM_CHECKS) $(RTL) $(MACROS) $(CELLS) \
 	  > $(SIM).log 2>&1 || (tail -20 $(SIM).log; false)
 

@@ -237,7 +237,7 @@ for want of ``6_final.odb``. The reset X check passed on the RTL and on the
 synthesized netlist (with cell models written from the TT Liberty files), with
 no output X or Z in 264 cycles.
 
-``make lint`` is clean. Sign-off's function checks on ``799a5b4``
+``make lint`` is clean. Sign-off's function checks on the RTL of ``c228a1b``
 (``--only lock,design,bench,coverage,mutants -j 4``) passed:
 
 .. code-block:: text

@@ -235,7 +235,9 @@ ones, 48 runs, and all passed, with the workload at 13,708 cycles in each
 start. The final netlist does not exist yet, so that half of the check failed
 for want of ``6_final.odb``. The reset X check passed on the RTL and on the
 synthesized netlist (with cell models written from the TT Liberty files), with
-no output X or Z in 264 cycles.
+no output X or Z in 264 cycles. ``make rtl-units``, whose reader now drops
+the assertions too, passed on its default units (``adec_config`` with 504 equivalences,
+``adec_bit_alloc`` with 1,179), neither of which holds a bank gate.
 
 ``make lint`` is clean. Sign-off's function checks on the RTL of ``c228a1b``
 (``--only lock,design,bench,coverage,mutants -j 4``) passed:

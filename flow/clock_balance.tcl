@@ -548,3 +548,34 @@ proc report_hold_buffers {stage} {
         puts [format "%s:   ending at %-6s %6d" $stage $kind [dict get $kinds $kind]]
     }
 }
+
+# Deepest count of clock gates above a register, stopping at two
+# SRAMs are left out: an SRAM's own gate stands below its unit's gate.
+proc check_gate_depth {} {
+    set deepest 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [is_clock_gate $inst]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+            set depth 0
+            set net [$iterm getNet]
+            while {$net ne "NULL" && [set driver [clock_driver $net]] ne "NULL"} {
+                set upper [$driver getInst]
+                if {[is_clock_gate $upper]} {
+                    incr depth
+                    set net [[$upper findITerm CLK] getNet]
+                } elseif {[is_clock_buffer $upper]} {
+                    set net [[$upper findITerm A] getNet]
+                } else {
+                    break
+                }
+            }
+            if {$depth > 1} {
+                error "[$inst getName] is clocked through $depth clock gates"
+            }
+            set deepest [expr {max($deepest, $depth)}]
+        }
+    }
+    return $deepest
+}

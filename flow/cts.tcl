@@ -370,32 +370,7 @@ report_branches "cts: built"
 # Stop on a register below two gates
 # A gate below another one puts its registers a gate's delay and a subtree
 # behind the rest, which the balancing cannot bring back (run 6).
-set deepest 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [is_clock_gate $inst]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-        set depth 0
-        set net [$iterm getNet]
-        while {[set driver [clock_driver $net]] ne "NULL"} {
-            set upper [$driver getInst]
-            if {[is_clock_gate $upper]} {
-                incr depth
-                set net [[$upper findITerm CLK] getNet]
-            } elseif {[is_clock_buffer $upper]} {
-                set net [[$upper findITerm A] getNet]
-            } else {
-                break
-            }
-            if {$net eq "NULL"} break
-        }
-        if {$depth > 1} {
-            error "[$inst getName] is clocked through $depth clock gates"
-        }
-        set deepest [expr {max($deepest, $depth)}]
-    }
-}
-puts "cts: every register at most $deepest clock gate deep"
+puts "cts: every register at most [check_gate_depth] clock gate deep"
 
 # Balance the gates
 # Each gate or free-register buffer whose registers' mean arrival lies more

@@ -579,3 +579,88 @@ proc check_gate_depth {} {
     }
     return $deepest
 }
+
+# Feed each late leaf net from higher up its branch, through a chain
+# A leaf whose flops placement drew far from the rest of their branch sits
+# at the end of long tree wires (run 23: lane 1's output registers 150 um
+# west of the lane's gate, 458 ps at SS against a median of 370). The leaf
+# buffer is fed instead from the ancestor net whose estimated arrival at the
+# leaf, through buffers at most $span apart, lands nearest the median; the
+# leaf passes delay it if it comes early. Nets above a clock gate and a
+# gate's own output net stay out. A second pass on run 23's tree loaded the
+# taps of the first until the core's latest sink moved from 421 to 443 ps.
+proc refeed_late_leaves {limit target span level_delay stage_delay master} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set added 0
+    set fed 0
+    set taps {}
+    foreach leaf [clock_leaves] {
+        lassign $leaf net driver sinks
+        set latest 0.0
+        foreach sink $sinks {
+            set latest [expr {max($latest, [lindex $sink 1])}]
+        }
+        if {$latest <= $limit} continue
+        set leaf_buffer [$driver getInst]
+        set input [$leaf_buffer findITerm A]
+        lassign [$leaf_buffer getLocation] leaf_x leaf_y
+        set leaf_arrival [clock_arrival $input]
+        if {$leaf_arrival eq ""} continue
+
+        # Walk up to the branch's top net
+        set candidates {}
+        set up_net [$input getNet]
+        set up_driver [clock_driver $up_net]
+        set level 0
+        while {$up_driver ne "NULL" && [is_clock_buffer [$up_driver getInst]]} {
+            set up_inst [$up_driver getInst]
+            set up_input [$up_inst findITerm A]
+            set up_net [$up_input getNet]
+            set arrival [clock_arrival $up_input]
+            incr level
+            if {$arrival eq ""} break
+            set up_driver [clock_driver $up_net]
+            # A gate's own output net is left alone: its weak driver would slow the whole branch
+            if {$up_driver eq "NULL" || ![is_clock_buffer [$up_driver getInst]]} break
+            lassign [$up_inst getLocation] x y
+            set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double([$block getDbUnitsPerMicron])}]
+            set stages [expr {int(ceil($distance / $span))}]
+            set estimate [expr {$arrival + $level_delay + $stages * $stage_delay + ($latest - $leaf_arrival)}]
+            lappend candidates [list [expr {abs($estimate - $target)}] $up_net $x $y $stages $estimate]
+        }
+        # Each chain loads its tap, so a tap takes at most three
+        set chosen ""
+        foreach candidate [lsort -real -index 0 $candidates] {
+            set name [[lindex $candidate 1] getName]
+            if {![dict exists $taps $name] || [dict get $taps $name] < 3} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen eq ""} continue
+        lassign $chosen - tap_net tap_x tap_y stages estimate
+        if {$estimate >= $latest - 10.0} continue
+        dict incr taps [$tap_net getName]
+
+        # Chain from the tap to the leaf buffer
+        $input disconnect
+        set upstream $tap_net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set fraction [expr {double($stage + 1) / ($stages + 1)}]
+            set buffer [new_clock_buffer $master clock_refeed_$added \
+                [expr {$tap_x + $fraction * ($leaf_x - $tap_x)}] [expr {$tap_y + $fraction * ($leaf_y - $tap_y)}]]
+            set chain_net [odb::dbNet_create $block clock_refeed_net_$added]
+            $chain_net setSigType CLOCK
+            [$buffer findITerm A] connect $upstream
+            [$buffer findITerm Y] connect $chain_net
+            set upstream $chain_net
+            incr added
+        }
+        $input connect $upstream
+        incr fed
+        puts [format "cts: leaf %s, latest %.1f ps, fed from %s through %d buffers (estimate %.1f ps)" \
+            [$leaf_buffer getName] $latest [$tap_net getName] $stages $estimate]
+    }
+    puts [format "cts: %d late leaf nets fed from higher up, %d buffers" $fed $added]
+}

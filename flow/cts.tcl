@@ -386,6 +386,18 @@ foreach pass {1 2} {
 unset_timing_derate
 report_branches "cts: gates balanced"
 
+# Feed the late leaves from higher up
+# The tree stage aims at 420 ps for the latest sink; run 23 had lane 1's
+# output registers, placed next to the window stage, at 458 ps.
+set tree_aim 420
+unset_timing_derate
+refeed_late_leaves [expr {$tree_aim - 5}] [median_arrival] 45 0 22 $clock_buffer
+detailed_placement
+estimate_parasitics -placement
+read_sdc $root_dir/constraints/func.sdc
+unset_timing_derate
+report_branches "cts: late leaves fed"
+
 # Balance the leaf nets
 # Each leaf net whose mean arrival lies more than 15 ps before the median
 # gets delay buffers ahead of its leaf buffer, about 20 ps each. Late sinks

@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, each time by reviewers who had
 only the requirements and the plan and who worked concrete cases through it.
 The first round found the cases R1 to R16, the second S1 to S6, and a review
 after the RTL changes for setup found T1 to T4, and a review after the side
-information read moved a cycle ahead found U1 to U5. Each row gives
+information read moved a cycle ahead found U1 to U5. The power recovery
+work added P1 to P5. Each row gives
 the failing case, its severity, the fix that the specification now carries (or
 the reason for none), and the test or run that covers it. Bench runs are named
 by their plusargs (``test=coupling``); cases are the files in ``tests/cases``.
@@ -438,6 +439,78 @@ Found in verification and layout
      - Each SRAM's origin lies on a row that is also a multiple of the M4
        pitch (0.048 um), which on this row grid repeats every 2.16 um.
      - ``flow/check_floorplan.tcl``; detailed route in ``runs/``
+
+Power recovery
+--------------
+
+The SRAM and bank clock gates (Clocking and reset in the specification) and
+the flow in one piece brought the cases P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - A bank gate whose bank has a synchronous clear. A gate that opens only
+       on the bank's load leaves the clear to act in load cycles alone, so a
+       register keeps a stale value through reset or a frame start.
+     - serious
+     - Every gate's enable carries ``reset`` as well as the load, and every
+       register keeps its own load and clear terms in its D logic. The only
+       gated bank with a clear is ``side_info.gate_flags`` (flags, masters
+       and source blocks), which the reset clears. No gated bank is cleared
+       at ``frame_start``.
+     - Sign-off's gate-level check on the synthesized netlist of ``c228a1b``
+       (twelve runs from three random starts and from all ones, 48 runs,
+       all passed); the reset-X own check on that netlist; an assertion
+       beside each gate in the RTL (``make sim``), each seen to fire on a
+       wrong enable in a scratch copy (run record "Bank clock gates").
+   * - P2
+     - A gate enable inside the unpacker's one-cycle pointer loop would put
+       the gate's early clock arrival into the loop's 55.6 ps aim.
+     - serious
+     - No gate has an enable from the pointer loop: ``window``, ``offset``,
+       ``offset_select`` and every bank whose enable comes from the pointer
+       sum stay on the core gate.
+     - The gate list (Clocking and reset). The pointer loop read +130.0 ps
+       at placement in run 23 (aim 55.6 ps).
+   * - P3
+     - A flop two gates deep: run 6's synthesis gates under the unit gates
+       spread late arrivals from 600 to 850 ps and left 13,172 hold misses.
+       The insertion budget at the tree stage is 420 ps.
+     - serious
+     - Bank gates hang on ``clk`` beside the unit gates, with the unit's
+       enable in their own. The tree stage stops when a register lies below
+       two gates (seen to stop on run 22's tree with the bit allocator's gate
+       moved below the core gate). Late leaves are fed from higher up their
+       branch.
+     - Tree stage of run 23 (``every register at most 1 clock gate deep``);
+       latest sink and spread in run record "Clock gating in layout".
+   * - P4
+     - The hold buffers that gated branches add at FF and in shift mode, since
+       each gated branch parts from the rest above the leaves.
+     - moderate
+     - Scan chains are stitched in tree order at the tree stage, so a scan hop
+       crosses a branch only where its band must. The tree stage and global
+       route repair hold with the scan ports released, so shift paths are
+       repaired too.
+     - Hold buffers by branch pair and by end pin in run record "Clock
+       gating in layout" (run 23: 2,970 at the tree stage, 3,550 after
+       global route).
+   * - P5
+     - The run of record must go from an empty build folder to the last own
+       check in one piece within six hours and 32 GB, where run 20 took
+       about nine hours in pieces.
+     - moderate
+     - Stage budgets, full reroute as the designed ECO mode, routed rounds
+       only where cells changed, and the own checks that need no sign-off
+       parasitics run beside sign-off (run record "Flow budget").
+     - Not yet shown: no run of record has used the flow in one piece.
 
 Surviving mutants
 -----------------

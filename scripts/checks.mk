@@ -21,7 +21,7 @@ CHECK_FIELD_RATE_NETLIST = tb/field_rate.sh $(CHECK_BUILD)/6_final.v $(CHECK_OUT
 
 .PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units field-rate field-rate-netlist \
   own-checks-selftest scan-flush-selftest reset-x-selftest floorplan-figures-selftest clock-tree-selftest unpacker-loop-selftest \
-  rtl-units-selftest field-rate-selftest pin-table fault-s1 fault-s1-selftest parasitic-correlation
+  rtl-units-selftest field-rate-selftest pin-table fault-s1 fault-s1-selftest parasitic-correlation power-estimate
 
 # Run every check and name the ones that failed
 own-checks:
@@ -74,6 +74,14 @@ CORR_BUILD ?= $(CHECK_BUILD)
 
 parasitic-correlation:
 	@CORR_BUILD=$(CORR_BUILD) CORR_OUT=$(CHECK_OUT)/correlation scripts/parasitic_correlation.sh
+
+# Estimate the power of one stage's database on the workload at TT
+DB ?= $(CHECK_DB)
+SPEF ?=
+POWER_ESTIMATE_OUT ?= $(OUT)/power_estimate/$(basename $(notdir $(DB)))
+
+power-estimate:
+	@POWER_SPEF=$(SPEF) scripts/power_estimate.sh $(DB) $(POWER_ESTIMATE_OUT)
 
 # Plant the S1 fault in a copy of the RTL, which must fail case coupling_off
 FAULT_S1_OUT ?= $(OUT)/fault_s1

@@ -46,8 +46,12 @@ ACTIVITY_CODE = {
 }
 
 
+# Name in progress and failure lines, which the estimate script replaces
+PREFIX = 'power breakdown'
+
+
 def fail(message):
-    print(f'power breakdown: FAIL, {message}')
+    print(f'{PREFIX}: FAIL, {message}')
     sys.exit(1)
 
 
@@ -95,7 +99,7 @@ def read_netlist(path):
                 sinks[net].append(('PORT', name))
         else:
             fail(f'{path}:{number}: unparsed line')
-    print(f'power breakdown: {len(masters)} instances, {len(driver)} driven nets')
+    print(f'{PREFIX}: {len(masters)} instances, {len(driver)} driven nets')
     return masters, inputs, outputs, driver, sinks, ports
 
 
@@ -116,7 +120,7 @@ def read_instances(path):
             power[fields[0]] = (fields[1], *[float(value) for value in fields[2:]])
         except ValueError:
             fail(f'{path}:{number}: unparsed number')
-    print(f'power breakdown: {len(power)} instances in the power table')
+    print(f'{PREFIX}: {len(power)} instances in the power table')
     return power
 
 
@@ -136,7 +140,7 @@ def read_activity(path):
             fail(f'{path}:{number}: unparsed line')
     if 'clk' not in activity:
         fail(f'{path}: no activity on clk')
-    print(f'power breakdown: {len(activity)} pins and ports with activity')
+    print(f'{PREFIX}: {len(activity)} pins and ports with activity')
     return activity
 
 

@@ -54,8 +54,7 @@ def fail(message):
     sys.exit(1)
 
 
-# Reuse the breakdown's readers with this script's own failure message
-breakdown.fail = fail
+breakdown.PREFIX = 'power estimate'
 
 
 def trace(arguments):

@@ -20,8 +20,9 @@ foreach lib [std_libs TT] {
 # Read the SRAM views with combinational read arcs
 # The kit's views time the read data from the clock with a rising_edge arc
 # but hold no register, so the timer drops the read data's annotated
-# activity to zero on the outputs and on every load of their nets. The clock
-# is stopped at the outputs further down, or it would pass the new arcs.
+# activity to zero on the outputs and on every load of their nets. Note that
+# the clock then passes the new arcs of the frame buffer, which is ungated,
+# so the timer holds its read data at the clock's rate (256 pins).
 foreach lib [macro_libs] {
     set channel [open $lib]
     set text [read $channel]
@@ -48,7 +49,6 @@ foreach inst [$block getInsts] {
     }
 }
 read_sdc $root_dir/constraints/func.sdc
-set_clock_sense -stop_propagation [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == output"]
 puts "power estimate: clock [expr {$::clock_tree_built ? {propagated} : {ideal, no tree}}]"
 
 # Use the flow's wire estimate

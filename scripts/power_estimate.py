@@ -34,9 +34,9 @@ REPORT_ROW = re.compile(r'(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S
 REPORT_SHARES = re.compile(r'(\S+%\s*){3}$')
 
 # Probe vectors of the netlist's nets
-# Verilator writes trace code for every traced signal, which for each of some
-# 190,000 nets took longer to compile than the run itself. The nets are traced
-# instead as bits of 64-bit vectors, and their own declarations are not traced.
+# Verilator writes trace code for every traced signal, so the nets are traced
+# as bits of 64-bit vectors to keep that code small, and their own
+# declarations and the cells below them are not traced.
 PROBE_WIDTH = 64
 DECLARATION = re.compile(r'\s*(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(\\\S+\s|[A-Za-z_][\w$]*)\s*;')
 TRACE = '''

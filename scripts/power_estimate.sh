@@ -54,8 +54,8 @@ python3 "$scripts/scan_flush.py" stubs "$out/netlist.v" "$out/stubs.v" > "$out/f
     || fail "no scan flops found in $out/netlist.v"
 
 # Build the unchanged bench around the netlist
-# The compiler takes -O0 because it then builds in a fraction of the time of
-# its default, which costs the run far less than it saves.
+# The C++ is compiled at -O0. The default -Os took 12.5 minutes to build on
+# release 1.1's netlist, and -O0 builds in 6.5 and runs the workload in 2.
 echo "power estimate: building the bench on $threads threads"
 rm -rf "$out/obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --trace-saif --trace-underscore \

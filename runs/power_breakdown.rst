@@ -354,3 +354,137 @@ and all savings are estimates.
 * Everything rests on one run of the workload at TT. Other streams, in
   particular ones that load the coupling and spectral extension banks, other
   corners and the power after any gating change were not measured.
+
+Estimate at a flow stage
+------------------------
+
+``scripts/power_estimate.sh`` gives the same figure for a database of any
+stage, so that you can judge an RTL or flow change before routing::
+
+    make power-estimate DB=<flow build>/adec/5_1_grt.odb
+    make power-estimate DB=<flow build>/adec/6_final.odb SPEF=<flow build>/adec/6_final.spef
+
+The output goes to ``build/power_estimate/<stage>`` unless you give
+``POWER_ESTIMATE_OUT``, and ``POWER_THREADS`` (3 by default) sets the
+threads. The script runs these steps.
+
+1. OpenROAD writes the database's netlist and the pin table of
+   ``scripts/power_netlist.tcl``.
+2. The cells get the Verilog models that Yosys writes from the flow's TT
+   Liberty files, as in the scan flush check, with the bench's clock gate
+   model and the SRAM models of ``rtl/macros``.
+3. Every net of the netlist is packed into 64-bit probe vectors, which are
+   the only signals traced. Verilator builds the unchanged bench around the
+   netlist with ``--trace-saif``, and the bench runs with sign-off's
+   arguments (``+verilator+seed+1 +test=workload +period_ns=1.111``). The
+   script stops unless the bench prints ``BENCH PASS``.
+4. The SAIF file gives each net its toggle rate and duty over the whole run,
+   and OpenROAD annotates every pin of the net with them
+   (``sta::set_power_pin_activity``). The libraries are the flow's TT
+   files, the constraints are ``func.sdc`` with the clock propagated once
+   the database holds a tree, and the parasitics come from the SPEF if you
+   give one, from the global routes if the database holds them
+   (``estimate_parasitics -global_routing``), and otherwise from the
+   placement, with the wire settings of the tree stage.
+5. The instance power table is grouped as in the first table, the fixed
+   part comes from the sign-off limits, and the table must add up to
+   ``report_power``'s total within 0.1%.
+
+The groups are written to ``estimate.txt`` in the output folder, beside
+the instance table (``instances.tsv``) and the pins left to the timer
+(``unannotated.txt``).
+
+A pin counts as annotated when the timer uses the traced figures for it.
+The timer holds the pins of the clock network at the clock's own rate, which
+is 0.09% above the traced one because the bench's period rounds to
+1.112 ns, so such a pin counts as annotated when both figures agree within
+1%. At most 0.1% of the pins (about 640) may be left to the timer. An
+unannotated pin takes a default activity, and 640 pins at the clock's rate
+on 1 fF would add at most 0.3 mW. The kit's SRAM views give the read data a
+``rising_edge`` arc from the clock without a register, and the timer then
+sets the read data's activity to zero on the outputs and on every load of
+their nets. The script therefore reads its own
+copies of the views with ``combinational`` arcs. The clock then passes
+the arcs of the frame buffer, whose clock is ungated, and the timer
+holds its 128 read data nets at the clock's rate. These 256 pins (0.04%)
+are the only ones left to the timer on release 1.1.
+
+Calibration on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script was run on run 20's global-route database (``5_1_grt.odb``)
+and on its final database with the flow's extraction (``6_final.odb`` and
+``6_final.spef``). The dynamic rows include no leakage, as in the first
+table.
+
+=====================  ================  ===============  ================
+Group                  Sign-off (mW)     Final (mW)       Global route (mW)
+=====================  ================  ===============  ================
+clock network          21.64             21.65            22.61
+registers (SDFH)       24.27             24.34            24.41
+combinational logic    12.98             13.37            13.93
+SRAMs, instance part   26.30             26.44            26.46
+SRAMs, fixed part      11.00             11.00            11.00
+leakage, every cell    1.30              1.30             1.30
+total                  97.51             98.11            99.72
+=====================  ================  ===============  ================
+
+On the final database the estimate is 0.60 mW (0.6%) above sign-off. Its
+instance table has the same 433,568 instances as sign-off's, and the
+difference, instance by instance, has two causes.
+
+* The frame buffer's read data at the clock's rate adds 0.14 mW, almost
+  all of it the macro's switching power (0.22 against 0.08 mW).
+* The rest (0.76 mW up and 0.16 mW down, spread over many cells, with the
+  XOR2 cells the largest share at 0.14 mW) is logic whose activity
+  depends on registers that the workload never loads. They start at
+  Verilator's random values, which differ between sign-off's build and
+  this one. Of the 8,143 flops whose output never toggles in either run,
+  5,161 hold the opposite value, and 4,277 flops that do toggle differ in
+  rate by more than 1%. The bench passes on both. This part is a property
+  of the workload rather than an error of either run, and it can go
+  either way on another seed.
+
+The global-route estimate is 1.61 mW above the final one. The clock
+network takes 0.96 mW of it. Its switching is 9.35 against 8.65 mW on the
+same activity, so the global-route estimate loads the clock nets about 8%
+more than the extraction does, and their internal power is 13.26
+against 13.00 mW. The combinational logic takes 0.56 mW, of which switching
+is 7.95 against 7.39 mW. The netlist also differs, as the final database
+holds 470 more combinational cells. At global route, the estimate is
+therefore 2.3% above sign-off.
+
+Run time and failures
+~~~~~~~~~~~~~~~~~~~~~
+
+On ``5_1_grt.odb`` the whole script took 604 s on 2 threads. The bench
+was built after 390 s, most of it Verilator's conversion on one thread
+(about 250 s), the workload took 114 s, and reading the SAIF file, the timer
+and the groups took 100 s. A run on 3 threads built the bench after 391 s,
+since the conversion does not use them. On ``6_final.odb`` the bench was
+built after 417 s and the workload was done after 530 s. That run stopped in
+the timer step because the Tcl file was changed while it ran, so the
+figures above come from the timer and group steps run again on its
+activity with the committed script, which took about 4 minutes with the
+290 MB SPEF. The final database therefore takes about 13 minutes.
+
+The script stops with a ``FAIL`` line and a non-zero exit on each of the
+three faults that it must catch. Each was seen once.
+
+* A copy of ``5_1_grt.odb`` with the input of the buffer that drives
+  ``m_axis_tdata[5]`` disconnected builds, but the bench does not pass:
+  BENCH_FAULT
+  The same fault on ``m_axis_tdata[0]`` passed the bench, because that bit
+  toggles only twice in the whole workload, and the script went on.
+* An activity table without every tenth net leaves pins to the timer::
+
+    power estimate: FAIL, 63998 pins without the traced activity, e.g. _168900_/A (propagated, 2.252e+07 against no traced)
+* A ``report_power`` row with a word for a number::
+
+    power estimate: FAIL, report/report_power.txt:6: unparsed number
+
+The placement and tree stage databases (``3_place.odb``, ``4_cts.odb``)
+were not run for this record. Before the tree the clock is ideal, so the
+clock network row is only the clock gates and whatever buffers the clock
+has, and the flops' clock pins see the ideal clock's transition. Such an
+estimate can be compared with other placements, but not with sign-off.

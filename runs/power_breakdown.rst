@@ -436,14 +436,16 @@ difference, instance by instance, has two causes.
 * The frame buffer's read data at the clock's rate adds 0.14 mW, almost
   all of it the macro's switching power (0.22 against 0.08 mW).
 * The rest (0.76 mW up and 0.16 mW down, spread over many cells, with the
-  XOR2 cells the largest share at 0.14 mW) is logic whose activity
-  depends on registers that the workload never loads. They start at
-  Verilator's random values, which differ between sign-off's build and
-  this one. Of the 8,143 flops whose output never toggles in either run,
-  5,161 hold the opposite value, and 4,277 flops that do toggle differ in
-  rate by more than 1%. The bench passes on both. This part is a property
-  of the workload rather than an error of either run, and it can go
-  either way on another seed.
+  XOR2 cells the largest share at 0.14 mW) comes from a different
+  activity. The three XOR2 cells with the largest rise each have an input
+  that stays constant in sign-off's activity and toggles in this one. The
+  likely source is the registers that the workload never loads, which
+  start at Verilator's random values, and those differ between sign-off's
+  build and this one. Of the 8,143 flops whose output never toggles in
+  either run, 5,161 hold the opposite value, and 4,277 flops that toggle
+  differ in rate by more than 1%. The bench passes on both. If that is the
+  source, this part depends on the start state rather than on the layout,
+  and another seed can move it either way.
 
 The global-route estimate is 1.61 mW above the final one. The clock
 network takes 0.96 mW of it. Its switching is 9.35 against 8.65 mW on the
@@ -466,19 +468,28 @@ built after 417 s and the workload was done after 530 s. That run stopped in
 the timer step because the Tcl file was changed while it ran, so the
 figures above come from the timer and group steps run again on its
 activity with the committed script, which took about 4 minutes with the
-290 MB SPEF. The final database therefore takes about 13 minutes.
+290 MB SPEF. The final database therefore takes about 13 minutes. Both
+calibration runs were made before the bench's exit status was checked
+after its verdict rather than before it, which changes nothing on a passing
+run.
 
 The script stops with a ``FAIL`` line and a non-zero exit on each of the
 three faults that it must catch. Each was seen once.
 
 * A copy of ``5_1_grt.odb`` with the input of the buffer that drives
-  ``m_axis_tdata[5]`` disconnected builds, but the bench does not pass:
-  BENCH_FAULT
+  ``m_axis_tdata[5]`` disconnected builds, but the bench fails at cycle
+  3,920::
+
+    run workload: 3920 cycles, 0 segments, 0 frames, 12 samples, 1 resets
+    BENCH FAIL 6 errors
+    power estimate: FAIL, the bench did not print BENCH PASS, see .../faults/broken/run.log
+
   The same fault on ``m_axis_tdata[0]`` passed the bench, because that bit
   toggles only twice in the whole workload, and the script went on.
 * An activity table without every tenth net leaves pins to the timer::
 
     power estimate: FAIL, 63998 pins without the traced activity, e.g. _168900_/A (propagated, 2.252e+07 against no traced)
+
 * A ``report_power`` row with a word for a number::
 
     power estimate: FAIL, report/report_power.txt:6: unparsed number

@@ -27,7 +27,7 @@ done
 libraries=$(ls "$build"/lib/*_TT_nldm_*.lib 2>/dev/null)
 [ -n "$libraries" ] || fail "no TT Liberty files in $build/lib"
 mkdir -p "$out" || fail "cannot make $out"
-rm -f "$out/activity.saif" "$out/activity.tsv" "$out/instances.tsv" "$out/estimate.txt"
+rm -f "$out"/{activity.saif,activity.tsv,instances.tsv,unannotated.txt,report_power.txt,estimate.txt}
 start=$(date +%s)
 
 # Write the netlist and its pin table
@@ -69,9 +69,11 @@ echo "power estimate: bench built after $(( $(date +%s) - start )) s"
 # Run the workload as sign-off does for power
 echo "power estimate: running the workload"
 (cd "$root" && "$out/obj/bench" +verilator+seed+1 +test=workload +period_ns=1.111 +saif="$out/activity.saif") \
-    > "$out/run.log" 2>&1 || fail "workload run stopped, see $out/run.log"
-grep "^run workload" "$out/run.log"
+    > "$out/run.log" 2>&1
+status=$?
+grep "^run workload\|^BENCH" "$out/run.log"
 grep -q "^BENCH PASS" "$out/run.log" || fail "the bench did not print BENCH PASS, see $out/run.log"
+[ $status -eq 0 ] || fail "the bench stopped with status $status, see $out/run.log"
 [ -s "$out/activity.saif" ] || fail "the bench wrote no $out/activity.saif"
 echo "power estimate: workload done after $(( $(date +%s) - start )) s"
 

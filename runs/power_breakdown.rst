@@ -469,9 +469,9 @@ the timer step because the Tcl file was changed while it ran, so the
 figures above come from the timer and group steps run again on its
 activity with the committed script, which took about 4 minutes with the
 290 MB SPEF. The final database therefore takes about 13 minutes. Both
-calibration runs were made before the bench's exit status was checked
-after its verdict rather than before it, which changes nothing on a passing
-run.
+calibration runs used the script before its last change, which moves the
+check of the bench's exit status after the check of its verdict and clears
+more outputs at the start. Neither touches a passing run.
 
 The script stops with a ``FAIL`` line and a non-zero exit on each of the
 three faults that it must catch. Each was seen once.

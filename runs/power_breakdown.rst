@@ -494,8 +494,14 @@ three faults that it must catch. Each was seen once.
 
     power estimate: FAIL, report/report_power.txt:6: unparsed number
 
-The placement and tree stage databases (``3_place.odb``, ``4_cts.odb``)
-were not run for this record. Before the tree the clock is ideal, so the
-clock network row is only the clock gates and whatever buffers the clock
-has, and the flops' clock pins see the ideal clock's transition. Such an
-estimate can be compared with other placements, but not with sign-off.
+The script was also run once on run 20's placement (``3_place.odb``),
+where it took 480 s and passed its checks. The clock is ideal there and the
+estimate is 41.62 mW: clock gates 0.38, registers 6.33, combinational logic
+13.19, SRAM instance part 9.49, fixed part 11.00 and leakage 1.22 mW. The
+combinational row is close to the global route's 13.93 mW, but the
+registers and the SRAM instance part are a quarter and a third of their
+later figures, although the SRAMs' clock-pin energy does not depend on the
+slew. The timer's treatment of clock pins under an ideal clock was not
+looked into, so at placement you should only compare the combinational row
+and the switching power between runs. The tree stage database
+(``4_cts.odb``) was not run.

@@ -75,29 +75,24 @@ proc clock_leaves {} {
 }
 
 # Delay each early leaf net ahead of its leaf buffer
-# An SRAM's leaf aims $macro_lead ahead of the target.
-proc delay_early_leaves {pass target step tolerance master {macro_lead 0.0}} {
+proc delay_early_leaves {pass target step tolerance master} {
     set block [ord::get_db_block]
     set added 0
     set nets 0
     foreach leaf [clock_leaves] {
         lassign $leaf net driver sinks
         set sum 0.0
-        set aim $target
         foreach sink $sinks {
             set sum [expr {$sum + [lindex $sink 1]}]
-            if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
-                set aim [expr {$target - $macro_lead}]
-            }
         }
         set mean [expr {$sum / [llength $sinks]}]
-        if {$mean >= $aim - $tolerance} continue
+        if {$mean >= $target - $tolerance} continue
         set leaf_buffer [$driver getInst]
         lassign [$leaf_buffer getLocation] x y
         set input [$leaf_buffer findITerm A]
         set upstream [$input getNet]
         $input disconnect
-        set count [expr {max(1, round(($aim - $mean) / $step))}]
+        set count [expr {max(1, round(($target - $mean) / $step))}]
         for {set index 0} {$index < $count} {incr index} {
             set buffer [new_clock_buffer $master clock_delay_${pass}_$added $x $y]
             set delay_net [odb::dbNet_create $block clock_delay_net_${pass}_$added]
@@ -407,10 +402,7 @@ proc delay_early_branches {pass target step tolerance master} {
         set sum 0.0
         set count 0
         set latest 0.0
-        set sinks [branch_sinks [[$inst findITerm $output_name] getNet]]
-        # An SRAM's gate is balanced with the leaves
-        if {[llength $sinks] > 0 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} continue
-        foreach iterm $sinks {
+        foreach iterm [branch_sinks [[$inst findITerm $output_name] getNet]] {
             set arrival [clock_arrival $iterm]
             if {$arrival eq ""} continue
             set sum [expr {$sum + $arrival}]
@@ -671,31 +663,4 @@ proc refeed_late_leaves {limit target span level_delay stage_delay master} {
             [$leaf_buffer getName] $latest [$tap_net getName] $stages $estimate]
     }
     puts [format "cts: %d late leaf nets fed from higher up, %d buffers" $fed $added]
-}
-
-# Move each gated SRAM's gate one tree level up while its SRAM is not early
-# enough. Returns the number of gates moved.
-proc raise_late_macro_gates {target} {
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-            set arrival [clock_arrival $iterm]
-            if {$arrival eq "" || $arrival <= $target} continue
-            set buffer [clock_driver [$iterm getNet]]
-            if {$buffer eq "NULL"} continue
-            set gate [clock_driver [[[$buffer getInst] findITerm A] getNet]]
-            if {$gate eq "NULL" || ![is_clock_gate [$gate getInst]]} continue
-            set gate_clock [[$gate getInst] findITerm CLK]
-            set upper [clock_driver [$gate_clock getNet]]
-            if {$upper eq "NULL" || ![is_clock_buffer [$upper getInst]]} continue
-            set net [[[$upper getInst] findITerm A] getNet]
-            $gate_clock disconnect
-            $gate_clock connect $net
-            incr moved
-            puts [format "cts: %s/%s at %.1f ps, its gate moved up to %s" [$inst getName] [[$iterm getMTerm] getName] $arrival [$net getName]]
-        }
-    }
-    return $moved
 }

@@ -367,20 +367,6 @@ estimate_parasitics -placement
 unset_timing_derate
 report_branches "cts: built"
 
-# Clock the SRAMs ahead of their flops
-# An SRAM input needs about 50 ps of hold, and most hold misses of run 23's
-# tree stage were SRAM inputs (656 of its 3,407 hold buffers), with the SRAMs
-# 28 ps behind the flop mean on average. Each SRAM aims 20 ps ahead of the
-# median: a gate whose SRAM is later than that moves a level up, and the
-# leaf passes bring an SRAM up to 20 ps ahead of the median.
-set macro_lead 20.0
-unset_timing_derate
-set raised [raise_late_macro_gates [expr {[median_arrival] - $macro_lead}]]
-puts "cts: $raised SRAM clock gates moved up a level"
-detailed_placement
-estimate_parasitics -placement
-read_sdc $root_dir/constraints/func.sdc
-
 # Stop on a register below two gates
 # A gate below another one puts its registers a gate's delay and a subtree
 # behind the rest, which the balancing cannot bring back (run 6).
@@ -420,7 +406,7 @@ report_branches "cts: late leaves fed"
 # read.
 foreach pass {1 2} {
     unset_timing_derate
-    delay_early_leaves $pass [median_arrival] 20 15 $clock_buffer $macro_lead
+    delay_early_leaves $pass [median_arrival] 20 15 $clock_buffer
     detailed_placement
     estimate_parasitics -placement
     read_sdc $root_dir/constraints/func.sdc

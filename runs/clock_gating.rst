@@ -75,3 +75,138 @@ order took the tree stage from 8,514 to 2,878 hold buffers on run 20's
 placement. The latest flop sits 430.7 ps after the clock pin in both trees,
 10.7 ps over the tree stage's aim of 420 ps (run 20: 422.9 ps), on the core
 gate's branch.
+
+Run 23: every gate, tree stage and global route
+-----------------------------------------------
+
+Run 23 is the flow from synthesis to global route on ``cd5bd82`` (SRAM and
+bank gates, scan chains in tree order) at 6 and 8 threads, in a build folder
+of its own. Synthesis gave 173,010 cells (release 1.1: 173,697) and 25 clock
+gates: five unit gates, twelve SRAM gates and eight bank gates. Placement
+ended at -2.0 ps at SS with an ideal clock (``side_info``), and the pointer
+loop read +130.0 ps.
+
+The bank gates come out of the tree early, since their branches are small
+(273 to 353 ps at the tree builder's end), and the branch balancing brings
+them to the median with delay buffers ahead of each gate. Lane 1's output
+registers (``post_multiply.y_real`` and ``y_imag``), which placement drew
+150 um west of the lane's gate next to the window stage, end on a leaf
+behind a slew buffer and a long wire at 458.3 ps, 88 ps after the median::
+
+    cts: balanced: gate_lanes\[1\].gate.gate          1364 sinks,  356.9 to  458.3 ps, mean  380.0 ps, spread  101.4 ps
+    cts: balanced: flops                             22463 sinks,  348.7 to  458.3 ps, mean  370.5 ps, spread  109.6 ps
+    cts: every register at most 1 clock gate deep
+
+Runs 24 to 26 change only the tree stage, on run 23's placement. Run 24 feeds
+each leaf whose latest sink lies beyond 415 ps from an ancestor net higher up
+its branch through a chain of buffers (``refeed_late_leaves``). A scratch
+session on run 23's tree had shown that a chain from the gate's own output
+net slows the whole branch (the ICGx2 drives it), so those nets are left
+out, and that a second pass loads the first pass's taps until the core's
+latest sink moves from 421 to 443 ps, so there is one pass. Run 24 let a tap
+take three chains, which sent one of lane 1's leaves to a tap far down the
+branch; run 26 lets it take four. Run 25 also moved the gate of every SRAM
+that was not 20 ps ahead of the median a level up, to take the SRAM inputs'
+hold misses away. Its gates then loaded the upper nets, lane 0's gate output
+among them, and the latest flop moved to 466.6 ps, so run 25 was stopped at
+the tree stage and the change taken back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 23
+     - run 24
+     - run 26
+   * - late leaves fed from higher up
+     - none
+     - 9 (29 buffers)
+     - 9 (28 buffers)
+   * - flops at the tree stage's end, no derates
+     - 348.7 to 458.3 ps
+     - 349.9 to 437.7 ps
+     - 351.3 to 423.9 ps
+   * - spread over flops and SRAMs
+     - 109.6 ps
+     - 87.8 ps
+     - 72.6 ps
+   * - SRAM clock pins
+     - 354.2 to 416.0 ps
+     - 354.2 to 425.8 ps
+     - 354.2 to 423.7 ps
+   * - port register farthest from the mean
+     - 18.7 ps
+     - 19.6 ps
+     - 19.5 ps
+   * - hold buffers, tree stage
+     - 2,970
+     - 3,407
+     - 3,389
+   * - of them ending at SRAM inputs, scan inputs only, logic
+     - 599, 397, 1,808
+     - 656, 404, 2,110
+     - 634, 423, 2,083
+   * - worst setup at SS, tree stage
+     - +39.6 ps
+     - +40.0 ps
+     - +39.7 ps
+   * - worst hold at FF, tree stage
+     - +9.6 ps
+     - +9.7 ps
+     - +8.6 ps
+   * - hold buffers after global route
+     - 3,550
+     - 4,090
+     - see below
+   * - worst setup at SS, hold at FF, after global route
+     - +38.5 ps, -0.7 ps
+     - +36.9 ps, -0.5 ps
+     - see below
+   * - overflow after global route
+     - 0
+     - 0
+     - see below
+
+Feeding the late leaves from higher up takes the latest flop to within 4 ps
+of the aim of 420 ps and the spread well under 95 ps, but it costs about 420
+hold buffers at the tree stage and 540 after global route: a fed leaf's clock
+parts from its neighbours' several levels higher, and the derates charge the
+longer uncommon path against every hop into and out of it.
+
+Power at global route
+---------------------
+
+``make power-estimate`` (run record "Power breakdown of release 1.1",
+section "Estimate at a flow stage") reads run 23's global-route database at
+73.93 mW, where the same estimate on run 20's global-route database reads
+99.72 mW and sign-off read run 20's final database at 97.51 mW. The estimate
+reads global routes about 2% high. The SRAM figures rest on typical-only
+models, so every figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, mW at TT
+     - run 20, global route
+     - run 23, global route
+   * - clock network
+     - 22.61
+     - 15.34
+   * - registers
+     - 24.41
+     - 16.82
+   * - combinational logic
+     - 13.93
+     - 13.85
+   * - SRAMs, instance part
+     - 26.46
+     - 15.58
+   * - SRAMs, fixed part
+     - 11.00
+     - 11.00
+   * - leakage
+     - 1.30
+     - 1.33
+   * - total
+     - 99.72
+     - 73.93

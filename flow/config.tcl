@@ -118,3 +118,18 @@ set place_density 0.62
 # (34.2 ohm and 0.201 fF per um of Steiner tree, past the pin vias). The kit's
 # 32.3 ohm and 0.173 fF read those paths a mean 41.6 ps better than routed.
 set signal_wire_rc {0.034 0.200}
+
+# Step times
+# Each step prints its wall time and the session's peak resident memory so
+# far, read from the kernel.
+set step_start [clock seconds]
+proc step_done {stage step} {
+    set now [clock seconds]
+    set peak 0
+    if {![catch {open /proc/self/status} channel]} {
+        regexp {VmHWM:\s+(\d+)} [read $channel] -> peak
+        close $channel
+    }
+    puts [format "%s: %s took %d s, peak %.1f GB so far" $stage $step [expr {$now - $::step_start}] [expr {$peak / 1048576.0}]]
+    set ::step_start $now
+}

@@ -4,69 +4,28 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
 # Pick the round
-# Rerouting the touched nets costs some of the repair, so a second round
-# mends what the first round's routing undid.
+# Round 1 repairs the detailed route and recovers power where slack is
+# left. Round 2 repairs only what round 1's routing left, and passes a clean
+# design through.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 lassign [dict get {1 {5_2_route 5_3_route 5_4_eco} 2 {5_4_eco 5_5_eco 5_6_eco}} $round] input parasitics output
 puts "eco: round $round, $input.odb to $output.odb"
 
 # Read the routed design
 source $flow_dir/corners.tcl
+source $flow_dir/recover.tcl
 read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source $platform/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set ::clock_tree_built 1
-read_sdc $root_dir/constraints/func.sdc
-set_dont_use $dont_use
+step_done eco "reading the database"
 
-# Read the routed parasitics
-foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/$parasitics.spef
-}
-report_corners "eco: before"
-file mkdir $report_dir
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco${round}_before_electrical.txt
-
-# Pass a clean design through unchanged
-# Every reroute costs time and some slack, so a round that finds setup and
-# hold met in both modes and no electrical violation writes its input as it
-# is.
-set electrical [string trim [read [set channel [open $report_dir/eco${round}_before_electrical.txt]]]]
-close $channel
-set clean [expr {[sta::worst_slack -corner SS -max] >= 0 && $electrical eq ""}]
-foreach corner {SS FF} {
-    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
-}
-read_sdc $root_dir/constraints/shift.sdc
-foreach corner {SS FF} {
-    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
-}
-read_sdc $root_dir/constraints/func.sdc
-if {$clean} {
-    puts "eco: nothing to repair, $input.odb passes unchanged"
-    write_db $build_dir/$output.odb
-    puts "eco: done"
-    exit 0
-}
-
-# Note every cell as it stands
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-# Buffer distant clock sinks
-# A register that the tree builder left on a branch net far from its driver
-# breaks the clock slew limit, so it gets a clock buffer of its own halfway
-# along the wire. Clock gates are left alone, since a buffer there delays
-# their whole branch.
-set clock_buffer BUFx12_ASAP7_75t_L
-set sink_reach [expr {100 * $dbu}]
-set sink_index 0
+# Check that every clock sink is near its driver
+# A register far from its clock net's driver breaks the clock slew limit.
+# The tree stage leaves every sink within 43 um of its leaf buffer, so a sink
+# beyond 100 um is the tree stage's to mend, and the round stops. Clock
+# gates, whose own branches follow them, and SRAM clock pins are left out.
+set sink_reach 100.0
+set far_sinks 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver NULL
@@ -79,24 +38,110 @@ foreach net [$block getNets] {
     lassign [$driver getAvgXY] found driver_x driver_y
     if {!$found} continue
     foreach iterm [$net getITerms] {
-        if {![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isClocked] || [$master isBlock] || [string match ICG* [$master getName]]} continue
         lassign [$iterm getAvgXY] found x y
-        if {!$found || abs($x - $driver_x) + abs($y - $driver_y) <= $sink_reach} continue
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_sink_${round}_$sink_index]
-        set sink_net [odb::dbNet_create $block clock_sink_net_${round}_$sink_index]
-        $sink_net setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $sink_net
-        $iterm connect $sink_net
-        $buffer setLocation [expr {round(0.5 * ($x + $driver_x))}] [expr {round(0.5 * ($y + $driver_y))}]
-        $buffer setPlacementStatus PLACED
-        puts [format "eco: clock buffer for %s/%s, %.1f um from %s" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$net getName]]
-        incr sink_index
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {!$found || $distance <= $sink_reach} continue
+        puts [format "eco: clock sink %s/%s is %.1f um from the driver of %s" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $distance [$net getName]]
+        incr far_sinks
     }
 }
-puts "eco: $sink_index distant clock sinks buffered"
+if {$far_sinks > 0} {
+    puts "eco: FAIL, $far_sinks clock sinks lie over $sink_reach um from their drivers"
+    exit 1
+}
+puts "eco: every clock sink within $sink_reach um of its driver"
+
+# Read the routed parasitics
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/func.sdc
+set_dont_use $dont_use
+foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/$parasitics.spef
+}
+report_corners "eco: before"
+file mkdir $report_dir
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco${round}_before_electrical.txt
+step_done eco "reading the parasitics"
+
+# Check the clock slew at every register
+# Sign-off limits clock slew to 60 ps at TT, which the flow does not load. In
+# run 10 the pins over it read 65 to 67 ps at SS, so a register over 58 ps at
+# SS stops the round: its leaf is the tree stage's to mend. SRAM clock pins,
+# which have x24 buffers of their own, and clock gates are left out.
+set sink_slew_limit 58.0
+set slowest 0.0
+set slow_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isClocked] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL"} continue
+        set slew [get_property $pin slew_max]
+        set slowest [expr {max($slowest, $slew)}]
+        if {$slew > $sink_slew_limit} {
+            puts [format "eco: clock sink %s has %.1f ps of slew at SS on %s" [$iterm getName] $slew [$net getName]]
+            incr slow_sinks
+        }
+    }
+}
+if {$slow_sinks > 0} {
+    puts "eco: FAIL, $slow_sinks clock sinks over $sink_slew_limit ps of slew at SS"
+    exit 1
+}
+puts [format "eco: slowest clock sink %.1f ps at SS, limit %.1f ps" $slowest $sink_slew_limit]
+
+# Recover leakage on a clean design in round 2
+# Every reroute costs time, so round 2 routes nothing when setup and hold are
+# met in both modes and no electrical limit is broken. It moves cells to a
+# slower Vt instead, which keeps every wire, and holds 20 ps of setup at SS
+# and 3 ps of hold at every corner and mode.
+set electrical [string trim [read [set channel [open $report_dir/eco${round}_before_electrical.txt]]]]
+close $channel
+set clean [expr {[sta::worst_slack -corner SS -max] >= 0 && $electrical eq ""}]
+foreach corner {SS FF} {
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+}
+read_sdc $root_dir/constraints/shift.sdc
+foreach corner {SS FF} {
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+}
+read_sdc $root_dir/constraints/func.sdc
+if {$clean && $round == 2} {
+    puts "eco: nothing to repair, $input.odb is routed no further"
+    report_cells "eco: before Vt recovery"
+    if {[catch {recover_vt "eco: Vt" 20.0 3.0 40.0}]} {
+        exit 1
+    }
+    report_cells "eco: after Vt recovery"
+    write_db $build_dir/$output.odb
+    step_done eco "Vt recovery"
+    puts "eco: done"
+    exit 0
+}
+
+# Note every cell as it stands, with its nets
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
 
 # Repair slew and capacitance
 # The margins cover the rerouted nets, which come out longer than their
@@ -110,7 +155,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $scan_ports
 
 # Repair setup at SS
-# The margin covers the touched nets, whose routed wires cost run 9 about
+# The margin covers the rerouted nets, whose routed wires cost run 9 about
 # 20 ps against the estimate that the repair used.
 puts "eco: repair_timing -setup"
 set setup_margin 25
@@ -119,37 +164,80 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 # Repair hold in functional mode
 # The shift paths are included as in the earlier stages, and the scan
 # ports' own paths to the enables stay out, since every mode holds them.
-puts "eco: repair_timing -hold"
 set hold_margin 10
-set scan_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $scan_ports
-set_false_path -hold -from $scan_ports
-repair_timing -hold -hold_margin $hold_margin
-unset_path_exceptions -hold -from $scan_ports
-set_case_analysis 0 $scan_ports
+proc repair_hold_functional {} {
+    puts "eco: repair_timing -hold"
+    set scan_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $scan_ports
+    set_false_path -hold -from $scan_ports
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_path_exceptions -hold -from $scan_ports
+    set_case_analysis 0 $scan_ports
+}
 
 # Repair hold in shift mode
 # Shift mode counts the scan ports from its own budgets, so its SDC is read
 # over the functional one for this step. Only scan paths are repaired here:
 # the other ports' hold buffers would land on functional setup paths, which
 # the 10 ns shift clock does not guard.
-puts "eco: repair_timing -hold in shift mode"
-read_sdc $root_dir/constraints/shift.sdc
-set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready rst_n}]
-set functional_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* status_* irq}]
-set_false_path -hold -from $functional_inputs
-set_false_path -hold -to $functional_outputs
-report_corners "eco: shift mode" hold
-repair_timing -hold -hold_margin $hold_margin
-report_corners "eco: shift mode repaired" hold
-unset_path_exceptions -hold -from $functional_inputs
-unset_path_exceptions -hold -to $functional_outputs
-read_sdc $root_dir/constraints/func.sdc
+proc repair_hold_shift {} {
+    puts "eco: repair_timing -hold in shift mode"
+    read_sdc $::root_dir/constraints/shift.sdc
+    set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready rst_n}]
+    set functional_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* status_* irq}]
+    set_false_path -hold -from $functional_inputs
+    set_false_path -hold -to $functional_outputs
+    report_corners "eco: shift mode" hold
+    repair_timing -hold -hold_margin $::hold_margin
+    report_corners "eco: shift mode repaired" hold
+    unset_path_exceptions -hold -from $functional_inputs
+    unset_path_exceptions -hold -to $functional_outputs
+    read_sdc $::root_dir/constraints/func.sdc
+}
+
+repair_hold_functional
+repair_hold_shift
 
 # Repair setup again after the hold buffers
 puts "eco: repair_timing -setup after hold"
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 report_corners "eco: repaired"
+step_done eco "repair"
+
+# Recover power in round 1
+# The resizer downsizes cells on paths with setup slack, and may let the
+# worst slack fall to half its value, so setup and then hold are repaired
+# again to the round's margins. The routing that follows serves both.
+if {$round == 1} {
+    puts "eco: repair_timing -recover_power"
+    repair_timing -recover_power 100 -setup_margin $setup_margin
+    report_corners "eco: recovered"
+    repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+    repair_hold_functional
+    repair_hold_shift
+    report_corners "eco: repaired after recovery"
+    step_done eco "power recovery"
+}
+
+# Pass the input through when no cell changed
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [cell_state $inst]} {
+        incr changed
+    }
+}
+set removed [expr {[dict size $before] - [llength [$block getInsts]] + $added}]
+puts "eco: $added cells added, $changed changed, $removed removed"
+if {$added + $changed + $removed == 0} {
+    puts "eco: the repair changed no cell, $input.odb passes unchanged"
+    file copy -force $build_dir/$input.odb $build_dir/$output.odb
+    puts "eco: done"
+    exit 0
+}
 
 # Legalize the new and resized cells only
 set locked {}
@@ -163,9 +251,9 @@ foreach inst [$block getInsts] {
     }
 }
 # Keep each new, moved or resized cell one site away from its neighbours
-# In run 20 a cell that the hold repair placed against a scan flop left the
-# flop's SE pin without an access point (DRT-1231) on every routing attempt,
-# however many wires around it were dropped.
+# This dates from the touched reroutes of run 20, where a hold buffer placed
+# against a scan flop left the flop's SE pin without an access point. The
+# full reroute of that round was made with it.
 set padded 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] isCore]} {
@@ -179,8 +267,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+step_done eco "legalization"
 
-# Route the changed nets again
+# Route every net again
 global_route -end_incremental
+step_done eco "global route of the changed nets"
 set stage eco
 source $flow_dir/reroute.tcl

@@ -5,7 +5,7 @@ set_thread_count $threads
 
 # Read the design
 source $flow_dir/corners.tcl
-read_db $build_dir/5_12_fix.odb
+read_db $build_dir/5_6_eco.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

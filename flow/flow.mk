@@ -6,8 +6,10 @@
 LANES ?= 2
 FLOW_BUILD := build/adec
 FLOW_RUN ?=
-FLOW_OPENROAD = $(FLOW_RUN) openroad -no_init -exit
-FLOW_YOSYS = $(FLOW_RUN) yosys
+# Every stage log ends with the tool's wall time and peak memory
+FLOW_TIME = /usr/bin/time -f 'time: wall %e s, peak %M kB'
+FLOW_OPENROAD = $(FLOW_RUN) $(FLOW_TIME) openroad -no_init -exit
+FLOW_YOSYS = $(FLOW_RUN) $(FLOW_TIME) yosys
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(FLOW_RTL)),)
 FLOW_RTL := $(filter-out rtl/macros/%,$(wildcard rtl/*.v))
@@ -30,7 +32,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 global_route: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 extract: $(FLOW_BUILD)/5_3_route.spef
-eco: $(FLOW_BUILD)/5_12_fix.odb
+eco: $(FLOW_BUILD)/5_6_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 FLOW_VIEWS := adec.gds adec.v adec.lef signoff.csv final_timing.txt \
@@ -142,8 +144,11 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.md5
 	@grep "^route:" $(FLOW_BUILD)/logs/5_2_route.log
 
 # Routed ECO
-# Each round reads parasitics extracted in a session of its own, since
-# extraction drops the router's patches from the database in memory.
+# Round 1 repairs the routed design and recovers power, and routes every
+# net again if a cell changed. Round 2 routes again only if round 1 left a
+# violation, and otherwise moves cells to a slower Vt without routing. Each
+# round reads parasitics extracted in a session of its own, since extraction
+# drops the router's patches from the database in memory.
 $(FLOW_BUILD)/5_3_route.md5: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
 
@@ -153,12 +158,16 @@ $(FLOW_BUILD)/5_3_route.spef: $(FLOW_BUILD)/5_3_route.md5
 	  || { grep "^extract:\|ERROR" $(FLOW_BUILD)/logs/5_3_extract.log | tail -40; exit 1; }
 	@grep "^extract:" $(FLOW_BUILD)/logs/5_3_extract.log
 
-$(FLOW_BUILD)/5_4_eco.md5: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_route.spef flow/eco.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+FLOW_ECO_INPUTS := flow/eco.tcl flow/recover.tcl flow/reroute.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc
+
+$(FLOW_BUILD)/5_4_eco.md5: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_3_route.spef $(FLOW_ECO_INPUTS) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_4_eco.md5
 	@echo "flow: routed ECO, round 1"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh eco 1 $(FLOW_BUILD)/logs/5_4_eco $@
+	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=1 $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_4_eco.log 2>&1 \
+	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_4_eco.log | tail -40; exit 1; }
+	@grep "^eco:" $(FLOW_BUILD)/logs/5_4_eco.log
 
 $(FLOW_BUILD)/5_5_eco.md5: $(FLOW_BUILD)/5_4_eco.odb flow/extract.tcl flow/config.tcl FORCE
 	$(call flow_stamp)
@@ -169,68 +178,17 @@ $(FLOW_BUILD)/5_5_eco.spef: $(FLOW_BUILD)/5_5_eco.md5
 	  || { grep "^extract:\|ERROR" $(FLOW_BUILD)/logs/5_5_extract.log | tail -40; exit 1; }
 	@grep "^extract:" $(FLOW_BUILD)/logs/5_5_extract.log
 
-$(FLOW_BUILD)/5_6_eco.md5: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_5_eco.spef flow/eco.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FLOW_BUILD)/5_6_eco.md5: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_5_eco.spef $(FLOW_ECO_INPUTS) FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_6_eco.md5
 	@echo "flow: routed ECO, round 2"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh eco 2 $(FLOW_BUILD)/logs/5_6_eco $@
-
-# Closing ECO
-# Three rounds, each repairing on an extraction of the previous routing.
-# Round 1 also buffers slow clock sinks; rounds 2 and 3 leave the clock
-# alone. In run 14 each touched reroute lost 30 ps or more of setup against
-# the repair's estimate, so the last round mends what the second leaves.
-$(FLOW_BUILD)/5_7_fix.md5: $(FLOW_BUILD)/5_6_eco.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
-	$(call flow_stamp)
-
-$(FLOW_BUILD)/5_7_fix.spef: $(FLOW_BUILD)/5_7_fix.md5
-	@echo "flow: parasitics after the ECO"
-	@BUILD_DIR=$(FLOW_BUILD) FIX_STEP=extract $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_7_extract.log 2>&1 \
-	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_7_extract.log | tail -40; exit 1; }
-	@grep "^fix:" $(FLOW_BUILD)/logs/5_7_extract.log
-
-$(FLOW_BUILD)/5_8_fix.md5: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_7_fix.spef flow/fix.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
-	$(call flow_stamp)
-
-$(FLOW_BUILD)/5_8_fix.odb: $(FLOW_BUILD)/5_8_fix.md5
-	@echo "flow: closing ECO, round 1"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh fix 1 $(FLOW_BUILD)/logs/5_8_fix $@
-
-$(FLOW_BUILD)/5_9_fix.md5: $(FLOW_BUILD)/5_8_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
-	$(call flow_stamp)
-
-$(FLOW_BUILD)/5_9_fix.spef: $(FLOW_BUILD)/5_9_fix.md5
-	@echo "flow: parasitics after round 1"
-	@BUILD_DIR=$(FLOW_BUILD) FIX_ROUND=2 FIX_STEP=extract $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_9_extract.log 2>&1 \
-	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_9_extract.log | tail -40; exit 1; }
-	@grep "^fix:" $(FLOW_BUILD)/logs/5_9_extract.log
-
-$(FLOW_BUILD)/5_10_fix.md5: $(FLOW_BUILD)/5_8_fix.odb $(FLOW_BUILD)/5_9_fix.spef flow/fix.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
-	$(call flow_stamp)
-
-$(FLOW_BUILD)/5_10_fix.odb: $(FLOW_BUILD)/5_10_fix.md5
-	@echo "flow: closing ECO, round 2"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh fix 2 $(FLOW_BUILD)/logs/5_10_fix $@
-
-$(FLOW_BUILD)/5_11_fix.md5: $(FLOW_BUILD)/5_10_fix.odb flow/fix.tcl flow/corners.tcl flow/config.tcl FORCE
-	$(call flow_stamp)
-
-$(FLOW_BUILD)/5_11_fix.spef: $(FLOW_BUILD)/5_11_fix.md5
-	@echo "flow: parasitics after round 2"
-	@BUILD_DIR=$(FLOW_BUILD) FIX_ROUND=3 FIX_STEP=extract $(FLOW_OPENROAD) flow/fix.tcl > $(FLOW_BUILD)/logs/5_11_extract.log 2>&1 \
-	  || { grep "^fix:\|ERROR" $(FLOW_BUILD)/logs/5_11_extract.log | tail -40; exit 1; }
-	@grep "^fix:" $(FLOW_BUILD)/logs/5_11_extract.log
-
-$(FLOW_BUILD)/5_12_fix.md5: $(FLOW_BUILD)/5_10_fix.odb $(FLOW_BUILD)/5_11_fix.spef flow/fix.tcl flow/reroute.tcl flow/route_round.sh flow/corners.tcl flow/config.tcl constraints/func.sdc constraints/shift.sdc FORCE
-	$(call flow_stamp)
-
-$(FLOW_BUILD)/5_12_fix.odb: $(FLOW_BUILD)/5_12_fix.md5
-	@echo "flow: closing ECO, round 3"
-	@BUILD_DIR=$(FLOW_BUILD) FLOW_OPENROAD="$(FLOW_OPENROAD)" flow/route_round.sh fix 3 $(FLOW_BUILD)/logs/5_12_fix $@
+	@BUILD_DIR=$(FLOW_BUILD) ECO_ROUND=2 $(FLOW_OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/logs/5_6_eco.log 2>&1 \
+	  || { grep "^eco:\|ERROR" $(FLOW_BUILD)/logs/5_6_eco.log | tail -40; exit 1; }
+	@grep "^eco:" $(FLOW_BUILD)/logs/5_6_eco.log
 
 # Fill, extraction and final reports
-$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_12_fix.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
+$(FLOW_BUILD)/6_final.md5: $(FLOW_BUILD)/5_6_eco.odb flow/finish.tcl flow/corners.tcl flow/config.tcl constraints/func.sdc FORCE
 	$(call flow_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.md5
@@ -255,7 +213,7 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	@$(FLOW_RUN) $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt \
 	  --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD)
-	@GDS_ALLOW_EMPTY='fake.*' $(FLOW_RUN) klayout -zz -rd design_name=adec \
+	@GDS_ALLOW_EMPTY='fake.*' $(FLOW_RUN) $(FLOW_TIME) klayout -zz -rd design_name=adec \
 	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FLOW_GDS)" -rd seal_file= \
 	  -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
@@ -320,7 +278,9 @@ VIEWS_CHECK = BUILD_DIR=$(FLOW_BUILD) VIEWS_DIR=$(VIEWS_DIR) VIEWS_OUT=$(VIEWS_O
 
 $(FLOW_BUILD)/views/readback.txt: $(FLOW_VIEWS:%=$(FLOW_BUILD)/views/%) flow/views_check.tcl
 	@echo "flow: views read back"
-	@$(VIEWS_CHECK)
+	@$(VIEWS_CHECK) > $(FLOW_BUILD)/logs/7_readback.log 2>&1 \
+	  || { grep "^views-check:\|ERROR" $(FLOW_BUILD)/logs/7_readback.log | tail -40; exit 1; }
+	@grep "^views-check:" $(FLOW_BUILD)/logs/7_readback.log
 	@cp $(VIEWS_OUT)/readback.txt $@
 
 views-check:

@@ -6,7 +6,7 @@ MACROS := $(wildcard rtl/macros/*.v)
 CELLS  := tb/cells/ICGx2_ASAP7_75t_R.v
 OUT    := build
 
-.PHONY: all lint sim bench mutants coverage ci ci-bench signoff clean
+.PHONY: all lint sim bench mutants coverage ci ci-bench signoff stage-times clean
 
 all: lint
 
@@ -129,15 +129,37 @@ $(CI_PARTS:%=ci-part-%): ci-part-%:
 	fi
 
 # Full pass from a clean checkout: layout to GDS, sign-off, then the own checks
-# Both run whatever the other's verdict, and the target fails if either fails.
+# The own checks that read no parasitics of sign-off run beside it, and the
+# two that do (clock tree and pointer loop) run after it. Every part runs
+# whatever the others' verdicts, and the target fails if any fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and
 # the views are made again after it, so that their copy of the records is
-# the one that this run wrote.
+# the one that this run wrote. Sign-off takes 11 cores, and the own checks
+# beside it at most 4 (Verilator builds).
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 11
+SIGNOFF_LOGS := $(OUT)/signoff
 
-signoff: gds views
+signoff: gds
+	@$(MAKE) --no-print-directory -j 3 views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: sign-off on $(SIGNOFF_CORES) cores, the own checks without its parasitics beside it"
 	@status=0; \
-	signoff run signoff/adec.toml $(SIGNOFF_ARGS) --out $(OUT)/signoff/adec || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_SPEF_DIR=$(OUT)/signoff/adec/parasitics || status=1; \
+	{ $(FLOW_TIME) signoff run signoff/adec.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/adec 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/adec.exit; } | tee $(SIGNOFF_LOGS)/adec.log & \
+	{ $(FLOW_TIME) $(MAKE) --no-print-directory own-checks-early 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/own_checks_early.exit; } | tee $(SIGNOFF_LOGS)/own_checks_early.log; \
+	wait; \
+	for part in adec own_checks_early; do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$part.exit 2>/dev/null)" = 0 ] || { echo "signoff: $$part failed"; status=1; }; \
+	done; \
+	$(FLOW_TIME) $(MAKE) --no-print-directory views > $(SIGNOFF_LOGS)/views.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOGS)/views.log; status=1; }; \
+	{ $(FLOW_TIME) $(MAKE) --no-print-directory own-checks-late CHECK_SPEF_DIR=$(OUT)/signoff/adec/parasitics 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/own_checks_late.exit; } | tee $(SIGNOFF_LOGS)/own_checks_late.log; \
+	[ "$$(cat $(SIGNOFF_LOGS)/own_checks_late.exit 2>/dev/null)" = 0 ] || status=1; \
 	exit $$status
+
+# Stage times against their budgets, from the logs of the last run
+stage-times:
+	@python3 scripts/stage_times.py $(OUT)

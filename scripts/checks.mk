@@ -19,23 +19,42 @@ CHECK_RTL_UNITS = CHECK_OUT=$(CHECK_OUT) LANES=$(LANES) scripts/rtl_units.sh
 CHECK_FIELD_RATE = tb/field_rate.sh rtl $(CHECK_OUT)/field_rate workload plain aht
 CHECK_FIELD_RATE_NETLIST = tb/field_rate.sh $(CHECK_BUILD)/6_final.v $(CHECK_OUT)/field_rate_netlist workload
 
-.PHONY: own-checks scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units field-rate field-rate-netlist \
+.PHONY: own-checks own-checks-early own-checks-late scan-flush reset-x floorplan-figures clock-tree unpacker-loop rtl-units field-rate field-rate-netlist \
   own-checks-selftest scan-flush-selftest reset-x-selftest floorplan-figures-selftest clock-tree-selftest unpacker-loop-selftest \
   rtl-units-selftest field-rate-selftest pin-table fault-s1 fault-s1-selftest parasitic-correlation
 
 # Run every check and name the ones that failed
 own-checks:
 	@failed=""; \
+	$(MAKE) --no-print-directory own-checks-early || failed="$$failed early"; \
+	$(MAKE) --no-print-directory own-checks-late || failed="$$failed late"; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
+
+# Checks that read no parasitics of sign-off, one after another
+own-checks-early:
+	@failed=""; \
 	$(CHECK_SCAN_FLUSH) || failed="$$failed scan-flush"; \
 	$(CHECK_RESET_X) || failed="$$failed reset-x"; \
 	$(CHECK_FIGURES) || failed="$$failed floorplan-figures"; \
-	$(CHECK_CLOCK) || failed="$$failed clock-tree"; \
-	$(CHECK_UNPACKER) || failed="$$failed unpacker-loop"; \
 	$(CHECK_RTL_UNITS) || failed="$$failed rtl-units"; \
 	$(CHECK_FIELD_RATE) || failed="$$failed field-rate"; \
 	$(CHECK_FIELD_RATE_NETLIST) || failed="$$failed field-rate-netlist"; \
-	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
-	echo "own checks: PASS"
+	if [ -n "$$failed" ]; then echo "own checks without parasitics: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks without parasitics: PASS"
+
+# Checks on sign-off's parasitics, both at once
+# Each writes its output to a file, which is shown once both are done.
+own-checks-late:
+	@mkdir -p $(CHECK_OUT)
+	@failed=""; \
+	$(CHECK_CLOCK) > $(CHECK_OUT)/clock-tree.out 2>&1 & clock=$$!; \
+	$(CHECK_UNPACKER) > $(CHECK_OUT)/unpacker-loop.out 2>&1 & unpacker=$$!; \
+	wait $$clock || failed="$$failed clock-tree"; \
+	wait $$unpacker || failed="$$failed unpacker-loop"; \
+	cat $(CHECK_OUT)/clock-tree.out $(CHECK_OUT)/unpacker-loop.out; \
+	if [ -n "$$failed" ]; then echo "own checks on parasitics: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks on parasitics: PASS"
 
 # Shift through every scan chain of the final netlist
 scan-flush:

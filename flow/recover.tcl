@@ -93,14 +93,15 @@ proc output_slack {inst side} {
     return $worst
 }
 
-# Hold slack in both modes
-proc hold_worst {} {
-    set worst 1e30
-    foreach sdc {shift func} {
-        read_sdc $::root_dir/constraints/$sdc.sdc
-        foreach corner {SS FF} {
-            set worst [expr {min($worst, [sta::worst_slack -corner $corner -min])}]
-        }
+# Worst hold slack of a mode at both corners
+# The session stands in functional mode before and after.
+proc hold_worst {mode} {
+    if {$mode ne "func"} {
+        read_sdc $::root_dir/constraints/$mode.sdc
+    }
+    set worst [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
+    if {$mode ne "func"} {
+        read_sdc $::root_dir/constraints/func.sdc
     }
     return $worst
 }
@@ -108,15 +109,22 @@ proc hold_worst {} {
 # Move logic and buffers to slower Vt where the slack allows
 # Only the master changes, within the same footprint, so routed wires stay
 # valid. A cell goes SLVT to RVT or LVT to RVT with 2 x guard of setup slack
-# through it, SLVT to LVT with 1 x guard. Every cell left on a path under a
+# through it, SLVT to LVT with 1 x guard. Every moved cell on a path under a
 # floor then goes back, and the check repeats until both floors hold. A
-# floor above the design's slack as it stands drops to that slack.
+# floor above the design's slack as it stands drops to that slack. A slower
+# cell only delays the paths through it, so shift mode, whose hold paths are
+# the scan hops, is judged once at the end, and every move is undone if it
+# lost hold there.
 proc recover_vt {stage setup_floor hold_floor guard} {
+    set shift_floor [expr {min($hold_floor, [hold_worst shift])}]
     set setup_floor [expr {min($setup_floor, [sta::worst_slack -corner SS -max])}]
-    set hold_floor [expr {min($hold_floor, [hold_worst])}]
-    puts [format "%s: floors %.1f ps setup at SS, %.1f ps hold" $stage $setup_floor $hold_floor]
-    set slower {SL R L R}
-    set swapped {}
+    set hold_floor [expr {min($hold_floor, [hold_worst func])}]
+    puts [format "%s: floors %.1f ps setup at SS, %.1f ps hold, %.1f ps hold in shift mode" $stage \
+        $setup_floor $hold_floor $shift_floor]
+
+    # Pick every move on the timing as it stands, then make them all
+    # A query after a move would time the design again.
+    set moves {}
     set considered 0
     foreach inst [[ord::get_db_block] getInsts] {
         set class [cell_class $inst]
@@ -133,40 +141,56 @@ proc recover_vt {stage setup_floor hold_floor guard} {
             continue
         }
         set new_master [[ord::get_db] findMaster $base$target]
-        if {$new_master eq "NULL"} continue
+        if {$new_master ne "NULL"} {
+            lappend moves $inst $master $new_master
+        }
+    }
+    set swapped {}
+    foreach {inst master new_master} $moves {
         $inst swapMaster $new_master
         dict set swapped [$inst getName] [list $inst $master]
     }
-    puts "$stage: [dict size $swapped] of $considered logic cells and buffers moved to a slower Vt"
+    puts "$stage: [dict size $swapped] of $considered logic cells and buffers at SLVT or LVT moved to a slower Vt"
 
-    # Undo the swaps on paths under a floor
+    # Undo the moves on paths under a floor
     for {set pass 1} {$pass <= 20} {incr pass} {
         set setup [sta::worst_slack -corner SS -max]
-        set hold [hold_worst]
+        set hold [hold_worst func]
         puts [format "%s: pass %d, SS setup worst %.1f ps, hold worst %.1f ps" $stage $pass $setup $hold]
         if {$setup >= $setup_floor && $hold >= $hold_floor} break
-        set undone 0
-        foreach sdc {func shift} {
-            read_sdc $::root_dir/constraints/$sdc.sdc
-            dict for {name entry} $swapped {
-                lassign $entry inst master
-                if {($sdc eq "func" && [output_slack $inst max] < $setup_floor) || [output_slack $inst min] < $hold_floor} {
-                    $inst swapMaster $master
-                    dict unset swapped $name
-                    incr undone
-                }
+        set back {}
+        dict for {name entry} $swapped {
+            lassign $entry inst master
+            if {[output_slack $inst max] < $setup_floor || [output_slack $inst min] < $hold_floor} {
+                lappend back $name
             }
         }
-        read_sdc $::root_dir/constraints/func.sdc
-        puts "$stage: $undone cells back to their Vt"
-        if {$undone == 0} {
-            puts "$stage: a floor is missed on a path without a moved cell"
-            return -code error "floor missed"
+        foreach name $back {
+            lassign [dict get $swapped $name] inst master
+            $inst swapMaster $master
+            dict unset swapped $name
         }
+        set undone [llength $back]
+        puts "$stage: $undone cells back to their Vt"
+        if {$undone == 0} break
     }
     if {$setup < $setup_floor || $hold < $hold_floor} {
-        puts "$stage: the floors still fail after 20 passes"
-        return -code error "floor missed"
+        puts "$stage: a floor is still missed, every move undone"
+        set failed 1
+    } else {
+        set shift [hold_worst shift]
+        puts [format "%s: shift mode hold worst %.1f ps" $stage $shift]
+        set failed [expr {$shift < $shift_floor}]
+        if {$failed} {
+            puts "$stage: shift mode lost hold, every move undone"
+        }
+    }
+    if {$failed} {
+        dict for {name entry} $swapped {
+            lassign $entry inst master
+            $inst swapMaster $master
+        }
+        set swapped {}
     }
     puts "$stage: [dict size $swapped] cells kept at a slower Vt"
     return [dict size $swapped]

@@ -1,0 +1,36 @@
+# Recovery trial on a final database
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+set_thread_count $threads
+source $flow_dir/corners.tcl
+source $flow_dir/recover.tcl
+
+# Read the final layout and its extraction
+set trial_dir $::env(TRIAL_DIR)
+read_db $trial_dir/6_final.odb
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set ::clock_tree_built 1
+read_sdc $root_dir/constraints/func.sdc
+set_dont_use $dont_use
+foreach corner {SS FF} {
+    read_spef -corner $corner $trial_dir/6_final.spef
+}
+report_cells "trial: before"
+
+# Move cells to slower Vt
+set start [clock seconds]
+if {[catch {recover_vt "trial: vt" 20.0 3.0 $::env(TRIAL_GUARD)}]} {
+    exit 1
+}
+puts "trial: Vt recovery took [expr {[clock seconds] - $start}] s"
+report_cells "trial: after Vt"
+
+# Downsize on the estimate of the changed nets
+if {[info exists ::env(TRIAL_SIZE)]} {
+    set start [clock seconds]
+    repair_timing -recover_power $::env(TRIAL_SIZE) -setup_margin 20 -verbose
+    puts "trial: sizing recovery took [expr {[clock seconds] - $start}] s"
+    report_cells "trial: after sizing"
+}
+puts "trial: done"

@@ -143,6 +143,7 @@ SIGNOFF_LOGS := $(OUT)/signoff
 signoff: gds
 	@$(MAKE) --no-print-directory -j 3 views
 	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.exit
 	@echo "signoff: sign-off on $(SIGNOFF_CORES) cores, the own checks without its parasitics beside it"
 	@status=0; \
 	{ $(FLOW_TIME) signoff run signoff/adec.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff/adec 2>&1; \

@@ -207,12 +207,15 @@ step_done eco "repair"
 # Recover power in round 1
 # The resizer downsizes cells on paths with setup slack, and may let the
 # worst slack fall to half its value, so setup and then hold are repaired
-# again to the round's margins. The routing that follows serves both.
+# again to the round's margins. The routing that follows serves both. The
+# setup repair after the recovery only sizes and swaps pins: on run 20's
+# final database a buffering move there stopped on RSZ-0074, reading the
+# global route of a net whose cells the recovery had just resized.
 if {$round == 1} {
     puts "eco: repair_timing -recover_power"
     repair_timing -recover_power 100 -setup_margin $setup_margin
     report_corners "eco: recovered"
-    repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+    repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -sequence vt_swap,sizeup,swap
     repair_hold_functional
     repair_hold_shift
     report_corners "eco: repaired after recovery"

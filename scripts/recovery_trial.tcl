@@ -18,19 +18,24 @@ foreach corner {SS FF} {
 }
 report_cells "trial: before"
 
-# Move cells to slower Vt
+# Downsize as routed ECO round 1 does
+# The resizer marks each changed net for the global router, which must
+# therefore be open; without it the first resize crashed the session.
+if {[info exists ::env(TRIAL_SIZE)]} {
+    set start [clock seconds]
+    global_route -start_incremental
+    repair_timing -recover_power $::env(TRIAL_SIZE)
+    report_corners "trial: sized"
+    repair_timing -setup -skip_last_gasp -setup_margin 25 -sequence vt_swap,sizeup,swap
+    puts "trial: sizing recovery took [expr {[clock seconds] - $start}] s"
+    report_cells "trial: after sizing"
+}
+
+# Move cells to slower Vt as routed ECO round 2 does
 set start [clock seconds]
-if {[catch {recover_vt "trial: vt" 20.0 3.0 $::env(TRIAL_GUARD)}]} {
+if {[catch {recover_vt "trial: Vt" 20.0 3.0 $::env(TRIAL_GUARD)}]} {
     exit 1
 }
 puts "trial: Vt recovery took [expr {[clock seconds] - $start}] s"
 report_cells "trial: after Vt"
-
-# Downsize on the estimate of the changed nets
-if {[info exists ::env(TRIAL_SIZE)]} {
-    set start [clock seconds]
-    repair_timing -recover_power $::env(TRIAL_SIZE) -setup_margin 20 -verbose
-    puts "trial: sizing recovery took [expr {[clock seconds] - $start}] s"
-    report_cells "trial: after sizing"
-}
 puts "trial: done"

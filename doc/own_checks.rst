@@ -15,7 +15,11 @@ Running the checks
 ------------------
 
 ``make own-checks`` runs all seven on the final database of the build and names
-those that failed. Each also has a target of its own. The checks read the build
+those that failed. Each also has a target of its own. ``make own-checks-early``
+runs the five that read no parasitics of sign-off (scan flush, reset, floorplan
+figures, unit proofs and both field-rate runs) one after another, and ``make
+own-checks-late`` runs the clock check and the pointer loop check at once.
+``make signoff`` runs the first group beside sign-off and the second after it. The checks read the build
 folder from ``CHECK_BUILD``, so ``make own-checks
 CHECK_BUILD=/path/to/build CHECK_OUT=/path/to/scratch`` checks another build
 and keeps its files apart.

@@ -698,33 +698,19 @@ at the pin, fed from the ancestor net of the leaf whose estimated arrival at
 the pin is nearest the leaf's (about 60 ps a tree level, 22 ps a chain
 stage).
 
-The closing ECO on the routed design buffers slow sinks that are left. On
-every clock net with a sink slower than 58 ps at SS, the sinks slower than
-50 ps are gathered into clusters of at most 12 sinks within 12 um of the
-sink farthest from the driver, and each cluster gets a BUFx4f SLVT buffer at
-its centroid. A leaf buffer that gave up sinks moves to the centroid of its
-loads, the new buffers among them. SRAM clock pins are left alone. Release
-1.0 needed 29 such buffers, on leaves of 30 sinks over up to 80 um. With
-every sink within 30 um of its leaf buffer when the tree is built (43 um at
-most after legalization), the estimate at the tree stage reads at most
-37.1 ps at SS, so the step should find nothing to do. It stays until a
-routed run confirms that.
+The routed ECO checks what the tree stage must deliver, and stops the flow
+when a sink misses it, naming each such sink: every register within 100 um
+of its clock net's driver, and every register's clock slew within 58 ps at
+SS on the routed extraction. Sign-off limits clock slew to 60 ps at TT, and
+the register pins over it in run 10 read 65 to 67 ps at SS. SRAM clock pins,
+which have x24 buffers of their own, and clock gates are left out. Release
+1.0 needed 29 buffers on slow sinks after routing, on leaves of 30 sinks over
+up to 80 um. With every sink within 30 um of its leaf buffer when the tree
+is built (43 um at most after legalization), run 20's routed extraction
+reads at most 41.5 ps at SS, and no sink lies beyond 43.4 um. A sink that
+breaks either check is mended in the tree stage, not after routing.
 
-Every rail reaches a strap of its supply (see Power grid), so the closing
-ECO no longer moves clock buffers between rails.
-
-The routed ECO runs two rounds and the closing ECO three, each on the
-extraction of the routing before. The routed rounds repair slew,
-capacitance, setup at SS with a margin of 25 ps and hold in both modes with
-10 ps. The closing rounds repair setup with margins of 40, 30 and 20 ps, and
-hold with 10 ps. Every round routes only the nets of the cells it changed
-and of their neighbours within 1 um in the same row, because each reroute
-moves the parasitics that the repair was judged on: a touched reroute kept
-31 to 70 ps less setup than the repair estimated, and a full reroute about
-50 ps less. Where the router meets a pin without an access point
-(DRT-1231), the round runs again with that pin's cell added to the changed
-ones, up to three times, and only then drops every wire. The round's log
-names that fallback when it is used.
+The routed ECO itself is described under Physical flow.
 
 The budget follows from the period. Insertion is held to 40% of it (444 ps),
 so that the 5% derates charge at most 4% of the period to a path whose
@@ -1001,6 +987,67 @@ the rails under the codebook, the coefficient store and the frame buffer lay
 of clearance below and above each SRAM, and the full 2.16 um at its sides.
 The power-grid stage measures the distance from every rail point to its
 nearest via and stops when one lies beyond the limit.
+
+Physical flow
+-------------
+
+You run the whole flow with ``make signoff FLOW_THREADS=12`` from an empty
+build folder. The stages are make targets in ``flow/flow.mk``, and a stage
+runs again only when the content of its inputs changes. Every stage log
+ends with a line that gives the tool's wall time and peak memory
+(``time: wall 2921.3 s, peak 23756544 kB``), and the routed ECO also prints
+the time and peak memory of each of its steps.
+
+Routed ECO
+~~~~~~~~~~
+
+The routed ECO runs at most two routed rounds, each on the extraction of
+the routing before it.
+
+Round 1 repairs slew and capacitance with 10% margins, setup at SS with a
+margin of 25 ps and hold in both modes with 10 ps. It then recovers power by
+downsizing cells on paths with setup slack (``repair_timing
+-recover_power``), and repairs setup and hold again to the same margins,
+because the recovery may let the worst slack fall to half its value. The
+changed cells are legalized and every net is routed again on the global
+route guides. The setup repair after the recovery only swaps Vt, sizes and
+swaps pins, because a buffering move there can stop on RSZ-0074. A round whose repair changes no cell copies its input and
+routes nothing.
+
+Round 2 repairs only what round 1's routing left. When setup and hold are met
+in both modes and no electrical limit is broken, it routes nothing and
+instead moves logic cells and buffers to a slower Vt where the slack allows
+(SLVT or LVT to RVT, SLVT to LVT). Only the master changes, within the same
+footprint, so every wire stays valid and the final extraction reads what the
+round judged. At least 20 ps of setup at SS and 3 ps of hold at every corner
+and mode must remain, or the slack that the round found if that is lower.
+When round 2 finds a violation it repairs and routes as round 1 does,
+without recovery, and the final stage and sign-off judge what is left.
+
+Every reroute routes all nets. Routing only the nets of the changed cells
+and their neighbours kept the other wires, and in run 20 those wires left
+pins of untouched cells beside a repair without an access point (DRT-1231)
+on attempt after attempt, although the router's own pin access pass found
+access for every pin. A touched round needed three attempts and about 90
+minutes at 8 threads, where the full reroute takes one.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+Each stage has a time budget, taken from run 20's logs at 12 threads with
+about 8% added. Two of run 20's figures are not its stage times. Its first
+routed ECO round took 2 h 53 min, mostly in failed touched reroutes, and
+the table gives its full reroute alone. It made the views and ran the two
+late own checks one after the other, where the flow now runs them at once. ``make stage-times`` prints every stage's wall time and peak
+memory against its budget from the logs of the last run, and fails if a
+stage is over its budget or its log ends without a time line. The own checks
+that read no parasitics of sign-off run beside it and must end within its
+budget, so they do not count in the sum. The budgets in series add up to
+354.5 minutes, under six hours.
+
+.. csv-table::
+   :file: ../flow/budgets.csv
+   :header-rows: 1
 
 Size
 ----

@@ -1,0 +1,243 @@
+Routed ECO in one round, recovery and stage budgets
+===================================================
+
+Run 20's routed ECO took 2 h 53 min in round 1, where the touched reroute met
+pins without an access point (DRT-1231) and fell back to routing every wire,
+and 29 min in round 2 over two attempts. Three closing rounds then changed
+nothing at about 4 min each. This record covers the flow that replaces them
+(from ``d204ae2``): the clock buffer steps become checks, every reroute
+routes all nets, a round that changes no cell routes nothing, round 1
+recovers power by sizing and round 2 by Vt, and every stage has a time
+budget. Two runs were made, both on copies of run 20's databases in a build
+folder of their own: round 1 and round 2 of the new routed ECO on run 20's
+routed database (run 22), and a recovery trial on run 20's final database
+(run 23). No full run of the flow was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what it judges
+   * - 22
+     - RUN22_COMMIT
+     - routed ECO round 1 at 6 threads on ``5_2_route.odb`` and
+       ``5_3_route.spef`` of run 20, then its extraction and round 2
+   * - 23
+     - RUN23_COMMIT
+     - Vt and sizing recovery on ``6_final.odb`` and ``6_final.spef`` of run
+       20, at 4 threads, with the flow's two-corner timing
+
+Clock sink checks
+-----------------
+
+The routed ECO used to buffer clock sinks that lay over 100 um from their
+clock driver, and the closing ECO buffered sinks over 50 ps of slew on nets
+with a sink over 58 ps at SS. Run 20 added no such buffer. Both steps are now
+checks at the start of every routed ECO round, and a sink that fails either
+stops the round with a line naming it. Each check was run once on run 20's
+routed database with its limit lowered in a scratch copy of
+``flow/eco.tcl`` (not committed), where it must fail::
+
+    eco: clock sink sweep.coupling.lanes\[1\].spxco5\[7\]$_DFF_P_/CLK is 41.6 um from the driver of clock_leaf_35_net
+    eco: clock sink unpacker.parser.exp_field_value\[0\]$_DFFE_PP_/CLK is 43.4 um from the driver of clock_leaf_35_net
+    eco: FAIL, 2 clock sinks lie over 40.0 um from their drivers
+
+    eco: clock sink sweep.coupling.lanes\[0\].dither_mul.booth.saved_sum\[0\]$_DFFE_PP_/CLK has 41.5 ps of slew at SS on clknet_leaf_610_clk_core
+    eco: clock sink sweep.stage_rebuild\[6\]\[0\]$_DFF_P_/CLK has 41.0 ps of slew at SS on clknet_leaf_610_clk_core
+    eco: FAIL, 6 clock sinks over 40.0 ps of slew at SS
+
+With the limits of the flow (100 um, 58 ps) the same database passes both
+(``eco: slowest clock sink 41.5 ps at SS, limit 58.0 ps``).
+
+Routed ECO round 1 on run 20's routed database (run 22)
+-------------------------------------------------------
+
+Round 1 ran once, as ``flow/eco.tcl`` with ``ECO_ROUND=1`` at 6 threads, on
+copies of run 20's ``5_2_route.odb`` and ``5_3_route.spef``, with the
+global route guides of the database kept. Another flow ran beside it at 8
+threads. A first start was stopped by the kernel at 6.1 GB during the hold
+repair, along with the trial below, when the machine ran short of memory; it
+is not counted. The repair ended at run 20's figures (FF hold +10.0 ps on
+its estimate), and the power recovery and the full reroute are new::
+
+    eco: repaired: SS setup worst 41.3 ps, tns 0.0 ps; hold worst 19.5 ps, tns 0.0 ps
+    eco: repaired: FF setup worst 341.0 ps, tns 0.0 ps; hold worst 10.0 ps, tns 0.0 ps
+    [INFO RSZ-0141] Resized 4834 instances.
+    eco: recovered: SS setup worst 21.0 ps, tns 0.0 ps; hold worst 19.5 ps, tns 0.0 ps
+    eco: repaired after recovery: SS setup worst 25.3 ps, tns 0.0 ps; hold worst 19.5 ps, tns 0.0 ps
+    eco: repaired after recovery: FF setup worst 335.3 ps, tns 0.0 ps; hold worst 10.0 ps, tns 0.0 ps
+    eco: 364 cells added, 4819 changed, 0 removed
+    eco: 177061 wires dropped, every net routed again
+    eco: 0 DRC violations
+    eco: 0 nets break antenna rules
+    time: wall 4198.68 s, peak 28385436 kB
+
+The step times come from the round's own log. Memory is the session's peak
+resident size so far, in GB of 1,024 MB as the router reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - peak so far
+   * - reading the database
+     - 12 s
+     - 1.1 GB
+   * - reading the parasitics, both checks on the clock sinks
+     - 113 s
+     - 4.2 GB
+   * - repair (slew, setup, hold in both modes)
+     - 278 s
+     - 5.9 GB
+   * - power recovery and the repairs after it
+     - 464 s
+     - 5.9 GB
+   * - legalization
+     - 11 s
+     - 6.3 GB
+   * - global route of the changed nets
+     - 2 s
+     - 6.3 GB
+   * - detailed route of every net (0 violations after 3 passes)
+     - 3,278 s
+     - 27.1 GB
+   * - checks and writing
+     - 30 s
+     - 27.1 GB
+   * - round in all
+     - 4,199 s (70.0 min)
+     - 27.1 GB (router's report 27,720 MB)
+
+The detailed route took 54.6 minutes at 6 threads against run 20's 41 at
+12, and its peak is close to run 20's full reroute (28,176 MB) and to its
+touched third attempt (29.4 GB). The steps outside the router took 15
+minutes at 6 threads, most of them single-threaded, so the round should take
+about 56 to 60 minutes at 12 threads, within its 64 minute budget. That is
+the cost of routing every net: about the time of the first detailed route,
+once a run, where run 20 spent 2 h 53 min on round 1 and 29 min on round
+2. Round 2 routes only when round 1 leaves a violation.
+
+Recovery trial on run 20's final database (run 23)
+--------------------------------------------------
+
+``scripts/recovery_trial.tcl`` reads run 20's final database and its
+extraction with the flow's two corners, and applies the two recoveries in
+the flow's order: the sizing of routed ECO round 1 (``repair_timing
+-recover_power 100``, then setup repaired to 25 ps by Vt, sizing and pin
+swaps only), and the Vt moves of round 2 (``flow/recover.tcl``, floors 20 ps
+setup at SS and 3 ps hold, guard 40 ps). The Vt moves change masters within
+their footprint on the routed database, so their figures are those the final
+extraction would read. The sizing changes some footprints, whose nets would
+need routing, so its figures rest on the routed parasitics of the nets as
+they were and are an estimate. Cell counts leave out tap, fill and decap
+cells, and power is the flow's, at SS and default activity::
+
+    trial: sized: SS setup worst 21.9 ps, tns 0.0 ps; hold worst 18.6 ps, tns 0.0 ps
+    [INFO RSZ-0051] Resized 14 instances: 1 up, 0 up match, 0 down, 13 VT
+    trial: Vt: 7348 of 8354 logic cells and buffers at SLVT or LVT moved to a slower Vt
+    trial: Vt: pass 1, SS setup worst -91.5 ps, hold worst 6.1 ps
+    trial: Vt: 378 cells back to their Vt
+    trial: Vt: pass 2, SS setup worst 21.3 ps, hold worst 6.1 ps
+    trial: Vt: shift mode hold worst 10.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 20, final
+     - after sizing (4,819 cells resized)
+     - after sizing and Vt (6,970 cells moved)
+     - Vt alone (10,529 cells moved)
+   * - standard cells without tap, fill and decap
+     - 187,671
+     - 187,671
+     - 187,671
+     - 187,671
+   * - cell area
+     - 24,696.2 um2
+     - 24,657.8 um2
+     - 24,657.8 um2
+     - 24,696.2 um2
+   * - logic cells, LVT / RVT / SLVT
+     - 312 / 112,274 / 3,391
+     - 292 / 113,655 / 2,030
+     - 286 / 115,140 / 551
+     - 82 / 115,087 / 808
+   * - buffers and inverters, LVT / RVT / SLVT
+     - 1,584 / 38,517 / 7,250
+     - 1,192 / 41,319 / 4,840
+     - 543 / 46,307 / 501
+     - 361 / 46,143 / 847
+   * - flip-flops, LVT
+     - 22,463
+     - 22,463
+     - 22,463
+     - 22,463
+   * - clock cells, RVT / SLVT
+     - 5 / 1,450
+     - 5 / 1,450
+     - 5 / 1,450
+     - 5 / 1,450
+   * - setup at SS, worst
+     - +43.3 ps
+     - +25.3 ps
+     - +21.3 ps
+     - +20.6 ps
+   * - hold at FF, worst
+     - +4.6 ps
+     - +6.2 ps
+     - +6.1 ps
+     - +6.6 ps
+   * - leakage at SS
+     - 2.84 mW
+     - 2.63 mW
+     - 2.32 mW
+     - 2.36 mW
+   * - power at SS, default activity
+     - 436.0 mW
+     - 435.0 mW
+     - 432.0 mW
+     - 433.0 mW
+
+Both recoveries together take 18% off the leakage at SS and 0.9% off the
+power at default activity, and the cell area falls by 0.16%. Leakage is
+1.30 mW of the 97.5 mW that sign-off reports at TT on the workload, so the
+same share would save about 0.24 mW there (0.25%). TT was not timed in the
+trial, since the flow loads SS and FF only, so that figure is an estimate.
+Most of the gain comes from SLVT buffers and logic, which fall from 10,641
+to 1,052. Flip-flops and clock cells are left alone: the flip-flops are LVT
+by the flow's library order, and a slower clock cell would move the tree.
+Hold at FF gains, as slower cells delay the paths through them. Setup at SS
+ends within a few ps of the 20 ps floor, which the recovery may spend in
+full.
+
+The first try of the trial ran the Vt moves first and then the sizing
+without a session of the global router, and the resizer crashed in its first
+resize (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``, signal
+11), so the trial now opens one as the routed ECO does.
+
+RSZ-0074
+--------
+
+A second try, with the router open, stopped in the setup repair after the
+sizing::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_284634_/Y' and net '_092404_' at grid (156465, 174705): found route to 1 pins, expected 10
+
+The net is driven by ``_284634_`` (BUFx2 SLVT at 156.5, 174.6 um) and has 10
+loads between y = 122 and 175 um, and its route guides in the final
+database cover every one of its pins. The repair had 51 endpoints under its
+25 ps margin, and a move that rebuffers a net builds the net's tree from its
+global route. The recovery had just resized about 4,800 cells in the same
+session, and a resized cell marks its nets for the router, so the likely
+cause is that the tree was read from the route of a net that the router had
+set aside to route again. A session that resized the driver alone and then
+read every net's global route did not stop, so this is not proven. With the
+setup repair after the recovery limited to Vt swaps, sizing and pin swaps
+(``-sequence vt_swap,sizeup,swap``), the third try passed the same point
+and ended as in the table. Routed ECO round 1 of the flow now does the same.
+Release 1.0's second closing round met RSZ-0074 in its first setup repair,
+before any cell of that session had changed, so this cause would not
+explain that case.

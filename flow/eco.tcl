@@ -4,9 +4,8 @@ source [file join [file dirname [info script]] config.tcl]
 set_thread_count $threads
 
 # Pick the round
-# Round 1 repairs the detailed route and recovers power where slack is
-# left. Round 2 repairs only what round 1's routing left, and passes a clean
-# design through.
+# Round 1 repairs the detailed route. Round 2 repairs only what round 1's
+# routing left, and on a clean design recovers leakage without routing.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 lassign [dict get {1 {5_2_route 5_3_route 5_4_eco} 2 {5_4_eco 5_5_eco 5_6_eco}} $round] input parasitics output
 puts "eco: round $round, $input.odb to $output.odb"
@@ -164,63 +163,38 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 # Repair hold in functional mode
 # The shift paths are included as in the earlier stages, and the scan
 # ports' own paths to the enables stay out, since every mode holds them.
+puts "eco: repair_timing -hold"
 set hold_margin 10
-proc repair_hold_functional {} {
-    puts "eco: repair_timing -hold"
-    set scan_ports [get_ports {scan_en scan_mode}]
-    unset_case_analysis $scan_ports
-    set_false_path -hold -from $scan_ports
-    repair_timing -hold -hold_margin $::hold_margin
-    unset_path_exceptions -hold -from $scan_ports
-    set_case_analysis 0 $scan_ports
-}
+set scan_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_ports
+set_false_path -hold -from $scan_ports
+repair_timing -hold -hold_margin $hold_margin
+unset_path_exceptions -hold -from $scan_ports
+set_case_analysis 0 $scan_ports
 
 # Repair hold in shift mode
 # Shift mode counts the scan ports from its own budgets, so its SDC is read
 # over the functional one for this step. Only scan paths are repaired here:
 # the other ports' hold buffers would land on functional setup paths, which
 # the 10 ns shift clock does not guard.
-proc repair_hold_shift {} {
-    puts "eco: repair_timing -hold in shift mode"
-    read_sdc $::root_dir/constraints/shift.sdc
-    set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready rst_n}]
-    set functional_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* status_* irq}]
-    set_false_path -hold -from $functional_inputs
-    set_false_path -hold -to $functional_outputs
-    report_corners "eco: shift mode" hold
-    repair_timing -hold -hold_margin $::hold_margin
-    report_corners "eco: shift mode repaired" hold
-    unset_path_exceptions -hold -from $functional_inputs
-    unset_path_exceptions -hold -to $functional_outputs
-    read_sdc $::root_dir/constraints/func.sdc
-}
-
-repair_hold_functional
-repair_hold_shift
+puts "eco: repair_timing -hold in shift mode"
+read_sdc $root_dir/constraints/shift.sdc
+set functional_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready rst_n}]
+set functional_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tuser* status_* irq}]
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
+report_corners "eco: shift mode" hold
+repair_timing -hold -hold_margin $hold_margin
+report_corners "eco: shift mode repaired" hold
+unset_path_exceptions -hold -from $functional_inputs
+unset_path_exceptions -hold -to $functional_outputs
+read_sdc $root_dir/constraints/func.sdc
 
 # Repair setup again after the hold buffers
 puts "eco: repair_timing -setup after hold"
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 report_corners "eco: repaired"
 step_done eco "repair"
-
-# Recover power in round 1
-# The resizer downsizes cells on paths with setup slack, and may let the
-# worst slack fall to half its value, so setup and then hold are repaired
-# again to the round's margins. The routing that follows serves both. The
-# setup repair after the recovery only sizes and swaps pins: on run 20's
-# final database a buffering move there stopped on RSZ-0074, reading the
-# global route of a net whose cells the recovery had just resized.
-if {$round == 1} {
-    puts "eco: repair_timing -recover_power"
-    repair_timing -recover_power 100 -setup_margin $setup_margin
-    report_corners "eco: recovered"
-    repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -sequence vt_swap,sizeup,swap
-    repair_hold_functional
-    repair_hold_shift
-    report_corners "eco: repaired after recovery"
-    step_done eco "power recovery"
-}
 
 # Pass the input through when no cell changed
 set added 0

@@ -18,9 +18,11 @@ foreach corner {SS FF} {
 }
 report_cells "trial: before"
 
-# Downsize as routed ECO round 1 does
+# Downsize with the resizer's power recovery
 # The resizer marks each changed net for the global router, which must
-# therefore be open; without it the first resize crashed the session.
+# therefore be open; without it the first resize crashed the session. The
+# setup repair after it sizes and swaps only, since a buffering move there
+# stopped on RSZ-0074.
 if {[info exists ::env(TRIAL_SIZE)]} {
     set start [clock seconds]
     global_route -start_incremental

@@ -1005,14 +1005,15 @@ The routed ECO runs at most two routed rounds, each on the extraction of
 the routing before it.
 
 Round 1 repairs slew and capacitance with 10% margins, setup at SS with a
-margin of 25 ps and hold in both modes with 10 ps. It then recovers power by
-downsizing cells on paths with setup slack (``repair_timing
--recover_power``), and repairs setup and hold again to the same margins,
-because the recovery may let the worst slack fall to half its value. The
-changed cells are legalized and every net is routed again on the global
-route guides. The setup repair after the recovery only swaps Vt, sizes and
-swaps pins, because a buffering move there can stop on RSZ-0074. A round whose repair changes no cell copies its input and
-routes nothing.
+margin of 25 ps and hold in both modes with 10 ps. The changed cells are
+legalized and every net is routed again on the global route guides. A round
+whose repair changes no cell copies its input and routes nothing.
+
+Power is not recovered by sizing in this round. The resizer judges a net
+that it changes on a routed database without wire parasitics (it warns
+EST-0027), and on run 20's routed database the 4,819 cells that its power
+recovery resized read -38.0 ps of setup at SS after the reroute, against
++25.3 ps estimated, with hold missed at both corners.
 
 Round 2 repairs only what round 1's routing left. When setup and hold are met
 in both modes and no electrical limit is broken, it routes nothing and
@@ -1021,8 +1022,8 @@ instead moves logic cells and buffers to a slower Vt where the slack allows
 footprint, so every wire stays valid and the final extraction reads what the
 round judged. At least 20 ps of setup at SS and 3 ps of hold at every corner
 and mode must remain, or the slack that the round found if that is lower.
-When round 2 finds a violation it repairs and routes as round 1 does,
-without recovery, and the final stage and sign-off judge what is left.
+When round 2 finds a violation it repairs and routes as round 1 does, and
+the final stage and sign-off judge what is left.
 
 Every reroute routes all nets. Routing only the nets of the changed cells
 and their neighbours kept the other wires, and in run 20 those wires left

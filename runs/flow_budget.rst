@@ -4,14 +4,12 @@ Routed ECO in one round, recovery and stage budgets
 Run 20's routed ECO took 2 h 53 min in round 1, where the touched reroute met
 pins without an access point (DRT-1231) and fell back to routing every wire,
 and 29 min in round 2 over two attempts. Three closing rounds then changed
-nothing at about 4 min each. This record covers the flow that replaces them
-(from ``d204ae2``): the clock buffer steps become checks, every reroute
-routes all nets, a round that changes no cell routes nothing, round 1
-recovers power by sizing and round 2 by Vt, and every stage has a time
-budget. Two runs were made, both on copies of run 20's databases in a build
-folder of their own: round 1 and round 2 of the new routed ECO on run 20's
-routed database (run 22), and a recovery trial on run 20's final database
-(run 23). No full run of the flow was made.
+nothing at about 4 min each. This record covers the flow that replaces them:
+the clock buffer steps become checks, every reroute routes all nets, a
+round that changes no cell routes nothing, a clean round 2 recovers leakage
+by Vt without routing, and every stage has a time budget. All runs were made
+on copies of run 20's databases in build folders of their own, beside
+another flow at 8 threads. No full run of the flow was made.
 
 .. list-table::
    :header-rows: 1
@@ -20,13 +18,22 @@ routed database (run 22), and a recovery trial on run 20's final database
      - commit
      - what it judges
    * - 22
-     - RUN22_COMMIT
+     - ``d204ae2``
      - routed ECO round 1 at 6 threads on ``5_2_route.odb`` and
-       ``5_3_route.spef`` of run 20, then its extraction and round 2
+       ``5_3_route.spef`` of run 20, with power recovery by sizing, and the
+       extraction of its result
    * - 23
-     - RUN23_COMMIT
+     - ``a984d65``
      - Vt and sizing recovery on ``6_final.odb`` and ``6_final.spef`` of run
        20, at 4 threads, with the flow's two-corner timing
+   * - 24
+     - ``6820417``
+     - routed ECO round 1 at 6 threads on the same inputs as run 22,
+       without the sizing
+   * - 25
+     - ``6820417``
+     - routed ECO round 2 at 4 threads on run 20's ``5_6_eco.odb`` and its
+       extraction ``5_7_fix.spef``, a clean routed database
 
 Clock sink checks
 -----------------
@@ -50,8 +57,8 @@ routed database with its limit lowered in a scratch copy of
 With the limits of the flow (100 um, 58 ps) the same database passes both
 (``eco: slowest clock sink 41.5 ps at SS, limit 58.0 ps``).
 
-Routed ECO round 1 on run 20's routed database (run 22)
--------------------------------------------------------
+Routed ECO round 1 with sizing (run 22)
+---------------------------------------
 
 Round 1 ran once, as ``flow/eco.tcl`` with ``ECO_ROUND=1`` at 6 threads, on
 copies of run 20's ``5_2_route.odb`` and ``5_3_route.spef``, with the
@@ -112,22 +119,34 @@ resident size so far, in GB of 1,024 MB as the router reports it.
 
 The detailed route took 54.6 minutes at 6 threads against run 20's 41 at
 12, and its peak is close to run 20's full reroute (28,176 MB) and to its
-touched third attempt (29.4 GB). The steps outside the router took 15
-minutes at 6 threads, most of them single-threaded, so the round should take
-about 56 to 60 minutes at 12 threads, within its 64 minute budget. That is
-the cost of routing every net: about the time of the first detailed route,
-once a run, where run 20 spent 2 h 53 min on round 1 and 29 min on round
-2. Round 2 routes only when round 1 leaves a violation.
+touched third attempt (29.4 GB).
+
+The extraction of the result (1.5 min, ``5_5_extract.log``) then read::
+
+    eco: before: SS setup worst -38.0 ps, tns -560.3 ps; hold worst -7.6 ps, tns -9.9 ps
+    eco: before: FF setup worst 312.8 ps, tns 0.0 ps; hold worst -13.4 ps, tns -29.2 ps
+
+against +25.3 ps of setup at SS and +10.0 ps of hold at FF on the
+repair's estimate. Run 20's own full reroute of the same repair, without
+the sizing, went from +41.3 ps on the estimate to +43.3 ps routed, with FF
+hold at -3.7 ps. The sizing therefore cost about 63 ps of setup that its
+estimate did not show. Every repair in the routed session warns EST-0027
+(no estimated parasitics, wire load models used), so a net that the
+resizer changes is judged without its wires, and a cell sized down onto a
+long routed net reads faster than it is. The sizing came out of round 1
+(``6820417``), and leakage is recovered by Vt in round 2 only, which
+changes no wire. Round 2 of run 22 was started on this extraction to repair
+it and stopped by hand during its repair, to give the router to run 24.
 
 Recovery trial on run 20's final database (run 23)
 --------------------------------------------------
 
 ``scripts/recovery_trial.tcl`` reads run 20's final database and its
-extraction with the flow's two corners, and applies the two recoveries in
-the flow's order: the sizing of routed ECO round 1 (``repair_timing
--recover_power 100``, then setup repaired to 25 ps by Vt, sizing and pin
-swaps only), and the Vt moves of round 2 (``flow/recover.tcl``, floors 20 ps
-setup at SS and 3 ps hold, guard 40 ps). The Vt moves change masters within
+extraction with the flow's two corners, and applies two recoveries: the
+resizer's (``repair_timing -recover_power 100``, then setup repaired to
+25 ps by Vt, sizing and pin swaps only), as run 22's round 1 did, and the
+Vt moves of round 2 (``flow/recover.tcl``, floors 20 ps setup at SS and
+3 ps hold, guard 40 ps). The Vt moves change masters within
 their footprint on the routed database, so their figures are those the final
 extraction would read. The sizing changes some footprints, whose nets would
 need routing, so its figures rest on the routed parasitics of the nets as
@@ -201,17 +220,21 @@ cells, and power is the flow's, at SS and default activity::
      - 432.0 mW
      - 433.0 mW
 
-Both recoveries together take 18% off the leakage at SS and 0.9% off the
-power at default activity, and the cell area falls by 0.16%. Leakage is
-1.30 mW of the 97.5 mW that sign-off reports at TT on the workload, so the
-same share would save about 0.24 mW there (0.25%). TT was not timed in the
-trial, since the flow loads SS and FF only, so that figure is an estimate.
-Most of the gain comes from SLVT buffers and logic, which fall from 10,641
-to 1,052. Flip-flops and clock cells are left alone: the flip-flops are LVT
-by the flow's library order, and a slower clock cell would move the tree.
-Hold at FF gains, as slower cells delay the paths through them. Setup at SS
-ends within a few ps of the 20 ps floor, which the recovery may spend in
-full.
+The Vt moves alone, which the flow now makes, take 17% off the leakage at
+SS (2.84 to 2.36 mW) and 0.7% off the power at default activity, with the
+cell area unchanged. With the sizing first, leakage falls by 18% and the
+cell area by 0.16%, but those figures rest on the estimate that run 22
+found 63 ps optimistic. Leakage is 1.30 mW of the 97.5 mW that sign-off
+reports at TT on the workload, so a 17% cut would save about 0.22 mW there
+(0.23%). TT was not timed in the trial, since the flow loads SS and FF
+only, so that figure is an estimate. Most of the gain comes from SLVT
+buffers and logic, which fall from 10,641 to 1,655 with the Vt moves alone.
+Flip-flops and clock cells are left alone: the flip-flops are LVT by the
+flow's library order, and a slower clock cell would move the tree. Hold at
+FF gains, as slower cells delay the paths through them. Setup at SS ends
+within a ps of the 20 ps floor, which the recovery may spend in full. The
+Vt moves took 149 s and two timing passes: the first pass moved 12,209
+cells and read -145.0 ps, and 1,680 went back.
 
 The first try of the trial ran the Vt moves first and then the sizing
 without a session of the global router, and the resizer crashed in its first
@@ -237,7 +260,8 @@ set aside to route again. A session that resized the driver alone and then
 read every net's global route did not stop, so this is not proven. With the
 setup repair after the recovery limited to Vt swaps, sizing and pin swaps
 (``-sequence vt_swap,sizeup,swap``), the third try passed the same point
-and ended as in the table. Routed ECO round 1 of the flow now does the same.
+and ended as in the table. The flow no longer sizes for power, so the
+routed ECO does not meet this case.
 Release 1.0's second closing round met RSZ-0074 in its first setup repair,
 before any cell of that session had changed, so this cause would not
 explain that case.

@@ -1038,13 +1038,15 @@ Stage budgets
 Each stage has a time budget, taken from run 20's logs at 12 threads with
 about 8% added. Two of run 20's figures are not its stage times. Its first
 routed ECO round took 2 h 53 min, mostly in failed touched reroutes, and
-the table gives its full reroute alone. It made the views and ran the two
-late own checks one after the other, where the flow now runs them at once. ``make stage-times`` prints every stage's wall time and peak
+the table gives its full reroute alone. Its closing rounds changed nothing,
+in about 4 min each, where round 2 now moves cells to a slower Vt as well
+(9.1 min at 4 threads in run 25). It made the views and ran the two late
+own checks one after the other, where the flow now runs them at once. ``make stage-times`` prints every stage's wall time and peak
 memory against its budget from the logs of the last run, and fails if a
 stage is over its budget or its log ends without a time line. The own checks
 that read no parasitics of sign-off run beside it and must end within its
 budget, so they do not count in the sum. The budgets in series add up to
-354.5 minutes, under six hours.
+356.5 minutes, under six hours.
 
 .. csv-table::
    :file: ../flow/budgets.csv

@@ -115,11 +115,11 @@ foreach corner {SS FF} {
 read_sdc $root_dir/constraints/func.sdc
 if {$clean && $round == 2} {
     puts "eco: nothing to repair, $input.odb is routed no further"
-    report_cells "eco: before Vt recovery"
+    report_cells "eco: before Vt recovery" SS
     if {[catch {recover_vt "eco: Vt" 20.0 3.0 40.0}]} {
         exit 1
     }
-    report_cells "eco: after Vt recovery"
+    report_cells "eco: after Vt recovery" SS
     write_db $build_dir/$output.odb
     step_done eco "Vt recovery"
     puts "eco: done"

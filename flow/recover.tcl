@@ -42,7 +42,9 @@ proc cell_class {inst} {
 }
 
 # Report cell counts by class and Vt, area, timing and leakage
-proc report_cells {stage} {
+# Each corner's power report takes over a minute on this design, so the
+# routed ECO asks for SS only.
+proc report_cells {stage {power_corners {SS FF}}} {
     set counts {}
     set area 0.0
     set total 0
@@ -65,7 +67,7 @@ proc report_cells {stage} {
         puts $line
     }
     report_corners $stage
-    foreach corner {SS FF} {
+    foreach corner $power_corners {
         utl::redirectStringBegin
         report_power -scene $corner
         set text [utl::redirectStringEnd]

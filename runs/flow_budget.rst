@@ -138,6 +138,45 @@ long routed net reads faster than it is. The sizing came out of round 1
 changes no wire. Round 2 of run 22 was started on this extraction to repair
 it and stopped by hand during its repair, to give the router to run 24.
 
+Routed ECO round 2 on a clean database (run 25)
+-----------------------------------------------
+
+Round 2 ran at 4 threads on run 20's ``5_6_eco.odb``, the database that
+run 20's closing rounds passed through unchanged, with its extraction
+``5_7_fix.spef`` in place of round 1's. Both clock checks passed, the
+design was clean, and the round moved cells to a slower Vt without
+routing::
+
+    eco: slowest clock sink 42.6 ps at SS, limit 58.0 ps
+    eco: nothing to repair, 5_4_eco.odb is routed no further
+    eco: Vt: 12209 of 12537 logic cells and buffers at SLVT or LVT moved to a slower Vt
+    eco: Vt: pass 1, SS setup worst -145.0 ps, hold worst 6.6 ps
+    eco: Vt: 1680 cells back to their Vt
+    eco: Vt: pass 2, SS setup worst 20.6 ps, hold worst 6.6 ps
+    eco: Vt: shift mode hold worst 10.1 ps
+    eco: Vt: 10529 cells kept at a slower Vt
+    eco: after Vt recovery: SS leakage 2.360 mW of 433.0 mW at default activity
+    time: wall 547.22 s, peak 5189744 kB
+
+The moves and figures are the trial's below to the digit. The round took
+9.1 minutes, 7.1 of them in the Vt recovery, most of that in the power
+reports at both corners before and after, so the round now reports power
+at SS only. The database it wrote was then extracted in a session of its
+own and timed with the functional SDC read once, as the final stage
+reads it::
+
+    verify: functional SDC read once: SS setup worst 20.6 ps, tns 0.0 ps; hold worst 18.8 ps, tns 0.0 ps
+    verify: functional SDC read once: FF setup worst 340.5 ps, tns 0.0 ps; hold worst 6.6 ps, tns 0.0 ps
+    verify: shift mode: FF hold worst 10.1 ps, tns 0.0 ps
+
+so the floors hold on an extraction of the moved cells: +20.6 ps of setup
+at SS and +6.6 ps of hold at FF. The final stage (fill, extraction,
+reports) was not run on it. Note that a session that reads the shift SDC
+and then the functional one again reads FF setup 7.7 ps lower (332.8 ps)
+than one that reads the functional SDC once, and run 20's routed database
+read FF hold 4.6 ps before the routed ECO toggled the SDC and 6.6 ps after.
+Setup at SS and hold at SS agree in both.
+
 Recovery trial on run 20's final database (run 23)
 --------------------------------------------------
 

@@ -263,3 +263,38 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 0
      - not run
      - ``scan_order.rst``
+   * - 22
+     - routed ECO round 1 on run 20's routed database with power recovery
+       by sizing and every net routed again, 70.0 min at 6 threads, 27.1 GB;
+       the sizing lost 63 ps of setup against its estimate and was taken out
+     - 173,697
+     - not kept
+     - -38.0 (routed extraction)
+     - -560.3
+     - -13.4 (FF)
+     - 0
+     - 0
+     - ``flow_budget.rst``
+   * - 23
+     - recovery trial on run 20's final database: sizing (an estimate), then
+       10,529 or 6,970 cells moved to a slower Vt; leakage at SS 2.84 to
+       2.36 mW by Vt alone
+     - 173,697
+     - 24,696 (Vt alone), 24,658 (with sizing)
+     - +20.6 (Vt alone, estimate)
+     - 0
+     - +6.6 (FF)
+     - n/a
+     - not run
+     - ``flow_budget.rst``
+   * - 25
+     - routed ECO round 2 on run 20's clean routed database: Vt recovery
+       without routing in 9.1 min at 4 threads, then extracted
+     - 173,697
+     - 24,696
+     - +20.6 (routed extraction)
+     - 0
+     - +6.6 (FF)
+     - n/a
+     - wires unchanged, not run
+     - ``flow_budget.rst``

@@ -994,9 +994,9 @@ Physical flow
 You run the whole flow with ``make signoff FLOW_THREADS=12`` from an empty
 build folder. The stages are make targets in ``flow/flow.mk``, and a stage
 runs again only when the content of its inputs changes. Every stage log
-ends with a line that gives the tool's wall time and peak memory
-(``time: wall 2921.3 s, peak 23756544 kB``), and the routed ECO also prints
-the time and peak memory of each of its steps.
+ends with a line that gives the tool's wall time and peak memory (run 22's
+first routed ECO round ends ``time: wall 4198.68 s, peak 28385436 kB``), and
+the routed ECO also prints the time and peak memory of each of its steps.
 
 Routed ECO
 ~~~~~~~~~~
@@ -1030,18 +1030,24 @@ and their neighbours kept the other wires, and in run 20 those wires left
 pins of untouched cells beside a repair without an access point (DRT-1231)
 on attempt after attempt, although the router's own pin access pass found
 access for every pin. A touched round needed three attempts and about 90
-minutes at 8 threads, where the full reroute takes one.
+minutes at 8 threads, where the full reroute takes one. Its cost is about
+that of the first detailed route: 41 minutes of detailed route at 12
+threads in run 20 and 55 minutes at 6 threads in run 22, with a peak of
+27 to 28 GB, once in a normal run.
 
 Stage budgets
 ~~~~~~~~~~~~~
 
 Each stage has a time budget, taken from run 20's logs at 12 threads with
-about 8% added. Two of run 20's figures are not its stage times. Its first
-routed ECO round took 2 h 53 min, mostly in failed touched reroutes, and
-the table gives its full reroute alone. Its closing rounds changed nothing,
-in about 4 min each, where round 2 now moves cells to a slower Vt as well
-(9.1 min at 4 threads in run 25). It made the views and ran the two late
-own checks one after the other, where the flow now runs them at once. ``make stage-times`` prints every stage's wall time and peak
+about 8% added. Some of run 20's figures are not stage times of this flow.
+Its first routed ECO round took 2 h 53 min, mostly in failed touched
+reroutes, and the table gives its full reroute alone. Its closing rounds
+changed nothing, in about 4 min each, where round 2 now moves cells to a
+slower Vt as well (9.1 min at 4 threads in run 25). It made the views and
+ran the two late own checks one after the other, where the flow now runs
+them at once.
+
+``make stage-times`` prints every stage's wall time and peak
 memory against its budget from the logs of the last run, and fails if a
 stage is over its budget or its log ends without a time line. The own checks
 that read no parasitics of sign-off run beside it and must end within its

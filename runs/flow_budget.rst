@@ -63,9 +63,9 @@ Routed ECO round 1 with sizing (run 22)
 Round 1 ran once, as ``flow/eco.tcl`` with ``ECO_ROUND=1`` at 6 threads, on
 copies of run 20's ``5_2_route.odb`` and ``5_3_route.spef``, with the
 global route guides of the database kept. Another flow ran beside it at 8
-threads. A first start was stopped by the kernel at 6.1 GB during the hold
-repair, along with the trial below, when the machine ran short of memory; it
-is not counted. The repair ended at run 20's figures (FF hold +10.0 ps on
+threads. A first start was killed (signal 9) at 6.1 GB during the hold
+repair, together with the first start of the trial below, while the other
+flow ran; the cause was not looked into, and that start is not counted. The repair ended at run 20's figures (FF hold +10.0 ps on
 its estimate), and the power recovery and the full reroute are new::
 
     eco: repaired: SS setup worst 41.3 ps, tns 0.0 ps; hold worst 19.5 ps, tns 0.0 ps
@@ -132,8 +132,9 @@ the sizing, went from +41.3 ps on the estimate to +43.3 ps routed, with FF
 hold at -3.7 ps. The sizing therefore cost about 63 ps of setup that its
 estimate did not show. Every repair in the routed session warns EST-0027
 (no estimated parasitics, wire load models used), so a net that the
-resizer changes is judged without its wires, and a cell sized down onto a
-long routed net reads faster than it is. The sizing came out of round 1
+resizer changes is likely judged without its wires, and a cell sized down
+onto a long routed net then reads faster than it is. The paths behind the
+-38.0 ps were not traced. The sizing came out of round 1
 (``6820417``), and leakage is recovered by Vt in round 2 only, which
 changes no wire. Round 2 of run 22 was started on this extraction to repair
 it and stopped by hand during its repair, to give the router to run 24.

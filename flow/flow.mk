@@ -144,9 +144,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.md5
 	@grep "^route:" $(FLOW_BUILD)/logs/5_2_route.log
 
 # Routed ECO
-# Round 1 repairs the routed design and recovers power, and routes every
-# net again if a cell changed. Round 2 routes again only if round 1 left a
-# violation, and otherwise moves cells to a slower Vt without routing. Each
+# Round 1 repairs the routed design and routes every net again if a cell
+# changed. Round 2 routes again only if round 1 left a violation, and
+# otherwise moves cells to a slower Vt without routing. Each
 # round reads parasitics extracted in a session of its own, since extraction
 # drops the router's patches from the database in memory.
 $(FLOW_BUILD)/5_3_route.md5: $(FLOW_BUILD)/5_2_route.odb flow/extract.tcl flow/config.tcl FORCE

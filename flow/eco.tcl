@@ -116,7 +116,8 @@ read_sdc $root_dir/constraints/func.sdc
 if {$clean && $round == 2} {
     puts "eco: nothing to repair, $input.odb is routed no further"
     report_cells "eco: before Vt recovery" SS
-    if {[catch {recover_vt "eco: Vt" 20.0 3.0 40.0}]} {
+    if {[catch {recover_vt "eco: Vt" 20.0 3.0 40.0} message]} {
+        puts "eco: Vt recovery stopped: $message"
         exit 1
     }
     report_cells "eco: after Vt recovery" SS

@@ -35,7 +35,8 @@ if {[info exists ::env(TRIAL_SIZE)]} {
 
 # Move cells to slower Vt as routed ECO round 2 does
 set start [clock seconds]
-if {[catch {recover_vt "trial: Vt" 20.0 3.0 $::env(TRIAL_GUARD)}]} {
+if {[catch {recover_vt "trial: Vt" 20.0 3.0 $::env(TRIAL_GUARD)} message]} {
+    puts "trial: Vt recovery stopped: $message"
     exit 1
 }
 puts "trial: Vt recovery took [expr {[clock seconds] - $start}] s"

@@ -305,3 +305,65 @@ routed ECO does not meet this case.
 Release 1.0's second closing round met RSZ-0074 in its first setup repair,
 before any cell of that session had changed, so this cause would not
 explain that case.
+
+Stage times and budgets
+-----------------------
+
+Every stage now ends its log with ``/usr/bin/time``'s line, and
+``scripts/stage_times.py`` (``make stage-times``) prints each stage against
+its budget in ``flow/budgets.csv``, the table of the specification's
+Physical flow section. The budgets come from run 20's logs and file times at
+12 threads, with about 8% added, and add up to 356.5 minutes in series for
+``make signoff FLOW_THREADS=12`` from an empty build folder. Run 20's logs
+hold no time lines, so the script fails on them, as it must on a log
+without one::
+
+    stage times: FAIL, synthesis (/var/cache/adec/ror/build/adec/logs/1_synth.log ends without a time line)
+
+The two parts of ``make signoff`` that now run at once were tried on run
+20's final database and sign-off parasitics, in a scratch clone and build
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - run 20, one after another
+     - this flow, at once
+   * - hand-off views (abstract, SS, FF), 1 thread each
+     - about 14.5 min
+     - 4.3 min (``make -j 3 views``)
+   * - views read back
+     - about 4 min
+     - 3.1 min, ``views-check: PASS``
+   * - clock tree and pointer loop checks
+     - 10.2 min
+     - 3.0 min, ``own checks on parasitics: PASS``
+
+``make stage-times`` on that clone read::
+
+    views                                      4.3 m     8.0 m    6.6 GB
+    views read back                            3.1 m     4.5 m    2.1 GB
+    stage times: PASS, every stage that ran is within its budget
+
+Sign-off itself took 65.6 minutes in run 20 and is bound by its longest
+check (routing, 65.5 minutes), so 11 cores should not lengthen it. The own
+checks that read no parasitics of sign-off took 35.6 minutes in run 20, of
+which the field rate on the netlist took 23.7, and now run beside it on at
+most 4 cores. ``make signoff`` itself was run only with stand-in commands
+for sign-off and the checks, to see that each part's failure fails the
+target.
+
+What was not run
+----------------
+
+- No run of ``make signoff`` from an empty build folder, so no stage
+  budget but those of the views, the readback and the late checks has been
+  met by this flow, and the 356.5 minutes are a plan from run 20's times.
+- Sign-off was not run on any database of this record, and neither the
+  final stage nor the GDS was made from runs 24 and 25.
+- Round 2's reroute path, taken when round 1 leaves a violation, ran only
+  as far as its repair (run 22, stopped by hand).
+- The leakage at TT after the Vt moves is scaled from SS, not timed.
+- The cause of RSZ-0074 is not proven, and the EST-0027 estimate of changed
+  nets on a routed database was not mended.

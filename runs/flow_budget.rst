@@ -346,8 +346,10 @@ folder:
     views read back                            3.1 m     4.5 m    2.1 GB
     stage times: PASS, every stage that ran is within its budget
 
-Sign-off itself took 65.6 minutes in run 20 and is bound by its longest
-check (routing, 65.5 minutes), so 11 cores should not lengthen it. The own
+Sign-off itself took 65.6 minutes in run 20, and the times of its checks
+in its report add up to 821 minutes, so it already ran many at once.
+Whether 11 cores and the own checks beside it lengthen it was not
+measured. The own
 checks that read no parasitics of sign-off took 35.6 minutes in run 20, of
 which the field rate on the netlist took 23.7, and now run beside it on at
 most 4 cores. ``make signoff`` itself was run only with stand-in commands

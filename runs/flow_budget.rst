@@ -10,9 +10,9 @@ round that changes no cell routes nothing, a clean round 2 recovers leakage
 by Vt without routing, and every stage has a time budget. The routed rounds
 keep their margins (25 ps setup, 10 ps hold) and the shift-mode hold
 repair; the closing rounds and their setup margins of 40, 30 and 20 ps are
-gone, since a round after a full reroute repairs on the routed wires
-themselves (run 20's full reroute read +43.3 ps routed against +41.3 ps
-estimated). All runs were made
+gone. They mended what touched reroutes lost against the repair's
+estimate, and run 20's full reroute lost nothing (+41.3 ps estimated,
++43.3 ps routed). All runs were made
 on copies of run 20's databases in build folders of their own, beside
 another flow at 8 threads. No full run of the flow was made.
 

@@ -351,13 +351,17 @@ folder:
     views read back                            3.1 m     4.5 m    2.1 GB
     stage times: PASS, every stage that ran is within its budget
 
+``make own-checks-early`` on run 20's final database, alone beside the
+router of run 24, passed every check (scan flush, reset X, floorplan
+figures, unit proofs, both field-rate runs) in 17.2 minutes, against 35.6
+in run 20, where it ran after sign-off.
+
 Sign-off itself took 65.6 minutes in run 20, and the times of its checks
 in its report add up to 821 minutes, so it already ran many at once.
 Whether 11 cores and the own checks beside it lengthen it was not
 measured. The own
-checks that read no parasitics of sign-off took 35.6 minutes in run 20, of
-which the field rate on the netlist took 23.7, and now run beside it on at
-most 4 cores. ``make signoff`` itself was run only with stand-in commands
+checks that read no parasitics of sign-off now run beside it on at most 4
+cores. ``make signoff`` itself was run only with stand-in commands
 for sign-off and the checks, to see that each part's failure fails the
 target.
 

@@ -144,6 +144,60 @@ onto a long routed net then reads faster than it is. The paths behind the
 changes no wire. Round 2 of run 22 was started on this extraction to repair
 it and stopped by hand during its repair, to give the router to run 24.
 
+Routed ECO round 1 as the flow now runs it (run 24)
+---------------------------------------------------
+
+Round 1 without the sizing ran on the same inputs at 6 threads. Its repair
+is run 20's, and it routed every net again::
+
+    eco: repaired: SS setup worst 41.3 ps, tns 0.0 ps; hold worst 19.5 ps, tns 0.0 ps
+    eco: repaired: FF setup worst 341.0 ps, tns 0.0 ps; hold worst 10.0 ps, tns 0.0 ps
+    eco: 363 cells added, 388 changed, 0 removed
+    eco: 370 cells legalized with one free site on each side
+    eco: 187637 wires dropped, every net routed again
+    eco: detailed route took 3104 s, peak 27.0 GB so far
+    eco: 0 DRC violations
+    eco: 0 nets break antenna rules
+    time: wall 3503.55 s, peak 28361264 kB
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - run 22 (with sizing)
+     - run 24
+   * - reading the database and the parasitics, clock checks
+     - 125 s
+     - 121 s
+   * - repair
+     - 278 s
+     - 230 s
+   * - power recovery by sizing
+     - 464 s
+     - none
+   * - legalization and global route of the changed nets
+     - 13 s
+     - 11 s
+   * - detailed route of every net
+     - 3,278 s (3 passes)
+     - 3,104 s (7 passes)
+   * - checks and writing
+     - 30 s
+     - 29 s
+   * - round in all
+     - 70.0 min
+     - 58.4 min
+   * - peak memory (router's report)
+     - 27.1 GB (27,720 MB)
+     - 27.0 GB (27,697 MB)
+
+The router went from 41,956 violations after its first pass to 4,784,
+2,971, 61, 1, 1 and 0. At 12 threads run 20's detailed route of the same
+round took 41 minutes, so the round should take about 48 minutes there,
+within its 64 minute budget. That is the cost of routing every net: about
+the time of the first detailed route, once in a normal run, where run 20
+spent 2 h 53 min on round 1 and 29 min on round 2.
+
 Routed ECO round 2 on a clean database (run 25)
 -----------------------------------------------
 

@@ -1032,8 +1032,8 @@ on attempt after attempt, although the router's own pin access pass found
 access for every pin. A touched round needed three attempts and about 90
 minutes at 8 threads, where the full reroute takes one. Its cost is about
 that of the first detailed route: 41 minutes of detailed route at 12
-threads in run 20 and 55 minutes at 6 threads in run 22, with a peak of
-27 to 28 GB, once in a normal run.
+threads in run 20 and 52 to 55 minutes at 6 threads in runs 22 and 24,
+with a peak of 27 to 28 GB, once in a normal run.
 
 Stage budgets
 ~~~~~~~~~~~~~

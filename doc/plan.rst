@@ -1023,7 +1023,10 @@ footprint, so every wire stays valid and the final extraction reads what the
 round judged. At least 20 ps of setup at SS and 3 ps of hold at every corner
 and mode must remain, or the slack that the round found if that is lower.
 When round 2 finds a violation it repairs and routes as round 1 does, and
-the final stage and sign-off judge what is left.
+the final stage and sign-off judge what is left. On run 20's routed
+database round 1 leaves one hold miss at FF (-3.7 ps, against +10.0 ps on
+its estimate), in run 20 and again in run 24, so round 2 routes as well and
+a run takes about 50 minutes more than its budgets at 12 threads.
 
 Every reroute routes all nets. Routing only the nets of the changed cells
 and their neighbours kept the other wires, and in run 20 those wires left

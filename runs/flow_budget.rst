@@ -192,7 +192,24 @@ is run 20's, and it routed every net again::
      - 27.0 GB (27,697 MB)
 
 The router went from 41,956 violations after its first pass to 4,784,
-2,971, 61, 1, 1 and 0. At 12 threads run 20's detailed route of the same
+2,971, 61, 1, 1 and 0. The extraction of the result (1.2 min) reads what
+run 20's full reroute read, to the digit::
+
+    eco: before: SS setup worst 43.3 ps, tns 0.0 ps; hold worst 12.7 ps, tns 0.0 ps
+    eco: before: FF setup worst 346.4 ps, tns 0.0 ps; hold worst -3.7 ps, tns -3.7 ps
+
+so round 1 leaves one hold miss at FF, and round 2 must route too. Round 2
+ran at 4 threads as far as its reroute: it found 95 endpoints under its
+10 ps hold margin, inserted 96 hold buffers (``eco: 107 cells added, 118
+changed, 0 removed``), and was stopped by hand at the start of its detailed
+route, which could not end within the session. In run 20 the same round 2
+ended clean, and the closing rounds then found nothing to repair. The
+repair of round 1 read +10.0 ps of hold at FF on its estimate, and its full
+reroute routes the clock nets again as well, which moves clock arrivals
+beside every repair; that may be why a hold path loses 13.7 ps, but it was
+not traced. A normal run therefore takes two routed rounds on run 20's
+design, not one, until round 1 keeps its hold margin through the reroute
+(for example by keeping the clock wires, not tried). At 12 threads run 20's detailed route of the same
 round took 41 minutes, so the round should take about 48 minutes there,
 within its 64 minute budget. That is the cost of routing every net: about
 the time of the first detailed route, once in a normal run, where run 20
@@ -428,7 +445,10 @@ What was not run
 - Sign-off was not run on any database of this record, and neither the
   final stage nor the GDS was made from runs 24 and 25.
 - Round 2's reroute path, taken when round 1 leaves a violation, ran only
-  as far as its repair (run 22, stopped by hand).
+  as far as its repair (runs 22 and 24, stopped by hand). Round 1 leaves
+  one FF hold miss on run 20's design, so a normal run routes twice, and
+  the budgets count one routed round: a second adds about 50 minutes at 12
+  threads, which the sum of 356.5 minutes does not hold.
 - The leakage at TT after the Vt moves is scaled from SS, not timed.
 - The cause of RSZ-0074 is not proven, and the EST-0027 estimate of changed
   nets on a routed database was not mended.

@@ -287,6 +287,18 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - n/a
      - not run
      - ``flow_budget.rst``
+   * - 24
+     - routed ECO round 1 as the flow now runs it, every net routed again,
+       58.4 min at 6 threads, 27.0 GB, 0 violations; one FF hold miss left,
+       round 2 stopped at its reroute
+     - 173,697
+     - not kept
+     - +43.3 (routed extraction)
+     - 0
+     - -3.7 (FF)
+     - 0
+     - 0
+     - ``flow_budget.rst``
    * - 25
      - routed ECO round 2 on run 20's clean routed database: Vt recovery
        without routing in 9.1 min at 4 threads, then extracted

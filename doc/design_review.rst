@@ -478,7 +478,7 @@ the flow in one piece brought the cases P1 to P5.
        ``offset_select`` and every bank whose enable comes from the pointer
        sum stay on the core gate.
      - The gate list (Clocking and reset). The pointer loop read +130.0 ps
-       at placement in run 23 (aim 55.6 ps).
+       at placement in run 27 (aim 55.6 ps).
    * - P3
      - A flop two gates deep: run 6's synthesis gates under the unit gates
        spread late arrivals from 600 to 850 ps and left 13,172 hold misses.
@@ -486,10 +486,10 @@ the flow in one piece brought the cases P1 to P5.
      - serious
      - Bank gates hang on ``clk`` beside the unit gates, with the unit's
        enable in their own. The tree stage stops when a register lies below
-       two gates (seen to stop on run 22's tree with the bit allocator's gate
+       two gates (seen to stop on run 26's tree with the bit allocator's gate
        moved below the core gate). Late leaves are fed from higher up their
        branch.
-     - Tree stage of run 23 (``every register at most 1 clock gate deep``);
+     - Tree stage of run 27 (``every register at most 1 clock gate deep``);
        latest sink and spread in run record "Clock gating in layout".
    * - P4
      - The hold buffers that gated branches add at FF and in shift mode, since
@@ -500,7 +500,7 @@ the flow in one piece brought the cases P1 to P5.
        route repair hold with the scan ports released, so shift paths are
        repaired too.
      - Hold buffers by branch pair and by end pin in run record "Clock
-       gating in layout" (run 23: 2,970 at the tree stage, 3,550 after
+       gating in layout" (run 27: 2,970 at the tree stage, 3,550 after
        global route).
    * - P5
      - The run of record must go from an empty build folder to the last own

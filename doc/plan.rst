@@ -760,7 +760,7 @@ nearest the pin. The gate adds about 40 ps and a level takes about 60, so
 the SRAM comes about 20 ps early and the leaf passes (Balancing) delay it to
 the median like any early leaf. Fed from the leaf's parent net, as the
 buffer alone was, the gated SRAMs came 20 to 85 ps after their flops in
-run 22. An SRAM clock pin takes 25 fF, so the buffer stands at the pin: from
+run 26. An SRAM clock pin takes 25 fF, so the buffer stands at the pin: from
 halfway along a 33 um wire an x16 gave a lane bank, whose two clock pins then
 shared a net, 72 ps of slew at SS. The gate alone (ICGx2) would give a pin
 about 60 ps at SS. Where that leaf is more than 90 um from the

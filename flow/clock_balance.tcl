@@ -582,12 +582,12 @@ proc check_gate_depth {} {
 
 # Feed each late leaf net from higher up its branch, through a chain
 # A leaf whose flops placement drew far from the rest of their branch sits
-# at the end of long tree wires (run 23: lane 1's output registers 150 um
+# at the end of long tree wires (run 27: lane 1's output registers 150 um
 # west of the lane's gate, 458 ps at SS against a median of 370). The leaf
 # buffer is fed instead from the ancestor net whose estimated arrival at the
 # leaf, through buffers at most $span apart, lands nearest the median; the
 # leaf passes delay it if it comes early. Nets above a clock gate and a
-# gate's own output net stay out. A second pass on run 23's tree loaded the
+# gate's own output net stay out. A second pass on run 27's tree loaded the
 # taps of the first until the core's latest sink moved from 421 to 443 ps.
 proc refeed_late_leaves {limit target span level_delay stage_delay master} {
     set block [ord::get_db_block]

@@ -268,7 +268,7 @@ dict for {key pins} $macro_clocks {
     set parent [[$nearest findITerm A] getNet]
 
     # Take a gated SRAM's clock one level higher
-    # The gate puts about 40 ps on the SRAM's clock, and run 22's first tree,
+    # The gate puts about 40 ps on the SRAM's clock, and run 26's first tree,
     # fed from the leaf's parent net, clocked the SRAMs 20 to 85 ps after
     # their flops. A level takes about 60 ps, so the SRAM comes early, and
     # the leaf passes below delay it to the median like any early leaf.
@@ -387,7 +387,7 @@ unset_timing_derate
 report_branches "cts: gates balanced"
 
 # Feed the late leaves from higher up
-# The tree stage aims at 420 ps for the latest sink; run 23 had lane 1's
+# The tree stage aims at 420 ps for the latest sink; run 27 had lane 1's
 # output registers, placed next to the window stage, at 458 ps.
 set tree_aim 420
 unset_timing_derate

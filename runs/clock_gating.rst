@@ -8,10 +8,10 @@ tree and the SRAM clock pins, and eight bank gates hang on the root net beside
 the five unit gates. This record judges both at the tree stage before any
 run of record.
 
-Run 22: SRAM gates at the tree stage
+Run 26: SRAM gates at the tree stage
 ------------------------------------
 
-Run 22 is the flow up to the tree stage at 8 threads on commit ``2983afb``
+Run 26 is the flow up to the tree stage at 8 threads on commit ``2983afb``
 (SRAM gates only, scan chains in tree order), in a build folder of its own.
 Placement ended at -0.2 ps of worst setup at SS with an ideal clock, on the
 registered reset into ``transform.sequencer.stage_write``, whose net now
@@ -76,10 +76,10 @@ placement. The latest flop sits 430.7 ps after the clock pin in both trees,
 10.7 ps over the tree stage's aim of 420 ps (run 20: 422.9 ps), on the core
 gate's branch.
 
-Run 23: every gate, tree stage and global route
+Run 27: every gate, tree stage and global route
 -----------------------------------------------
 
-Run 23 is the flow from synthesis to global route on ``cd5bd82`` (SRAM and
+Run 27 is the flow from synthesis to global route on ``cd5bd82`` (SRAM and
 bank gates, scan chains in tree order) at 6 and 8 threads, in a build folder
 of its own. Synthesis gave 173,010 cells (release 1.1: 173,697) and 25 clock
 gates: five unit gates, twelve SRAM gates and eight bank gates. Placement
@@ -97,27 +97,27 @@ behind a slew buffer and a long wire at 458.3 ps, 88 ps after the median::
     cts: balanced: flops                             22463 sinks,  348.7 to  458.3 ps, mean  370.5 ps, spread  109.6 ps
     cts: every register at most 1 clock gate deep
 
-Runs 24 to 26 change only the tree stage, on run 23's placement. Run 24 feeds
+Runs 28 to 30 change only the tree stage, on run 27's placement. Run 28 feeds
 each leaf whose latest sink lies beyond 415 ps from an ancestor net higher up
 its branch through a chain of buffers (``refeed_late_leaves``). A scratch
-session on run 23's tree had shown that a chain from the gate's own output
+session on run 27's tree had shown that a chain from the gate's own output
 net slows the whole branch (the ICGx2 drives it), so those nets are left
 out, and that a second pass loads the first pass's taps until the core's
-latest sink moves from 421 to 443 ps, so there is one pass. Run 24 let a tap
+latest sink moves from 421 to 443 ps, so there is one pass. Run 28 let a tap
 take three chains, which sent one of lane 1's leaves to a tap far down the
-branch; run 26 lets it take four. Run 25 also moved the gate of every SRAM
+branch; run 30 lets it take four. Run 29 also moved the gate of every SRAM
 that was not 20 ps ahead of the median a level up, to take the SRAM inputs'
 hold misses away. Its gates then loaded the upper nets, lane 0's gate output
-among them, and the latest flop moved to 466.6 ps, so run 25 was stopped at
+among them, and the latest flop moved to 466.6 ps, so run 29 was stopped at
 the tree stage and the change taken back.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 23
-     - run 24
-     - run 26
+     - run 27
+     - run 28
+     - run 30
    * - late leaves fed from higher up
      - none
      - 9 (29 buffers)
@@ -177,7 +177,7 @@ Power at global route
 ---------------------
 
 ``make power-estimate`` (run record "Power breakdown of release 1.1",
-section "Estimate at a flow stage") reads run 23's global-route database at
+section "Estimate at a flow stage") reads run 27's global-route database at
 73.93 mW, where the same estimate on run 20's global-route database reads
 99.72 mW and sign-off read run 20's final database at 97.51 mW. The estimate
 reads global routes about 2% high. The SRAM figures rest on typical-only
@@ -188,7 +188,7 @@ models, so every figure here is an estimate.
 
    * - group, mW at TT
      - run 20, global route
-     - run 23, global route
+     - run 27, global route
    * - clock network
      - 22.61
      - 15.34

@@ -718,6 +718,31 @@ The unit's enable is ``enable_core`` for the core's banks and
 decode of a few registers ANDed with that enable, because the gate takes its
 clock about 200 to 250 ps ahead of the flops below it.
 
+The block has 25 clock gates on one level each. The five unit gates and the
+eight bank gates hang on the root tree, and no register lies below two of
+them (the tree stage stops if one does). The twelve SRAM gates stand at
+their SRAM's clock pin below the gate of the SRAM's unit, or on the free
+registers' tree for the frame buffer. A gate's enable must meet setup at the
+gate's own clock pin, which the tree reaches well ahead of the flops. The
+arrival budget below is run 30's tree stage at SS without derates (run
+record "Clock gating in layout").
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - arrival at SS
+   * - unit gates (core first at 154.6 ps)
+     - 154.6 to 225.7 ps
+   * - bank gates, after the delay buffers that balance their small branches
+     - 199.1 to 260.4 ps
+   * - SRAM gates
+     - 278.6 to 346.7 ps
+   * - flops, aim 420 ps at most
+     - 351.3 to 423.9 ps
+   * - SRAM clock pins
+     - 354.2 to 423.7 ps
+
 The clock tree is built from the floorplan. ``clk`` enters on the west edge
 at y = 122 um, where an x24 SLVT buffer drives the trunk. The trunk runs east
 to the clock hub, the centroid of the core gate's registers near the inner

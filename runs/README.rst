@@ -310,3 +310,72 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - n/a
      - wires unchanged, not run
      - ``flow_budget.rst``
+   * - 26
+     - SRAM clock gates (``2983afb``), synthesis to the tree stage; the gates
+       first hung where the SRAM buffers had been, SRAMs 20 to 85 ps late and
+       4,916 hold buffers, then one level higher: 3,360
+     - 173,380
+     - not kept
+     - +39.7 (tree stage)
+     - 0
+     - +6.0 (FF, tree stage)
+     - n/a
+     - not run
+     - ``clock_gating.rst``
+   * - 27
+     - SRAM and bank clock gates (``cd5bd82``), synthesis to global route;
+       latest flop 458.3 ps at the tree stage; power estimate 73.93 mW at TT
+       against 99.72 mW on run 20's global route
+     - 173,010
+     - not kept
+     - +38.5 (global route)
+     - 0
+     - -0.7 (FF, global route)
+     - 0
+     - not run
+     - ``clock_gating.rst``
+   * - 28
+     - tree stage and global route on run 27's placement, late leaves fed from
+       higher up (a tap takes three chains): latest flop 437.7 ps, 4,090 hold
+       buffers after global route
+     - 173,010
+     - not kept
+     - +36.9 (global route)
+     - 0
+     - -0.5 (FF, global route)
+     - 0
+     - not run
+     - ``clock_gating.rst``
+   * - 29
+     - tree stage on run 27's placement, gates of late SRAMs moved a level up;
+       the latest flop moved to 466.6 ps, stopped and taken back
+     - 173,010
+     - not kept
+     - not reached
+     -
+     -
+     - n/a
+     - not run
+     - ``clock_gating.rst``
+   * - 30
+     - as run 28, a tap takes four chains: latest flop 423.9 ps, spread 72.6
+       ps at the tree stage, 3,908 hold buffers after global route
+     - 173,010
+     - not kept
+     - +37.8 (global route)
+     - 0
+     - -3.6 (FF, global route)
+     - 0
+     - see ``clock_gating.rst``
+     - ``clock_gating.rst``
+   * - 31
+     - as run 30 with hold margins of 6 ps in place of 12 at the tree stage
+       and global route: 2,353 hold buffers at the tree stage
+     - 173,010
+     - not kept
+     - see ``clock_gating.rst``
+     -
+     -
+     - 
+     - not run
+     - ``clock_gating.rst``

@@ -821,12 +821,10 @@ Synthesis inserts no clock gates of its own (``clock_gate_min_flops`` is 0).
 With insertion on, run 6 put 590 gates under the unit gates, and the tree
 builder left about 250 ps between gated and free branches at SS. Before
 repair, 13,172 endpoints missed hold by up to 217 ps, against 6,116 endpoints
-by up to 98 ps without the inserted gates. Power gives no reason to turn
-insertion on, because sign-off reports power without a limit. Run 9 draws
-97.06 mW on the workload at 1,111 ps without inserted gates, and like every
-power figure of the block it is an estimate, since the SRAM models are typical
-only. The gates written in the RTL (the root gate of the decoding core and the
-gates of the lanes, the bit allocator and the window stage) stay.
+by up to 98 ps without the inserted gates. Synthesis also gives one gate to
+every enable, however small its bank, and cannot place a gate beside the unit
+gates. The gates that recover power are therefore written in the RTL, chosen
+bank by bank from the workload's load shares (see above).
 
 Leaf size and clock slew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -822,8 +822,8 @@ With insertion on, run 6 put 590 gates under the unit gates, and the tree
 builder left about 250 ps between gated and free branches at SS. Before
 repair, 13,172 endpoints missed hold by up to 217 ps, against 6,116 endpoints
 by up to 98 ps without the inserted gates. Synthesis also gives one gate to
-every enable, however small its bank, and cannot place a gate beside the unit
-gates. The gates that recover power are therefore written in the RTL, chosen
+every enable, however small its bank, and feeds it from its registers' clock,
+below the unit gate. The gates that recover power are therefore written in the RTL, chosen
 bank by bank from the workload's load shares (see above).
 
 Leaf size and clock slew

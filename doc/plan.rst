@@ -823,8 +823,8 @@ builder left about 250 ps between gated and free branches at SS. Before
 repair, 13,172 endpoints missed hold by up to 217 ps, against 6,116 endpoints
 by up to 98 ps without the inserted gates. Synthesis also gives one gate to
 every enable, however small its bank, and feeds it from its registers' clock,
-below the unit gate. The gates that recover power are therefore written in the RTL, chosen
-bank by bank from the workload's load shares (see above).
+below the unit gate. The gates that recover power are therefore written in
+the RTL, chosen bank by bank from the workload's load shares (see above).
 
 Leaf size and clock slew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -439,9 +439,11 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 # Case analysis holds the scan enable and test mode low, which hides the
 # shift paths from hold repair, so both are released for this step. Their
 # own paths to the scan and gate enables stay out of it, since every mode
-# holds both ports constant.
+# holds both ports constant. The margin of 6 ps, half the 12 ps of release
+# 1.1, left 2,353 hold buffers at this stage in run 31 against 3,389 in run
+# 30; the routed ECO repairs hold with 10 ps on the extracted wires.
 puts "cts: repair_timing -hold"
-set hold_margin 12
+set hold_margin 6
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports

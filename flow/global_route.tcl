@@ -72,8 +72,10 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 puts "grt: repair_timing -setup"
 set setup_margin 40
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
+# Hold takes the tree stage's margin (6 ps). Run 31 ended this stage with
+# 2,638 hold buffers, against 3,908 in run 30 at 12 ps.
 puts "grt: repair_timing -hold"
-set hold_margin 12
+set hold_margin 6
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports

@@ -1016,6 +1016,16 @@ and the hold buffers after global route from 9,787 to 3,293 (run record
 chain changes branch, up to 186 um, which the repair after global route
 buffers against the slew limit.
 
+The tree stage and global route repair hold with a margin of 6 ps, and the
+routed ECO with 10 ps on the extracted wires, since only the final margin of
+3 ps at FF is required (Timing margins). With every clock gate in place, run
+30 ended global route with 3,908 hold buffers at a margin of 12 ps and run 31
+with 2,638 at 6 ps. At the tree stage of run 31, 601 of its 2,353 hold
+buffers end at SRAM inputs, which need about 50 ps of hold in their models,
+154 at scan inputs alone, and 1,495 on functional paths, most of them
+between flops of one gated branch and its neighbours (run record "Clock
+gating in layout").
+
 Timing margins
 --------------
 

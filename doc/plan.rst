@@ -1022,9 +1022,10 @@ routed ECO with 10 ps on the extracted wires, since only the final margin of
 30 ended global route with 3,908 hold buffers at a margin of 12 ps and run 31
 with 2,638 at 6 ps. At the tree stage of run 31, 601 of its 2,353 hold
 buffers end at SRAM inputs, which need about 50 ps of hold in their models,
-154 at scan inputs alone, and 1,495 on functional paths, most of them
-between flops of one gated branch and its neighbours (run record "Clock
-gating in layout").
+154 at scan inputs alone, and 1,495 on functional paths. Before that
+repair 717 endpoints missed hold at FF, 533 of them SRAM inputs and 53 scan
+inputs, and the rest were repaired to the margin (run record "Clock gating
+in layout").
 
 Timing margins
 --------------

@@ -157,21 +157,64 @@ the tree stage and the change taken back.
    * - hold buffers after global route
      - 3,550
      - 4,090
-     - see below
+     - 3,908
    * - worst setup at SS, hold at FF, after global route
      - +38.5 ps, -0.7 ps
      - +36.9 ps, -0.5 ps
-     - see below
+     - +37.8 ps, -3.6 ps
    * - overflow after global route
      - 0
      - 0
-     - see below
+     - 0
 
 Feeding the late leaves from higher up takes the latest flop to within 4 ps
 of the aim of 420 ps and the spread well under 95 ps, but it costs about 420
 hold buffers at the tree stage and 540 after global route: a fed leaf's clock
 parts from its neighbours' several levels higher, and the derates charge the
 longer uncommon path against every hop into and out of it.
+
+Run 31: hold margins
+--------------------
+
+Run 31 is run 30 with the hold repair's margin at 6 ps in place of 12 at the
+tree stage and global route, on the same placement. Only 3 ps of hold at FF
+are required on the final extraction, and the routed ECO repairs hold with
+10 ps on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 30 (12 ps)
+     - run 31 (6 ps)
+   * - hold buffers, tree stage
+     - 3,389
+     - 2,353
+   * - of them ending at SRAM inputs, scan inputs only, D pins, logic
+     - 634, 423, 185, 2,083
+     - 601, 154, 84, 1,495
+   * - worst hold at FF, tree stage
+     - +8.6 ps
+     - +3.9 ps
+   * - hold buffers after global route
+     - 3,908
+     - 2,638
+   * - worst setup at SS after global route
+     - +37.8 ps
+     - +39.8 ps
+   * - worst hold at FF after global route (TNS)
+     - -3.6 ps (-9.9 ps)
+     - -8.2 ps (-94.7 ps)
+
+Before the tree stage's hold repair of run 31, 717 endpoints missed hold at
+FF. 533 of them were SRAM inputs (the codebook 190, the frame buffer 128, the
+lane banks' write ports 149, the coefficient store 66), 53 were scan inputs,
+and 58 ran between flops of the core gate's branch. Pairs of a bank gate's
+branch and the core's gave 43 (``nscale_store`` 37, ``output_data`` 6). A
+hold buffer draws about 0.06 uW at TT on the workload (run 20's 10,064 hold
+buffers drew 0.58 mW), so no bank gate's saving (0.26 to 5.3 mW, run record
+"Bank clock gates") is weighed down by the hold buffers its branch costs;
+they count against the area and the 4,000 buffers of the target instead.
 
 Power at global route
 ---------------------

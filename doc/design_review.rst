@@ -498,10 +498,12 @@ the flow in one piece brought the cases P1 to P5.
      - Scan chains are stitched in tree order at the tree stage, so a scan hop
        crosses a branch only where its band must. The tree stage and global
        route repair hold with the scan ports released, so shift paths are
-       repaired too.
-     - Hold buffers by branch pair and by end pin in run record "Clock
-       gating in layout" (run 27: 2,970 at the tree stage, 3,550 after
-       global route).
+       repaired too, with a margin of 6 ps.
+     - Hold misses by branch pair and hold buffers by end pin in run record
+       "Clock gating in layout" (run 31: 717 misses at FF before the tree
+       stage's repair, 53 of them at scan inputs and 43 between a bank
+       gate's branch and the core's; 2,353 hold buffers at the tree stage
+       and 2,638 after global route). Not yet shown on a routed run.
    * - P5
      - The run of record must go from an empty build folder to the last own
        check in one piece within six hours and 32 GB, where run 20 took

@@ -202,7 +202,7 @@ so round 1 leaves one hold miss at FF, and round 2 must route too. Round 2
 ran at 4 threads as far as its reroute: it found 95 endpoints under its
 10 ps hold margin, inserted 96 hold buffers (``eco: 107 cells added, 118
 changed, 0 removed``), and was stopped by hand at the start of its detailed
-route, which could not end within the session. In run 20 the same round 2
+route, to free the machine. In run 20 the same round 2
 ended clean, and the closing rounds then found nothing to repair. The
 repair of round 1 read +10.0 ps of hold at FF on its estimate, and its full
 reroute routes the clock nets again as well, which moves clock arrivals

@@ -142,7 +142,7 @@ onto a long routed net then reads faster than it is. The paths behind the
 -38.0 ps were not traced. The sizing came out of round 1
 (``6820417``), and leakage is recovered by Vt in round 2 only, which
 changes no wire. Round 2 of run 22 was started on this extraction to repair
-it and stopped by hand during its repair, to give the router to run 24.
+it and stopped during its repair, to give the router to run 24.
 
 Routed ECO round 1 as the flow now runs it (run 24)
 ---------------------------------------------------
@@ -201,7 +201,7 @@ run 20's full reroute read, to the digit::
 so round 1 leaves one hold miss at FF, and round 2 must route too. Round 2
 ran at 4 threads as far as its reroute: it found 95 endpoints under its
 10 ps hold margin, inserted 96 hold buffers (``eco: 107 cells added, 118
-changed, 0 removed``), and was stopped by hand at the start of its detailed
+changed, 0 removed``), and was stopped at the start of its detailed
 route, to free the machine. In run 20 the same round 2
 ended clean, and the closing rounds then found nothing to repair. The
 repair of round 1 read +10.0 ps of hold at FF on its estimate, and its full
@@ -445,7 +445,7 @@ What was not run
 - Sign-off was not run on any database of this record, and neither the
   final stage nor the GDS was made from runs 24 and 25.
 - Round 2's reroute path, taken when round 1 leaves a violation, ran only
-  as far as its repair (runs 22 and 24, stopped by hand). Round 1 leaves
+  as far as its repair (runs 22 and 24, stopped). Round 1 leaves
   one FF hold miss on run 20's design, so a normal run routes twice, and
   the budgets count one routed round: a second adds about 50 minutes at 12
   threads, which the sum of 356.5 minutes does not hold.

@@ -253,3 +253,80 @@ models, so every figure here is an estimate.
    * - total
      - 99.72
      - 73.93
+
+Run 32: routed rehearsal on run 30
+----------------------------------
+
+Run 32 takes run 30's global route (hold margins of 12 ps before the route)
+through detailed route, both routed ECO rounds and the final stage at 10
+threads, with the stage scripts of ``aede12d`` run one after the other
+outside ``make``, since the flow's settings file had changed since run 30's
+stamps. Round 1's reroute keeps the wires of every clock net whose cells
+stayed in place (``flow/reroute.tcl``), where run 24 had routed the clock
+again and lost 13.7 ps of hold against its estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - peak memory
+     - result
+   * - detailed route
+     - 35.0 min
+     - 23.2 GB
+     - 0 violations
+   * - extraction
+     - 1.2 min
+     - 1.4 GB
+     - SS setup +53.4 ps, hold -8.5 ps at SS and -13.6 ps at FF
+   * - routed ECO round 1
+     - 40.2 min (repair 3.3, detailed route 34.2)
+     - 28.6 GB
+     - 304 cells added, 274 changed, 1,495 clock nets kept their wires,
+       0 violations
+   * - extraction
+     - 1.4 min
+     - 1.4 GB
+     - SS setup +48.7 ps, FF hold +9.4 ps (the repair had estimated +10.0)
+   * - routed ECO round 2
+     - 6.4 min
+     - 5.1 GB
+     - nothing to repair; Vt recovery moved 10,329 cells to a slower Vt
+   * - fill and final reports
+     - 5.7 min
+     - 5.3 GB
+     - SS setup +25.7 ps, FF hold +9.4 ps, 4,124 hold buffers
+
+With the clock wires kept, the extraction after round 1 read hold 0.6 ps
+below the repair's estimate, and round 2 found nothing to repair, so one
+routed round served. The Vt recovery moved 13,022 logic cells and buffers
+from SLVT or LVT to a slower Vt, put 2,693 back where setup at SS fell below
+its floor of 20 ps, and took the estimated SS leakage from 2.95 to 2.48 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells (181,163 without tap, fill and decap, 24,281.3 um2 before and after)
+     - LVT
+     - RVT
+     - SLVT
+   * - logic, before recovery
+     - 308
+     - 111,735
+     - 3,879
+   * - logic, after
+     - 57
+     - 114,356
+     - 1,509
+   * - buffers, before
+     - 1,690
+     - 31,845
+     - 7,324
+   * - buffers, after
+     - 311
+     - 39,510
+     - 1,038
+
+The flops (22,463 LVT) and the clock cells (1,469 SLVT buffers, 25 RVT
+gates) are not changed.

@@ -1164,9 +1164,12 @@ round judged. At least 20 ps of setup at SS and 3 ps of hold at every corner
 and mode must remain, or the slack that the round found if that is lower.
 When round 2 finds a violation it repairs and routes as round 1 does, and
 the final stage and sign-off judge what is left. On run 20's routed
-database round 1 leaves one hold miss at FF (-3.7 ps, against +10.0 ps on
-its estimate), in run 20 and again in run 24, so round 2 routes as well and
-a run takes about 50 minutes more than its budgets at 12 threads.
+database round 1 left one hold miss at FF (-3.7 ps, against +10.0 ps on
+its estimate), in run 20 and again in run 24, because its reroute routed
+the clock again as well. The reroute therefore keeps the wires of every
+clock net whose cells stayed in place. In run 32 the extraction after round
+1 then read FF hold at +9.4 ps against +10.0 ps estimated, and round 2 routed
+nothing.
 
 Every reroute routes all nets. Routing only the nets of the changed cells
 and their neighbours kept the other wires, and in run 20 those wires left

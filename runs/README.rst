@@ -379,3 +379,16 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - 
      - not run
      - ``clock_gating.rst``
+   * - 32
+     - run 30's global route through detailed route, both routed ECO rounds
+       and the final stage at 10 threads, stage scripts run outside
+       ``make``; one routed round with the clock wires kept, Vt recovery in
+       round 2; 4,124 hold buffers
+     - 173,010
+     - 24,281
+     - +25.7 (flow's final extraction)
+     - 0
+     - +9.4 (FF, flow's final extraction)
+     - n/a
+     - 0 (router)
+     - ``clock_gating.rst``

@@ -513,7 +513,7 @@ the flow in one piece brought the cases P1 to P5.
        only where cells changed, and the own checks that need no sign-off
        parasitics run beside sign-off (run record "Flow budget").
      - Not yet shown: no run of record has used the flow in one piece. Run
-       32 took detailed route, both routed rounds and the final stage in 88
+       32 took detailed route, both routed rounds and the final stage in 90
        minutes at 10 threads with a peak of 28.6 GB (run record "Clock
        gating in layout").
 

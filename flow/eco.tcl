@@ -164,11 +164,19 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 # Repair hold in functional mode
 # The shift paths are included as in the earlier stages, and the scan
 # ports' own paths to the enables stay out, since every mode holds them.
+#
+# The input ports' hold is counted 15 ps tighter for this repair. Their
+# budgets count from a register near the mean clock arrival, which sign-off
+# picks in sessions of its own: on run 32's final database it read the
+# input ports' hold at FF at +0.2 ps, where this flow read +9.4 ps, and
+# every other path alike. The shift SDC read below restores the budgets.
 puts "eco: repair_timing -hold"
 set hold_margin 10
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports
+set_input_delay {*}[at_mean_arrival clk] -min -15 \
+    [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser* m_axis_tready rst_n}]
 repair_timing -hold -hold_margin $hold_margin
 unset_path_exceptions -hold -from $scan_ports
 set_case_analysis 0 $scan_ports

@@ -108,6 +108,20 @@ proc hold_worst {mode} {
     return $worst
 }
 
+# Pins over their slew limit at any corner
+proc slew_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+.*\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 # Move logic and buffers to slower Vt where the slack allows
 # Only the master changes, within the same footprint, so routed wires stay
 # valid. A cell goes SLVT to RVT or LVT to RVT with 2 x guard of setup slack
@@ -186,6 +200,33 @@ proc recover_vt {stage setup_floor hold_floor guard} {
         if {$failed} {
             puts "$stage: shift mode lost hold, every move undone"
         }
+    }
+    # Undo the moves that drive a pin over its slew limit
+    # A slower cell also drives a slower edge: on run 32's final database
+    # sign-off found 52 pins over 320 ps at SS after the recovery.
+    if {!$failed} {
+        for {set pass 1} {$pass <= 5} {incr pass} {
+            set back {}
+            foreach pin [slew_violators] {
+                foreach driver [get_pins -quiet -filter "direction == output" -of_objects [get_nets -quiet -of_objects [get_pins $pin]]] {
+                    set name [get_full_name [get_cells -of_objects $driver]]
+                    if {[dict exists $swapped $name]} {
+                        lappend back $name
+                    }
+                }
+            }
+            set back [lsort -unique $back]
+            puts "$stage: slew pass $pass, [llength $back] moves undone"
+            if {[llength $back] == 0} break
+            foreach name $back {
+                lassign [dict get $swapped $name] inst master
+                $inst swapMaster $master
+                dict unset swapped $name
+            }
+        }
+        set over [llength [slew_violators]]
+        puts "$stage: $over pins over their slew limit"
+        set failed [expr {$over > 0}]
     }
     if {$failed} {
         dict for {name entry} $swapped {

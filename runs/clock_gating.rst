@@ -330,3 +330,51 @@ its floor of 20 ps, and took the estimated SS leakage from 2.95 to 2.48 mW:
 
 The flops (22,463 LVT) and the clock cells (1,469 SLVT buffers, 25 RVT
 gates) are not changed.
+
+Sign-off checks on run 32 were run in part (``signoff run --only size,
+equiv,rtl,structure,crossings,gatesim,placement,corners,parasitics,slack,
+clocks,electrical,power -j 12``, about 21 minutes). Every check but one
+passed, among them the comparison with the RTL (7 of 7, 35 of 69,779
+compare points on 20,000 random cycles), equivalence, structure, crossings
+and all 24 gate-level runs on the synthesized and the final netlist::
+
+    figures: synth_cells=1.73e+05 die_area_um2=82591 core_area_um2=81967 cell_area_um2=24281 power_mw=72.196 period_ns=1.111 setup_slack_ns=0.025675 hold_slack_ns=0.000166
+    SIGNOFF FAIL adec (not signed off): 12 passed; failed: electrical; not run: lock, design, bench, coverage, mutants, frozen, macros, grid, routing, antenna, ir, drc, lvs, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 20)
+     - run 32
+   * - power at TT on the workload (estimate)
+     - 97.51 mW
+     - 72.20 mW
+   * - of it clock, sequential, combinational, macro, leakage
+     - 21.72, 24.33, 13.11, 38.33, 1.30 mW
+     - 14.93, 16.79, 12.88, 27.61, 1.25 mW
+   * - worst setup at SS, hold at FF
+     - +43.3 ps, +6.6 ps
+     - +25.7 ps, +0.2 ps
+   * - clock latency, skew, port skew, clock slew (sign-off)
+     - 360.7, 68.5, 44.1 ps, 38.7 ps
+     - 344.8, 77.7, 26.6 ps, 41.7 ps
+   * - logic cells, cell area
+     - 162,952, 24,696 um2
+     - 161,963, 24,281 um2
+
+Two misses came out of it, and the flow now meets both:
+
+- ``electrical`` found 52 pins over the 320 ps slew limit at SS, driven by
+  cells that the Vt recovery had moved to a slower Vt. The recovery now
+  undoes every move that drives a pin over its limit. Run again on run 32's
+  round 1 database, it undid 9 more moves, kept 10,320 and left no pin over
+  the limit in the flow's timing.
+- Hold at FF read +0.2 ps on the input ports (``s_axis_tdata[29]`` into
+  ``stream_in.pin_data[29]``), where the flow had read +9.4 ps, and the
+  next path, inside the block, +9.4 ps in both. The port budgets count from
+  a register near the mean clock arrival, and a session with both corners
+  picks another register than a session with one: the flow's own timing of
+  the final database with the FF parasitics alone read the same path at
+  +0.5 ps. The routed ECO's hold repair now counts the input ports 15 ps
+  tighter. This has not been through a routed round.

@@ -111,9 +111,11 @@ Frames
 
 A frame is one packet with ``s_axis_tuser[0]`` at 0, ``s_axis_tuser[1]`` set
 on its first beat, and its substream in ``s_axis_tuser[4:2]`` on every beat.
-It is the channel-ordered form of an Annex E frame: the same syntax elements
-and widths, with the header below, then one section a channel, then zero
-padding and the 16-bit ``crc2`` in the last two bytes. Fields are packed most
+It is the channel-ordered form of an Annex E frame, with the same syntax
+elements and widths, except that GAQ fields and values and the SPX blend follow
+the specification (sections Mantissas and Spectral extension) and not Annex E.
+The header below comes first, then one section a channel, then zero padding
+and the 16-bit ``crc2`` in the last two bytes. Fields are packed most
 significant bit first.
 
 Header
@@ -348,9 +350,18 @@ Status and interrupt
    * - 6
      - a configuration packet was rejected
 
-Events are set when the frame or packet ends, and stay set until a type 0x04
-packet clears them. ``irq`` is high while any event with its enable set is
-high. Reset clears events and enables.
+Events stay set until a type 0x04 packet clears them. ``irq`` follows
+``status_events`` AND the enables one cycle later.
+
+A frame ends once it has been checked and its last sample, silence included,
+has left (the handshake of its ``m_axis_tlast`` beat), and a good frame only
+once its last channel is decoded as well. A channel whose slot is disabled is
+still unpacked, which took about 400 to 1,400 cycles for a full-bandwidth
+channel and 90 for the LFE in the bench's ``directed`` run, so disabled
+channels last in decode order end the frame that much after its last sample.
+Frames end in stream order. A frame's events and status are set at most
+16 cycles after it ends, and a configuration packet changes the events at most
+16 cycles after its last beat.
 
 Failed frames
 -------------
@@ -399,8 +410,11 @@ Where requests meet
    * - ``s_axis_tvalid`` low inside a frame
      - the unpacker waits for the words; the frame's first sweep waits for
        its check
-   * - frame buffer full
-     - ``s_axis_tready`` low until the unpacker releases the oldest frame
+   * - frame buffer full, or four frames in it
+     - ``s_axis_tready`` low until the unpacker releases the oldest frame at
+       the end of its parse. The buffer holds at most four frames, the one
+       being unpacked and three behind it, so a fifth stops a few beats in
+       however much of the 1,024 beats is free
    * - silence of a failed frame and PCM of the frame before it
      - the silence waits until that PCM has ended; its last beat carries
        ``m_axis_tlast`` and ends the failed frame
@@ -412,11 +426,16 @@ Reset
 -----
 
 ``rst_n`` must stay low for at least 8 cycles. Reset empties the frame buffer,
-drops every frame and packet in flight, marks all output lines empty, clears
-events, enables and loaded flags, and restores the default channel map. It
-does not clear SRAM contents, which nothing reads before writing. While
-``rst_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are low from the
-first edge on. A beat offered in the cycle in which ``rst_n`` falls may be
-taken and is then dropped. After reset the stream input drops beats until one
-carries the first-beat mark, so the rest of a packet cut by reset is never
-taken as a new one.
+drops every frame and packet in flight, marks all output lines empty, forgets
+the last good frame of every substream, clears events, enables and loaded
+flags, sets ``status_substream``, ``status_dialnorm`` and ``status_compr`` to
+0, and restores the default channel map. It does not clear SRAM contents,
+which nothing reads before writing. While ``rst_n`` is low, ``s_axis_tready``
+and ``m_axis_tvalid`` are low from the first edge on. A beat offered in the
+cycle in which ``rst_n`` falls may be taken and is then dropped.
+
+Reset leaves the input at a packet boundary. The stream input then drops beats
+until one carries the first-beat mark, so the rest of a packet cut by reset is
+never taken as a new one. Beats dropped for want of a first-beat mark count as
+one packet up to their ``s_axis_tlast``, after which ``s_axis_tready`` falls as
+after any packet.

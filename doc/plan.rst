@@ -79,8 +79,10 @@ are 16-bit (Q15). The operators below define every bit of PCM.
    * - ``q15(v)``
      - ``clamp(round(v * 32768), -32768, 32767)``, for generated tables
 
-A sign that a formula puts in front of a product is folded into the constant
-(for example ``mul(y, -w)``), so ``mul`` never sees a negated coefficient.
+A minus between two terms subtracts them after rounding, as
+``sub(mul(a, c1), mul(b, c2))`` (``Zr``, ``yr`` and the FFT's ``tr``), and
+``E_m - O_m`` is formed in full width. Only a product that stands alone takes
+its sign into the constant (for example ``mul(y, -w)``).
 Sums of more than two terms are formed in full width and saturated once at the
 end, in the order written.
 
@@ -266,10 +268,12 @@ Noise is a pure function of position, so that the order of work never
 changes it. For a 22-bit key ``{domain[1:0], frame[5:0], channel[2:0],
 block[2:0], bin[7:0]}``, ``x = key ^ 0x2545F491``, then twice ``x ^= x << 13;
 x ^= x >> 17; x ^= x << 5`` on 32 bits, and ``noise = x[23:0]`` read as a
-signed value. ``frame`` counts every frame packet since reset, failed ones
-included, modulo 64. ``channel`` is the section's channel number (full-bandwidth
-channels 0 to 4 in ``acmod`` order, LFE 5, coupling channel 6). Domain 0 is
-the dequantizer's dither, 1 the coupling unit's dither, 2 the SPX noise.
+signed value. ``frame`` is the number of frame packets taken before this one
+since reset, modulo 64 (0 for the first). Failed frames count, and beats
+dropped at reset or for want of a first-beat mark do not. ``channel`` is the
+section's channel number (full-bandwidth channels 0 to 4 in ``acmod`` order,
+LFE 5, coupling channel 6). Domain 0 is the dequantizer's dither, 1 the
+coupling unit's dither, 2 the SPX noise.
 
 A bap-0 bin of a channel whose dither flag is set for that block gets
 ``shr(mul(noise, 23170), exponent)``; with the flag clear it gets zero. The
@@ -359,8 +363,9 @@ saturated), ``v[g + j] = add(a, t)`` and ``v[g + j + h] = sub(a, t)``.
 Window and overlap
 ~~~~~~~~~~~~~~~~~~
 
-``w[n]``, ``n`` = 0 .. 255, is ``q15`` of the first half of A/52's 512-point
-KBD window (alpha 5). For ``n`` = 0 .. 63, a long block gives
+``w[n]``, ``n`` = 0 .. 255, is ``q15`` of the first half of the 512-point KBD
+window (alpha 5), computed from its definition and not from A/52's printed
+table. For ``n`` = 0 .. 63, a long block gives
 
 .. code-block:: text
 

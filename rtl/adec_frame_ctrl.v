@@ -172,11 +172,23 @@ module adec_frame_ctrl #(
 
     // Line mask of the frame in the core
     wire [23:0] slot_map;
-    wire [2:0]  full_channels;
+    reg  [2:0]  full_channels;
     reg  [7:0]  frame_mask;
 
-    assign slot_map      = channel_map[24 * hdr_substream +: 24];
-    assign full_channels = (hdr_acmod == 3'd0) ? 3'd2 : (hdr_acmod == 3'd1) ? 3'd1 : (hdr_acmod == 3'd2) ? 3'd2 : (hdr_acmod == 3'd7) ? 3'd5 : (hdr_acmod[2:1] == 2'd1) ? 3'd3 : 3'd4;
+    assign slot_map = channel_map[24 * hdr_substream +: 24];
+
+    always @(*) begin
+        case (hdr_acmod)
+            3'd0:    full_channels = 3'd2;
+            3'd1:    full_channels = 3'd1;
+            3'd2:    full_channels = 3'd2;
+            3'd3:    full_channels = 3'd3;
+            3'd4:    full_channels = 3'd3;
+            3'd5:    full_channels = 3'd4;
+            3'd6:    full_channels = 3'd4;
+            default: full_channels = 3'd5;
+        endcase
+    end
 
     always @(*) begin
         frame_mask = 8'd0;

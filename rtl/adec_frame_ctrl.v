@@ -228,6 +228,7 @@ module adec_frame_ctrl #(
     wire       good_complete;
     wire       silence_start;
     wire       silence_empty;
+    wire       silence_queued;
     wire       silence_complete;
     wire       head_complete;
     wire [1:0] end_count_next;
@@ -252,14 +253,18 @@ module adec_frame_ctrl #(
     assign silence_done_edge = pcm_frame_done & ~pcm_done_previous & (silence_done_count != 2'd0);
     assign pcm_done_edge     = pcm_frame_done & ~pcm_done_previous & (silence_done_count == 2'd0);
 
+    // Complete a silence run at the handshake of its last beat, as a frame's
+    // PCM completes. The next frame may start once the run is queued, because
+    // its PCM can only leave behind the run.
     assign good_complete    = head_present & ~head_silence & (~head_has_pcm | (pcm_done_count != 2'd0));
-    assign silence_start    = head_present & head_silence & ~silence_valid & ~line_clear_valid;
+    assign silence_start    = head_present & head_silence & ~silence_valid & (silence_done_count == 2'd0);
     assign silence_empty    = silence_start & (head_line_mask == 8'd0);
-    assign silence_complete = silence_empty | line_clear_valid;
+    assign silence_queued   = silence_empty | line_clear_valid;
+    assign silence_complete = silence_empty | silence_done_edge;
     assign head_complete    = good_complete | silence_complete;
 
     assign end_count_next       = end_count + {1'b0, push} - {1'b0, head_complete};
-    assign silence_waiting_next = (silence_waiting & ~silence_complete) | leave_aborted;
+    assign silence_waiting_next = (silence_waiting & ~silence_queued) | leave_aborted;
 
     always @(posedge clk) begin
         if (reset) begin

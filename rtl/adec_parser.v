@@ -91,10 +91,7 @@ module adec_parser (
     input  wire        mantissa_done,
     input  wire        output_drained,
     output reg         fetch_stop,
-    input  wire        fetch_quiet,
-    input  wire        overrun,
-    output reg  [10:0] frame_chunks,
-    output reg         size_known
+    input  wire        fetch_quiet
 );
 
     localparam [5:0] IDLE        = 6'd0;
@@ -160,6 +157,8 @@ module adec_parser (
 
     reg  [5:0] state;
     reg  [5:0] frame_counter;
+    reg        size_known;
+    reg  [14:0] bits_left;
 
     // Frame-level flags that no unit outside reads
     reg        ahte;
@@ -201,10 +200,27 @@ module adec_parser (
 
     wire       step;
     wire       in_header;
+    wire       header_overrun;
+    wire       flags_unsupported;
 
     assign step      = take_enable ? take : 1'b1;
     assign in_header = (state >= H_SYNC) & (state <= H_DONE);
     assign busy      = state != IDLE;
+
+    // Fail a header field that runs past the end of the frame
+    // Each field taken after frmsiz is compared with the bits left, so the
+    // verdict comes with the field itself. In the flags group the fields with
+    // a rule on their value always lie inside the frame, so that rule is
+    // judged first there.
+    assign header_overrun    = take & in_header & size_known & ({9'd0, length} > bits_left);
+    assign flags_unsupported = ~top[32] | top[31] | top[30] | top[29] | top[28];
+
+    always @(posedge clk) begin
+        if (take & (state == H_INFO))
+            bits_left <= {top[27:18], 5'd0};
+        else if (take & in_header)
+            bits_left <= bits_left - {9'd0, length};
+    end
 
     // Field bits at fixed places in the window
     wire [4:0]  channel_mask;
@@ -350,7 +366,7 @@ module adec_parser (
                 take_enable   <= 1'b0;
                 mantissa_mode <= 1'b0;
                 fetch_stop    <= 1'b1;
-            end else if (overrun & in_header) begin
+            end else if (header_overrun & (state != H_FLAGS)) begin
                 parse_format_error <= 1'b1;
                 state              <= FAIL;
                 take_enable        <= 1'b0;
@@ -385,8 +401,7 @@ module adec_parser (
 
                     H_INFO: begin
                         if (step) begin
-                            frame_chunks <= top[27:18] + 11'd1;
-                            size_known   <= 1'b1;
+                            size_known <= 1'b1;
                             if (top[32:31] != 2'd0) begin
                                 parse_unsupported <= 1'b1;
                                 state             <= FAIL;
@@ -429,11 +444,16 @@ module adec_parser (
                             ahte      <= top[27];
                             blkswe    <= top[26];
                             dithflage <= top[25];
-                            if (~top[32] | top[31] | top[30] | top[29] | top[28]) begin
+                            if (flags_unsupported) begin
                                 parse_unsupported <= 1'b1;
                                 state             <= FAIL;
                                 take_enable       <= 1'b0;
                                 fetch_stop        <= 1'b1;
+                            end else if (header_overrun) begin
+                                parse_format_error <= 1'b1;
+                                state              <= FAIL;
+                                take_enable        <= 1'b0;
+                                fetch_stop         <= 1'b1;
                             end else if (top[7]) begin
                                 state  <= H_CPLRANGE;
                                 length <= 6'd8;

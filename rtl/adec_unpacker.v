@@ -121,9 +121,6 @@ module adec_unpacker (
     wire        output_drained;
     wire        fetch_stop;
     wire        fetch_quiet;
-    wire        overrun;
-    wire [10:0] frame_chunks;
-    wire        size_known;
     wire        parse_section_error;
 
     // Mantissa side of the loop
@@ -153,8 +150,6 @@ module adec_unpacker (
     reg  [4:0]  offset;
     reg  [31:0] offset_select;
     reg  [1:0]  window_fill;
-    reg  [10:0] chunk_number;
-    reg         overrun_seen;
 
     wire        primed;
     wire        take;
@@ -314,31 +309,6 @@ module adec_unpacker (
             window <= {chunk0, chunk1};
     end
 
-    // Count chunks a cycle late to find a read past the end of the frame
-    reg  [1:0]  advance_late;
-    reg  [4:0]  offset_late;
-    reg         primed_late;
-
-    always @(posedge clk) begin
-        if (reset | frame_start) begin
-            chunk_number <= 11'd0;
-            overrun_seen <= 1'b0;
-            advance_late <= 2'd0;
-            offset_late  <= 5'd0;
-            primed_late  <= 1'b0;
-        end else begin
-            advance_late <= advance;
-            offset_late  <= offset;
-            primed_late  <= primed;
-            chunk_number <= chunk_number + {9'd0, advance_late};
-            if (overrun)
-                overrun_seen <= 1'b1;
-        end
-    end
-
-    assign overrun = primed_late & size_known & ~overrun_seen
-                   & ((chunk_number > frame_chunks) | ((chunk_number == frame_chunks) & (offset_late != 5'd0)));
-
     assign section_format_error = parse_section_error | mantissa_error;
 
     adec_unpack_fetch fetch (
@@ -446,10 +416,7 @@ module adec_unpacker (
         .mantissa_done        (mantissa_done),
         .output_drained       (output_drained),
         .fetch_stop           (fetch_stop),
-        .fetch_quiet          (fetch_quiet),
-        .overrun              (overrun),
-        .frame_chunks         (frame_chunks),
-        .size_known           (size_known)
+        .fetch_quiet          (fetch_quiet)
     );
 
     adec_unpack_mantissa mantissa (

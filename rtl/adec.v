@@ -107,6 +107,7 @@ module adec #(
     wire         fq_checked;
     wire         fq_crc_error;
     wire         fq_size_error;
+    wire         fq_dropped;
     wire         fq_pop;
 
     // Configuration beats
@@ -115,6 +116,7 @@ module adec #(
     wire         cfg_beat_first;
     wire         cfg_beat_last;
     wire         cfg_beat_ready;
+    wire         cfg_drop;
     wire         cfg_allow;
 
     // Configuration state
@@ -305,12 +307,14 @@ module adec #(
         .fq_checked         (fq_checked),
         .fq_crc_error       (fq_crc_error),
         .fq_size_error      (fq_size_error),
+        .fq_dropped         (fq_dropped),
         .fq_pop             (fq_pop),
         .cfg_beat_valid     (cfg_beat_valid),
         .cfg_beat_data      (cfg_beat_data),
         .cfg_beat_first     (cfg_beat_first),
         .cfg_beat_last      (cfg_beat_last),
         .cfg_beat_ready     (cfg_beat_ready),
+        .cfg_drop           (cfg_drop),
         .cfg_allow          (cfg_allow),
         .busy               (stream_busy)
     );
@@ -338,6 +342,7 @@ module adec #(
         .beat_first         (cfg_beat_first),
         .beat_last          (cfg_beat_last),
         .beat_ready         (cfg_beat_ready),
+        .drop               (cfg_drop),
         .channel_map        (cfg_map),
         .irq_enable         (cfg_irq_enable),
         .irq_clear_valid    (cfg_irq_clear_valid),
@@ -360,6 +365,7 @@ module adec #(
         .fq_words           (fq_words),
         .fq_complete        (fq_complete),
         .fq_checked         (fq_checked),
+        .fq_dropped         (fq_dropped),
         .fq_pop             (fq_pop),
         .fb_read_request    (fb_read_request),
         .fb_read_address    (fb_read_address),
@@ -681,6 +687,7 @@ module adec #(
         .fq_checked         (fq_checked),
         .fq_crc_error       (fq_crc_error),
         .fq_size_error      (fq_size_error),
+        .fq_dropped         (fq_dropped),
         .frame_start        (frame_start),
         .frame_header_done  (frame_header_done),
         .frame_end          (frame_end),

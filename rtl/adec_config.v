@@ -9,6 +9,7 @@ module adec_config (
     input  wire         beat_first,
     input  wire         beat_last,
     output wire         beat_ready,
+    input  wire         drop,
 
     output reg  [191:0] channel_map,
     output reg  [6:0]   irq_enable,
@@ -60,6 +61,8 @@ module adec_config (
                 beat_count <= 2'd1;
             else if (beat_count != 2'd3)
                 beat_count <= beat_count + 2'd1;
+        end else if (drop) begin
+            in_packet <= 1'b0;
         end
     end
 

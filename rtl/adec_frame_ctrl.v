@@ -11,6 +11,7 @@ module adec_frame_ctrl #(
     input  wire             fq_checked,
     input  wire             fq_crc_error,
     input  wire             fq_size_error,
+    input  wire             fq_dropped,
 
     input  wire             frame_start,
     input  wire             frame_header_done,
@@ -87,6 +88,7 @@ module adec_frame_ctrl #(
     reg       section_format;
     reg       vq_seen;
     reg       parse_done;
+    reg       dropped;
     reg       aborted;
 
     // Flags restart with the frame, so a start reads them as clear
@@ -101,6 +103,7 @@ module adec_frame_ctrl #(
     wire      section_format_next;
     wire      vq_seen_next;
     wire      parse_done_next;
+    wire      dropped_next;
     wire      swept_next;
     wire      failed;
     wire      abort_next;
@@ -122,8 +125,11 @@ module adec_frame_ctrl #(
     assign vq_seen_next            = (vq_seen & ~frame_start) | (active & vq_missing);
     assign parse_done_next         = (parse_done & ~frame_start) | (active & frame_end);
     assign swept_next              = (swept & ~frame_start) | (active & sweep_frame_done);
+    assign dropped_next            = (dropped & ~frame_start) | (check_event & fq_dropped);
 
-    assign failed        = crc_failed_next | size_failed_next | header_unsupported_next | header_format_next;
+    // A frame whose packet was cut is given up like a failed one, but leaves
+    // no event and no silence
+    assign failed        = crc_failed_next | size_failed_next | header_unsupported_next | header_format_next | dropped_next;
     assign abort_next    = active & ~(aborted & ~frame_start) & ~frame_ok & failed;
     // Leave good only once the checks have passed
     // A frame with every slot disabled can finish its sweeps before its CRC
@@ -146,6 +152,7 @@ module adec_frame_ctrl #(
             section_format     <= 1'b0;
             vq_seen            <= 1'b0;
             parse_done         <= 1'b0;
+            dropped            <= 1'b0;
             swept              <= 1'b0;
             aborted            <= 1'b0;
             abort              <= 1'b0;
@@ -161,6 +168,7 @@ module adec_frame_ctrl #(
             section_format     <= section_format_next;
             vq_seen            <= vq_seen_next;
             parse_done         <= parse_done_next;
+            dropped            <= dropped_next;
             swept              <= swept_next;
             aborted            <= (aborted & ~frame_start) | abort_next;
             abort              <= abort_next;
@@ -234,7 +242,7 @@ module adec_frame_ctrl #(
     wire [1:0] end_count_next;
     wire       silence_waiting_next;
 
-    assign push        = leave_good | leave_aborted;
+    assign push        = leave_good | (leave_aborted & ~dropped_next);
     assign push_events = leave_good ? {vq_seen_next, section_format_next, 3'b000, 1'b1} :
                          size_failed_next ? 6'b000100 :
                          crc_failed_next ? 6'b000010 :
@@ -264,7 +272,7 @@ module adec_frame_ctrl #(
     assign head_complete    = good_complete | silence_complete;
 
     assign end_count_next       = end_count + {1'b0, push} - {1'b0, head_complete};
-    assign silence_waiting_next = (silence_waiting & ~silence_queued) | leave_aborted;
+    assign silence_waiting_next = (silence_waiting & ~silence_queued) | (leave_aborted & ~dropped_next);
 
     always @(posedge clk) begin
         if (reset) begin

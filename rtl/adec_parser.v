@@ -7,6 +7,7 @@ module adec_parser (
 
     input  wire        fq_valid,
     input  wire        fq_checked,
+    input  wire        fq_dropped,
     output reg         fq_pop,
     input  wire        frame_go,
     input  wire [3:0]  swept_channels,
@@ -373,8 +374,12 @@ module adec_parser (
                 fetch_stop         <= 1'b1;
             end else begin
                 case (state)
+                    // Pop a cut frame that never started without counting it
                     IDLE: begin
-                        if (fq_valid & frame_go) begin
+                        if (fq_valid & fq_dropped) begin
+                            if (fq_checked)
+                                state <= F_POP;
+                        end else if (fq_valid & frame_go) begin
                             frame_start     <= 1'b1;
                             hdr_frame_count <= frame_counter;
                             frame_counter   <= frame_counter + 6'd1;
@@ -1031,10 +1036,13 @@ module adec_parser (
                         state     <= IDLE;
                     end
 
+                    // Take back the count of a cut frame
                     ABORT: begin
                         if (fq_checked & fetch_quiet) begin
                             fq_pop <= 1'b1;
                             state  <= F_END;
+                            if (fq_dropped)
+                                frame_counter <= hdr_frame_count;
                         end
                     end
 

@@ -24,6 +24,7 @@ module adec_stream_in (
     output wire         fq_checked,
     output wire         fq_crc_error,
     output wire         fq_size_error,
+    output wire         fq_dropped,
     input  wire         fq_pop,
 
     output reg          cfg_beat_valid,
@@ -31,6 +32,7 @@ module adec_stream_in (
     output reg          cfg_beat_first,
     output reg          cfg_beat_last,
     input  wire         cfg_beat_ready,
+    output reg          cfg_drop,
     input  wire         cfg_allow,
 
     output wire         busy
@@ -141,6 +143,7 @@ module adec_stream_in (
     reg [3:0]  entry_crc_error;
     reg [3:0]  entry_size_error;
     reg [3:0]  entry_complete;
+    reg [3:0]  entry_dropped;
     reg [1:0]  queue_head;
     reg [1:0]  queue_tail;
     reg [2:0]  queue_count;
@@ -165,6 +168,7 @@ module adec_stream_in (
 
     // Classify the head beat
     wire        starts_packet;
+    wire        cut;
     wire        stray_beat;
     wire        frame_beat;
     wire        config_beat;
@@ -184,10 +188,13 @@ module adec_stream_in (
     wire [127:0] word_assembled;
     wire        pop_head;
 
+    // A first-beat mark inside an open packet drops that packet for one
+    // cycle, and the beat then starts its own packet
     assign starts_packet  = head_valid & ~in_packet & head_first;
+    assign cut            = head_valid & in_packet & head_first;
     assign stray_beat     = head_valid & ~in_packet & ~head_first;
-    assign frame_beat     = in_packet ? head_valid & ~packet_config : starts_packet & ~head_config;
-    assign config_beat    = in_packet ? head_valid & packet_config : starts_packet & head_config;
+    assign frame_beat     = in_packet ? head_valid & ~head_first & ~packet_config : starts_packet & ~head_config;
+    assign config_beat    = in_packet ? head_valid & ~head_first & packet_config : starts_packet & head_config;
 
     assign drop_beat      = in_packet & frame_words[8];
     assign word_position  = starts_packet ? 2'd0 : beat_in_word;
@@ -226,13 +233,20 @@ module adec_stream_in (
     // registers, where its TUSER is read. A configuration packet is let in
     // only when every frame ahead has left, so none of its beats is taken
     // early. TREADY opens one cycle at a time until the waiting beat is taken.
+    // The first beat of a configuration packet that cuts into an open packet
+    // cannot be seen ahead, so TREADY drops right after it and stays low
+    // until that beat is let in from the head.
     reg        at_boundary;
+    reg        cut_hold;
     wire       waiting;
     wire       space;
     wire       config_clear;
     wire       open;
     wire       packet_ends;
     wire       packet_ended;
+    wire       open_at_pins;
+    wire       config_cuts;
+    wire       config_cut;
 
     assign waiting      = pin_valid & ~pin_ready;
     assign space        = skid_count <= 3'd1;
@@ -240,6 +254,9 @@ module adec_stream_in (
     assign open         = at_boundary & waiting & space & (~(pin_user[1] & pin_user[0]) | config_clear);
     assign packet_ends  = s_axis_tvalid & s_axis_tready & s_axis_tlast;
     assign packet_ended = pin_accept & pin_last;
+    assign open_at_pins = pin_accept ? ~pin_last : ~at_boundary;
+    assign config_cuts  = s_axis_tvalid & s_axis_tready & s_axis_tuser[1] & s_axis_tuser[0] & open_at_pins;
+    assign config_cut   = pin_accept & pin_user[1] & pin_user[0] & ~at_boundary;
 
     always @(posedge clk) begin
         if (reset)
@@ -248,11 +265,20 @@ module adec_stream_in (
             at_boundary <= pin_last;
     end
 
-    // Drop TREADY from the first edge of rst_n low, and right after TLAST
-    // Both terms come straight from pins, a deliberate exception to the input
-    // registers, so that no beat behind a TLAST is taken unchecked.
     always @(posedge clk) begin
-        s_axis_tready <= rst_n & ~packet_ends & ~packet_ended & ((at_boundary & ~pin_accept) ? open : space);
+        if (reset)
+            cut_hold <= 1'b0;
+        else
+            cut_hold <= config_cut | (cut_hold & ~(config_take & starts_packet));
+    end
+
+    // Drop TREADY from the first edge of rst_n low, right after TLAST, and
+    // right after a configuration packet's first beat that cuts into a packet
+    // These terms come straight from pins, a deliberate exception to the input
+    // registers, so that no beat behind them is taken unchecked.
+    always @(posedge clk) begin
+        s_axis_tready <= rst_n & ~packet_ends & ~packet_ended & ~config_cuts & ~config_cut & ~cut_hold
+                       & ((at_boundary & ~pin_accept) ? open : space);
     end
 
     // Packet framing
@@ -260,6 +286,8 @@ module adec_stream_in (
         if (reset) begin
             in_packet     <= 1'b0;
             packet_config <= 1'b0;
+        end else if (cut) begin
+            in_packet <= 1'b0;
         end else if (take & ~stray_beat) begin
             in_packet <= ~head_last;
             if (starts_packet)
@@ -371,6 +399,7 @@ module adec_stream_in (
             entry_crc_error  <= 4'd0;
             entry_size_error <= 4'd0;
             entry_complete   <= 4'd0;
+            entry_dropped    <= 4'd0;
             for (e = 0; e < 4; e = e + 1)
                 entry_words[e] <= 9'd0;
         end else begin
@@ -392,6 +421,13 @@ module adec_stream_in (
                 entry_size_error[beat_entry] <= size_mismatch;
             end
 
+            // Complete a cut frame at once, with no check
+            if (cut & ~packet_config) begin
+                entry_last_seen[frame_entry] <= 1'b1;
+                entry_crc_done[frame_entry]  <= 1'b1;
+                entry_dropped[frame_entry]   <= 1'b1;
+            end
+
             // Clear a new entry, its earlier frame was popped complete
             if (frame_take & starts_packet) begin
                 entry_words[queue_tail]      <= 9'd0;
@@ -400,6 +436,7 @@ module adec_stream_in (
                 entry_complete[queue_tail]   <= 1'b0;
                 entry_last_seen[queue_tail]  <= head_last;
                 entry_size_error[queue_tail] <= head_last & size_mismatch;
+                entry_dropped[queue_tail]    <= 1'b0;
             end
         end
     end
@@ -442,6 +479,14 @@ module adec_stream_in (
         end
     end
 
+    // Drop a cut configuration packet behind its last beat sent
+    always @(posedge clk) begin
+        if (reset)
+            cfg_drop <= 1'b0;
+        else
+            cfg_drop <= cut & packet_config;
+    end
+
     always @(posedge clk) begin
         if (config_take) begin
             cfg_beat_data  <= head_data;
@@ -459,6 +504,7 @@ module adec_stream_in (
     assign fq_checked    = entry_complete[queue_head];
     assign fq_crc_error  = entry_crc_error[queue_head];
     assign fq_size_error = entry_size_error[queue_head];
+    assign fq_dropped    = entry_dropped[queue_head];
 
     assign busy = in_packet | pin_accept | head_valid | (skid_count != 3'd0) | fb_write_valid | cfg_beat_valid | crc_valid | check_valid;
 

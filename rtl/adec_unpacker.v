@@ -11,6 +11,7 @@ module adec_unpacker (
     input  wire [8:0]   fq_words,
     input  wire         fq_complete,
     input  wire         fq_checked,
+    input  wire         fq_dropped,
     output wire         fq_pop,
 
     output wire         fb_read_request,
@@ -338,6 +339,7 @@ module adec_unpacker (
         .abort                (abort),
         .fq_valid             (fq_valid),
         .fq_checked           (fq_checked),
+        .fq_dropped           (fq_dropped),
         .fq_pop               (fq_pop),
         .frame_go             (frame_go),
         .swept_channels       (swept_channels),

@@ -13,85 +13,107 @@ int transfer(bitio_t *io, int *value, int count)
     return *value;
 }
 
+/* Transfer a header field; reading, tell whether it runs past the frame */
+static int header_field(bitio_t *io, int *value, int count)
+{
+    transfer(io, value, count);
+    return io->reader && io->reader->position > io->reader->length_bits;
+}
+
 /*
  * Transfer the frame header. Reading stops at the first broken rule and
- * returns its event; writing always goes to the end.
+ * returns its event; writing always goes to the end. A field that runs past
+ * the end of the frame breaks a rule at its first missing bit, so it is
+ * judged before its own value.
  */
 int header_syntax(bitio_t *io, header_t *header)
 {
     int reading = io->reader != 0;
     int subband;
     int chan;
+    int any;
     int verdict;
 
-    transfer(io, &header->syncword, 16);
+    if (header_field(io, &header->syncword, 16))
+        return EVENT_FORMAT;
     if (reading && header->syncword != 0x0b77)
         return EVENT_FORMAT;
-    transfer(io, &header->strmtyp, 2);
+    if (header_field(io, &header->strmtyp, 2))
+        return EVENT_FORMAT;
     if (reading && header->strmtyp != 0)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->substreamid, 3);
-    transfer(io, &header->frmsiz, 11);
-    transfer(io, &header->fscod, 2);
+    if (header_field(io, &header->substreamid, 3) || header_field(io, &header->frmsiz, 11)
+        || header_field(io, &header->fscod, 2))
+        return EVENT_FORMAT;
     if (reading && header->fscod == 3)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->numblkscod, 2);
+    if (header_field(io, &header->numblkscod, 2))
+        return EVENT_FORMAT;
     if (reading && header->numblkscod != 3)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->acmod, 3);
-    transfer(io, &header->lfeon, 1);
+    if (header_field(io, &header->acmod, 3) || header_field(io, &header->lfeon, 1))
+        return EVENT_FORMAT;
     header->nfchans = channel_count(header->acmod);
-    transfer(io, &header->bsid, 5);
+    if (header_field(io, &header->bsid, 5))
+        return EVENT_FORMAT;
     if (reading && header->bsid != 16)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->dialnorm, 5);
-    transfer(io, &header->compre, 1);
-    if (header->compre)
-        transfer(io, &header->compr, 8);
-    else if (reading)
+    if (header_field(io, &header->dialnorm, 5) || header_field(io, &header->compre, 1))
+        return EVENT_FORMAT;
+    if (header->compre) {
+        if (header_field(io, &header->compr, 8))
+            return EVENT_FORMAT;
+    } else if (reading) {
         header->compr = 0;
-    transfer(io, &header->chanord, 1);
+    }
+    if (header_field(io, &header->chanord, 1))
+        return EVENT_FORMAT;
     if (reading && header->chanord != 1)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->rematflg, 1);
+    if (header_field(io, &header->rematflg, 1))
+        return EVENT_FORMAT;
     if (reading && header->rematflg)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->transproce, 1);
+    if (header_field(io, &header->transproce, 1))
+        return EVENT_FORMAT;
     if (reading && header->transproce)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->ecplinu, 1);
+    if (header_field(io, &header->ecplinu, 1))
+        return EVENT_FORMAT;
     if (reading && header->ecplinu)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->vqfull, 1);
+    if (header_field(io, &header->vqfull, 1))
+        return EVENT_FORMAT;
     if (reading && header->vqfull)
         return EVENT_UNSUPPORTED;
-    transfer(io, &header->ahte, 1);
-    transfer(io, &header->blkswe, 1);
-    transfer(io, &header->dithflage, 1);
-    transfer(io, &header->sdcycod, 2);
-    transfer(io, &header->fdcycod, 2);
-    transfer(io, &header->sgaincod, 2);
-    transfer(io, &header->dbpbcod, 2);
-    transfer(io, &header->floorcod, 3);
-    transfer(io, &header->csnroffst, 6);
+    if (header_field(io, &header->ahte, 1) || header_field(io, &header->blkswe, 1)
+        || header_field(io, &header->dithflage, 1) || header_field(io, &header->sdcycod, 2)
+        || header_field(io, &header->fdcycod, 2) || header_field(io, &header->sgaincod, 2)
+        || header_field(io, &header->dbpbcod, 2) || header_field(io, &header->floorcod, 3)
+        || header_field(io, &header->csnroffst, 6))
+        return EVENT_FORMAT;
 
     /* Coupling */
-    transfer(io, &header->cplinu, 1);
+    if (header_field(io, &header->cplinu, 1))
+        return EVENT_FORMAT;
     if (header->cplinu) {
-        int any = 0;
-
-        transfer(io, &header->cplbegf, 4);
-        transfer(io, &header->cplendf, 4);
+        if (header_field(io, &header->cplbegf, 4) || header_field(io, &header->cplendf, 4))
+            return EVENT_FORMAT;
         if (reading && header->cplbegf > header->cplendf + 2)
             return EVENT_FORMAT;
         if (reading)
             header->cplbndstrc[0] = 0;
         for (subband = 1; subband < 3 + header->cplendf - header->cplbegf; subband++)
-            transfer(io, &header->cplbndstrc[subband], 1);
-        transfer(io, &header->cplfleak, 3);
-        transfer(io, &header->cplsleak, 3);
-        for (chan = 0; chan < header->nfchans; chan++)
-            any |= transfer(io, &header->chincpl[chan], 1);
+            if (header_field(io, &header->cplbndstrc[subband], 1))
+                return EVENT_FORMAT;
+        if (header_field(io, &header->cplfleak, 3) || header_field(io, &header->cplsleak, 3))
+            return EVENT_FORMAT;
+        any = 0;
+        for (chan = 0; chan < header->nfchans; chan++) {
+            if (header_field(io, &header->chincpl[chan], 1))
+                return EVENT_FORMAT;
+            any |= header->chincpl[chan];
+        }
         if (reading && !any)
             return EVENT_FORMAT;
     } else if (reading) {
@@ -99,11 +121,12 @@ int header_syntax(bitio_t *io, header_t *header)
     }
 
     /* Spectral extension */
-    transfer(io, &header->spxinu, 1);
+    if (header_field(io, &header->spxinu, 1))
+        return EVENT_FORMAT;
     if (header->spxinu) {
-        transfer(io, &header->spxstrtf, 2);
-        transfer(io, &header->spxbegf, 3);
-        transfer(io, &header->spxendf, 3);
+        if (header_field(io, &header->spxstrtf, 2) || header_field(io, &header->spxbegf, 3)
+            || header_field(io, &header->spxendf, 3))
+            return EVENT_FORMAT;
         derive_header(header);
         if (reading) {
             if (header->spxbegsub >= header->spxendsub || header->spxsrc >= header->spxstrt)
@@ -112,9 +135,11 @@ int header_syntax(bitio_t *io, header_t *header)
                 return EVENT_FORMAT;
         }
         for (subband = header->spxbegsub + 1; subband < header->spxendsub; subband++)
-            transfer(io, &header->spxbndstrc[subband], 1);
+            if (header_field(io, &header->spxbndstrc[subband], 1))
+                return EVENT_FORMAT;
         for (chan = 0; chan < header->nfchans; chan++)
-            transfer(io, &header->chinspx[chan], 1);
+            if (header_field(io, &header->chinspx[chan], 1))
+                return EVENT_FORMAT;
     } else if (reading) {
         memset(header->chinspx, 0, sizeof(header->chinspx));
     }
@@ -126,12 +151,13 @@ int header_syntax(bitio_t *io, header_t *header)
         memset(header->chahtinu, 0, sizeof(header->chahtinu));
     }
     if (header->ahte) {
-        if (header->cplinu)
-            transfer(io, &header->cplahtinu, 1);
+        if (header->cplinu && header_field(io, &header->cplahtinu, 1))
+            return EVENT_FORMAT;
         for (chan = 0; chan < header->nfchans; chan++)
-            transfer(io, &header->chahtinu[chan], 1);
-        if (header->lfeon)
-            transfer(io, &header->lfeahtinu, 1);
+            if (header_field(io, &header->chahtinu[chan], 1))
+                return EVENT_FORMAT;
+        if (header->lfeon && header_field(io, &header->lfeahtinu, 1))
+            return EVENT_FORMAT;
     }
 
     derive_header(header);

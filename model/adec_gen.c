@@ -1484,6 +1484,337 @@ static void case_exponents(void)
     send_frame(&frame, 1400);
 }
 
+/* Send the first beats of a frame, without a last beat, so that the next first-beat mark cuts it */
+static void send_frame_head(const uint8_t *bytes, int substream, int count)
+{
+    static uint32_t beats[MAX_FRAME_BYTES / 4];
+    int index;
+
+    bytes_to_beats(bytes, 4 * count, beats);
+    for (index = 0; index < count; index++)
+        add_beat((substream << 2) | (index == 0 ? 2 : 0), 0, beats[index]);
+}
+
+/* Packets cut by a first-beat mark: frames cut by frames and by configuration
+   packets, configuration packets cut by frames and by one another */
+static void case_cut_packet(void)
+{
+    static const int mono_line4[6] = { 4, -1, -1, -1, -1, -1 };
+    static const int swapped[6] = { 1, 0, 2, 3, 4, 5 };
+    static uint8_t bytes[MAX_FRAME_BYTES];
+    gframe_t frame;
+    int length;
+    int index;
+
+    /* Frame cut at its first beat, then a whole frame */
+    simple_frame(&frame, 2, 0, 0);
+    frame_fit(&frame, bytes, 600);
+    send_frame_head(bytes, 0, 1);
+    simple_frame(&frame, 2, 0, 0);
+    send_frame(&frame, 600);
+
+    /* 5.1 frame cut halfway by a 3/2 frame */
+    simple_frame(&frame, 7, 1, 0);
+    length = frame_fit(&frame, bytes, 1600);
+    send_frame_head(bytes, 0, length / 8);
+    simple_frame(&frame, 7, 0, 0);
+    send_frame(&frame, 1400);
+
+    /* Map packet cut by a frame */
+    add_beat(3, 0, 0x01000001u);
+    simple_frame(&frame, 2, 0, 0);
+    send_frame(&frame, 700);
+
+    /* Frame cut by a map packet, which waits for the frame ahead */
+    simple_frame(&frame, 2, 0, 0);
+    frame_fit(&frame, bytes, 700);
+    send_frame_head(bytes, 0, 10);
+    cfg_map(1, mono_line4);
+
+    /* Codebook load cut after nine beats by a map packet, which another map packet cuts */
+    add_beat(3, 0, 0x02000002u);
+    for (index = 1; index < 9; index++)
+        add_beat(1, 0, rnd());
+    add_beat(3, 0, 0x01000000u);
+    cfg_map(0, swapped);
+    simple_frame(&frame, 2, 0, 0);
+    send_frame(&frame, 700);
+    simple_frame(&frame, 1, 0, 1);
+    send_frame(&frame, 500);
+
+    /* Frame of substream 1 cut by a frame of substream 0 */
+    simple_frame(&frame, 1, 0, 1);
+    frame_fit(&frame, bytes, 500);
+    send_frame_head(bytes, 1, 3);
+    simple_frame(&frame, 2, 0, 0);
+    send_frame(&frame, 700);
+}
+
+/* A good frame of substream 0, the same with a payload bit flipped, then another good one */
+static void failed_after_good(int acmod, int lfeon, int max_bytes)
+{
+    static uint8_t bytes[MAX_FRAME_BYTES];
+    gframe_t frame;
+    int length;
+
+    simple_frame(&frame, acmod, lfeon, 0);
+    send_frame(&frame, max_bytes);
+    simple_frame(&frame, acmod, lfeon, 0);
+    length = frame_fit(&frame, bytes, max_bytes);
+    bytes[length / 2] ^= 0x08;
+    send_frame_bytes(bytes, length, 0, 0);
+}
+
+/* Silence after 2/1 frames, with and without the LFE, beside a substream on line 3 */
+static void case_silence_acmod4(void)
+{
+    static const int mono_line3[6] = { 3, -1, -1, -1, -1, -1 };
+    gframe_t frame;
+    int lfeon;
+
+    cfg_map(1, mono_line3);
+    for (lfeon = 0; lfeon < 2; lfeon++) {
+        simple_frame(&frame, 1, 0, 1);
+        send_frame(&frame, 500);
+        failed_after_good(4, lfeon, 1200);
+        simple_frame(&frame, 1, 0, 1);
+        send_frame(&frame, 500);
+        simple_frame(&frame, 4, lfeon, 0);
+        send_frame(&frame, 1200);
+    }
+}
+
+/* 5.1 frames that fail, each followed at once by a configuration packet of another type */
+static void case_silence_hold(void)
+{
+    static const int identity[6] = { 0, 1, 2, 3, 4, 5 };
+    static uint8_t bytes[MAX_FRAME_BYTES];
+    gframe_t frame;
+    int length;
+
+    /* CRC error, then interrupt enables */
+    failed_after_good(7, 1, 1800);
+    cfg_word(0x0300007fu);
+
+    /* Size error, then a map */
+    simple_frame(&frame, 7, 1, 0);
+    send_frame(&frame, 1800);
+    simple_frame(&frame, 7, 1, 0);
+    length = frame_fit(&frame, bytes, 1800);
+    send_frame_bytes(bytes, length, 0, -2);
+    cfg_map(0, identity);
+
+    /* Unsupported bsid, then a codebook load */
+    simple_frame(&frame, 7, 1, 0);
+    send_frame(&frame, 1800);
+    simple_frame(&frame, 7, 1, 0);
+    frame.header_only = 1;
+    frame.header.bsid = 8;
+    send_frame(&frame, 0);
+    fill_codebook(1);
+    cfg_codebook(1, 0);
+
+    /* Bad syncword, then an event clear */
+    simple_frame(&frame, 7, 1, 0);
+    send_frame(&frame, 1800);
+    simple_frame(&frame, 7, 1, 0);
+    frame.header_only = 1;
+    frame.header.syncword = 0x0b78;
+    send_frame(&frame, 0);
+    cfg_word(0x0400001eu);
+    simple_frame(&frame, 7, 1, 0);
+    send_frame(&frame, 1800);
+}
+
+/* Write a header into a frame of the given beats, with its crc2 in the last two bytes */
+static void short_frame(header_t *header, int count, uint8_t *bytes)
+{
+    uint8_t work[64];
+    bitwriter_t writer;
+    bitio_t io;
+    int words = 2 * count;
+    unsigned crc;
+
+    memset(work, 0, sizeof(work));
+    writer.bytes = work;
+    writer.capacity = sizeof(work);
+    writer.position = 0;
+    io.reader = 0;
+    io.writer = &writer;
+    header_syntax(&io, header);
+    memset(bytes, 0, 64);
+    memcpy(bytes, work, (size_t)(2 * words - 2));
+    bytes[2] = (uint8_t)((header->substreamid << 3) | (((words - 1) >> 8) & 7));
+    bytes[3] = (uint8_t)((words - 1) & 255);
+    crc = crc16_update(0, bytes + 2, 2 * words - 4);
+    bytes[2 * words - 2] = (uint8_t)(crc >> 8);
+    bytes[2 * words - 1] = (uint8_t)crc;
+}
+
+/* Parse a header from a frame of length_bits, returning its event and end bit */
+static int header_verdict(const uint8_t *bytes, long length_bits, long *end, header_t *header)
+{
+    bitreader_t reader;
+    bitio_t io;
+    int verdict;
+
+    reader.bytes = bytes;
+    reader.length_bits = length_bits;
+    reader.position = 0;
+    io.reader = &reader;
+    io.writer = 0;
+    memset(header, 0, sizeof(*header));
+    verdict = header_syntax(&io, header);
+    *end = reader.position;
+    return verdict;
+}
+
+/* Kinds of header for case header_end, by the field that ends the header */
+enum { LAST_SPXINU, LAST_CHINSPX, LAST_CHAHTINU, LAST_LFEAHTINU, LAST_LONG, LAST_EARLY, LAST_UNSUPPORTED, LAST_KINDS };
+
+/*
+ * Find a short frame of the kind asked for. Its crc2 overlaps the header, so
+ * random headers are written until the bits that the check leaves behind
+ * give the wanted layout. Read as if the frame went on with zero bits, every
+ * header of the first five kinds is good, and only its last group of flags
+ * (or its last flag) runs past the end. LAST_LONG is a four-beat frame with
+ * coupling, LAST_EARLY runs past the end in an earlier field, and
+ * LAST_UNSUPPORTED sets rematflg ahead of the end.
+ */
+static int header_end_frame(int kind, uint8_t *bytes)
+{
+    header_t header;
+    header_t parsed;
+    int count = kind >= LAST_EARLY ? 2 : kind == LAST_LONG ? 4 : 3;
+    long length_bits = 32L * count;
+    int tries;
+
+    for (tries = 0; tries < 1000000; tries++) {
+        long end;
+        long open_end;
+        int verdict;
+        int open_verdict;
+        int group;
+        int subband;
+        int chan;
+
+        memset(&header, 0, sizeof(header));
+        header.syncword = 0x0b77;
+        header.fscod = rnd_range(0, 2);
+        header.numblkscod = 3;
+        header.acmod = rnd_range(0, 7);
+        header.lfeon = chance(50);
+        header.bsid = 16;
+        header.dialnorm = rnd_range(0, 31);
+        header.compre = chance(50);
+        header.compr = rnd_range(0, 255);
+        header.chanord = 1;
+        header.ahte = chance(50);
+        header.blkswe = chance(50);
+        header.dithflage = chance(50);
+        header.sdcycod = rnd_range(0, 3);
+        header.fdcycod = rnd_range(0, 3);
+        header.sgaincod = rnd_range(0, 3);
+        header.dbpbcod = rnd_range(0, 3);
+        header.floorcod = rnd_range(0, 7);
+        header.csnroffst = rnd_range(0, 63);
+        header.cplinu = chance(30);
+        header.cplbegf = rnd_range(0, 3);
+        header.cplendf = rnd_range(header.cplbegf, 4);
+        for (subband = 0; subband < MAX_SUBBANDS; subband++) {
+            header.cplbndstrc[subband] = chance(50);
+            header.spxbndstrc[subband] = chance(50);
+        }
+        header.cplfleak = rnd_range(0, 7);
+        header.cplsleak = rnd_range(0, 7);
+        header.spxinu = chance(50);
+        header.spxstrtf = rnd_range(0, 3);
+        header.spxbegf = rnd_range(0, 7);
+        header.spxendf = rnd_range(0, 7);
+        for (chan = 0; chan < 5; chan++) {
+            header.chincpl[chan] = chance(50);
+            header.chinspx[chan] = chance(50);
+            header.chahtinu[chan] = chance(50);
+        }
+        header.lfeahtinu = chance(50);
+        header.cplahtinu = chance(50);
+        header.nfchans = channel_count(header.acmod);
+        short_frame(&header, count, bytes);
+
+        verdict = header_verdict(bytes, length_bits, &end, &parsed);
+        open_verdict = header_verdict(bytes, 8L * 64, &open_end, &parsed);
+        if (kind == LAST_UNSUPPORTED) {
+            if (verdict == EVENT_UNSUPPORTED && parsed.rematflg)
+                return count;
+            continue;
+        }
+        if (verdict != EVENT_FORMAT)
+            continue;
+        if (kind == LAST_EARLY) {
+            if (open_verdict == 0)
+                return count;
+            continue;
+        }
+        if (open_verdict != 0 || open_end <= length_bits)
+            continue;
+
+        /* The last group must start at or before the end */
+        group = parsed.nfchans;
+        if (kind == LAST_SPXINU || kind == LAST_LFEAHTINU)
+            group = 1;
+        if (open_end - group > length_bits)
+            continue;
+        switch (kind) {
+        case LAST_SPXINU:
+            if (!parsed.spxinu && !parsed.ahte)
+                return count;
+            break;
+        case LAST_CHINSPX:
+            if (parsed.spxinu && !parsed.ahte && parsed.nfchans == 5)
+                return count;
+            break;
+        case LAST_CHAHTINU:
+            if (parsed.ahte && !parsed.lfeon && parsed.nfchans >= 3)
+                return count;
+            break;
+        case LAST_LFEAHTINU:
+            if (parsed.ahte && parsed.lfeon)
+                return count;
+            break;
+        default:
+            if (parsed.cplinu)
+                return count;
+            break;
+        }
+    }
+    fprintf(stderr, "adec_gen: no short frame of kind %d\n", kind);
+    exit(1);
+}
+
+/* Headers that run past the end of their frame, each after a good mono frame */
+static void case_header_end(void)
+{
+    static const uint32_t chinspx_past_end[3] = { 0x0b770005u, 0x7f803550u, 0x0981a464u };
+    uint8_t bytes[64];
+    uint32_t beats[16];
+    gframe_t frame;
+    int kind;
+    int count;
+
+    simple_frame(&frame, 1, 0, 0);
+    send_frame(&frame, 500);
+    add_packet(chinspx_past_end, 3, 0);
+    for (kind = 0; kind < LAST_KINDS; kind++) {
+        simple_frame(&frame, kind == LAST_LONG ? 2 : 1, 0, 0);
+        send_frame(&frame, 500);
+        count = header_end_frame(kind, bytes);
+        bytes_to_beats(bytes, 4 * count, beats);
+        add_packet(beats, count, 0);
+    }
+    simple_frame(&frame, 1, 0, 0);
+    send_frame(&frame, 500);
+}
+
 /* Many frames with every feature drawn at random, for checking the model */
 static void case_random(void)
 {
@@ -1537,6 +1868,10 @@ static const case_t cases[] = {
     { "directed", case_directed, 0x100b },
     { "coupling_off", case_coupling_off, 0x100c },
     { "exponents", case_exponents, 0x100d },
+    { "cut_packet", case_cut_packet, 0x100e },
+    { "silence_acmod4", case_silence_acmod4, 0x100f },
+    { "silence_hold", case_silence_hold, 0x1010 },
+    { "header_end", case_header_end, 0x1011 },
     { "random", case_random, 0x100a },
 };
 

@@ -5,7 +5,7 @@ MODEL_BUILD  := $(OUT)/model
 MODEL_CFLAGS := -O2 -std=gnu99 -Wall -Wextra
 MODEL_COMMON := model/common.c model/syntax.c
 MODEL_HEADERS := model/adec.h model/decoder.h model/tables.h
-CASE_NAMES   := config plain aht coupling spx blksw errors reset workload directed coupling_off exponents
+CASE_NAMES   := config plain aht coupling spx blksw errors reset workload directed coupling_off exponents cut_packet silence_acmod4 silence_hold header_end
 
 .PHONY: tables model model-test cases
 

@@ -88,7 +88,11 @@
       "+test=reset_mid",
       "+test=reset_random +seed=2",
       "+test=workload",
-      "+test=directed"
+      "+test=directed",
+      "+test=cut_packet",
+      "+test=silence_acmod4",
+      "+test=silence_hold",
+      "+test=header_end"
     ]
   },
   "spec": "doc/plan.rst",

@@ -189,6 +189,7 @@ module adec_tb;
     integer unit_beat_last  [0:UNIT_SIZE-1];
     integer unit_frame      [0:UNIT_SIZE-1];
     integer unit_reject     [0:UNIT_SIZE-1];
+    integer unit_cut        [0:UNIT_SIZE-1];
     integer beat_unit       [0:STIM_SIZE-1];
 
     integer frame_pcm_first  [0:FRAME_SIZE-1];
@@ -260,6 +261,7 @@ module adec_tb;
     integer ready_low_percent;
     integer long_holds;
     integer directed_holds;
+    integer silence_throttle;
     integer quiet_held;
     integer hold_turn;
     integer s_hold_left;
@@ -554,6 +556,7 @@ module adec_tb;
         integer frame;
         integer u;
         integer gap_start;
+        integer cuts;
         begin
             drop_tags;
             segment_live = 0;
@@ -584,6 +587,7 @@ module adec_tb;
             // Split beats into segments and units
             segment_count = 0;
             unit_count = 0;
+            cuts = 0;
             open_unit = -1;
             seg = -1;
             for (i = 1; i <= stim_count; i = i + 1) begin
@@ -606,12 +610,20 @@ module adec_tb;
                     segment_count = segment_count + 1;
                 end
                 if (stim_first(i)) begin
+                    // Take a frame that this mark cuts off the frame count again
+                    if (open_unit >= 0) begin
+                        unit_cut[open_unit] = 1;
+                        cuts = cuts + 1;
+                        if (!unit_packet[open_unit])
+                            segment_frames[segment_count - 1] = segment_frames[segment_count - 1] - 1;
+                    end
                     close_unit(open_unit, -1);
                     open_unit = unit_count;
                     unit_packet[open_unit] = stim_config(i);
                     unit_beat_first[open_unit] = i;
                     unit_beat_last[open_unit] = -1;
                     unit_reject[open_unit] = 0;
+                    unit_cut[open_unit] = 0;
                     unit_frame[open_unit] = segment_frames[segment_count - 1];
                     if (!stim_config(i)) begin
                         frame_unit[frame_key(segment_count - 1, segment_frames[segment_count - 1])] = open_unit;
@@ -683,7 +695,7 @@ module adec_tb;
             for (seg = 0; seg < segment_count; seg = seg + 1) begin
                 gap_start = segment_unit_first[seg];
                 for (u = segment_unit_first[seg]; u < segment_unit_end[seg]; u = u + 1) begin
-                    if (!unit_packet[u]) begin
+                    if (!unit_packet[u] && !unit_cut[u]) begin
                         resolve_gap(gap_start, u, frame_events[frame_key(seg, unit_frame[u])] >> 6);
                         gap_start = u + 1;
                     end
@@ -693,6 +705,8 @@ module adec_tb;
 
             $display("case %s: %0d segments, %0d units, %0d beats, %0d samples",
                      name, segment_count, unit_count, stim_count, pcm_count);
+            if (cuts > 0)
+                $display("case %s: %0d packets cut by the first-beat mark of the next", name, cuts);
         end
     endtask
 
@@ -747,7 +761,9 @@ module adec_tb;
             for (u = segment_unit_first[segment]; u < segment_unit_end[segment]; u = u + 1) begin
                 first = unit_beat_first[u];
                 beat0 = stim[first][31:0];
-                if (!unit_packet[u]) begin
+                if (unit_cut[u]) begin
+                    // A cut packet changes nothing
+                end else if (!unit_packet[u]) begin
                     kind = frame_events[frame_key(segment, unit_frame[u])];
                     events = events | (kind & 8'h3f);
                     substream = stim[first][37:35];
@@ -923,13 +939,18 @@ module adec_tb;
     task take_beat(input integer index);
         integer u;
         integer k;
+        integer cuts_in;
         integer key;
         integer offset;
         reg [31:0] beat0;
         begin
+            // Beats of a cut frame belong to no frame
             u = beat_unit[index];
+            if (u >= 0 && unit_cut[u] && !unit_packet[u])
+                u = -1;
             if (u >= 0) begin
                 k = u - segment_unit_first[segment];
+                cuts_in = k > 0 && unit_cut[u - 1];
                 if (index == unit_beat_first[u]) begin
                     if (k + 1 > units_accepted)
                         units_accepted = k + 1;
@@ -965,11 +986,18 @@ module adec_tb;
                         end else if (directed_holds && (frame_events[key] & 1) && frame_pcm_count[key] == 0) begin
                             trickle_until = unit_beat_last[u];
                         end
-                    end else if (out_frame < unit_frame[u]) begin
+                    end else if (out_frame < unit_frame[u] && !cuts_in) begin
                         fail($sformatf("packet at beat %0d taken before frame %0d has sent its last sample",
                                        index, out_frame));
                     end
                 end
+
+                // A packet that cuts into another is seen only once its first beat is in,
+                // so it is held at its second beat
+                if (unit_packet[u] && cuts_in && index == unit_beat_first[u] + 1 && out_frame < unit_frame[u])
+                    fail($sformatf("packet at beat %0d, which cuts into the packet ahead, has its second beat taken before frame %0d has sent its last sample",
+                                   unit_beat_first[u], out_frame));
+
                 if (index == unit_beat_last[u]) begin
                     if (!unit_packet[u]) begin
                         key = frame_key(segment, unit_frame[u]);
@@ -1362,6 +1390,16 @@ module adec_tb;
         end
     endtask
 
+    // Whether the frame in output is the silence of a failed frame
+    function integer silence_owed(input integer dummy);
+        integer key;
+        begin
+            key = frame_key(segment, out_frame);
+            silence_owed = segment_live && out_frame < segment_frames[segment] &&
+                           frame_pcm_count[key] > 0 && (frame_events[key] & 7'h1e) != 0;
+        end
+    endfunction
+
     // Inputs for the next edge
     task drive;
         integer r;
@@ -1376,6 +1414,8 @@ module adec_tb;
             // Mixer side
             if (force_offer) begin
                 m_axis_tready = 1'b1;
+            end else if (silence_throttle && silence_owed(0)) begin
+                m_axis_tready = cycle_count % 256 < 64;
             end else if (m_hold_left > 0) begin
                 m_axis_tready = 1'b0;
                 m_hold_left = m_hold_left - 1;
@@ -1738,6 +1778,8 @@ module adec_tb;
         integer s;
         integer u;
         integer idle_first;
+        string  cut_kind;
+        string  cutter_kind;
         begin
             gap_percent = 5;
             ready_low_percent = 5;
@@ -1877,6 +1919,61 @@ module adec_tb;
         end
     endtask
 
+    // Cut packets
+    // Each cut packet is followed by a pause, so that the block has taken
+    // and begun its beats when the next first-beat mark comes. Every other
+    // cut frame meets an idle block, so that the unpacker starts its header.
+    task test_cut_packet;
+        integer u;
+        integer idle_first;
+        string  cut_kind;
+        string  cutter_kind;
+        begin
+            gap_percent = 5;
+            ready_low_percent = 5;
+            load_case("cut_packet");
+            reset_block(8);
+            start_segment(0);
+            idle_first = 1;
+            for (u = segment_unit_first[0]; u < segment_unit_end[0]; u = u + 1) begin
+                if (unit_cut[u]) begin
+                    live_limit = unit_beat_first[u];
+                    wait_input_limit;
+                    if (!unit_packet[u]) begin
+                        idle_first = !idle_first;
+                        if (idle_first)
+                            while (out_frame < unit_frame[u] || status_busy)
+                                cycle;
+                    end
+                    live_limit = unit_beat_first[u + 1];
+                    wait_input_limit;
+                    repeat (300) cycle;
+                    cut_kind = unit_packet[u] ? "packet" : "frame";
+                    cutter_kind = unit_packet[u + 1] ? "packet" : "frame";
+                    $display("%s at beats %0d to %0d cut by the %s at beat %0d",
+                             cut_kind, unit_beat_first[u], unit_beat_first[u + 1] - 1, cutter_kind, unit_beat_first[u + 1]);
+                    if (unit_packet[u + 1] && out_frame >= unit_frame[u + 1])
+                        $display("note: no frame owes samples when the packet at beat %0d comes", unit_beat_first[u + 1]);
+                    live_limit = live_end;
+                end
+            end
+            finish_segment;
+        end
+    endtask
+
+    // Failed frames, each followed at once by a configuration packet
+    // The mixer takes the silence in one 64-cycle stretch in four, so that
+    // its last samples wait in the block after the last one is made.
+    task test_silence_hold;
+        begin
+            gap_percent = 0;
+            ready_low_percent = 0;
+            silence_throttle = 1;
+            load_case("silence_hold");
+            run_case(0);
+        end
+    endtask
+
     task test_workload;
         integer s;
         integer u;
@@ -1984,6 +2081,7 @@ module adec_tb;
         ready_low_percent = 0;
         long_holds = 0;
         directed_holds = 0;
+        silence_throttle = 0;
         quiet_held = 0;
         hold_turn = 0;
         s_hold_left = 0;
@@ -2068,6 +2166,10 @@ module adec_tb;
             "reset_random": test_reset_random;
             "workload":     test_workload;
             "directed":     test_directed;
+            "cut_packet":   test_cut_packet;
+            "silence_acmod4": test_plain("silence_acmod4");
+            "silence_hold": test_silence_hold;
+            "header_end":   test_plain("header_end");
             default:        fail({"unknown test ", test_name});
         endcase
         finish_run;

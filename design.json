@@ -88,11 +88,7 @@
       "+test=reset_mid",
       "+test=reset_random +seed=2",
       "+test=workload",
-      "+test=directed",
-      "+test=cut_packet",
-      "+test=silence_acmod4",
-      "+test=silence_hold",
-      "+test=header_end"
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

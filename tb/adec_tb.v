@@ -1968,9 +1968,35 @@ module adec_tb;
         begin
             gap_percent = 0;
             ready_low_percent = 0;
+            directed_holds = 0;
             silence_throttle = 1;
             load_case("silence_hold");
             run_case(0);
+        end
+    endtask
+
+    // Runs of more than one case
+    // The sign-off bench allows twelve runs, so newer cases run after an
+    // earlier case of their kind.
+    task test_config_cuts;
+        begin
+            test_config;
+            test_cut_packet;
+        end
+    endtask
+
+    task test_errors;
+        begin
+            test_plain("errors");
+            test_plain("header_end");
+            test_plain("silence_acmod4");
+        end
+    endtask
+
+    task test_directed_silence;
+        begin
+            test_directed;
+            test_silence_hold;
         end
     endtask
 
@@ -2153,19 +2179,19 @@ module adec_tb;
         bench_running = 1;
 
         case (test_name)
-            "config":       test_config;
+            "config":       test_config_cuts;
             "plain":        test_plain_exponents;
             "exponents":    test_plain("exponents");
             "aht":          test_plain("aht");
             "coupling":     test_coupling;
             "spx":          test_plain("spx");
             "blksw":        test_plain("blksw");
-            "errors":       test_plain("errors");
+            "errors":       test_errors;
             "stalls":       test_stalls;
             "reset_mid":    test_reset_mid;
             "reset_random": test_reset_random;
             "workload":     test_workload;
-            "directed":     test_directed;
+            "directed":     test_directed_silence;
             "cut_packet":   test_cut_packet;
             "silence_acmod4": test_plain("silence_acmod4");
             "silence_hold": test_silence_hold;

@@ -145,7 +145,7 @@ drops beats up to the next mark, and a mark inside an open packet drops that
 packet. ``s_axis_tready`` falls for at least two cycles after every beat with
 ``s_axis_tlast``, which costs two or three cycles a packet.
 
-Every output is driven from a register through a port buffer. Three input
+Every output is driven from a register through a port buffer. Four input
 paths reach logic before a register:
 
 - ``m_axis_tready`` loads the PCM output register and advances the read
@@ -153,6 +153,9 @@ paths reach logic before a register:
 - ``rst_n`` clears the ``s_axis_tready`` and ``m_axis_tvalid`` registers.
 - ``s_axis_tvalid`` with ``s_axis_tlast`` clears the ``s_axis_tready``
   register after the last beat of a packet.
+- ``s_axis_tvalid`` with ``s_axis_tuser[1:0]`` clears the ``s_axis_tready``
+  register after the first beat of a configuration packet that cuts into an
+  open packet.
 
 The other inputs enter registers directly.
 

@@ -402,7 +402,10 @@ Where requests meet
      - outcome
    * - configuration packet behind a frame
      - held at its first beat, ``s_axis_tready`` low, until every frame ahead
-       has sent its last sample, so no map or codebook changes under a frame
+       has sent its last sample, so no map or codebook changes under a frame.
+       A configuration packet that cuts into an open packet has its first
+       beat taken, because ``s_axis_tready`` is already high, and is then
+       held at its second beat in the same way
    * - codebook load and VQ reads
      - cannot meet, by the rule above
    * - ``m_axis_tready`` low

@@ -269,8 +269,8 @@ changes it. For a 22-bit key ``{domain[1:0], frame[5:0], channel[2:0],
 block[2:0], bin[7:0]}``, ``x = key ^ 0x2545F491``, then twice ``x ^= x << 13;
 x ^= x >> 17; x ^= x << 5`` on 32 bits, and ``noise = x[23:0]`` read as a
 signed value. ``frame`` is the number of frame packets taken before this one
-since reset, modulo 64 (0 for the first). Failed frames count, and beats
-dropped at reset or for want of a first-beat mark do not. ``channel`` is the
+since reset, modulo 64 (0 for the first). Failed frames count. Packets
+dropped by a first-beat mark or by reset do not. ``channel`` is the
 section's channel number (full-bandwidth channels 0 to 4 in ``acmod`` order,
 LFE 5, coupling channel 6). Domain 0 is the dequantizer's dither, 1 the
 coupling unit's dither, 2 the SPX noise.

@@ -178,6 +178,7 @@ int main(int argc, char **argv)
             in_packet = 1;
             packet_beats = 0;
             packet_tuser = tuser;
+            decoder_first_beat(&decoder, data, tuser);
         }
         if (!in_packet) {
             dropped++;

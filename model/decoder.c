@@ -115,6 +115,16 @@ void decoder_segment_end(decoder_t *decoder)
 
 /* Configuration packets */
 
+/* Clear a codebook's loaded flag at the first beat of its load, so that a load
+   that is cut or rejected leaves the table unloaded */
+void decoder_first_beat(decoder_t *decoder, uint32_t beat, int tuser)
+{
+    int table = (int)(beat & 7);
+
+    if ((tuser & 1) && (beat >> 24) == 0x02 && table != 0)
+        decoder->loaded[table] = 0;
+}
+
 static int config_packet(decoder_t *decoder, const uint32_t *beats, int count)
 {
     int type = (int)(beats[0] >> 24);
@@ -150,7 +160,6 @@ static int config_packet(decoder_t *decoder, const uint32_t *beats, int count)
 
         if (table == 0)
             return 0;
-        decoder->loaded[table] = 0;
         vectors = 2 << table;
         if (count != 1 + 3 * vectors)
             return 0;

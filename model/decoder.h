@@ -58,6 +58,7 @@ typedef struct {
 
 void decoder_init(decoder_t *decoder);
 void decoder_reset(decoder_t *decoder, int segment);
+void decoder_first_beat(decoder_t *decoder, uint32_t beat, int tuser);
 void decoder_packet(decoder_t *decoder, const uint32_t *beats, int count, int tuser);
 void decoder_segment_end(decoder_t *decoder);
 void imdct_block(const int32_t *coef, int short_block, int32_t *x, int32_t *y_real, int32_t *y_imag);

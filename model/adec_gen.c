@@ -124,23 +124,39 @@ static void fill_codebook(int table)
             codebook[table][vector][block] = (int16_t)rnd_range(-24000, 24000);
 }
 
+/* Beat index of a codebook load, two entries of one vector in each data beat */
+static uint32_t codebook_beat(int table, int index)
+{
+    int vector = (index - 1) / 3;
+    int pair = (index - 1) % 3;
+
+    if (index == 0)
+        return 0x02000000u | (uint32_t)table;
+    return (uint16_t)codebook[table][vector][2 * pair]
+        | ((uint32_t)(uint16_t)codebook[table][vector][2 * pair + 1] << 16);
+}
+
 /* Write a codebook load, cut short or padded when length is not zero */
 static void cfg_codebook(int table, int length)
 {
     static uint32_t beats[1 + 3 * 256 + 8];
-    int vectors = 2 << table;
-    int count = 1 + 3 * vectors;
-    int vector;
-    int pair;
+    int count = 1 + 3 * (2 << table);
+    int index;
 
-    beats[0] = 0x02000000u | (uint32_t)table;
-    for (vector = 0; vector < vectors; vector++)
-        for (pair = 0; pair < 3; pair++)
-            beats[1 + 3 * vector + pair] = (uint16_t)codebook[table][vector][2 * pair]
-                | ((uint32_t)(uint16_t)codebook[table][vector][2 * pair + 1] << 16);
-    for (pair = count; pair < count + 8; pair++)
-        beats[pair] = rnd();
+    for (index = 0; index < count; index++)
+        beats[index] = codebook_beat(table, index);
+    for (index = count; index < count + 8; index++)
+        beats[index] = rnd();
     add_packet(beats, length ? length : count, 1);
+}
+
+/* Send the first beats of a codebook load, without a last beat, so that the next first-beat mark cuts it */
+static void cfg_codebook_head(int table, int count)
+{
+    int index;
+
+    for (index = 0; index < count; index++)
+        add_beat(index == 0 ? 3 : 1, 0, codebook_beat(table, index));
 }
 
 static void load_all_codebooks(void)
@@ -1484,6 +1500,35 @@ static void case_exponents(void)
     send_frame(&frame, 1400);
 }
 
+/* Send a 2/0 AHT frame of substream 0 with eight or more VQ bins that use the given table */
+static void send_vq_frame(int table)
+{
+    static uint8_t bytes[MAX_FRAME_BYTES];
+    gframe_t frame;
+    int length;
+    int tries;
+    int index;
+    int bin;
+    int bins;
+
+    for (tries = 0; tries < 200; tries++) {
+        simple_frame(&frame, 2, 0, 0);
+        set_aht(&frame, 0x3);
+        frame_exponents(&frame);
+        length = frame_fit(&frame, bytes, 1400);
+        bins = 0;
+        for (index = 0; index < frame.nsections; index++)
+            for (bin = frame.sections[index].first_bin; bin < frame.sections[index].end_bin; bin++)
+                bins += frame.sections[index].aht && frame.sections[index].bap[bin] == table;
+        if (bins >= 8) {
+            send_frame_bytes(bytes, length, 0, 0);
+            return;
+        }
+    }
+    fprintf(stderr, "adec_gen: no VQ frame uses codebook %d\n", table);
+    exit(1);
+}
+
 /* Send the first beats of a frame, without a last beat, so that the next first-beat mark cuts it */
 static void send_frame_head(const uint8_t *bytes, int substream, int count)
 {
@@ -1548,6 +1593,28 @@ static void case_cut_packet(void)
     send_frame_head(bytes, 1, 3);
     simple_frame(&frame, 2, 0, 0);
     send_frame(&frame, 700);
+
+    /* Load every codebook, then cut a new load of table 3 after two words and a beat */
+    load_all_codebooks();
+    send_vq_frame(3);
+    fill_codebook(3);
+    cfg_codebook_head(3, 15);
+    send_vq_frame(3);
+
+    /* Reload table 3 in full */
+    fill_codebook(3);
+    cfg_codebook(3, 0);
+    send_vq_frame(3);
+
+    /* Cut packets that name table 3 or codebook 0 but are no load of a table */
+    add_beat(3, 0, 0x02000000u);
+    add_beat(3, 0, 0x01000003u);
+    add_beat(3, 0, 0x82000003u);
+    send_vq_frame(3);
+
+    /* Cut a load of table 3 at its first beat */
+    add_beat(3, 0, 0x02000003u);
+    send_vq_frame(3);
 }
 
 /* A good frame of substream 0, the same with a payload bit flipped, then another good one */

@@ -2,22 +2,80 @@
 
 `timescale 1ns/1ps
 module adec_exponent_tb;
-    reg clk = 0;
-    always #1 clk = ~clk;
+    reg root_clk = 0;
+    always #1 root_clk = ~root_clk;
     reg reset = 1, abort = 0;
+    reg unit_enable = 1;
     reg sec_start = 0; reg [2:0] sec_chan = 0; reg [1:0] sec_expstr = 1; reg [7:0] sec_first_bin = 0, sec_end_bin = 0;
     reg field_valid = 0, field_absolute = 0; reg [6:0] field_value = 0;
     wire done, format_error; reg [7:0] read_offset = 8'hff; wire [4:0] read_data;
 
-    adec_exponent dut (.clk(clk), .reset(reset), .abort(abort), .sec_start(sec_start), .sec_chan(sec_chan),
-        .sec_expstr(sec_expstr), .sec_first_bin(sec_first_bin), .sec_end_bin(sec_end_bin),
-        .field_valid(field_valid), .field_absolute(field_absolute), .field_value(field_value),
-        .done(done), .format_error(format_error), .read_offset(read_offset), .read_data(read_data));
+    // Gate the unit clock as frame control does
+    wire clk;
+
+    adec_clock_gate gate_core (
+        .clk         (root_clk),
+        .enable      (unit_enable),
+        .test_enable (1'b0),
+        .gated_clk   (clk)
+    );
+
+    adec_exponent dut (
+        .clk            (clk),
+        .root_clk       (root_clk),
+        .unit_enable    (unit_enable),
+        .reset          (reset),
+        .test_enable    (1'b0),
+        .abort          (abort),
+        .sec_start      (sec_start),
+        .sec_chan       (sec_chan),
+        .sec_expstr     (sec_expstr),
+        .sec_first_bin  (sec_first_bin),
+        .sec_end_bin    (sec_end_bin),
+        .field_valid    (field_valid),
+        .field_absolute (field_absolute),
+        .field_value    (field_value),
+        .done           (done),
+        .format_error   (format_error),
+        .read_offset    (read_offset),
+        .read_data      (read_data)
+    );
 
     integer errors = 0, done_count = 0, fe_count = 0;
     always @(posedge clk) begin
         if (done) done_count = done_count + 1;
         if (format_error) fe_count = fe_count + 1;
+    end
+
+    // Stop the unit clock at random, also with a group write pending
+    // The exponent file and the read register must hold while it is stopped.
+    // The file is compared entry by entry because a write that lands early
+    // is written again with the same values once the clock runs, so the
+    // read back alone would not show it.
+    integer stop_rate = 0, stops = 0, stops_writing = 0, entry;
+    reg [4:0] held_file [0:251];
+    reg [4:0] held_read;
+
+    always @(negedge root_clk) begin
+        if (!unit_enable) begin
+            for (entry = 0; entry < 252; entry = entry + 1)
+                if (dut.exponent_file[entry] !== held_file[entry]) begin
+                    errors = errors + 1;
+                    if (errors < 20) $display("ERROR entry %0d written while the unit clock was stopped", entry);
+                end
+            if (read_data !== held_read) begin
+                errors = errors + 1;
+                if (errors < 20) $display("ERROR read data changed while the unit clock was stopped");
+            end
+            if ($urandom % 4 == 0) unit_enable = 1;
+        end else if (!reset && $urandom % 100 < stop_rate) begin
+            for (entry = 0; entry < 252; entry = entry + 1)
+                held_file[entry] = dut.exponent_file[entry];
+            held_read = read_data;
+            stops = stops + 1;
+            if (dut.write_group) stops_writing = stops_writing + 1;
+            unit_enable = 0;
+        end
     end
 
     reg [4:0] model [0:255];
@@ -99,12 +157,9 @@ module adec_exponent_tb;
         end
     endtask
 
-    integer n, chan, expstr, first, last_end, c, e, sections = 0;
-    initial begin
-        if ($value$plusargs("gap=%d", gap)) ;
-        repeat (4) @(posedge clk);
-        reset = 0;
-        for (n = 0; n < 400; n = n + 1) begin
+    task random_section;
+        integer chan, expstr, first, last_end, c, e;
+        begin
             chan = $urandom % 7;
             expstr = 1 + $urandom % 3;
             if (chan == 6) begin
@@ -126,13 +181,41 @@ module adec_exponent_tb;
                 if (last_end < 25) last_end = 37;
             end
             run_section(chan, expstr, first, last_end, $urandom % 16, ($urandom % 20) == 0);
+        end
+    endtask
+
+    integer n, expstr, sections = 0;
+    initial begin
+        if ($value$plusargs("gap=%d", gap)) ;
+        repeat (4) @(posedge clk);
+        reset = 0;
+
+        // Run sections with the unit clock running
+        $display("400 random sections, unit clock running");
+        for (n = 0; n < 400; n = n + 1) begin
+            random_section;
             sections = sections + 1;
         end
-        // extremes: a full-width channel with every strategy, and a coupling channel with absexp 15
+
+        // Run the extremes: a full-width channel with every strategy, and a coupling channel with absexp 15
+        $display("full-width and coupling sections with absexp 15");
         for (expstr = 1; expstr < 4; expstr = expstr + 1) begin
             run_section(0, expstr, 0, 253, 15, 0);
             run_section(6, expstr, 37, 253, 15, 0);
         end
+
+        // Run sections with the unit clock stopped at random
+        $display("100 random sections, unit clock stopped at random");
+        stop_rate = 10;
+        for (n = 0; n < 100; n = n + 1) begin
+            random_section;
+            sections = sections + 1;
+        end
+        stop_rate = 0;
+        wait (unit_enable);
+        $display("  %0d stops, %0d with a group write pending", stops, stops_writing);
+        if (stops_writing == 0) begin errors = errors + 1; $display("ERROR no stop with a group write pending"); end
+
         if (errors == 0) $display("PASS adec_exponent_tb (%0d sections)", sections);
         else $display("FAIL adec_exponent_tb: %0d errors", errors);
         $finish;

@@ -23,18 +23,50 @@ module adec_stream_in_tb;
     wire busy;
 
     adec_stream_in dut (
-        .clk(clk), .reset(reset), .rst_n(rst_n),
-        .s_axis_tdata(tdata), .s_axis_tvalid(tvalid), .s_axis_tready(tready), .s_axis_tlast(tlast), .s_axis_tuser(tuser),
-        .fb_write_valid(fbw_valid), .fb_write_address(fbw_addr), .fb_write_data(fbw_data), .fb_write_ready(fbw_ready),
-        .fq_valid(fq_valid), .fq_start(fq_start), .fq_substream(fq_sub), .fq_words(fq_words), .fq_complete(fq_complete),
-        .fq_checked(fq_checked), .fq_crc_error(fq_crc_error), .fq_size_error(fq_size_error), .fq_pop(fq_pop),
-        .cfg_beat_valid(cfg_valid), .cfg_beat_data(cfg_data), .cfg_beat_first(cfg_first), .cfg_beat_last(cfg_last),
-        .cfg_beat_ready(cfg_ready), .cfg_allow(cfg_allow), .busy(busy));
+        .clk              (clk),
+        .reset            (reset),
+        .rst_n            (rst_n),
+        .s_axis_tdata     (tdata),
+        .s_axis_tvalid    (tvalid),
+        .s_axis_tready    (tready),
+        .s_axis_tlast     (tlast),
+        .s_axis_tuser     (tuser),
+        .fb_write_valid   (fbw_valid),
+        .fb_write_address (fbw_addr),
+        .fb_write_data    (fbw_data),
+        .fb_write_ready   (fbw_ready),
+        .fq_valid         (fq_valid),
+        .fq_start         (fq_start),
+        .fq_substream     (fq_sub),
+        .fq_words         (fq_words),
+        .fq_complete      (fq_complete),
+        .fq_checked       (fq_checked),
+        .fq_crc_error     (fq_crc_error),
+        .fq_size_error    (fq_size_error),
+        .fq_pop           (fq_pop),
+        .cfg_beat_valid   (cfg_valid),
+        .cfg_beat_data    (cfg_data),
+        .cfg_beat_first   (cfg_first),
+        .cfg_beat_last    (cfg_last),
+        .cfg_beat_ready   (cfg_ready),
+        .cfg_allow        (cfg_allow),
+        .busy             (busy)
+    );
 
     adec_frame_buffer fb (
-        .clk(clk), .reset(reset), .write_valid(fbw_valid), .write_address(fbw_addr), .write_data(fbw_data),
-        .write_ready(fbw_ready), .read_request(fbr_req), .read_address(fbr_addr), .read_ack(fbr_ack),
-        .read_valid(fbr_valid), .read_data(fbr_data));
+        .clk           (clk),
+        .reset         (reset),
+        .test_enable   (1'b0),
+        .write_valid   (fbw_valid),
+        .write_address (fbw_addr),
+        .write_data    (fbw_data),
+        .write_ready   (fbw_ready),
+        .read_request  (fbr_req),
+        .read_address  (fbr_addr),
+        .read_ack      (fbr_ack),
+        .read_valid    (fbr_valid),
+        .read_data     (fbr_data)
+    );
 
     // Packets: kind 0 frame, 1 configuration, 2 dropped
     localparam MAXP = 200;
@@ -128,7 +160,12 @@ module adec_stream_in_tb;
     always @(negedge clk) begin
         tvalid_reg = src_enable && (src_p < npackets) && (($urandom % 100) >= src_gap);
     end
-    always @(*) begin
+
+    // Drive the beat
+    // The events are listed by hand because @(*) on the packet store makes
+    // Icarus watch each of its 220,000 words and take about 19 minutes to
+    // build. A packet is complete when npackets counts it.
+    always @(tvalid_reg or src_p or src_b or src_stray or npackets) begin
         tvalid = tvalid_reg;
         tdata = pdata[src_p * MAXB + src_b];
         tlast = (src_b + 1 == plen[src_p]);

@@ -49,6 +49,9 @@ module adec_transform_tb;
     // Gate the clocks as frame control does
     wire [LANES-1:0] clk_lane;
     wire             clk_window;
+    wire             enable_window;
+
+    assign enable_window = reset | window_busy | (|lane_busy) | silence_waiting;
 
     genvar lane;
 
@@ -65,7 +68,7 @@ module adec_transform_tb;
 
     adec_clock_gate gate_window (
         .clk         (clk),
-        .enable      (reset | window_busy | (|lane_busy) | silence_waiting),
+        .enable      (enable_window),
         .test_enable (1'b0),
         .gated_clk   (clk_window)
     );
@@ -76,7 +79,9 @@ module adec_transform_tb;
         .clk              (clk),
         .clk_lane         (clk_lane),
         .clk_window       (clk_window),
+        .enable_window    (enable_window),
         .reset            (reset),
+        .test_enable      (1'b0),
         .rst_n            (rst_n),
         .in_valid         (in_valid),
         .in_ready         (in_ready),

@@ -47,6 +47,7 @@ module unpacker_rate_tb;
     adec_frame_buffer frame_buffer (
         .clk           (clk),
         .reset         (reset),
+        .test_enable   (1'b0),
         .write_valid   (fb_write_valid),
         .write_address (fb_write_address),
         .write_data    (fb_write_data),

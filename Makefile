@@ -6,7 +6,7 @@ MACROS := $(wildcard rtl/macros/*.v)
 CELLS  := tb/cells/ICGx2_ASAP7_75t_R.v
 OUT    := build
 
-.PHONY: all lint sim bench mutants coverage ci ci-bench signoff stage-times clean
+.PHONY: all lint sim unit unit-selftest bench mutants coverage ci ci-bench signoff stage-times clean
 
 all: lint
 
@@ -43,12 +43,24 @@ SIM_THREADS ?= 4
 SIM_CHECKS := tb/adec_exponent_check.v tb/adec_side_info_check.v
 
 $(SIM)/Vadec_tb: $(RTL) $(MACROS) $(CELLS) tb/adec_tb.v $(SIM_CHECKS)
+	@mkdir -p $(SIM)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(SIM_THREADS) --top-module adec_tb \
 	  -Mdir $(SIM) +define+ADEC_EXPONENT_CHECK +define+ADEC_SIDE_INFO_CHECK tb/adec_tb.v $(SIM_CHECKS) $(RTL) $(MACROS) $(CELLS) \
 	  > $(SIM).log 2>&1 || (tail -20 $(SIM).log; false)
 
 sim: $(SIM)/Vadec_tb
 	$(SIM)/Vadec_tb +test=$(TEST) +seed=$(SEED) +period_ns=1.111
+
+# Build and run every unit bench with Icarus (UNIT_BENCHES to pick some)
+UNIT_OUT ?= $(OUT)/unit
+UNIT_BENCHES ?=
+
+unit:
+	@UNIT_OUT=$(UNIT_OUT) scripts/unit.sh $(UNIT_BENCHES)
+
+# Run each unit bench on a faulty copy of the RTL, where it must fail
+unit-selftest:
+	@UNIT_OUT=$(UNIT_OUT)/selftest scripts/unit_selftest.sh
 
 # Continuous integration
 # The sign-off function checks run beside the flow, and each part writes a
@@ -60,7 +72,7 @@ CI_OUT           := $(OUT)/ci
 CI_FLOW_THREADS  ?= 8
 CI_SIGNOFF_CORES ?= 7
 CI_LATE_CORES    := $(shell echo $$(( $(CI_FLOW_THREADS) + $(CI_SIGNOFF_CORES) - 1 )))
-CI_PARTS         := lint model-test ci-bench place flow-check flow-early
+CI_PARTS         := lint model-test ci-bench place flow-check flow-early unit
 
 .PHONY: $(CI_PARTS:%=ci-part-%)
 
@@ -91,6 +103,7 @@ CI_RUN_ci-bench   := ci-bench
 CI_RUN_place      := place FLOW_THREADS=$(CI_FLOW_THREADS)
 CI_RUN_flow-check := flow-check -o $(FLOW_BUILD)/3_place.odb
 CI_RUN_flow-early := flow-early -o $(FLOW_BUILD)/3_place.odb FLOW_THREADS=$(CI_LATE_CORES)
+CI_RUN_unit       := unit
 
 # Stage logs
 # A flow stage prints only its verdict line when it fails, so the newest
@@ -103,7 +116,7 @@ ci-part-flow-early: ci-part-place ci-part-ci-bench
 
 # Run one part into its log and show the log's tail if it fails
 # Stage and verdict lines are copied out as they come, under the part's name.
-CI_PROGRESS := ^(flow|synth|place|check|SIGNOFF|PASS|FAIL|OPEN|N/A)[: ]
+CI_PROGRESS := ^(flow|synth|place|check|unit|SIGNOFF|PASS|FAIL|OPEN|N/A)[: ]
 
 $(CI_PARTS:%=ci-part-%): ci-part-%:
 	@mkdir -p $(CI_OUT)

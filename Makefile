@@ -67,7 +67,8 @@ unit-selftest:
 # log of its own under build/ci. Thread counts are fixed so that the run
 # stays within 15 cores: the flow's share goes to synthesis and placement,
 # the rest to the function checks, and both to the two checks on the
-# placed database once the others are done.
+# placed database once the others are done. Lint, the model test and the
+# unit benches take one core each.
 CI_OUT           := $(OUT)/ci
 CI_FLOW_THREADS  ?= 8
 CI_SIGNOFF_CORES ?= 7

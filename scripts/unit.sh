@@ -70,4 +70,5 @@ if [ -n "$failed" ]; then
     echo "unit: FAIL:$failed"
     exit 1
 fi
-echo "unit: PASS, $(echo $benches | wc -w) benches"
+count=$(echo $benches | wc -w)
+echo "unit: PASS, $count bench$([ "$count" -eq 1 ] || echo es)"

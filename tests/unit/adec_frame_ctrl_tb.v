@@ -101,6 +101,14 @@ module adec_frame_ctrl_tb;
     reg expect_clear = 0;
     integer k;
     always @(negedge clk) silence_ready = ($urandom % 100) < ready_rate;
+
+    // Check that the window clock runs while silence is offered
+    always @(posedge clk) begin
+        if (silence_valid && !enable_window) begin
+            errors = errors + 1; $display("ERROR window gate closed with silence offered");
+        end
+    end
+
     always @(posedge clk) begin
         if (line_clear_valid) begin
             clears = clears + 1;

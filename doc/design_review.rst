@@ -245,9 +245,9 @@ sim`` only (Own checks, Exponent read check).
        the flag is decoded before the shift.
      - case ``exponents`` in ``test=plain`` (D15 channel with 11 and 10 at
        bins 64 and 128, then D45 and D25 channels with ``absexp`` 3 and 4);
-       exponent read check; ``tests/unit/adec_exponent_tb.v``. With the flag
-       taken after the shift, all three fail, as do ``test=plain``, ``aht``,
-       ``workload`` and ``directed``.
+       exponent read check; ``tests/unit/adec_exponent_tb.v`` (``make
+       unit``). With the flag taken after the shift, all three fail, as do
+       ``test=plain``, ``aht``, ``workload`` and ``directed``.
    * - T2
      - The moved read registers have no stated enable, so a full bap FIFO
        might seem to stall a read between issue and use, and the exponent
@@ -285,10 +285,10 @@ sim`` only (Own checks, Exponent read check).
        as one field (``length0`` to ``length2_escape`` include it). The
        specification now says so and lists the candidate lengths for each
        ``gaqmod``.
-     - ``tests/unit/unpacker_rate_tb.v``, now with ``gaqmod`` 0 to 3: 438
-       fields of 73 bins in 438 cycles each; ``make field-rate`` (``aht``).
-       A seventh cycle for each bin fails it, and so does gain 2 in place of
-       4 under ``gaqmod`` 2.
+     - ``tests/unit/unpacker_rate_tb.v`` (``make unit``), now with
+       ``gaqmod`` 0 to 3: 438 fields of 73 bins in 438 cycles each; ``make
+       field-rate`` (``aht``). Gain 2 in place of 4 under ``gaqmod`` 2 fails
+       the bench (``make unit-selftest``).
 
 Review of the side information read
 -----------------------------------

@@ -467,8 +467,9 @@ way ``make sim`` builds and run with ``TEST=exponents`` and ``TEST=stalls``.
 
 The unit bench ``tests/unit/adec_exponent_tb.v`` drives the exponent unit
 alone through 400 random sections and reads every bin back through the
-registered selects. It runs with ``iverilog -g2012 tests/unit/adec_exponent_tb.v
-rtl/adec_exponent.v`` and fails on the first and fourth faults above.
+registered selects. ``make unit`` runs it (see Unit benches). It fails on the
+first and fourth faults above, which ``make unit-selftest`` plants in a copy
+of the RTL.
 
 Side information read check
 ---------------------------
@@ -561,6 +562,90 @@ way ``make sim`` builds and run with ``TEST=coupling``.
    * - between slots ``si_next_buffer`` takes ``latch_buffer`` a cycle late
      - fails at cycle 4,858 on the buffer copies and the masters, and on
        ``cplco`` in the next cycle
+
+Unit benches
+------------
+
+``make unit`` builds each bench in ``tests/unit`` with Icarus (``iverilog
+-g2012 -Wportbind``) on ``rtl/*.v``, ``rtl/macros/*.v`` and ``tb/cells/*.v``,
+runs it with ``vvp`` in ``build/unit`` and prints each verdict as it comes.
+``make ci`` runs it as the part ``unit``, and ``make unit
+UNIT_BENCHES=adec_exponent_tb`` runs only the benches named. A bench fails on
+any of these:
+
+- a build error, or an input port left open
+- a build or a run longer than 600 s (``UNIT_SECONDS``)
+- a line that begins with ERROR or FAIL (Icarus prints a failed assertion as
+  ERROR), a non-zero exit, or a log without PASS
+
+An open input is an error because Icarus floats it at z, and a clock gate
+whose enable or ``test_enable`` is z clocks on every x edge, so the bench
+cannot tell it from a working gate. The exponent and transform benches gate
+their unit's clocks as frame control does, and the others run their units on
+a clock that never stops. Every bench holds ``test_enable`` low, so scan mode
+is not covered here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 40
+
+   * - bench
+     - unit and cases
+     - run (s)
+     - planted fault and the failure it gives
+   * - ``adec_config_tb``
+     - configuration: reset state, channel maps, codebooks of every size,
+       bad codebooks, interrupt enables and clears, unknown types, packets
+       back to back and without gaps, reset to the defaults
+     - under 1
+     - channel map taken from the second data beat: ``ERROR map``, 5 errors
+   * - ``adec_exponent_tb``
+     - exponent unit: 400 random sections and the extremes read back bin by
+       bin, then 100 random sections with the unit clock stopped at random,
+       during which every entry of the exponent file and the read register
+       must hold (2,374 stops, 199 with a group write pending)
+     - 63
+     - the first and fourth faults under Exponent read check: bin 0 of a
+       D25 section and bin 2 of the LFE read wrong; ``file_enable`` without
+       ``unit_enable``: ``entry 3 written while the unit clock was stopped``
+   * - ``adec_frame_ctrl_tb``
+     - frame control: silence for failed frames and its order behind PCM,
+       events, status and interrupts, the clock enables in reset and when
+       idle, and the window enable in every cycle that silence is offered
+     - 1
+     - ``enable_window`` without ``silence_waiting``: ``window gate closed
+       with silence offered``
+   * - ``adec_stream_in_tb``
+     - stream input and frame buffer: random frames and configuration
+       packets with CRC, size and substream faults, full rate, a full
+       buffer, reset inside a frame
+     - 3
+     - the frame buffer's ``write_ready`` tied to 1: ``ERROR word 0 of
+       packet 1``
+   * - ``adec_transform_tb``
+     - transform lanes and window behind their gates: four frames with
+       ``m_axis_tready`` low 25% of cycles, against the ROM tables
+     - 53
+     - the window value gate enabled by ``~unit_enable``: the window's gate
+       assertion, then 9,216 errors
+   * - ``unpacker_rate_tb``
+     - unpacker: one field a cycle in a plain run and GAQ runs with
+       ``gaqmod`` 0 to 3
+     - 1
+     - the gain map of ``gaqmod`` 2 set to that of ``gaqmod`` 1 (gain 2 in
+       place of 4): ``FAIL field 1``
+
+The run times are from ``make unit`` on ``34753c5`` (121 s in all, one
+thread, beside a layout run). ``make unit-selftest`` plants each fault of
+the table in a copy of ``rtl/`` under ``build/unit/selftest``, runs the
+bench on it and passes only if the bench fails with the expected message.
+It also removes the frame buffer's ``test_enable`` from a copy of
+``unpacker_rate_tb``, which must fail as an input left open. It took 199 s
+on the same commit, and ``make own-checks-selftest`` does not run it.
+
+The benches for the stream input and frame control connect one port a line
+in the module's order. An input added to either unit fails its bench as left
+open, and a port removed or renamed stops the build.
 
 Self tests
 ----------

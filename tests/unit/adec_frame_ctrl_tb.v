@@ -21,24 +21,66 @@ module adec_frame_ctrl_tb;
     wire enable_core, enable_bit_alloc, enable_window; wire [1:0] enable_lane;
     wire status_busy, irq; wire [6:0] status_events; wire [2:0] status_substream; wire [4:0] status_dialnorm; wire [7:0] status_compr;
 
-    adec_frame_ctrl #(.LANES(2)) dut (
-        .clk(clk), .reset(reset), .fq_valid(fq_valid), .fq_substream(fq_substream), .fq_checked(fq_checked),
-        .fq_crc_error(fq_crc_error), .fq_size_error(fq_size_error), .frame_start(frame_start),
-        .frame_header_done(frame_header_done), .frame_end(frame_end), .parse_unsupported(parse_unsupported),
-        .parse_format_error(parse_format_error), .section_format_error(section_format_error),
-        .exp_format_error(exp_format_error), .vq_missing(vq_missing), .hdr_substream(hdr_substream),
-        .hdr_acmod(hdr_acmod), .hdr_lfeon(hdr_lfeon), .hdr_dialnorm(hdr_dialnorm), .hdr_compr(hdr_compr),
-        .channel_map(channel_map), .cfg_error(cfg_error), .cfg_busy(cfg_busy), .cfg_irq_enable(cfg_irq_enable),
-        .cfg_irq_clear_valid(cfg_irq_clear_valid), .cfg_irq_clear(cfg_irq_clear), .sweep_frame_done(sweep_frame_done),
-        .sweep_frame_has_pcm(sweep_frame_has_pcm), .pcm_frame_done(pcm_frame_done), .stream_busy(stream_busy),
-        .unpacker_busy(unpacker_busy), .bit_alloc_busy(bit_alloc_busy), .bit_alloc_go(bit_alloc_go),
-        .lane_busy(lane_busy), .lane_in_valid(lane_in_valid), .window_busy(window_busy), .abort(abort),
-        .frame_go(frame_go), .frame_ok(frame_ok), .cfg_allow(cfg_allow), .silence_valid(silence_valid),
-        .silence_ready(silence_ready), .silence_tag(silence_tag), .silence_last(silence_last),
-        .line_clear_valid(line_clear_valid), .line_clear_mask(line_clear_mask), .enable_core(enable_core),
-        .enable_bit_alloc(enable_bit_alloc), .enable_window(enable_window), .enable_lane(enable_lane),
-        .status_busy(status_busy), .status_events(status_events), .status_substream(status_substream),
-        .status_dialnorm(status_dialnorm), .status_compr(status_compr), .irq(irq));
+    adec_frame_ctrl #(
+        .LANES (2)
+    ) dut (
+        .clk                  (clk),
+        .reset                (reset),
+        .fq_valid             (fq_valid),
+        .fq_substream         (fq_substream),
+        .fq_checked           (fq_checked),
+        .fq_crc_error         (fq_crc_error),
+        .fq_size_error        (fq_size_error),
+        .frame_start          (frame_start),
+        .frame_header_done    (frame_header_done),
+        .frame_end            (frame_end),
+        .parse_unsupported    (parse_unsupported),
+        .parse_format_error   (parse_format_error),
+        .section_format_error (section_format_error),
+        .exp_format_error     (exp_format_error),
+        .vq_missing           (vq_missing),
+        .hdr_substream        (hdr_substream),
+        .hdr_acmod            (hdr_acmod),
+        .hdr_lfeon            (hdr_lfeon),
+        .hdr_dialnorm         (hdr_dialnorm),
+        .hdr_compr            (hdr_compr),
+        .channel_map          (channel_map),
+        .cfg_error            (cfg_error),
+        .cfg_busy             (cfg_busy),
+        .cfg_irq_enable       (cfg_irq_enable),
+        .cfg_irq_clear_valid  (cfg_irq_clear_valid),
+        .cfg_irq_clear        (cfg_irq_clear),
+        .sweep_frame_done     (sweep_frame_done),
+        .sweep_frame_has_pcm  (sweep_frame_has_pcm),
+        .pcm_frame_done       (pcm_frame_done),
+        .stream_busy          (stream_busy),
+        .unpacker_busy        (unpacker_busy),
+        .bit_alloc_busy       (bit_alloc_busy),
+        .bit_alloc_go         (bit_alloc_go),
+        .lane_busy            (lane_busy),
+        .lane_in_valid        (lane_in_valid),
+        .window_busy          (window_busy),
+        .abort                (abort),
+        .frame_go             (frame_go),
+        .frame_ok             (frame_ok),
+        .cfg_allow            (cfg_allow),
+        .silence_valid        (silence_valid),
+        .silence_ready        (silence_ready),
+        .silence_tag          (silence_tag),
+        .silence_last         (silence_last),
+        .line_clear_valid     (line_clear_valid),
+        .line_clear_mask      (line_clear_mask),
+        .enable_core          (enable_core),
+        .enable_bit_alloc     (enable_bit_alloc),
+        .enable_window        (enable_window),
+        .enable_lane          (enable_lane),
+        .status_busy          (status_busy),
+        .status_events        (status_events),
+        .status_substream     (status_substream),
+        .status_dialnorm      (status_dialnorm),
+        .status_compr         (status_compr),
+        .irq                  (irq)
+    );
 
     integer errors = 0;
     integer abort_count = 0;
@@ -59,6 +101,14 @@ module adec_frame_ctrl_tb;
     reg expect_clear = 0;
     integer k;
     always @(negedge clk) silence_ready = ($urandom % 100) < ready_rate;
+
+    // Check that the window clock runs while silence is offered
+    always @(posedge clk) begin
+        if (silence_valid && !enable_window) begin
+            errors = errors + 1; $display("ERROR window gate closed with silence offered");
+        end
+    end
+
     always @(posedge clk) begin
         if (line_clear_valid) begin
             clears = clears + 1;

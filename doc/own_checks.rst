@@ -192,8 +192,7 @@ Unpacker loop
 
 The bit pointer ``unpacker.offset`` and its one-hot copy
 ``unpacker.offset_select`` feed themselves every field and form the tightest
-loop of the design. ``unpacker.offset_late`` only follows the pointer and is
-left out. Loaded as for the clock check, the check finds the worst setup and
+loop of the design. Loaded as for the clock check, the check finds the worst setup and
 hold path from these 37 flops to their D pins with the SDC's uncertainty and
 derates, and fails on a negative slack at either corner. The paths go to ``unpacker_loop_SS.txt`` and
 ``unpacker_loop_FF.txt``.
@@ -487,7 +486,8 @@ the specification's formula and compares them with the outputs. Each miss is a
 bench error, and a run that compared no cycle fails. The check is written for
 ``LANES`` = 2.
 
-All twelve runs of the sign-off bench pass with it on ``96c9436``. The last
+All twelve runs of the sign-off bench pass with it on the RTL and bench of
+``2b61c7c``. The last
 column counts lane lookups whose source entry a write of the cycle before
 changed, which the lookup must see.
 
@@ -498,9 +498,9 @@ changed, which the lookup must see.
      - cycles compared
      - cycles with a slot read
      - lookups changed by a write
-   * - ``config``
-     - 53,211
-     - 17,664
+   * - ``config`` (cases ``config`` and ``cut_packet``)
+     - 113,457
+     - 36,096
      - 0
    * - ``plain``
      - 99,229
@@ -522,9 +522,9 @@ changed, which the lookup must see.
      - 32,936
      - 12,288
      - 0
-   * - ``errors``
-     - 91,341
-     - 15,432
+   * - ``errors`` (cases ``errors``, ``header_end`` and ``silence_acmod4``)
+     - 194,594
+     - 36,936
      - 4
    * - ``stalls``
      - 213,549
@@ -542,9 +542,9 @@ changed, which the lookup must see.
      - 75,640
      - 27,648
      - 16
-   * - ``directed``
-     - 92,227
-     - 25,176
+   * - ``directed`` (cases ``directed`` and ``silence_hold``)
+     - 153,486
+     - 48,216
      - 28
 
 Each fault below was planted in a copy of the RTL, which was then built the
@@ -618,10 +618,12 @@ is not covered here.
    * - ``adec_stream_in_tb``
      - stream input and frame buffer: random frames and configuration
        packets with CRC, size and substream faults, full rate, a full
-       buffer, reset inside a frame
+       buffer, reset inside a frame, and no packet dropped, since none is
+       cut (the top-level bench sends cut packets in its case ``cut_packet``)
      - 3
      - the frame buffer's ``write_ready`` tied to 1: ``ERROR word 0 of
-       packet 1``
+       packet 1``; a cut taken at each last beat: ``packet dropped without
+       a cut``
    * - ``adec_transform_tb``
      - transform lanes and window behind their gates: four frames with
        ``m_axis_tready`` low 25% of cycles, against the ROM tables

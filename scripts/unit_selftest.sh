@@ -54,6 +54,9 @@ plant exponent_lfe adec_exponent_tb rtl/adec_exponent.v \
 plant frame_buffer_write adec_stream_in_tb rtl/adec_frame_buffer.v \
     "s/assign write_ready = ~read_request;/assign write_ready = 1'b1;/" \
     "ERROR word"
+plant stream_cut adec_stream_in_tb rtl/adec_stream_in.v \
+    "s/assign cut            = head_valid \& in_packet \& head_first;/assign cut            = head_valid \& in_packet \& head_last;/" \
+    "packet dropped without a cut"
 
 # Frame control
 plant frame_ctrl_window adec_frame_ctrl_tb rtl/adec_frame_ctrl.v \

@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] check_load.tcl]
 
 # Find the bit pointer and its one-hot copy
-# offset_late only follows the pointer and is not part of the loop.
 set pointer [get_cells -quiet -regexp {unpacker\.offset(_select)?\[[0-9]+\].*}]
 set pointer_inputs {}
 foreach pin [get_pins -quiet -of_objects $pointer] {

@@ -11,7 +11,7 @@ module adec_config_tb;
     wire error, busy, cb_write_valid; wire [7:0] cb_write_address; wire [191:0] cb_write_data; wire [7:1] cb_loaded;
 
     adec_config dut (.clk(clk), .reset(reset), .beat_valid(beat_valid), .beat_data(beat_data), .beat_first(beat_first),
-        .beat_last(beat_last), .beat_ready(beat_ready), .channel_map(channel_map), .irq_enable(irq_enable),
+        .beat_last(beat_last), .beat_ready(beat_ready), .drop(1'b0), .channel_map(channel_map), .irq_enable(irq_enable),
         .irq_clear_valid(irq_clear_valid), .irq_clear(irq_clear), .error(error), .busy(busy),
         .cb_write_valid(cb_write_valid), .cb_write_address(cb_write_address), .cb_write_data(cb_write_data), .cb_loaded(cb_loaded));
 

@@ -6,7 +6,7 @@ module adec_frame_ctrl_tb;
     always #1 clk = ~clk;
     reg reset = 1;
 
-    reg fq_valid = 0; reg [2:0] fq_substream = 0; reg fq_checked = 0, fq_crc_error = 0, fq_size_error = 0;
+    reg fq_valid = 0; reg [2:0] fq_substream = 0; reg fq_checked = 0, fq_crc_error = 0, fq_size_error = 0, fq_dropped = 0;
     reg frame_start = 0, frame_header_done = 0, frame_end = 0, parse_unsupported = 0, parse_format_error = 0;
     reg section_format_error = 0, exp_format_error = 0, vq_missing = 0;
     reg [2:0] hdr_substream = 0, hdr_acmod = 0; reg hdr_lfeon = 0; reg [4:0] hdr_dialnorm = 0; reg [7:0] hdr_compr = 0;
@@ -31,6 +31,7 @@ module adec_frame_ctrl_tb;
         .fq_checked           (fq_checked),
         .fq_crc_error         (fq_crc_error),
         .fq_size_error        (fq_size_error),
+        .fq_dropped           (fq_dropped),
         .frame_start          (frame_start),
         .frame_header_done    (frame_header_done),
         .frame_end            (frame_end),

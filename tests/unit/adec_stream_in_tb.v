@@ -17,9 +17,9 @@ module adec_stream_in_tb;
     wire fbw_valid; wire [7:0] fbw_addr; wire [127:0] fbw_data; wire fbw_ready;
     reg  fbr_req; reg [7:0] fbr_addr; wire fbr_ack; wire fbr_valid; wire [127:0] fbr_data;
     wire fq_valid; wire [7:0] fq_start; wire [2:0] fq_sub; wire [8:0] fq_words;
-    wire fq_complete, fq_checked, fq_crc_error, fq_size_error;
+    wire fq_complete, fq_checked, fq_crc_error, fq_size_error, fq_dropped;
     reg  fq_pop;
-    wire cfg_valid; wire [31:0] cfg_data; wire cfg_first, cfg_last; reg cfg_ready; reg cfg_allow;
+    wire cfg_valid; wire [31:0] cfg_data; wire cfg_first, cfg_last, cfg_drop; reg cfg_ready; reg cfg_allow;
     wire busy;
 
     adec_stream_in dut (
@@ -43,12 +43,14 @@ module adec_stream_in_tb;
         .fq_checked       (fq_checked),
         .fq_crc_error     (fq_crc_error),
         .fq_size_error    (fq_size_error),
+        .fq_dropped       (fq_dropped),
         .fq_pop           (fq_pop),
         .cfg_beat_valid   (cfg_valid),
         .cfg_beat_data    (cfg_data),
         .cfg_beat_first   (cfg_first),
         .cfg_beat_last    (cfg_last),
         .cfg_beat_ready   (cfg_ready),
+        .cfg_drop         (cfg_drop),
         .cfg_allow        (cfg_allow),
         .busy             (busy)
     );
@@ -258,6 +260,14 @@ module adec_stream_in_tb;
             else cf_b = cf_b + 1;
         end
     end
+    // Flag no drop, since every packet carries its first-beat mark once
+    always @(posedge clk) begin
+        if (!reset && ((fq_valid && fq_dropped) || cfg_drop)) begin
+            errors = errors + 1;
+            $display("ERROR packet dropped without a cut: fq_dropped %b cfg_drop %b", fq_valid && fq_dropped, cfg_drop);
+        end
+    end
+
     // Take a configuration first beat only when allowed and the queue is empty
     reg allow_before = 0;
     reg queue_before = 0;

@@ -100,6 +100,7 @@ module unpacker_rate_tb;
         .fq_words             (fq_words),
         .fq_complete          (fq_valid),
         .fq_checked           (fq_valid),
+        .fq_dropped           (1'b0),
         .fq_pop               (fq_pop),
         .fb_read_request      (fb_read_request),
         .fb_read_address      (fb_read_address),

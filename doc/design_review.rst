@@ -586,3 +586,12 @@ unproved. The reason below comes from reading the RTL, not from a proof.
        block), and from ``IDLE`` the parser reaches it only through
        ``H_SYNC`` and ``H_FLAGS`` of a new frame, which loads the flag again
        before it is read.
+
+On the RTL of ``df6cc2a``, with the stream input's cut packets and the
+parser's header overrun check, sign-off's mutant check (``signoff run --only
+lock,design,bench,mutants,coverage``) catches 29 of 30 and 19 of 20 in control
+logic, proves 1 and 2 equivalent, and leaves two survivors. Survivor 16 is
+mutant 16 above: the parser now fails a header field that runs past the
+frame as it is taken, but still only in the header states, so the term stays
+dead. Survivor 96 is mutant 95 above, the reset of ``result_valid`` in the
+lane sequencer, under a new number.

@@ -7,9 +7,9 @@ an L-shaped outline, for a single instance on the media clock beside the
 sample-rate converter. These notes are for you as the SoC integrator. They
 give the outline and pins, what the block expects of its clock, reset and
 neighbours, how to hook up test and power, and what the views you receive
-contain. Layout and timing figures come from run 15, the layout of release 1.0,
-which is not signed off: it meets timing at every corner but misses the
-static drop limit on ``VSS`` (see the README).
+contain. Layout and timing figures come from run 34, ``make signoff`` on
+commit ``df6cc2a``, the layout that is handed off (the README gives its
+sign-off state).
 
 Outline
 -------
@@ -70,13 +70,12 @@ the block, so the bits of a bus are not in bit order along the edge, and the
 buses that share an edge are interleaved. The table gives each port's stretch
 of edge and the ports that share it. The LEF abstract gives the exact place of
 each pin. Because the places within a stretch follow the placement, they can
-change from run to run (run 11 moved ``rst_n``, ``scan_mode`` and the ends of
-the ``scan_in`` and ``scan_out`` groups against run 9, and run 13 moved
-``scan_mode`` and ends of the ``scan_in`` and ``scan_out`` groups again),
-while the stretches stay fixed.
+change from run to run (run 34 moved ``rst_n``, ``scan_mode`` and the ends of
+the ``scan_in`` and ``scan_out`` groups against run 15), while the stretches
+stay fixed.
 
-The table below was generated from run 15's final database, the same as
-from run 13's, by ``make pin-table`` (a target in ``scripts/checks.mk``), which runs
+The table below was generated from run 34's final database by ``make
+pin-table`` (a target in ``scripts/checks.mk``), which runs
 ``scripts/pin_table.tcl`` on ``$(OUT)/adec/6_final.odb``. Run it again on
 each new final database. The supply pins are described under Power grid.
 
@@ -96,9 +95,9 @@ um) and its registers. The port budgets count from the mean clock arrival at
 the registers, not from the pin, so balance your tree against the block's
 registers. The timing models carry the block's latency as its clock tree
 path. Sign-off requires every port register to lie within 5% of the period
-(55.6 ps) of the mean arrival. Run 15 meets this at every corner:
+(55.6 ps) of the mean arrival. Run 34 meets this at every corner:
 
-.. list-table:: Clock arrival and port skew in run 15
+.. list-table:: Clock arrival and port skew in run 34
    :header-rows: 1
 
    * - corner
@@ -106,21 +105,20 @@ path. Sign-off requires every port register to lie within 5% of the period
      - worst port register from the mean
      - port registers over 55.6 ps
    * - SS
-     - 343.8 ps
-     - 22.5 ps (``sweep.coupling.lanes[1].coordinate_mul.saved_carry[0]``)
-     - 0 of 146
+     - 345.8 ps
+     - 29.8 ps (``transform.window.output_stage.sample[15]``)
+     - 0 of 145
    * - TT
-     - 274.7 ps
-     - 20.3 ps
-     - 0 of 146
+     - 275.0 ps
+     - 27.1 ps
+     - 0 of 145
    * - FF
-     - 239.2 ps
-     - 21.3 ps (``stream_in.pin_user[2]``)
-     - 0 of 146
+     - 238.2 ps
+     - 26.1 ps (``transform.lanes[1].transform_lane.butterfly_multiply.multiply_imag_imag.saved_sum[0]``)
+     - 0 of 145
 
-The worst clock slew at the registers in run 15 was 49.2 ps at TT, under
-the 60 ps limit (run 13: 114.4 ps on 109 flops behind the closing ECO's
-earlier sink buffers).
+The worst clock slew at the registers in run 34 was 33.6 ps at TT, under
+the 60 ps limit.
 
 ``rst_n`` is synchronous and active low. Hold it low for at least 8 cycles
 with the clock running, as the interface document (Blanco-ADEC interface,
@@ -232,8 +230,7 @@ Test
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
 with flops dealt into them by placement. The chains are balanced to within one
-flop (1,403 or 1,404 flops in run 20, release 1.1; 1,385 or 1,386 in
-release 1.0).
+flop (1,403 or 1,404 flops in run 34).
 Shift runs on ``clk`` at
 up to 100 MHz.
 
@@ -319,12 +316,12 @@ continues to the cell rows:
      - rows
      - follow-pin rails
 
-In run 11 the M9 ``VSS`` straps are centred at x = 3.24 + 10.8 k um and the
+In run 34 the M9 ``VSS`` straps are centred at x = 3.24 + 10.8 k um and the
 ``VDD`` straps at x = 6.44 + 10.8 k um, 30 of each. They run from y 0.531 um
 to 251.649 um in the west arm and to 125.090 um east of the notch. The M8
 straps use the same offsets in y, 23 of each, and end at x 162.782 um above
 the notch height. The straps stop 1 um short of the notch. These places were
-read from run 11's final database and are the same as in run 9.
+read from run 34's final database and have not changed since run 9.
 
 Connect your grid to each M9 strap of both nets along its whole length.
 Sign-off feeds each supply net over its pins on their highest layer, M9,
@@ -338,7 +335,7 @@ functional mode at the typical corner, with the specified SRAM powers of 2 mW
 for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
 128 x 64 SRAM, each drawn at a single point.
 
-.. list-table:: Static drop in run 15 at TT, an estimate on the specified SRAM
+.. list-table:: Static drop in run 34 at TT, an estimate on the specified SRAM
    powers
    :header-rows: 1
 
@@ -346,17 +343,14 @@ for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
      - drop
      - limit
    * - ``VDD``
-     - 0.96% (6.74 mV)
+     - 1.20% (8.43 mV), at ``clkbuf_3_0_0_clk_lane[1]``
      - 2%
    * - ``VSS``
-     - 2.07% (14.5 mV), at ``clkbuf_6_32__f_clk_core``, missed
+     - 1.00% (7.03 mV), at the same buffer
      - 2%
 
-The worst ``VSS`` drop lies on the last rail below lane 0's first SRAM halo,
-which the block's M5 stripes do not reach (the README's Known weaknesses).
-Run 11 read 1.52% on ``VDD`` and 1.69% on ``VSS``. The workload drew 93.9
-mW at TT in run 15, also an estimate, since the kit's SRAM models are
-typical only.
+The workload drew 72.0 mW at TT in run 34, also an estimate, since the kit's
+SRAM models are typical only.
 
 Views
 -----
@@ -398,16 +392,14 @@ macros have no layout. ``make views`` gathers the hand-off views in
    * - ``readback.txt``
      - the figures of the read-back check
 
-The ``signoff.csv`` in run 11's views still holds run 9's figures, because
-run 11's record was not committed when the views were made; ``make
-signoff`` now makes the views again after a recorded sign-off, so that
-their copy is the run's own. The constraints of the block itself are in
+``make signoff`` makes the views again after a recorded sign-off, so that
+their ``signoff.csv`` is the run's own. The constraints of the block itself are in
 ``constraints/``.
 
 Content of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run 15 each model holds setup and hold arcs for the 57 input pins that
+In run 34 each model holds setup and hold arcs for the 57 input pins that
 reach a register, clock-to-output arcs for all 91 output pins, and the
 block's minimum and maximum clock tree path. The setup arcs are taken with
 the edge that the budget's driving cell gives at each input and the hold arcs
@@ -416,8 +408,8 @@ with an ideal edge, so that both err on the safe side.
 The late and early libraries of a corner differ only in their clock-to-output
 tables. The late library holds the late delay, and the early library the
 same tables moved down by the difference between the early and late arrival
-at each output and edge, measured without derates. In run 15 that difference
-was 19.9 to 31.2 ps at SS and 11.7 to 19.1 ps at FF. Read both, so that your
+at each output and edge, measured without derates. In run 34 that difference
+was 18.6 to 31.1 ps at SS and 11.2 to 19.4 ps at FF. Read both, so that your
 hold check on the block's outputs uses the early delay.
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
@@ -431,18 +423,18 @@ each port budget is moved from the mean clock arrival to the ``clk`` pin. The
 clock arrival of the register that sign-off takes as the mean, without
 derates, is added to the input delays and taken from the output delays:
 
-.. list-table:: Clock arrival carried by the model constraints in run 15
+.. list-table:: Clock arrival carried by the model constraints in run 34
    :header-rows: 1
 
    * - corner
      - early
      - late
    * - SS
-     - 333.0 ps
-     - 353.6 ps
+     - 335.3 ps
+     - 355.4 ps
    * - FF
-     - 233.4 ps
-     - 244.4 ps
+     - 231.9 ps
+     - 243.8 ps
 
 They keep the clock, its uncertainty, the case analysis on ``scan_en`` and
 ``scan_mode``, the driving cell and the load, and leave out the derates.
@@ -452,12 +444,12 @@ not agree with the final database, as described in Blanco-ADEC own checks,
 section Hand-off views. It also times a wrapper that holds one instance of
 the model against the flat netlist with its parasitics, in functional mode at
 SS and FF, both without derates. The model may read at most 3 ps better and
-20 ps worse than the netlist. In run 15 every view read back, and the model's
-port slack minus the netlist's lay in these ranges (earlier runs' are in the
-project history). The largest difference is 3.22 ps, on the input hold of
-``s_axis_tdata[14]`` at SS, where the model is the more pessimistic:
+20 ps worse than the netlist. In run 34 every view read back, and the model's
+port slack minus the netlist's lay in these ranges. The largest difference is
+3.67 ps, on the input hold of ``rst_n`` at SS, where the model is the more
+pessimistic:
 
-.. list-table:: Model slack minus netlist slack in run 15
+.. list-table:: Model slack minus netlist slack in run 34
    :header-rows: 1
 
    * - corner
@@ -466,15 +458,15 @@ project history). The largest difference is 3.22 ps, on the input hold of
      - output late
      - output early
    * - SS
-     - +1.76 to +1.80 ps
-     - -3.22 to -2.69 ps
-     - +0.30 to +1.22 ps
-     - +1.49 to +2.40 ps
+     - -0.11 to -0.06 ps
+     - -3.67 to -2.78 ps
+     - +0.05 to +0.83 ps
+     - -1.02 to -0.09 ps
    * - FF
-     - +0.92 to +0.96 ps
-     - -1.40 to -1.13 ps
-     - +0.01 to +0.80 ps
-     - -0.02 to +0.89 ps
+     - -0.03 to +0.02 ps
+     - -1.80 to -1.27 ps
+     - +0.04 to +0.85 ps
+     - -0.79 to -0.07 ps
 
 The shift constraints are read on the wrapper at both corners but not
 compared with the netlist.

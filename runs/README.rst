@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Slack is at SS with
 the functional constraints, 5% derates (10% on the SRAMs), 33 ps setup
 uncertainty and an ideal clock before the tree. Run 8's and run 9's slack and hold are
 sign-off's, on the extracted layout with the propagated clock. Run 10's, 11's, 13's and 15's are
-sign-off's as well, and so are run 20's. Figures that involve the SRAMs
+sign-off's as well, and so are run 20's and run 34's. Figures that involve the SRAMs
 rest on their typical-only models and are estimates. ``cells`` is the
 synthesized count; ``logic`` excludes buffers and ties as the sign-off size
 check counts them (ceiling 330,000; it was 156,000 until run 9).
@@ -392,3 +392,37 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - n/a
      - 0 (router)
      - ``clock_gating.rst``
+   * - 33
+     - ``make signoff`` on ``5713c09``, stopped in global route for the
+       mended RTL; its tree stage repeated run 31's figures
+     - 173,010
+     - not kept
+     - +39.8 (tree stage)
+     - 0
+     - +3.9 (FF, tree stage)
+     - not run
+     - not run
+     - ``port_mends.rst``
+   * - 34
+     - ``make signoff`` on ``df6cc2a`` in one piece, 271.6 min; sign-off 26
+       passed, ``electrical`` failed (1 slew pin 4 ps over), own clock-tree
+       check missed (overlap SRAM 462.7 ps); 3,132 hold buffers
+     - 172,993 (162,226)
+     - 24,149
+     - +54.1
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 (router and sign-off)
+     - ``port_mends.rst``
+   * - 35
+     - three tree-stage trials on run 34's placement for the overlap SRAM's
+       clock; best 463.5 ps at the tree stage against 486.4
+     - 172,993
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - ``port_mends.rst``

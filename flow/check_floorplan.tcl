@@ -182,15 +182,30 @@ proc pin_side {inst} {
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
 set grid [expr {$grid > 0 ? $grid : 1}]
 set row_dbu [expr {round($row_height * $dbu)}]
-set track_dbu [[[ord::get_db_tech] findLayer M4] getPitch]
+set m4_tracks [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+set track0 [lindex $m4_tracks 0]
+set track_dbu [expr {[lindex $m4_tracks 1] - $track0}]
+# Every signal pin's centre must lie on an M4 track. A macro turned by 180
+# degrees cannot also stand on a row (the floorplan script says why), so the
+# row is asked of the others only.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
-    set on_row [expr {([$box yMin] - [$core yMin]) % $row_dbu == 0 && [$box yMin] % $track_dbu == 0}]
+    set on_row [expr {[$inst getOrient] in {R180 MX} || ([$box yMin] - [$core yMin]) % $row_dbu == 0}]
+    set off_track 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin_box [$iterm getBBox]
+        incr pins
+        if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $track0) % $track_dbu != 0} {
+            incr off_track
+        }
+    }
     set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-    verdict "macro on grid, row, M4 tracks and core" [expr {$on_grid && $on_row && $inside && [$inst isFixed]}] \
-        "[$inst getName] [$inst getOrient] [box_um $box]"
+    verdict "macro on grid, row, M4 tracks and core" [expr {$on_grid && $on_row && $pins > 0 && $off_track == 0 && $inside && [$inst isFixed]}] \
+        "[$inst getName] [$inst getOrient] [box_um $box], $off_track of $pins pins off track"
 }
 
 set frame_buffer [find_macro fakeram_256x128 frame_buffer*]

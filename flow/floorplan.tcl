@@ -148,27 +148,64 @@ proc macro_size {inst} {
     return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
 }
 
-# Snap a macro's origin to a row that is also on the M4 track grid
+# Snap a macro's origin so that its pins sit on M4 tracks
 # The SRAM pins are M4 squares one track apart, so a pin off its track
 # blocks its neighbour's way out, and the router finds no path (DRT-0255).
-proc snap_macro_y {y} {
+# A row is taken where one puts the pins on their tracks. Turned by 180
+# degrees, the 2048 x 39 SRAM's pins never meet their tracks from a row (rows
+# fall on the M4 pitch in steps of 6 nm, and its pins need an origin 32 nm
+# past a multiple of the pitch), so such an SRAM lies off the row grid, at the
+# nearest origin inside the core that puts its pins on their tracks.
+proc pin_track_offset {inst orient} {
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} continue
+                set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$orient in {R180 MX}} {
+                    set centre [expr {[$master getHeight] - $centre}]
+                }
+                return $centre
+            }
+        }
+    }
+    error "[$master getName] has no M4 signal pin"
+}
+
+proc snap_macro_y {inst y orient} {
     set row [to_dbu $::row_height]
-    set pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    set tracks [$grid getGridY]
+    set track0 [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $track0}]
+    set offset [pin_track_offset $inst $orient]
     set origin [to_dbu $::core_y0]
     set first [expr {round(($y - $::core_y0) / $::row_height)}]
     for {set step 0} {$step < 64} {incr step} {
         foreach count [list [expr {$first + $step}] [expr {$first - $step}]] {
-            if {$count >= 0 && ($origin + $count * $row) % $pitch == 0} {
-                return [expr {($origin + $count * $row) / double($::dbu)}]
+            set candidate [expr {$origin + $count * $row}]
+            if {$count >= 0 && ($candidate + $offset - $track0) % $pitch == 0} {
+                return [expr {$candidate / double($::dbu)}]
             }
         }
     }
-    error "no row near y $y lies on the M4 track grid"
+    set target [expr {max([to_dbu $y], $origin)}]
+    for {set step 0} {$step < $pitch} {incr step} {
+        foreach candidate [list [expr {$target + $step}] [expr {$target - $step}]] {
+            if {$candidate >= $origin && ($candidate + $offset - $track0) % $pitch == 0} {
+                puts [format "floorplan: %s off the row grid, so that its pins sit on M4 tracks" [$inst getName]]
+                return [expr {$candidate / double($::dbu)}]
+            }
+        }
+    }
+    error "no origin near y $y puts the pins of [$inst getName] on M4 tracks"
 }
 
 proc place_at {inst x y orient} {
     set x [snap_x $x]
-    set y [snap_macro_y $y]
+    set y [snap_macro_y $inst $y $orient]
     $inst setOrient $orient
     $inst setLocation [to_dbu $x] [to_dbu $y]
     $inst setPlacementStatus FIRM
@@ -182,13 +219,17 @@ proc place_at {inst x y orient} {
 # Its pins are M4 squares on one long edge under an M4 obstruction, so they
 # can only be left along M4 tracks. Turned onto a horizontal edge, they had no
 # access point, and the router stopped (DRT-0073).
+# Turned by 180 degrees, its clock, enable and address pins come to the south
+# end, beside the window's registers and clock gate in the south of the west
+# arm. Mirrored only (MY), its clock pin lay at the north end, 190 um from the
+# window's nearest clock leaf, and its clock came 69 ps after the latest flop.
 lassign [macro_size $overlap] overlap_width overlap_height
 set overlap_channel [pin_channel $overlap]
 if {$overlap_height + 2 * $macro_halo > $core_height} {
     error "the overlap SRAM ($overlap_height um) does not fit in the west arm"
 }
 set overlap_x [expr {$notch_x - $overlap_channel - $overlap_width}]
-place_at $overlap $overlap_x $core_y0 MY
+place_at $overlap $overlap_x $core_y0 R180
 
 # Frame buffer against the west edge above the input pins, pins east
 lassign [macro_size $frame_buffer] buffer_width buffer_height

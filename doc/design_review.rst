@@ -436,8 +436,11 @@ Found in verification and layout
        so the router found no path (DRT-0255) at the frame buffer and a lane
        bank.
      - serious
-     - Each SRAM's origin lies on a row that is also a multiple of the M4
-       pitch (0.048 um), which on this row grid repeats every 2.16 um.
+     - Each SRAM's origin is chosen so that its pins sit on M4 tracks: a
+       row that is also a multiple of the M4 pitch (0.048 um) for a mirrored
+       SRAM, and an origin off the row grid for the overlap SRAM, which is
+       turned by 180 degrees. The floorplan check measures every signal pin
+       against the track grid.
      - ``flow/check_floorplan.tcl``; detailed route in ``runs/``
 
 Power recovery

@@ -1022,8 +1022,9 @@ chain changes branch, up to 186 um, which the repair after global route
 buffers against the slew limit.
 
 The tree stage and global route repair hold with a margin of 6 ps, and the
-routed ECO with 10 ps on the extracted wires, since only the final margin of
-3 ps at FF is required (Timing margins). With every clock gate in place, run
+routed ECO with 14 ps on the extracted wires, since only the final margin of
+3 ps at FF is required (Timing margins) and a reroute cost run 34 up to
+7.7 ps of it. With every clock gate in place, run
 30 ended global route with 3,908 hold buffers at a margin of 12 ps and run 31
 with 2,638 at 6 ps. At the tree stage of run 31, 601 of its 2,353 hold
 buffers end at SRAM inputs, which need about 50 ps of hold in their models,
@@ -1074,7 +1075,7 @@ utilization of the L. Placement of macros and pins follows the data flow:
 input pins and the frame buffer on the west edge, the codebook and the
 unpacker in the west arm, the coefficient store across the boundary of the
 arms, the overlap SRAM upright at the inner corner with its pins facing the
-south arm, the lanes in the south arm, and PCM and status pins on the south
+south arm and its clock pin at the south end, the lanes in the south arm, and PCM and status pins on the south
 edge east of the overlap SRAM.
 
 The overlap SRAM stands upright because its pins are M4 squares on one long
@@ -1082,9 +1083,15 @@ edge under an M4 obstruction, and can only be reached along M4 tracks. Turned
 onto a horizontal edge, as first planned, its pins have no access point and
 detailed routing cannot start. The coefficient store sits west of it with its
 pins facing the SRAM's back, and its nets cross the SRAM on M5 and above.
-Every SRAM origin lies on a row that is also a multiple of the M4 pitch, so
-that each pin sits on its track. On this row grid such rows come every
-2.16 um.
+Every SRAM pin sits on an M4 track. For an SRAM mirrored about its vertical
+axis (MY, R0) the origin then lies on a row that is also a multiple of the
+M4 pitch, and such rows come every 2.16 um. The overlap SRAM is turned by
+180 degrees, so that its clock, enable and address pins come to the south
+end, beside the window unit's registers and clock gate. No row puts a turned
+SRAM's pins on their tracks, so its origin lies 20 nm above the core's
+south edge, off the row grid. Mirrored only, in run 34, its clock pin lay at
+the north end, 191 um from the window's nearest clock leaf, and the SRAM was
+clocked 70 ps after the latest flop.
 
 .. list-table::
    :header-rows: 1
@@ -1102,7 +1109,7 @@ that each pin sits on its track. On this row grid such rows come every
      - MY, pins east
      - west of the overlap SRAM, centred on the notch height
    * - overlap SRAM
-     - MY, pins east
+     - R180, pins east, clock pin south
      - within 2.16 um of the south edge, its pin channel ending at the notch's west edge
    * - lane banks
      - MY and R0, pins toward their lane
@@ -1149,8 +1156,10 @@ Routed ECO
 The routed ECO runs at most two routed rounds, each on the extraction of
 the routing before it.
 
-Round 1 repairs slew and capacitance with 10% margins, setup at SS with a
-margin of 25 ps and hold in both modes with 10 ps. The changed cells are
+Round 1 repairs slew and capacitance with 20% margins, setup at SS with a
+margin of 25 ps and hold in both modes with 14 ps. In run 34, margins of 10%
+and 10 ps left slew up to 330 ps (limit 320) and FF hold of +3.9 ps after
+each reroute. The changed cells are
 legalized and every net is routed again on the global route guides. A round
 whose repair changes no cell copies its input and routes nothing.
 

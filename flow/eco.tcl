@@ -145,13 +145,15 @@ global_route -start_incremental
 
 # Repair slew and capacitance
 # The margins cover the rerouted nets, which come out longer than their
-# estimate. The scan enable and test mode are released from case analysis,
+# estimate. At 10% they did not: run 34's first round left eight pins up
+# to 330 ps after its reroute, and its second one pin at 324 ps, against
+# the limit of 320 ps. The scan enable and test mode are released from case analysis,
 # which would hide their loads from the repair. Port buffers come from
 # placement, so none is added here.
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 puts "eco: repair_design"
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $scan_ports
 
 # Repair setup at SS
@@ -170,8 +172,12 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 # picks in sessions of its own: on run 32's final database it read the
 # input ports' hold at FF at +0.2 ps, where this flow read +9.4 ps, and
 # every other path alike. The shift SDC read below restores the budgets.
+#
+# The margin covers the reroute and the legalization after the repair. In
+# run 34 each round repaired FF hold to +10.0 ps, and its routed result read
+# +3.9 and +2.3 ps, so 14 ps leaves the final margin of 3 ps.
 puts "eco: repair_timing -hold"
-set hold_margin 10
+set hold_margin 14
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports

@@ -1022,9 +1022,9 @@ chain changes branch, up to 186 um, which the repair after global route
 buffers against the slew limit.
 
 The tree stage and global route repair hold with a margin of 6 ps, and the
-routed ECO with 14 ps on the extracted wires, since only the final margin of
-3 ps at FF is required (Timing margins) and a reroute cost run 34 up to
-7.7 ps of it. With every clock gate in place, run
+routed ECO with 10 ps on the extracted wires in its first round and 14 ps in
+its second, since only the final margin of 3 ps at FF is required (Timing
+margins) and a reroute cost run 34 up to 7.7 ps of it. With every clock gate in place, run
 30 ended global route with 3,908 hold buffers at a margin of 12 ps and run 31
 with 2,638 at 6 ps. At the tree stage of run 31, 601 of its 2,353 hold
 buffers end at SRAM inputs, which need about 50 ps of hold in their models,
@@ -1157,9 +1157,8 @@ The routed ECO runs at most two routed rounds, each on the extraction of
 the routing before it.
 
 Round 1 repairs slew and capacitance with 20% margins, setup at SS with a
-margin of 25 ps and hold in both modes with 14 ps. In run 34, margins of 10%
-and 10 ps left slew up to 330 ps (limit 320) and FF hold of +3.9 ps after
-each reroute. The changed cells are
+margin of 25 ps and hold in both modes with 10 ps. In run 34, slew margins
+of 10% left pins up to 330 ps (limit 320) after each reroute. The changed cells are
 legalized and every net is routed again on the global route guides. A round
 whose repair changes no cell copies its input and routes nothing.
 
@@ -1169,15 +1168,18 @@ EST-0027), and on run 20's routed database the 4,819 cells that its power
 recovery resized read -38.0 ps of setup at SS after the reroute, against
 +25.3 ps estimated, with hold missed at both corners.
 
-Round 2 repairs only what round 1's routing left. When setup and hold are met
-in both modes and no electrical limit is broken, it routes nothing and
+Round 2 repairs only what round 1's routing left. When the final margins
+are met (20 ps of setup at SS, 3 ps of hold at every corner and mode) and
+no electrical limit is broken, it routes nothing and
 instead moves logic cells and buffers to a slower Vt where the slack allows
 (SLVT or LVT to RVT, SLVT to LVT). Only the master changes, within the same
 footprint, so every wire stays valid and the final extraction reads what the
 round judged. At least 20 ps of setup at SS and 3 ps of hold at every corner
 and mode must remain, or the slack that the round found if that is lower.
-When round 2 finds a violation it repairs and routes as round 1 does, and
-the final stage and sign-off judge what is left. On run 20's routed
+When round 2 finds a margin missed it repairs and routes as round 1 does,
+with hold repaired to 14 ps, and the final stage and sign-off judge what is
+left. In run 34 round 2 repaired hold to +10.0 ps, and the final extraction
+read +2.3 ps. On run 20's routed
 database round 1 left one hold miss at FF (-3.7 ps, against +10.0 ps on
 its estimate), in run 20 and again in run 24, because its reroute routed
 the clock again as well. The reroute therefore keeps the wires of every

@@ -98,19 +98,19 @@ if {$slow_sinks > 0} {
 puts [format "eco: slowest clock sink %.1f ps at SS, limit %.1f ps" $slowest $sink_slew_limit]
 
 # Recover leakage on a clean design in round 2
-# Every reroute costs time, so round 2 routes nothing when setup and hold are
-# met in both modes and no electrical limit is broken. It moves cells to a
-# slower Vt instead, which keeps every wire, and holds 20 ps of setup at SS
-# and 3 ps of hold at every corner and mode.
+# Every reroute costs time, so round 2 routes nothing when the final margins
+# (20 ps of setup at SS, 3 ps of hold at every corner and mode) are met and
+# no electrical limit is broken. It moves cells to a slower Vt instead,
+# which keeps every wire, and holds those margins.
 set electrical [string trim [read [set channel [open $report_dir/eco${round}_before_electrical.txt]]]]
 close $channel
-set clean [expr {[sta::worst_slack -corner SS -max] >= 0 && $electrical eq ""}]
+set clean [expr {[sta::worst_slack -corner SS -max] >= 20.0 && $electrical eq ""}]
 foreach corner {SS FF} {
-    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 3.0}]
 }
 read_sdc $root_dir/constraints/shift.sdc
 foreach corner {SS FF} {
-    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 0}]
+    set clean [expr {$clean && [sta::worst_slack -corner $corner -min] >= 3.0}]
 }
 read_sdc $root_dir/constraints/func.sdc
 if {$clean && $round == 2} {
@@ -175,9 +175,11 @@ repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 #
 # The margin covers the reroute and the legalization after the repair. In
 # run 34 each round repaired FF hold to +10.0 ps, and its routed result read
-# +3.9 and +2.3 ps, so 14 ps leaves the final margin of 3 ps.
+# +3.9 and +2.3 ps. Round 2 is the last reroute, so it repairs to 14 ps,
+# which leaves the final margin of 3 ps. Round 1 stays at 10 ps, since a
+# wider margin there adds hundreds of buffers towards the limit of 4,000.
 puts "eco: repair_timing -hold"
-set hold_margin 14
+set hold_margin [expr {$round == 1 ? 10 : 14}]
 set scan_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_ports
 set_false_path -hold -from $scan_ports

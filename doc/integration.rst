@@ -7,9 +7,8 @@ an L-shaped outline, for a single instance on the media clock beside the
 sample-rate converter. These notes are for you as the SoC integrator. They
 give the outline and pins, what the block expects of its clock, reset and
 neighbours, how to hook up test and power, and what the views you receive
-contain. Layout and timing figures come from run 34, ``make signoff`` on
-commit ``df6cc2a``, the layout that is handed off (the README gives its
-sign-off state).
+contain. Layout and timing figures come from run 36, ``make signoff`` on
+commit ``0865a16``, the layout that is handed off, which sign-off passed.
 
 Outline
 -------
@@ -71,10 +70,10 @@ buses that share an edge are interleaved. The table gives each port's stretch
 of edge and the ports that share it. The LEF abstract gives the exact place of
 each pin. Because the places within a stretch follow the placement, they can
 change from run to run (run 34 moved ``rst_n``, ``scan_mode`` and the ends of
-the ``scan_in`` and ``scan_out`` groups against run 15), while the stretches
-stay fixed.
+the ``scan_in`` and ``scan_out`` groups against run 15, and run 36 the end
+of the ``scan_in`` group), while the stretches stay fixed.
 
-The table below was generated from run 34's final database by ``make
+The table below was generated from run 36's final database by ``make
 pin-table`` (a target in ``scripts/checks.mk``), which runs
 ``scripts/pin_table.tcl`` on ``$(OUT)/adec/6_final.odb``. Run it again on
 each new final database. The supply pins are described under Power grid.
@@ -95,9 +94,9 @@ um) and its registers. The port budgets count from the mean clock arrival at
 the registers, not from the pin, so balance your tree against the block's
 registers. The timing models carry the block's latency as its clock tree
 path. Sign-off requires every port register to lie within 5% of the period
-(55.6 ps) of the mean arrival. Run 34 meets this at every corner:
+(55.6 ps) of the mean arrival. Run 36 meets this at every corner:
 
-.. list-table:: Clock arrival and port skew in run 34
+.. list-table:: Clock arrival and port skew in run 36
    :header-rows: 1
 
    * - corner
@@ -105,19 +104,19 @@ path. Sign-off requires every port register to lie within 5% of the period
      - worst port register from the mean
      - port registers over 55.6 ps
    * - SS
-     - 345.8 ps
-     - 29.8 ps (``transform.window.output_stage.sample[15]``)
-     - 0 of 145
+     - 336.2 ps
+     - 48.9 ps (``transform.lanes[1].transform_lane.butterfly_multiply.multiply_real_real.p[4]``)
+     - 0 of 144
    * - TT
-     - 275.0 ps
-     - 27.1 ps
-     - 0 of 145
+     - 266.5 ps
+     - 48.1 ps, the same register
+     - 0 of 144
    * - FF
-     - 238.2 ps
-     - 26.1 ps (``transform.lanes[1].transform_lane.butterfly_multiply.multiply_imag_imag.saved_sum[0]``)
-     - 0 of 145
+     - 230.7 ps
+     - 48.5 ps, the same register
+     - 0 of 144
 
-The worst clock slew at the registers in run 34 was 33.6 ps at TT, under
+The worst clock slew at the registers in run 36 was 43.0 ps at TT, under
 the 60 ps limit.
 
 ``rst_n`` is synchronous and active low. Hold it low for at least 8 cycles
@@ -230,7 +229,7 @@ Test
 
 The block has 16 scan chains, each from ``scan_in[n]`` to ``scan_out[n]``,
 with flops dealt into them by placement. The chains are balanced to within one
-flop (1,403 or 1,404 flops in run 34).
+flop (1,403 or 1,404 flops in run 36).
 Shift runs on ``clk`` at
 up to 100 MHz.
 
@@ -316,12 +315,13 @@ continues to the cell rows:
      - rows
      - follow-pin rails
 
-In run 34 the M9 ``VSS`` straps are centred at x = 3.24 + 10.8 k um and the
+In run 36 the M9 ``VSS`` straps are centred at x = 3.24 + 10.8 k um and the
 ``VDD`` straps at x = 6.44 + 10.8 k um, 30 of each. They run from y 0.531 um
 to 251.649 um in the west arm and to 125.090 um east of the notch. The M8
 straps use the same offsets in y, 23 of each, and end at x 162.782 um above
 the notch height. The straps stop 1 um short of the notch. These places were
-read from run 34's final database and have not changed since run 9.
+read from run 34's final database and have not changed since run 9. Run 36
+used the same grid script and outline.
 
 Connect your grid to each M9 strap of both nets along its whole length.
 Sign-off feeds each supply net over its pins on their highest layer, M9,
@@ -335,7 +335,7 @@ functional mode at the typical corner, with the specified SRAM powers of 2 mW
 for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
 128 x 64 SRAM, each drawn at a single point.
 
-.. list-table:: Static drop in run 34 at TT, an estimate on the specified SRAM
+.. list-table:: Static drop in run 36 at TT, an estimate on the specified SRAM
    powers
    :header-rows: 1
 
@@ -343,13 +343,13 @@ for each 256 x 256 and 2048 x 39 SRAM and 1 mW for each 256 x 128 and
      - drop
      - limit
    * - ``VDD``
-     - 1.20% (8.43 mV), at ``clkbuf_3_0_0_clk_lane[1]``
+     - 1.50% (10.5 mV), at ``clkbuf_5_18__f_clk_core``
      - 2%
    * - ``VSS``
-     - 1.00% (7.03 mV), at the same buffer
+     - 1.03% (7.24 mV), at the same buffer
      - 2%
 
-The workload drew 72.0 mW at TT in run 34, also an estimate, since the kit's
+The workload drew 72.0 mW at TT in run 36, also an estimate, since the kit's
 SRAM models are typical only.
 
 Views
@@ -399,7 +399,7 @@ their ``signoff.csv`` is the run's own. The constraints of the block itself are 
 Content of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In run 34 each model holds setup and hold arcs for the 57 input pins that
+In run 36 each model holds setup and hold arcs for the 57 input pins that
 reach a register, clock-to-output arcs for all 91 output pins, and the
 block's minimum and maximum clock tree path. The setup arcs are taken with
 the edge that the budget's driving cell gives at each input and the hold arcs
@@ -408,8 +408,8 @@ with an ideal edge, so that both err on the safe side.
 The late and early libraries of a corner differ only in their clock-to-output
 tables. The late library holds the late delay, and the early library the
 same tables moved down by the difference between the early and late arrival
-at each output and edge, measured without derates. In run 34 that difference
-was 18.6 to 31.1 ps at SS and 11.2 to 19.4 ps at FF. Read both, so that your
+at each output and edge, measured without derates. In run 36 that difference
+was 18.9 to 32.8 ps at SS and 10.8 to 22.2 ps at FF. Read both, so that your
 hold check on the block's outputs uses the early delay.
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups (``primary_power`` and
@@ -423,18 +423,18 @@ each port budget is moved from the mean clock arrival to the ``clk`` pin. The
 clock arrival of the register that sign-off takes as the mean, without
 derates, is added to the input delays and taken from the output delays:
 
-.. list-table:: Clock arrival carried by the model constraints in run 34
+.. list-table:: Clock arrival carried by the model constraints in run 36
    :header-rows: 1
 
    * - corner
      - early
      - late
    * - SS
-     - 335.3 ps
-     - 355.4 ps
+     - 326.1 ps
+     - 345.3 ps
    * - FF
-     - 231.9 ps
-     - 243.8 ps
+     - 224.3 ps
+     - 236.6 ps
 
 They keep the clock, its uncertainty, the case analysis on ``scan_en`` and
 ``scan_mode``, the driving cell and the load, and leave out the derates.
@@ -444,12 +444,12 @@ not agree with the final database, as described in Blanco-ADEC own checks,
 section Hand-off views. It also times a wrapper that holds one instance of
 the model against the flat netlist with its parasitics, in functional mode at
 SS and FF, both without derates. The model may read at most 3 ps better and
-20 ps worse than the netlist. In run 34 every view read back, and the model's
+20 ps worse than the netlist. In run 36 every view read back, and the model's
 port slack minus the netlist's lay in these ranges. The largest difference is
-3.67 ps, on the input hold of ``rst_n`` at SS, where the model is the more
-pessimistic:
+3.46 ps, on the input hold of ``s_axis_tlast`` at SS, where the model is the
+more pessimistic:
 
-.. list-table:: Model slack minus netlist slack in run 34
+.. list-table:: Model slack minus netlist slack in run 36
    :header-rows: 1
 
    * - corner
@@ -458,15 +458,15 @@ pessimistic:
      - output late
      - output early
    * - SS
-     - -0.11 to -0.06 ps
-     - -3.67 to -2.78 ps
-     - +0.05 to +0.83 ps
-     - -1.02 to -0.09 ps
+     - -0.08 to -0.06 ps
+     - -3.46 to -2.81 ps
+     - +0.05 to +0.78 ps
+     - -0.79 to -0.04 ps
    * - FF
-     - -0.03 to +0.02 ps
-     - -1.80 to -1.27 ps
-     - +0.04 to +0.85 ps
-     - -0.79 to -0.07 ps
+     - -0.01 to +0.00 ps
+     - -1.42 to -1.23 ps
+     - +0.05 to +0.73 ps
+     - -0.88 to -0.15 ps
 
 The shift constraints are read on the wrapper at both corners but not
 compared with the netlist.

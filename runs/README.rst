@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Slack is at SS with
 the functional constraints, 5% derates (10% on the SRAMs), 33 ps setup
 uncertainty and an ideal clock before the tree. Run 8's and run 9's slack and hold are
 sign-off's, on the extracted layout with the propagated clock. Run 10's, 11's, 13's and 15's are
-sign-off's as well, and so are run 20's and run 34's. Figures that involve the SRAMs
+sign-off's as well, and so are run 20's, run 34's and run 36's. Figures that involve the SRAMs
 rest on their typical-only models and are estimates. ``cells`` is the
 synthesized count; ``logic`` excludes buffers and ties as the sign-off size
 check counts them (ceiling 330,000; it was 156,000 until run 9).
@@ -425,4 +425,16 @@ check counts them (ceiling 330,000; it was 156,000 until run 9).
      - n/a
      - n/a
      - not run
+     - ``port_mends.rst``
+   * - 36
+     - ``make signoff`` on ``0865a16``, overlap SRAM turned (``R180``),
+       routed ECO margins 20% and 14 ps; SIGNOFF PASS (27 passed), own checks
+       pass; 4,711 hold buffers
+     - 172,993 (162,226)
+     - 24,245
+     - +47.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 (router and sign-off)
      - ``port_mends.rst``

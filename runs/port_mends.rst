@@ -6,8 +6,9 @@ of the interface document: a first-beat mark inside an open packet now drops
 that packet, a failed 2/1 frame's silence covers three full-bandwidth lines,
 a failed frame ends at the handshake of its silence's last beat, and a header
 field that runs past the frame is a header format error. This record covers
-the layout of that RTL by ``make signoff`` from a clean checkout, and the
-tree-stage trials that followed it.
+the layout of that RTL by ``make signoff`` from a clean checkout, the
+tree-stage trials that followed it, and run 36, which turned the overlap SRAM
+and passed sign-off.
 
 Run 33: the head before the mends, stopped
 ------------------------------------------
@@ -25,7 +26,8 @@ Run 34: the mended RTL, make signoff
 Run 34 is ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` on a clean
 clone of ``df6cc2a`` with an empty build folder, started at 06:15 and run in
 one piece. Later commits change only documents, tests, the model and the
-unit benches, so ``make signoff`` at the head rebuilds the same layout.
+unit benches, so ``make signoff`` at that commit rebuilt the same layout.
+Run 36 changed the floorplan and the routed ECO.
 
 It ran in one piece in 271.6 minutes (``make stage-times``), against
 budgets that add up to 356.5 minutes and the 6 hour aim:
@@ -193,3 +195,114 @@ committed. The overlap SRAM turned half round (``R180``) would keep its pins
 on the east edge and bring them to its south end, beside the window
 registers and the lanes' south edge. That is a floorplan change and needs a
 run of its own from the floorplan on.
+
+Run 36: the overlap SRAM turned, make signoff
+---------------------------------------------
+
+Run 36 turns the overlap SRAM by 180 degrees (``R180``). Its pins stay on
+the east edge, and its clock, enable and address pins come to the south
+end, beside the window registers and the window gate. No row puts a turned
+SRAM's pins on M4 tracks, so the floorplan script places it 20 nm above the
+core's south edge, off the row grid, and the floorplan check now measures
+every signal pin against the track grid (a copy with the SRAM 10 nm higher
+was seen to fail, 91 of 91 pins off track). The run also widens the routed
+ECO's slew and capacitance margins from 10% to 20%, and repairs hold in
+round 2 to 14 ps. Round 2 routes nothing only when the final margins (20 ps
+of setup at SS, 3 ps of hold) hold.
+
+The run is ``make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`` on a
+clone of ``0865a16``. Its synthesis came from run 34's build folder, whose
+inputs are the same files (the stage's content stamp matched, so synthesis
+did not run again). The floorplan to the tree stage ran first, at
+``cde89fe``, to judge the SRAM's clock before routing, and the recipe went
+on from there on the same folder after the ECO changes were pulled; the
+later stages' stamps show which commit each used.
+
+At the tree stage, with derates, the SRAM's branch came out at 399.8 ps in
+the first build, against 486.4 ps in run 34, and its gate sits at the pin
+84 um from the window's leaf::
+
+    cts: transform.window.overlap.memory clk on clknet_0_clk_window, leaf buffer clock_leaf_5, gate transform.window.overlap.gate_memory.gate, 84.0 um from the leaf
+    cts: balanced: flops and SRAMs                   22462 sinks,  350.8 to  449.5 ps, mean  372.2 ps, spread   98.7 ps
+
+The changes moved the tree stage's figures as below. The SRAM is no longer
+the latest sink. The tree stage inserted more hold buffers than in run 34
+(830 hold misses at FF before its repair, against 670). The largest groups
+are the same SRAM inputs and gate branches as in run 34.
+
+The routed figures::
+
+    grt: SS setup worst 41.2 ps, tns 0.0 ps; hold worst 1.1 ps, tns 0.0 ps
+    grt: FF setup worst 351.4 ps, tns 0.0 ps; hold worst -12.2 ps, tns -78.0 ps
+    route: 0 DRC violations
+    eco: round 1: 914 cells added, 1050 changed; after its reroute FF hold worst -14.7 ps, tns -24.9 ps
+    eco: round 2: 1065 cells added, 1146 changed; 0 DRC violations
+    final: SS setup worst 47.2 ps; FF hold worst 4.8 ps
+    SIGNOFF PASS adec: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    clock: ok   max insertion  418.8 ps, limit 444.4 ps
+    clock: ok   skew   98.2 ps over flops and SRAMs, limit 111.1 ps
+    own checks on parasitics: PASS
+
+Round 1's reroute left no slew or capacitance miss with the 20% margins
+(run 34's left eight), but one FF hold path lost 24.7 ps against the
+repair's estimate, so round 2 ran. At its 14 ps margin it repaired every
+endpoint that round 1 had left between 10 and 14 ps as well, and added 1,038
+hold buffers. The final count, 4,711, misses the 4,000 that release 1.2
+aims at. A round 2 that repairs only endpoints under the final margin, to
+the wider margin, would keep the count near round 1's 3,673; it has not
+been written or run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 34
+     - run 36
+   * - overlap SRAM branch at the tree stage (with derates)
+     - 486.4 ps
+     - 399.8 ps
+   * - flops and SRAMs at the tree stage (with derates)
+     - 350.0 to 486.4 ps
+     - 350.8 to 449.5 ps
+   * - setup at SS: placement (stream input), global route, sign-off
+     - +22.5, +35.0, +54.1 ps
+     - +47.6, +41.2, +47.2 ps
+   * - hold at FF, sign-off (target +3 ps)
+     - +2.3 ps
+     - +7.3 ps, ``unpacker.fetch.fb_read_address[4]`` into the frame buffer
+   * - hold at SS and TT, sign-off
+     - +19.7, +10.4 ps
+     - +20.4, +18.2 ps
+   * - hold buffers: tree stage, global route, round 1, final
+     - 1,847, 2,445, 3,092, 3,132
+     - 2,429, 3,002, 3,673, 4,711
+   * - slew at SS (limit 320 ps)
+     - 1 pin over, 324 ps
+     - 0 over, worst 284.8 ps
+   * - own clock-tree check at SS (limits 444.4 ps and 111.1 ps)
+     - flops 323.3 to 393.7 ps, SRAMs to 462.7 ps, skew 139.5 ps
+     - flops 320.6 to 401.7 ps, SRAMs 333.5 to 418.8 ps, skew 98.2 ps
+   * - clock slew at TT, port skew at SS
+     - 33.6 ps, 29.8 ps
+     - 43.0 ps, 48.9 ps (limit 55.6 ps)
+   * - static drop at TT, VDD and VSS (estimate)
+     - 1.20% and 1.00%
+     - 1.50% and 1.03%
+   * - workload power at TT (estimate)
+     - 71.98 mW
+     - 71.96 mW
+   * - stages in series (``make stage-times``)
+     - 271.6 min in one piece
+     - 233.1 min in two pieces; round 2 36.9 min against 9
+
+Every sign-off check that applies passed, ``rtl`` (7 of 7, 75 of 75
+outputs), ``equiv``, ``gatesim`` (24 of 24), ``mutants`` (29 of 30, 19 of
+20), ``coverage`` (94.9% and 91.4%), ``drc``, ``lvs``, ``electrical``,
+``clocks``, ``ir`` and ``power`` among them, and so did every own check:
+scan flush (16 chains of 1,403 and 1,404 flops), reset X, floorplan targets,
+RTL units, field rate, the pointer loop (+244.0 ps setup and +88.6 ps hold
+at SS), the clock tree and the views' read-back (model minus netlist within
+-3.46 and +0.78 ps). ``lock`` was not applicable, since the clone has no
+locked limits beside it. The port skew rose to 48.9 ps, 6.7 ps under its
+limit, on a lane 1 multiplier register. ``runs/signoff.csv``
+holds run 36's figures, written by its ``--record``.

@@ -1083,8 +1083,8 @@ edge under an M4 obstruction, and can only be reached along M4 tracks. Turned
 onto a horizontal edge, as first planned, its pins have no access point and
 detailed routing cannot start. The coefficient store sits west of it with its
 pins facing the SRAM's back, and its nets cross the SRAM on M5 and above.
-Every SRAM pin sits on an M4 track. For an SRAM mirrored about its vertical
-axis (MY, R0) the origin then lies on a row that is also a multiple of the
+Every SRAM pin sits on an M4 track. For an SRAM placed R0 or MY the origin
+then lies on a row that is also a multiple of the
 M4 pitch, and such rows come every 2.16 um. The overlap SRAM is turned by
 180 degrees, so that its clock, enable and address pins come to the south
 end, beside the window unit's registers and clock gate. No row puts a turned

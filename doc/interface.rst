@@ -361,7 +361,8 @@ channel and 90 for the LFE in the bench's ``directed`` run, so disabled
 channels last in decode order end the frame that much after its last sample.
 Frames end in stream order. A frame's events and status are set at most
 16 cycles after it ends, and a configuration packet changes the events at most
-16 cycles after its last beat.
+16 cycles after its last beat, or after the frames ahead of it have ended if
+that is later.
 
 Failed frames
 -------------
